@@ -1,0 +1,26 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+TOP := act_tracker
+MISS_ENTRIES ?= 16
+
+-include tools/sim.mk
+-include tools/flow.mk
+-include mk/bench.mk
+-include mk/model.mk
+-include mk/flow.mk
+-include mk/signoff.mk
+
+.PHONY: help test lock
+
+help:
+	@echo "make test       lock check, lint and every bench run (what CI runs first)"
+	@echo "make bench      every bench run on the RTL"
+	@echo "make model      the Murphi models of the miss protocol and the table pipeline"
+	@echo "make synth      synthesis of $(TOP)"
+	@echo "make place      floorplan, power grid, scan and global placement"
+	@echo "make signoff    rebuild from a clean tree and run the sign-off"
+
+lock:
+	signoff lock
