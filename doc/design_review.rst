@@ -1,0 +1,163 @@
+act_tracker design review
+=========================
+
+The design was reviewed before any design work by reviewers who had only
+the requirements and the design description. They worked concrete cases
+through it and recomputed its budgets. Each finding below gives the failing
+case, its severity, the fix now in the specification, and the bench run,
+model or layout run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fill that reaches ``ROW_THRESHOLD`` takes a mitigation queue entry,
+       or its dirty victim takes write-queue space, that the throttle
+       reserve holds for activates in flight. With ``trrN_ready`` low and
+       exactly R entries free, the last activate in flight reaches the
+       threshold, finds no entry, and its request is lost while its count
+       returns to 0.
+     - critical
+     - Fills take a queue entry or write-queue space only while more than R
+       are free, and otherwise wait holding their count. R covers one miss
+       entry, one queue entry and one write-queue entry for every activate
+       in flight.
+     - ``+test=backpressure`` (``trrN_ready`` and ``tbl_wr_ready`` held low
+       while hits and fills reach the threshold together), message model
+   * - 2
+     - A miss entry freed when its response returns, before its fill is
+       visible, lets an activate to the same row take a second entry and
+       read the same stale table count. Two ways then hold one row and one
+       count is lost at write-back.
+     - critical
+     - An entry keeps matching its row until its fill's write is forwarded
+       to every younger lookup. The fill adds the pending count in its write
+       stage, and a fill that finds its own tag merges into that way. The
+       RTL asserts that no row is held twice.
+     - message model, ``+test=hammer_fill`` (one row hammered across its
+       own fill), ``+test=out_of_order``, RTL assertion
+   * - 3
+     - A table write-back in cycle 5 fell in the read cycle of an activate
+       four cycles younger to the same macro, so a single-port macro got two
+       accesses in one cycle.
+     - major
+     - Macros read in odd and write in even cycles. The GCT writes in cycle
+       4 and the RCC in cycle 4 or 6, with forwarding from every older write
+       in flight.
+     - pipeline model, ``+test=spacing`` (same-word and same-set activates
+       at spacings 2, 4 and 6), ``+test=hit_latency``
+   * - 4
+     - With the RCC macro chosen by ``row[0]``, double-sided or stride-2
+       traffic puts every activate on one macro. Seven hits and a miss in
+       eight activates need 17 accesses in 16 cycles, fills never get a
+       slot and the throttle stays high.
+     - major
+     - The RCC macro is ``s[0] XOR s[1]``, so rows two apart use different
+       macros. The specification states the balance condition of the
+       throughput figure, at most 8/9 of the activates on one macro.
+     - ``+test=workload``, ``+test=skewed`` (throttle engages and no count
+       is lost)
+   * - 5
+     - Initialising the 512 table entries of a newly split group, 128
+       writes, overloads the shared write channel at a low
+       ``GROUP_THRESHOLD`` (256 writes queued per 128 cycles), holds misses
+       to that group for 250 to 380 cycles and stalls write-backs, so the
+       throttle rises with no misses at all.
+     - critical
+     - No initialisation. Every table entry carries the window number mod
+       64. A fill takes ``GROUP_THRESHOLD`` for an entry of another window
+       and the larger of the stored count and ``GROUP_THRESHOLD`` for one of
+       this window, so an aliased old entry can only over-count.
+     - message model, ``+test=splits`` (many groups split quickly, rows
+       fetched again across windows)
+   * - 6
+     - At a window start a miss entry with a slow response is only marked
+       stale, and new-window activates to its row join it. The stale
+       response is then dropped with their pending count. An entry that had
+       not issued its read waits for ever or fills an old count.
+     - critical
+     - At a window start every miss entry retires. It matches no row, takes
+       no pending count, issues no read, and is freed when its response
+       returns, or at once if it has none.
+     - message model, ``+test=window_slow`` (window start during slow
+       responses), ``+test=out_of_order``
+   * - 7
+     - ``hresetn`` alone returns the configuration toggle and held words to
+       their reset values. The ``mc_clk`` side sees a toggle change and takes
+       ``ENABLE`` = 0, so a fabric reset disables tracking. A write in the
+       first cycle after the reset is overwritten by the read-back.
+     - critical
+     - The core takes configuration only while a synchronised
+       register-file-valid is high. The register file raises it after
+       reading the live configuration back from the core, and AHB
+       transfers wait until then.
+     - ``+test=h_reset`` (``hresetn`` alone in mid-traffic, and an AHB write
+       in the first cycle after it)
+   * - 8
+     - ``GROUP_THRESHOLD`` of 255 or 0 with a larger ``ROW_THRESHOLD``
+       passes the only check, so no group ever splits and no request is
+       ever sent. ``WINDOW_CYCLES`` below the clear time keeps the throttle
+       high for ever.
+     - critical
+     - ERROR and no change for ``GROUP_THRESHOLD`` outside 1 to 254,
+       ``ROW_THRESHOLD`` not above it, or ``WINDOW_CYCLES`` below 1,024.
+     - ``+test=registers`` (values 0, 1, 254, 255, 1,023 and 1,024)
+   * - 9
+     - A counter read during ``mc_rst_n`` either waits for an acknowledge
+       that never comes, with ``hreadyout`` low for the whole reset, or
+       completes at once with data never captured, depending on the
+       toggles' old values.
+     - major
+     - The register slave reads a synchronised core-ready. Counter reads
+       while it is low end at once with ERROR, and the snapshot handshake
+       restarts with equal toggles.
+     - ``+test=mc_reset`` (``mc_rst_n`` alone, counter reads during it and
+       in the first cycle after it)
+   * - 10
+     - An ERROR response decided from ``hwdata`` needs 1,000 ps of input
+       delay, about 100 ps of compare and 1,000 ps of output delay in one
+       2,000 ps ``hclk`` cycle.
+     - major
+     - Checked writes take one wait state and compare registered data, then
+       give OKAY or the two-cycle ERROR.
+     - AHB port budgets in sign-off timing, ``+test=registers``
+   * - 11
+     - The sc1 RCC channel, 17.5 um wide, could not hold 512 read flops and
+       the hold buffers of 528 macro inputs. About 8,000 macro hold buffers
+       were in neither the area nor the cell estimate.
+     - major
+     - The GCT pairs moved 12 um west and the RCC channels widened to
+       29.5 um. The read registers sit at the channel mouths. Placed growth,
+       hold buffers included, is estimated before ``MISS_ENTRIES`` is set.
+     - first placement run (congestion map and cell count)
+   * - 12
+     - With the table in this channel's own DRAM, a throttle raised for lack
+       of miss entries also blocks the activates that the table reads need,
+       and the channel deadlocks.
+     - major
+     - The table lies in another channel's DRAM. The integration notes
+       require it. The block cannot check this, so no run covers it.
+     - integration notes, table placement
+   * - 13
+     - A window start raises both throttles for about 270 cycles. That is
+       0.001% of a 32 ms window, and 26% only at the smallest legal window
+       of 1,024 cycles.
+     - minor
+     - None. The cost is negligible at real window lengths, and throughput
+       is measured away from window starts.
+     - ``+test=workload``
+   * - 14
+     - A row whose fill is in flight gains its pending activates before it
+       is compared with ``ROW_THRESHOLD``, so it can pass the threshold by
+       about three or four activates at tRC spacing.
+     - minor
+     - None in the design. The specification states the margin, and the
+       threshold guidance for software subtracts it.
+     - ``+test=hammer_fill``

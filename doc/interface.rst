@@ -1,0 +1,798 @@
+act_tracker interface
+=====================
+
+``act_tracker`` counts the row activates of one DDR5 channel and asks each of
+the channel's two subchannel schedulers for a targeted refresh before a row
+is activated often enough to disturb its neighbours. It sees every activate
+of both subchannels, returns a throttle to each scheduler, sends refresh
+requests, keeps its per-row counts in a table in DRAM through a table port,
+and is configured through an AHB-Lite slave. This document gives everything
+that can be seen at those ports and registers. The internal design is in the
+specification.
+
+Everything except the register slave runs on ``mc_clk`` (800 MHz, 1.25 ns).
+The register slave runs on ``hclk`` (500 MHz, 2.0 ns). The two clocks are
+asynchronous. Cycle numbers in this document count ``mc_clk`` cycles unless
+``hclk`` is named. A signal "in cycle c" is its value between the rising
+edges that start and end cycle c, and an input is sampled at the edge that
+ends the cycle.
+
+Ports
+-----
+
+N stands for the subchannel, 0 or 1. Every port is a scalar or a packed
+vector, and bit 0 is the least significant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 7 10 53
+
+   * - Port
+     - Dir.
+     - Width
+     - Clock
+     - Meaning
+   * - ``mc_clk``
+     - in
+     - 1
+     -
+     - Tracker clock
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Register slave clock
+   * - ``mc_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``mc_clk`` domain, active low
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - Reset of the register slave, active low
+   * - ``actN_valid``
+     - in
+     - 1
+     - mc_clk
+     - An activate is issued to subchannel N in this cycle
+   * - ``actN_bank``
+     - in
+     - 6
+     - mc_clk
+     - Rank and bank of the activate
+   * - ``actN_row``
+     - in
+     - 16
+     - mc_clk
+     - Row of the activate
+   * - ``throttleN``
+     - out
+     - 1
+     - mc_clk
+     - Subchannel N must stop issuing activates
+   * - ``trrN_valid``
+     - out
+     - 1
+     - mc_clk
+     - A refresh request is offered
+   * - ``trrN_ready``
+     - in
+     - 1
+     - mc_clk
+     - The scheduler takes the request
+   * - ``trrN_bank``
+     - out
+     - 6
+     - mc_clk
+     - Bank of the aggressor row
+   * - ``trrN_row``
+     - out
+     - 16
+     - mc_clk
+     - Aggressor row
+   * - ``trrN_victim``
+     - out
+     - 64
+     - mc_clk
+     - Four victim rows
+   * - ``trrN_victim_valid``
+     - out
+     - 4
+     - mc_clk
+     - One bit per victim row that exists
+   * - ``tbl_rd_valid``
+     - out
+     - 1
+     - mc_clk
+     - A table read is offered
+   * - ``tbl_rd_ready``
+     - in
+     - 1
+     - mc_clk
+     - The table side takes the read
+   * - ``tbl_rd_addr``
+     - out
+     - 37
+     - mc_clk
+     - Address of a 64-bit table word
+   * - ``tbl_rd_tag``
+     - out
+     - 6
+     - mc_clk
+     - Tag returned with the response
+   * - ``tbl_rsp_valid``
+     - in
+     - 1
+     - mc_clk
+     - A read response is offered
+   * - ``tbl_rsp_ready``
+     - out
+     - 1
+     - mc_clk
+     - The tracker takes the response
+   * - ``tbl_rsp_data``
+     - in
+     - 64
+     - mc_clk
+     - The table word that was read
+   * - ``tbl_rsp_tag``
+     - in
+     - 6
+     - mc_clk
+     - Tag of the read that this response answers
+   * - ``tbl_wr_valid``
+     - out
+     - 1
+     - mc_clk
+     - A table write is offered
+   * - ``tbl_wr_ready``
+     - in
+     - 1
+     - mc_clk
+     - The table side takes the write
+   * - ``tbl_wr_addr``
+     - out
+     - 37
+     - mc_clk
+     - Address of a 64-bit table word
+   * - ``tbl_wr_data``
+     - out
+     - 64
+     - mc_clk
+     - Write data
+   * - ``tbl_wr_strb``
+     - out
+     - 8
+     - mc_clk
+     - Byte strobes of the write
+   * - ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hready``, ``hwdata[31:0]``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``
+     - in
+     -
+     - hclk
+     - Ignored
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - Read data
+   * - ``hreadyout``
+     - out
+     - 1
+     - hclk
+     - Transfer done
+   * - ``hresp``
+     - out
+     - 1
+     - hclk
+     - ERROR response (1) or OKAY (0)
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - Scan chain inputs, bit k feeds chain k
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - Scan chain outputs, bit k ends chain k
+
+Every output comes straight from a flop. Every input goes to a register
+before any deep logic. In functional mode ``scan_en`` and ``test_mode`` must
+be 0. The scan chains are described under `Test ports`_.
+
+Activates
+---------
+
+The scheduler of subchannel N presents an activate by driving
+``actN_valid`` high for one cycle with ``actN_bank`` and ``actN_row``. Bank
+and row are don't-care while ``actN_valid`` is low. A subchannel issues at
+most one activate every two cycles, and it stops issuing when it sees its
+throttle.
+
+An activate sampled at the end of cycle c is a protocol error when either
+holds:
+
+* ``throttleN`` was high in both cycles c-1 and c-2,
+* ``actN_valid`` was also high in cycle c-1, whether or not that earlier
+  activate was itself an error.
+
+The rule lets the scheduler react to the throttle one cycle late. If
+``throttleN`` rises at the start of cycle t, activates in cycles t and t+1
+are legal and an activate in cycle t+2 is an error. After ``throttleN``
+falls at the start of cycle t, the first legal activate is in cycle t+1.
+
+A protocol error is dropped. It changes no table count and queues no
+request. It adds one to the subchannel's protocol-error counter and sets
+``STATUS.PROTOCOL_ERROR``. Every other activate sampled while tracking is
+enabled is tracked. While tracking is disabled (``CTRL.ENABLE`` = 0, or
+before the core has fetched its configuration after reset) every activate
+is ignored. It is not tracked, not counted and never a protocol error.
+
+Throttle
+--------
+
+``throttleN`` is high in these cases:
+
+* from the first ``mc_clk`` rising edge at which ``mc_rst_n`` is low,
+  through the reset and through the configuration fetch that follows it,
+* during each window-start sequence, on both subchannels,
+* while tracking is enabled and the free miss entries, the free mitigation
+  queue entries or the free write-queue entries of subchannel N are at or
+  below the reserve R.
+
+While tracking is disabled the throttle is low except during reset, the
+configuration fetch and a window-start sequence that is still running.
+
+R is the number of activates that can still need one of those resources
+after the throttle flop rises. It is the same for the three resources and
+for both subchannels, and its value and derivation are in the
+specification's throttle section. At the ports a bench checks that no
+tracked activate is lost. Every tracked activate is counted, and every
+request that the counting rules call for is sent, whatever ``trrN_ready``
+and ``tbl_wr_ready`` do. A fill never takes one of the last R entries of
+the mitigation queue or of the write queue.
+
+Counting
+--------
+
+Rows are counted in two levels. A group is 512 rows of one bank, selected by
+``{bank, row[15:9]}``. Each subchannel keeps an 8-bit count per group and a
+cache of 10-bit counts for rows of split groups, backed by the table in
+DRAM. All counts restart at each window start. G is the applied
+``GROUP_THRESHOLD`` and T the applied ``ROW_THRESHOLD``.
+
+A tracked activate is handled as follows.
+
+#. Group count c, not split (c < 255). The new count is min(c+1, 254). If
+   it is at least G the group becomes split (code 255) and this activate
+   places its row in the row cache at count G without a table read (a fresh
+   split). Otherwise the group count becomes the new count.
+#. Split group, row in the cache (a hit). The new count is
+   min(r+1, 1023). If it is at least T a refresh request is queued and the
+   count becomes 0. Otherwise the count becomes the new count.
+#. Split group, row not in the cache (a miss). The activate takes a miss
+   entry, or joins the entry that its row already has, and adds one to that
+   entry's pending count. The entry reads the row's table entry.
+
+When the read returns, the fill computes a base. The base is G when the
+entry's window field differs from the current window number mod 64, and
+max(stored count, G) when it is equal. The fill's count is
+min(1023, base + pending). If that is at least T the fill queues a refresh
+request and writes count 0 into the cache. Otherwise it writes its count.
+A fill queues a request, or moves a dirty victim to the write queue, only
+while more than R entries of that queue are free. Otherwise it waits,
+holding its count, and activates to its row keep joining its pending count
+while it waits.
+
+Every activate to a row that arrives while the row's fill is outstanding is
+counted in that fill. An activate that arrives after the fill has been
+written sees the filled count. So a request for a row can come after more
+than T activates, by the activates that arrived during the fill. The
+specification gives this margin.
+
+A row of a group that has split before its first fill in the window starts
+at G. A row whose count was reset by a request and later evicted also reads
+back as G. Counts can therefore only be too high, never too low.
+
+When a cache way is evicted and is dirty, the tracker writes
+``{window number mod 64, count}`` to the row's table entry. The window
+number is the one current when the eviction happens.
+
+Refresh requests
+----------------
+
+Each subchannel queues its requests in an 8-entry queue and offers them at
+``trrN`` in the order they were queued. ``trrN_valid`` stays high with a
+stable payload until ``trrN_ready`` is high at a rising edge. A request is
+taken at every rising edge at which both are high. A row can have more than
+one request in the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Content
+   * - ``trrN_bank``
+     - Bank of the aggressor row
+   * - ``trrN_row``
+     - Aggressor row
+   * - ``trrN_victim[15:0]``
+     - row - 2
+   * - ``trrN_victim[31:16]``
+     - row - 1
+   * - ``trrN_victim[47:32]``
+     - row + 1
+   * - ``trrN_victim[63:48]``
+     - row + 2
+   * - ``trrN_victim_valid[i]``
+     - 1 when victim i lies in 0 to 65535. Otherwise 0, and the victim
+       field is 0
+
+On an uncontended hit (empty queue, ``trrN_ready`` high) that reaches T,
+``trrN_valid`` is high at the latest in cycle c+8, where c is the cycle in
+which ``actN_valid`` was high.
+
+Table port
+----------
+
+The table port is shared by both subchannels. It arbitrates round robin
+between them, separately for reads and for writes. All three channels use
+valid and ready, and a transfer takes place at every rising edge at which
+both are high. An offered read or write keeps its payload stable until it is
+taken.
+
+Addresses, tags and lanes
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table holds one 16-bit entry per row of both subchannels. Four entries
+share a 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Encoding
+   * - ``tbl_rd_addr``, ``tbl_wr_addr``
+     - ``{TABLE_BASE[15:0], subchannel, bank[5:0], row[15:2]}``, a 64-bit
+       word address (byte address bits 39:3)
+   * - ``tbl_rd_tag``, ``tbl_rsp_tag``
+     - ``{subchannel, entry[4:0]}``, entry below ``MISS_ENTRIES`` (16)
+   * - lane
+     - ``row[1:0]``, the entry lies in data bits 16*lane+15 to 16*lane
+   * - entry
+     - bits 15:10 window number mod 64, bits 9:0 count
+   * - ``tbl_wr_data``
+     - the entry in its lane, every other bit 0
+   * - ``tbl_wr_strb``
+     - the two bytes of the lane set (lane 0 gives ``8'b0000_0011``, lane 3
+       gives ``8'b1100_0000``)
+
+Each address is formed with the ``TABLE_BASE`` applied at the time
+the table port loads the transfer into its output register.
+
+Reads and responses
+^^^^^^^^^^^^^^^^^^^
+
+A read asks for one word. A tag is not reused until the response to its
+read has been taken, so each subchannel has at most ``MISS_ENTRIES`` reads
+outstanding. ``tbl_rsp_ready`` is high whenever the ``mc_clk`` domain is out
+of reset, and the tracker takes every response. Responses may return in any
+order and after any latency. The tag selects the subchannel and the miss
+entry, and the fill uses only the row's lane of ``tbl_rsp_data``. The table
+side must answer every read exactly once and must never send a response
+whose tag has no read outstanding.
+
+Writes
+^^^^^^
+
+A write carries one entry and has no response. The writes of each
+subchannel leave in the order in which their evictions happened.
+
+Ordering contract
+^^^^^^^^^^^^^^^^^
+
+The integrator guarantees:
+
+* reads and writes to one address complete in the order in which the port
+  took them, so a read taken after a write to its address returns the
+  written bytes,
+* the bytes that a write's strobes do not select are left unchanged,
+* every read is answered, after any latency,
+* the table lies in the DRAM of another channel.
+
+The tracker guarantees in turn that it offers a read for a row only when no
+write to that row's entry waits anywhere inside it (in either write queue or
+in the table port's output register). Together these make a fill always see
+the row's last written entry.
+
+Throughput
+----------
+
+Each subchannel takes one activate every two cycles without throttling
+when all of these hold, away from window starts:
+
+* at most one in eight activates to split groups misses, with the misses
+  spread evenly,
+* the table read latency is at most 120 cycles,
+* at most 8/9 of the activates of a subchannel fall on one of its two cache
+  macros, where the macro of a row is ``row[0] XOR row[1]``,
+* ``trrN_ready``, ``tbl_rd_ready`` and ``tbl_wr_ready`` are held high.
+
+In that workload each subchannel offers at most one table read and one
+table write every 16 cycles. The specification derives these figures for
+``MISS_ENTRIES`` = 16.
+
+Window and configuration
+------------------------
+
+The window timer counts ``mc_clk`` cycles while tracking is enabled. A
+window start begins when the timer reaches ``WINDOW_CYCLES`` and when
+``ENABLE`` rises, which includes the configuration fetch after
+``mc_rst_n`` with ``ENABLE`` = 1. The timer restarts when a window start
+begins, so while ``ENABLE`` stays 1 window starts begin exactly
+``WINDOW_CYCLES`` cycles apart.
+
+A window start raises both throttles, waits until both subchannels have
+drained their pipelines, clears every group count and empties the row
+caches, retires every outstanding miss entry, clears the event counters,
+applies the pending configuration, adds one to the window number and
+releases the throttles. Queued refresh requests and queued table writes
+survive it. The throttles stay high for at most 300 cycles when no full
+queue holds them. The window number is 6 bits, 0 after ``mc_rst_n``, so the
+first window start after a reset makes it 1.
+
+A miss entry retired at a window start matches no row, takes no pending
+count and issues no read. If its read is outstanding, its response is taken
+and dropped. Writes queued before the window start leave ahead of every
+write of the new window and carry the old window number.
+
+``ENABLE`` takes effect when the ``mc_clk`` side sees it, at most 8 cycles
+after the write completes. When it falls, tracking stops at once. Activates
+already taken complete, and so do their fills, requests and writes.
+Writing the value that ``ENABLE`` already has changes nothing.
+``GROUP_THRESHOLD``, ``ROW_THRESHOLD``, ``TABLE_BASE`` and
+``WINDOW_CYCLES`` take effect at the next window start, with the last value
+written before it.
+
+Registers
+---------
+
+The register slave is AHB-Lite, 32 bits wide, on ``hclk``. It takes word
+accesses only. ``haddr[31:8]`` is ignored and the offset is ``haddr[7:0]``.
+Writes to CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE are configuration
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Offset
+     - Register
+     - Access
+     - Fields (reset value)
+   * - 0x00
+     - CTRL
+     - RW
+     - [0] ENABLE (0)
+   * - 0x04
+     - STATUS
+     - RO, W1C
+     - [0] CLEARING, [13:8] WINDOW, [16] PROTOCOL_ERROR (0)
+   * - 0x08
+     - THRESHOLDS
+     - RW
+     - [7:0] GROUP_THRESHOLD (64), [25:16] ROW_THRESHOLD (256)
+   * - 0x0C
+     - WINDOW_CYCLES
+     - RW
+     - [31:0] window length in ``mc_clk`` cycles (25,600,000)
+   * - 0x10
+     - TABLE_BASE
+     - RW
+     - [15:0] table byte address bits 39:24 (0)
+   * - 0x40 + 4k
+     - subchannel 0 counter k
+     - RO
+     - [31:0] counter k of subchannel 0, k = 0 to 7 (0)
+   * - 0x60 + 4k
+     - subchannel 1 counter k
+     - RO
+     - [31:0] counter k of subchannel 1 (0)
+
+Bits not listed read 0 and ignore writes. Offsets not listed are
+unmapped.
+
+STATUS.CLEARING reads 1 while the ``mc_clk`` domain is in reset, fetching
+its configuration or in a window-start sequence. STATUS.WINDOW is the
+current window number. STATUS.PROTOCOL_ERROR is set by every protocol error
+of either subchannel and stays set until a STATUS write with bit 16 = 1
+clears it. A STATUS read that begins 8 ``hclk`` cycles or more after the
+edge that sampled an erroneous activate reads it as 1. A write to STATUS
+changes nothing else.
+
+Transfers and responses
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at
+a rising ``hclk`` edge. IDLE and BUSY transfers, and cycles without
+``hsel``, get a zero-wait OKAY. The ERROR response takes two cycles with
+``hresp`` high, the first with ``hreadyout`` low and the second with
+``hreadyout`` high. ``hrdata`` is valid in the last cycle of an OKAY read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 20 12 26
+
+   * - Transfer
+     - Wait states
+     - Response
+     - Effect
+   * - ``hsize`` not ``3'b010``, ``haddr[1:0]`` not 0, unmapped offset, or
+       a write to a counter
+     - 0
+     - ERROR
+     - none
+   * - Read of CTRL, THRESHOLDS, WINDOW_CYCLES, TABLE_BASE
+     - 0
+     - OKAY
+     - returns the last value written
+   * - Write to CTRL or TABLE_BASE
+     - 0, or the wait for an earlier write
+     - OKAY
+     - register written
+   * - Legal write to THRESHOLDS or WINDOW_CYCLES
+     - 1, plus the wait for an earlier write
+     - OKAY
+     - register written
+   * - THRESHOLDS write with GROUP_THRESHOLD outside 1 to 254 or
+       ROW_THRESHOLD not above GROUP_THRESHOLD, or WINDOW_CYCLES write
+       below 1,024
+     - 1, and possibly the wait for an earlier write
+     - ERROR
+     - none
+   * - Write to STATUS
+     - 0
+     - OKAY
+     - bit 16 = 1 clears PROTOCOL_ERROR
+   * - Read of STATUS or a counter, core ready
+     - 1 to 12
+     - OKAY
+     - snapshot
+   * - Read of STATUS, core not ready
+     - 0
+     - OKAY
+     - reads CLEARING = 1, every other bit 0
+   * - Read of a counter, core not ready
+     - 0
+     - ERROR
+     - none
+   * - Any transfer while the register file waits for its read-back after
+       ``hresetn``
+     - until the read-back ends
+     - as above
+     - as above
+
+The core is ready when the ``mc_clk`` domain is out of reset, has fetched
+its configuration and is not in a window-start sequence. The register slave
+sees this through a synchroniser, so a read near such a change can go
+either way.
+
+A configuration write is passed to the ``mc_clk`` side with a handshake. A
+configuration write that arrives before the previous one has been taken is
+held with wait states until it has been. While the ``mc_clk`` domain runs,
+the wait is at most 12 ``hclk`` cycles. While it is in reset or fetching its
+configuration, the earlier write is taken with the fetch, and the wait lasts
+until the fetch has ended. Writes that are not configuration writes and
+reads never wait for this.
+
+A snapshot read returns the value that the register had at one ``mc_clk``
+edge between the start of the read's address phase and the end of its data
+phase.
+
+Counters
+^^^^^^^^
+
+Each subchannel has eight 32-bit counters that saturate at 0xFFFF_FFFF.
+They clear at ``mc_rst_n`` and in every window-start sequence. They go on
+counting while tracking is disabled, when only write-backs, requests and
+throttle cycles can still occur.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 74
+
+   * - k
+     - Counter
+     - Adds one for each
+   * - 0
+     - activates
+     - tracked activate
+   * - 1
+     - splits
+     - fresh split
+   * - 2
+     - hits
+     - tracked activate to a split group that found its row in the cache,
+       including through forwarding
+   * - 3
+     - misses
+     - tracked activate to a split group that took or joined a miss entry
+   * - 4
+     - write-backs
+     - table write of this subchannel taken at ``tbl_wr``
+   * - 5
+     - refresh requests
+     - request taken at ``trrN``
+   * - 6
+     - throttle cycles
+     - ``mc_clk`` cycle with ``throttleN`` high
+   * - 7
+     - protocol errors
+     - protocol error
+
+Counter 0 equals the group-only activates plus counters 1, 2 and 3. The
+clear falls inside the window-start sequence, so after a window start
+counter 6 already holds the cycles of the sequence that follow the clear, at
+most 8. After ``mc_rst_n`` it also holds the cycles of the configuration
+fetch. A protocol error made during a window-start sequence is counted only
+if it comes after the clear, and it always sets STATUS.PROTOCOL_ERROR.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a
+synchroniser in their own domain. Each must stay low for at least four
+cycles of its own clock with the clock running. The logic behind a port in
+reset takes no transfer. With ``test_mode`` = 1 the synchronisers are
+bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Outcome at the ports
+   * - ``mc_rst_n`` low
+     - From the first ``mc_clk`` edge with ``mc_rst_n`` low, both throttles
+       are high and ``trrN_valid``, ``tbl_rd_valid``, ``tbl_wr_valid`` and
+       ``tbl_rsp_ready`` are low. Activates and responses are ignored. Every
+       count, queued request, queued write and miss entry is lost and the
+       counters read 0 afterwards. A transfer completed at that first edge
+       counts as done for the far side and is lost for the tracker. The
+       register slave keeps working. Configuration writes complete and are
+       kept in the register file, with the waits given above.
+   * - ``mc_rst_n`` released
+     - The ``mc_clk`` domain leaves reset within four ``mc_clk`` edges, and
+       ``tbl_rsp_ready`` rises then. The core fetches the configuration from
+       the register file within 32 cycles, with the throttles high and
+       activates ignored. If ``ENABLE`` = 1 a window start follows and
+       tracking begins when it ends. If ``ENABLE`` = 0 the throttles fall.
+   * - ``hresetn`` low
+     - From the first ``hclk`` edge with ``hresetn`` low, ``hreadyout`` is
+       high, ``hresp`` is 0 and no transfer is taken. Tracking goes on
+       unchanged with the configuration the core holds.
+   * - ``hresetn`` released
+     - The register file reads the core's configuration back, the last one
+       the core has taken, and then accepts transfers. Until then every
+       transfer is held with wait states, at most 16 ``hclk`` cycles after
+       ``hresetn`` rises while the ``mc_clk`` domain runs.
+       STATUS.PROTOCOL_ERROR is 0 afterwards. A fabric reset alone never changes
+       tracking.
+   * - Both low, ``mc_rst_n`` released first
+     - The core waits for the register file. When ``hresetn`` is released
+       the core answers the read-back with no configuration, the register
+       file keeps its reset values and the core fetches them. Tracking stays
+       disabled.
+   * - Both low, ``hresetn`` released first
+     - The register file waits for the read-back, with every transfer held
+       by wait states, until the ``mc_clk`` domain leaves reset and answers
+       with no configuration. It then keeps its reset values and the core
+       fetches them.
+   * - ``hresetn`` during the fetch after ``mc_rst_n``
+     - The core has no configuration yet. It answers the read-back with
+       none and then fetches the register file's reset values.
+   * - First cycle after ``mc_rst_n`` ends
+     - An activate is ignored. The throttles are high. ``tbl_rsp_ready`` is
+       high, and the table side has no read outstanding because it is
+       reset with ``mc_rst_n``.
+   * - First cycle after ``hresetn`` ends
+     - A transfer is held with wait states until the read-back ends, then
+       completes normally. A configuration write made then is applied after
+       the read-back and is not overwritten by it.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Activates of one subchannel to one group-count word, at any legal
+       spacing
+     - Each sees the results of every older one. The outcome equals one at
+       a time in arrival order.
+   * - Activates of one subchannel to one cache set
+     - As above, including way choice and replacement order.
+   * - Activate to a row that has a miss entry
+     - It joins the entry and is counted as a miss. Its count lands in the
+       fill.
+   * - Activate to a row whose fill is being written
+     - It is counted once, either in the fill's pending count or as a hit on
+       the filled way.
+   * - Activate after the one that splits its group
+     - It sees the group as split. To the same row it hits the new way.
+   * - Activates of the two subchannels
+     - Independent, even with equal bank and row. Their table addresses
+       differ in the subchannel bit.
+   * - Hit at T and a fill at T with exactly R queue entries free
+     - The hit takes a queue entry. The fill waits.
+   * - Table read for a row while a write to that row's entry is queued
+     - The read is offered only after the write has been taken at
+       ``tbl_wr``.
+   * - Table read while a write to another lane of the same word is queued
+     - Order free. Strobes keep the lanes apart and the fill uses its own
+       lane only.
+   * - Reads or writes of the two subchannels at the table port
+     - Round robin. Their addresses never meet, so the order is free.
+   * - Window start with fills outstanding
+     - Their entries retire and their responses are dropped. A new miss to
+       the same row takes a new entry and issues a new read, so two reads of
+       one word can be outstanding with different tags.
+   * - Window start with writes or requests queued
+     - They survive and leave in order. Queued writes keep the old window
+       number.
+   * - ``ENABLE`` falls during a window-start sequence
+     - The sequence completes. Tracking stays disabled after it.
+   * - Configuration writes back to back
+     - The second waits until the first is taken. The core sees every value
+       in order, so ``ENABLE`` written 1 then 0 starts a window, and the
+       last threshold, base and window values written before a window start
+       apply at it.
+   * - Counter read after a configuration write, or while the counter
+       changes
+     - Order free. The read returns the counter at one edge as defined
+       above.
+   * - Counter read at a window start
+     - ERROR if the register slave already sees the core not ready,
+       otherwise the counter before or after the clear.
+   * - STATUS write clearing PROTOCOL_ERROR as a new error arrives
+     - The bit stays set. An error sampled less than 8 ``hclk`` cycles
+       before the clear may set the bit again after it.
+   * - Write to a register and a read of it in the next transfer
+     - The read returns the written value, or the old one if the write
+       ended with ERROR.
+
+Test ports
+----------
+
+The design has two modes. In functional mode ``scan_en`` = 0 and
+``test_mode`` = 0. In shift mode ``scan_en`` = 1 and ``test_mode`` = 1, and
+both clocks run at 100 MHz (10 ns). Scan is mux-D in 16 chains. Chains 0 to
+14 hold ``mc_clk`` flops and are balanced. Chain 15 holds the ``hclk``
+flops. The synchronisers' first stages are in no chain. ``scan_in[k]``
+feeds chain k and ``scan_out[k]`` ends it. The scan ports are timed against
+the clock of their chain, with 3,000 ps of input and output delay in shift
+mode and 500 ps in functional mode. Until the chains are stitched,
+``scan_out`` is tied low.

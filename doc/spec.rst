@@ -1,0 +1,870 @@
+act_tracker specification
+=========================
+
+.. |rcc_write| replace:: 6
+.. |throttle_lag| replace:: 1
+.. |reserve| replace:: 5
+
+``act_tracker`` counts the row activates of one DDR5 channel and asks the
+two subchannel schedulers for a targeted refresh of a row's neighbours
+before the row can reach its flip threshold. It is one flat block in ASAP7
+at 800 MHz with two identical subchannel slices, one table port shared by
+both, and an AHB-Lite register slave. Its ports and registers are specified
+in the interface document. This document gives the design behind them and
+derives its sizes and margins.
+
+Counting is in two levels. Every activate increments the count of its
+512-row group in the group-count table (GCT). When a group's count reaches
+``GROUP_THRESHOLD`` the group is marked split, and from then on its rows are
+counted one by one in the row-count cache (RCC). The RCC holds 1,024 rows per
+subchannel and is backed by the row-count table (RCT) in DRAM, which has an
+entry for every row. All counts restart at each window start, by default
+every 32 ms. A row that reaches ``ROW_THRESHOLD`` gets a refresh request for
+the two rows on each side and its count returns to 0.
+
+The group level keeps the SRAM small, because most groups never see enough
+activates to need per-row counts. The threat model, with flip thresholds in
+the hundreds of activates and victims up to two rows from the aggressor, is
+taken from the references at the end.
+
+Sizes and encodings
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Bank
+     - 6 bits (rank and bank), 64 banks per subchannel
+   * - Row
+     - 16 bits
+   * - Group
+     - g = ``{bank, row[15:9]}``, 13 bits, 8,192 groups per subchannel
+   * - GCT entry
+     - 8 bits, saturating at 254, code 255 marks a split group
+   * - GCT word
+     - 16 entries of one bank, 128 bits. Lane ``row[12:9]``, macro
+       ``row[13]``, word ``{bank, row[15:14]}``
+   * - RCC set
+     - 8 ways of 32 bits, 256 bits. Set s = ``row[6:0]``, macro
+       ``s[0] XOR s[1]``, word ``s[6:1]``
+   * - RCC way
+     - valid, dirty, tag ``{bank, row[15:7]}`` (15 bits), count (10 bits),
+       LRU rank (3 bits), 2 spare bits written as 0
+   * - Row count
+     - 10 bits, saturating at 1023
+   * - RCT entry
+     - 16 bits, window number mod 64 in bits 15:10 and count in bits 9:0.
+       Four entries per 64-bit word, lane ``row[1:0]``
+   * - RCT
+     - 2 subchannels x 64 banks x 65,536 rows x 2 bytes = 16 MiB, aligned to
+       16 MiB, in another channel's DRAM
+   * - Miss entries
+     - ``MISS_ENTRIES`` per subchannel, 16 (legal 8 to 32)
+   * - Mitigation queue
+     - 8 entries per subchannel
+   * - Write queue
+     - 8 entries per subchannel
+   * - Window number
+     - 6 bits, 0 after reset
+
+Each subchannel has two GCT macros (fakeram_256x128) and two RCC macros
+(fakeram7_64x256). The macro bit interleaves each table, so the activate and
+the fill or sweep of one slot can use the two macros at once. Because adding
+2 to a row always flips ``s[1]`` and leaves ``s[0]``, rows two apart always
+fall in different RCC macros. Double-sided and many-sided patterns therefore
+spread over both macros.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 8 54
+
+   * - Unit
+     - Module
+     - Copies
+     - Work
+   * - Activate intake
+     - ``act_intake``
+     - 2
+     - port register, protocol check, slot alignment, group, word, lane and
+       set decode
+   * - Group-count pipeline
+     - ``group_pipe``
+     - 2
+     - GCT read, increment, group-threshold compare, split marking, write,
+       forwarding, clearing sweep
+   * - Row-count cache
+     - ``row_cache``
+     - 2
+     - RCC read, eight tag compares, count increment, row-threshold compare,
+       LRU update, victim choice, forwarding, invalidation sweep
+   * - Allocation and fill
+     - ``miss_unit``
+     - 2
+     - miss entries, pending counts, RCT reads and fills, fresh-split
+       allocation, write queue
+   * - Mitigation queue
+     - ``mitig_queue``
+     - 2
+     - refresh requests, victim rows, throttle
+   * - Table port
+     - ``table_port``
+     - 1
+     - round robin between subchannels for reads and for writes, response
+       routing by tag
+   * - Window control
+     - ``window_ctrl``
+     - 1
+     - window timer, enable, drain and clear sequence, configuration apply
+   * - Event counters
+     - ``event_counters``
+     - 1
+     - eight counters per subchannel
+   * - Register slave
+     - ``ahb_regs``
+     - 1
+     - AHB-Lite slave and register file, on ``hclk``
+   * - Crossings
+     - ``cfg_cdc``
+     - 1
+     - configuration from ``hclk`` to ``mc_clk``, snapshots back
+   * - Wrappers
+     - ``sram_group``, ``sram_row``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     -
+     - the two macros, the ICG cell, the two-flop synchroniser and the reset
+       synchroniser
+
+The per-subchannel units sit in a ``subchannel`` module, instantiated as
+``u_sc0`` and ``u_sc1``. Within a slice the GCT macros are
+``u_group/u_gct0`` and ``u_gct1`` and the RCC macros ``u_cache/u_rcc0`` and
+``u_rcc1``, each wrapping the macro as ``u_ram``. Index 0 is the macro
+selected by 0.
+
+Pipeline
+--------
+
+Each slice issues in two-cycle slots. Every macro reads only in odd cycles
+and writes only in even cycles of the slot count, so each macro can take
+one read and one write in every slot. An activate uses the read and write of
+one GCT macro and the read and write of one RCC macro. A fill, a sweep word
+or an invalidation uses a macro that the slot's activate does not use. An
+activate that arrives off its slot is held for one cycle in the intake.
+Since a subchannel sees at most one activate every two cycles, the intake
+never holds more than one.
+
+The GCT and the RCC are read in the same cycle from the intake register, so
+the RCC result is ready when the group result shows a split group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - activate at the port, registered at the end of the cycle
+   * - 1
+     - slot alignment (0 or 1 cycle), decode, macro addresses, macro reads
+   * - 2
+     - macro read data (218 ps after the edge) registered
+   * - 3
+     - GCT lane select, forwarding, increment and compare. RCC tag compares,
+       forwarding, hit way, miss detection
+   * - 4
+     - GCT write. Row-count increment and row-threshold compare. Miss entry
+       allocated
+   * - 5
+     - mitigation queue write
+   * - 6
+     - request register at the port (``trrN_valid``)
+
+The RCC is written in cycle 4 or cycle 6, whichever meets timing. The
+design as built writes it in cycle |rcc_write|. Cycles count from the
+activate's port cycle and move one later when the intake holds it.
+
+Forwarding
+^^^^^^^^^^
+
+The macros write whole words, so every table update is a read-modify-write
+of a full word. A write lands after a younger activate has read the same
+word, so each table has a forwarding path from every write in flight to
+every younger read of the same word. Counting slots, an activate two cycles
+younger reads in the older one's cycle 3 and one four cycles younger in its
+cycle 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Write
+     - Paths
+     - Reads that miss it in the macro
+   * - GCT in cycle 4
+     - 1
+     - the activate one slot younger
+   * - RCC in cycle 4
+     - 1
+     - the activate one slot younger
+   * - RCC in cycle 6
+     - 2
+     - the activates one and two slots younger
+   * - Fill write
+     - 1 or 2
+     - every activate to the set whose read falls between the fill's read
+       and its write, by the same rule
+
+A fill also merges the writes of activates to its set that land between its
+own read and its write, because its write replaces the whole set. Forwarding
+compares the macro and word, and the forwarded word replaces the read data
+before the lane select or tag compare.
+
+Fresh splits and the window field
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The activate that brings a group's count to ``GROUP_THRESHOLD`` writes code
+255 and places its row in the RCC in its own slot at count
+``GROUP_THRESHOLD``, with no table read. Younger activates to the group see
+code 255 through the GCT forwarding path, and a younger activate to the same
+row finds the new way through the RCC forwarding path.
+
+The group's other rows need no table initialisation, because every RCT
+entry carries the window number of its write. A row whose entry carries
+another window number has had at most ``GROUP_THRESHOLD`` activates in this
+window, all before the split, so a fill takes ``GROUP_THRESHOLD`` for it. A
+fill whose entry carries this window's number takes the larger of the stored
+count and ``GROUP_THRESHOLD``. An entry left from exactly 64 windows earlier,
+or from before a reset of the core, can then only over-count, so the window
+field is never scrubbed. Initialising a group's 512 entries at the split
+would cost 128 table writes and stall the port at low thresholds.
+
+Miss handling
+-------------
+
+An activate to a split group whose row is not in the RCC takes a free miss
+entry in cycle 4 and starts it with a pending count of 1. A later activate
+to a row that already has an entry adds one to that entry's pending count
+and takes no entry. The entry issues the RCT read when no write to the row's
+entry waits in the tracker (see `Ordering rules`_). Its tag is
+``{subchannel, entry}``.
+
+When the response returns, the fill waits for a slot in which the row's RCC
+macro is free of the slot's activate, reads the set, and writes it with the
+count min(1023, base + pending), where base follows the window rule above.
+The pending count is added in the fill's write stage, so every activate
+that joined the entry until then is included. The fill writes into the way
+that its own RCC read chooses. That is the row's own way if it has one,
+else an invalid way, else the least recently used way. A dirty victim goes to the
+write queue. If the count is at least ``ROW_THRESHOLD`` the fill queues a
+refresh request and writes 0.
+
+A fill takes a mitigation queue entry or write-queue entry only while more
+than R entries of that queue are free, counting the entries that
+activates take in the same cycle. Otherwise it waits, holding its count.
+The activate path never waits, and R is derived below so that it always
+finds room.
+
+The entry keeps matching its row until its fill's write is visible to every
+younger lookup through forwarding, and only then is it freed. At no time do
+two ways, two entries, or a way and an entry hold one row. The RTL asserts
+this.
+
+The RCC replacement is true LRU over the eight ways. Every access gives its
+way rank 0 and adds one to the rank of each way that had a lower rank.
+
+Ordering rules
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Reason
+   * - Write-backs leave one in-order write queue per subchannel, and
+       ``table_port`` keeps each subchannel's writes in order
+     - An older count must never overwrite a newer one.
+   * - A table read for a row is issued only when no write to that row's
+       entry waits in the tracker, in the write queue or in the table
+       port's output register
+     - The port orders accepted writes before later reads to one address,
+       but it cannot order a write it has not yet seen.
+   * - The far side completes reads and writes to one address in the order
+       the port accepted them
+     - This is the integrator's part of the contract. With the rule above
+       every fill sees the last written count.
+   * - A miss entry is freed only after its response has returned and its
+       fill is visible
+     - A tag is never reused while a response can still come, and a second
+       entry for the row would read the same stale count.
+   * - At a window start every miss entry retires. It matches no row, takes
+       no pending count and issues no read, and it is freed when its
+       outstanding response returns, or at once if it has none
+     - An old count must not land in the new window, and new activates must
+       not join an old entry.
+   * - Writes of the old window still queued at a window start leave ahead
+       of every new-window write
+     - They carry the old window number and read back as
+       ``GROUP_THRESHOLD``.
+   * - Fills take queue entries only above the reserve
+     - Activates in flight never find a full queue.
+
+Throttle and reserve
+--------------------
+
+``throttleN`` comes straight from a flop. It rises when the free miss
+entries, the free mitigation-queue entries or the free write-queue entries
+of the subchannel fall to the reserve R, and during reset, the
+configuration fetch and the window-start sequence. R must cover every
+activate that can still take one of these resources after their free
+count has fallen to R. Each such activate takes at most one of each.
+
+The derivation rests on these assumptions, which the RTL must match:
+
+#. A miss entry is taken in cycle 4, a mitigation queue entry in cycle 5,
+   and a write-queue entry for a fresh split's victim in the RCC write cycle
+   W. The latest is A = max(5, W).
+#. An activate takes its resources in cycle p + A + h, where p is its port
+   cycle and h is 0 or 1 for slot alignment.
+#. The throttle flop is high L cycles after the cycle in which the free
+   count fell to R. L is 1 when the flop is set from the counts after the
+   current cycle's changes, and 2 when it is set from the registered
+   counts.
+#. The scheduler obeys the protocol-error rule of the interface, so its last
+   legal activate after the throttle rises is one cycle after the throttle's
+   first high cycle.
+#. A fill never takes one of the last R entries, as above.
+
+Let the free count fall to R at the end of cycle t. The throttle is high
+from cycle t + L, so the last legal activate is at cycle t + L + 1. An
+activate still takes a resource after cycle t if p + A + h > t, which holds
+for p >= t - A in the worst case h = 1. The activates that can still take
+a resource therefore lie in the cycles t - A to t + L + 1, which is
+A + L + 2 cycles. At one activate every two cycles these hold at most
+
+    R = floor((A + L + 1) / 2) + 1
+
+activates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - RCC write W
+     - A
+     - L
+     - R
+   * - 4
+     - 5
+     - 1
+     - 4
+   * - 6
+     - 6
+     - 1
+     - 5
+   * - 4
+     - 5
+     - 2
+     - 5
+   * - 6
+     - 6
+     - 2
+     - 5
+
+The design as built has W = |rcc_write| and L = |throttle_lag|, so
+R = |reserve|. With 16 miss entries, 8 queue entries and 8 write-queue
+entries, 16 - R entries are left for misses in flight and 8 - R requests
+or writes can wait at a busy port before the throttle rises.
+
+Window start and configuration
+------------------------------
+
+``window_ctrl`` counts ``mc_clk`` cycles while tracking is enabled. A window
+start begins when the count reaches ``WINDOW_CYCLES`` and when ``ENABLE``
+rises. The sequence is:
+
+#. raise both throttles,
+#. wait until both slices report that no activate or fill is in their
+   pipelines (miss entries may still be outstanding),
+#. sweep the GCT, writing 0 to all 256 words of the four GCT macros at once,
+   one word a cycle, and invalidate the 64 words of each RCC macro in the
+   same cycles,
+#. retire every miss entry,
+#. clear the event counters,
+#. apply the pending configuration (thresholds, ``TABLE_BASE``,
+   ``WINDOW_CYCLES``),
+#. add one to the window number,
+#. release the throttles.
+
+No activate reads a macro during the sweep, so a macro can write in every
+cycle. The clear time is the sweep plus the drain and the steps around it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Throttle rise and drain (activates in flight, at most R, through
+       7 stages)
+     - about 10
+   * - GCT sweep (RCC invalidation in parallel)
+     - 256
+   * - Retire, clear, apply, count, release
+     - about 4
+   * - Total
+     - about 270
+
+That is 270 / 25,600,000 = 0.001% of a 32 ms window, and 26% of the
+smallest legal window of 1,024 cycles. Throughput is therefore measured away
+from window starts. Pending refresh requests and queued writes survive the
+sequence. Dirty ways are not written back, because their counts belong to
+the old window.
+
+Thresholds, ``TABLE_BASE`` and ``WINDOW_CYCLES`` change only at a window
+start. A group threshold lowered in mid-window would start rows below their
+true count, and a new table base in mid-window would send fills to a table
+that misses the window's write-backs. ``ENABLE`` acts as soon as the
+``mc_clk`` side sees it. The core keeps the last configuration it has taken
+as its pending configuration and copies it to the applied configuration in
+step 6.
+
+Fill margin and threshold setting
+---------------------------------
+
+A fill adds its pending count before it compares the count with
+``ROW_THRESHOLD``. A row can therefore pass the threshold by the activates
+that arrive while its read is outstanding. With a fill time F of about 130
+cycles (120 cycles of table read latency at the port and about 10 inside the
+tracker) and activates to one row at least tRC apart (about 48 ns, 38
+cycles), the margin is
+
+    M = ceil(F / tRC) = ceil(130 / 38) = 4
+
+activates. A fill that also waits for a queue entry adds the activates of
+its wait, but the subchannel is throttled then.
+
+Counts restart at a window start that is not aligned with the DRAM's own
+refresh of the victim rows. An aggressor can place just under
+``ROW_THRESHOLD`` + M activates before a window start and as many after it,
+within one refresh interval of its victims, and get no request. Software
+must therefore set
+
+    ROW_THRESHOLD <= N_flip / 2 - M
+
+where N_flip is the flip threshold of the DRAM in activates per refresh
+window. The reset value of 256 suits a flip threshold of 520 or more. The
+integration notes repeat this for software.
+
+Resets
+------
+
+``mc_rst_n`` and ``hresetn`` are asserted asynchronously and released
+through a ``reset_sync`` in their own domain, whose output is the raw input
+when ``test_mode`` = 1. All other flops reset synchronously from the
+synchronised reset, because ASAP7 has no scan flop with an asynchronous
+reset. The outcome at the ports of each reset alone, of both in either
+order and of an access just after each is given in the interface document.
+This section gives the mechanism.
+
+A reset of ``mc_clk`` alone clears every table, queue, miss entry, counter
+and the window number, and leaves the register file running. After release
+the core waits for a synchronised register-file-valid, fetches the
+configuration, and runs a window start if ``ENABLE`` is 1. The RCT keeps its
+contents through the reset. Old entries can carry the same window number as
+the new windows, which only over-counts. The integrator resets the table
+port's far side with ``mc_rst_n``, so no response to a read from before the
+reset arrives after it.
+
+A reset of ``hclk`` alone drops register-file-valid. The core takes
+configuration only while the synchronised register-file-valid is high, so
+the reset register file, whose toggles and words have returned to reset
+values, cannot disturb it. After release the register file asks the core
+for its configuration. The core answers with its pending configuration, or
+with none if it has not fetched one. The register file loads the answer,
+raises register-file-valid and only then takes AHB transfers, so a write
+just after the reset cannot be overwritten by the read-back. The counter
+snapshot handshake restarts with equal toggles on both sides.
+
+The register slave reads a synchronised core-ready that is low while the
+core is in reset, fetching its configuration or in a window-start sequence.
+Counter and STATUS reads decide from it whether to start a snapshot, so no
+read waits for an answer that cannot come.
+
+Protocol models
+---------------
+
+The miss handling and its ordering are checked with two Murphi models before
+``miss_unit`` is written. ``make model`` runs them with rumur.
+
+The message model holds activates, miss entries, the write queue, the table
+port with a far side that completes requests in any order the contract
+allows, the throttle reserve and a
+window start. It is cut to the smallest size at which requests collide,
+with two rows in one group, two miss entries, two-deep queues and reduced
+thresholds. It
+checks that no activate is lost or counted twice, that no count is
+overwritten by an older one, that two entries never hold one row, and that
+the system cannot deadlock. A message that a state does not expect is an
+error.
+
+The pipeline model follows one slice cycle by cycle, with both macros of
+each table, their read and write cycles, the forwarding paths of the stage
+table, fills and the sweep, and no other stall or bypass. It checks that no
+macro gets two accesses in a cycle and that every read sees every older
+write.
+
+Performance
+-----------
+
+Throughput and miss entries
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each slice takes one activate every two cycles. In the workload of the
+throughput figure every activate goes to a split group and one in eight
+misses, so a miss arrives every 16 cycles. A miss entry is held for
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Allocation to read at the port
+     - about 3
+   * - Table read latency
+     - 120
+   * - Response register, wait for a free macro slot, fill read and write
+     - about 10
+   * - Total H
+     - about 133
+
+By Little's law the entries in use average H / 16 = 8.3, so with misses
+spread evenly at most 9 are in use. The throttle stays low while fewer than
+16 - R entries are in use, which leaves 16 - 5 - 9 = 2 entries for
+unevenness. With 8 entries only 3 are left for misses, and the throttle
+rises. In general the sustainable miss rate per activate is
+2 (``MISS_ENTRIES`` - R) / H, which is 0.17 at 16 entries, 0.045 at 8 and
+0.41 at 32. The throughput figure therefore holds at 16 entries or more.
+
+Cache macro balance
+^^^^^^^^^^^^^^^^^^^
+
+Each RCC macro gives one read and one write per slot. An activate always
+uses its RCC macro, and a fill can use a macro only in a slot whose activate
+uses the other one. If a fraction f of the activates falls on one macro and
+a fraction m of them misses, that macro needs f slots for activates and
+f m slots for fills in every slot, so
+
+    f + f m <= 1, or f <= 1 / (1 + m)
+
+which at m = 1/8 gives f <= 8/9. Were the macro chosen by ``row[0]``,
+double-sided traffic would put every activate on one macro (f = 1), and
+seven hits and a miss would need 17 accesses in 16 cycles. With
+``s[0] XOR s[1]`` rows two apart use different macros, and the condition
+holds for the patterns that hammer neighbours. Above 8/9 the fills wait, the entries fill and the throttle
+engages, and no count is lost.
+
+Table port load
+^^^^^^^^^^^^^^^
+
+In the same workload each slice issues one read per miss, one every 16
+cycles, and at most one write-back per fill, as each fill evicts at most one
+dirty way. The shared read channel and the shared write channel are each
+busy at most 2 / 16 = 1/8 of the cycles. Round robin gives each slice at
+least half of each channel, so no queue builds up at the port.
+
+Hit latency
+^^^^^^^^^^^
+
+On a hit that reaches ``ROW_THRESHOLD`` the request register is loaded at
+the end of cycle 5 and ``trrN_valid`` is high in cycle 6, or 7 when the
+intake holds the activate. The limit is 8 cycles. The RCC write cycle does
+not change this, because the compare is in cycle 4 either way.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``mc_clk`` 1.25 ns, ``hclk`` 2.0 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns
+
+Scan is mux-D. Every flop except the synchronisers' first stages is in one
+of 16 chains. Chains 0 to 14 hold the ``mc_clk`` flops, balanced to within
+one flop, and chain 15 holds the ``hclk`` flops. No chain crosses a clock
+domain, and since the first stages are not scanned no chain ends on one.
+``test_mode`` bypasses the reset synchronisers so that the resets are
+controllable in test. The clock gates take ``scan_en`` on the ICG cell's SE
+pin, so every gated flop is clocked during shift. The scan ports are in the
+RTL with ``scan_out`` tied low until the chains are stitched after the
+first placement.
+
+Floorplan
+---------
+
+Size
+^^^^
+
+The die is a rectangle about twice as wide as high, sized so that cells,
+taps and macros fill 52% of the core at the start. The first estimate is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - 4 fakeram_256x128, 16.72 x 84 um
+     - 5,618
+   * - 4 fakeram7_64x256, 33.25 x 46.8 um
+     - 6,224
+   * - 52,000 cells at about 0.125 um\ :sup:`2` each (estimate)
+     - 6,500
+   * - Total
+     - 18,342
+   * - Core at 52%
+     - 35,273
+
+With width 2H, 2H\ :sup:`2` = 35,273 um\ :sup:`2` gives H = 133 um and a
+core of about 266 x 133 um. The cell area of the first synthesis replaces
+the estimate, and the outline is fixed at RTL freeze. Padding, described
+below, takes two sites beside each cell with six or more pins. If 40% of the
+cells are padded this is about 600 um\ :sup:`2`, which fits in the 48% left
+free.
+
+The north-east corner, 18 x 18 um, is kept out for the chip's process and
+thermal monitor. It has a placement blockage and routing blockages on M1 to
+M7. Power straps may cross it.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Room
+   * - west
+     - activates, throttles, refresh requests
+     - 232
+     - 133 um, 0.57 um a pin
+   * - south
+     - table port
+     - 228
+     - 78 um between the sc0 macro pairs, 0.34 um a pin
+   * - north
+     - AHB-Lite, clocks, resets, scan
+     - 152
+     - 248 um beside the keep-out
+
+On the west edge the sc0 pins lie low and the sc1 pins high, beside their
+slices.
+
+Macros
+^^^^^^
+
+The macros are not rotated, because all their pins lie on one M4 edge. Each
+pair faces a datapath channel. The left macro is mirrored (MY, pins east)
+and the right one is R0 (pins west).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Macros
+     - Place (first proposal)
+   * - sc0 GCT pair, 2 x 16.72 x 84 um, 18 um channel
+     - south edge, x 40 to 92
+   * - sc1 GCT pair
+     - north edge, x 96 to 148
+   * - sc0 RCC pair, 2 x 33.25 x 46.8 um, 29.5 um channel
+     - south edge, x 170 to 266
+   * - sc1 RCC pair
+     - north edge, x 152 to 248, against the keep-out
+
+The placement follows the data flow. Intake, mitigation queues and throttle
+logic sit in the 40 um west column near their pins, sc0 low and sc1 high.
+Activates go east to the GCT pairs and the RCC pairs. The RCC read
+registers sit at the mouth of each RCC channel, where the 512 read flops
+and the hold buffers of the 528 macro inputs of a pair have room. The miss
+units and ``table_port`` sit in the 39 um band between the RCC pairs and
+south of the sc1 GCT pair, close to the table pins on the south edge
+between the sc0 pairs. The register slave and the crossings sit in the
+north-west near the AHB pins. The coordinates are a start, to be set from
+the first placement's congestion map and worst paths.
+
+Manufacturability rules
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Signals route on M2 to M7, with M1 for pin access. M8 and M9 carry power
+only. The chip adds three rules:
+
+* Clock trunks, from the root through the clock gates to the last buffer
+  level above the flops, route on M6 and M7 apart from pin access.
+* Every cell with six or more LEF pins, supply pins counted, has one site of
+  padding on each side, where no cell other than a filler may stand. Scan
+  flops, the ICG cell and gates with three or more inputs are among them.
+* One track in four on M6 and on M7 (pitch 64 nm, so one every 256 nm) is
+  reserved for chip routing, and no shape, power included, lies on it. M6
+  straps and their via landings fit between reserved tracks.
+
+A build-time script derives the reserved tracks, the trunk layers and the
+padding list from the kit's technology LEF and cell LEFs. It only adds
+restrictions. A check on the routed database reports trunk wire off M6 and
+M7 outside pin access, shapes on reserved tracks and padding violations,
+and each count must be zero.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``mc_clk``
+     - 1.25 ns (func), 10 ns (shift)
+     - 40 ps, 10 ps
+     - everything but the register slave
+   * - ``hclk``
+     - 2.0 ns (func), 10 ns (shift)
+     - 60 ps, 10 ps
+     - ``ahb_regs`` and its side of ``cfg_cdc``
+
+The two clocks are asynchronous. The crossings are the configuration (held
+words qualified by a toggle synchroniser), the counter and STATUS snapshot
+(request and acknowledge toggles, held data) and the resets. Every crossing
+path has a maximum delay of one ``mc_clk`` period, 1.25 ns, so held data is
+stable before its toggle arrives.
+
+The ``mc_clk`` root enters at the north edge. Its trunk runs on M6 and M7
+with a non-default rule through the clock gates to the last buffer level
+above the flops. The SRAM clock pins are connected to the register tree
+after it is built and balanced to it, because each read is registered one
+cycle after the macro's edge. The targets are 80 ps skew and 350 ps
+insertion delay at the slow corner. ``hclk`` drives a small tree near the
+register slave. The macro clock pins take ``mc_clk`` without a clock gate.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps to the
+block's power pins on M9. The M5 straps cross the macros' M4 power stripes
+and connect to them. The static IR drop is at most 2% per rail, 12.6 mV at
+0.63 V, and is the block's share of the chip's budget.
+
+The analysis takes 2.0 mW for each fakeram_256x128 and 2.5 mW for each
+fakeram7_64x256, 18 mW for the eight macros. The cells are estimated at
+about 10 mW, mostly clock and flops (about 10,000 flops at about 2 fF of
+clock load each, 800 MHz, 0.7 V, no gating). This estimate is replaced by
+the power analysis with the workload's activity. At 28 mW and 0.63 V the
+block draws about 44 mA.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+time left inside the block is the period less the budget and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Budget
+     - Clock
+     - Left inside
+   * - activates, input
+     - 440 ps
+     - ``mc_clk``
+     - 770 ps
+   * - throttles, output
+     - 560 ps
+     - ``mc_clk``
+     - 650 ps
+   * - refresh requests, each way
+     - 500 ps
+     - ``mc_clk``
+     - 710 ps
+   * - table port, each way
+     - 625 ps
+     - ``mc_clk``
+     - 585 ps
+   * - AHB-Lite, each way
+     - 1,000 ps
+     - ``hclk``
+     - 940 ps
+   * - scan ports, shift mode
+     - 3,000 ps
+     - chain's clock
+     - 6,960 ps (``mc_clk``), 6,940 ps (``hclk``)
+   * - scan ports, functional mode
+     - 500 ps
+     - chain's clock
+     - 710 ps (``mc_clk``), 1,440 ps (``hclk``)
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output drives 4 fF, in
+both modes. Every budgeted output comes straight from a flop and every input
+goes to a register first. The AHB checked writes take one wait state,
+because an ERROR decided from ``hwdata`` would need 1,000 ps in, about 100
+ps of compare and 1,000 ps out in one 2,000 ps cycle. The minimum input
+delay is 0, so input registers need hold delay at the fast corner.
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV for setup and hold,
+and at FF for hold.
+
+Cells and threshold voltages
+----------------------------
+
+LVT is the default. RVT and SLVT are allowed, with SLVT on at most 32% of
+the cells.
+
+The block is planned at about 52,000 placed cells. The first synthesis is
+counted and the placed growth is estimated. The growth comes from hold
+buffers at the 1,604 macro data and control inputs (4 x 137 and 4 x 264),
+which need about 50 ps each and so about five buffers each at the fast
+corner (about 8,000 cells, an estimate), from hold delay at the inputs, and
+from scan and repair. ``MISS_ENTRIES`` is then set in 8 to 32 to come
+nearest to 52,000 placed cells, since the miss entries with their
+comparators are the largest part that scales. The throughput figure holds
+at 16 entries or more and not below. Figures from the first synthesis and
+placement rest on the macros' abstract views and Liberty models, and are
+estimates.
+
+References
+----------
+
+* "DRAM读干扰与RowHammer攻击防护技术解析" (DRAM read disturbance and
+  RowHammer protection), section 1.2, for flip thresholds in the hundreds of
+  activates.
+* "DRAM安全与RowHammer攻击防护技术解析" (DRAM security and RowHammer
+  protection), section 2.1, for the 32 ms refresh window.
+* "Rowhammer 硬件防御:TRR 刷新加固与攻击检测计数器的微架构实现" (Rowhammer
+  hardware defence: TRR refresh and activation counters), section 3, for
+  counting windows that are not aligned with refresh, and section 5, for
+  victims two rows from the aggressor.
