@@ -1,0 +1,173 @@
+module group_pipe (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        read_cycle,
+  input  logic        issue_valid,
+  input  logic [12:0] issue_group,
+  input  logic [7:0]  group_threshold,
+  input  logic        clear,
+  output logic        split,
+  output logic        fresh,
+  output logic        sweeping,
+  output logic [7:0]  sweep_word,
+  output logic        clear_done,
+  output logic        idle,
+  output logic        ev_split
+);
+
+  logic         lookup_valid;
+  logic         lookup_macro;
+  logic [7:0]   lookup_word;
+  logic [3:0]   lookup_lane;
+  logic [127:0] read_data [2];
+  logic         capture_clock;
+  logic [127:0] captured;
+  logic         forward;
+  logic [127:0] current_word;
+  logic [7:0]   entry;
+  logic         entry_split;
+  logic [7:0]   entry_next;
+  logic         entry_fresh;
+  logic [7:0]   entry_new;
+  logic [127:0] word_new;
+  logic         compute;
+  logic         write_clock;
+  logic         write_valid;
+  logic         write_now;
+  logic         write_macro;
+  logic [7:0]   write_word;
+  logic [127:0] write_data;
+  logic [7:0]   macro_addr;
+  logic [1:0]   macro_read;
+  logic [1:0]   macro_write;
+
+  // slot register, held for the whole slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end
+    else if (read_cycle) begin
+      lookup_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_cycle) begin
+      lookup_macro <= issue_group[4];
+      lookup_word <= issue_group[12:5];
+      lookup_lane <= issue_group[3:0];
+    end
+  end
+
+  // read data capture
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (lookup_valid & ~read_cycle),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    captured <= lookup_macro ? read_data[1] : read_data[0];
+  end
+
+  // count, compare and mark split
+  assign compute = lookup_valid & read_cycle;
+  assign forward = write_valid & (write_macro == lookup_macro) & (write_word == lookup_word);
+  assign current_word = forward ? write_data : captured;
+  assign entry = current_word[lookup_lane*8 +: 8];
+  assign entry_split = entry == 8'hff;
+  assign entry_next = entry + 8'd1;
+  assign entry_fresh = ~entry_split & (entry_next >= group_threshold);
+  assign entry_new = (entry_split | entry_fresh) ? 8'hff : entry_next;
+
+  always_comb begin
+    word_new = current_word;
+    word_new[lookup_lane*8 +: 8] = entry_new;
+  end
+
+  always_ff @(posedge clk) begin
+    split <= entry_split;
+    fresh <= entry_fresh;
+  end
+
+  // write register, also the forwarding source
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (compute | clear),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_macro <= lookup_macro;
+    write_word <= lookup_word;
+    write_data <= clear ? '0 : word_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_now <= 1'b0;
+    end
+    else begin
+      write_valid <= ~clear & (compute | write_valid);
+      write_now <= compute;
+    end
+  end
+
+  assign ev_split = write_now & fresh;
+
+  // window-start sweep, zeros come from the write register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping <= 1'b0;
+      clear_done <= 1'b0;
+    end
+    else begin
+      sweeping <= clear | (sweeping & (sweep_word != 8'hff));
+      clear_done <= sweeping & (sweep_word == 8'hff);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sweep_word <= 8'd0;
+    end
+    else if (sweeping) begin
+      sweep_word <= sweep_word + 8'd1;
+    end
+  end
+
+  // macro ports
+  assign macro_addr = sweeping ? sweep_word : (issue_valid ? issue_group[12:5] : write_word);
+
+  for (genvar m = 0; m < 2; m++) begin : port
+    assign macro_read[m] = issue_valid & (issue_group[4] == m);
+    assign macro_write[m] = write_now & (write_macro == m);
+
+    single_access : assert property (@(posedge clk) disable iff (!rst_n) !(macro_read[m] && macro_write[m]));
+  end
+
+  sram_group u_gct0 (
+    .clk   (clk),
+    .ce    (macro_read[0] | macro_write[0] | sweeping),
+    .we    (macro_write[0] | sweeping),
+    .addr  (macro_addr),
+    .wdata (write_data),
+    .rdata (read_data[0])
+  );
+
+  sram_group u_gct1 (
+    .clk   (clk),
+    .ce    (macro_read[1] | macro_write[1] | sweeping),
+    .we    (macro_write[1] | sweeping),
+    .addr  (macro_addr),
+    .wdata (write_data),
+    .rdata (read_data[1])
+  );
+
+  assign idle = ~lookup_valid & ~write_now;
+
+endmodule

@@ -1,0 +1,417 @@
+module miss_unit #(
+  parameter int MISS_ENTRIES = 16,
+  parameter int RESERVE = 3
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             read_cycle,
+  input  logic             hold,
+  input  logic             clear,
+  input  logic [5:0]       window_number,
+  input  logic [7:0]       group_threshold,
+  input  logic [9:0]       row_threshold,
+  input  logic             issue_valid,
+  input  logic             issue_macro,
+  input  logic [5:0]       lookup_bank,
+  input  logic [15:0]      lookup_row,
+  input  logic             act_hit,
+  input  logic             act_miss,
+  output logic             fill_valid,
+  output logic [5:0]       fill_bank,
+  output logic [15:0]      fill_row,
+  output logic [9:0]       fill_count,
+  output logic             fill_request,
+  input  logic             fill_done,
+  input  logic [1:0]       writeback_push,
+  input  logic [1:0][19:0] writeback_index,
+  input  logic [1:0][1:0]  writeback_lane,
+  input  logic [1:0][9:0]  writeback_count,
+  output logic             write_room,
+  output logic             write_room_spare,
+  output logic             entries_low,
+  output logic             writes_low,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [19:0]      rd_index,
+  output logic [4:0]       rd_entry,
+  input  logic             rsp_valid,
+  input  logic [4:0]       rsp_entry,
+  input  logic [63:0]      rsp_data,
+  output logic             wr_valid,
+  input  logic             wr_ready,
+  output logic [19:0]      wr_index,
+  output logic [1:0]       wr_lane,
+  output logic [15:0]      wr_entry,
+  input  logic             wr_hold_valid,
+  input  logic [19:0]      wr_hold_index,
+  input  logic [1:0]       wr_hold_lane,
+  output logic             ev_writeback
+);
+
+  localparam int ENTRIES = MISS_ENTRIES;
+  localparam int WRITE_DEPTH = 8;
+
+  logic [ENTRIES-1:0]        valid;
+  logic [ENTRIES-1:0]        valid_next;
+  logic [ENTRIES-1:0]        current;
+  logic [ENTRIES-1:0]        match;
+  logic [ENTRIES-1:0]        first_free;
+  logic [ENTRIES-1:0]        allocate;
+  logic [ENTRIES-1:0]        add;
+  logic [ENTRIES-1:0]        retire;
+  logic [ENTRIES-1:0]        need_read;
+  logic [ENTRIES-1:0]        first_read;
+  logic [ENTRIES-1:0]        issue_read;
+  logic [ENTRIES-1:0][1:0]   ready;
+  logic [ENTRIES-1:0][21:0]  entry_row;
+  logic [ENTRIES-1:0][9:0]   entry_pending;
+  logic [ENTRIES-1:0][9:0]   entry_base;
+  logic [21:0]               lookup;
+  logic [9:0]                pending_matched;
+  logic [9:0]                pending_next;
+  logic [5:0]                free_next;
+
+  logic                      answer_valid;
+  logic [4:0]                answer_entry;
+  logic [15:0]               answer_data;
+  logic [1:0]                answer_lane;
+  logic [9:0]                answer_base;
+
+  logic [1:0]                candidate_valid;
+  logic [1:0][4:0]           candidate_entry;
+  logic [1:0]                use_lane;
+  logic [4:0]                fill_entry;
+  logic                      fill_slot_valid;
+  logic [4:0]                fill_slot_entry;
+  logic                      fill_update_valid;
+  logic [4:0]                fill_update_entry;
+  logic [9:0]                fill_base;
+  logic [9:0]                fill_pending;
+  logic [10:0]               fill_sum;
+  logic [9:0]                fill_total;
+
+  logic [21:0]               read_row;
+  logic [4:0]                read_entry;
+  logic                      read_conflict;
+  logic                      read_load;
+
+  logic [3:0]                write_head;
+  logic [3:0]                write_tail;
+  logic [3:0]                write_second;
+  logic [3:0]                write_used;
+  logic [3:0]                write_used_next;
+  logic [WRITE_DEPTH-1:0]    write_occupied;
+  logic [WRITE_DEPTH-1:0]    write_conflict;
+  logic [37:0]               write_stored [WRITE_DEPTH];
+  logic                      write_pop;
+
+  // lookup of the activate in the update stage
+  assign lookup = {lookup_bank, lookup_row};
+  assign first_free = ~valid & (valid + ENTRIES'(1));
+  assign allocate = (act_miss & ~(|match)) ? first_free : '0;
+  assign add = act_miss ? match : '0;
+
+  always_comb begin
+    pending_matched = 10'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      pending_matched = pending_matched | (match[k] ? entry_pending[k] : 10'd0);
+    end
+  end
+
+  assign pending_next = (|allocate) ? 10'd1 : ((pending_matched == 10'h3ff) ? 10'h3ff : pending_matched + 10'd1);
+
+  // response lane select, then base count one cycle later
+  always_comb begin
+    answer_lane = 2'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      answer_lane = answer_lane | ((rsp_entry == 5'(k)) ? entry_row[k][1:0] : 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end
+    else begin
+      answer_valid <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_entry <= rsp_entry;
+    answer_data <= rsp_data[16*answer_lane +: 16];
+  end
+
+  // an entry of another window counts from the group threshold
+  assign answer_base = (answer_data[15:10] != window_number) ? {2'b00, group_threshold}
+                     : ((answer_data[9:0] > {2'b00, group_threshold}) ? answer_data[9:0] : {2'b00, group_threshold});
+
+  // miss entries
+  for (genvar k = 0; k < ENTRIES; k++) begin : entry
+    logic        stale;
+    logic        issued;
+    logic        loaded;
+    logic        in_fill;
+    logic        answered;
+    logic        row_clock;
+    logic        pending_clock;
+    logic        base_clock;
+    logic [21:0] row;
+    logic [9:0]  pending;
+    logic [9:0]  base;
+
+    assign current[k] = valid[k] & ~stale;
+    assign match[k] = current[k] & (row == lookup);
+    assign retire[k] = valid[k] & stale & (~issued | loaded);
+    assign answered = answer_valid & (answer_entry == 5'(k));
+    assign in_fill = (fill_slot_valid & (fill_slot_entry == 5'(k))) | (fill_update_valid & (fill_update_entry == 5'(k)));
+    assign need_read[k] = current[k] & ~issued;
+    assign ready[k][0] = current[k] & loaded & ~in_fill & ~(row[0] ^ row[1]);
+    assign ready[k][1] = current[k] & loaded & ~in_fill & (row[0] ^ row[1]);
+    assign valid_next[k] = allocate[k] | (valid[k] & ~retire[k] & ~(fill_done & (fill_update_entry == 5'(k))));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[k] <= 1'b0;
+      end
+      else begin
+        valid[k] <= valid_next[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stale <= clear | (stale & ~allocate[k]);
+      issued <= issue_read[k] | (issued & ~allocate[k]);
+      loaded <= answered | (loaded & ~allocate[k]);
+    end
+
+    clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (allocate[k]),
+      .scan_en   (scan_en),
+      .gated_clk (row_clock)
+    );
+
+    clock_gate u_pending_gate (
+      .clk       (clk),
+      .enable    (allocate[k] | add[k]),
+      .scan_en   (scan_en),
+      .gated_clk (pending_clock)
+    );
+
+    clock_gate u_base_gate (
+      .clk       (clk),
+      .enable    (answered),
+      .scan_en   (scan_en),
+      .gated_clk (base_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row <= lookup;
+    end
+
+    always_ff @(posedge pending_clock) begin
+      pending <= pending_next;
+    end
+
+    always_ff @(posedge base_clock) begin
+      base <= answer_base;
+    end
+
+    assign entry_row[k] = row;
+    assign entry_pending[k] = pending;
+    assign entry_base[k] = base;
+
+    answer_expected : assert property (@(posedge clk) disable iff (!rst_n) !(answered && !(valid[k] && issued && !loaded)));
+
+    for (genvar j = k + 1; j < ENTRIES; j++) begin : pair
+      distinct_rows : assert property (@(posedge clk) disable iff (!rst_n)
+        !(current[k] && current[j] && entry_row[k] == entry_row[j]));
+    end
+  end
+
+  // entries free for the throttle
+  always_comb begin
+    free_next = 6'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      free_next = free_next + {5'd0, ~valid_next[k]};
+    end
+  end
+
+  assign entries_low = free_next <= 6'(RESERVE);
+
+  // table read, held back while a write of the same entry waits
+  assign first_read = need_read & (~need_read + ENTRIES'(1));
+
+  always_comb begin
+    read_row = 22'd0;
+    read_entry = 5'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      read_row = read_row | (first_read[k] ? entry_row[k] : 22'd0);
+      read_entry = read_entry | (first_read[k] ? 5'(k) : 5'd0);
+    end
+  end
+
+  for (genvar q = 0; q < WRITE_DEPTH; q++) begin : waiting
+    assign write_occupied[q] = {1'b0, 3'(q) - write_head[2:0]} < write_used;
+    assign write_conflict[q] = write_occupied[q] & (write_stored[q][37:16] == read_row);
+  end
+
+  assign read_conflict = (|write_conflict) | (wr_hold_valid & ({wr_hold_index, wr_hold_lane} == read_row));
+  assign read_load = (|need_read) & ~read_conflict & (~rd_valid | rd_ready);
+  assign issue_read = read_load ? first_read : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_index <= 20'd0;
+      rd_entry <= 5'd0;
+    end
+    else begin
+      rd_valid <= read_load | (rd_valid & ~rd_ready);
+      if (read_load) begin
+        rd_index <= read_row[21:2];
+        rd_entry <= read_entry;
+      end
+    end
+  end
+
+  // fill candidates, one per cache macro
+  for (genvar y = 0; y < 2; y++) begin : candidate
+    logic [ENTRIES-1:0] lane_ready;
+    logic [ENTRIES-1:0] first_ready;
+    logic [4:0]         index;
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : bit_select
+      assign lane_ready[k] = ready[k][y];
+    end
+
+    assign first_ready = lane_ready & (~lane_ready + ENTRIES'(1));
+
+    always_comb begin
+      index = 5'd0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        index = index | (first_ready[k] ? 5'(k) : 5'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        candidate_valid[y] <= 1'b0;
+      end
+      else begin
+        candidate_valid[y] <= |lane_ready;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      candidate_entry[y] <= index;
+    end
+  end
+
+  // a fill takes the macro that the slot's activate leaves free
+  assign use_lane[0] = candidate_valid[0] & ~(issue_valid & ~issue_macro);
+  assign use_lane[1] = candidate_valid[1] & ~(issue_valid & issue_macro);
+  assign fill_valid = read_cycle & ~hold & (|use_lane);
+  assign fill_entry = use_lane[0] ? candidate_entry[0] : candidate_entry[1];
+
+  always_comb begin
+    {fill_bank, fill_row} = 22'd0;
+    fill_base = 10'd0;
+    fill_pending = 10'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      {fill_bank, fill_row} = {fill_bank, fill_row} | ((fill_entry == 5'(k)) ? entry_row[k] : 22'd0);
+      fill_base = fill_base | ((fill_slot_entry == 5'(k)) ? entry_base[k] : 10'd0);
+      fill_pending = fill_pending | ((fill_slot_entry == 5'(k)) ? entry_pending[k] : 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_slot_valid <= 1'b0;
+    end
+    else if (read_cycle) begin
+      fill_slot_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_cycle) begin
+      fill_slot_entry <= fill_entry;
+    end
+  end
+
+  // fill count, read in the lookup stage after the last join
+  assign fill_sum = {1'b0, fill_base} + {1'b0, fill_pending};
+  assign fill_total = fill_sum[10] ? 10'h3ff : fill_sum[9:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_update_valid <= 1'b0;
+    end
+    else begin
+      fill_update_valid <= fill_slot_valid & read_cycle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_update_entry <= fill_slot_entry;
+    fill_request <= fill_total >= row_threshold;
+    fill_count <= (fill_total >= row_threshold) ? 10'd0 : fill_total;
+  end
+
+  // write-back queue, two pushes and one pop per cycle
+  assign write_second = write_tail + 4'(writeback_push[0]);
+
+  for (genvar q = 0; q < WRITE_DEPTH; q++) begin : write_entry
+    logic        first_here;
+    logic        second_here;
+    logic        entry_clock;
+    logic [37:0] data;
+
+    assign first_here = writeback_push[0] & (write_tail[2:0] == q);
+    assign second_here = writeback_push[1] & (write_second[2:0] == q);
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (first_here | second_here),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= first_here ? {writeback_index[0], writeback_lane[0], window_number, writeback_count[0]}
+                         : {writeback_index[1], writeback_lane[1], window_number, writeback_count[1]};
+    end
+
+    assign write_stored[q] = data;
+  end
+
+  assign write_used = write_tail - write_head;
+  assign wr_valid = write_used != 4'd0;
+  assign {wr_index, wr_lane, wr_entry} = write_stored[write_head[2:0]];
+  assign write_pop = wr_valid & wr_ready;
+  assign write_used_next = write_used + 4'(writeback_push[0]) + 4'(writeback_push[1]) - 4'(write_pop);
+  assign write_room = write_used < 4'(WRITE_DEPTH - RESERVE);
+  assign write_room_spare = write_used < 4'(WRITE_DEPTH - RESERVE - 1);
+  assign writes_low = write_used_next > 4'(WRITE_DEPTH - RESERVE - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_head <= 4'd0;
+      write_tail <= 4'd0;
+      ev_writeback <= 1'b0;
+    end
+    else begin
+      write_head <= write_head + 4'(write_pop);
+      write_tail <= write_second + 4'(writeback_push[1]);
+      ev_writeback <= write_pop;
+    end
+  end
+
+  entry_available : assert property (@(posedge clk) disable iff (!rst_n) !(act_miss && !(|match) && !(|first_free)));
+  hit_without_entry : assert property (@(posedge clk) disable iff (!rst_n) !(act_hit && (|match)));
+  write_overflow : assert property (@(posedge clk) disable iff (!rst_n) write_used_next <= 4'(WRITE_DEPTH));
+
+endmodule
