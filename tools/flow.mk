@@ -1,0 +1,27 @@
+# synthesis, layout and equivalence tools, with their options
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SYNTH_TOOL_FILES := tools/flow.mk tools/synth.tcl
+LAYOUT_TOOL_FILES := tools/flow.mk tools/log_check.sh
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1)
+
+# synthesis: tools/synth.tcl takes its inputs from the environment; a constraint that it
+# cannot apply (SDC-002) stops the run
+define synth_run
+	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(1)/synth.log || true
+	@! grep -E "SDC-002" $(1)/synth.log || { echo "synthesis: a constraint matched nothing or failed"; exit 1; }
+endef
+
+# layout: one script a stage, in OpenROAD's commands, with a fixed thread count;
+# arguments: script, log, environment settings
+define layout_run
+	$(3) $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(FLOW_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+		|| { tail -30 $(2); exit 1; }
+	@tools/log_check.sh $(2)
+endef
+
+# equivalence of the placed, scan-stitched netlist with the RTL
+.PHONY: equivalence
+equivalence: $(BUILD)/flow/6_place/6_place.odb
+	tools/eqcheck.sh $(BUILD)/flow/eqcheck $(BUILD)/flow/6_place/6_place.v $(BUILD)/flow/synth/stages
