@@ -1,0 +1,123 @@
+source /opt/signoff/sdc.tcl
+
+# mc_clk
+create_clock -name mc_clk -period $mc_period [get_ports mc_clk]
+set_clock_uncertainty -setup 40 [get_clocks mc_clk]
+set_clock_uncertainty -hold 10 [get_clocks mc_clk]
+
+# hclk
+create_clock -name hclk -period $h_period [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# test controls
+set test_level [expr {$mode eq "shift"}]
+# scan_en is static within a mode: 0 in func, 1 in shift
+set_case_analysis $test_level [get_ports scan_en]
+# test_mode is static within a mode: 0 in func, 1 in shift, where it bypasses the reset synchronisers
+set_case_analysis $test_level [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port budgets in ps: the functional figures in func, one share of the 10 ns clocks in shift
+if {$mode eq "func"} {
+    set act_budget 440
+    set throttle_budget 560
+    set trr_budget 500
+    set table_budget 625
+    set ahb_budget 1000
+    set scan_budget 500
+} else {
+    set act_budget 3000
+    set throttle_budget 3000
+    set trr_budget 3000
+    set table_budget 3000
+    set ahb_budget 3000
+    set scan_budget 3000
+}
+set mc [at_mean_arrival mc_clk]
+set h [at_mean_arrival hclk]
+
+# activates and throttles, mc_clk
+set act_in [get_ports {act0_* act1_*}]
+set throttle_out [get_ports {throttle0 throttle1}]
+set_input_delay {*}$mc -max $act_budget $act_in
+set_input_delay {*}$mc -min 0 $act_in
+set_output_delay {*}$mc -max $throttle_budget $throttle_out
+set_output_delay {*}$mc -min 0 $throttle_out
+
+# refresh requests, mc_clk
+set trr_in [get_ports {trr0_ready trr1_ready}]
+set trr_out [get_ports {trr0_valid trr0_bank* trr0_row* trr0_victim* trr1_valid trr1_bank* trr1_row* trr1_victim*}]
+set_input_delay {*}$mc -max $trr_budget $trr_in
+set_input_delay {*}$mc -min 0 $trr_in
+set_output_delay {*}$mc -max $trr_budget $trr_out
+set_output_delay {*}$mc -min 0 $trr_out
+
+# table port, mc_clk
+set table_in [get_ports {tbl_rd_ready tbl_rsp_valid tbl_rsp_data* tbl_rsp_tag* tbl_wr_ready}]
+set table_out [get_ports {tbl_rd_valid tbl_rd_addr* tbl_rd_tag* tbl_rsp_ready tbl_wr_valid tbl_wr_addr* tbl_wr_data* tbl_wr_strb*}]
+set_input_delay {*}$mc -max $table_budget $table_in
+set_input_delay {*}$mc -min 0 $table_in
+set_output_delay {*}$mc -max $table_budget $table_out
+set_output_delay {*}$mc -min 0 $table_out
+
+# ahb-lite, hclk
+set ahb_in [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}]
+set ahb_out [get_ports {hrdata* hreadyout hresp}]
+set_input_delay {*}$h -max $ahb_budget $ahb_in
+set_input_delay {*}$h -min 0 $ahb_in
+set_output_delay {*}$h -max $ahb_budget $ahb_out
+set_output_delay {*}$h -min 0 $ahb_out
+
+# scan chains 0 to 14, mc_clk
+set mc_scan_in {}
+set mc_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend mc_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend mc_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$mc -max $scan_budget $mc_scan_in
+set_input_delay {*}$mc -min 0 $mc_scan_in
+set_output_delay {*}$mc -max $scan_budget $mc_scan_out
+set_output_delay {*}$mc -min 0 $mc_scan_out
+
+# scan chain 15, hclk
+set h_scan_in [get_ports {scan_in[15]}]
+set h_scan_out [get_ports {scan_out[15]}]
+set_input_delay {*}$h -max $scan_budget $h_scan_in
+set_input_delay {*}$h -min 0 $h_scan_in
+set_output_delay {*}$h -max $scan_budget $h_scan_out
+set_output_delay {*}$h -min 0 $h_scan_out
+
+# resets
+set resets [get_ports {mc_rst_n hresetn}]
+# mc_rst_n and hresetn are asserted asynchronously and released through the reset synchronisers, so
+# they are bounded to one mc_clk period from the pin instead of a budget
+set_max_delay 1250 -ignore_clock_latency -from $resets
+# no hold check on the asynchronous resets, whose release is synchronised inside
+set_false_path -hold -from $resets
+
+# crossings between mc_clk and hclk
+# configuration words cross as held data behind a toggle synchroniser, so a crossing path is bounded
+# to one mc_clk period and not timed against the unrelated edges
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks mc_clk]
+# the counter snapshot and the acknowledges cross the other way the same way
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks mc_clk] -to [get_clocks hclk]
+# no hold check between the asynchronous clocks
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks mc_clk]
+# no hold check between the asynchronous clocks
+set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks hclk]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set macros [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+# the SRAM macros have a typical view only, so their delays get a 10% derate
+set_timing_derate -early 0.90 -cell_delay $macros
+# the same 10% on the late side for the typical-only SRAM macros
+set_timing_derate -late 1.10 -cell_delay $macros
