@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 BUILD := build
 TOP := act_tracker
-MISS_ENTRIES ?= 16
+MISS_ENTRIES ?= 32
 
 -include tools/sim.mk
 -include tools/flow.mk

@@ -4,10 +4,10 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set signal_layers {M2 M7}
 
-# floorplan: first synthesis 3,651 um2 of cells, 11,842 um2 of macros, about 140 um2 of taps and end
-# caps, which fill 52% of a 245.16 x 122.58 um core
-set die_width 247.32
-set die_height 124.74
+# floorplan: the synthesis at 32 miss entries gives 4,660 um2 of cells; with 11,842 um2 of macros and
+# about 140 um2 of taps and end caps they fill 52% of a 253.8 x 126.9 um core
+set die_width 256.0
+set die_height 129.0
 set core_margin 1.08
 set utilization_range {0.50 0.62}
 set keepout_size 18.0
@@ -17,14 +17,14 @@ set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # side by side, since two 84 um macros do not fit one above the other, and the RCC pairs share
 # their columns, the north one clear of the keep-out
 set macro_places {
-    u_sc0.u_group.u_gct0.u_ram  south  20.0    MY
-    u_sc0.u_group.u_gct1.u_ram  south  54.72   R0
-    u_sc1.u_group.u_gct0.u_ram  north  75.44   MY
-    u_sc1.u_group.u_gct1.u_ram  north  110.16  R0
-    u_sc1.u_cache.u_rcc0.u_ram  north  130.88  MY
-    u_sc1.u_cache.u_rcc1.u_ram  north  193.63  R0
-    u_sc0.u_cache.u_rcc0.u_ram  south  150.24  MY
-    u_sc0.u_cache.u_rcc1.u_ram  south  212.99  R0
+    u_sc0.u_group.u_gct0.u_ram  south  22.0    MY
+    u_sc0.u_group.u_gct1.u_ram  south  56.72   R0
+    u_sc1.u_group.u_gct0.u_ram  north  79.44   MY
+    u_sc1.u_group.u_gct1.u_ram  north  114.16  R0
+    u_sc1.u_cache.u_rcc0.u_ram  north  136.88  MY
+    u_sc1.u_cache.u_rcc1.u_ram  north  199.63  R0
+    u_sc0.u_cache.u_rcc0.u_ram  south  158.88  MY
+    u_sc0.u_cache.u_rcc1.u_ram  south  221.63  R0
 }
 set macro_halo 2.0
 
@@ -49,8 +49,8 @@ set m8_m9_cut_pitch 0.114
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_regions {
-    left   {2 122}   {act0_* act1_* throttle0 throttle1 trr0_* trr1_*}
-    bottom {74 148}  {tbl_*}
+    left   {2 126}   {act0_* act1_* throttle0 throttle1 trr0_* trr1_*}
+    bottom {76 156}  {tbl_*}
     top    {2 73}    {mc_clk hclk mc_rst_n hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata* hrdata* hreadyout hresp scan_en test_mode scan_in* scan_out*}
 }
 

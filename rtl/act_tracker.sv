@@ -1,5 +1,5 @@
 module act_tracker #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 32
 ) (
   input  logic        mc_clk,
   input  logic        hclk,

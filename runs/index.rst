@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one flow run. Slack figures are at the slow corner with 5% derates and the
+specification's uncertainty; before the clock tree the clocks are ideal. Records of runs that
+decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Date
+     - Commit
+     - Stage reached
+     - mc_clk WNS / TNS (ps)
+     - hclk WNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Placed cells
+     - Record
+   * - 2026-12-20
+     - ae311bf
+     - global placement, 16 entries
+     - +59 / 0
+     - +377
+     - not timed
+     - not routed
+     - not routed
+     - 26,849
+     - 2026-12-20-miss-entries
+   * - 2026-12-20
+     - ae311bf, 32 entries, resized die
+     - global placement
+     - -99 / -99
+     - +334
+     - not timed
+     - not routed
+     - not routed
+     - 32,663
+     - 2026-12-20-miss-entries
