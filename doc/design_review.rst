@@ -38,9 +38,10 @@ model or layout run that covers it. Bench runs are named by their
        count is lost at write-back.
      - critical
      - An entry keeps matching its row until its fill's write is forwarded
-       to every younger lookup. The fill adds the pending count in its write
-       stage, and a fill that finds its own tag merges into that way. The
-       RTL asserts that no row is held twice.
+       to every younger lookup. The fill adds the pending count in its
+       lookup stage, after the last join that can reach it, and a fill that
+       finds its own tag merges into that way. The RTL asserts that no row
+       is held twice.
      - message model, ``+test=hammer_fill`` (one row hammered across its
        own fill), ``+test=out_of_order``, RTL assertion
    * - 3
@@ -48,9 +49,9 @@ model or layout run that covers it. Bench runs are named by their
        four cycles younger to the same macro, so a single-port macro got two
        accesses in one cycle.
      - major
-     - Macros read in odd and write in even cycles. The GCT writes in cycle
-       4 and the RCC in cycle 4 or 6, with forwarding from every older write
-       in flight.
+     - Macros read in one phase of the slot and write in the other. Both
+       tables write in the update stage, three cycles after their read, and
+       one forwarding register per table and macro serves the next slot.
      - pipeline model, ``+test=spacing`` (same-word and same-set activates
        at spacings 2, 4 and 6), ``+test=hit_latency``
    * - 4
@@ -146,9 +147,9 @@ model or layout run that covers it. Bench runs are named by their
        require it. The block cannot check this, so no run covers it.
      - integration notes, table placement
    * - 13
-     - A window start raises both throttles for about 270 cycles. That is
-       0.001% of a 32 ms window, and 26% only at the smallest legal window
-       of 1,024 cycles.
+     - A window start raises both throttles for the whole clear sequence.
+       That is 0.001% of a 32 ms window, and 26% only at the smallest legal
+       window of 1,024 cycles.
      - minor
      - None. The cost is negligible at real window lengths, and throughput
        is measured away from window starts.

@@ -84,9 +84,12 @@ the slow corner.
 
 ``mc_rst_n`` and ``hresetn`` are asserted asynchronously and may be released
 in any order, each at least four cycles of its own clock after it was
-asserted, with the clock running. A fabric reset alone never changes
-tracking. A reset of ``mc_rst_n`` loses all counts and pending requests, and
-the block fetches its configuration again from the register file.
+asserted, with the clock running. The fabric must not address the block
+until its ``hclk`` domain has left reset, as the interface's reset section
+gives, because a transfer made earlier gets OKAY and is lost. A fabric reset
+alone never changes tracking. A reset of ``mc_rst_n`` loses all counts and
+pending requests, and the block fetches its configuration again from the
+register file.
 
 Keep-out and routing
 --------------------
@@ -218,7 +221,10 @@ Software sets the block up while ``ENABLE`` is 0 and then writes ``ENABLE``
 
 Thresholds, table base and window length written while tracking runs take
 effect at the next window start. To move the table, software writes
-``ENABLE`` = 0, the new ``TABLE_BASE`` and ``ENABLE`` = 1.
+``ENABLE`` = 0, the new ``TABLE_BASE`` and ``ENABLE`` = 1. The old table can
+still receive write-backs until the window start that this begins has ended,
+and a write already offered at the table port then still goes to it, so the
+old region must stay mapped until that write has left.
 
 ``ROW_THRESHOLD`` must be at most half the DRAM's flip threshold, less 4.
 Counts restart at every window start, and a window start is not aligned with
@@ -236,5 +242,7 @@ traffic. A quarter of ``ROW_THRESHOLD`` is a good start, as in the reset
 values of 64 and 256.
 
 A set ``STATUS.PROTOCOL_ERROR`` means that a scheduler broke the activate
-rules, and the dropped activates were not counted. The throttle-cycles
-counters show how often the block held a scheduler back.
+rules, and the dropped activates were not counted. Software clears it by
+writing 1 to bit 16 of STATUS. A reset of ``mc_rst_n`` also clears it, and a
+fabric reset leaves it as it was. The throttle-cycles counters show how
+often the block held a scheduler back.

@@ -254,21 +254,20 @@ Throttle
 * from the first ``mc_clk`` rising edge at which ``mc_rst_n`` is low,
   through the reset and through the configuration fetch that follows it,
 * during each window-start sequence, on both subchannels,
-* while tracking is enabled and the free miss entries, the free mitigation
-  queue entries or the free write-queue entries of subchannel N are at or
-  below the reserve R.
+* while tracking is enabled, in the cycle after every cycle that ends with
+  R or fewer free miss entries, free mitigation-queue entries or free
+  write-queue entries in subchannel N.
 
 While tracking is disabled the throttle is low except during reset, the
 configuration fetch and a window-start sequence that is still running.
 
 R is the number of activates that can still need one of those resources
 after the throttle flop rises. It is the same for the three resources and
-for both subchannels, and its value and derivation are in the
-specification's throttle section. At the ports a bench checks that no
-tracked activate is lost. Every tracked activate is counted, and every
-request that the counting rules call for is sent, whatever ``trrN_ready``
-and ``tbl_wr_ready`` do. A fill never takes one of the last R entries of
-the mitigation queue or of the write queue.
+for both subchannels, and the specification derives its value in its
+throttle section. Every tracked activate is counted, and every request that
+the counting rules call for is sent, whatever ``trrN_ready`` and
+``tbl_wr_ready`` do. A fill never takes one of the last R entries of the
+mitigation queue or of the write queue.
 
 Counting
 --------
@@ -298,9 +297,11 @@ max(stored count, G) when it is equal. The fill's count is
 min(1023, base + pending). If that is at least T the fill queues a refresh
 request and writes count 0 into the cache. Otherwise it writes its count.
 A fill queues a request, or moves a dirty victim to the write queue, only
-while more than R entries of that queue are free. Otherwise it waits,
-holding its count, and activates to its row keep joining its pending count
-while it waits.
+while more than R entries of that queue are free, and more than R + 1 when
+in the same cycle a hit (for the mitigation queue) or a fresh split with a
+dirty victim (for the write queue) updates the other cache macro.
+Otherwise it waits, holding its count, and activates to its row keep
+joining its pending count while it waits.
 
 Every activate to a row that arrives while the row's fill is outstanding is
 counted in that fill. An activate that arrives after the fill has been
@@ -314,16 +315,20 @@ back as G. Counts can therefore only be too high, never too low.
 
 When a cache way is evicted and is dirty, the tracker writes
 ``{window number mod 64, count}`` to the row's table entry. The window
-number is the one current when the eviction happens.
+number is the one current when the eviction happens. A way placed by a
+fresh split stays clean until its first hit, so evicting it before then
+writes nothing.
 
 Refresh requests
 ----------------
 
-Each subchannel queues its requests in an 8-entry queue and offers them at
-``trrN`` in the order they were queued. ``trrN_valid`` stays high with a
-stable payload until ``trrN_ready`` is high at a rising edge. A request is
-taken at every rising edge at which both are high. A row can have more than
-one request in the queue.
+Each subchannel queues its requests in an 8-entry queue, which counts the
+request offered at ``trrN``, and offers them in the order they were queued.
+Two requests queued in one cycle come from the two cache macros, and the one
+of macro 0 (``row[0] XOR row[1]`` = 0) goes first. ``trrN_valid`` stays high
+with a stable payload until ``trrN_ready`` is high at a rising edge. A
+request is taken at every rising edge at which both are high. A row can have
+more than one request in the queue.
 
 .. list-table::
    :header-rows: 1
@@ -349,16 +354,19 @@ one request in the queue.
 
 On an uncontended hit (empty queue, ``trrN_ready`` high) that reaches T,
 ``trrN_valid`` is high at the latest in cycle c+8, where c is the cycle in
-which ``actN_valid`` was high.
+which ``actN_valid`` was high. This is a bound with one cycle of margin over
+the pipeline given in the specification.
 
 Table port
 ----------
 
 The table port is shared by both subchannels. It arbitrates round robin
-between them, separately for reads and for writes. All three channels use
-valid and ready, and a transfer takes place at every rising edge at which
-both are high. An offered read or write keeps its payload stable until it is
-taken.
+between them, separately for reads and for writes, so two subchannels that
+both have reads or writes waiting alternate. All three channels use valid
+and ready, and a transfer takes place at every rising edge at which both are
+high. An offered read or write keeps its payload stable until it is taken.
+After a read or a write has been taken, its valid is low for at least one
+cycle, so the port offers at most one read and one write every two cycles.
 
 Addresses, tags and lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -387,26 +395,32 @@ share a 64-bit word.
      - the two bytes of the lane set (lane 0 gives ``8'b0000_0011``, lane 3
        gives ``8'b1100_0000``)
 
-Each address is formed with the ``TABLE_BASE`` applied at the time
-the table port loads the transfer into its output register.
+Each address is formed with the ``TABLE_BASE`` applied at the time the table
+port loads the transfer into its output register, one cycle before it is
+first offered. A write queued before a window start that changes
+``TABLE_BASE`` and loaded after it therefore goes to the new table.
 
 Reads and responses
 ^^^^^^^^^^^^^^^^^^^
 
 A read asks for one word. A tag is not reused until the response to its
 read has been taken, so each subchannel has at most ``MISS_ENTRIES`` reads
-outstanding. ``tbl_rsp_ready`` is high whenever the ``mc_clk`` domain is out
-of reset, and the tracker takes every response. Responses may return in any
-order and after any latency. The tag selects the subchannel and the miss
-entry, and the fill uses only the row's lane of ``tbl_rsp_data``. The table
-side must answer every read exactly once and must never send a response
-whose tag has no read outstanding.
+outstanding. Each subchannel offers its reads in miss-entry order, lowest
+entry first, and a read that waits for a queued write to its row also holds
+back the later reads of its subchannel. ``tbl_rsp_ready`` is high whenever
+the ``mc_clk`` domain is out of reset, and the tracker takes every response.
+Responses may return in any order and after any latency. The tag selects
+the subchannel and the miss entry, and the fill uses only the row's lane of
+``tbl_rsp_data``. The table side must answer every read exactly once and
+must never send a response whose tag has no read outstanding.
 
 Writes
 ^^^^^^
 
-A write carries one entry and has no response. The writes of each
-subchannel leave in the order in which their evictions happened.
+A write carries one entry and has no response. Each subchannel queues up to
+8 writes, and one more can wait in the port's output register. The writes of
+each subchannel leave in the order in which their evictions happened, and of
+two evictions in one cycle the one of cache macro 0 goes first.
 
 Ordering contract
 ^^^^^^^^^^^^^^^^^
@@ -446,33 +460,47 @@ Window and configuration
 ------------------------
 
 The window timer counts ``mc_clk`` cycles while tracking is enabled. A
-window start begins when the timer reaches ``WINDOW_CYCLES`` and when
-``ENABLE`` rises, which includes the configuration fetch after
-``mc_rst_n`` with ``ENABLE`` = 1. The timer restarts when a window start
-begins, so while ``ENABLE`` stays 1 window starts begin exactly
-``WINDOW_CYCLES`` cycles apart.
+window start begins in a cycle B, when the timer reaches ``WINDOW_CYCLES``
+and when ``ENABLE`` rises, which includes the configuration fetch after
+``mc_rst_n`` with ``ENABLE`` = 1. For a rise of ``ENABLE``, B is the first
+cycle in which the new value is in effect (see below). The timer restarts in
+cycle B, so while ``ENABLE`` stays 1 window starts begin exactly
+``WINDOW_CYCLES`` cycles apart. The ``WINDOW_CYCLES`` applied at a window
+start is the length of the window that it opens.
+
+Both throttles are high from cycle B+2. Unless they were high already,
+activates sampled at the end of cycles B to B+3 are therefore legal and are
+tracked in the ending window, whose counts the window start then clears.
+Later activates during the window start are protocol errors.
 
 A window start raises both throttles, waits until both subchannels have
 drained their pipelines, clears every group count and empties the row
 caches, retires every outstanding miss entry, clears the event counters,
 applies the pending configuration, adds one to the window number and
 releases the throttles. Queued refresh requests and queued table writes
-survive it. The throttles stay high for at most 300 cycles when no full
-queue holds them. The window number is 6 bits, 0 after ``mc_rst_n``, so the
-first window start after a reset makes it 1.
+survive it. When the reserve does not hold them, the throttles stay high for
+at most 300 cycles. This is a bound with margin over the fixed length of the
+sequence in the specification. The window number is 6 bits, 0 after
+``mc_rst_n``, so the first window start after a reset makes it 1.
 
 A miss entry retired at a window start matches no row, takes no pending
 count and issues no read. If its read is outstanding, its response is taken
 and dropped. Writes queued before the window start leave ahead of every
 write of the new window and carry the old window number.
 
-``ENABLE`` takes effect when the ``mc_clk`` side sees it, at most 8 cycles
-after the write completes. When it falls, tracking stops at once. Activates
-already taken complete, and so do their fills, requests and writes.
-Writing the value that ``ENABLE`` already has changes nothing.
+``ENABLE`` takes effect no later than the tenth rising ``mc_clk`` edge after
+the ``hclk`` edge that completes the write. An activate sampled at that edge
+or later sees the new value, and the cycle that ends at the first such edge
+is cycle B above. This is a bound with margin. At the nominal clock periods
+the design as built takes effect at the seventh or eighth edge. When
+``ENABLE`` falls, tracking stops at once. Activates already taken complete,
+and so do their fills, requests and writes. Writing the value that
+``ENABLE`` already has changes nothing.
+
 ``GROUP_THRESHOLD``, ``ROW_THRESHOLD``, ``TABLE_BASE`` and
-``WINDOW_CYCLES`` take effect at the next window start, with the last value
-written before it.
+``WINDOW_CYCLES`` take effect together at a window start. A value written
+before a window start begins applies at it. A value written during a window
+start applies at that start or at the next one.
 
 Registers
 ---------
@@ -523,12 +551,23 @@ Bits not listed read 0 and ignore writes. Offsets not listed are
 unmapped.
 
 STATUS.CLEARING reads 1 while the ``mc_clk`` domain is in reset, fetching
-its configuration or in a window-start sequence. STATUS.WINDOW is the
-current window number. STATUS.PROTOCOL_ERROR is set by every protocol error
-of either subchannel and stays set until a STATUS write with bit 16 = 1
-clears it. A STATUS read that begins 8 ``hclk`` cycles or more after the
-edge that sampled an erroneous activate reads it as 1. A write to STATUS
+its configuration or in a window-start sequence. In a window start it is 1
+from one cycle before the throttles rise until one cycle before they fall.
+STATUS.WINDOW is the current window number, and it increases at the edge at
+which CLEARING falls. STATUS.PROTOCOL_ERROR is set by every protocol error
+of either subchannel and stays set until a STATUS write with bit 16 = 1 or
+``mc_rst_n`` clears it. ``hresetn`` leaves it unchanged. A write to STATUS
 changes nothing else.
+
+While the core is ready, a STATUS read whose address phase is sampled
+8 ``hclk`` cycles or more after the ``mc_clk`` edge that sampled an
+erroneous activate reads PROTOCOL_ERROR as 1. The clear takes effect when
+the core takes the STATUS write, in the same way as ``ENABLE``. An error
+sampled before the clearing write completes is cleared, and one sampled
+8 ``hclk`` cycles or more after it completes leaves the bit set. An error in
+between may do either. A STATUS read that follows the clearing write sees
+the clear, unless a later error has set the bit again. These are bounds with
+margin. The design as built needs no delay for the read.
 
 Transfers and responses
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -567,15 +606,15 @@ a rising ``hclk`` edge. IDLE and BUSY transfers, and cycles without
    * - THRESHOLDS write with GROUP_THRESHOLD outside 1 to 254 or
        ROW_THRESHOLD not above GROUP_THRESHOLD, or WINDOW_CYCLES write
        below 1,024
-     - 1, and possibly the wait for an earlier write
+     - 1, plus the wait for an earlier write
      - ERROR
      - none
    * - Write to STATUS
-     - 0
+     - 0, or the wait for an earlier write
      - OKAY
      - bit 16 = 1 clears PROTOCOL_ERROR
    * - Read of STATUS or a counter, core ready
-     - 1 to 12
+     - at most 20
      - OKAY
      - snapshot
    * - Read of STATUS, core not ready
@@ -595,19 +634,28 @@ a rising ``hclk`` edge. IDLE and BUSY transfers, and cycles without
 The core is ready when the ``mc_clk`` domain is out of reset, has fetched
 its configuration and is not in a window-start sequence. The register slave
 sees this through a synchroniser, so a read near such a change can go
-either way.
+either way. A STATUS or counter read that is waiting when the core stops
+being ready ends at once, as for a core that is not ready.
 
-A configuration write is passed to the ``mc_clk`` side with a handshake. A
-configuration write that arrives before the previous one has been taken is
-held with wait states until it has been. While the ``mc_clk`` domain runs,
-the wait is at most 12 ``hclk`` cycles. While it is in reset or fetching its
-configuration, the earlier write is taken with the fetch, and the wait lasts
-until the fetch has ended. Writes that are not configuration writes and
-reads never wait for this.
+Configuration writes and STATUS writes are passed to the ``mc_clk`` side
+with one handshake. Such a write that arrives before the previous one has
+been taken is held with wait states until it has been, for at most 12
+``hclk`` cycles. A STATUS write with bit 16 = 0 waits in the same way and
+has no effect. The handshake runs on through a reset of ``mc_clk``, so the
+same bound holds then. A configuration written while the ``mc_clk`` domain
+is in reset or fetching is kept in the register file and reaches the core
+with the fetch. Reads of CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE
+never wait for the handshake.
 
-A snapshot read returns the value that the register had at one ``mc_clk``
-edge between the start of the read's address phase and the end of its data
-phase.
+A STATUS or counter read first waits until every earlier configuration or
+STATUS write has been taken, and then for the snapshot. The snapshot returns
+the value that the register had at one ``mc_clk`` edge between the start of
+the read's address phase and the end of its data phase.
+
+The wait-state figures in this section are bounds with margin. At the
+nominal clock periods the design as built takes 7 wait states for a STATUS
+or counter read, about 12 for one that directly follows a configuration
+write, and about 6 for a configuration write that directly follows another.
 
 Counters
 ^^^^^^^^
@@ -639,7 +687,8 @@ throttle cycles can still occur.
      - tracked activate to a split group that took or joined a miss entry
    * - 4
      - write-backs
-     - table write of this subchannel taken at ``tbl_wr``
+     - table write of this subchannel accepted by the table port, in the
+       cycle before it is first offered at ``tbl_wr``
    * - 5
      - refresh requests
      - request taken at ``trrN``
@@ -650,21 +699,27 @@ throttle cycles can still occur.
      - protocol errors
      - protocol error
 
-Counter 0 equals the group-only activates plus counters 1, 2 and 3. The
-clear falls inside the window-start sequence, so after a window start
-counter 6 already holds the cycles of the sequence that follow the clear, at
-most 8. After ``mc_rst_n`` it also holds the cycles of the configuration
-fetch. A protocol error made during a window-start sequence is counted only
-if it comes after the clear, and it always sets STATUS.PROTOCOL_ERROR.
+Counter 0 equals the group-only activates plus counters 1, 2 and 3.
+
+The counters clear at one edge near the end of each window-start sequence.
+Let F be the cycle in which the throttles fall at the end of the sequence,
+or would fall if the reserve did not hold them. The new window counts
+throttle cycles from cycle F-2, so counter 6 starts at 2. It counts
+activates and protocol errors sampled at the end of cycle F-3 or later,
+requests taken at the end of cycle F-3 or later, and writes first offered at
+``tbl_wr`` in cycle F-2 or later. Earlier events of the sequence are lost
+with the clear, but every protocol error sets STATUS.PROTOCOL_ERROR. After
+``mc_rst_n`` counter 6 also holds the cycles of the configuration fetch.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a
 synchroniser in their own domain. Each must stay low for at least four
-cycles of its own clock with the clock running. The logic behind a port in
-reset takes no transfer. With ``test_mode`` = 1 the synchronisers are
-bypassed.
+cycles of its own clock with the clock running. A domain leaves reset at the
+second rising edge of its own clock after its reset pin rises, and its ports
+take no transfer before the third. With ``test_mode`` = 1 the synchronisers
+are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -676,28 +731,38 @@ bypassed.
      - From the first ``mc_clk`` edge with ``mc_rst_n`` low, both throttles
        are high and ``trrN_valid``, ``tbl_rd_valid``, ``tbl_wr_valid`` and
        ``tbl_rsp_ready`` are low. Activates and responses are ignored. Every
-       count, queued request, queued write and miss entry is lost and the
-       counters read 0 afterwards. A transfer completed at that first edge
-       counts as done for the far side and is lost for the tracker. The
-       register slave keeps working. Configuration writes complete and are
-       kept in the register file, with the waits given above.
+       count, queued request, queued write, miss entry and
+       STATUS.PROTOCOL_ERROR is lost and the counters read 0 afterwards. A
+       transfer completed at that first edge counts as done for the far
+       side and is lost for the tracker. The register slave keeps working.
+       Configuration writes complete with the waits given above and are
+       kept in the register file. STATUS reads give CLEARING = 1 and counter
+       reads give ERROR, both at once.
    * - ``mc_rst_n`` released
-     - The ``mc_clk`` domain leaves reset within four ``mc_clk`` edges, and
-       ``tbl_rsp_ready`` rises then. The core fetches the configuration from
-       the register file within 32 cycles, with the throttles high and
-       activates ignored. If ``ENABLE`` = 1 a window start follows and
-       tracking begins when it ends. If ``ENABLE`` = 0 the throttles fall.
+     - ``tbl_rsp_ready`` rises at the third rising ``mc_clk`` edge after
+       ``mc_rst_n`` rises. The core fetches the configuration from the
+       register file, with the throttles high and activates ignored. If
+       ``ENABLE`` = 0 both throttles fall at most 36 cycles after
+       ``mc_rst_n`` rises, a bound with margin over the 15 cycles of the
+       design as built. If ``ENABLE`` = 1 a window start
+       follows at once, the throttles stay high through it, and tracking
+       begins when they fall.
    * - ``hresetn`` low
      - From the first ``hclk`` edge with ``hresetn`` low, ``hreadyout`` is
        high, ``hresp`` is 0 and no transfer is taken. Tracking goes on
        unchanged with the configuration the core holds.
    * - ``hresetn`` released
-     - The register file reads the core's configuration back, the last one
-       the core has taken, and then accepts transfers. Until then every
-       transfer is held with wait states, at most 16 ``hclk`` cycles after
-       ``hresetn`` rises while the ``mc_clk`` domain runs.
-       STATUS.PROTOCOL_ERROR is 0 afterwards. A fabric reset alone never changes
-       tracking.
+     - A transfer whose address phase is sampled before the domain is out of
+       reset is ignored. It sees ``hreadyout`` high, ``hresp`` 0 and
+       ``hrdata`` 0. Transfers are then taken, but the register file first
+       reads back the last configuration the core has taken and holds every
+       transfer with wait states until the read-back ends. While the
+       ``mc_clk`` domain is out of reset, the read-back ends at most 32
+       ``hclk`` cycles after ``hresetn`` rises. This is a bound with margin.
+       As built, the first transfer that can be taken completes after 22
+       wait states. Tracking, the counters, the window number and
+       STATUS.PROTOCOL_ERROR are unchanged. A fabric reset alone never
+       changes tracking.
    * - Both low, ``mc_rst_n`` released first
      - The core waits for the register file. When ``hresetn`` is released
        the core answers the read-back with no configuration, the register
@@ -709,16 +774,16 @@ bypassed.
        with no configuration. It then keeps its reset values and the core
        fetches them.
    * - ``hresetn`` during the fetch after ``mc_rst_n``
-     - The core has no configuration yet. It answers the read-back with
-       none and then fetches the register file's reset values.
-   * - First cycle after ``mc_rst_n`` ends
-     - An activate is ignored. The throttles are high. ``tbl_rsp_ready`` is
-       high, and the table side has no read outstanding because it is
-       reset with ``mc_rst_n``.
-   * - First cycle after ``hresetn`` ends
-     - A transfer is held with wait states until the read-back ends, then
-       completes normally. A configuration write made then is applied after
-       the read-back and is not overwritten by it.
+     - If the core has not yet taken its fetch, it answers the read-back
+       with none and then fetches the register file's reset values.
+       Otherwise the outcome is that of ``hresetn`` alone.
+   * - First edges after ``mc_rst_n`` rises
+     - Activates are ignored and the throttles are high. The table side has
+       no read outstanding, because it is reset with ``mc_rst_n``.
+   * - First transfer after ``hresetn``
+     - Held with wait states until the read-back ends, then completed
+       normally. A configuration write made then is applied after the
+       read-back and is not overwritten by it.
 
 When requests meet
 ------------------
@@ -746,11 +811,15 @@ When requests meet
    * - Activates of the two subchannels
      - Independent, even with equal bank and row. Their table addresses
        differ in the subchannel bit.
-   * - Hit at T and a fill at T with exactly R queue entries free
-     - The hit takes a queue entry. The fill waits.
+   * - A hit and a fill in one cycle that both need a mitigation-queue
+       entry, with R+1 entries free
+     - The hit takes an entry. The fill waits. With more entries free both
+       requests are queued, the one of cache macro 0 first.
+   * - Two write-backs in one cycle, one from each cache macro
+     - Both are queued, the one of cache macro 0 first.
    * - Table read for a row while a write to that row's entry is queued
      - The read is offered only after the write has been taken at
-       ``tbl_wr``.
+       ``tbl_wr``. The later reads of the subchannel wait with it.
    * - Table read while a write to another lane of the same word is queued
      - Order free. Strobes keep the lanes apart and the fill uses its own
        lane only.
@@ -762,24 +831,38 @@ When requests meet
        one word can be outstanding with different tags.
    * - Window start with writes or requests queued
      - They survive and leave in order. Queued writes keep the old window
-       number.
+       number, and those loaded into the port after a start that changes
+       ``TABLE_BASE`` go to the new table.
+   * - Activates in cycles B to B+3 of a window start, throttle low before
+     - Tracked in the ending window. The window start clears their counts.
    * - ``ENABLE`` falls during a window-start sequence
      - The sequence completes. Tracking stays disabled after it.
-   * - Configuration writes back to back
+   * - ``ENABLE`` falls and rises again during one window-start sequence
+     - The sequence completes and no second one follows. Tracking is
+       enabled after it.
+   * - Threshold, ``TABLE_BASE`` or ``WINDOW_CYCLES`` write during a
+       window-start sequence
+     - Applied at this start or at the next one, together with every other
+       value pending then.
+   * - Configuration or STATUS writes back to back
      - The second waits until the first is taken. The core sees every value
        in order, so ``ENABLE`` written 1 then 0 starts a window, and the
        last threshold, base and window values written before a window start
        apply at it.
-   * - Counter read after a configuration write, or while the counter
-       changes
+   * - Counter or STATUS read after a configuration or STATUS write
+     - The read waits until the write has been taken, then returns the
+       register at one edge as defined above.
+   * - Counter read while the counter changes
      - Order free. The read returns the counter at one edge as defined
        above.
    * - Counter read at a window start
      - ERROR if the register slave already sees the core not ready,
        otherwise the counter before or after the clear.
+   * - Counter read as ``mc_rst_n`` falls
+     - The counter before the reset, or ERROR.
    * - STATUS write clearing PROTOCOL_ERROR as a new error arrives
-     - The bit stays set. An error sampled less than 8 ``hclk`` cycles
-       before the clear may set the bit again after it.
+     - An error in the cycle of the clear wins and the bit stays set. See
+       the bounds under `Registers`_.
    * - Write to a register and a read of it in the next transfer
      - The read returns the written value, or the old one if the write
        ended with ERROR.

@@ -1,10 +1,6 @@
 act_tracker specification
 =========================
 
-.. |rcc_write| replace:: 6
-.. |throttle_lag| replace:: 1
-.. |reserve| replace:: 5
-
 ``act_tracker`` counts the row activates of one DDR5 channel and asks the
 two subchannel schedulers for a targeted refresh of a row's neighbours
 before the row can reach its flip threshold. It is one flat block in ASAP7
@@ -51,8 +47,9 @@ Sizes and encodings
      - 8 ways of 32 bits, 256 bits. Set s = ``row[6:0]``, macro
        ``s[0] XOR s[1]``, word ``s[6:1]``
    * - RCC way
-     - valid, dirty, tag ``{bank, row[15:7]}`` (15 bits), count (10 bits),
-       LRU rank (3 bits), 2 spare bits written as 0
+     - valid (bit 31), dirty (30), tag ``{bank, row[15:7]}`` (29:15), count
+       (14:5), LRU rank (4:2), and 2 spare bits (1:0) that are written as 0
+       and not read back
    * - Row count
      - 10 bits, saturating at 1023
    * - RCT entry
@@ -64,7 +61,7 @@ Sizes and encodings
    * - Miss entries
      - ``MISS_ENTRIES`` per subchannel, 16 (legal 8 to 32)
    * - Mitigation queue
-     - 8 entries per subchannel
+     - 8 entries per subchannel, the request register at the port included
    * - Write queue
      - 8 entries per subchannel
    * - Window number
@@ -91,8 +88,8 @@ Units
    * - Activate intake
      - ``act_intake``
      - 2
-     - port register, protocol check, slot alignment, group, word, lane and
-       set decode
+     - port register, protocol check, slot alignment, event pulses for
+       activates and protocol errors
    * - Group-count pipeline
      - ``group_pipe``
      - 2
@@ -102,29 +99,31 @@ Units
      - ``row_cache``
      - 2
      - RCC read, eight tag compares, count increment, row-threshold compare,
-       LRU update, victim choice, forwarding, invalidation sweep
+       LRU update, victim choice, fresh-split allocation, fill write,
+       forwarding, invalidation sweep
    * - Allocation and fill
      - ``miss_unit``
      - 2
-     - miss entries, pending counts, RCT reads and fills, fresh-split
-       allocation, write queue
+     - miss entries, pending counts, RCT reads, fill arbitration and fill
+       count, write queue
    * - Mitigation queue
      - ``mitig_queue``
      - 2
-     - refresh requests, victim rows, throttle
+     - refresh requests, victim rows, throttle flop
    * - Table port
      - ``table_port``
      - 1
-     - round robin between subchannels for reads and for writes, response
-       routing by tag
+     - round robin between subchannels for reads and for writes, address,
+       data and strobe forming, response routing by tag
    * - Window control
      - ``window_ctrl``
      - 1
-     - window timer, enable, drain and clear sequence, configuration apply
+     - window timer, window-start sequence, applied configuration, window
+       number
    * - Event counters
      - ``event_counters``
      - 1
-     - eight counters per subchannel
+     - eight counters per subchannel, sticky protocol error
    * - Register slave
      - ``ahb_regs``
      - 1
@@ -132,7 +131,8 @@ Units
    * - Crossings
      - ``cfg_cdc``
      - 1
-     - configuration from ``hclk`` to ``mc_clk``, snapshots back
+     - configuration from ``hclk`` to ``mc_clk``, snapshots, read-back and
+       fetch
    * - Wrappers
      - ``sram_group``, ``sram_row``, ``clock_gate``, ``sync_cell``,
        ``reset_sync``
@@ -149,80 +149,102 @@ selected by 0.
 Pipeline
 --------
 
-Each slice issues in two-cycle slots. Every macro reads only in odd cycles
-and writes only in even cycles of the slot count, so each macro can take
-one read and one write in every slot. An activate uses the read and write of
-one GCT macro and the read and write of one RCC macro. A fill, a sweep word
-or an invalidation uses a macro that the slot's activate does not use. An
-activate that arrives off its slot is held for one cycle in the intake.
-Since a subchannel sees at most one activate every two cycles, the intake
-never holds more than one.
+Each slice works in two-cycle slots. The intake keeps a slot phase that
+alternates every cycle, and it issues activates only in the read phase.
+Every macro is read only in the read phase and written only in the other
+phase, three cycles after its read, so each macro takes one read and one
+write in every slot. Every activate reads and writes one GCT macro, and it
+reads one RCC macro, which it writes on a hit or a fresh split. A fill uses
+the RCC macro that the slot's activate does not use.
 
-The GCT and the RCC are read in the same cycle from the intake register, so
-the RCC result is ready when the group result shows a split group.
+An activate is issued in the cycle after its port cycle when that cycle is
+a read phase, and otherwise one cycle later, held in the intake. Since a
+subchannel sees at most one activate every two cycles, the intake never
+holds more than one. The GCT and the RCC are read in the same cycle from the
+intake register, so the RCC result is ready when the group result shows a
+split group.
+
+The table counts cycles from the activate's port cycle. I is the issue
+cycle, 1 for an activate issued at once and 2 for one held in the intake.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 14 56 30
 
    * - Cycle
      - Work
+     - Macro access
    * - 0
-     - activate at the port, registered at the end of the cycle
-   * - 1
-     - slot alignment (0 or 1 cycle), decode, macro addresses, macro reads
-   * - 2
-     - macro read data (218 ps after the edge) registered
-   * - 3
-     - GCT lane select, forwarding, increment and compare. RCC tag compares,
-       forwarding, hit way, miss detection
-   * - 4
-     - GCT write. Row-count increment and row-threshold compare. Miss entry
-       allocated
-   * - 5
-     - mitigation queue write
-   * - 6
-     - request register at the port (``trrN_valid``)
-
-The RCC is written in cycle 4 or cycle 6, whichever meets timing. The
-design as built writes it in cycle |rcc_write|. Cycles count from the
-activate's port cycle and move one later when the intake holds it.
+     - Activate at the port. Protocol check against the previous cycle's
+       activate and the throttle's two previous values. The intake register
+       loads at the end.
+     -
+   * - I
+     - GCT and RCC addresses driven from the intake register. A waiting fill
+       may issue.
+     - GCT read on macro ``row[13]``, RCC read on macro ``s[0] XOR s[1]``,
+       fill read on the other RCC macro
+   * - I+1
+     - Slot registers. The capture registers load the read data at the end,
+       128 bits of GCT and 240 bits of each RCC macro (the spare bits are
+       not kept).
+     - writes of the previous slot
+   * - I+2, lookup
+     - GCT forwarding, lane select, increment and compare with
+       ``GROUP_THRESHOLD``, result into the GCT write register. RCC
+       forwarding, eight tag compares, victim, target way and its rank, hit
+       count. For a fill, base plus pending count, saturated and compared
+       with ``ROW_THRESHOLD``.
+     - reads of the next slot
+   * - I+3, update
+     - GCT write. RCC increment and compare with ``ROW_THRESHOLD``, LRU
+       update, new set word to the macro and to the update register. Miss
+       entry joined or allocated, fill done or held, write-back pushes,
+       request push into the queue storage.
+     - GCT write, RCC write
+   * - I+4
+     - The request register at the port loads at the end.
+     -
+   * - I+5
+     - ``trrN_valid`` is high.
+     -
 
 Forwarding
 ^^^^^^^^^^
 
-The macros write whole words, so every table update is a read-modify-write
-of a full word. A write lands after a younger activate has read the same
-word, so each table has a forwarding path from every write in flight to
-every younger read of the same word. Counting slots, an activate two cycles
-younger reads in the older one's cycle 3 and one four cycles younger in its
-cycle 5.
+The macros write whole words, so every update is a read-modify-write of a
+full word. The write lands three cycles after the read, one cycle after the
+next slot has read the same macro, and before the slot after that reads it.
+One forwarding register per write path is therefore enough. The GCT has one
+for both macros, which compares macro and word, and the RCC has one per
+macro. A forwarded word replaces the captured read data before the lane
+select or the tag compares.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 40 38
 
-   * - Write
-     - Paths
-     - Reads that miss it in the macro
-   * - GCT in cycle 4
-     - 1
-     - the activate one slot younger
-   * - RCC in cycle 4
-     - 1
-     - the activate one slot younger
-   * - RCC in cycle 6
-     - 2
-     - the activates one and two slots younger
-   * - Fill write
-     - 1 or 2
-     - every activate to the set whose read falls between the fill's read
-       and its write, by the same rule
+   * - Table
+     - Forwarding register
+     - Read by
+   * - GCT
+     - write register, loaded at the end of the lookup stage and written to
+       the macro in the update stage
+     - the next slot's lookup, when macro and word match
+   * - RCC
+     - update register of each macro, loaded at the end of the update stage
+       with the word written
+     - the next slot's lookup and update on the same word
+   * - Miss entries
+     - pending count, joined at the end of an update stage
+     - the lookup stage of a fill in the next slot
 
-A fill also merges the writes of activates to its set that land between its
-own read and its write, because its write replaces the whole set. Forwarding
-compares the macro and word, and the forwarded word replaces the read data
-before the lane select or tag compare.
+Activate hits, fresh-split allocations and fills all write through the RCC
+update register. A fill therefore merges the write of the operation one slot
+ahead of it on its macro, and the activate one slot behind it sees the
+filled way. The activate of the fill's own slot uses the other macro, so it
+is never to the fill's row. The forwarding registers are emptied by the
+clear pulse of a window start.
 
 Fresh splits and the window field
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -232,6 +254,10 @@ The activate that brings a group's count to ``GROUP_THRESHOLD`` writes code
 ``GROUP_THRESHOLD``, with no table read. Younger activates to the group see
 code 255 through the GCT forwarding path, and a younger activate to the same
 row finds the new way through the RCC forwarding path.
+
+The new way is written clean. Its count equals what a table read of an
+entry of another window gives, so evicting a way that no later activate has
+touched needs no table write. The first hit makes it dirty.
 
 The group's other rows need no table initialisation, because every RCT
 entry carries the window number of its write. A row whose entry carries
@@ -243,39 +269,66 @@ or from before a reset of the core, can then only over-count, so the window
 field is never scrubbed. Initialising a group's 512 entries at the split
 would cost 128 table writes and stall the port at low thresholds.
 
+An unsplit group count stays below ``GROUP_THRESHOLD`` and a row count in
+the RCC stays below ``ROW_THRESHOLD``, so neither increment needs
+saturation logic. Pending counts and the fill's sum saturate at 1023.
+
 Miss handling
 -------------
 
-An activate to a split group whose row is not in the RCC takes a free miss
-entry in cycle 4 and starts it with a pending count of 1. A later activate
-to a row that already has an entry adds one to that entry's pending count
-and takes no entry. The entry issues the RCT read when no write to the row's
-entry waits in the tracker (see `Ordering rules`_). Its tag is
-``{subchannel, entry}``.
+An activate to a split group whose row is not in the RCC takes the free
+miss entry with the lowest index at the end of its update stage and starts
+it with a pending count of 1. A later activate to a row that already has an
+entry adds one to that entry's pending count and takes no entry. An entry
+issues its RCT read when no write to the row's entry waits in the tracker
+(see `Ordering rules`_). Its tag is ``{subchannel, entry}``.
 
-When the response returns, the fill waits for a slot in which the row's RCC
-macro is free of the slot's activate, reads the set, and writes it with the
-count min(1023, base + pending), where base follows the window rule above.
-The pending count is added in the fill's write stage, so every activate
-that joined the entry until then is included. The fill writes into the way
-that its own RCC read chooses. That is the row's own way if it has one,
-else an invalid way, else the least recently used way. A dirty victim goes to the
-write queue. If the count is at least ``ROW_THRESHOLD`` the fill queues a
-refresh request and writes 0.
+The table port registers each response, and the miss unit selects the row's
+lane in the next cycle and computes the base in the cycle after, using the
+window rule above. The entry is then ready to fill.
+
+A fill uses an RCC macro in a slot whose activate uses the other macro or
+none. Each macro has one candidate, its ready entry with the lowest index,
+and the candidate of macro 0 goes first when the slot leaves it free. The
+fill reads the set in the issue cycle. In its lookup stage it adds the
+pending count to the base and compares the sum with
+``ROW_THRESHOLD``. Every join that lands by the end of the previous slot's
+update stage is included, and no later join can reach the entry. In the
+update stage the fill writes the count into the way that its own lookup
+chose. That is an invalid way if the set has one (the lowest), else the
+least recently used way. A dirty victim goes to the write queue with the
+current window number. If the sum is at least ``ROW_THRESHOLD`` the fill
+queues a refresh request and writes 0. A fill that finds its own row already
+in the set would use that way and evict nothing, which the invariants below
+rule out and the RTL asserts.
 
 A fill takes a mitigation queue entry or write-queue entry only while more
-than R entries of that queue are free, counting the entries that
-activates take in the same cycle. Otherwise it waits, holding its count.
-The activate path never waits, and R is derived below so that it always
-finds room.
+than R entries of that queue are free, or more than R + 1 when the activate
+in the same update stage may take one too. Otherwise it is held, its entry
+becomes a candidate again, and activates to its row keep joining its pending
+count. The activate path never waits, and R is derived below so that it
+always finds room. No fill issues while a window-start sequence holds the
+slices.
 
 The entry keeps matching its row until its fill's write is visible to every
-younger lookup through forwarding, and only then is it freed. At no time do
-two ways, two entries, or a way and an entry hold one row. The RTL asserts
-this.
+younger lookup. It is freed at the edge at which the fill's word enters the
+RCC update register. At no time do two ways, two entries, or a way and an
+entry hold one row, and the RTL asserts all three.
 
 The RCC replacement is true LRU over the eight ways. Every access gives its
-way rank 0 and adds one to the rank of each way that had a lower rank.
+way rank 0 and adds one to the rank of each way that had a lower rank. The
+sweep sets the ranks of every set to the way indexes, and the update keeps
+them a permutation of 0 to 7, so the least recently used way is unique.
+
+Read issue order
+^^^^^^^^^^^^^^^^
+
+Each slice offers its reads in entry order, lowest index first, one at a
+time. A read that is held back by a waiting write to its row also holds back
+the reads of every other entry of that slice until the write has left. This
+is a known limitation. It delays the misses of other rows for as long as the
+write waits in the queue, which matters only when the write channel is slow
+or stalled.
 
 Ordering rules
 --------------
@@ -302,9 +355,9 @@ Ordering rules
        fill is visible
      - A tag is never reused while a response can still come, and a second
        entry for the row would read the same stale count.
-   * - At a window start every miss entry retires. It matches no row, takes
-       no pending count and issues no read, and it is freed when its
-       outstanding response returns, or at once if it has none
+   * - At a window start every miss entry becomes stale. It matches no row,
+       takes no pending count and issues no read, and it is freed one cycle
+       after it has no response outstanding
      - An old count must not land in the new window, and new activates must
        not join an old entry.
    * - Writes of the old window still queued at a window start leave ahead
@@ -317,92 +370,86 @@ Ordering rules
 Throttle and reserve
 --------------------
 
-``throttleN`` comes straight from a flop. It rises when the free miss
-entries, the free mitigation-queue entries or the free write-queue entries
-of the subchannel fall to the reserve R, and during reset, the
-configuration fetch and the window-start sequence. R must cover every
-activate that can still take one of these resources after their free
-count has fallen to R. Each such activate takes at most one of each.
+``throttleN`` comes straight from a flop in the mitigation queue. It is
+high during reset, the configuration fetch and the window-start sequence,
+and while tracking is enabled and the free miss entries, the free
+mitigation-queue entries or the free write-queue entries of the slice are at
+or below the reserve R. R must cover every activate that can still take one
+of these resources once a free count has fallen to R.
 
-The derivation rests on these assumptions, which the RTL must match:
+The derivation rests on these properties of the RTL:
 
-#. A miss entry is taken in cycle 4, a mitigation queue entry in cycle 5,
-   and a write-queue entry for a fresh split's victim in the RCC write cycle
-   W. The latest is A = max(5, W).
-#. An activate takes its resources in cycle p + A + h, where p is its port
-   cycle and h is 0 or 1 for slot alignment.
-#. The throttle flop is high L cycles after the cycle in which the free
-   count fell to R. L is 1 when the flop is set from the counts after the
-   current cycle's changes, and 2 when it is set from the registered
-   counts.
+#. An activate takes at most one resource. A miss that allocates takes a
+   miss entry, a hit that reaches ``ROW_THRESHOLD`` takes a queue entry,
+   and a fresh split that evicts a dirty way takes a write-queue entry. The
+   resource is taken at the end of the update stage, cycle I + 3.
+#. Activates issue only in read phases, so every update stage falls in the
+   other phase. Activates and fills take resources only at the end of a
+   cycle of that phase.
+#. The throttle flop is loaded from the free counts after the current
+   cycle's changes, so it is high in the cycle after the one that leaves R
+   free.
 #. The scheduler obeys the protocol-error rule of the interface, so its last
-   legal activate after the throttle rises is one cycle after the throttle's
-   first high cycle.
-#. A fill never takes one of the last R entries, as above.
+   legal activate comes in the second cycle in which the throttle is high.
+#. A fill never leaves fewer than R entries free, as above.
 
-Let the free count fall to R at the end of cycle t. The throttle is high
-from cycle t + L, so the last legal activate is at cycle t + L + 1. An
-activate still takes a resource after cycle t if p + A + h > t, which holds
-for p >= t - A in the worst case h = 1. The activates that can still take
-a resource therefore lie in the cycles t - A to t + L + 1, which is
-A + L + 2 cycles. At one activate every two cycles these hold at most
+Let a free count fall to R at the end of cycle t, which is an update cycle.
+The throttle is high from cycle t + 1, so the last legal activate is at the
+port in cycle t + 2. The read phases are the cycles t - 1, t + 1, t + 3 and
+so on. An activate whose update stage ended at t or earlier has taken its
+resource already, so only those issued in cycle t - 1 or later can still
+take one. An activate at the port in cycle t + 2 issues in cycle t + 3,
+which is a read phase. That leaves the three read phases t - 1, t + 1 and
+t + 3 with at most one activate each, so
 
-    R = floor((A + L + 1) / 2) + 1
+    R = 3
 
-activates.
+Had the flop been loaded from the registered counts, it would rise one
+cycle later, the read phase t + 5 would also be reachable and R would be 4.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - RCC write W
-     - A
-     - L
-     - R
-   * - 4
-     - 5
-     - 1
-     - 4
-   * - 6
-     - 6
-     - 1
-     - 5
-   * - 4
-     - 5
-     - 2
-     - 5
-   * - 6
-     - 6
-     - 2
-     - 5
-
-The design as built has W = |rcc_write| and L = |throttle_lag|, so
-R = |reserve|. With 16 miss entries, 8 queue entries and 8 write-queue
-entries, 16 - R entries are left for misses in flight and 8 - R requests
-or writes can wait at a busy port before the throttle rises.
+With ``MISS_ENTRIES`` entries the throttle rises when ``MISS_ENTRIES`` - R
+are in use. The mitigation queue and the write queue each hold 8 - R
+requests or writes that wait at a busy port before the throttle rises. Each
+queue takes two pushes in a cycle, the one of RCC macro 0 first, and one
+pop.
 
 Window start and configuration
 ------------------------------
 
 ``window_ctrl`` counts ``mc_clk`` cycles while tracking is enabled. A window
 start begins when the count reaches ``WINDOW_CYCLES`` and when ``ENABLE``
-rises. The sequence is:
+rises, which includes the configuration fetch after a reset of ``mc_clk``
+with ``ENABLE`` = 1. The timer restarts in the cycle in which a start
+begins, so while ``ENABLE`` stays 1 the starts are exactly ``WINDOW_CYCLES``
+apart. A change of ``ENABLE`` during a sequence is looked at only after it,
+so ``ENABLE`` falling and rising within one sequence starts no second one.
 
-#. raise both throttles,
-#. wait until both slices report that no activate or fill is in their
-   pipelines (miss entries may still be outstanding),
-#. sweep the GCT, writing 0 to all 256 words of the four GCT macros at once,
-   one word a cycle, and invalidate the 64 words of each RCC macro in the
-   same cycles,
-#. retire every miss entry,
-#. clear the event counters,
-#. apply the pending configuration (thresholds, ``TABLE_BASE``,
-   ``WINDOW_CYCLES``),
-#. add one to the window number,
-#. release the throttles.
+One flop, ``clearing``, is both the hold input of the two slices and
+``STATUS.CLEARING``. The sequence is:
 
-No activate reads a macro during the sweep, so a macro can write in every
-cycle. The clear time is the sweep plus the drain and the steps around it:
+#. ``clearing`` rises at the edge that ends the cycle in which the start
+   begins, and the throttles follow one cycle later.
+#. After eight cycles of hold, ``window_ctrl`` waits for ``drained`` from
+   both slices. A slice is drained when its intake holds no activate, its
+   throttle was high in both previous cycles so that no legal activate can
+   still arrive, and no activate or fill is in its GCT or RCC pipeline.
+   Miss entries may still be outstanding.
+#. A one-cycle clear pulse empties the forwarding registers, makes every
+   miss entry stale and starts the sweep.
+#. The sweep writes zeros from the GCT write register to all four GCT
+   macros at once, one word a cycle. In the first 64 of these cycles both
+   RCC macros of each slice write every word with every way invalid and its
+   LRU rank equal to its way index. The other way fields carry no meaning.
+#. In the apply cycle the event counters clear, the pending configuration
+   (thresholds, ``TABLE_BASE``, ``WINDOW_CYCLES``) becomes the applied one
+   and the window number increases by one, all at the edge at which
+   ``clearing`` falls.
+#. The throttles fall one cycle after ``clearing``.
+
+No activate reads a macro during the sweep, so every macro can write in
+every cycle. The last legal activate leaves its update stage in the last of
+the eight hold cycles at the latest, so the drain always ends at once and
+the sequence has a fixed length:
 
 .. list-table::
    :header-rows: 1
@@ -410,41 +457,95 @@ cycle. The clear time is the sweep plus the drain and the steps around it:
 
    * - Step
      - Cycles
-   * - Throttle rise and drain (activates in flight, at most R, through
-       7 stages)
-     - about 10
-   * - GCT sweep (RCC invalidation in parallel)
+   * - Hold before ``drained`` is sampled
+     - 8
+   * - Drain
+     - 1
+   * - Clear pulse
+     - 1
+   * - GCT sweep (RCC invalidation in its first cycles)
      - 256
-   * - Retire, clear, apply, count, release
-     - about 4
-   * - Total
-     - about 270
+   * - Sweep done
+     - 1
+   * - Apply
+     - 1
+   * - ``clearing`` high in all
+     - 268
 
-That is 270 / 25,600,000 = 0.001% of a 32 ms window, and 26% of the
-smallest legal window of 1,024 cycles. Throughput is therefore measured away
-from window starts. Pending refresh requests and queued writes survive the
-sequence. Dirty ways are not written back, because their counts belong to
-the old window.
+That is 0.001% of a 32 ms window, and 26% of the smallest legal window of
+1,024 cycles. Throughput is therefore measured away from window starts.
+Pending refresh requests and queued writes survive the sequence. Dirty ways
+are not written back, because their counts belong to the old window.
+
+The scheduler can still send activates in the first cycles of a start,
+before the throttle stops it. They are tracked into the ending window and
+their counts are swept. After a reset of ``mc_clk`` with ``ENABLE`` = 0 no
+sweep runs until ``ENABLE`` first rises, so these activates read the
+macros' power-up contents. The worst outcome is a spurious refresh request
+or a write-back of an entry of the old window number, which can only
+over-count. In a four-state simulation these reads return unknown values.
 
 Thresholds, ``TABLE_BASE`` and ``WINDOW_CYCLES`` change only at a window
 start. A group threshold lowered in mid-window would start rows below their
 true count, and a new table base in mid-window would send fills to a table
-that misses the window's write-backs. ``ENABLE`` acts as soon as the
-``mc_clk`` side sees it. The core keeps the last configuration it has taken
-as its pending configuration and copies it to the applied configuration in
-step 6.
+that misses the window's write-backs. The ``WINDOW_CYCLES`` applied at a
+start sets the length of the window that the start opens. The core keeps
+the last configuration it has taken as its pending configuration and copies
+it to the applied one in the apply cycle.
+
+The table port forms each address with the ``TABLE_BASE`` in force when it
+loads its output register. Write-backs still queued at a start that changes
+``TABLE_BASE`` therefore go to the new table, where they carry the old
+window number and read back as ``GROUP_THRESHOLD``.
+
+Configuration and status crossings
+----------------------------------
+
+The register file on ``hclk`` sends the configuration to the core as held
+words qualified by a request toggle. It sends them when register-file-valid
+is high, the previous send has been acknowledged, and there is something to
+send: a configuration write, a pending protocol-error clear, a fetch request
+of the core, or the re-send that follows a read-back. The held words change
+only when a send starts. The clear of ``STATUS.PROTOCOL_ERROR`` travels as a
+flag in these words, so a STATUS write waits for a free path like a
+configuration write. A new protocol error in the cycle of the clear wins.
+
+On ``mc_clk`` the toggle passes a two-flop synchroniser and two more
+stages. The core takes the words when the toggle differs from its
+acknowledge while it sees register-file-valid high, and it copies the toggle
+into the acknowledge in every cycle. The two extra stages make a toggle that
+``hresetn`` flipped arrive after register-file-valid is seen low, so it is
+acknowledged and not taken. The core's ``ENABLE`` changes at the edge of
+the take.
+
+A STATUS or counter read starts a snapshot only when the register slave
+sees core-ready, the previous snapshot has been acknowledged and no
+configuration send is unacknowledged. A STATUS read after a
+write-one-to-clear therefore sees the clear. The core captures the selected
+value at one edge and toggles its acknowledge. Core-ready is the
+synchronised inverse of ``clearing``. The acknowledge passes two more stages
+than core-ready, so an acknowledge caused by a reset of the core never
+arrives before the register slave sees the core not ready. A read that
+starts or waits while core-ready is low ends at once, a counter read with
+ERROR and a STATUS read with CLEARING = 1.
+
+The toggle synchronisers, their extra stages, the acknowledges and the data
+registers that cross have no reset. Each handshake keeps following its
+sender through a reset of either domain, so it restarts with equal toggles
+and never stalls the bus. Every event pulse is registered once more before
+it is counted. The wait states that all this gives at the bus are stated in
+the interface document.
 
 Fill margin and threshold setting
 ---------------------------------
 
 A fill adds its pending count before it compares the count with
 ``ROW_THRESHOLD``. A row can therefore pass the threshold by the activates
-that arrive while its read is outstanding. With a fill time F of about 130
-cycles (120 cycles of table read latency at the port and about 10 inside the
-tracker) and activates to one row at least tRC apart (about 48 ns, 38
-cycles), the margin is
+that arrive while its read is outstanding. With the miss entry's hold time D
+(see `Throughput and miss entries`_) and activates to one row at least tRC
+apart (about 48 ns, 38 cycles), the margin is
 
-    M = ceil(F / tRC) = ceil(130 / 38) = 4
+    M = ceil(D / tRC) = 4
 
 activates. A fill that also waits for a queue entry adds the activates of
 its wait, but the subchannel is throttled then.
@@ -466,30 +567,36 @@ Resets
 
 ``mc_rst_n`` and ``hresetn`` are asserted asynchronously and released
 through a ``reset_sync`` in their own domain, whose output is the raw input
-when ``test_mode`` = 1. All other flops reset synchronously from the
-synchronised reset, because ASAP7 has no scan flop with an asynchronous
-reset. The outcome at the ports of each reset alone, of both in either
-order and of an access just after each is given in the interface document.
-This section gives the mechanism.
+when ``test_mode`` = 1. Each domain leaves reset at the second rising edge of
+its clock after its reset pin rises. All other flops reset synchronously
+from the synchronised reset, because ASAP7 has no scan flop with an
+asynchronous reset. The outcome at the ports of each reset alone, of both in
+either order and of an access just after each is given in the interface
+document. This section gives the mechanism.
 
-A reset of ``mc_clk`` alone clears every table, queue, miss entry, counter
-and the window number, and leaves the register file running. After release
-the core waits for a synchronised register-file-valid, fetches the
-configuration, and runs a window start if ``ENABLE`` is 1. The RCT keeps its
-contents through the reset. Old entries can carry the same window number as
-the new windows, which only over-counts. The integrator resets the table
-port's far side with ``mc_rst_n``, so no response to a read from before the
-reset arrives after it.
+A reset of ``mc_clk`` alone clears every queue, miss entry, counter, the
+sticky protocol error and the window number, and leaves the register file
+running. Configuration sends are acknowledged during the reset and not
+taken. After release the core waits for a synchronised register-file-valid
+and then toggles a fetch request, and the register file answers with a
+send of its contents. Any take after the reset counts as the fetch. If
+``ENABLE`` is 1 a window start follows at once, which also clears the
+macros. The RCT keeps its contents through the reset. Old entries can carry
+the same window number as the new windows, which only over-counts. The
+integrator resets the table port's far side with ``mc_rst_n``, so no
+response to a read from before the reset arrives after it.
 
-A reset of ``hclk`` alone drops register-file-valid. The core takes
-configuration only while the synchronised register-file-valid is high, so
-the reset register file, whose toggles and words have returned to reset
-values, cannot disturb it. After release the register file asks the core
-for its configuration. The core answers with its pending configuration, or
-with none if it has not fetched one. The register file loads the answer,
-raises register-file-valid and only then takes AHB transfers, so a write
-just after the reset cannot be overwritten by the read-back. The counter
-snapshot handshake restarts with equal toggles on both sides.
+A reset of ``hclk`` alone drops register-file-valid, and the core stops
+taking configuration once it sees it low. After release the register file
+waits 16 ``hclk`` cycles, so that the core has seen register-file-valid low,
+and then raises a read-back request level. The core answers only while it
+sees register-file-valid low, with its pending configuration and a flag
+that says whether it has one. The register file loads the answer if the flag
+is set and keeps its reset values otherwise. It then raises
+register-file-valid, re-sends its contents and only then takes AHB
+transfers, so a write just after the reset cannot be overwritten by the
+read-back. Tracking, the counters, the window number and the sticky protocol
+error are on ``mc_clk`` and are not touched.
 
 The register slave reads a synchronised core-ready that is low while the
 core is in reset, fetching its configuration or in a window-start sequence.
@@ -499,25 +606,23 @@ read waits for an answer that cannot come.
 Protocol models
 ---------------
 
-The miss handling and its ordering are checked with two Murphi models before
-``miss_unit`` is written. ``make model`` runs them with rumur.
+The miss handling and its ordering are checked with two Murphi models.
+``make model`` runs them with rumur.
 
 The message model holds activates, miss entries, the write queue, the table
 port with a far side that completes requests in any order the contract
-allows, the throttle reserve and a
-window start. It is cut to the smallest size at which requests collide,
-with two rows in one group, two miss entries, two-deep queues and reduced
-thresholds. It
-checks that no activate is lost or counted twice, that no count is
-overwritten by an older one, that two entries never hold one row, and that
-the system cannot deadlock. A message that a state does not expect is an
-error.
+allows, the throttle reserve and a window start. It is cut to the smallest
+size at which requests collide, with two rows in one group, two miss
+entries, two-deep queues and reduced thresholds. It checks that no activate
+is lost or counted twice, that no count is overwritten by an older one, that
+two entries never hold one row, and that the system cannot deadlock. A
+message that a state does not expect is an error.
 
 The pipeline model follows one slice cycle by cycle, with both macros of
-each table, their read and write cycles, the forwarding paths of the stage
-table, fills and the sweep, and no other stall or bypass. It checks that no
-macro gets two accesses in a cycle and that every read sees every older
-write.
+each table, their read and write cycles, the forwarding registers of the
+stage table, fills and the sweep, and no other stall or bypass. It checks
+that no macro gets two accesses in a cycle and that every read sees every
+older write.
 
 Performance
 -----------
@@ -536,30 +641,31 @@ misses, so a miss arrives every 16 cycles. A miss entry is held for
    * - Step
      - Cycles
    * - Allocation to read at the port
-     - about 3
+     - 3
    * - Table read latency
      - 120
-   * - Response register, wait for a free macro slot, fill read and write
+   * - Response register, lane select, base, wait for a free macro slot,
+       fill read and write
      - about 10
-   * - Total H
+   * - Total D
      - about 133
 
-By Little's law the entries in use average H / 16 = 8.3, so with misses
+By Little's law the entries in use average D / 16 = 8.3, so with misses
 spread evenly at most 9 are in use. The throttle stays low while fewer than
-16 - R entries are in use, which leaves 16 - 5 - 9 = 2 entries for
-unevenness. With 8 entries only 3 are left for misses, and the throttle
-rises. In general the sustainable miss rate per activate is
-2 (``MISS_ENTRIES`` - R) / H, which is 0.17 at 16 entries, 0.045 at 8 and
-0.41 at 32. The throughput figure therefore holds at 16 entries or more.
+16 - R entries are in use, which leaves 16 - R - 9 = 4 entries for
+unevenness. The figure needs at least 13 entries. With 8 entries only 5 are
+left for misses, and the throttle rises. In general the sustainable miss
+rate per activate is 2 (``MISS_ENTRIES`` - R) / D, which is 0.20 at 16
+entries, 0.075 at 8 and 0.44 at 32.
 
 Cache macro balance
 ^^^^^^^^^^^^^^^^^^^
 
 Each RCC macro gives one read and one write per slot. An activate always
 uses its RCC macro, and a fill can use a macro only in a slot whose activate
-uses the other one. If a fraction f of the activates falls on one macro and
-a fraction m of them misses, that macro needs f slots for activates and
-f m slots for fills in every slot, so
+leaves it free. If a fraction f of the activates falls on one macro and a
+fraction m of them misses, that macro needs f slots for activates and f m
+slots for fills in every slot, so
 
     f + f m <= 1, or f <= 1 / (1 + m)
 
@@ -567,25 +673,27 @@ which at m = 1/8 gives f <= 8/9. Were the macro chosen by ``row[0]``,
 double-sided traffic would put every activate on one macro (f = 1), and
 seven hits and a miss would need 17 accesses in 16 cycles. With
 ``s[0] XOR s[1]`` rows two apart use different macros, and the condition
-holds for the patterns that hammer neighbours. Above 8/9 the fills wait, the entries fill and the throttle
-engages, and no count is lost.
+holds for the patterns that hammer neighbours. Above 8/9 the fills wait,
+the entries fill and the throttle engages, and no count is lost.
 
 Table port load
 ^^^^^^^^^^^^^^^
 
-In the same workload each slice issues one read per miss, one every 16
-cycles, and at most one write-back per fill, as each fill evicts at most one
-dirty way. The shared read channel and the shared write channel are each
-busy at most 2 / 16 = 1/8 of the cycles. Round robin gives each slice at
+The table port loads a read into its output register only when the register
+is empty, so it takes at most one read every two cycles, and likewise one
+write. In the same workload each slice issues one read per miss, one every
+16 cycles, and at most one write-back per fill, as each fill evicts at most
+one dirty way. The two slices together use a quarter of the read channel and
+at most a quarter of the write channel. Round robin gives each slice at
 least half of each channel, so no queue builds up at the port.
 
 Hit latency
 ^^^^^^^^^^^
 
-On a hit that reaches ``ROW_THRESHOLD`` the request register is loaded at
-the end of cycle 5 and ``trrN_valid`` is high in cycle 6, or 7 when the
-intake holds the activate. The limit is 8 cycles. The RCC write cycle does
-not change this, because the compare is in cycle 4 either way.
+On a hit that reaches ``ROW_THRESHOLD`` the request is pushed in the update
+stage, the request register loads at the end of cycle I + 4 and
+``trrN_valid`` is high in cycle I + 5. That is cycle 6 after the port cycle,
+or 7 when the intake holds the activate, against a limit of 8.
 
 Modes and scan
 --------------
@@ -757,7 +865,8 @@ Clocking
 
 The two clocks are asynchronous. The crossings are the configuration (held
 words qualified by a toggle synchroniser), the counter and STATUS snapshot
-(request and acknowledge toggles, held data) and the resets. Every crossing
+(request and acknowledge toggles, held data), the read-back and fetch
+handshakes, register-file-valid, core-ready and the resets. Every crossing
 path has a maximum delay of one ``mc_clk`` period, 1.25 ns, so held data is
 stable before its toggle arrives.
 
@@ -851,8 +960,8 @@ which need about 50 ps each and so about five buffers each at the fast
 corner (about 8,000 cells, an estimate), from hold delay at the inputs, and
 from scan and repair. ``MISS_ENTRIES`` is then set in 8 to 32 to come
 nearest to 52,000 placed cells, since the miss entries with their
-comparators are the largest part that scales. The throughput figure holds
-at 16 entries or more and not below. Figures from the first synthesis and
+comparators are the largest part that scales. The throughput figure needs
+the minimum derived under `Throughput and miss entries`_. Figures from the first synthesis and
 placement rest on the macros' abstract views and Liberty models, and are
 estimates.
 
