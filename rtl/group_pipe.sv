@@ -24,7 +24,10 @@ module group_pipe (
   logic         capture_clock;
   logic [127:0] captured;
   logic         forward;
+  logic         forward_next;
   logic [127:0] current_word;
+  logic [7:0]   captured_entry;
+  logic [7:0]   written_entry;
   logic [7:0]   entry;
   logic         entry_split;
   logic [7:0]   entry_next;
@@ -33,11 +36,17 @@ module group_pipe (
   logic [127:0] word_new;
   logic         compute;
   logic         write_clock;
+  logic         write_load;
   logic         write_valid;
+  logic         write_valid_next;
   logic         write_now;
   logic         write_macro;
   logic [7:0]   write_word;
   logic [127:0] write_data;
+  logic         lookup_macro_next;
+  logic [7:0]   lookup_word_next;
+  logic         write_macro_next;
+  logic [7:0]   write_word_next;
   logic [7:0]   macro_addr;
   logic [1:0]   macro_read;
   logic [1:0]   macro_write;
@@ -74,9 +83,10 @@ module group_pipe (
 
   // count, compare and mark split
   assign compute = lookup_valid & read_cycle;
-  assign forward = write_valid & (write_macro == lookup_macro) & (write_word == lookup_word);
   assign current_word = forward ? write_data : captured;
-  assign entry = current_word[lookup_lane*8 +: 8];
+  assign captured_entry = captured[lookup_lane*8 +: 8];
+  assign written_entry = write_data[lookup_lane*8 +: 8];
+  assign entry = forward ? written_entry : captured_entry;
   assign entry_split = entry == 8'hff;
   assign entry_next = entry + 8'd1;
   assign entry_fresh = ~entry_split & (entry_next >= group_threshold);
@@ -93,9 +103,11 @@ module group_pipe (
   end
 
   // write register, also the forwarding source
+  assign write_load = compute | clear;
+
   clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (compute | clear),
+    .enable    (write_load),
     .scan_en   (scan_en),
     .gated_clk (write_clock)
   );
@@ -106,14 +118,32 @@ module group_pipe (
     write_data <= clear ? '0 : word_new;
   end
 
+  assign write_valid_next = ~clear & (compute | write_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_now <= 1'b0;
     end
     else begin
-      write_valid <= ~clear & (compute | write_valid);
+      write_valid <= write_valid_next;
       write_now <= compute;
+    end
+  end
+
+  // forwarding match, decided a cycle early from the next register values
+  assign lookup_macro_next = read_cycle ? issue_group[4] : lookup_macro;
+  assign lookup_word_next = read_cycle ? issue_group[12:5] : lookup_word;
+  assign write_macro_next = write_load ? lookup_macro : write_macro;
+  assign write_word_next = write_load ? lookup_word : write_word;
+  assign forward_next = write_valid_next & (write_macro_next == lookup_macro_next) & (write_word_next == lookup_word_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward <= 1'b0;
+    end
+    else begin
+      forward <= forward_next;
     end
   end
 
@@ -169,5 +199,8 @@ module group_pipe (
   );
 
   assign idle = ~lookup_valid & ~write_now;
+
+  forward_match : assert property (@(posedge clk) disable iff (!rst_n)
+    forward == (write_valid && write_macro == lookup_macro && write_word == lookup_word));
 
 endmodule

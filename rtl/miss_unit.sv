@@ -60,6 +60,8 @@ module miss_unit #(
   logic [ENTRIES-1:0]        allocate;
   logic [ENTRIES-1:0]        add;
   logic [ENTRIES-1:0]        retire;
+  logic [ENTRIES-1:0]        update_entry;
+  logic [ENTRIES-1:0]        kept;
   logic [ENTRIES-1:0]        need_read;
   logic [ENTRIES-1:0]        first_read;
   logic [ENTRIES-1:0]        issue_read;
@@ -70,7 +72,9 @@ module miss_unit #(
   logic [21:0]               lookup;
   logic [9:0]                pending_matched;
   logic [9:0]                pending_next;
-  logic [5:0]                free_next;
+  logic [5:0]                kept_count;
+  logic                      taking;
+  logic                      fill_held;
 
   logic                      answer_valid;
   logic [4:0]                answer_entry;
@@ -80,6 +84,7 @@ module miss_unit #(
 
   logic [1:0]                candidate_valid;
   logic [1:0][4:0]           candidate_entry;
+  logic [1:0][21:0]          candidate_row;
   logic [1:0]                use_lane;
   logic [4:0]                fill_entry;
   logic                      fill_slot_valid;
@@ -101,6 +106,7 @@ module miss_unit #(
   logic [3:0]                write_second;
   logic [3:0]                write_used;
   logic [3:0]                write_used_next;
+  logic [3:0]                write_left;
   logic [WRITE_DEPTH-1:0]    write_occupied;
   logic [WRITE_DEPTH-1:0]    write_conflict;
   logic [37:0]               write_stored [WRITE_DEPTH];
@@ -165,11 +171,13 @@ module miss_unit #(
     assign match[k] = current[k] & (row == lookup);
     assign retire[k] = valid[k] & stale & (~issued | loaded);
     assign answered = answer_valid & (answer_entry == 5'(k));
-    assign in_fill = (fill_slot_valid & (fill_slot_entry == 5'(k))) | (fill_update_valid & (fill_update_entry == 5'(k)));
+    assign update_entry[k] = fill_update_entry == 5'(k);
+    assign in_fill = (fill_slot_valid & (fill_slot_entry == 5'(k))) | (fill_update_valid & update_entry[k]);
     assign need_read[k] = current[k] & ~issued;
     assign ready[k][0] = current[k] & loaded & ~in_fill & ~(row[0] ^ row[1]);
     assign ready[k][1] = current[k] & loaded & ~in_fill & (row[0] ^ row[1]);
-    assign valid_next[k] = allocate[k] | (valid[k] & ~retire[k] & ~(fill_done & (fill_update_entry == 5'(k))));
+    assign kept[k] = valid[k] & ~retire[k] & ~update_entry[k];
+    assign valid_next[k] = allocate[k] | (valid[k] & ~retire[k] & ~(fill_done & update_entry[k]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -231,15 +239,19 @@ module miss_unit #(
     end
   end
 
-  // entries free for the throttle
+  // entries in use after this cycle, counted before the update stage decides
   always_comb begin
-    free_next = 6'd0;
+    kept_count = 6'd0;
     for (int k = 0; k < ENTRIES; k++) begin
-      free_next = free_next + {5'd0, ~valid_next[k]};
+      kept_count = kept_count + {5'd0, kept[k]};
     end
   end
 
-  assign entries_low = free_next <= 6'(RESERVE);
+  assign taking = |allocate;
+  assign fill_held = (|(valid & ~retire & update_entry)) & ~fill_done;
+  assign entries_low = (kept_count >= 6'(ENTRIES - RESERVE))
+                     | ((taking | fill_held) & (kept_count >= 6'(ENTRIES - RESERVE - 1)))
+                     | (taking & fill_held & (kept_count >= 6'(ENTRIES - RESERVE - 2)));
 
   // table read, held back while a write of the same entry waits
   assign first_read = need_read & (~need_read + ENTRIES'(1));
@@ -282,6 +294,7 @@ module miss_unit #(
     logic [ENTRIES-1:0] lane_ready;
     logic [ENTRIES-1:0] first_ready;
     logic [4:0]         index;
+    logic [21:0]        row;
 
     for (genvar k = 0; k < ENTRIES; k++) begin : bit_select
       assign lane_ready[k] = ready[k][y];
@@ -308,6 +321,16 @@ module miss_unit #(
     always_ff @(posedge clk) begin
       candidate_entry[y] <= index;
     end
+
+    // row selected before the fill picks its macro, which keeps the cache address path short
+    always_comb begin
+      row = 22'd0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        row = row | ((candidate_entry[y] == 5'(k)) ? entry_row[k] : 22'd0);
+      end
+    end
+
+    assign candidate_row[y] = row;
   end
 
   // a fill takes the macro that the slot's activate leaves free
@@ -315,13 +338,12 @@ module miss_unit #(
   assign use_lane[1] = candidate_valid[1] & ~(issue_valid & issue_macro);
   assign fill_valid = read_cycle & ~hold & (|use_lane);
   assign fill_entry = use_lane[0] ? candidate_entry[0] : candidate_entry[1];
+  assign {fill_bank, fill_row} = use_lane[0] ? candidate_row[0] : candidate_row[1];
 
   always_comb begin
-    {fill_bank, fill_row} = 22'd0;
     fill_base = 10'd0;
     fill_pending = 10'd0;
     for (int k = 0; k < ENTRIES; k++) begin
-      {fill_bank, fill_row} = {fill_bank, fill_row} | ((fill_entry == 5'(k)) ? entry_row[k] : 22'd0);
       fill_base = fill_base | ((fill_slot_entry == 5'(k)) ? entry_base[k] : 10'd0);
       fill_pending = fill_pending | ((fill_slot_entry == 5'(k)) ? entry_pending[k] : 10'd0);
     end
@@ -395,7 +417,10 @@ module miss_unit #(
   assign write_used_next = write_used + 4'(writeback_push[0]) + 4'(writeback_push[1]) - 4'(write_pop);
   assign write_room = write_used < 4'(WRITE_DEPTH - RESERVE);
   assign write_room_spare = write_used < 4'(WRITE_DEPTH - RESERVE - 1);
-  assign writes_low = write_used_next > 4'(WRITE_DEPTH - RESERVE - 1);
+  assign write_left = write_used - 4'(write_pop);
+  assign writes_low = (write_left >= 4'(WRITE_DEPTH - RESERVE))
+                    | ((|writeback_push) & (write_left >= 4'(WRITE_DEPTH - RESERVE - 1)))
+                    | ((&writeback_push) & (write_left >= 4'(WRITE_DEPTH - RESERVE - 2)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -412,6 +437,8 @@ module miss_unit #(
 
   entry_available : assert property (@(posedge clk) disable iff (!rst_n) !(act_miss && !(|match) && !(|first_free)));
   hit_without_entry : assert property (@(posedge clk) disable iff (!rst_n) !(act_hit && (|match)));
+  entries_counted : assert property (@(posedge clk) disable iff (!rst_n) entries_low == ($countones(~valid_next) <= RESERVE));
   write_overflow : assert property (@(posedge clk) disable iff (!rst_n) write_used_next <= 4'(WRITE_DEPTH));
+  writes_counted : assert property (@(posedge clk) disable iff (!rst_n) writes_low == (write_used_next > 4'(WRITE_DEPTH - RESERVE - 1)));
 
 endmodule

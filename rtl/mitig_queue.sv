@@ -35,6 +35,8 @@ module mitig_queue #(
   logic [2:0]        stored_count;
   logic [3:0]        used;
   logic [3:0]        used_next;
+  logic [3:0]        used_left;
+  logic              queue_low;
   logic [5:0]        head_bank;
   logic [15:0]       head_row;
   logic [3:0]        reach;
@@ -119,17 +121,24 @@ module mitig_queue #(
   assign queue_room = used < 4'(DEPTH - RESERVE);
   assign queue_room_spare = used < 4'(DEPTH - RESERVE - 1);
 
+  // the pushes come late, so the compare is split by their number
+  assign used_left = used - 4'(pop);
+  assign queue_low = (used_left >= 4'(DEPTH - RESERVE))
+                   | ((|push) & (used_left >= 4'(DEPTH - RESERVE - 1)))
+                   | ((&push) & (used_left >= 4'(DEPTH - RESERVE - 2)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       throttle <= 1'b1;
       ev_request <= 1'b0;
     end
     else begin
-      throttle <= hold | (enable & (entries_low | writes_low | (used_next > 4'(DEPTH - RESERVE - 1))));
+      throttle <= hold | (enable & (entries_low | writes_low | queue_low));
       ev_request <= pop;
     end
   end
 
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n) used_next <= 4'(DEPTH));
+  queue_counted : assert property (@(posedge clk) disable iff (!rst_n) queue_low == (used_next > 4'(DEPTH - RESERVE - 1)));
 
 endmodule

@@ -1,5 +1,8 @@
 module subchannel #(
+  // the table port adds the subchannel to addresses and tags
+  /* verilator lint_off UNUSEDPARAM */
   parameter int SUBCHANNEL = 0,
+  /* verilator lint_on UNUSEDPARAM */
   parameter int MISS_ENTRIES = 16
 ) (
   input  logic        clk,

@@ -41,6 +41,7 @@ module window_ctrl (
   logic        done0_seen;
   logic        done1_seen;
   logic        enable_seen;
+  logic        window_due;
   logic        window_begin;
   logic [31:0] timer;
   logic [31:0] timer_next;
@@ -49,11 +50,13 @@ module window_ctrl (
   logic        config_clk;
 
   // sequence
+  assign window_due = config_enable && (!enable_seen || timer_expired);
+
   always_comb begin
     step_next = step;
     clearing_next = clearing;
     if (!clearing) begin
-      if (config_enable && (!enable_seen || timer_expired)) begin
+      if (window_due) begin
         step_next = SETTLE;
         clearing_next = 1'b1;
       end
@@ -90,7 +93,8 @@ module window_ctrl (
     end
   end
 
-  assign window_begin = clearing_next && (step_next == SETTLE) && !(clearing && step == SETTLE);
+  // decoded from the state alone, so that drained stays off the timer path
+  assign window_begin = (!clearing && window_due) || (clearing && step == FETCH && config_present && config_enable);
   assign clear = clearing && (step == SWEEP);
   assign events_clear = clearing && (step == APPLY);
 
