@@ -1,0 +1,93 @@
+{
+  "top": "act_tracker",
+  "files": [
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_group.sv",
+    "rtl/sram_row.sv",
+    "rtl/act_intake.sv",
+    "rtl/group_pipe.sv",
+    "rtl/row_cache.sv",
+    "rtl/miss_unit.sv",
+    "rtl/mitig_queue.sv",
+    "rtl/subchannel.sv",
+    "rtl/table_port.sv",
+    "rtl/window_ctrl.sv",
+    "rtl/event_counters.sv",
+    "rtl/cfg_cdc.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/act_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "mc_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "mc_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "act_tracker_tb",
+    "files": [
+      "model/ref/act_ref_model.sv",
+      "tb/act_tracker_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=hit_latency",
+      "+test=splits",
+      "+test=spacing",
+      "+test=hammer_fill",
+      "+test=window_slow",
+      "+test=backpressure",
+      "+test=skewed",
+      "+test=registers",
+      "+test=mc_reset",
+      "+test=h_reset",
+      "+test=out_of_order"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ref/act_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throttle_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
