@@ -1,0 +1,42 @@
+BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := workload hit_latency splits spacing hammer_fill window_slow backpressure skewed registers mc_reset h_reset out_of_order
+BENCH_FILES = $(wildcard rtl/*.sv) $(wildcard model/macros/*.sv) $(wildcard model/cells/*.sv) $(wildcard model/ref/*.sv) $(wildcard tb/*.sv)
+PERIOD_NS ?= 1.25
+VERILATOR_BENCH ?= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top act_tracker_tb
+
+.PHONY: bench bench-sim $(addprefix bench-,$(BENCH_RUNS)) $(addprefix bench-sim-,$(BENCH_RUNS))
+
+$(BENCH_DIR)/act_tracker_tb: $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/obj -o ../act_tracker_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; false)
+
+$(BENCH_DIR)/files.f: $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_FILES) > $@
+
+# each run passes when its last line is BENCH PASS
+bench: $(BENCH_DIR)/act_tracker_tb
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/act_tracker_tb +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	  printf '%-14s %-11s %5.2f s\n' $$run "$${verdict:-no verdict}" $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  [ "$$verdict" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/act_tracker_tb
+	$(BENCH_DIR)/act_tracker_tb +test=$* +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/$*.log | grep -v '^- '
+	@grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log
+
+# the same runs in the simulator, in four states
+bench-sim: $(BENCH_DIR)/files.f
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  $(SIM_BENCH) $(BENCH_DIR)/files.f +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/sim-$$run.log 2>&1 || fail=1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/sim-$$run.log | tail -1); \
+	  printf '%-14s %s\n' $$run "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
+
+$(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_DIR)/files.f
+	$(SIM_BENCH) $(BENCH_DIR)/files.f +test=$* +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/sim-$*.log
+	@grep -q '^BENCH PASS' $(BENCH_DIR)/sim-$*.log

@@ -1,0 +1,909 @@
+// Counts of one channel as the interface document defines them. The model
+// follows the tracker through what the ports show: activates, table reads,
+// responses, write-backs and refresh requests. Where the specification leaves
+// the tracker a choice, a count is kept as an interval and a request as a
+// range of activates that may have caused it.
+//
+// Bounds on requests, with T = ROW_THRESHOLD, G = GROUP_THRESHOLD and A the
+// activates of a row since its last request point (window start, the hit that
+// reached T, or the fill that reached T):
+//   tracker count c stays within A <= c <= A + G, because a row starts at G
+//   at its fresh split or first fill and a refill restarts at max(stored, G)
+//   lower: a request needs c >= T, so A >= T - G when it is caused
+//   upper: a hit requests at c = T, so A <= T; a fill requests with
+//          A <= T - 1 + P, where P is the fill's pending count (its miss plus
+//          the activates that joined it), so A <= T + J with J = P - 1
+//   trailing: a row with no fill outstanding and no request due has A <= T - 1
+// J is the stated margin M = 4 for rows whose activates the stimulus keeps at
+// least tRC (38 cycles) apart, and the activates that really joined the fill
+// for rows hammered faster than a DRAM allows. For the tRC rows the cause of a
+// request also lies less than TRC_LATENCY cycles before the request is seen.
+// An entry that carries the current window number without a write of this
+// window (left from 64 windows earlier, or preloaded) may raise c above A + G,
+// so the lower bound is not applied to such a row.
+
+class act_ref_model;
+
+  localparam int ST_NONE = 0;
+  localparam int ST_MISS = 1;
+  localparam int ST_SETTLE = 2;
+  localparam int ST_RES = 3;
+  localparam int ST_EVICT = 4;
+
+  localparam int MISS_ENTRIES = 32;
+  localparam int MIN_LATENCY = 2;
+  localparam int ORDER_SLACK = 64;
+  localparam int HISTORY = 256;
+  localparam int TRC_LATENCY = 32;
+
+  typedef struct {
+    int st;
+    int lo;
+    int hi;
+    int pend;
+    int amb;
+    int base;
+    int tag;
+    longint t_miss;
+    longint t_rsp;
+    longint t_ev;
+    int n;
+    int n_rsp;
+    int open_ia;
+    longint open_t;
+    longint at[$];
+    int e_c;
+    int l_c;
+    int joins;
+    bit alias_;
+    bit clean;
+    int nfree;
+    longint t_free;
+  } row_t;
+
+  typedef struct {
+    int key;
+    int ia;
+    int ib;
+    longint ta;
+    longint tb;
+    bit fill;
+    bit optional_;
+    bit matched;
+    int gen;
+  } pred_t;
+
+  typedef struct {
+    int key;
+    int win;
+    int lo;
+    int hi;
+    bit open_;
+    int rt;
+    longint t;
+    bit matched;
+  } wexp_t;
+
+  typedef struct {
+    bit busy;
+    bit stale;
+    int sc;
+    int key;
+    longint t;
+  } tag_t;
+
+  // applied configuration
+  int gt;
+  int rt;
+  int window;
+  int gen;
+  bit [15:0] tbase;
+  bit [15:0] tbase_old;
+  longint t_base_change;
+  int settle;
+  longint qbusy_until[2];
+  bit in_sequence;
+
+  byte unsigned gct[2][8192];
+  row_t rows[2][int];
+  row_t old_rows[2][int];
+  int lru[2][128][$];
+  pred_t preds[2][$];
+  wexp_t wexp[2][$];
+  tag_t tags[64];
+  int wrote[2][int];
+  longint taken[2][int];
+  int settling[2][$];
+  int n_open[2];
+  int n_tags;
+  longint act_at[2];
+  int act_macro[2];
+  longint prev_act_at[2];
+  int stated_margin;
+  bit trc_row[2][int];
+
+  // event totals, never cleared: definite and possible
+  longint n_act[2];
+  longint n_split[2];
+  longint n_hit_lo[2];
+  longint n_hit_hi[2];
+  longint n_miss_lo[2];
+  longint n_miss_hi[2];
+  longint n_reads[2];
+
+  int errors;
+  int trace_key;
+  int ambiguous_reads;
+
+  function new();
+    gt = 64;
+    rt = 256;
+    window = 0;
+    gen = 0;
+    tbase = 0;
+    tbase_old = 0;
+    t_base_change = -100000;
+    settle = 32;
+    qbusy_until[0] = -1000;
+    qbusy_until[1] = -1000;
+    in_sequence = 0;
+    errors = 0;
+    trace_key = -1;
+    stated_margin = 4;
+    for (int sc = 0; sc < 2; sc++) begin
+      act_at[sc] = -10;
+      prev_act_at[sc] = -10;
+      act_macro[sc] = 0;
+    end
+    n_tags = 0;
+    ambiguous_reads = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      n_act[sc] = 0;
+      n_split[sc] = 0;
+      n_hit_lo[sc] = 0;
+      n_hit_hi[sc] = 0;
+      n_miss_lo[sc] = 0;
+      n_miss_hi[sc] = 0;
+      n_reads[sc] = 0;
+    end
+    clear_tables();
+    for (int t = 0; t < 64; t++) tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+  endfunction
+
+  function void fail(longint now, string msg);
+    errors++;
+    if (errors <= 30) $display("ERROR cycle %0d: %s", now, msg);
+  endfunction
+
+  function string row_name(int sc, int key);
+    return $sformatf("sc%0d bank %0d row 0x%04h", sc, key >> 16, key & 16'hffff);
+  endfunction
+
+  function void clear_tables();
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int g = 0; g < 8192; g++) gct[sc][g] = 0;
+      for (int s = 0; s < 128; s++) lru[sc][s].delete();
+      rows[sc].delete();
+      settling[sc].delete();
+      n_open[sc] = 0;
+    end
+  endfunction
+
+  function row_t new_row();
+    row_t r;
+    r.st = ST_NONE;
+    r.lo = 0;
+    r.hi = 0;
+    r.pend = 0;
+    r.amb = 0;
+    r.base = 0;
+    r.tag = -1;
+    r.t_miss = 0;
+    r.t_rsp = 0;
+    r.t_ev = -100000;
+    r.n = 0;
+    r.n_rsp = 0;
+    r.open_ia = -1;
+    r.open_t = 0;
+    r.e_c = 0;
+    r.l_c = 0;
+    r.joins = 0;
+    r.alias_ = 0;
+    r.clean = 0;
+    r.nfree = 0;
+    r.t_free = 0;
+    return r;
+  endfunction
+
+  // queries for the stimulus
+
+  function int row_state(int sc, int key);
+    if (!rows[sc].exists(key)) return ST_NONE;
+    return rows[sc][key].st;
+  endfunction
+
+  function bit group_split(int sc, int bank, int row);
+    return gct[sc][{bank[5:0], row[15:9]}] == 255;
+  endfunction
+
+  function int group_count(int sc, int bank, int row);
+    return gct[sc][{bank[5:0], row[15:9]}];
+  endfunction
+
+  function bit row_exact(int sc, int key);
+    if (!rows[sc].exists(key)) return 1;
+    return rows[sc][key].lo == rows[sc][key].hi && rows[sc][key].open_ia < 0;
+  endfunction
+
+  function int row_count(int sc, int key);
+    if (!rows[sc].exists(key)) return 0;
+    return rows[sc][key].hi;
+  endfunction
+
+  // a new miss to this word would make a second outstanding read of it
+  function bit word_busy(int sc, int key);
+    for (int lane = 0; lane < 4; lane++) begin
+      int k;
+      k = {key[21:2], lane[1:0]};
+      if (k != key && rows[sc].exists(k)) begin
+        if (rows[sc][k].st == ST_MISS) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the row's next activate has a certain outcome
+  function bit row_quiet(int sc, int key, longint now);
+    if (!rows[sc].exists(key)) return 1;
+    if (rows[sc][key].st == ST_SETTLE) return 0;
+    if (rows[sc][key].st == ST_EVICT) return 0;
+    if (rows[sc][key].st == ST_RES && rows[sc][key].t_rsp + settle > now && rows[sc][key].t_rsp > 0) return 0;
+    return 1;
+  endfunction
+
+  function int set_fill(int sc, int set);
+    return lru[sc][set].size();
+  endfunction
+
+  function int outstanding_reads(int sc);
+    int n;
+    n = 0;
+    for (int t = 0; t < 64; t++) if (tags[t].busy && tags[t].sc == sc) n++;
+    return n;
+  endfunction
+
+  function int open_entries(int sc);
+    return n_open[sc];
+  endfunction
+
+  function int pending_requests(int sc);
+    int n;
+    n = 0;
+    for (int i = 0; i < preds[sc].size(); i++) if (!preds[sc][i].matched && !preds[sc][i].optional_) n++;
+    return n;
+  endfunction
+
+  function int pending_writes(int sc);
+    int n;
+    n = 0;
+    for (int i = 0; i < wexp[sc].size(); i++) if (!wexp[sc][i].matched) n++;
+    return n;
+  endfunction
+
+  function bit busy();
+    return n_open[0] != 0 || n_open[1] != 0 || n_tags != 0;
+  endfunction
+
+  // cache
+
+  function void touch(int sc, int key);
+    int set;
+    set = key & 127;
+    for (int i = 0; i < lru[sc][set].size(); i++) begin
+      if (lru[sc][set][i] == key) begin
+        lru[sc][set].delete(i);
+        break;
+      end
+    end
+    lru[sc][set].push_back(key);
+  endfunction
+
+  function void evict(int sc, int key, longint now);
+    wexp_t w;
+    if (rows[sc][key].st == ST_SETTLE) finalize(sc, key, now);
+    if (key == trace_key) trace(sc, key, now, "evicted");
+    // a way placed by a fresh split stays clean until its first hit
+    if (rows[sc][key].clean) begin
+      rows[sc][key].st = ST_NONE;
+      rows[sc][key].t_ev = now;
+      return;
+    end
+    w.key = key;
+    w.win = window;
+    w.lo = rows[sc][key].lo;
+    w.hi = rows[sc][key].hi;
+    w.open_ = rows[sc][key].open_ia >= 0;
+    w.rt = rt;
+    w.t = now;
+    w.matched = 0;
+    wexp[sc].push_back(w);
+    rows[sc][key].st = ST_EVICT;
+    rows[sc][key].t_ev = now;
+  endfunction
+
+  // place a row in its set, evicting the least recently used way when full
+  function void place(int sc, int key, longint now);
+    int set;
+    set = key & 127;
+    for (int i = 0; i < lru[sc][set].size(); i++) begin
+      if (lru[sc][set][i] == key) begin
+        fail(now, $sformatf("model: %s placed twice", row_name(sc, key)));
+        return;
+      end
+    end
+    if (lru[sc][set].size() >= 8) begin
+      int victim;
+      victim = lru[sc][set].pop_front();
+      evict(sc, victim, now);
+    end
+    lru[sc][set].push_back(key);
+  endfunction
+
+  function void remove_from_set(int sc, int key);
+    int set;
+    set = key & 127;
+    for (int i = 0; i < lru[sc][set].size(); i++) begin
+      if (lru[sc][set][i] == key) begin
+        lru[sc][set].delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  function void predict(int sc, int key, int ia, int ib, longint ta, longint tb, bit fill, bit optional_);
+    pred_t p;
+    if (key == trace_key) trace(sc, key, tb, $sformatf("request due, activates %0d..%0d", ia, ib));
+    p.key = key;
+    p.ia = ia;
+    p.ib = ib;
+    p.ta = ta;
+    p.tb = tb;
+    p.fill = fill;
+    p.optional_ = optional_;
+    p.matched = 0;
+    p.gen = gen;
+    preds[sc].push_back(p);
+  endfunction
+
+  // one more activate on a resident row; the count interval may straddle T
+  function void count_hit(int sc, int key, longint now);
+    rows[sc][key].lo++;
+    rows[sc][key].hi++;
+    if (rows[sc][key].open_ia < 0 && rows[sc][key].hi >= rt) begin
+      rows[sc][key].open_ia = rows[sc][key].n;
+      rows[sc][key].open_t = now;
+    end
+    if (rows[sc][key].open_ia >= 0 && rows[sc][key].lo >= rt) begin
+      predict(sc, key, rows[sc][key].open_ia, rows[sc][key].n, rows[sc][key].open_t, now, 0, 0);
+      rows[sc][key].lo -= rt;
+      rows[sc][key].hi -= rt;
+      rows[sc][key].open_ia = -1;
+    end
+  endfunction
+
+  function longint act_time(int sc, int key, int index);
+    int first;
+    first = rows[sc][key].n - rows[sc][key].at.size() + 1;
+    if (index < first) return rows[sc][key].at[0];
+    if (index > rows[sc][key].n) return rows[sc][key].at[$];
+    return rows[sc][key].at[index - first];
+  endfunction
+
+  // activates of the row sampled at or before cycle t
+  function int acts_before(int sc, int key, longint t);
+    int k;
+    k = rows[sc][key].n;
+    for (int i = rows[sc][key].at.size() - 1; i >= 0; i--) begin
+      if (rows[sc][key].at[i] <= t) break;
+      k--;
+    end
+    return k;
+  endfunction
+
+  // the fill of a row is known once no activate can still join it
+  function void finalize(int sc, int key, longint now);
+    int tot_lo;
+    int tot_hi;
+    int amb;
+    if (key == trace_key) trace(sc, key, now, "fill");
+    amb = rows[sc][key].amb;
+    tot_lo = rows[sc][key].base + rows[sc][key].pend;
+    tot_hi = tot_lo + amb;
+    if (tot_hi > 1023) tot_hi = 1023;
+    if (tot_lo > 1023) tot_lo = 1023;
+    if (rows[sc][key].pend - 1 + amb > rows[sc][key].joins) rows[sc][key].joins = rows[sc][key].pend - 1 + amb;
+    if (tot_hi < rt) begin
+      rows[sc][key].lo = tot_hi;
+      rows[sc][key].hi = tot_hi;
+    end else if (tot_lo >= rt) begin
+      predict(sc, key, rows[sc][key].n_rsp, rows[sc][key].n, rows[sc][key].t_rsp, now, 1, 0);
+      rows[sc][key].lo = 0;
+      rows[sc][key].hi = amb;
+    end else begin
+      int ix;
+      ix = rows[sc][key].n_rsp + (rt - tot_lo);
+      predict(sc, key, ix, rows[sc][key].n, act_time(sc, key, ix), now, 1, 0);
+      rows[sc][key].lo = 0;
+      rows[sc][key].hi = tot_hi - rt;
+    end
+    rows[sc][key].open_ia = -1;
+    rows[sc][key].st = ST_RES;
+    rows[sc][key].amb = 0;
+    rows[sc][key].pend = 0;
+    n_open[sc]--;
+    for (int i = 0; i < settling[sc].size(); i++) begin
+      if (settling[sc][i] == key) begin
+        settling[sc].delete(i);
+        break;
+      end
+    end
+  endfunction
+
+  // events, called in cycle order: responses, activates, reads, tick
+
+  function void trace(int sc, int key, longint now, string what);
+    if (key != trace_key) return;
+    if (rows[sc].exists(key)) $display("trace cycle %0d: %s %s: state %0d count %0d..%0d pending %0d+%0d n %0d", now, row_name(sc, key), what,
+                                       rows[sc][key].st, rows[sc][key].lo, rows[sc][key].hi, rows[sc][key].pend, rows[sc][key].amb, rows[sc][key].n);
+    else $display("trace cycle %0d: %s %s", now, row_name(sc, key), what);
+  endfunction
+
+  function void activate(int sc, int bank, int row, longint now);
+    int key;
+    int g;
+    int c;
+    int st;
+    key = {bank[5:0], row[15:0]};
+    g = {bank[5:0], row[15:9]};
+    if (key == trace_key) trace(sc, key, now, "activate");
+    if (!rows[sc].exists(key)) rows[sc][key] = new_row();
+    rows[sc][key].n++;
+    rows[sc][key].at.push_back(now);
+    if (rows[sc][key].at.size() > HISTORY) void'(rows[sc][key].at.pop_front());
+    n_act[sc]++;
+    prev_act_at[sc] = act_at[sc];
+    act_at[sc] = now;
+    act_macro[sc] = row[0] ^ row[1];
+    c = gct[sc][g];
+    if (c != 255) begin
+      int nw;
+      nw = c + 1;
+      if (nw > 254) nw = 254;
+      if (nw >= gt) begin
+        gct[sc][g] = 255;
+        n_split[sc]++;
+        rows[sc][key].st = ST_RES;
+        rows[sc][key].lo = gt;
+        rows[sc][key].hi = gt;
+        rows[sc][key].t_rsp = 0;
+        rows[sc][key].clean = 1;
+        place(sc, key, now);
+      end else begin
+        gct[sc][g] = nw;
+      end
+      return;
+    end
+    st = rows[sc][key].st;
+    case (st)
+      ST_NONE, ST_EVICT: begin
+        n_miss_lo[sc]++;
+        n_miss_hi[sc]++;
+        n_open[sc]++;
+        rows[sc][key].st = ST_MISS;
+        rows[sc][key].pend = 1;
+        rows[sc][key].tag = -1;
+        rows[sc][key].t_miss = now;
+      end
+      ST_MISS: begin
+        n_miss_lo[sc]++;
+        n_miss_hi[sc]++;
+        rows[sc][key].pend++;
+      end
+      ST_SETTLE: begin
+        n_hit_hi[sc]++;
+        n_miss_hi[sc]++;
+        rows[sc][key].clean = 0;
+        rows[sc][key].amb++;
+        touch(sc, key);
+      end
+      default: begin
+        n_hit_lo[sc]++;
+        n_hit_hi[sc]++;
+        rows[sc][key].clean = 0;
+        touch(sc, key);
+        count_hit(sc, key, now);
+      end
+    endcase
+  endfunction
+
+  function bit base_ok(bit [15:0] base, longint now);
+    if (base == tbase) return 1;
+    if (base == tbase_old && now - t_base_change < 600) return 1;
+    return 0;
+  endfunction
+
+  function void read(int sc, bit [36:0] addr, int tag, longint now, longint offer);
+    int word;
+    int found;
+    int key;
+    longint oldest;
+    bit from_old;
+    if (!base_ok(addr[36:21], now)) fail(now, $sformatf("table read base 0x%04h, TABLE_BASE is 0x%04h", addr[36:21], tbase));
+    if (addr[20] != sc[0]) fail(now, $sformatf("table read tag %0d carries subchannel %0d in its address", tag, addr[20]));
+    if (tag[4:0] >= MISS_ENTRIES) fail(now, $sformatf("table read tag %0d names no miss entry", tag));
+    if (tags[tag].busy) fail(now, $sformatf("table read tag %0d reused before its response", tag));
+    word = addr[19:0];
+    found = 0;
+    key = -1;
+    oldest = 0;
+    from_old = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int k;
+      k = {word[19:0], lane[1:0]};
+      if (rows[sc].exists(k)) begin
+        if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0) begin
+          if (found == 0 || rows[sc][k].t_miss < oldest) begin
+            key = k;
+            oldest = rows[sc][k].t_miss;
+          end
+          found++;
+        end
+      end
+    end
+    if (found == 0 && in_sequence) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int k;
+        k = {word[19:0], lane[1:0]};
+        if (old_rows[sc].exists(k)) begin
+          if (old_rows[sc][k].st == ST_MISS && old_rows[sc][k].tag < 0) begin
+            key = k;
+            found = 1;
+            from_old = 1;
+          end
+        end
+      end
+    end
+    if (found > 1) ambiguous_reads++;
+    n_reads[sc]++;
+    if (!tags[tag].busy) n_tags++;
+    tags[tag] = '{busy: 1, stale: from_old, sc: sc, key: key, t: now};
+    if (found == 0) begin
+      fail(now, $sformatf("table read of sc%0d bank %0d rows 0x%04h..+3 with no miss outstanding", sc, word >> 14, (word & 16'h3fff) << 2));
+      tags[tag].stale = 1;
+      return;
+    end
+    for (int i = 0; i < wexp[sc].size(); i++) begin
+      if (!wexp[sc][i].matched && wexp[sc][i].key == key) begin
+        fail(now, $sformatf("table read of %s offered while its write-back (evicted cycle %0d) waits", row_name(sc, key), wexp[sc][i].t));
+        break;
+      end
+    end
+    if (taken[sc].exists(key)) if (taken[sc][key] >= offer) fail(now, $sformatf("table read of %s offered in cycle %0d, before its write-back was taken in cycle %0d", row_name(sc, key), offer, taken[sc][key]));
+    if (from_old) old_rows[sc][key].tag = tag;
+    else rows[sc][key].tag = tag;
+  endfunction
+
+  function void response(int tag, bit [63:0] data, longint now);
+    int sc;
+    int key;
+    bit [15:0] entry;
+    int base;
+    sc = tags[tag].sc;
+    key = tags[tag].key;
+    if (!tags[tag].busy) begin
+      fail(now, $sformatf("model: response to idle tag %0d", tag));
+      return;
+    end
+    tags[tag].busy = 0;
+    n_tags--;
+    if (tags[tag].stale) return;
+    if (!rows[sc].exists(key)) begin
+      fail(now, $sformatf("model: response tag %0d finds %s in no miss", tag, row_name(sc, key)));
+      return;
+    end
+    if (rows[sc][key].st != ST_MISS || rows[sc][key].tag != tag) begin
+      fail(now, $sformatf("model: response tag %0d finds %s in no miss", tag, row_name(sc, key)));
+      return;
+    end
+    entry = data[16 * (key & 3) +: 16];
+    if (entry[15:10] == window[5:0]) begin
+      base = entry[9:0] > gt ? entry[9:0] : gt;
+      if (entry[9:0] > gt) begin
+        bit ours;
+        ours = 0;
+        if (wrote[sc].exists(key)) ours = wrote[sc][key] == gen;
+        if (!ours) rows[sc][key].alias_ = 1;
+      end
+    end else begin
+      base = gt;
+    end
+    rows[sc][key].base = base;
+    rows[sc][key].clean = 0;
+    rows[sc][key].st = ST_SETTLE;
+    rows[sc][key].t_rsp = now;
+    rows[sc][key].n_rsp = rows[sc][key].n;
+    rows[sc][key].amb = 0;
+    rows[sc][key].nfree = 0;
+    rows[sc][key].tag = -1;
+    place(sc, key, now);
+    settling[sc].push_back(key);
+  endfunction
+
+  function bit write_value_ok(wexp_t w, int v);
+    if (!w.open_) return v >= w.lo && v <= w.hi;
+    return (v >= w.lo && v < w.rt) || (v >= 0 && v <= w.hi - w.rt);
+  endfunction
+
+  function void write(int sc, bit [36:0] addr, bit [63:0] data, bit [7:0] strb, longint now);
+    int lane;
+    int key;
+    int idx;
+    bit [15:0] entry;
+    bit [63:0] mask;
+    lane = -1;
+    case (strb)
+      8'b0000_0011: lane = 0;
+      8'b0000_1100: lane = 1;
+      8'b0011_0000: lane = 2;
+      8'b1100_0000: lane = 3;
+      default: fail(now, $sformatf("table write strobe %08b is not one lane", strb));
+    endcase
+    if (lane < 0) return;
+    if (!base_ok(addr[36:21], now)) fail(now, $sformatf("table write base 0x%04h, TABLE_BASE is 0x%04h", addr[36:21], tbase));
+    if (addr[20] != sc[0]) fail(now, "model: write routed to the wrong subchannel");
+    mask = 64'hffff << (16 * lane);
+    if ((data & ~mask) != 0) fail(now, $sformatf("table write data 0x%016h has bits outside lane %0d", data, lane));
+    entry = data[16 * lane +: 16];
+    key = {addr[19:0], lane[1:0]};
+    idx = -1;
+    for (int i = 0; i < wexp[sc].size(); i++) begin
+      if (!wexp[sc][i].matched && wexp[sc][i].key == key) begin
+        idx = i;
+        break;
+      end
+    end
+    if (idx < 0) begin
+      fail(now, $sformatf("write-back of %s (window %0d, count %0d) with no eviction of it", row_name(sc, key), entry[15:10], entry[9:0]));
+      return;
+    end
+    for (int i = 0; i < idx; i++) begin
+      if (!wexp[sc][i].matched && wexp[sc][i].t + ORDER_SLACK < wexp[sc][idx].t) begin
+        fail(now, $sformatf("write-back of %s overtakes that of %s evicted %0d cycles earlier", row_name(sc, key), row_name(sc, wexp[sc][i].key), wexp[sc][idx].t - wexp[sc][i].t));
+        break;
+      end
+    end
+    if (entry[15:10] != wexp[sc][idx].win[5:0]) fail(now, $sformatf("write-back of %s carries window %0d, evicted in window %0d", row_name(sc, key), entry[15:10], wexp[sc][idx].win));
+    if (!write_value_ok(wexp[sc][idx], entry[9:0])) begin
+      if (wexp[sc][idx].open_) fail(now, $sformatf("write-back of %s count %0d, expected %0d..%0d or 0..%0d", row_name(sc, key), entry[9:0], wexp[sc][idx].lo, wexp[sc][idx].rt - 1, wexp[sc][idx].hi - wexp[sc][idx].rt));
+      else if (wexp[sc][idx].lo == wexp[sc][idx].hi) fail(now, $sformatf("write-back of %s count %0d, expected %0d", row_name(sc, key), entry[9:0], wexp[sc][idx].lo));
+      else fail(now, $sformatf("write-back of %s count %0d, expected %0d..%0d", row_name(sc, key), entry[9:0], wexp[sc][idx].lo, wexp[sc][idx].hi));
+    end
+    wexp[sc][idx].matched = 1;
+    taken[sc][key] = now;
+    if (wexp[sc][idx].win == window) wrote[sc][key] = gen;
+    while (wexp[sc].size() > 0 && wexp[sc][0].matched) void'(wexp[sc].pop_front());
+    if (rows[sc].exists(key)) if (rows[sc][key].st == ST_EVICT) begin
+      bit more;
+      more = 0;
+      for (int i = 0; i < wexp[sc].size(); i++) if (!wexp[sc][i].matched && wexp[sc][i].key == key) more = 1;
+      if (!more) rows[sc][key].st = ST_NONE;
+    end
+  endfunction
+
+  // a refresh request seen at trrN; returns the latency of an exact hit, else -1
+  function int request(int sc, int bank, int row, longint now);
+    int key;
+    int idx;
+    int lat;
+    key = {bank[5:0], row[15:0]};
+    idx = -1;
+    lat = -1;
+    if (key == trace_key) trace(sc, key, now, "request seen");
+    for (int i = 0; i < preds[sc].size(); i++) begin
+      if (!preds[sc][i].matched && preds[sc][i].key == key) begin
+        idx = i;
+        break;
+      end
+    end
+    // a request from a fill shows that the fill has landed
+    if (idx < 0 && rows[sc].exists(key)) if (rows[sc][key].st == ST_SETTLE) begin
+      finalize(sc, key, now);
+      for (int i = 0; i < preds[sc].size(); i++) begin
+        if (!preds[sc][i].matched && preds[sc][i].key == key) begin
+          idx = i;
+          break;
+        end
+      end
+    end
+    // a request while the count may or may not have reached T settles which it was
+    if (idx < 0 && rows[sc].exists(key)) if (rows[sc][key].open_ia >= 0) begin
+      predict(sc, key, rows[sc][key].open_ia, rows[sc][key].n, rows[sc][key].open_t, now, 0, 0);
+      rows[sc][key].lo = 0;
+      rows[sc][key].hi -= rt;
+      rows[sc][key].open_ia = -1;
+      idx = preds[sc].size() - 1;
+    end
+    if (idx < 0) begin
+      fail(now, $sformatf("refresh request for %s that no count calls for", row_name(sc, key)));
+      return -1;
+    end
+    if (now < preds[sc][idx].ta + MIN_LATENCY) fail(now, $sformatf("refresh request for %s before its cause (cycle %0d)", row_name(sc, key), preds[sc][idx].ta));
+    for (int i = 0; i < idx; i++) begin
+      if (!preds[sc][i].matched && !preds[sc][i].optional_ && preds[sc][i].tb + ORDER_SLACK < preds[sc][idx].ta) begin
+        fail(now, $sformatf("refresh request for %s overtakes that of %s due since cycle %0d", row_name(sc, key), row_name(sc, preds[sc][i].key), preds[sc][i].tb));
+        break;
+      end
+    end
+    preds[sc][idx].matched = 1;
+    if (!preds[sc][idx].fill && preds[sc][idx].ia == preds[sc][idx].ib) lat = now - preds[sc][idx].tb;
+    if (preds[sc][idx].gen == gen && rows[sc].exists(key)) bound_check(sc, key, now);
+    while (preds[sc].size() > 0 && preds[sc][0].matched) void'(preds[sc].pop_front());
+    return lat;
+  endfunction
+
+  // the fill margin: the stated one for rows kept tRC apart, else the activates that joined
+  function int margin(int sc, int key);
+    bit trc;
+    trc = 0;
+    if (trc_row[sc].exists(key)) trc = 1;
+    if (trc) return stated_margin;
+    return rows[sc][key].joins;
+  endfunction
+
+  // the stated bounds, from the activates alone
+  function void bound_check(int sc, int key, longint now);
+    int e;
+    int l;
+    int avail;
+    avail = acts_before(sc, key, now - MIN_LATENCY);
+    e = rows[sc][key].e_c + (rt - gt);
+    l = rows[sc][key].l_c + rt + margin(sc, key);
+    if (l > avail) l = avail;
+    if (e < 1) e = 1;
+    // with activates tRC apart and an idle queue the cause is less than TRC_LATENCY cycles before the request
+    if (trc_row[sc].exists(key)) begin
+      int late;
+      late = acts_before(sc, key, now - TRC_LATENCY);
+      if (late > e) e = late;
+    end
+    if (!rows[sc][key].alias_ && e > avail) fail(now, $sformatf("refresh request for %s after %0d activates, fewer than T - G = %0d since its last request", row_name(sc, key), avail - rows[sc][key].e_c, rt - gt));
+    if (!rows[sc][key].alias_ && l < e) fail(now, $sformatf("refresh request for %s: %0d activates went without a request (bound T + margin = %0d)", row_name(sc, key), e - rows[sc][key].l_c, rt + margin(sc, key)));
+    if (rows[sc][key].alias_) e = l;
+    rows[sc][key].e_c = e;
+    rows[sc][key].l_c = l;
+  endfunction
+
+  function void trailing_check(int sc, int key, longint now);
+    int lim;
+    if (rows[sc][key].open_ia >= 0) return;
+    if (rows[sc][key].st == ST_SETTLE || rows[sc][key].st == ST_MISS) return;
+    for (int i = 0; i < preds[sc].size(); i++) if (!preds[sc][i].matched && preds[sc][i].key == key) return;
+    lim = rt - 1;
+    if (rows[sc][key].joins > 0) lim = rt + margin(sc, key);
+    if (rows[sc][key].n - rows[sc][key].l_c > lim) fail(now, $sformatf("%s took %0d activates since its last request without one (bound %0d)", row_name(sc, key), rows[sc][key].n - rows[sc][key].l_c, lim));
+  endfunction
+
+  // A fill waits for a slot whose activate leaves its cache macro free, and one
+  // that needs a queue entry waits while R or fewer are free. A fill is taken as
+  // landed once its macro has been free twice and its queues have been nearly
+  // empty for a while.
+  function void tick(longint now);
+    for (int sc = 0; sc < 2; sc++) begin
+      int due[$];
+      bit free_m[2];
+      if (act_at[sc] == now) begin
+        free_m[act_macro[sc]] = prev_act_at[sc] < now - 2;
+        free_m[1 - act_macro[sc]] = 1;
+      end else begin
+        free_m[0] = act_at[sc] < now - 1;
+        free_m[1] = act_at[sc] < now - 1;
+      end
+      if (pending_requests(sc) + pending_writes(sc) >= 2) qbusy_until[sc] = now;
+      for (int i = 0; i < settling[sc].size(); i++) begin
+        int k;
+        k = settling[sc][i];
+        if (free_m[k[0] ^ k[1]] && now >= rows[sc][k].t_rsp + 3) begin
+          rows[sc][k].nfree++;
+          if (rows[sc][k].nfree == 2) rows[sc][k].t_free = now;
+        end
+        if (rows[sc][k].t_rsp + settle <= now && qbusy_until[sc] + settle <= now && rows[sc][k].nfree >= 2 && rows[sc][k].t_free + 16 <= now) due.push_back(k);
+      end
+      foreach (due[i]) finalize(sc, due[i], now);
+    end
+  endfunction
+
+  // rows whose activates the stimulus keeps at least tRC apart get the stated margin
+  function void mark_trc(int sc, int key);
+    trc_row[sc][key] = 1;
+  endfunction
+
+  // a request or write that waits at the port
+  function void port_stall(int sc, longint now);
+    qbusy_until[sc] = now;
+  endfunction
+
+  // window start: begin when the throttles rise, release when they fall
+
+  function void window_begin(longint now);
+    for (int sc = 0; sc < 2; sc++) begin
+      int keys[$];
+      int k;
+      for (int i = 0; i < settling[sc].size(); i++) keys.push_back(settling[sc][i]);
+      foreach (keys[i]) finalize(sc, keys[i], now);
+      if (rows[sc].first(k)) begin
+        do begin
+          if (rows[sc][k].open_ia >= 0) predict(sc, k, rows[sc][k].open_ia, rows[sc][k].n, rows[sc][k].open_t, now, 0, 1);
+          trailing_check(sc, k, now);
+        end while (rows[sc].next(k));
+      end
+      old_rows[sc] = rows[sc];
+    end
+    for (int t = 0; t < 64; t++) if (tags[t].busy) tags[t].stale = 1;
+    clear_tables();
+    gen++;
+    in_sequence = 1;
+  endfunction
+
+  function void window_release(longint now, int new_gt, int new_rt, bit [15:0] new_base);
+    window = (window + 1) % 64;
+    gt = new_gt;
+    rt = new_rt;
+    if (new_base != tbase) begin
+      tbase_old = tbase;
+      t_base_change = now;
+    end
+    tbase = new_base;
+    for (int sc = 0; sc < 2; sc++) old_rows[sc].delete();
+    in_sequence = 0;
+  endfunction
+
+  // mc_rst_n: everything but the table is lost
+  function void reset(longint now, int new_gt, int new_rt, bit [15:0] new_base);
+    clear_tables();
+    for (int sc = 0; sc < 2; sc++) begin
+      old_rows[sc].delete();
+      preds[sc].delete();
+      wexp[sc].delete();
+      wrote[sc].delete();
+      taken[sc].delete();
+    end
+    for (int t = 0; t < 64; t++) tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+    n_tags = 0;
+    gen++;
+    window = 0;
+    gt = new_gt;
+    rt = new_rt;
+    tbase = new_base;
+    in_sequence = 0;
+  endfunction
+
+  function void end_check(longint now);
+    for (int sc = 0; sc < 2; sc++) begin
+      int k;
+      for (int i = 0; i < preds[sc].size(); i++) begin
+        if (!preds[sc][i].matched && !preds[sc][i].optional_) fail(now, $sformatf("refresh request for %s (caused by cycle %0d) was never sent", row_name(sc, preds[sc][i].key), preds[sc][i].tb));
+      end
+      for (int i = 0; i < wexp[sc].size(); i++) begin
+        if (!wexp[sc][i].matched) fail(now, $sformatf("write-back of %s (evicted cycle %0d) was never sent", row_name(sc, wexp[sc][i].key), wexp[sc][i].t));
+      end
+      if (rows[sc].first(k)) begin
+        do begin
+          if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0) fail(now, $sformatf("table read for %s (miss cycle %0d) was never offered", row_name(sc, k), rows[sc][k].t_miss));
+          trailing_check(sc, k, now);
+        end while (rows[sc].next(k));
+      end
+    end
+    for (int t = 0; t < 64; t++) if (tags[t].busy) fail(now, $sformatf("model: tag %0d still outstanding", t));
+  endfunction
+
+endclass
