@@ -212,7 +212,11 @@ begin
   port_len := port_len + 1;
 end;
 
+-- table contents at reset are arbitrary
+ruleset first_window: window_t; first_count: count_t;
+        second_window: window_t; second_count: count_t do
 startstate "reset"
+var first: boolean;
 begin
   window := 0;
   group_count := 0;
@@ -226,13 +230,21 @@ begin
   queue_used := 0;
   port_len := 0;
   undefine port;
+  first := true;
   for r: row_t do
     clear_way(r);
     actual[r] := 0;
-    table[r].window := 1;
-    table[r].count := 0;
+    if first then
+      table[r].window := first_window;
+      table[r].count := first_count;
+    else
+      table[r].window := second_window;
+      table[r].count := second_count;
+    end;
     written[r] := table[r];
+    first := false;
   end;
+end;
 end;
 
 -- activates
@@ -441,9 +453,9 @@ begin
   release_throttle();
 end;
 
--- window start after the drain
+-- window start, a held fill is dropped with its count
 rule "window start"
-  !quiet & forall e: entry_t do miss[e].state != FILL_WAIT end
+  !quiet
 ==>
 begin
   group_count := 0;
@@ -452,7 +464,7 @@ begin
     actual[r] := 0;
   end;
   for e: entry_t do
-    if miss[e].state = WAIT_READ then
+    if miss[e].state = WAIT_READ | miss[e].state = FILL_WAIT then
       free_entry(e);
     elsif miss[e].state = READ_SENT then
       miss[e].stale := true;
@@ -465,6 +477,24 @@ begin
     late := RESERVE;
   else
     late := 0;
+  end;
+end;
+
+-- no more activates or window starts, the rest still answers
+-- counts are cleared because states after this only check the drain
+rule "scheduler goes quiet"
+  !quiet
+==>
+begin
+  quiet := true;
+  late := 0;
+  group_count := GROUP_THRESHOLD;
+  for r: row_t do
+    actual[r] := 0;
+    if way[r].valid then
+      way[r].count := 0;
+      way[r].dirty := false;
+    end;
   end;
 end;
 
@@ -505,16 +535,33 @@ invariant "table holds the newest write"
     (!write_waits(r) & !port_writes(r)) -> table[r] = written[r]
   end;
 
--- no more activates or window starts, the rest still answers
-rule "scheduler goes quiet"
-  !quiet
-==>
-begin
-  quiet := true;
-end;
-
 -- progress
-liveness "everything drains"
-  quiet
-  & forall e: entry_t do miss[e].state = FREE end
-  & write_len = 0 & port_len = 0 & queue_used = 0;
+liveness "everything drains once the scheduler is quiet"
+  quiet ->
+    forall e: entry_t do miss[e].state = FREE end
+    & write_len = 0 & port_len = 0 & queue_used = 0;
+
+-- reached
+cover "stale entry awaits its response"
+  exists e: entry_t do miss[e].state = READ_SENT & miss[e].stale end;
+
+cover "new-window entry beside a stale one"
+  exists e: entry_t do
+    miss[e].state != FREE & miss[e].stale
+    & exists f: entry_t do live(f) end
+  end;
+
+cover "fill holds its count for the reserve"
+  exists e: entry_t do
+    miss[e].state = FILL_WAIT & miss[e].pending >= ROW_THRESHOLD
+    & QUEUE_DEPTH - queue_used <= RESERVE
+  end;
+
+cover "read queued behind a write to its row"
+  port_len = 2 & !port[0].read & port[1].read & port[0].row = port[1].row;
+
+cover "old-window write queued in the new window"
+  write_len > 0 & write_queue[0].data.window != window;
+
+cover "activate taken from the reserve"
+  late = RESERVE & throttle();

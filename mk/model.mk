@@ -1,0 +1,58 @@
+model_default_goal := $(.DEFAULT_GOAL)
+
+MODEL_DIR := model/murphi
+MODEL_BUILD := build/model
+MODEL_THREADS ?= 4
+MODEL_RUMUR_FLAGS := --quiet --colour off --pack-state off --threads $(MODEL_THREADS)
+MODEL_RUNS := miss_protocol table_pipeline_w4 table_pipeline_w6
+MODEL_BINARIES := $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS))
+
+.PHONY: model
+model: $(MODEL_BINARIES)
+	@failed=""; \
+	for run in $(MODEL_RUNS); do \
+	  start=$$(date +%s); \
+	  $(abspath $(MODEL_BUILD))/$$run > $(MODEL_BUILD)/$$run.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/$$run.log); \
+	  if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$run.log; then \
+	    echo "model $$run: pass, $$states states, $$seconds s"; \
+	  else \
+	    echo "model $$run: FAIL (exit $$status) after $$states states, trace in $(MODEL_BUILD)/$$run.log"; \
+	    sed -n '/error trace for the error/{n;n;p;q;}' $(MODEL_BUILD)/$$run.log; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model checking failed:$$failed"; exit 1; fi
+
+$(MODEL_BUILD):
+	mkdir -p $@
+
+# the pipeline is checked with the RCC written in cycle 4 and in cycle 6
+$(MODEL_BUILD)/table_pipeline_w4.m: $(MODEL_DIR)/table_pipeline.m | $(MODEL_BUILD)
+	cp $< $@
+
+$(MODEL_BUILD)/table_pipeline_w6.m: $(MODEL_DIR)/table_pipeline.m | $(MODEL_BUILD)
+	sed -e 's/^  WRITE_STAGE: 4;$$/  WRITE_STAGE: 6;/' \
+	    -e 's/^  FORWARD_DEPTH: 1;$$/  FORWARD_DEPTH: 2;/' \
+	    -e 's/^  RETIRE_STAGE: 5;$$/  RETIRE_STAGE: 7;/' $< > $@.tmp
+	test $$(grep -c -E '^  (WRITE_STAGE: 6|FORWARD_DEPTH: 2|RETIRE_STAGE: 7);$$' $@.tmp) -eq 3
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/miss_protocol.m: $(MODEL_DIR)/miss_protocol.m | $(MODEL_BUILD)
+	cp $< $@
+
+# liveness replaces the deadlock check, the drained end state has no successor
+$(MODEL_BUILD)/miss_protocol.c: $(MODEL_BUILD)/miss_protocol.m
+	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
+	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection off --output $@ $<
+
+$(MODEL_BUILD)/table_pipeline_w4.c $(MODEL_BUILD)/table_pipeline_w6.c: %.c: %.m
+	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
+	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection stuck --output $@ $<
+
+$(MODEL_BINARIES): %: %.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+.DEFAULT_GOAL := $(model_default_goal)
