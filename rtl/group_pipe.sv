@@ -92,9 +92,12 @@ module group_pipe (
   assign entry_fresh = ~entry_split & (entry_next >= group_threshold);
   assign entry_new = (entry_split | entry_fresh) ? 8'hff : entry_next;
 
+  // the lane written by a fixed compare per byte, not an indexed part-select, which the
+  // flattened netlist of the mutation runs turns into a select that Verilator misreads
   always_comb begin
-    word_new = current_word;
-    word_new[lookup_lane*8 +: 8] = entry_new;
+    for (int k = 0; k < 16; k++) begin
+      word_new[k*8 +: 8] = (lookup_lane == 4'(k)) ? entry_new : current_word[k*8 +: 8];
+    end
   end
 
   always_ff @(posedge clk) begin
