@@ -38,3 +38,13 @@ decided something are beside this file.
      - not routed
      - 32,663
      - 2026-12-20-miss-entries
+   * - 2026-12-20
+     - c667f4f
+     - global placement
+     - +64.0 / 0
+     - +379
+     - not timed
+     - not routed
+     - not routed
+     - 33,513
+     - 2026-12-20-first-placement
