@@ -88,8 +88,10 @@ module act_tracker #(
   );
 
   // applied configuration and window state
+  logic        config_enable;
   logic        tracking;
   logic        clearing;
+  logic        hold;
   logic        clear;
   logic        events_clear;
   logic [7:0]  group_threshold;
@@ -172,7 +174,7 @@ module act_tracker #(
     .group_threshold (group_threshold),
     .row_threshold   (row_threshold),
     .window_number   (window_number),
-    .hold            (clearing),
+    .hold            (hold),
     .drained         (drained0),
     .clear           (clear),
     .clear_done      (clear_done0),
@@ -221,7 +223,7 @@ module act_tracker #(
     .group_threshold (group_threshold),
     .row_threshold   (row_threshold),
     .window_number   (window_number),
-    .hold            (clearing),
+    .hold            (hold),
     .drained         (drained1),
     .clear           (clear),
     .clear_done      (clear_done1),
@@ -296,7 +298,7 @@ module act_tracker #(
     .rst_n                  (mc_rst_sync_n),
     .scan_en                (scan_en),
     .config_present         (config_present),
-    .config_enable          (tracking),
+    .config_enable          (config_enable),
     .pending_group_threshold(pending_group_threshold),
     .pending_row_threshold  (pending_row_threshold),
     .pending_window_cycles  (pending_window_cycles),
@@ -306,6 +308,8 @@ module act_tracker #(
     .clear_done0            (clear_done0),
     .clear_done1            (clear_done1),
     .clearing               (clearing),
+    .hold                   (hold),
+    .tracking               (tracking),
     .clear                  (clear),
     .events_clear           (events_clear),
     .group_threshold        (group_threshold),
@@ -412,7 +416,7 @@ module act_tracker #(
     .snapshot_idle           (snapshot_idle),
     .snapshot_data           (snapshot_data),
     .config_present          (config_present),
-    .config_enable           (tracking),
+    .config_enable           (config_enable),
     .pending_group_threshold (pending_group_threshold),
     .pending_row_threshold   (pending_row_threshold),
     .pending_window_cycles   (pending_window_cycles),

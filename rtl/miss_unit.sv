@@ -27,10 +27,12 @@ module miss_unit #(
   input  logic [1:0][19:0] writeback_index,
   input  logic [1:0][1:0]  writeback_lane,
   input  logic [1:0][9:0]  writeback_count,
+  input  logic             queue_room,
   output logic             write_room,
   output logic             write_room_spare,
   output logic             entries_low,
   output logic             writes_low,
+  output logic             starved,
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [19:0]      rd_index,
@@ -51,6 +53,9 @@ module miss_unit #(
 
   localparam int ENTRIES = MISS_ENTRIES;
   localparam int WRITE_DEPTH = 8;
+  localparam int PASS_LIMIT = 24;
+  localparam int PASS_BITS = $clog2(PASS_LIMIT + 1);
+  localparam int WAIT_BITS = $clog2(PASS_LIMIT + ENTRIES + 2);
 
   logic [ENTRIES-1:0]        valid;
   logic [ENTRIES-1:0]        valid_next;
@@ -75,6 +80,7 @@ module miss_unit #(
   logic [5:0]                kept_count;
   logic                      taking;
   logic                      fill_held;
+  logic                      fill_room;
 
   logic                      answer_valid;
   logic [4:0]                answer_entry;
@@ -85,12 +91,17 @@ module miss_unit #(
   logic [1:0]                candidate_valid;
   logic [1:0][4:0]           candidate_entry;
   logic [1:0][21:0]          candidate_row;
+  logic                      fill_hold;
   logic [1:0]                use_lane;
+  logic [1:0]                lane_starved;
   logic [4:0]                fill_entry;
   logic                      fill_slot_valid;
   logic [4:0]                fill_slot_entry;
+  logic                      fill_slot_lane;
   logic                      fill_update_valid;
   logic [4:0]                fill_update_entry;
+  logic                      fill_retry_valid;
+  logic [4:0]                fill_retry_entry;
   logic [9:0]                fill_base;
   logic [9:0]                fill_pending;
   logic [10:0]               fill_sum;
@@ -159,6 +170,8 @@ module miss_unit #(
     logic        issued;
     logic        loaded;
     logic        in_fill;
+    logic        fillable;
+    logic        held;
     logic        answered;
     logic        row_clock;
     logic        pending_clock;
@@ -174,8 +187,9 @@ module miss_unit #(
     assign update_entry[k] = fill_update_entry == 5'(k);
     assign in_fill = (fill_slot_valid & (fill_slot_entry == 5'(k))) | (fill_update_valid & update_entry[k]);
     assign need_read[k] = current[k] & ~issued;
-    assign ready[k][0] = current[k] & loaded & ~in_fill & ~(row[0] ^ row[1]);
-    assign ready[k][1] = current[k] & loaded & ~in_fill & (row[0] ^ row[1]);
+    assign fillable = current[k] & loaded & ~in_fill & (~held | fill_room);
+    assign ready[k][0] = fillable & ~(row[0] ^ row[1]);
+    assign ready[k][1] = fillable & (row[0] ^ row[1]);
     assign kept[k] = valid[k] & ~retire[k] & ~update_entry[k];
     assign valid_next[k] = allocate[k] | (valid[k] & ~retire[k] & ~(fill_done & update_entry[k]));
 
@@ -192,6 +206,7 @@ module miss_unit #(
       stale <= clear | (stale & ~allocate[k]);
       issued <= issue_read[k] | (issued & ~allocate[k]);
       loaded <= answered | (loaded & ~allocate[k]);
+      held <= (fill_retry_valid & (fill_retry_entry == 5'(k))) | (held & ~allocate[k]);
     end
 
     clock_gate u_row_gate (
@@ -231,6 +246,19 @@ module miss_unit #(
     assign entry_pending[k] = pending;
     assign entry_base[k] = base;
 
+    // read slots a ready fill has waited, for the bound below
+    logic [WAIT_BITS-1:0] waited;
+
+    always_ff @(posedge clk) begin
+      if (!fillable) begin
+        waited <= '0;
+      end
+      else if (read_cycle & ~(fill_valid & (fill_entry == 5'(k)))) begin
+        waited <= waited + WAIT_BITS'(1);
+      end
+    end
+
+    fill_wait_bounded : assert property (@(posedge clk) disable iff (!rst_n) waited <= WAIT_BITS'(PASS_LIMIT + ENTRIES));
     answer_expected : assert property (@(posedge clk) disable iff (!rst_n) !(answered && !(valid[k] && issued && !loaded)));
 
     for (genvar j = k + 1; j < ENTRIES; j++) begin : pair
@@ -289,6 +317,9 @@ module miss_unit #(
     end
   end
 
+  // a held fill retries only once both queues have room, so that it cannot shut out other fills
+  assign fill_room = queue_room & write_room;
+
   // fill candidates, one per cache macro
   for (genvar y = 0; y < 2; y++) begin : candidate
     logic [ENTRIES-1:0] lane_ready;
@@ -331,14 +362,50 @@ module miss_unit #(
     end
 
     assign candidate_row[y] = row;
+
+    // read slots passed over since this macro last had no fill waiting, counted in the cycle
+    // after the slot from registers, which keeps the counter off the cache address path
+    logic                 fill_waiting;
+    logic [PASS_BITS-1:0] passed;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_waiting <= 1'b0;
+        passed <= '0;
+      end
+      else begin
+        fill_waiting <= |lane_ready;
+        if (!fill_waiting) begin
+          passed <= '0;
+        end
+        else if (~read_cycle & ~(fill_slot_valid & (fill_slot_lane == 1'(y))) & ~lane_starved[y]) begin
+          passed <= passed + PASS_BITS'(1);
+        end
+      end
+    end
+
+    assign lane_starved[y] = passed == PASS_BITS'(PASS_LIMIT);
+  end
+
+  // hold comes from window control with logic in front, so fills take a registered copy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_hold <= 1'b1;
+    end
+    else begin
+      fill_hold <= hold;
+    end
   end
 
   // a fill takes the macro that the slot's activate leaves free
   assign use_lane[0] = candidate_valid[0] & ~(issue_valid & ~issue_macro);
   assign use_lane[1] = candidate_valid[1] & ~(issue_valid & issue_macro);
-  assign fill_valid = read_cycle & ~hold & (|use_lane);
+  assign fill_valid = read_cycle & ~fill_hold & (|use_lane);
   assign fill_entry = use_lane[0] ? candidate_entry[0] : candidate_entry[1];
   assign {fill_bank, fill_row} = use_lane[0] ? candidate_row[0] : candidate_row[1];
+
+  // a fill passed over too often raises the throttle until its macro has no fill waiting
+  assign starved = |lane_starved;
 
   always_comb begin
     fill_base = 10'd0;
@@ -361,6 +428,7 @@ module miss_unit #(
   always_ff @(posedge clk) begin
     if (read_cycle) begin
       fill_slot_entry <= fill_entry;
+      fill_slot_lane <= ~use_lane[0];
     end
   end
 
@@ -371,14 +439,18 @@ module miss_unit #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_update_valid <= 1'b0;
+      fill_retry_valid <= 1'b0;
     end
     else begin
       fill_update_valid <= fill_slot_valid & read_cycle;
+      fill_retry_valid <= fill_update_valid & ~fill_done;
     end
   end
 
+  // a held fill is marked one cycle after its update stage, which is before it can issue again
   always_ff @(posedge clk) begin
     fill_update_entry <= fill_slot_entry;
+    fill_retry_entry <= fill_update_entry;
     fill_request <= fill_total >= row_threshold;
     fill_count <= (fill_total >= row_threshold) ? 10'd0 : fill_total;
   end

@@ -17,6 +17,7 @@ module mitig_queue #(
   input  logic             hold,
   input  logic             entries_low,
   input  logic             writes_low,
+  input  logic             starved,
   output logic             queue_room,
   output logic             queue_room_spare,
   output logic             throttle,
@@ -133,7 +134,7 @@ module mitig_queue #(
       ev_request <= 1'b0;
     end
     else begin
-      throttle <= hold | (enable & (entries_low | writes_low | queue_low));
+      throttle <= hold | (enable & (entries_low | writes_low | queue_low | starved));
       ev_request <= pop;
     end
   end

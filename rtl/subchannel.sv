@@ -75,6 +75,7 @@ module subchannel #(
   logic             write_room_spare;
   logic             entries_low;
   logic             writes_low;
+  logic             starved;
   logic [5:0]       lookup_bank;
   logic [15:0]      lookup_row;
   logic [1:0]       request_push;
@@ -189,10 +190,12 @@ module subchannel #(
     .writeback_index  (writeback_index),
     .writeback_lane   (writeback_lane),
     .writeback_count  (writeback_count),
+    .queue_room       (queue_room),
     .write_room       (write_room),
     .write_room_spare (write_room_spare),
     .entries_low      (entries_low),
     .writes_low       (writes_low),
+    .starved          (starved),
     .rd_valid         (rd_valid),
     .rd_ready         (rd_ready),
     .rd_index         (rd_index),
@@ -230,6 +233,7 @@ module subchannel #(
     .hold             (hold),
     .entries_low      (entries_low),
     .writes_low       (writes_low),
+    .starved          (starved),
     .queue_room       (queue_room),
     .queue_room_spare (queue_room_spare),
     .throttle         (throttle),

@@ -16,6 +16,8 @@ module window_ctrl (
   input  logic        clear_done1,
 
   output logic        clearing,
+  output logic        hold,
+  output logic        tracking,
   output logic        clear,
   output logic        events_clear,
   output logic [7:0]  group_threshold,
@@ -41,6 +43,7 @@ module window_ctrl (
   logic        done0_seen;
   logic        done1_seen;
   logic        enable_seen;
+  logic        swept;
   logic        window_due;
   logic        window_begin;
   logic [31:0] timer;
@@ -98,6 +101,12 @@ module window_ctrl (
   assign clear = clearing && (step == SWEEP);
   assign events_clear = clearing && (step == APPLY);
 
+  // the throttles rise in the cycle after a start begins, together with clearing
+  assign hold = clearing || window_due;
+
+  // no activate is tracked before a sweep, since the macros power up with unknown words
+  assign tracking = config_enable && swept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= FETCH;
@@ -106,6 +115,7 @@ module window_ctrl (
       done0_seen <= 1'b0;
       done1_seen <= 1'b0;
       enable_seen <= 1'b0;
+      swept <= 1'b0;
       window_number <= '0;
     end else begin
       step <= step_next;
@@ -119,7 +129,10 @@ module window_ctrl (
         enable_seen <= config_enable;
       end
       if (events_clear) begin
+        swept <= 1'b1;
         window_number <= window_number + 6'd1;
+      end else if (!clearing && !config_enable) begin
+        swept <= 1'b0;
       end
     end
   end
