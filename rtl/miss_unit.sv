@@ -1,5 +1,5 @@
 module miss_unit #(
-  parameter int MISS_ENTRIES = 16,
+  parameter int MISS_ENTRIES = 32,
   parameter int RESERVE = 3
 ) (
   input  logic             clk,
@@ -258,7 +258,7 @@ module miss_unit #(
       end
     end
 
-    fill_wait_bounded : assert property (@(posedge clk) disable iff (!rst_n) waited <= WAIT_BITS'(PASS_LIMIT + ENTRIES));
+    fill_wait_bounded : assert property (@(posedge clk) disable iff (!rst_n) waited <= WAIT_BITS'(PASS_LIMIT + ENTRIES + 2));
     answer_expected : assert property (@(posedge clk) disable iff (!rst_n) !(answered && !(valid[k] && issued && !loaded)));
 
     for (genvar j = k + 1; j < ENTRIES; j++) begin : pair

@@ -3,7 +3,7 @@ module subchannel #(
   /* verilator lint_off UNUSEDPARAM */
   parameter int SUBCHANNEL = 0,
   /* verilator lint_on UNUSEDPARAM */
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
