@@ -6,7 +6,9 @@ the requirements and the design description. They worked concrete cases
 through it and recomputed its budgets. Each finding below gives the failing
 case, its severity, the fix now in the specification, and the bench run,
 model or layout run that covers it. Bench runs are named by their
-``+test=`` argument.
+``+test=`` argument. Findings 15 and 16 came after the review. The skewed
+bench run found the first, and the second was a limitation stated in an
+earlier version of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +64,11 @@ model or layout run that covers it. Bench runs are named by their
      - major
      - The RCC macro is ``s[0] XOR s[1]``, so rows two apart use different
        macros. The specification states the balance condition of the
-       throughput figure, at most 8/9 of the activates on one macro.
-     - ``+test=workload``, ``+test=skewed`` (throttle engages and no count
-       is lost)
+       throughput figure, at most 8/9 of the activates on one macro. Beyond
+       it, the throttle for starved fills bounds the wait (finding 15).
+     - ``+test=workload`` (no throttle within the condition),
+       ``+test=skewed`` (every activate on one macro, the throttle engages
+       and no count is lost)
    * - 5
      - Initialising the 512 table entries of a newly split group, 128
        writes, overloads the shared write channel at a low
@@ -162,3 +166,32 @@ model or layout run that covers it. Bench runs are named by their
      - None in the design. The specification states the margin, and the
        threshold guidance for software subtracts it.
      - ``+test=hammer_fill``
+   * - 15
+     - A fill may use its cache macro only in a slot whose activate leaves
+       it free. One row activated at tRC with hits to rows of the same
+       macro in between keeps every slot's macro busy, and with one miss
+       entry in use no reserve is reached, so the throttle stays low. The
+       fill never gets a slot, later activates join its entry, and the row
+       went 60 activates without a request against a bound of 34.
+     - critical
+     - A pass counter per cache macro raises the throttle once a fill has
+       been passed over for W read slots, until that macro has no fill
+       waiting. A held fill becomes a candidate again only when both queues
+       have room above R, so held fills cannot take every slot of their
+       macro in turn. The fill margin and the threshold rule for software
+       include the bounded wait.
+     - ``+test=skewed`` (phase ``trc_hammer``), ``+test=backpressure``
+       (held fills), ``+test=workload`` (no throttle cycles over seeds 1 to
+       24), RTL assertion on the wait of every fill
+   * - 16
+     - After power-up or ``mc_rst_n`` with ``ENABLE`` = 0, activates in the
+       first cycles after ``ENABLE`` rose were tracked before the first
+       sweep and read the macros' power-up contents. This can send a
+       spurious request or write back a meaningless count, and a four-state
+       simulation reads unknown values.
+     - minor
+     - Tracking starts only after a sweep completed since ``ENABLE`` rose.
+       Activates before it are ignored, and the throttles hold the
+       scheduler until then.
+     - None yet. No bench run sends activates between the rise of
+       ``ENABLE`` and the end of the sweep that follows it.

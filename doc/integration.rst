@@ -219,6 +219,11 @@ Software sets the block up while ``ENABLE`` is 0 and then writes ``ENABLE``
    for 32 ms at 800 MHz),
 #. ``CTRL.ENABLE`` = 1, which starts the first window.
 
+Counting begins when the window start that ``ENABLE`` begins has cleared
+the block's counts, about 270 ``mc_clk`` cycles after the write takes
+effect, and every later rise of ``ENABLE`` does the same. The throttles are
+high meanwhile, and activates are not counted.
+
 Thresholds, table base and window length written while tracking runs take
 effect at the next window start. To move the table, software writes
 ``ENABLE`` = 0, the new ``TABLE_BASE`` and ``ENABLE`` = 1. The old table can
@@ -226,14 +231,16 @@ still receive write-backs until the window start that this begins has ended,
 and a write already offered at the table port then still goes to it, so the
 old region must stay mapped until that write has left.
 
-``ROW_THRESHOLD`` must be at most half the DRAM's flip threshold, less 4.
+``ROW_THRESHOLD`` must be at most half the DRAM's flip threshold, less 7.
 Counts restart at every window start, and a window start is not aligned with
 the DRAM's own refresh, so an aggressor's activates can be split across two
-windows. The 4 covers the activates that a row gains while its count is
-fetched from the table, at a table read latency of about 120 cycles. For a
-flip threshold of 1,000 activates, ``ROW_THRESHOLD`` must be 496 or less.
-If the table's read latency is longer, the margin grows by one for every
-38 cycles (one tRC).
+windows. The 7 covers the activates that a row gains while its count is
+fetched from the table, at a table read latency of about 120 cycles, and
+while the fetched count waits for the block's cache to take it, which the
+block bounds by throttling. It also covers a row whose fetched count is
+dropped at a window start. For a flip threshold of 1,000 activates,
+``ROW_THRESHOLD`` must be 493 or less. If the table's read latency is
+longer, the margin grows by one for every 38 cycles (one tRC).
 
 ``GROUP_THRESHOLD`` sets when a group's rows start to be counted one by
 one. A row of a split group starts at ``GROUP_THRESHOLD``, so a lower value
@@ -245,4 +252,8 @@ A set ``STATUS.PROTOCOL_ERROR`` means that a scheduler broke the activate
 rules, and the dropped activates were not counted. Software clears it by
 writing 1 to bit 16 of STATUS. A reset of ``mc_rst_n`` also clears it, and a
 fabric reset leaves it as it was. The throttle-cycles counters show how
-often the block held a scheduler back.
+often the block held a scheduler back. Apart from window starts, the
+throttle rises when the table's latency or a stalled port fills the block's
+queues, and when nearly every activate of a subchannel falls on one of its
+two cache macros, which a single row hammered at tRC between hits to rows
+of that macro can cause.

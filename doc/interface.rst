@@ -242,9 +242,11 @@ falls at the start of cycle t, the first legal activate is in cycle t+1.
 A protocol error is dropped. It changes no table count and queues no
 request. It adds one to the subchannel's protocol-error counter and sets
 ``STATUS.PROTOCOL_ERROR``. Every other activate sampled while tracking is
-enabled is tracked. While tracking is disabled (``CTRL.ENABLE`` = 0, or
-before the core has fetched its configuration after reset) every activate
-is ignored. It is not tracked, not counted and never a protocol error.
+enabled is tracked. Tracking is disabled while ``CTRL.ENABLE`` = 0, before
+the core has fetched its configuration after reset, and after every rise of
+``ENABLE`` until the window start that it begins has cleared the counts (see
+`Window and configuration`_). While tracking is disabled every activate is
+ignored. It is not tracked, not counted and never a protocol error.
 
 Throttle
 --------
@@ -256,7 +258,10 @@ Throttle
 * during each window-start sequence, on both subchannels,
 * while tracking is enabled, in the cycle after every cycle that ends with
   R or fewer free miss entries, free mitigation-queue entries or free
-  write-queue entries in subchannel N.
+  write-queue entries in subchannel N,
+* while tracking is enabled, when the fills of one cache macro of
+  subchannel N have been passed over in W read slots since that macro last
+  had no fill ready, and until it has none ready.
 
 While tracking is disabled the throttle is low except during reset, the
 configuration fetch and a window-start sequence that is still running.
@@ -264,10 +269,11 @@ configuration fetch and a window-start sequence that is still running.
 R is the number of activates that can still need one of those resources
 after the throttle flop rises. It is the same for the three resources and
 for both subchannels, and the specification derives its value in its
-throttle section. Every tracked activate is counted, and every request that
-the counting rules call for is sent, whatever ``trrN_ready`` and
-``tbl_wr_ready`` do. A fill never takes one of the last R entries of the
-mitigation queue or of the write queue.
+throttle section. W bounds the wait of a fill, and the specification gives
+its value and the exact cycles under starved fills. Every tracked activate
+is counted, and every request that the counting rules call for is sent,
+whatever ``trrN_ready`` and ``tbl_wr_ready`` do. A fill never takes one of
+the last R entries of the mitigation queue or of the write queue.
 
 Counting
 --------
@@ -301,7 +307,8 @@ while more than R entries of that queue are free, and more than R + 1 when
 in the same cycle a hit (for the mitigation queue) or a fresh split with a
 dirty victim (for the write queue) updates the other cache macro.
 Otherwise it waits, holding its count, and activates to its row keep
-joining its pending count while it waits.
+joining its pending count while it waits. It tries again only once both
+queues have more than R entries free.
 
 Every activate to a row that arrives while the row's fill is outstanding is
 counted in that fill. An activate that arrives after the fill has been
@@ -384,7 +391,8 @@ share a 64-bit word.
      - ``{TABLE_BASE[15:0], subchannel, bank[5:0], row[15:2]}``, a 64-bit
        word address (byte address bits 39:3)
    * - ``tbl_rd_tag``, ``tbl_rsp_tag``
-     - ``{subchannel, entry[4:0]}``, entry below ``MISS_ENTRIES`` (16)
+     - ``{subchannel, entry[4:0]}``, entry below ``MISS_ENTRIES`` (32), so
+       tags 0 to 31 belong to subchannel 0 and 32 to 63 to subchannel 1
    * - lane
      - ``row[1:0]``, the entry lies in data bits 16*lane+15 to 16*lane
    * - entry
@@ -453,13 +461,13 @@ when all of these hold, away from window starts:
 * ``trrN_ready``, ``tbl_rd_ready`` and ``tbl_wr_ready`` are held high.
 
 In that workload each subchannel offers at most one table read and one
-table write every 16 cycles. The specification derives these figures for
-``MISS_ENTRIES`` = 16.
+table write every 16 cycles. The specification derives these figures, which
+hold for ``MISS_ENTRIES`` = 32 and for any value from 13 up.
 
 Window and configuration
 ------------------------
 
-The window timer counts ``mc_clk`` cycles while tracking is enabled. A
+The window timer counts ``mc_clk`` cycles while ``ENABLE`` is 1. A
 window start begins in a cycle B, when the timer reaches ``WINDOW_CYCLES``
 and when ``ENABLE`` rises, which includes the configuration fetch after
 ``mc_rst_n`` with ``ENABLE`` = 1. For a rise of ``ENABLE``, B is the first
@@ -468,10 +476,20 @@ cycle B, so while ``ENABLE`` stays 1 window starts begin exactly
 ``WINDOW_CYCLES`` cycles apart. The ``WINDOW_CYCLES`` applied at a window
 start is the length of the window that it opens.
 
-Both throttles are high from cycle B+2. Unless they were high already,
-activates sampled at the end of cycles B to B+3 are therefore legal and are
-tracked in the ending window, whose counts the window start then clears.
-Later activates during the window start are protocol errors.
+Both throttles and STATUS.CLEARING are high from cycle B+1. Unless the
+throttles were high already, activates sampled at the end of cycles B to
+B+2 are therefore legal. What happens to them depends on the cause of the
+start:
+
+* At a start from the timer they are tracked in the ending window, whose
+  counts the window start then clears. Later activates during the window
+  start are protocol errors.
+* At a start caused by a rise of ``ENABLE``, the fetch after ``mc_rst_n``
+  included, tracking begins only when the start has cleared the counts.
+  Activates sampled at the end of cycles B to B+268 are ignored. CLEARING
+  is low from cycle B+269 and the throttles from cycle B+270, so activates
+  sampled at the end of B+269 and B+270 are protocol errors. The first
+  activate that can be tracked is sampled at the end of cycle B+271.
 
 A window start raises both throttles, waits until both subchannels have
 drained their pipelines, clears every group count and empties the row
@@ -551,8 +569,8 @@ Bits not listed read 0 and ignore writes. Offsets not listed are
 unmapped.
 
 STATUS.CLEARING reads 1 while the ``mc_clk`` domain is in reset, fetching
-its configuration or in a window-start sequence. In a window start it is 1
-from one cycle before the throttles rise until one cycle before they fall.
+its configuration or in a window-start sequence. In a window start it rises
+with the throttles and falls one cycle before them.
 STATUS.WINDOW is the current window number, and it increases at the edge at
 which CLEARING falls. STATUS.PROTOCOL_ERROR is set by every protocol error
 of either subchannel and stays set until a STATUS write with bit 16 = 1 or
@@ -744,9 +762,12 @@ are bypassed.
        register file, with the throttles high and activates ignored. If
        ``ENABLE`` = 0 both throttles fall at most 36 cycles after
        ``mc_rst_n`` rises, a bound with margin over the 15 cycles of the
-       design as built. If ``ENABLE`` = 1 a window start
-       follows at once, the throttles stay high through it, and tracking
-       begins when they fall.
+       design as built, and tracking waits for the next rise of ``ENABLE``.
+       If ``ENABLE`` = 1 a window start follows at once and the throttles
+       stay high through it. In both cases tracking begins only after a
+       window start has cleared the counts, as for every rise of
+       ``ENABLE``, so no count held inside the tracker at power-up or
+       before the reset is ever read.
    * - ``hresetn`` low
      - From the first ``hclk`` edge with ``hresetn`` low, ``hreadyout`` is
        high, ``hresp`` is 0 and no transfer is taken. Tracking goes on
@@ -811,6 +832,10 @@ When requests meet
    * - Activates of the two subchannels
      - Independent, even with equal bank and row. Their table addresses
        differ in the subchannel bit.
+   * - Activates that keep taking the cache macro of a waiting fill
+     - The fill waits. After W passed read slots the throttle rises, the
+       fill is written once the activates stop, and the throttle falls when
+       that macro has no fill waiting.
    * - A hit and a fill in one cycle that both need a mitigation-queue
        entry, with R+1 entries free
      - The hit takes an entry. The fill waits. With more entries free both
@@ -829,12 +854,23 @@ When requests meet
      - Their entries retire and their responses are dropped. A new miss to
        the same row takes a new entry and issues a new read, so two reads of
        one word can be outstanding with different tags.
+   * - Window start while a fill that has its response waits for a cache
+       macro slot or for queue room
+     - The fill is dropped with its entry. No count of the new window is
+       lost, but a refresh request that the fill would have queued is not
+       sent. The threshold rule for software in the integration notes
+       covers these activates.
    * - Window start with writes or requests queued
      - They survive and leave in order. Queued writes keep the old window
        number, and those loaded into the port after a start that changes
        ``TABLE_BASE`` go to the new table.
-   * - Activates in cycles B to B+3 of a window start, throttle low before
+   * - Legal activates in the first cycles of a window start from the
+       timer
      - Tracked in the ending window. The window start clears their counts.
+   * - Activates during the window start that a rise of ``ENABLE`` begins
+     - Ignored until tracking begins, and protocol errors from then until
+       the throttle rule allows them again, in the cycles given under
+       `Window and configuration`_.
    * - ``ENABLE`` falls during a window-start sequence
      - The sequence completes. Tracking stays disabled after it.
    * - ``ENABLE`` falls and rises again during one window-start sequence

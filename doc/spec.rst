@@ -59,7 +59,7 @@ Sizes and encodings
      - 2 subchannels x 64 banks x 65,536 rows x 2 bytes = 16 MiB, aligned to
        16 MiB, in another channel's DRAM
    * - Miss entries
-     - ``MISS_ENTRIES`` per subchannel, 16 (legal 8 to 32)
+     - ``MISS_ENTRIES`` per subchannel, 32 (legal 8 to 32)
    * - Mitigation queue
      - 8 entries per subchannel, the request register at the port included
    * - Write queue
@@ -105,7 +105,7 @@ Units
      - ``miss_unit``
      - 2
      - miss entries, pending counts, RCT reads, fill arbitration and fill
-       count, write queue
+       count, pass counters, write queue
    * - Mitigation queue
      - ``mitig_queue``
      - 2
@@ -304,11 +304,14 @@ rule out and the RTL asserts.
 
 A fill takes a mitigation queue entry or write-queue entry only while more
 than R entries of that queue are free, or more than R + 1 when the activate
-in the same update stage may take one too. Otherwise it is held, its entry
-becomes a candidate again, and activates to its row keep joining its pending
-count. The activate path never waits, and R is derived below so that it
-always finds room. No fill issues while a window-start sequence holds the
-slices.
+in the same update stage may take one too. Otherwise it is held, and
+activates to its row keep joining its pending count. A held fill becomes a
+candidate again only when both queues have more than R entries free, and
+while they do not the subchannel is throttled. Were it a candidate at once,
+three or more held fills of one macro would take every free slot of that
+macro in turn and shut out its other fills. The activate path never waits,
+and R is derived below so that it always finds room. No fill issues while a
+window-start sequence holds the slices.
 
 The entry keeps matching its row until its fill's write is visible to every
 younger lookup. It is freed at the edge at which the fill's word enters the
@@ -319,6 +322,41 @@ The RCC replacement is true LRU over the eight ways. Every access gives its
 way rank 0 and adds one to the rank of each way that had a lower rank. The
 sweep sets the ranks of every set to the way indexes, and the update keeps
 them a permutation of 0 to 7, so the least recently used way is unique.
+
+Starved fills
+^^^^^^^^^^^^^
+
+A fill gets a slot only when the slot's activate leaves its macro free. If
+nearly every activate uses one RCC macro, for example one aggressor row at
+tRC with hits to rows of the same macro in between, a fill of that macro can
+wait for as long as the traffic lasts. Each RCC macro of a slice therefore
+has a pass counter. It counts the read slots in which a fill of that macro
+was ready and the slot's fill went to the other macro or none, and it
+saturates at W. It returns to 0 one cycle after no fill of that macro is
+ready. A held fill that waits for queue room is not ready and is not
+counted. While tracking is enabled, a counter at W raises the throttle.
+
+Let c be the read cycle of the W-th passed slot. The pass is counted at the
+end of cycle c + 1, the counter is at W in cycle c + 2 and the throttle is
+high from cycle c + 3. The legal activates that follow still take the macro
+in the slots of cycles c + 2, c + 4 and c + 6, so a lone starved fill waits
+at most W + 3 slots. Because the counter stays at W while any fill of the
+macro is ready, the throttle holds until every waiting fill of that macro
+has issued. If the last of them issues in read cycle s, the counter clears
+at the end of cycle s + 2 and the throttle is low from cycle s + 4, unless
+another case holds it.
+
+W must stay above the passes that traffic within the throughput conditions
+gives, or the throughput figure would be throttled. A counter clears only
+when its macro has no fill ready, so the passes of back-to-back fills add
+up. In the workload run, whose cache macro is random for every activate, a
+counter reached 17 at seed 1, and W = 16 throttled that run for 3 cycles.
+Over seeds 1 to 24 no counter went higher, and with
+
+    W = 24
+
+the throttle-cycle count stays 0 for all 24 seeds. W is the localparam
+``PASS_LIMIT`` of ``miss_unit``.
 
 Read issue order
 ^^^^^^^^^^^^^^^^
@@ -371,11 +409,17 @@ Throttle and reserve
 --------------------
 
 ``throttleN`` comes straight from a flop in the mitigation queue. It is
-high during reset, the configuration fetch and the window-start sequence,
-and while tracking is enabled and the free miss entries, the free
-mitigation-queue entries or the free write-queue entries of the slice are at
-or below the reserve R. R must cover every activate that can still take one
-of these resources once a free count has fallen to R.
+high during reset, the configuration fetch and the window-start sequence.
+While tracking is enabled it is also high when the free miss entries, the
+free mitigation-queue entries or the free write-queue entries of the slice
+are at or below the reserve R, and while a pass counter is at W (see
+`Starved fills`_). The flop's next value is
+
+    throttle = hold | (tracking & (entries_low | writes_low | queue_low |
+    starved))
+
+where ``hold`` comes from ``window_ctrl``. R must cover every activate that
+can still take one of the three resources once a free count has fallen to R.
 
 The derivation rests on these properties of the RTL:
 
@@ -407,28 +451,28 @@ t + 3 with at most one activate each, so
 Had the flop been loaded from the registered counts, it would rise one
 cycle later, the read phase t + 5 would also be reachable and R would be 4.
 
-With ``MISS_ENTRIES`` entries the throttle rises when ``MISS_ENTRIES`` - R
-are in use. The mitigation queue and the write queue each hold 8 - R
-requests or writes that wait at a busy port before the throttle rises. Each
-queue takes two pushes in a cycle, the one of RCC macro 0 first, and one
-pop.
+With 32 miss entries the throttle rises when 29 are in use. The mitigation
+queue and the write queue each hold 8 - R requests or writes that wait at a
+busy port before the throttle rises. Each queue takes two pushes in a cycle,
+the one of RCC macro 0 first, and one pop.
 
 Window start and configuration
 ------------------------------
 
-``window_ctrl`` counts ``mc_clk`` cycles while tracking is enabled. A window
-start begins when the count reaches ``WINDOW_CYCLES`` and when ``ENABLE``
-rises, which includes the configuration fetch after a reset of ``mc_clk``
-with ``ENABLE`` = 1. The timer restarts in the cycle in which a start
-begins, so while ``ENABLE`` stays 1 the starts are exactly ``WINDOW_CYCLES``
-apart. A change of ``ENABLE`` during a sequence is looked at only after it,
-so ``ENABLE`` falling and rising within one sequence starts no second one.
+``window_ctrl`` counts ``mc_clk`` cycles while ``ENABLE`` is 1. A window
+start begins in a cycle B, when the count reaches ``WINDOW_CYCLES`` and when
+``ENABLE`` rises, which includes the configuration fetch after a reset of
+``mc_clk`` with ``ENABLE`` = 1. The timer restarts in cycle B, so while
+``ENABLE`` stays 1 the starts are exactly ``WINDOW_CYCLES`` apart. A change
+of ``ENABLE`` during a sequence is looked at only after it, so ``ENABLE``
+falling and rising within one sequence starts no second one.
 
-One flop, ``clearing``, is both the hold input of the two slices and
-``STATUS.CLEARING``. The sequence is:
+One flop, ``clearing``, is ``STATUS.CLEARING``. The hold input of the two
+slices is ``clearing`` or the condition that begins a start, so the throttle
+flops, which load from it, rise at the same edge as ``clearing``. The
+sequence is:
 
-#. ``clearing`` rises at the edge that ends the cycle in which the start
-   begins, and the throttles follow one cycle later.
+#. ``clearing`` and both throttles rise at the edge that ends cycle B.
 #. After eight cycles of hold, ``window_ctrl`` waits for ``drained`` from
    both slices. A slice is drained when its intake holds no activate, its
    throttle was high in both previous cycles so that no legal activate can
@@ -447,9 +491,9 @@ One flop, ``clearing``, is both the hold input of the two slices and
 #. The throttles fall one cycle after ``clearing``.
 
 No activate reads a macro during the sweep, so every macro can write in
-every cycle. The last legal activate leaves its update stage in the last of
-the eight hold cycles at the latest, so the drain always ends at once and
-the sequence has a fixed length:
+every cycle. The last legal activate is at the port in cycle B + 2 and
+leaves its update stage by cycle B + 7, within the eight hold cycles, so the
+drain always ends at once and the sequence has a fixed length:
 
 .. list-table::
    :header-rows: 1
@@ -472,18 +516,12 @@ the sequence has a fixed length:
    * - ``clearing`` high in all
      - 268
 
-That is 0.001% of a 32 ms window, and 26% of the smallest legal window of
-1,024 cycles. Throughput is therefore measured away from window starts.
+``clearing`` is therefore high in cycles B + 1 to B + 268 and the throttles
+in cycles B + 1 to B + 269. That is 0.001% of a 32 ms window, and 26% of
+the smallest legal window of 1,024 cycles, so throughput is measured away
+from window starts.
 Pending refresh requests and queued writes survive the sequence. Dirty ways
 are not written back, because their counts belong to the old window.
-
-The scheduler can still send activates in the first cycles of a start,
-before the throttle stops it. They are tracked into the ending window and
-their counts are swept. After a reset of ``mc_clk`` with ``ENABLE`` = 0 no
-sweep runs until ``ENABLE`` first rises, so these activates read the
-macros' power-up contents. The worst outcome is a spurious refresh request
-or a write-back of an entry of the old window number, which can only
-over-count. In a four-state simulation these reads return unknown values.
 
 Thresholds, ``TABLE_BASE`` and ``WINDOW_CYCLES`` change only at a window
 start. A group threshold lowered in mid-window would start rows below their
@@ -497,6 +535,31 @@ The table port forms each address with the ``TABLE_BASE`` in force when it
 loads its output register. Write-backs still queued at a start that changes
 ``TABLE_BASE`` therefore go to the new table, where they carry the old
 window number and read back as ``GROUP_THRESHOLD``.
+
+Start of tracking
+^^^^^^^^^^^^^^^^^
+
+Tracking needs ``ENABLE`` = 1 and a sweep completed since ``ENABLE`` last
+rose. ``window_ctrl`` keeps a flag that the apply cycle sets and that reset
+clears, as does every cycle with ``ENABLE`` = 0 outside a sequence. The
+``tracking`` signal of the slices is ``ENABLE`` and this flag.
+
+At a start from the timer the flag stays set. The activates sampled at the
+end of cycles B to B + 2, which the throttle rule still allows, are tracked
+into the ending window and their counts are swept.
+
+At a start caused by a rise of ``ENABLE``, the configuration fetch after a
+reset of ``mc_clk`` with ``ENABLE`` = 1 included, tracking begins in cycle
+B + 269, after ``clearing`` has fallen. Activates sampled at the end of
+cycles B to B + 268 are ignored, so they are neither counted nor protocol
+errors. Those sampled at the end of cycles B + 269 and B + 270 are protocol
+errors under the throttle rule, and the first activate that can be tracked
+is sampled at the end of cycle B + 271.
+
+No activate is therefore taken into a slice before the macros have been
+swept, and none reads a word left from power-up or from before a reset of
+``mc_clk``. A four-state simulation sees no unknown read data from the
+macros.
 
 Configuration and status crossings
 ----------------------------------
@@ -541,14 +604,39 @@ Fill margin and threshold setting
 
 A fill adds its pending count before it compares the count with
 ``ROW_THRESHOLD``. A row can therefore pass the threshold by the activates
-that arrive while its read is outstanding. With the miss entry's hold time D
-(see `Throughput and miss entries`_) and activates to one row at least tRC
-apart (about 48 ns, 38 cycles), the margin is
+that join its miss entry while the entry is held. Activates to one row are
+at least tRC apart (about 48 ns, 38 cycles). A fill that gets a slot within
+the usual wait holds its entry for D (see `Throughput and miss entries`_).
+A fill that is passed over waits longer, and the pass counters bound that
+wait (see `Starved fills`_):
 
-    M = ceil(D / tRC) = 4
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
 
-activates. A fill that also waits for a queue entry adds the activates of
-its wait, but the subchannel is throttled then.
+   * - Case
+     - Wait beyond D
+     - Activates that can join
+   * - Slot within the usual wait
+     - none
+     - ceil(133 / 38) = 4
+   * - One starved fill
+     - W + 3 slots, 2W + 6 = 54 cycles
+     - ceil(187 / 38) = 5
+   * - Every entry waiting on one macro
+     - W + ``MISS_ENTRIES`` + 2 = 58 slots, 116 cycles
+     - ceil(249 / 38) = 7
+
+In the last case the first fill waits W + 3 slots. The throttle then holds
+until the macro has no fill waiting, and the other fills issue one a slot,
+the last of them ``MISS_ENTRIES`` - 1 slots later. The margin is the worst
+case,
+
+    M = 7
+
+activates. A held fill is not counted as passed, and while it waits for a
+queue entry the subchannel is throttled, so only the activates already in
+flight can join it.
 
 Counts restart at a window start that is not aligned with the DRAM's own
 refresh of the victim rows. An aggressor can place just under
@@ -559,8 +647,10 @@ must therefore set
     ROW_THRESHOLD <= N_flip / 2 - M
 
 where N_flip is the flip threshold of the DRAM in activates per refresh
-window. The reset value of 256 suits a flip threshold of 520 or more. The
-integration notes repeat this for software.
+window. The reset value of 256 suits a flip threshold of 526 or more. The
+rule also covers a fill that still waits at a window start, as explained
+under `Protocol models`_. The integration notes repeat the rule for
+software.
 
 Resets
 ------
@@ -581,10 +671,12 @@ taken. After release the core waits for a synchronised register-file-valid
 and then toggles a fetch request, and the register file answers with a
 send of its contents. Any take after the reset counts as the fetch. If
 ``ENABLE`` is 1 a window start follows at once, which also clears the
-macros. The RCT keeps its contents through the reset. Old entries can carry
-the same window number as the new windows, which only over-counts. The
-integrator resets the table port's far side with ``mc_rst_n``, so no
-response to a read from before the reset arrives after it.
+macros, and tracking begins as described under `Start of tracking`_. If
+``ENABLE`` is 0 the macros are neither swept nor read until it rises. The
+RCT keeps its contents through the reset. Old entries can carry the same
+window number as the new windows, which only over-counts. The integrator
+resets the table port's far side with ``mc_rst_n``, so no response to a
+read from before the reset arrives after it.
 
 A reset of ``hclk`` alone drops register-file-valid, and the core stops
 taking configuration once it sees it low. After release the register file
@@ -607,22 +699,124 @@ Protocol models
 ---------------
 
 The miss handling and its ordering are checked with two Murphi models.
-``make model`` runs them with rumur.
+``make model`` runs them with rumur at four threads. A run fails on a
+violated invariant, on an error raised by a rule, on a cover that is never
+reached, and in the message model on a state from which the tracker cannot
+drain. These runs are not part of CI.
 
-The message model holds activates, miss entries, the write queue, the table
-port with a far side that completes requests in any order the contract
-allows, the throttle reserve and a window start. It is cut to the smallest
-size at which requests collide, with two rows in one group, two miss
-entries, two-deep queues and reduced thresholds. It checks that no activate
-is lost or counted twice, that no count is overwritten by an older one, that
-two entries never hold one row, and that the system cannot deadlock. A
-message that a state does not expect is an error.
+The message model holds one slice as atomic messages: activates, miss
+entries, the write queue, the table port with a far side that completes
+requests in any order the contract allows, the refresh queue, the throttle
+reserve and window starts. It is cut to the smallest size at which requests
+collide:
 
-The pipeline model follows one slice cycle by cycle, with both macros of
-each table, their read and write cycles, the forwarding registers of the
-stage table, fills and the sweep, and no other stall or bypass. It checks
-that no macro gets two accesses in a cycle and that every read sees every
-older write.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Model size
+   * - Rows
+     - one group of two rows, ``GROUP_THRESHOLD`` 1, ``ROW_THRESHOLD`` 3
+   * - Miss entries, write queue, refresh queue
+     - two each, reserve of one
+   * - Table operations in flight
+     - two
+   * - Window numbers
+     - mod 2, table contents at reset arbitrary
+   * - Activates to a row between its requests
+     - at most three
+
+It checks that the count in a way, in an entry or in the table always
+covers the row's activates since its last request, that no row has two
+holders, that no read overtakes a write to its entry, that no refresh
+request is lost, that a tag is reused only after its response, and that
+from every state the tracker drains once the scheduler is quiet. It leaves
+out the miss entries in the throttle (an activate that would need a third
+entry is not sent), victims within the group and LRU (ways are kept per
+row, and other groups' fills evict them), the second slice with its round
+robin, counts near 1023 and the request payload.
+
+The pipeline model follows one slice cycle by cycle with both RCC macros and
+one GCT word, their read and write cycles, the forwarding registers, fills
+and the sweep. Two rows of one group share a set word of two ways on RCC
+macro 0 with a row of another group, so that fills find their ways taken and
+evict by LRU, and macro 1 carries other groups' activates. The group
+threshold is 2, counts saturate at 3, there are two miss entries, and every
+fill fetches a count of ``GROUP_THRESHOLD``. A reference applies each
+operation whole and in order. Every lookup must see the reference's word
+and group count and make its choice of hit, join or new entry, and no macro
+may be read and written in one cycle. The model leaves out slot alignment
+in the intake, ``ROW_THRESHOLD`` and requests, dirty bits, the write queue,
+the table read, the second GCT macro and other groups' rows in the GCT. It
+runs with the RCC written in the update stage, as built, and again with the
+write two cycles later, in cycle I + 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - States
+     - Time
+   * - Message model
+     - 6,839,980
+     - about 100 s
+   * - Pipeline model, RCC write in I + 3
+     - 109,628
+     - 2 s
+   * - Pipeline model, RCC write in I + 5
+     - 705,016
+     - 15 s
+
+Every run passes and reaches every cover. With the RCC written in the
+update stage, one forwarding slot is enough, and with the write in I + 5
+two are needed. In both the written word must stay in its forwarding
+register for one cycle after the macro write, because the next slot on the
+macro reads it one cycle before that write. The RCC update register and the
+GCT write register hold it so, and the GCT needs one slot.
+
+The models hold only with these rules, which the RTL follows:
+
+#. A fill adds its pending count in its lookup stage, and its entry stops
+   matching at the end of its update stage. Adding the count in the update
+   stage also passes. With the RCC written in I + 5, a fill that adds its
+   count in that cycle loses a count.
+#. Joins and new entries are registered by the end of the activate's update
+   stage. One cycle later fails.
+#. With the RCC written in I + 5, the entry could keep matching until that
+   cycle only if a hit on the forwarded fill won over the entry match. The
+   pipeline as built writes in the update stage, so this does not arise.
+#. A lookup takes the word of the youngest older operation within the
+   forwarding depth that writes it, and passes over operations that write
+   nothing. An RCC miss writes nothing to its set word, not even the LRU
+   ranks.
+#. A fill never finds its own row in the set in either model, so an
+   assertion on that path is enough.
+#. The drain before the sweep includes the RCC write stage. Otherwise a
+   late write brings back a way that the sweep has invalidated.
+#. At a window start, an entry whose response has come but whose fill has
+   not issued, for want of a slot or of queue room, is freed with its
+   count. No count of the new window is lost. If the fill had reached
+   ``ROW_THRESHOLD``, its refresh request is lost. Counts never fall below
+   the true number, so the row had fewer than ``ROW_THRESHOLD`` activates
+   since its last request when its entry was taken, and at most M joined
+   it afterwards. It thus went just under ``ROW_THRESHOLD`` + M activates
+   without a request before the window start. The software rule under
+   `Fill margin and threshold setting`_ already allows for exactly that
+   case, so it covers this one unchanged.
+#. A read is outstanding from the edge at which the slice loads it into its
+   read request register, because an offered read is never withdrawn. At a
+   window start only the entries whose read has not been loaded are freed
+   at once.
+#. The way placed by a fresh split is written clean, so evicting it writes
+   nothing. A later fill of the row can then read an aliased entry of the
+   current window number, and the floor of ``GROUP_THRESHOLD`` on a
+   current-window stored count keeps its count high enough.
+
+A copy of a model with rule 1, 2, 6, 8 or 9 broken fails, and so does one
+with a forwarding slot removed or the RCC written in the cycle after the
+update stage.
 
 Performance
 -----------
@@ -652,11 +846,11 @@ misses, so a miss arrives every 16 cycles. A miss entry is held for
 
 By Little's law the entries in use average D / 16 = 8.3, so with misses
 spread evenly at most 9 are in use. The throttle stays low while fewer than
-16 - R entries are in use, which leaves 16 - R - 9 = 4 entries for
-unevenness. The figure needs at least 13 entries. With 8 entries only 5 are
-left for misses, and the throttle rises. In general the sustainable miss
-rate per activate is 2 (``MISS_ENTRIES`` - R) / D, which is 0.20 at 16
-entries, 0.075 at 8 and 0.44 at 32.
+``MISS_ENTRIES`` - R entries are in use, so the figure needs 9 + R + 1 = 13
+entries or more. At 32 entries up to 28 can be in use without throttling,
+which leaves 19 for unevenness. In general the sustainable miss rate per
+activate is 2 (``MISS_ENTRIES`` - R) / D, which is 0.44 at 32 entries
+against the 0.125 of the figure.
 
 Cache macro balance
 ^^^^^^^^^^^^^^^^^^^
@@ -673,8 +867,10 @@ which at m = 1/8 gives f <= 8/9. Were the macro chosen by ``row[0]``,
 double-sided traffic would put every activate on one macro (f = 1), and
 seven hits and a miss would need 17 accesses in 16 cycles. With
 ``s[0] XOR s[1]`` rows two apart use different macros, and the condition
-holds for the patterns that hammer neighbours. Above 8/9 the fills wait,
-the entries fill and the throttle engages, and no count is lost.
+holds for the patterns that hammer neighbours. Above 8/9 the fills of the
+busier macro wait until a pass counter reaches W and raises the throttle,
+even when a single entry is in use. No count is lost, and the wait is
+bounded as the fill margin assumes.
 
 Table port load
 ^^^^^^^^^^^^^^^
@@ -958,12 +1154,12 @@ counted and the placed growth is estimated. The growth comes from hold
 buffers at the 1,604 macro data and control inputs (4 x 137 and 4 x 264),
 which need about 50 ps each and so about five buffers each at the fast
 corner (about 8,000 cells, an estimate), from hold delay at the inputs, and
-from scan and repair. ``MISS_ENTRIES`` is then set in 8 to 32 to come
-nearest to 52,000 placed cells, since the miss entries with their
-comparators are the largest part that scales. The throughput figure needs
-the minimum derived under `Throughput and miss entries`_. Figures from the first synthesis and
-placement rest on the macros' abstract views and Liberty models, and are
-estimates.
+from scan and repair. ``MISS_ENTRIES`` is set in 8 to 32 to come nearest to
+52,000 placed cells, since the miss entries with their comparators are the
+largest part that scales. The count of the first synthesis set it to 32,
+well above the minimum derived under `Throughput and miss entries`_.
+Figures from the first synthesis and placement rest on the macros' abstract
+views and Liberty models, and are estimates.
 
 References
 ----------
