@@ -48,3 +48,13 @@ decided something are beside this file.
      - not routed
      - 33,513
      - 2026-12-20-first-placement
+   * - 2026-12-20
+     - 5eae06a
+     - global placement
+     - +89.2 / 0
+     - +383
+     - not timed
+     - not routed
+     - not routed
+     - 33,353
+     - 2026-12-20-starved-fill
