@@ -9,6 +9,10 @@ module act_tracker_tb;
   localparam int A_BASE = 32'h10;
   localparam int LAG_CORE = 16;
   localparam int LAG_PORT = 3;
+  // read slots that a ready fill may be passed over before its throttle rises
+  localparam int PASS_SLOTS = 24;
+  // activates at tRC that can join a lone starved fill
+  localparam int STARVED_JOINS = 5;
 
   // clocks and resets
 
@@ -127,6 +131,7 @@ module act_tracker_tb;
     int gap;
     bit force_;
     int mark;
+    longint at;
   } act_item_t;
 
   typedef struct {
@@ -168,6 +173,8 @@ module act_tracker_tb;
   int lat_max;
   bit rsp_ooo;
   bit rsp_hold;
+  longint rsp_hold_until [64];
+  longint rsp_release [2];
   rsp_item_t rsp_q [$];
   int rsp_cur;
   logic [63:0] tbl_mem [longint];
@@ -226,7 +233,34 @@ module act_tracker_tb;
   int hit_lat_max;
   bit hit_lat_on;
 
+  // port logs for the directed checks
+  int rd_n [longint];
+  int rd_tag_of [longint];
+  longint rd_take_at [longint];
+  longint rd_offer_at [longint];
+  longint rd_log_at [$];
+  bit [5:0] rd_log_tag [$];
+  bit tag_watch [64];
+  longint rsp_at [64];
+  int wr_n [longint];
+  longint wr_take_at [longint];
+  longint wr_log_key [$];
+  int wr_log_win [$];
+  int act_n [2][int];
+  int req_n [2][int];
+  longint req_at [2][int];
+  int req_log [2][$];
+  longint req_log_at [2][$];
+  longint thr_rise [2];
+  longint thr_fall [2];
+  int thr_rises [2];
+  bit ws_model_due;
+  bit ws_enable_start;
+  longint seq_act [2];
+
   // AHB
+  bit ahb_dphase;
+  bit ahb_dread;
   bit ahb_busy;
   logic [1:0] thr_last;
   bit ahb_trace;
@@ -266,7 +300,7 @@ module act_tracker_tb;
         item = act_q[sc][0];
         legal = !(thr_hist[sc][0] && thr_hist[sc][1]);
         hold = act_block || ws_state == 1 || (ws_periodic && ws_lo >= 0 && cyc >= ws_lo - act_guard);
-        if ((cyc - last_issue[sc] >= item.gap && legal && !hold) || (item.force_ && cyc - last_issue[sc] >= item.gap)) begin
+        if (item.at >= 0 ? cyc >= item.at : (cyc - last_issue[sc] >= item.gap && legal && !hold) || (item.force_ && cyc - last_issue[sc] >= item.gap)) begin
           act_valid[sc] = 1;
           act_bank[sc] = item.bank[5:0];
           act_row[sc] = item.row[15:0];
@@ -313,7 +347,7 @@ module act_tracker_tb;
       pick = -1;
       due_n = 0;
       foreach (rsp_q[i]) begin
-        if (rsp_q[i].due <= cyc) begin
+        if (rsp_q[i].due <= cyc && cyc >= rsp_hold_until[rsp_q[i].tag] && cyc >= rsp_release[rsp_q[i].tag / 32]) begin
           due_n++;
           if (pick < 0 || (!rsp_ooo && rsp_q[i].due < rsp_q[pick].due) || (rsp_ooo && $urandom_range(due_n - 1, 0) == 0)) pick = i;
         end
@@ -345,6 +379,8 @@ module act_tracker_tb;
         trk_enabled = 0;
         ws_state = 0;
         ws_lo = -1;
+        ws_model_due = 0;
+        ws_enable_start = 0;
         for (int sc = 0; sc < 2; sc++) trr_seen[sc] = 0;
         rd_was_valid = 0;
         wr_offered = 0;
@@ -362,9 +398,9 @@ module act_tracker_tb;
         if (thr !== 2'b11) bench_fail($sformatf("throttles %b %0d cycles after mc reset", thr, rel_edges));
         if (trr_valid !== 2'b00 || tbl_rd_valid !== 0 || tbl_wr_valid !== 0) bench_fail("valid outputs right after mc reset");
       end
-      // tbl_rsp_ready rises at the third edge after the release
-      if (rel_edges <= 3 && tbl_rsp_ready !== 0) bench_fail($sformatf("tbl_rsp_ready high %0d edges after mc reset", rel_edges));
-      if (rel_edges == 4 && tbl_rsp_ready !== 1) bench_fail("tbl_rsp_ready still low 4 edges after mc reset");
+      // tbl_rsp_ready rises at the third edge after the release, the first in test mode
+      if (rel_edges < (test_mode ? 2 : 4) && tbl_rsp_ready !== 0) bench_fail($sformatf("tbl_rsp_ready high %0d edges after mc reset", rel_edges));
+      if (rel_edges == (test_mode ? 2 : 4) && tbl_rsp_ready !== 1) bench_fail($sformatf("tbl_rsp_ready still low %0d edges after mc reset", rel_edges));
       if (rel_edges == 1) begin
         for (int sc = 0; sc < 2; sc++) clr_hi[sc * 8 + 6] = tot_hi[sc * 8 + 6];
       end
@@ -374,6 +410,7 @@ module act_tracker_tb;
           ws_state = 1;
           ws_begin = c;
           ws_after_reset = 1;
+          ws_enable_start = 1;
         end
       end
       if (rel_edges >= 5 && tbl_rsp_ready !== 1) bench_fail("tbl_rsp_ready low out of mc reset");
@@ -397,6 +434,15 @@ module act_tracker_tb;
         else if (seen_new_write && ws_count > 0) bench_fail($sformatf("write-back of window %0d after a write of window %0d", tbl_wr_data[16 * lane + 10 +: 6], model.window));
         model.write(sc, tbl_wr_addr, tbl_wr_data, tbl_wr_strb, c);
         begin
+          longint wkey;
+          wkey = {tbl_wr_addr, lane[1:0]};
+          if (!wr_n.exists(wkey)) wr_n[wkey] = 0;
+          wr_n[wkey]++;
+          wr_take_at[wkey] = c;
+          wr_log_key.push_back(wkey);
+          wr_log_win.push_back(tbl_wr_data[16 * lane + 10 +: 6]);
+        end
+        begin
           logic [63:0] old;
           old = 0;
           if (tbl_mem.exists(tbl_wr_addr)) old = tbl_mem[tbl_wr_addr];
@@ -419,6 +465,7 @@ module act_tracker_tb;
             if (meas_lat_min < 0 || lat < meas_lat_min) meas_lat_min = lat;
           end
           model.response(rsp_q[rsp_cur].tag, rsp_q[rsp_cur].data, c);
+          rsp_at[rsp_q[rsp_cur].tag] = c;
           rsp_q.delete(rsp_cur);
         end
       end
@@ -431,6 +478,7 @@ module act_tracker_tb;
         end
         if (act_valid[sc]) begin
           bit perr;
+          if (ws_state == 1 && ws_enable_start) seq_act[sc] = c;
           perr = prev_act[sc] || (thr_hist[sc][0] && thr_hist[sc][1]);
           if (trk_enabled && perr) begin
             cnt_perr[sc]++;
@@ -438,6 +486,12 @@ module act_tracker_tb;
             perr_cycle = c;
           end else if (trk_enabled) begin
             model.activate(sc, act_bank[sc], act_row[sc], c);
+            begin
+              int akey;
+              akey = mkkey(act_bank[sc], act_row[sc]);
+              if (!act_n[sc].exists(akey)) act_n[sc][akey] = 0;
+              act_n[sc][akey]++;
+            end
             if (meas_on && meas_s[sc] >= 0 && c >= meas_s[sc] && (meas_e[sc] < 0 || c <= meas_e[sc])) begin
               if (meas_last[sc] >= 0 && c - meas_last[sc] > meas_gap) meas_gap = c - meas_last[sc];
               meas_last[sc] = c;
@@ -465,6 +519,15 @@ module act_tracker_tb;
         int sc;
         sc = tbl_rd_addr[20];
         model.read(sc, tbl_rd_addr, tbl_rd_tag, c, rd_offer);
+        if (tbl_rd_tag[5] != tbl_rd_addr[20]) bench_fail($sformatf("table read tag %0d and address 0x%010h name different subchannels", tbl_rd_tag, tbl_rd_addr));
+        if (tag_watch[tbl_rd_tag]) bench_fail($sformatf("table read reuses tag %0d before its stale response", tbl_rd_tag));
+        if (!rd_n.exists(tbl_rd_addr)) rd_n[tbl_rd_addr] = 0;
+        rd_n[tbl_rd_addr]++;
+        rd_tag_of[tbl_rd_addr] = tbl_rd_tag;
+        rd_take_at[tbl_rd_addr] = c;
+        rd_offer_at[tbl_rd_addr] = rd_offer;
+        rd_log_at.push_back(c);
+        rd_log_tag.push_back(tbl_rd_tag);
         r.tag = tbl_rd_tag;
         r.data = 0;
         if (tbl_mem.exists(tbl_rd_addr)) r.data = tbl_mem[tbl_rd_addr];
@@ -491,6 +554,15 @@ module act_tracker_tb;
           end
           if (trr_victim[sc] !== vic || trr_victim_valid[sc] !== vv) bench_fail($sformatf("sc%0d request for row 0x%04h carries victims %016h/%b, expected %016h/%b", sc, row, trr_victim[sc], trr_victim_valid[sc], vic, vv));
           lat = model.request(sc, trr_bank[sc], trr_row[sc], c);
+          begin
+            int rkey;
+            rkey = mkkey(trr_bank[sc], trr_row[sc]);
+            if (!req_n[sc].exists(rkey)) req_n[sc][rkey] = 0;
+            req_n[sc][rkey]++;
+            req_at[sc][rkey] = c;
+            req_log[sc].push_back(rkey);
+            req_log_at[sc].push_back(c);
+          end
           if (hit_lat_on && lat >= 0) begin
             if (lat > hit_lat_max) hit_lat_max = lat;
             if (lat > 8) bench_fail($sformatf("sc%0d hit request for row 0x%04h took %0d cycles", sc, row, lat));
@@ -511,20 +583,39 @@ module act_tracker_tb;
           ws_state = 1;
           ws_begin = c;
           ws_after_reset = 0;
+          ws_enable_start = !trk_enabled;
           for (int i = 0; i < 16; i++) clr_hi[i] = ring_hi[(c - ((i % 8) < 4 ? LAG_CORE : LAG_PORT)) % 128][i];
-          model.window_begin(c);
+          // an activate in the cycle after the rise is still legal and belongs to the ending window
+          ws_model_due = 1;
         end else if (c > ws_hi) begin
           if (ws_lo == ws_hi) bench_fail($sformatf("no window start in cycle %0d, WINDOW_CYCLES %0d after the last", ws_lo, ws_wc));
           else bench_fail($sformatf("no window start seen in cycles %0d to %0d", ws_lo, ws_hi));
           ws_lo = -1;
         end
       end else if (ws_state == 1) begin
+        if (ws_model_due) begin
+          model.window_begin(c);
+          ws_model_due = 0;
+        end
         if (thr != 2'b11) begin
           ws_state = 0;
           ws_release = c;
           ws_count++;
           seen_new_write = 0;
           if (c - ws_begin > ws_limit + (ws_after_reset ? 40 : 0)) bench_fail($sformatf("window start held the throttles %0d cycles", c - ws_begin));
+          // a start that ENABLE begins ignores activates up to B+268; those at B+269 and B+270 are errors
+          if (ws_enable_start) begin
+            if (!ws_after_reset && c - ws_begin != 269) bench_fail($sformatf("window start for ENABLE held the throttles %0d cycles, not 269", c - ws_begin));
+            for (int sc = 0; sc < 2; sc++) begin
+              if (seq_act[sc] >= c - 1) begin
+                cnt_perr[sc]++;
+                perr_flag = 1;
+                perr_cycle = c;
+              end
+              seq_act[sc] = -1;
+            end
+          end
+          ws_enable_start = 0;
           if (ws_after_reset) model.reset(c, rf_gt, rf_rt, rf_tb[15:0]);
           model.window_release(c, rf_gt, rf_rt, rf_tb[15:0]);
           // the new window counts throttle cycles from F-2, write-backs first offered from F-2,
@@ -557,6 +648,17 @@ module act_tracker_tb;
       end
 
       model.tick(c);
+    end
+
+    // throttle edges
+    if (mc_rst_n) begin
+      for (int sc = 0; sc < 2; sc++) begin
+        if (thr[sc] && !thr_hist[sc][0]) begin
+          thr_rise[sc] = c;
+          thr_rises[sc]++;
+        end
+        if (!thr[sc] && thr_hist[sc][0]) thr_fall[sc] = c;
+      end
     end
 
     // output stability
@@ -612,6 +714,33 @@ module act_tracker_tb;
   logic [109:0] wr_hold;
   bit wr_wait;
 
+  // payloads, as built: cleared by mc reset and held while their valid is low
+  logic [89:0] trr_last [2];
+  logic [42:0] rd_last;
+  logic [108:0] wr_last;
+  int pay_rst_edges;
+
+  always @(posedge mc_clk) begin
+    logic [89:0] trr_now [2];
+    logic [42:0] rd_now;
+    logic [108:0] wr_now;
+    for (int sc = 0; sc < 2; sc++) trr_now[sc] = {trr_bank[sc], trr_row[sc], trr_victim[sc], trr_victim_valid[sc]};
+    rd_now = {tbl_rd_addr, tbl_rd_tag};
+    wr_now = {tbl_wr_addr, tbl_wr_data, tbl_wr_strb};
+    if (!mc_rst_n) pay_rst_edges++;
+    else pay_rst_edges = 0;
+    if (!mc_rst_n && pay_rst_edges >= 3) begin
+      if (trr_now[0] !== 0 || trr_now[1] !== 0 || rd_now !== 0 || wr_now !== 0) bench_fail($sformatf("request or table payload not cleared in mc reset: %h %h %h %h", trr_now[0], trr_now[1], rd_now, wr_now));
+    end else if (mc_rst_n && mc_reset_seen) begin
+      for (int sc = 0; sc < 2; sc++) if (!trr_valid[sc] && trr_now[sc] !== trr_last[sc]) bench_fail($sformatf("trr%0d payload changed while idle", sc));
+      if (!tbl_rd_valid && rd_now !== rd_last) bench_fail("tbl_rd payload changed while idle");
+      if (!tbl_wr_valid && wr_now !== wr_last) bench_fail("tbl_wr payload changed while idle");
+    end
+    for (int sc = 0; sc < 2; sc++) trr_last[sc] = trr_now[sc];
+    rd_last = rd_now;
+    wr_last = wr_now;
+  end
+
   always @(posedge mc_clk) begin
     if (mc_rst_n && mc_reset_seen && rel_edges >= 5) begin
       for (int sc = 0; sc < 2; sc++) begin
@@ -639,10 +768,16 @@ module act_tracker_tb;
     if (ahb_trace) $display("hclk %0d (mc %0d): hresetn %b hsel %b htrans %b haddr %02h hwrite %b hwdata %08h | hreadyout %b hresp %b hrdata %08h",
                             hcyc, cyc, hresetn, hsel, htrans, haddr[7:0], hwrite, hwdata, hreadyout, hresp, hrdata);
     if (!hresetn) begin
-      if (h_rst_edges >= 1 && (hreadyout !== 1 || hresp !== 0)) bench_fail($sformatf("hreadyout %b hresp %b in hclk reset", hreadyout, hresp));
+      if (h_rst_edges >= 1 && (hreadyout !== 1 || hresp !== 0 || hrdata !== 0)) bench_fail($sformatf("hreadyout %b hresp %b hrdata %08h in hclk reset", hreadyout, hresp, hrdata));
       h_rst_edges++;
+      ahb_dphase = 0;
     end else begin
       h_rst_edges = 0;
+      // hrdata is zero except in the last cycle of an OKAY read, as built
+      if (!(ahb_dphase && ahb_dread && hreadyout && !hresp) && hrdata !== 0) bench_fail($sformatf("hrdata %08h outside a read's last cycle", hrdata));
+      if (!ahb_dphase && (hreadyout !== 1 || hresp !== 0)) bench_fail($sformatf("hreadyout %b hresp %b with no transfer in its data phase", hreadyout, hresp));
+      ahb_dphase = (ahb_dphase && !hreadyout) || (hsel && hreadyout && htrans[1]);
+      if (hsel && hreadyout && htrans[1]) ahb_dread = !hwrite;
     end
   end
 
@@ -801,6 +936,7 @@ module act_tracker_tb;
     item.gap = gap < 2 ? 2 : gap;
     item.force_ = 0;
     item.mark = 0;
+    item.at = -1;
     act_q[sc].push_back(item);
   endtask
 
@@ -811,6 +947,7 @@ module act_tracker_tb;
     item.gap = gap;
     item.force_ = 1;
     item.mark = 0;
+    item.at = -1;
     act_q[sc].push_back(item);
   endtask
 
@@ -829,6 +966,84 @@ module act_tracker_tb;
   function automatic int mkkey(input int bank, input int row);
     return ((bank & 63) << 16) | (row & 16'hffff);
   endfunction
+
+  // an activate sampled at the end of cycle at, whatever the throttle shows
+  task automatic act_at(input int sc, input int bank, input int row, input longint at);
+    act_item_t item;
+    item.bank = bank;
+    item.row = row;
+    item.gap = 2;
+    item.force_ = 1;
+    item.mark = 0;
+    item.at = at;
+    act_q[sc].push_back(item);
+  endtask
+
+  // table word of a row under the applied TABLE_BASE
+  function automatic longint word_addr(input int sc, input int bank, input int row);
+    return {model.tbase, sc[0], bank[5:0], row[15:2]};
+  endfunction
+
+  function automatic int reads_of(input int sc, input int bank, input int row);
+    longint a;
+    a = word_addr(sc, bank, row);
+    return rd_n.exists(a) ? rd_n[a] : 0;
+  endfunction
+
+  function automatic int writes_of(input int sc, input int bank, input int row);
+    longint k;
+    k = {word_addr(sc, bank, row), row[1:0]};
+    return wr_n.exists(k) ? wr_n[k] : 0;
+  endfunction
+
+  function automatic int requests_of(input int sc, input int bank, input int row);
+    int k;
+    k = mkkey(bank, row);
+    return req_n[sc].exists(k) ? req_n[sc][k] : 0;
+  endfunction
+
+  // waits for a table read of the row's word beyond the first n; returns its tag
+  task automatic wait_read(input int sc, input int bank, input int row, input int n, input int limit, output int tag);
+    int k;
+    k = 0;
+    while (reads_of(sc, bank, row) <= n && k < limit) begin
+      @(negedge mc_clk);
+      k++;
+    end
+    tag = -1;
+    if (reads_of(sc, bank, row) <= n) bench_fail($sformatf("no table read of sc%0d bank %0d row 0x%04h within %0d cycles", sc, bank, row, limit));
+    else tag = rd_tag_of[word_addr(sc, bank, row)];
+  endtask
+
+  // activates a resident row until it is requested; its count was T less the activates that took
+  task automatic expect_count(input int sc, input int bank, input int row, input int count, input string what);
+    int need;
+    int n;
+    int r0;
+    int key;
+    key = mkkey(bank, row);
+    act_wait(sc, 0);
+    n = 0;
+    while ((!model.row_quiet(sc, key, cyc) || trr_valid[sc]) && n < 2000) begin
+      @(negedge mc_clk);
+      n++;
+    end
+    if (model.row_state(sc, key) != 3) begin
+      bench_fail($sformatf("%s: sc%0d bank %0d row 0x%04h is not in the cache", what, sc, bank, row));
+      return;
+    end
+    need = model.rt - count;
+    r0 = requests_of(sc, bank, row);
+    n = 0;
+    while (n < need + 2 && requests_of(sc, bank, row) == r0) begin
+      act(sc, bank, row, 2);
+      act_wait(sc, 0);
+      mc_wait(10);
+      n++;
+    end
+    if (requests_of(sc, bank, row) == r0) bench_fail($sformatf("%s: sc%0d row 0x%04h not requested after %0d more activates, expected count %0d", what, sc, row, n, count));
+    else if (n != need) bench_fail($sformatf("%s: sc%0d row 0x%04h requested after %0d more activates, so its count was %0d, expected %0d", what, sc, row, n, model.rt - n, count));
+  endtask
 
   // nothing in flight anywhere
   task automatic quiesce(input int limit);
@@ -880,7 +1095,8 @@ module act_tracker_tb;
     ws_hi = cyc + 400;
     ctrl_enable = 1;
     cfg_write(A_CTRL, 1);
-    ws_hi = cyc + 13;
+    // B ends at the tenth mc_clk edge after the write at the latest, and the throttles are high from B+1
+    ws_hi = cyc + 11;
     while (!(ws_state == 0 && ws_lo != cyc && ws_count > 0 && trk_enabled)) begin
       @(negedge mc_clk);
       if (ws_lo < 0 && ws_state == 0 && !trk_enabled) begin
@@ -1027,6 +1243,7 @@ module act_tracker_tb;
           item.gap = 2;
           item.force_ = 0;
           item.mark = 0;
+          item.at = -1;
           if (r == 2 && j == 0 && q == 0) item.mark = 1;
           if (r == 6 && j == 7 && q == 127) item.mark = 2;
           act_q[sc].push_back(item);
@@ -1195,7 +1412,7 @@ module act_tracker_tb;
     lat_max = 400;
     rsp_ooo = 1;
     rd_mode = 3;
-    bring_up(2, 7, 64'd50000000, 16'h7e01);
+    bring_up(2, 7, 64'd50000000, 16'hfe0d);
     p0 = make_pool(0, 12, 33, 40, 90);
     p1 = make_pool(1, 12, 33, 63, 5);
     fork
@@ -1302,7 +1519,7 @@ module act_tracker_tb;
   task automatic preload(input int sc, input int bank, input int row, input int win, input int count);
     longint addr;
     logic [63:0] word;
-    addr = {rf_tb[15:0], sc[0], bank[5:0], row[15:2]};
+    addr = word_addr(sc, bank, row);
     word = 0;
     if (tbl_mem.exists(addr)) word = tbl_mem[addr];
     word[16 * (row & 3) +: 16] = {win[5:0], count[9:0]};
@@ -1330,15 +1547,118 @@ module act_tracker_tb;
         splits_window(1, w);
       join
       quiesce(4000);
+      fork
+        alias_refetch(0, w);
+        alias_refetch(1, w);
+      join
+      quiesce(4000);
       check_counters();
       if (w == 0) cfg_write(A_THRESHOLDS, (14 << 16) | 5);
       if (w == 1) cfg_write(A_BASE, 16'h0080);
+      fork
+        edge_setup(0, w);
+        edge_setup(1, w);
+      join
       wait_window(20000);
       check_status(perr_flag);
+      cfg_write(A_STATUS, 32'h0001_0000);
+      perr_flag = 0;
+      fork
+        edge_check(0, w);
+        edge_check(1, w);
+      join
     end
     ws_periodic = 0;
     ws_lo = -1;
     finish_run();
+  endtask
+
+  // aliased entries of count 0 in the current window read back at G
+  task automatic alias_refetch(input int sc, input int w);
+    int bank;
+    int g;
+    int a;
+    int b;
+    int w0;
+    int tag;
+    bank = 45;
+    g = 2 + w;
+    a = mkrow(g, 0, 20);
+    b = mkrow(g, 0, 21);
+    preload(sc, bank, a, model.window, 0);
+    preload(sc, bank, b, model.window, 0);
+    group_below(sc, bank, g);
+    act(sc, bank, a, 2);
+    act_wait(sc, 0);
+    w0 = writes_of(sc, bank, a);
+    for (int i = 0; i < 8; i++) begin
+      group_below(sc, bank, 20 + i + 8 * w);
+      act(sc, bank, mkrow(20 + i + 8 * w, 0, 20), 2);
+    end
+    act_wait(sc, 0);
+    mc_wait(40);
+    if (model.row_state(sc, mkkey(bank, a)) == 3) bench_fail($sformatf("bench: sc%0d row 0x%04h not evicted", sc, a));
+    if (writes_of(sc, bank, a) != w0) bench_fail($sformatf("sc%0d: clean fresh-split row 0x%04h written back at its eviction", sc, a));
+    act(sc, bank, a, 2);
+    wait_read(sc, bank, a, reads_of(sc, bank, a), 60, tag);
+    mc_wait(2 * lat_max + 60);
+    expect_count(sc, bank, a, model.gt + 1, "refetch of an aliased entry");
+    act(sc, bank, b, 2);
+    wait_read(sc, bank, b, reads_of(sc, bank, b), 60, tag);
+    mc_wait(2 * lat_max + 60);
+    expect_count(sc, bank, b, model.gt + 1, "first fetch of an aliased entry");
+  endtask
+
+  // window-start rows: a hit at T - 1, an error, a group at G - 1
+  task automatic edge_setup(input int sc, input int w);
+    int bank;
+    int o;
+    longint lo;
+    bank = 46;
+    o = (sc + w) % 2;
+    group_below(sc, bank, 10 + w);
+    group_below(sc, bank, 20 + w);
+    for (int i = 0; i < model.rt - model.gt; i++) act(sc, bank, mkrow(20 + w, 0, 81), 2);
+    for (int i = 0; i < model.rt - model.gt - 1; i++) act(sc, bank, mkrow(20 + w, 1, 82), 2);
+    act_wait(sc, 0);
+    while (!model.row_quiet(sc, mkkey(bank, mkrow(20 + w, 1, 82)), cyc)) @(negedge mc_clk);
+    mc_wait(20);
+    edge_q[sc] = requests_of(sc, bank, mkrow(20 + w, 0, 81));
+    edge_qe[sc] = requests_of(sc, bank, mkrow(20 + w, 1, 82));
+    lo = ws_lo;
+    // the throttles rise at B+1: legal up to B+2 and tracked in the ending window, errors after
+    act_at(sc, bank, o ? mkrow(10 + w, 0, 80) : mkrow(20 + w, 0, 81), lo - 2 + o);
+    act_at(sc, bank, o ? mkrow(20 + w, 0, 81) : mkrow(10 + w, 0, 80), lo + o);
+    act_at(sc, bank, mkrow(20 + w, 1, 82), lo + 2 + o);
+    perr_flag = 1;
+  endtask
+
+  int edge_q [2];
+  int edge_qe [2];
+
+  // after the start: the trailing hit was requested, the error was not, and both rows miss again
+  task automatic edge_check(input int sc, input int w);
+    int bank;
+    int f;
+    int h;
+    int tag;
+    bank = 46;
+    f = mkrow(10 + w, 0, 80);
+    h = mkrow(20 + w, 0, 81);
+    if (requests_of(sc, bank, h) != edge_q[sc] + 1) bench_fail($sformatf("sc%0d: the hit at a window start on row 0x%04h at T - 1 gave %0d requests", sc, h, requests_of(sc, bank, h) - edge_q[sc]));
+    if (requests_of(sc, bank, mkrow(20 + w, 1, 82)) != edge_qe[sc]) bench_fail($sformatf("sc%0d: a protocol error at a window start was requested", sc));
+    group_below(sc, bank, 10 + w);
+    act(sc, bank, mkrow(10 + w, 2, 70), 2);
+    group_below(sc, bank, 20 + w);
+    act(sc, bank, mkrow(20 + w, 2, 71), 2);
+    act(sc, bank, f, 2);
+    wait_read(sc, bank, f, reads_of(sc, bank, f), 60, tag);
+    mc_wait(2 * lat_max + 60);
+    expect_count(sc, bank, f, model.gt + 1, "row of a fresh split at a window start");
+    act(sc, bank, h, 2);
+    wait_read(sc, bank, h, reads_of(sc, bank, h), 60, tag);
+    mc_wait(2 * lat_max + 60);
+    expect_count(sc, bank, h, model.gt + 1, "row hit at a window start");
   endtask
 
   // activates to one GCT word and one cache set at spacings 2, 4 and 6
@@ -1406,7 +1726,98 @@ module act_tracker_tb;
       spacing_stream(0);
       spacing_stream(1);
     join
+    quiesce(2000);
+    fork
+      forward_stream(0);
+      forward_stream(1);
+    join
     finish_run();
+  endtask
+
+  // brings a group to one below GROUP_THRESHOLD on rows of set 100 and up
+  task automatic group_below(input int sc, input int bank, input int group);
+    for (int i = 0; i < model.gt - 1 - model.group_count(sc, bank, mkrow(group, 0, 0)); i++) act(sc, bank, mkrow(group, 3, 100 + i), 2);
+  endtask
+
+  // forwarding cases of the pipeline, each with its count read back at the port
+  task automatic forward_stream(input int sc);
+    int bank;
+    int gt;
+    int rt;
+    int a;
+    int x;
+    int q0;
+    int nh;
+    int sp [3];
+    sp = '{2, 4, 6};
+    bank = 50;
+    gt = model.gt;
+    rt = model.rt;
+
+    // one row at every pair of spacings from 2, 4 and 6
+    a = mkrow(0, 0, 33);
+    group_below(sc, bank, 0);
+    act(sc, bank, a, 2);
+    act_wait(sc, 0);
+    mc_wait(20);
+    q0 = requests_of(sc, bank, a);
+    nh = 0;
+    for (int i = 0; i < 9; i++) begin
+      act(sc, bank, a, 2);
+      act(sc, bank, a, sp[i / 3]);
+      act(sc, bank, a, sp[i % 3]);
+      act_wait(sc, 0);
+      mc_wait(20);
+      nh += 3;
+    end
+    if (requests_of(sc, bank, a) - q0 != (gt + nh) / rt) bench_fail($sformatf("sc%0d row 0x%04h: %0d requests for %0d hits", sc, a, requests_of(sc, bank, a) - q0, nh));
+    expect_count(sc, bank, a, (gt + nh) % rt, "hits at spacings 2, 4, 6");
+
+    // a miss between two hits on one cache macro, in the hit's set and in another set of the macro
+    x = mkrow(1, 0, 40);
+    group_below(sc, bank, 1);
+    act(sc, bank, x, 2);
+    act_wait(sc, 0);
+    mc_wait(20);
+    q0 = requests_of(sc, bank, x);
+    nh = 0;
+    for (int v = 0; v < 4; v++) begin
+      int y;
+      int n0;
+      int tag;
+      y = v < 2 ? mkrow(1, 1 + v, 40) : mkrow(1, v - 1, 43 + 4 * v);
+      n0 = reads_of(sc, bank, y);
+      act(sc, bank, x, 2);
+      act(sc, bank, y, 2);
+      act(sc, bank, x, v % 2 ? 4 : 2);
+      nh += 2;
+      wait_read(sc, bank, y, n0, 60, tag);
+      mc_wait(160);
+      expect_count(sc, bank, y, gt + 1, "miss between two hits");
+    end
+    if (requests_of(sc, bank, x) - q0 != (gt + nh) / rt) bench_fail($sformatf("sc%0d row 0x%04h: %0d requests for %0d hits around misses", sc, x, requests_of(sc, bank, x) - q0, nh));
+    expect_count(sc, bank, x, (gt + nh) % rt, "hits around a miss");
+
+    // two activates to one group 2, 4 or 6 cycles apart across its split
+    for (int v = 0; v < 5; v++) begin
+      int g;
+      int p;
+      int q;
+      int n0;
+      int tag;
+      g = 10 + v;
+      p = mkrow(g, 0, 60);
+      q = v < 3 ? p : mkrow(g, 1, v == 3 ? 60 : 61);
+      group_below(sc, bank, g);
+      n0 = reads_of(sc, bank, q);
+      act(sc, bank, p, 2);
+      act(sc, bank, q, sp[v % 3]);
+      act_wait(sc, 0);
+      mc_wait(20);
+      if (q == p) expect_count(sc, bank, p, gt + 1, "activate after the split");
+      else wait_read(sc, bank, q, n0, 40, tag);
+    end
+    mc_wait(200);
   endtask
 
   // one row hammered across its own fill
@@ -1424,9 +1835,10 @@ module act_tracker_tb;
     act_wait(sc, 0);
   endtask
 
-  // one row kept tRC (38 cycles) apart, with other activates at full rate in between
-  task automatic trc_hammer(input int sc, input int bank, input int row, input int n, input int fill_bank [$], input int fill_row [$]);
-    model.mark_trc(sc, mkkey(bank, row));
+  // one row kept tRC (38 cycles) apart, with other activates at full rate in between;
+  // margin is the fill margin that the specification states for the traffic
+  task automatic trc_hammer(input int sc, input int bank, input int row, input int n, input int fill_bank [$], input int fill_row [$], input int margin);
+    model.mark_trc(sc, mkkey(bank, row), margin);
     for (int i = 0; i < n; i++) begin
       act(sc, bank, row, 2);
       for (int j = 0; j < 18; j++) act(sc, fill_bank[(i * 18 + j) % fill_bank.size()], fill_row[(i * 18 + j) % fill_row.size()], 2);
@@ -1465,7 +1877,10 @@ module act_tracker_tb;
       quiesce(4000);
       check_counters();
       if (w == 0) cfg_write(A_THRESHOLDS, (100 << 16) | 2);
-      if (w == 1) cfg_write(A_THRESHOLDS, (12 << 16) | 2);
+      if (w == 1) begin
+        cfg_write(A_THRESHOLDS, (12 << 16) | 2);
+        cfg_write(A_WINDOW, 50000000);
+      end
       wait_window(20000);
     end
     // the realistic case: the row tRC apart, the other activates spread over both cache macros
@@ -1473,7 +1888,176 @@ module act_tracker_tb;
       trc_phase(0);
       trc_phase(1);
     join
+    quiesce(4000);
+    fork
+      fill_phase(0);
+      begin
+        mc_wait(41);
+        fill_phase(1);
+      end
+    join
     finish_run();
+  endtask
+
+  // a held response released in cycle at
+  task automatic release_at(input int tag, input longint at);
+    rsp_hold_until[tag] = at;
+    while (cyc <= at + 1) @(negedge mc_clk);
+    if (rsp_at[tag] != at) bench_fail($sformatf("bench: response tag %0d given in cycle %0d, not %0d", tag, rsp_at[tag], at));
+  endtask
+
+  task automatic fill_phase(input int sc);
+    int ga;
+    ga = model.gt;
+
+    // the entry is freed as its response returns: B activates on the response cycle and 2, 4, 6 later
+    for (int v = 0; v < 4; v++) begin
+      int bank;
+      int a;
+      int b;
+      int tag;
+      int n0;
+      longint r;
+      bank = 20 + v;
+      a = mkrow(0, 0, 0);
+      b = mkrow(0, 1, 0);
+      for (int i = 0; i < ga; i++) act(sc, bank, a, 2);
+      n0 = reads_of(sc, bank, b);
+      act(sc, bank, b, 2);
+      act(sc, bank, b, 2);
+      wait_read(sc, bank, b, n0, 100, tag);
+      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+      mc_wait(130);
+      r = cyc + 6;
+      for (int k = 0; k < 4; k++) act_at(sc, bank, b, r + v - 1 + 2 * k);
+      release_at(tag, r);
+      act_wait(sc, 0);
+      mc_wait(40);
+      expect_count(sc, bank, b, ga + 6, "fill at an activate");
+      if (reads_of(sc, bank, b) != n0 + 1) bench_fail($sformatf("sc%0d row 0x%04h of bank %0d read %0d times around one fill", sc, b, bank, reads_of(sc, bank, b) - n0));
+    end
+
+    // a fill between two hits on its set: A just before and just after B's fill
+    for (int v = 0; v < 4; v++) begin
+      int bank;
+      int a;
+      int b;
+      int tag;
+      int n0;
+      longint r;
+      bank = 30 + v;
+      a = mkrow(0, 0, 4);
+      b = mkrow(0, 1, 4);
+      for (int i = 0; i < ga; i++) act(sc, bank, a, 2);
+      n0 = reads_of(sc, bank, b);
+      act(sc, bank, b, 2);
+      act(sc, bank, b, 2);
+      wait_read(sc, bank, b, n0, 100, tag);
+      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+      mc_wait(130);
+      r = cyc + 8;
+      for (int k = 0; k < 5; k++) act_at(sc, bank, a, r + v - 4 + 4 * k);
+      release_at(tag, r);
+      act_wait(sc, 0);
+      mc_wait(40);
+      expect_count(sc, bank, a, ga + 5, "hits around a fill");
+      expect_count(sc, bank, b, ga + 2, "fill between hits");
+    end
+
+    // saturation: a fill sum above 1023 and a pending count above 1023
+    begin
+      int bank;
+      int s1;
+      int s2;
+      int tag;
+      int q0;
+      bank = 40;
+      s1 = mkrow(1, 0, 10);
+      s2 = mkrow(1, 1, 12);
+      preload(sc, bank, s1, model.window, 1000);
+      for (int i = 0; i < ga; i++) act(sc, bank, mkrow(1, 2, 11), 2);
+      act(sc, bank, s1, 2);
+      wait_read(sc, bank, s1, 0, 100, tag);
+      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+      for (int i = 0; i < 29; i++) act(sc, bank, s1, 2);
+      act_wait(sc, 0);
+      mc_wait(130);
+      q0 = requests_of(sc, bank, s1);
+      rsp_hold_until[tag] = 0;
+      mc_wait(60);
+      if (requests_of(sc, bank, s1) != q0 + 1) bench_fail($sformatf("sc%0d: a fill of 1000 + 30 activates sent no request", sc));
+      expect_count(sc, bank, s1, 0, "fill sum saturated");
+
+      act(sc, bank, s2, 2);
+      wait_read(sc, bank, s2, 0, 100, tag);
+      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+      for (int i = 0; i < 1029; i++) begin
+        act(sc, bank, s2, 2);
+        act_wait(sc, 4);
+      end
+      act_wait(sc, 0);
+      mc_wait(20);
+      q0 = requests_of(sc, bank, s2);
+      rsp_hold_until[tag] = 0;
+      mc_wait(60);
+      if (requests_of(sc, bank, s2) != q0 + 1) bench_fail($sformatf("sc%0d: a fill with 1030 activates pending sent no request", sc));
+      expect_count(sc, bank, s2, 0, "pending count saturated");
+    end
+
+    // two responses with different stored counts two cycles apart: each fill keeps its own base
+    begin
+      int p;
+      int q;
+      int tp;
+      int tq;
+      longint r;
+      p = mkrow(2, 0, 20);
+      q = mkrow(2, 1, 21);
+      preload(sc, 41, p, model.window, 5);
+      preload(sc, 41, q, model.window, 9);
+      group_below(sc, 41, 2);
+      act(sc, 41, mkrow(2, 2, 30), 2);
+      act(sc, 41, p, 2);
+      act(sc, 41, q, 2);
+      wait_read(sc, 41, p, 0, 100, tp);
+      rsp_hold_until[tp] = 64'h7fff_ffff_ffff;
+      wait_read(sc, 41, q, 0, 100, tq);
+      rsp_hold_until[tq] = 64'h7fff_ffff_ffff;
+      mc_wait(130);
+      r = cyc + 4;
+      rsp_hold_until[tq] = r + 2;
+      release_at(tp, r);
+      mc_wait(40);
+      expect_count(sc, 41, p, 6, "fill of the first of two responses");
+      expect_count(sc, 41, q, 10, "fill of the second of two responses");
+    end
+
+    // the row's lane of a word whose four entries differ, for entries 0 to 3
+    group_below(sc, 42, 3);
+    act(sc, 42, mkrow(3, 2, 60), 2);
+    group_below(sc, 42, 4);
+    act(sc, 42, mkrow(4, 2, 60), 2);
+    for (int l = 0; l < 4; l++) preload(sc, 42, mkrow(3, 0, 40 + l), model.window, 4 + 2 * l);
+    act_wait(sc, 0);
+    for (int k = 0; k < 4; k++) begin
+      int held [$];
+      int tag;
+      int l;
+      l = (k + 1) % 4;
+      for (int i = 0; i < k; i++) begin
+        act(sc, 42, mkrow(4, 0, 8 * (4 * k + i)), 2);
+        wait_read(sc, 42, mkrow(4, 0, 8 * (4 * k + i)), 0, 100, tag);
+        rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+        held.push_back(tag);
+      end
+      act(sc, 42, mkrow(3, 0, 40 + l), 2);
+      wait_read(sc, 42, mkrow(3, 0, 40 + l), reads_of(sc, 42, mkrow(3, 0, 40 + l)), 100, tag);
+      if (tag % 32 != k) bench_fail($sformatf("bench: sc%0d miss took entry %0d, not %0d", sc, tag % 32, k));
+      mc_wait(lat_max + 40);
+      expect_count(sc, 42, mkrow(3, 0, 40 + l), 5 + 2 * l, "fill from one lane of a word");
+      foreach (held[i]) rsp_hold_until[held[i]] = 0;
+      mc_wait(lat_max + 40);
+    end
   endtask
 
   task automatic trc_phase(input int sc);
@@ -1491,13 +2075,17 @@ module act_tracker_tb;
       mc_wait(8);
     end
     mc_wait(200);
-    trc_hammer(sc, 12 + sc, mkrow(5, 2, 9 + sc), 60, fb, fr);
+    trc_hammer(sc, 12 + sc, mkrow(5, 2, 9 + sc), 60, fb, fr, 4);
   endtask
 
   // window start while reads are slow; old writes leave first
 
   task automatic run_window_slow();
     longint t_ws;
+    int tag_b;
+    int tag_c;
+    int n0;
+    int wb0;
     wd_limit = 60000;
     lat_min = 40;
     lat_max = 40;
@@ -1509,9 +2097,10 @@ module act_tracker_tb;
     ws_hi = ws_lo;
     t_ws = ws_lo;
     for (int sc = 0; sc < 2; sc++) begin
-      // eight groups split with their rows in set 50, then a ninth evicts the first
+      // dirty rows of nine groups in set 50, the ninth evicts the first
       for (int g = 0; g < 9; g++) begin
         act(sc, 3, mkrow(g, 0, 90 + sc), 2);
+        act(sc, 3, mkrow(g, 1, 50), 2);
         act(sc, 3, mkrow(g, 1, 50), 2);
       end
       // two more groups for misses
@@ -1525,10 +2114,12 @@ module act_tracker_tb;
     act_wait(1, 0);
     mc_wait(100);
     quiesce(2000);
+    cfg_write(A_WINDOW, 20000);
     phase = "evictions and slow misses";
     // hold the write-backs, then evict and miss shortly before the window start
     while (cyc < t_ws - 900) @(negedge mc_clk);
     wr_mode = 1;
+    wb0 = writes_of(0, 3, mkrow(1, 1, 50));
     for (int sc = 0; sc < 2; sc++) begin
       for (int g = 9; g < 11; g++) begin
         act(sc, 3, mkrow(g, 0, 90 + sc), 2);
@@ -1543,8 +2134,19 @@ module act_tracker_tb;
         act(sc, 4, mkrow(i % 2, 1, 8 * i + 3), 4);
       end
     end
+    // two misses whose responses are held across the window start
+    act(0, 4, mkrow(0, 2, 20), 2);
+    act(0, 4, mkrow(0, 2, 20), 2);
+    wait_read(0, 4, mkrow(0, 2, 20), 0, 200, tag_b);
+    rsp_hold_until[tag_b] = 64'h7fff_ffff_ffff;
+    tag_watch[tag_b] = 1;
+    act(1, 4, mkrow(1, 2, 24), 2);
+    wait_read(1, 4, mkrow(1, 2, 24), 0, 200, tag_c);
+    rsp_hold_until[tag_c] = 64'h7fff_ffff_ffff;
+    tag_watch[tag_c] = 1;
     act_wait(0, 0);
     act_wait(1, 0);
+    if (tbl_wr_valid !== 1 || writes_of(0, 3, mkrow(1, 1, 50)) != wb0) bench_fail("window_slow: the dirty evictions are not held at the port");
     phase = "window start";
     wait_window(4000);
     check_status(perr_flag);
@@ -1562,24 +2164,154 @@ module act_tracker_tb;
       for (int g = 0; g < 3; g++) begin
         act(sc, 3, mkrow(g, 0, 90 + sc), 2);
         act(sc, 3, mkrow(g, 1, 94), 2);
+        act(sc, 3, mkrow(g, 1, 94), 2);
       end
       act(sc, 3, mkrow(0, 1, 50), 2);
       act(sc, 3, mkrow(1, 1, 50), 2);
       act(sc, 3, mkrow(2, 1, 50), 2);
-      // new-window evictions queue behind the old ones
+      // new-window evictions of dirty ways queue behind the old ones
       for (int g = 3; g < 12; g++) begin
         act(sc, 3, mkrow(g, 0, 90 + sc), 2);
         act(sc, 3, mkrow(g, 1, 94), 2);
+        act(sc, 3, mkrow(g, 1, 94), 2);
       end
     end
+    // the stale entry's row again: a new entry and a new read with another tag
+    n0 = reads_of(0, 4, mkrow(0, 2, 20));
+    for (int i = 0; i < 4; i++) act(0, 4, mkrow(0, 2, 20), 2);
     mc_wait(600);
+    if (reads_of(0, 3, mkrow(1, 1, 50)) != 0) bench_fail("window_slow: a row was read while its write-back was held");
     wr_mode = 0;
     act_wait(0, 0);
     act_wait(1, 0);
-    mc_wait(2000);
+    begin
+      int tag;
+      wait_read(0, 4, mkrow(0, 2, 20), n0, 100, tag);
+      if (tag == tag_b) bench_fail($sformatf("window_slow: tag %0d reused before its stale response", tag));
+    end
+    mc_wait(300);
+    stale_release(tag_b);
+    mc_wait(100);
+    expect_count(0, 4, mkrow(0, 2, 20), model.gt + 4, "row of a stale entry");
+    // every other entry cycles while one stays stale
+    phase = "entries cycled";
+    fork
+      cycle_entries(0);
+      cycle_entries(1);
+    join
+    stale_release(tag_c);
+    mc_wait(100);
+    begin
+      int tag;
+      n0 = reads_of(1, 4, mkrow(1, 2, 24));
+      act(1, 4, mkrow(1, 2, 24), 2);
+      wait_read(1, 4, mkrow(1, 2, 24), n0, 100, tag);
+      mc_wait(200);
+      expect_count(1, 4, mkrow(1, 2, 24), model.gt + 1, "row of a stale response");
+    end
+    // writes of one row across the window start: the old one first, the table ends with the new window
+    phase = "write order";
+    for (int sc = 0; sc < 2; sc++) begin
+      act(sc, 3, mkrow(1, 1, 50), 2);
+      for (int g = 12; g < 20; g++) begin
+        act(sc, 3, mkrow(g, 0, 90 + sc), 2);
+        act(sc, 3, mkrow(g, 1, 50), 2);
+      end
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(4000);
+    for (int sc = 0; sc < 2; sc++) begin
+      int wins [$];
+      longint k;
+      logic [63:0] word;
+      k = {word_addr(sc, 3, mkrow(1, 1, 50)), 2'(mkrow(1, 1, 50))};
+      foreach (wr_log_key[i]) if (wr_log_key[i] == k) wins.push_back(wr_log_win[i]);
+      if (wins.size() != 2 || wins[0] != model.window - 1 || wins[1] != model.window)
+        bench_fail($sformatf("sc%0d row 0x%04h: write-backs of windows %p, expected %0d then %0d", sc, mkrow(1, 1, 50), wins, model.window - 1, model.window));
+      word = tbl_mem[word_addr(sc, 3, mkrow(1, 1, 50))];
+      if (word[16 * (mkrow(1, 1, 50) & 3) + 10 +: 6] != model.window) bench_fail($sformatf("sc%0d: the table ends with window %0d for row 0x%04h", sc, word[16 * (mkrow(1, 1, 50) & 3) + 10 +: 6], mkrow(1, 1, 50)));
+    end
     ws_periodic = 0;
     ws_lo = -1;
+
+    // the window number wraps after 64 starts
+    phase = "window number wrap";
+    window_wrap();
+    check_status(perr_flag);
     finish_run();
+  endtask
+
+  // an entry written back 64 window starts earlier carries the current window number again
+  task automatic window_wrap();
+    int z;
+    int w0;
+    int c;
+    z = mkrow(40, 0, 44);
+    c = model.gt + 2;
+    for (int sc = 0; sc < 2; sc++) begin
+      group_below(sc, 12, 40);
+      for (int i = 0; i < 3; i++) act(sc, 12, z, 2);
+      for (int g = 41; g < 49; g++) begin
+        group_below(sc, 12, g);
+        act(sc, 12, mkrow(g, 0, 44), 2);
+      end
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) if (writes_of(sc, 12, z) != 1) bench_fail($sformatf("bench: sc%0d row 0x%04h written back %0d times", sc, z, writes_of(sc, 12, z)));
+    w0 = model.window;
+    // refetch in windows one bit away and in the same window
+    for (int k = 1; k <= 64; k++) begin
+      int x;
+      restart_window();
+      x = (model.window ^ w0) & 63;
+      if (x == 0 || (x & (x - 1)) == 0) begin
+        for (int sc = 0; sc < 2; sc++) begin
+          int tag;
+          group_below(sc, 12, 40);
+          act(sc, 12, mkrow(40, 1, 45), 2);
+          act(sc, 12, z, 2);
+          wait_read(sc, 12, z, reads_of(sc, 12, z), 60, tag);
+        end
+        mc_wait(2 * lat_max + 60);
+        for (int sc = 0; sc < 2; sc++) expect_count(sc, 12, z, x == 0 ? c + 1 : model.gt + 1, x == 0 ? "entry of the window 64 starts earlier" : "entry of another window");
+      end
+    end
+    if (model.window != w0) bench_fail($sformatf("bench: window %0d after 64 starts from %0d", model.window, w0));
+  endtask
+
+  // gives a stale response that was held back
+  task automatic stale_release(input int tag);
+    longint t0;
+    t0 = cyc;
+    rsp_hold_until[tag] = 0;
+    while (rsp_at[tag] < t0 && cyc < t0 + 200) @(negedge mc_clk);
+    if (rsp_at[tag] < t0) bench_fail($sformatf("bench: stale response tag %0d not given", tag));
+    tag_watch[tag] = 0;
+  endtask
+
+  // misses held until the throttle rises, so that every free entry is taken
+  task automatic cycle_entries(input int sc);
+    bit used [32];
+    int n;
+    int first;
+    for (int g = 0; g < 4; g++) for (int i = 0; i < model.gt; i++) act(sc, 5, mkrow(g, 0, 100 + g), 2);
+    act_wait(sc, 0);
+    mc_wait(20);
+    first = rd_log_at.size();
+    rsp_release[sc] = 64'h7fff_ffff_ffff;
+    for (int i = 0; i < 40; i++) act(sc, 5, mkrow(i % 4, (i / 4) % 4, 4 * (i / 16) + (i % 2)), 2);
+    while (act_q[sc].size() > 0 && !(throttle[sc] && thr_hist[sc][1])) @(negedge mc_clk);
+    mc_wait(40);
+    rsp_release[sc] = 0;
+    act_wait(sc, 0);
+    mc_wait(300);
+    for (int i = first; i < rd_log_at.size(); i++) if (rd_log_tag[i][5] == sc) used[rd_log_tag[i][4:0]] = 1;
+    n = 0;
+    foreach (used[i]) n += used[i];
+    if (n < 31) bench_fail($sformatf("window_slow: sc%0d used %0d miss entries while one was stale", sc, n));
   endtask
 
   // requests and write-backs held at the port while hits and fills reach T together
@@ -1606,9 +2338,10 @@ module act_tracker_tb;
     act_wait(sc, 0);
     mc_wait(lat_max - 30);
     for (int i = 0; i < 8; i++) act(sc, bank, mkrow(i, 1, 2 * i + 1), 2);
-    // twelve fresh splits in one set evict four dirty ways into the held write queue
+    // twelve fresh splits in one set, each hit once, evict four dirty ways into the held write queue
     for (int i = 0; i < 12; i++) begin
       act(sc, bank, mkrow(8 + i, 0, 70), 2);
+      act(sc, bank, mkrow(8 + i, 1, 71), 2);
       act(sc, bank, mkrow(8 + i, 1, 71), 2);
     end
     // the evicted rows miss again: their reads must wait for their writes
@@ -1656,6 +2389,7 @@ module act_tracker_tb;
       item.gap = 2;
       item.force_ = 1;
       item.mark = 0;
+      item.at = -1;
       act_q[sc].push_front(item);
     end
     while (act_q[0][0].force_ || act_q[1][0].force_) @(negedge mc_clk);
@@ -1674,7 +2408,260 @@ module act_tracker_tb;
     check_status(1);
     cfg_write(A_STATUS, 32'h0001_0000);
     perr_flag = 0;
+
+    // read after a held write, in the port register or in the queue
+    phase = "read after write";
+    wr_mode = 1;
+    fork
+      bp_evict(0);
+      bp_evict(1);
+    join
+    mc_wait(150);
+    for (int sc = 0; sc < 2; sc++) begin
+      if (reads_of(sc, 30, mkrow(1, 0, 30)) != 0 || reads_of(sc, 30, mkrow(2, 0, 40)) != 0) bench_fail($sformatf("sc%0d: a read was offered while the write of an earlier miss's row was held", sc));
+    end
+    wr_mode = 0;
+    fork
+      bp_refetch(0);
+      bp_refetch(1);
+    join
+
+    // the write queue fills behind a held port and raises the throttle
+    phase = "write queue full";
+    wr_mode = 1;
+    bp_dirty(0, 60, 20, 20);
+    bp_dirty(1, 60, 20, 20);
+    begin
+      int n;
+      n = 0;
+      while (n < 1000 && (act_q[0].size() > 0 || act_q[1].size() > 0) && !(thr_hist[0][1] && thr_hist[1][1] && throttle == 2'b11)) begin
+        @(negedge mc_clk);
+        n++;
+      end
+      mc_wait(40);
+      if (throttle != 2'b11) bench_fail($sformatf("throttles %b with the write queues full", throttle));
+    end
+    wr_mode = 0;
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(4000);
+
+    // fills at T wait on the reserve
+    phase = "reserve";
+    for (int v = 0; v < 3; v++) begin
+      fork
+        bp_reserve(0, v);
+        bp_reserve(1, v);
+      join
+      quiesce(4000);
+    end
+
+    // a hit and a fill that both reach T in one update stage: the request of cache macro 0 first
+    phase = "two requests in one cycle";
+    fork
+      bp_pair(0);
+      bp_pair(1);
+    join
+    quiesce(4000);
+
+    // round robin at the table port: held reads and writes of both subchannels alternate
+    phase = "round robin";
+    rd_mode = 1;
+    for (int sc = 0; sc < 2; sc++) begin
+      act(sc, 45, mkrow(0, 0, 1), 2);
+      act(sc, 45, mkrow(0, 0, 2), 2);
+      for (int i = 0; i < 4; i++) act(sc, 45, mkrow(0, 1 + i % 3, 8 * i + 16), 2);
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(20);
+    begin
+      int first;
+      first = rd_log_tag.size();
+      rd_mode = 0;
+      mc_wait(60);
+      if (rd_log_tag.size() - first != 8) bench_fail($sformatf("round robin: %0d reads after the release, expected 8", rd_log_tag.size() - first));
+      for (int i = first + 1; i < rd_log_tag.size(); i++) if (rd_log_tag[i][5] == rd_log_tag[i - 1][5]) bench_fail("round robin: two reads of one subchannel in a row while the other waits");
+    end
+    quiesce(2000);
+    wr_mode = 1;
+    bp_dirty(0, 90, 40, 12);
+    bp_dirty(1, 90, 40, 12);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(60);
+    begin
+      int first;
+      first = wr_log_key.size();
+      wr_mode = 0;
+      mc_wait(60);
+      if (wr_log_key.size() - first != 8) bench_fail($sformatf("round robin: %0d writes after the release, expected 8", wr_log_key.size() - first));
+      for (int i = first + 1; i < wr_log_key.size(); i++) if (wr_log_key[i][22] == wr_log_key[i - 1][22]) bench_fail("round robin: two writes of one subchannel in a row while the other waits");
+    end
     finish_run();
+  endtask
+
+  // X and A dirty in set 30, both evicted, then A and C miss
+  task automatic bp_evict(input int sc);
+    int bank;
+    bank = 30;
+    for (int g = 0; g < 2; g++) begin
+      act(sc, bank, mkrow(g, 1, 31), 2);
+      act(sc, bank, mkrow(g, 0, 30), 2);
+      act(sc, bank, mkrow(g, 0, 30), 2);
+    end
+    act(sc, bank, mkrow(2, 1, 31), 2);
+    act(sc, bank, mkrow(2, 1, 32), 2);
+    for (int g = 10; g < 18; g++) begin
+      act(sc, bank, mkrow(g, 1, 33), 2);
+      act(sc, bank, mkrow(g, 0, 30), 2);
+    end
+    act(sc, bank, mkrow(1, 0, 30), 2);
+    act(sc, bank, mkrow(2, 0, 40), 2);
+    act_wait(sc, 0);
+  endtask
+
+  task automatic bp_refetch(input int sc);
+    int bank;
+    int tag;
+    longint k;
+    bank = 30;
+    k = {word_addr(sc, bank, mkrow(1, 0, 30)), 2'(mkrow(1, 0, 30))};
+    wait_read(sc, bank, mkrow(1, 0, 30), 0, 200, tag);
+    wait_read(sc, bank, mkrow(2, 0, 40), 0, 200, tag);
+    if (!wr_take_at.exists(k)) bench_fail($sformatf("sc%0d: row 0x%04h read with no write-back of it", sc, mkrow(1, 0, 30)));
+    else begin
+      if (rd_offer_at[word_addr(sc, bank, mkrow(1, 0, 30))] <= wr_take_at[k]) bench_fail($sformatf("sc%0d: row 0x%04h read offered before its write was taken", sc, mkrow(1, 0, 30)));
+      if (rd_offer_at[word_addr(sc, bank, mkrow(2, 0, 40))] <= wr_take_at[k]) bench_fail($sformatf("sc%0d: a later read overtook a read held by a write", sc));
+    end
+    mc_wait(2 * lat_max + 40);
+    expect_count(sc, bank, mkrow(1, 0, 30), model.gt + 2, "refetch after a held write");
+  endtask
+
+  // n dirty rows placed in one set from group g0 on, so that all beyond eight evict a dirty way
+  task automatic bp_dirty(input int sc, input int set, input int g0, input int n);
+    for (int g = g0; g < g0 + n; g++) begin
+      act(sc, 31, mkrow(g, 1, set + 1), 2);
+      act(sc, 31, mkrow(g, 0, set), 2);
+      act(sc, 31, mkrow(g, 0, set), 2);
+    end
+  endtask
+
+  task automatic bp_reserve(input int sc, input int v);
+    int below [$];
+    int fills [$];
+    int tag2;
+    int w0;
+    int bank;
+    int tag;
+    int q0;
+    int e0;
+    longint t0;
+    bank = 40;
+    // eight rows of cache macro 0 at T - 1, three fills' rows on macro 1 with T - 1 in the table
+    for (int i = 0; i < 8; i++) begin
+      if (!model.group_split(sc, bank, mkrow(40 + i, 0, 4 * i))) begin
+        act(sc, bank, mkrow(40 + i, 1, 4 * i + 1), 2);
+        act(sc, bank, mkrow(40 + i, 0, 4 * i), 2);
+      end
+      while (model.row_count(sc, mkkey(bank, mkrow(40 + i, 0, 4 * i))) + act_q[sc].size() < model.rt - 1) act(sc, bank, mkrow(40 + i, 0, 4 * i), 2);
+      act_wait(sc, 0);
+      mc_wait(4);
+    end
+    act(sc, bank, mkrow(50 + v, 1, 5), 2);
+    act(sc, bank, mkrow(50 + v, 1, 5), 2);
+    for (int j = 0; j < 3; j++) preload(sc, bank, mkrow(50 + v, j, 2), model.window, model.rt - 1);
+    // a set of macro 1 full of dirty ways, for a later fill that needs no queue entry
+    for (int g = 80 + 8 * v; g < 88 + 8 * v; g++) begin
+      act(sc, bank, mkrow(g, 1, 7), 2);
+      act(sc, bank, mkrow(g, 0, 6 + 32 * v), 2);
+      act(sc, bank, mkrow(g, 0, 6 + 32 * v), 2);
+    end
+    act(sc, bank, mkrow(104 + v, 1, 9), 2);
+    act(sc, bank, mkrow(104 + v, 1, 9), 2);
+    act_wait(sc, 0);
+    mc_wait(20);
+    // eight entries held below the fill's, so that its entry is above 7
+    for (int i = 0; i < 8; i++) begin
+      int t;
+      act(sc, bank, mkrow(50 + v, 2 + i / 4, 64 + 4 * (i % 4)), 2);
+      wait_read(sc, bank, mkrow(50 + v, 2 + i / 4, 64 + 4 * (i % 4)), reads_of(sc, bank, mkrow(50 + v, 2 + i / 4, 64 + 4 * (i % 4))), 60, t);
+      rsp_hold_until[t] = 64'h7fff_ffff_ffff;
+      below.push_back(t);
+    end
+    trr_mode[sc] = 1;
+    for (int j = 0; j < 3; j++) begin
+      act(sc, bank, mkrow(50 + v, j, 2), 2);
+      wait_read(sc, bank, mkrow(50 + v, j, 2), 0, 60, tag);
+      if (tag % 32 < 8) bench_fail($sformatf("bench: sc%0d fill took entry %0d", sc, tag % 32));
+      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+      fills.push_back(tag);
+    end
+    act(sc, bank, mkrow(104 + v, 0, 6 + 32 * v), 2);
+    wait_read(sc, bank, mkrow(104 + v, 0, 6 + 32 * v), 0, 60, tag2);
+    rsp_hold_until[tag2] = 64'h7fff_ffff_ffff;
+    mc_wait(lat_max + 10);
+    q0 = req_log[sc].size();
+    e0 = cnt_perr[sc];
+    t0 = cyc + 4;
+    for (int i = 0; i < 8; i++) act_at(sc, bank, mkrow(40 + i, 0, 4 * i), t0 + 2 * i);
+    foreach (fills[j]) rsp_hold_until[fills[j]] = t0 + 4 + 6 * v;
+    // held fills are no candidates while the queue is full, so the later fill of their macro goes ahead
+    w0 = writes_of(sc, bank, mkrow(80 + 8 * v, 0, 6 + 32 * v));
+    rsp_hold_until[tag2] = t0 + 40;
+    act_wait(sc, 0);
+    mc_wait(100);
+    if (writes_of(sc, bank, mkrow(80 + 8 * v, 0, 6 + 32 * v)) != w0 + 1 || wr_take_at[{word_addr(sc, bank, mkrow(80 + 8 * v, 0, 6 + 32 * v)), 2'(6 + 32 * v)}] > t0 + 70)
+      bench_fail($sformatf("sc%0d: a fill was held up behind fills that wait for queue room", sc));
+    if (cnt_perr[sc] != e0) bench_fail($sformatf("sc%0d: the activates after the reserve was reached were protocol errors", sc));
+    if (!throttle[sc]) bench_fail($sformatf("sc%0d: throttle low with the request queue full", sc));
+    trr_mode[sc] = 0;
+    mc_wait(200);
+    if (req_log[sc].size() - q0 != 11) bench_fail($sformatf("sc%0d: %0d requests after the held queue, expected 11", sc, req_log[sc].size() - q0));
+    else begin
+      for (int i = 0; i < 8; i++) if (req_log[sc][q0 + i] != mkkey(bank, mkrow(40 + i, 0, 4 * i))) bench_fail($sformatf("sc%0d: request %0d is for row 0x%04h", sc, i, req_log[sc][q0 + i] & 16'hffff));
+      for (int j = 0; j < 3; j++) if (requests_of(sc, bank, mkrow(50 + v, j, 2)) != 1) bench_fail($sformatf("sc%0d: the waiting fills' requests are not last", sc));
+    end
+    foreach (below[i]) rsp_hold_until[below[i]] = 0;
+  endtask
+
+  task automatic bp_pair(input int sc);
+    int bank;
+    int f;
+    int tag;
+    int q0;
+    longint t0;
+    bank = 41;
+    f = mkrow(70, 0, 2);
+    for (int i = 0; i < 8; i++) begin
+      act(sc, bank, mkrow(60 + i, 1, 4 * i + 1), 2);
+      for (int h = 0; h < model.rt - model.gt; h++) act(sc, bank, mkrow(60 + i, 0, 4 * i), 2);
+    end
+    act(sc, bank, mkrow(70, 1, 5), 2);
+    act(sc, bank, mkrow(70, 1, 5), 2);
+    preload(sc, bank, f, model.window, model.rt - 1);
+    act_wait(sc, 0);
+    mc_wait(20);
+    act(sc, bank, f, 2);
+    wait_read(sc, bank, f, 0, 60, tag);
+    rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+    mc_wait(lat_max + 10);
+    q0 = req_log[sc].size();
+    t0 = cyc + 4;
+    for (int i = 0; i < 8; i++) act_at(sc, bank, mkrow(60 + i, 0, 4 * i), t0 + 2 * i);
+    rsp_hold_until[tag] = t0 + 4;
+    act_wait(sc, 0);
+    mc_wait(60);
+    if (req_log[sc].size() - q0 != 9) bench_fail($sformatf("sc%0d: %0d requests for eight hits and a fill at T", sc, req_log[sc].size() - q0));
+    else begin
+      int k;
+      k = -1;
+      for (int i = q0; i < q0 + 9; i++) if (req_log[sc][i] == mkkey(bank, f)) k = i;
+      if (k <= q0 || k == q0 + 8) bench_fail($sformatf("sc%0d: the fill's request is not between the hits' requests", sc));
+      else if (req_log_at[sc][k] != req_log_at[sc][k - 1] + 1 || req_log_at[sc][k + 1] != req_log_at[sc][k] + 1)
+        bench_fail($sformatf("sc%0d: the fill's request came in cycle %0d between hits' requests in cycles %0d and %0d", sc, req_log_at[sc][k], req_log_at[sc][k - 1], req_log_at[sc][k + 1]));
+      else $display("- sc%0d: requests of a hit and a fill queued together in cycles %0d and %0d", sc, req_log_at[sc][k - 1], req_log_at[sc][k]);
+    end
   endtask
 
   // every activate on one cache macro
@@ -1741,7 +2728,98 @@ module act_tracker_tb;
         fb.push_back(hb[i % 2]);
         fr.push_back(mkrow(hg[i % 2], (i / 2) % 2, sets[(5 * i) % 64]));
       end
-      trc_hammer(sc, 40 + sc, mkrow(5, 0, 8), 60, fb, fr);
+      skew_watch[sc] = 1;
+      fork
+        starve_watch(sc, 40 + sc, mkrow(5, 0, 8));
+      join_none
+      trc_hammer(sc, 40 + sc, mkrow(5, 0, 8), 60, fb, fr, 5);
+      skew_watch[sc] = 0;
+      quiesce(4000);
+      two_starved(sc, 40 + sc, fb, fr);
+    end
+  endtask
+
+  bit skew_watch [2];
+
+  // a response taken at the end of cycle r makes its fill ready in r + 3 and a
+  // candidate from r + 4, so the W-th passed read slot is in cycle r + 2W + 2 or
+  // r + 2W + 3, and the throttle is high from three cycles later
+  function automatic bit starve_rise_ok(input int sc, input longint r);
+    return thr_rise[sc] >= r + 2 * PASS_SLOTS + 5 && thr_rise[sc] <= r + 2 * PASS_SLOTS + 6;
+  endfunction
+
+  // a fill passed over for PASS_SLOTS read slots raises the throttle
+  task automatic starve_watch(input int sc, input int bank, input int row);
+    int n;
+    n = reads_of(sc, bank, row);
+    while (skew_watch[sc]) begin
+      @(negedge mc_clk);
+      if (reads_of(sc, bank, row) > n) begin
+        int tag;
+        int rises;
+        int a0;
+        longint r;
+        n = reads_of(sc, bank, row);
+        tag = rd_tag_of[word_addr(sc, bank, row)];
+        rises = thr_rises[sc];
+        a0 = act_n[sc][mkkey(bank, row)];
+        while (rsp_at[tag] < rd_take_at[word_addr(sc, bank, row)]) @(negedge mc_clk);
+        r = rsp_at[tag];
+        while (thr_rises[sc] == rises && cyc < r + 2 * PASS_SLOTS + 40) @(negedge mc_clk);
+        if (thr_rises[sc] == rises) bench_fail($sformatf("sc%0d: fill of row 0x%04h passed over with the throttle low for %0d cycles after its response", sc, row, cyc - r));
+        else if (!starve_rise_ok(sc, r))
+          bench_fail($sformatf("sc%0d: throttle for the passed-over fill of row 0x%04h rose %0d cycles after its response, expected %0d or %0d", sc, row, thr_rise[sc] - r, 2 * PASS_SLOTS + 5, 2 * PASS_SLOTS + 6));
+        else begin
+          // the fill has issued once the throttle falls
+          while (throttle[sc] && cyc < r + 200) @(negedge mc_clk);
+          if (act_n[sc][mkkey(bank, row)] - a0 > STARVED_JOINS) bench_fail($sformatf("sc%0d: %0d activates of row 0x%04h joined its starved fill, stated at most %0d", sc, act_n[sc][mkkey(bank, row)] - a0, row, STARVED_JOINS));
+          $display("- sc%0d: %0d activates joined the starved fill of row 0x%04h", sc, act_n[sc][mkkey(bank, row)] - a0, row);
+        end
+      end
+    end
+  endtask
+
+  // two fills wait on one cache macro: the throttle stays up until both have issued
+  task automatic two_starved(input int sc, input int bank, input int fb [$], input int fr [$]);
+    int p;
+    int q;
+    int tag;
+    int rises;
+    longint r;
+    longint fall;
+    p = mkrow(6, 0, 12);
+    q = mkrow(6, 1, 16);
+    act(sc, bank, mkrow(6, 2, 20), 2);
+    act(sc, bank, mkrow(6, 2, 20), 2);
+    preload(sc, bank, p, model.window, model.rt - 1);
+    preload(sc, bank, q, model.window, model.rt - 1);
+    act_wait(sc, 0);
+    mc_wait(20);
+    rises = thr_rises[sc];
+    for (int i = 0; i < 240; i++) begin
+      if (i == 4) act(sc, bank, p, 2);
+      else if (i == 6) act(sc, bank, q, 2);
+      else act(sc, fb[i % fb.size()], fr[i % fr.size()], 2);
+      act_wait(sc, 4);
+      if (i == 7) begin
+        act_wait(sc, 0);
+        wait_read(sc, bank, p, 0, 100, tag);
+      end
+    end
+    act_wait(sc, 0);
+    r = rsp_at[tag];
+    if (thr_rises[sc] != rises + 1) bench_fail($sformatf("sc%0d: throttle rose %0d times for two passed-over fills", sc, thr_rises[sc] - rises));
+    else begin
+      fall = thr_fall[sc];
+      if (!starve_rise_ok(sc, r))
+        bench_fail($sformatf("sc%0d: throttle for two passed-over fills rose %0d cycles after the first response, expected %0d or %0d", sc, thr_rise[sc] - r, 2 * PASS_SLOTS + 5, 2 * PASS_SLOTS + 6));
+      // the last fill issues in read cycle s, its request shows in s + 5 and the throttle is low from s + 4
+      if (requests_of(sc, bank, p) != 1 || requests_of(sc, bank, q) != 1) bench_fail($sformatf("sc%0d: fills at T sent %0d and %0d requests", sc, requests_of(sc, bank, p), requests_of(sc, bank, q)));
+      else begin
+        longint last;
+        last = req_at[sc][mkkey(bank, p)] > req_at[sc][mkkey(bank, q)] ? req_at[sc][mkkey(bank, p)] : req_at[sc][mkkey(bank, q)];
+        if (last < fall || last > fall + 2) bench_fail($sformatf("sc%0d: throttle fell in cycle %0d, the last waiting fill's request came in cycle %0d", sc, fall, last));
+      end
     end
   endtask
 
@@ -1764,7 +2842,7 @@ module act_tracker_tb;
 
   task automatic run_registers();
     bit [31:0] d;
-    wd_limit = 40000;
+    wd_limit = 60000;
     mc_rst_n = 0;
     hresetn = 0;
     mc_wait(10);
@@ -1790,6 +2868,8 @@ module act_tracker_tb;
     ahb_check(0, A_THRESHOLDS, 0, 3'b001, 1, 0, 0, d);
     ahb_check(1, A_WINDOW, 32'h0000_5000, 3'b011, 1, 0, 0, d);
     ahb_check(1, A_BASE, 32'h1, 3'b000, 1, 0, 0, d);
+    ahb_check(0, A_CTRL, 0, 3'b110, 1, 0, 0, d);
+    ahb_check(1, A_BASE, 32'h1, 3'b100, 1, 0, 0, d);
     ahb_check(0, 32'h01, 0, 3'b010, 1, 0, 0, d);
     ahb_check(0, 32'h0A, 0, 3'b010, 1, 0, 0, d);
     ahb_check(1, 32'h03, 32'h1, 3'b010, 1, 0, 0, d);
@@ -1946,6 +3026,23 @@ module act_tracker_tb;
     join
     check_status(0);
     check_counters();
+
+    // after a rise of ENABLE nothing is tracked until the first sweep has ended
+    enable_ignore();
+    check_status(perr_flag);
+    check_counters();
+    cfg_write(A_STATUS, 32'h0001_0000);
+    perr_flag = 0;
+
+    // STATUS reads that wait while the core stops being ready end at once
+    status_at_start();
+    check_status(0);
+
+    // counts near 1023 in every way of a set of each cache macro
+    high_counts();
+    check_counters();
+
+
     // thresholds apply at the next window start only
     cfg_write(A_THRESHOLDS, (5 << 16) | 2);
     begin
@@ -1954,6 +3051,127 @@ module act_tracker_tb;
       rand_traffic(0, p0, 300, 50, 10, 4);
     end
     finish_run();
+  endtask
+
+  // rows at T - 1 stay in the cache while ENABLE is low; activates from the ENABLE write on are ignored
+  // until the sweep has ended, those at B+269 and B+270 are errors and later ones are tracked
+  task automatic enable_ignore();
+    int start;
+    int q0 [2][4];
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int i = 0; i < 4; i++) begin
+        group_below(sc, 11, 30 + i);
+        for (int h = 0; h < model.rt - model.gt; h++) act(sc, 11, mkrow(30 + i, 0, 4 * i + 1), 2);
+      end
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) for (int i = 0; i < 4; i++) q0[sc][i] = requests_of(sc, 11, mkrow(30 + i, 0, 4 * i + 1));
+    ctrl_enable = 0;
+    cfg_write(A_CTRL, 0);
+    mc_wait(12);
+    trk_enabled = 0;
+    start = ws_count;
+    fork
+      enable_tracking();
+      for (int sc = 0; sc < 2; sc++) begin
+        automatic int s = sc;
+        fork
+          begin
+            int k;
+            k = 0;
+            wait (ahb_busy);
+            while (!(ws_count > start && cyc > ws_release + 5)) begin
+              if (act_q[s].size() == 0) begin
+                act_force(s, 11, mkrow(30 + k % 4, 0, 4 * (k % 4) + 1), 2);
+                k++;
+              end
+              @(negedge mc_clk);
+            end
+          end
+        join_none
+      end
+    join
+    while (!(ws_count > start && cyc > ws_release + 6)) @(negedge mc_clk);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(20);
+    for (int sc = 0; sc < 2; sc++) for (int i = 0; i < 4; i++) begin
+      if (requests_of(sc, 11, mkrow(30 + i, 0, 4 * i + 1)) != q0[sc][i]) bench_fail($sformatf("sc%0d: an activate before the first sweep after ENABLE rose was tracked", sc));
+    end
+    if (!perr_flag) bench_fail("bench: no activate at the end of the start that ENABLE began");
+  endtask
+
+  task automatic restart_window();
+    ctrl_enable = 0;
+    cfg_write(A_CTRL, 0);
+    mc_wait(12);
+    trk_enabled = 0;
+    enable_tracking();
+  endtask
+
+  task automatic high_counts();
+    int gt;
+    int rt;
+    gt = rf_gt;
+    rt = rf_rt;
+    cfg_write(A_THRESHOLDS, (1023 << 16) | gt);
+    restart_window();
+    fork
+      high_count_rows(0);
+      high_count_rows(1);
+    join
+    cfg_write(A_THRESHOLDS, (rt << 16) | gt);
+    restart_window();
+  endtask
+
+  // eight rows filled one after another into the ways of sets 76 and 77, then each counted up to 1023
+  task automatic high_count_rows(input int sc);
+    for (int g = 50; g < 54; g++) begin
+      group_below(sc, 13, g);
+      act(sc, 13, mkrow(g, 0, 99), 2);
+    end
+    for (int i = 0; i < 16; i++) preload(sc, 13, mkrow(50 + i / 4, i % 4, 76 + i / 8), model.window, 990 + 2 * (i % 8));
+    for (int i = 0; i < 16; i++) begin
+      int tag;
+      act(sc, 13, mkrow(50 + i / 4, i % 4, 76 + i / 8), 2);
+      wait_read(sc, 13, mkrow(50 + i / 4, i % 4, 76 + i / 8), 0, 100, tag);
+      mc_wait(lat_max + 20);
+    end
+    for (int i = 0; i < 16; i++) expect_count(sc, 13, mkrow(50 + i / 4, i % 4, 76 + i / 8), 991 + 2 * (i % 8), "high count");
+  endtask
+
+  // a STATUS read started at several points of the ENABLE write that begins a window start
+  task automatic status_at_start();
+    int aborted;
+    aborted = 0;
+    for (int k = 0; k < 12; k++) begin
+      ctrl_enable = 0;
+      cfg_write(A_CTRL, 0);
+      mc_wait(12);
+      trk_enabled = 0;
+      fork
+        enable_tracking();
+        begin
+          bit [31:0] d;
+          bit err;
+          int waits;
+          longint c0;
+          longint c1;
+          wait (ahb_busy);
+          wait (!ahb_busy);
+          repeat (k) @(negedge hclk);
+          ahb_xfer(0, A_STATUS, 0, 3'b010, d, err, waits, c0, c1);
+          if (err || waits > 20) bench_fail($sformatf("STATUS read at a window start: %s after %0d wait states", err ? "ERROR" : "OKAY", waits));
+          else if (d == 1) begin
+            if (waits > 0) aborted++;
+          end else if ((d & ~32'h1) !== {15'h0, perr_flag, 2'b00, model.window[5:0], 8'h00} && (d & ~32'h1) !== {15'h0, perr_flag, 2'b00, 6'(model.window + 1), 8'h00})
+            bench_fail($sformatf("STATUS reads 0x%08h at a window start", d));
+        end
+      join
+    end
+    if (aborted == 0) bench_fail("bench: no STATUS read was waiting when the core stopped being ready");
   endtask
 
   // a write and a read of the same register back to back, the read's address phase in the write's data phase
@@ -2080,6 +3298,26 @@ module act_tracker_tb;
     // first cycle after the reset: an activate, a counter read and a STATUS read
     act_force(0, 14, mkrow(40, 0, 3), 0);
     act_force(1, 15, mkrow(41, 0, 3), 0);
+    // activates on rows the macros still hold, every other cycle until just after tracking begins
+    for (int sc = 0; sc < 2; sc++) begin
+      automatic int s = sc;
+      fork
+        begin
+          int k;
+          int start;
+          k = 0;
+          start = ws_count;
+          mc_wait(2);
+          while (!(ws_count > start && cyc > ws_release + 5)) begin
+            if (act_q[s].size() == 0) begin
+              act_force(s, 14 + s, mkrow(40 + s, k % 4, (5 * k) % 128), 2);
+              k++;
+            end
+            @(negedge mc_clk);
+          end
+        end
+      join_none
+    end
     ahb_check(0, 32'h60, 0, 3'b010, 1, 0, 0, d);
     ahb_check(0, A_STATUS, 0, 3'b010, 0, 0, 0, d);
     if (d !== 1) bench_fail($sformatf("STATUS reads 0x%08h after mc reset", d));
@@ -2088,8 +3326,14 @@ module act_tracker_tb;
     recent[1].delete();
     traffic_stop = 0;
     wait_window_after_reset();
-    check_status(0);
+    mc_wait(10);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    if (!perr_flag) bench_fail("bench: no activate at the end of the start after mc reset");
+    check_status(perr_flag);
     check_counters();
+    cfg_write(A_STATUS, 32'h0001_0000);
+    perr_flag = 0;
     if (model.gt != 4 || model.rt != 11) bench_fail("mc_reset: thresholds written in reset not applied");
     fork
       rand_traffic(0, p0, 500, 60, 11, 3);
@@ -2098,6 +3342,22 @@ module act_tracker_tb;
     trr_mode[0] = 0;
     trr_mode[1] = 0;
     wr_mode = 0;
+
+    // test_mode takes the reset straight from the pin, so the core leaves reset two edges earlier
+    phase = "reset in test mode";
+    quiesce(4000);
+    test_mode = 1;
+    #(mc_period * 0.3);
+    mc_rst_n = 0;
+    mc_wait(6);
+    #(mc_period * 0.2);
+    mc_rst_n = 1;
+    wait_window_after_reset();
+    test_mode = 0;
+    fork
+      rand_traffic(0, p0, 200, 60, 11, 3);
+      rand_traffic(1, p1, 200, 60, 11, 3);
+    join
     finish_run();
   endtask
 
@@ -2202,6 +3462,40 @@ module act_tracker_tb;
     if (ws_count < 2) wait_window(12000);
     if (ws_count < 2) bench_fail("h_reset: no window start after the hclk reset");
     if (model.gt != 5 || model.rt != 13) bench_fail("h_reset: thresholds written after hclk reset not applied");
+
+    // both resets, mc_rst_n released first
+    phase = "both resets, core first";
+    quiesce(4000);
+    ws_periodic = 0;
+    ws_lo = -1;
+    #(mc_period * 0.3);
+    mc_rst_n = 0;
+    hresetn = 0;
+    mc_wait(8);
+    rf_ctrl = 0;
+    rf_gt = 64;
+    rf_rt = 256;
+    rf_wc = 25600000;
+    rf_tb = 0;
+    ctrl_enable = 0;
+    trk_enabled = 0;
+    mc_rst_n = 1;
+    mc_wait(60);
+    if (throttle != 2'b11) bench_fail($sformatf("throttles %b while the core waits for the register file", throttle));
+    @(negedge hclk);
+    hresetn = 1;
+    wait_release(120);
+    reg_expect(A_CTRL, 0);
+    reg_expect(A_THRESHOLDS, 32'h0100_0040);
+    reg_expect(A_WINDOW, 32'd25600000);
+    reg_expect(A_BASE, 0);
+    check_status(0);
+    // tracking stays disabled
+    for (int i = 0; i < 40; i++) act(i % 2, 50, mkrow(60, i % 4, 7 * i % 128), 2);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(200);
+    if (throttle != 0) bench_fail($sformatf("throttles %b with tracking disabled after both resets", throttle));
     finish_run();
   endtask
 
@@ -2277,6 +3571,13 @@ module act_tracker_tb;
     lat_max = 120;
     rsp_ooo = 0;
     rsp_hold = 0;
+    for (int t = 0; t < 64; t++) begin
+      rsp_hold_until[t] = 0;
+      rsp_at[t] = -1;
+      tag_watch[t] = 0;
+    end
+    rsp_release[0] = 0;
+    rsp_release[1] = 0;
     rsp_cur = -1;
     rd_offer = 0;
     rd_was_valid = 0;
@@ -2322,6 +3623,20 @@ module act_tracker_tb;
     ws_count = 0;
     ws_limit = 300;
     ws_after_reset = 0;
+    ws_enable_start = 0;
+    ws_model_due = 0;
+    pay_rst_edges = 0;
+    ahb_dphase = 0;
+    ahb_dread = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      seq_act[sc] = -1;
+      thr_rise[sc] = -1;
+      thr_fall[sc] = -1;
+      thr_rises[sc] = 0;
+      skew_watch[sc] = 0;
+      edge_q[sc] = 0;
+      edge_qe[sc] = 0;
+    end
     meas_on = 0;
     meas_start = 0;
     meas_end = 0;

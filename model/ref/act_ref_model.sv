@@ -14,9 +14,10 @@
 //          A <= T - 1 + P, where P is the fill's pending count (its miss plus
 //          the activates that joined it), so A <= T + J with J = P - 1
 //   trailing: a row with no fill outstanding and no request due has A <= T - 1
-// J is the stated margin M = 4 for rows whose activates the stimulus keeps at
-// least tRC (38 cycles) apart, and the activates that really joined the fill
-// for rows hammered faster than a DRAM allows. For the tRC rows the cause of a
+// J is the margin that the specification states for rows whose activates the
+// stimulus keeps at least tRC (38 cycles) apart, 4 for a fill that gets a slot
+// within the usual wait and 5 for a lone starved fill, and the activates that
+// really joined the fill for rows hammered faster than a DRAM allows. For the tRC rows the cause of a
 // request also lies less than TRC_LATENCY cycles before the request is seen.
 // An entry that carries the current window number without a write of this
 // window (left from 64 windows earlier, or preloaded) may raise c above A + G,
@@ -119,8 +120,7 @@ class act_ref_model;
   longint act_at[2];
   int act_macro[2];
   longint prev_act_at[2];
-  int stated_margin;
-  bit trc_row[2][int];
+  int trc_row[2][int];
 
   // event totals, never cleared: definite and possible
   longint n_act[2];
@@ -149,7 +149,6 @@ class act_ref_model;
     in_sequence = 0;
     errors = 0;
     trace_key = -1;
-    stated_margin = 4;
     for (int sc = 0; sc < 2; sc++) begin
       act_at[sc] = -10;
       prev_act_at[sc] = -10;
@@ -753,10 +752,7 @@ class act_ref_model;
 
   // the fill margin: the stated one for rows kept tRC apart, else the activates that joined
   function int margin(int sc, int key);
-    bit trc;
-    trc = 0;
-    if (trc_row[sc].exists(key)) trc = 1;
-    if (trc) return stated_margin;
+    if (trc_row[sc].exists(key)) return trc_row[sc][key];
     return rows[sc][key].joins;
   endfunction
 
@@ -823,8 +819,8 @@ class act_ref_model;
   endfunction
 
   // rows whose activates the stimulus keeps at least tRC apart get the stated margin
-  function void mark_trc(int sc, int key);
-    trc_row[sc][key] = 1;
+  function void mark_trc(int sc, int key, int stated);
+    trc_row[sc][key] = stated;
   endfunction
 
   // a request or write that waits at the port
