@@ -60,3 +60,16 @@ bypass, the test pin of one miss entry's clock gate, high count bits of ways 1 a
 from the RCC macros, held-fill retry above entry 7, and the response lane of odd entries. Each needs
 a better test (table contents with distinct counts per row and lane, high thresholds, a run with
 test_mode high); until then the item stands in ``signoff/pending``.
+
+Second mutant run
+-----------------
+
+The bench then gained the protocol models' counterexample sequences and stimulus aimed at the
+survivors (a reset in test mode, distinct stored counts per lane and per response, counts near
+1,023 in every way of a set, held fills above entry 7). At commit 5005578 ``signoff run --only
+design,bench,mutants`` passed design and bench and both mutant bars: 27 of 30 in the general draw
+(90%) and 17 of 20 in control logic. Survivors that still lack a test: the test pin of the clock
+gate of miss entry 11's fetched-entry register held high, count bit 7 of way 7 written to RCC macro
+1 of sc1 stuck at 0, count bit 6 of way 1 read from the same macro stuck at 0, the read-cycle
+condition of a fill's stage flag, the configuration fetch request after mc reset, and the
+completion term of a held fill.
