@@ -193,5 +193,6 @@ earlier version of the specification.
      - Tracking starts only after a sweep completed since ``ENABLE`` rose.
        Activates before it are ignored, and the throttles hold the
        scheduler until then.
-     - None yet. No bench run sends activates between the rise of
-       ``ENABLE`` and the end of the sweep that follows it.
+     - ``+test=registers`` and ``+test=mc_reset``, which send activates
+       from the ``ENABLE`` write and from the reset release until after the
+       throttles fall
