@@ -1,10 +1,13 @@
 include = "signoff/act_tracker.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/final/act_tracker"
+
 [files]
 synth = "build/flow/synth/act_tracker.v"
-def = "build/flow/final/act_tracker.def"
-gds = "build/flow/final/act_tracker.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
