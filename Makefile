@@ -10,6 +10,7 @@ MISS_ENTRIES ?= 32
 -include mk/bench.mk
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/gatesim.mk
 -include mk/signoff.mk
 
 .PHONY: help test lock
@@ -20,6 +21,7 @@ help:
 	@echo "make model      the Murphi models of the miss protocol and the table pipeline"
 	@echo "make synth      synthesis of $(TOP)"
 	@echo "make place      floorplan, power grid, scan and global placement"
+	@echo "make scan-sim   scan shift through every chain of the netlist (NETLIST=...)"
 	@echo "make signoff    rebuild from a clean tree and run the sign-off"
 
 lock:
