@@ -22,6 +22,7 @@ help:
 	@echo "make synth      synthesis of $(TOP)"
 	@echo "make place      floorplan, power grid, scan and global placement"
 	@echo "make scan-sim   scan shift through every chain of the netlist (NETLIST=...)"
+	@echo "make reset-sim  four-state reset run of the netlist (NETLIST=...)"
 	@echo "make signoff    rebuild from a clean tree and run the sign-off"
 
 lock:

@@ -14,10 +14,10 @@ KIT_VERILOG_RENAMED := $(foreach vt,L SL,$(foreach group,$(KIT_VERILOG_GROUPS),$
 MACRO_MODELS := $(sort $(wildcard model/macros/*.sv))
 GATE_MODELS := $(KIT_VERILOG) $(KIT_VERILOG_RENAMED) $(MACRO_MODELS)
 
-# the fault that the scan run must catch
+# the chain that the scan fault breaks
 FAULT_SCAN_CHAIN := 7
 
-.PHONY: scan-sim scan-sim-fault
+.PHONY: scan-sim reset-sim reset-sim-rtl scan-sim-fault reset-sim-fault
 
 $(GATE_SIM_DIR)/kit/%_L.v: $(KIT_VERILOG_DIR)/%.v
 	@mkdir -p $(@D)
@@ -56,7 +56,32 @@ scan-sim: $(KIT_VERILOG_RENAMED)
 	echo "scan-sim: $(NETLIST), $$(( $$(date +%s) - start )) s, log $(GATE_SIM_RUN)/scan_sim.log"; \
 	[ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && grep -q '^SCAN PASS' $(GATE_SIM_RUN)/scan_sim.log
 
-# passes when the run fails on the broken copy of the netlist, and only where the fault is
+# both resets from X in functional mode, then each alone; control outputs checked at every edge
+reset-sim: $(KIT_VERILOG_RENAMED)
+	$(require_netlist)
+	$(call require_files,$(GATE_MODELS) tb/reset_tb.sv)
+	@mkdir -p $(GATE_SIM_RUN)
+	@printf '%s\n' $(GATE_MODELS) tb/reset_tb.sv $(NETLIST) > $(GATE_SIM_RUN)/reset_files.f
+	@start=$$(date +%s); \
+	$(SIM_GATE) reset_tb -f $(GATE_SIM_RUN)/reset_files.f > $(GATE_SIM_RUN)/reset_sim.log 2>&1; \
+	simulated=$$?; \
+	grep -E '^ *[0-9.]+ ns  MISS|^both|^mc_|^data|^  [a-z]|^edges|^RESET' $(GATE_SIM_RUN)/reset_sim.log; \
+	echo "reset-sim: $(NETLIST), $$(( $$(date +%s) - start )) s, log $(GATE_SIM_RUN)/reset_sim.log"; \
+	[ $$simulated -eq 0 ] && grep -q '^RESET PASS' $(GATE_SIM_RUN)/reset_sim.log
+
+RESET_RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(wildcard model/cells/*.sv) $(MACRO_MODELS) tb/reset_tb.sv
+
+reset-sim-rtl:
+	$(call require_files,$(RESET_RTL_FILES))
+	@mkdir -p $(GATE_SIM_DIR)/rtl
+	@printf '%s\n' $(RESET_RTL_FILES) > $(GATE_SIM_DIR)/rtl/reset_files.f
+	@$(SIM_RTL) reset_tb -f $(GATE_SIM_DIR)/rtl/reset_files.f > $(GATE_SIM_DIR)/rtl/reset_sim.log 2>&1; \
+	simulated=$$?; \
+	grep -E '^ *[0-9.]+ ns  MISS|^both|^mc_|^data|^  [a-z]|^edges|^RESET' $(GATE_SIM_DIR)/rtl/reset_sim.log; \
+	[ $$simulated -eq 0 ] && grep -q '^RESET PASS' $(GATE_SIM_DIR)/rtl/reset_sim.log
+
+# each fault target passes when the run fails on its copy of the netlist, and only where the
+# fault is
 scan-sim-fault:
 	$(require_netlist)
 	@mkdir -p $(GATE_SIM_DIR)/fault-scan
@@ -68,3 +93,13 @@ scan-sim-fault:
 	[ "$$(grep -c -E '^ +[0-9]+ .* FAIL$$' $$log)" = 1 ] && grep -q -E '^ +$(FAULT_SCAN_CHAIN) .* FAIL$$' $$log \
 		|| { echo "scan-sim-fault: chain $(FAULT_SCAN_CHAIN) should fail alone"; exit 1; }
 	@echo "scan-sim-fault: chain $(FAULT_SCAN_CHAIN) fails alone, as it should"
+
+reset-sim-fault:
+	$(require_netlist)
+	@mkdir -p $(GATE_SIM_DIR)/fault-reset
+	$(PYTHON) tests/faults/unreset_output_flop.py $(NETLIST) throttle0 $(GATE_SIM_DIR)/fault-reset/$(TOP).v
+	@! $(MAKE) --no-print-directory reset-sim NETLIST=$(GATE_SIM_DIR)/fault-reset/$(TOP).v \
+		GATE_SIM_RUN=$(GATE_SIM_DIR)/fault-reset || { echo "reset-sim-fault: the unknown output was not found"; exit 1; }
+	@grep -q -E 'MISS  throttles 1x in reset' $(GATE_SIM_DIR)/fault-reset/reset_sim.log \
+		|| { echo "reset-sim-fault: throttle0 should be reported unknown in reset"; exit 1; }
+	@echo "reset-sim-fault: throttle0 is reported unknown, as it should"
