@@ -172,7 +172,7 @@ module reset_tb;
     $display("  tbl_rd_addr %0d, tbl_rd_tag %0d, tbl_wr_addr %0d, tbl_wr_data %0d, tbl_wr_strb %0d",
              unknown(tbl_rd_addr), unknown(tbl_rd_tag), unknown(tbl_wr_addr), unknown(tbl_wr_data),
              unknown(tbl_wr_strb));
-    $display("  hrdata %0d, scan_out %0d (not checked)", unknown(hrdata), unknown(scan_out));
+    $display("  hrdata %0d, scan_out %0d (not checked, %b)", unknown(hrdata), unknown(scan_out), scan_out);
     if (data_unknown) miss($sformatf("%0d data output bits unknown", data_unknown));
   endtask
 
