@@ -42,14 +42,14 @@ endef
 # and the netlist, and the run fails when the netlist's chains differ from the report
 scan-sim: $(KIT_VERILOG_RENAMED)
 	$(require_netlist)
-	$(call require_files,$(SCAN_CHAIN_REPORT) $(GATE_MODELS) tb/scan_shift_tb.sv)
+	$(call require_files,$(SCAN_CHAIN_REPORT) $(GATE_MODELS) tb/netlist/scan_shift_tb.sv)
 	@mkdir -p $(GATE_SIM_RUN)
 	@rm -f $(GATE_SIM_RUN)/scan_chains.sv
 	@start=$$(date +%s); \
-	$(PYTHON) tb/scan_chains.py $(SCAN_CHAIN_REPORT) $(NETLIST) $(GATE_SIM_RUN)/scan_chains.sv; \
+	$(PYTHON) tb/netlist/scan_chains.py $(SCAN_CHAIN_REPORT) $(NETLIST) $(GATE_SIM_RUN)/scan_chains.sv; \
 	traced=$$?; \
 	[ -f $(GATE_SIM_RUN)/scan_chains.sv ] || exit 1; \
-	printf '%s\n' $(GATE_MODELS) $(GATE_SIM_RUN)/scan_chains.sv tb/scan_shift_tb.sv $(NETLIST) > $(GATE_SIM_RUN)/scan_files.f; \
+	printf '%s\n' $(GATE_MODELS) $(GATE_SIM_RUN)/scan_chains.sv tb/netlist/scan_shift_tb.sv $(NETLIST) > $(GATE_SIM_RUN)/scan_files.f; \
 	$(SIM_GATE) scan_shift_tb -f $(GATE_SIM_RUN)/scan_files.f > $(GATE_SIM_RUN)/scan_sim.log 2>&1; \
 	simulated=$$?; \
 	sed -n '/^chain .*result$$/,/^SCAN /p' $(GATE_SIM_RUN)/scan_sim.log; \
@@ -59,9 +59,9 @@ scan-sim: $(KIT_VERILOG_RENAMED)
 # both resets from X in functional mode, then each alone; control outputs checked at every edge
 reset-sim: $(KIT_VERILOG_RENAMED)
 	$(require_netlist)
-	$(call require_files,$(GATE_MODELS) tb/reset_tb.sv)
+	$(call require_files,$(GATE_MODELS) tb/netlist/reset_tb.sv)
 	@mkdir -p $(GATE_SIM_RUN)
-	@printf '%s\n' $(GATE_MODELS) tb/reset_tb.sv $(NETLIST) > $(GATE_SIM_RUN)/reset_files.f
+	@printf '%s\n' $(GATE_MODELS) tb/netlist/reset_tb.sv $(NETLIST) > $(GATE_SIM_RUN)/reset_files.f
 	@start=$$(date +%s); \
 	$(SIM_GATE) reset_tb -f $(GATE_SIM_RUN)/reset_files.f > $(GATE_SIM_RUN)/reset_sim.log 2>&1; \
 	simulated=$$?; \
@@ -69,7 +69,7 @@ reset-sim: $(KIT_VERILOG_RENAMED)
 	echo "reset-sim: $(NETLIST), $$(( $$(date +%s) - start )) s, log $(GATE_SIM_RUN)/reset_sim.log"; \
 	[ $$simulated -eq 0 ] && grep -q '^RESET PASS' $(GATE_SIM_RUN)/reset_sim.log
 
-RESET_RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(wildcard model/cells/*.sv) $(MACRO_MODELS) tb/reset_tb.sv
+RESET_RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(wildcard model/cells/*.sv) $(MACRO_MODELS) tb/netlist/reset_tb.sv
 
 reset-sim-rtl:
 	$(call require_files,$(RESET_RTL_FILES))

@@ -3,7 +3,7 @@ import argparse
 import pathlib
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "tb"))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "tb" / "netlist"))
 from gate_netlist import Netlist, reconnect
 from scan_chains import read_report
 

@@ -77,7 +77,7 @@ def main():
 
     quoted = ", ".join(f'"{clock}"' for clock in clocks)
     with open(arguments.package, "w") as package:
-        package.write(f"// written by tb/scan_chains.py from {arguments.report} and {arguments.netlist}\n")
+        package.write(f"// written by tb/netlist/scan_chains.py from {arguments.report} and {arguments.netlist}\n")
         package.write("package scan_chains;\n")
         package.write(f"  localparam int CHAIN_COUNT = {len(lengths)};\n")
         package.write(f"  localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
