@@ -1,11 +1,11 @@
 Scan shift and reset runs on the placed netlist
 ===============================================
 
-The scan shift run and the four-state reset run were made at commit e3b6e32 on the placed,
-scan-stitched netlist ``build/flow/6_place/6_place.v``. Its recorded input sums match the RTL and
-layout scripts of commit e1b8b44. The routed netlist does not exist yet, so neither run has been
-made on it. Both runs use the kit's cell models with their timing off, so they check function and
-reset values, not timing.
+The scan shift run and the four-state reset run were made at commit e3b6e32, and again at 5445e57
+with the same results, on the placed, scan-stitched netlist ``build/flow/6_place/6_place.v``. Its
+recorded input sums match the RTL and layout scripts of commit e1b8b44. The routed netlist does not
+exist yet, so neither run has been made on it. Both runs use the kit's cell models with their
+timing off, so they check function and reset values, not timing.
 
 Scan shift
 ----------
