@@ -11,6 +11,7 @@ MISS_ENTRIES ?= 32
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/signoff.mk
+-include mk/checks.mk
 
 .PHONY: help test lock
 

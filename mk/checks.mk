@@ -1,0 +1,43 @@
+# layout checks of the project's own, on any database of the flow (DEF or the layout tool's own)
+STAGE_DB ?= $(FLOW_DIR)/final/$(TOP).def
+CHECK_REPORTS ?= $(FLOW_REPORTS)
+CHECK_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+CHECK_TARGETS := check-manufacturing
+
+.PHONY: $(CHECK_TARGETS)
+
+# the checks are serial, so they take fewer threads than the stages
+$(CHECK_TARGETS): FLOW_THREADS := 4
+
+check_db_env = $(if $(filter %.def,$(STAGE_DB)),DEF_IN=$(STAGE_DB),STAGE_IN=$(STAGE_DB))
+
+# report name, script, further environment settings
+define check_run
+	@test -f $(STAGE_DB) || { echo "$(1): no database $(STAGE_DB)"; exit 1; }
+	@mkdir -p $(CHECK_REPORTS)
+	$(call layout_run,flow/$(2).tcl,$(CHECK_REPORTS)/$(1).log,$(check_db_env) CHECK_COMMIT=$(CHECK_COMMIT) CHECK_REPORT=$(CHECK_REPORTS)/$(1).rpt $(3))
+	@cat $(CHECK_REPORTS)/$(1).rpt
+endef
+
+check-manufacturing: $(FLOW_RULES)
+	$(call check_run,manufacturing,check_manufacturing,)
+
+# each check runs on a faulty copy of a database and must fail with the lines in tests/faults/expected
+FAULT_DIR := $(FLOW_DIR)/faults
+FAULT_BASE ?= $(FLOW_PLACED).odb
+FAULTS := manufacturing
+
+define fault_run
+	$(call layout_run,tests/faults/$(1).tcl,$(FAULT_DIR)/$(1).log,STAGE_IN=$(FAULT_BASE) FAULT_OUT=$(FAULT_DIR)/$(1).odb)
+	@if $(MAKE) --no-print-directory check-$(1) STAGE_DB=$(FAULT_DIR)/$(1).odb CHECK_REPORTS=$(FAULT_DIR)/reports \
+		> $(FAULT_DIR)/$(1).out 2>&1; then echo "fault $(1): the check passed"; exit 1; fi
+	@tests/faults/expect.sh $(1) $(FAULT_DIR)/reports/$(1).rpt
+
+endef
+
+.PHONY: check-faults
+check-faults: FLOW_THREADS := 4
+check-faults: $(FLOW_RULES)
+	@test -f $(FAULT_BASE) || { echo "check-faults: no database $(FAULT_BASE)"; exit 1; }
+	@mkdir -p $(FAULT_DIR)
+	$(foreach fault,$(FAULTS),$(call fault_run,$(fault)))
