@@ -1,8 +1,9 @@
 # layout checks of the project's own, on any database of the flow (DEF or the layout tool's own)
 STAGE_DB ?= $(FLOW_DIR)/final/$(TOP).def
+SLOW_SPEF ?= $(FLOW_DIR)/final/$(TOP)_slow.spef
 CHECK_REPORTS ?= $(FLOW_REPORTS)
 CHECK_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-CHECK_TARGETS := check-manufacturing
+CHECK_TARGETS := check-manufacturing check-clocks
 
 .PHONY: $(CHECK_TARGETS)
 
@@ -22,14 +23,17 @@ endef
 check-manufacturing: $(FLOW_RULES)
 	$(call check_run,manufacturing,check_manufacturing,)
 
+check-clocks: $(FLOW_RULES)
+	$(call check_run,clocks,clock_report,SLOW_SPEF=$(if $(wildcard $(SLOW_SPEF)),$(SLOW_SPEF)))
+
 # each check runs on a faulty copy of a database and must fail with the lines in tests/faults/expected
 FAULT_DIR := $(FLOW_DIR)/faults
 FAULT_BASE ?= $(FLOW_PLACED).odb
-FAULTS := manufacturing
+FAULTS := manufacturing clocks
 
 define fault_run
 	$(call layout_run,tests/faults/$(1).tcl,$(FAULT_DIR)/$(1).log,STAGE_IN=$(FAULT_BASE) FAULT_OUT=$(FAULT_DIR)/$(1).odb)
-	@if $(MAKE) --no-print-directory check-$(1) STAGE_DB=$(FAULT_DIR)/$(1).odb CHECK_REPORTS=$(FAULT_DIR)/reports \
+	@if $(MAKE) --no-print-directory check-$(1) STAGE_DB=$(FAULT_DIR)/$(1).odb CHECK_REPORTS=$(FAULT_DIR)/reports SLOW_SPEF= \
 		> $(FAULT_DIR)/$(1).out 2>&1; then echo "fault $(1): the check passed"; exit 1; fi
 	@tests/faults/expect.sh $(1) $(FAULT_DIR)/reports/$(1).rpt
 
