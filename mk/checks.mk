@@ -1,9 +1,10 @@
 # layout checks of the project's own, on any database of the flow (DEF or the layout tool's own)
 STAGE_DB ?= $(FLOW_DIR)/final/$(TOP).def
+START_NETLIST ?= $(SYNTH_NETLIST)
 SLOW_SPEF ?= $(FLOW_DIR)/final/$(TOP)_slow.spef
 CHECK_REPORTS ?= $(FLOW_REPORTS)
 CHECK_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-CHECK_TARGETS := check-manufacturing check-clocks
+CHECK_TARGETS := check-manufacturing check-clocks check-cells
 
 .PHONY: $(CHECK_TARGETS)
 
@@ -26,10 +27,14 @@ check-manufacturing: $(FLOW_RULES)
 check-clocks: $(FLOW_RULES)
 	$(call check_run,clocks,clock_report,SLOW_SPEF=$(if $(wildcard $(SLOW_SPEF)),$(SLOW_SPEF)))
 
+check-cells: $(FLOW_RULES)
+	@test -f $(START_NETLIST) || { echo "check-cells: no synthesized netlist $(START_NETLIST)"; exit 1; }
+	$(call check_run,cells,check_cells,START_NETLIST=$(START_NETLIST))
+
 # each check runs on a faulty copy of a database and must fail with the lines in tests/faults/expected
 FAULT_DIR := $(FLOW_DIR)/faults
 FAULT_BASE ?= $(FLOW_PLACED).odb
-FAULTS := manufacturing clocks
+FAULTS := manufacturing clocks cells
 
 define fault_run
 	$(call layout_run,tests/faults/$(1).tcl,$(FAULT_DIR)/$(1).log,STAGE_IN=$(FAULT_BASE) FAULT_OUT=$(FAULT_DIR)/$(1).odb)
