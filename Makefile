@@ -21,6 +21,10 @@ help:
 	@echo "make model      the Murphi models of the miss protocol and the table pipeline"
 	@echo "make synth      synthesis of $(TOP)"
 	@echo "make place      floorplan, power grid, scan and global placement"
+	@echo "make check-manufacturing STAGE_DB=DB   trunk layers, reserved tracks and padding"
+	@echo "make check-clocks STAGE_DB=DB          clock insertion delay and skew at the slow corner"
+	@echo "make check-cells STAGE_DB=DB           starting utilization and SLVT share"
+	@echo "make check-faults                      the layout checks on faulty copies of the placed design"
 	@echo "make signoff    rebuild from a clean tree and run the sign-off"
 
 lock:

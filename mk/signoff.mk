@@ -5,7 +5,7 @@ PLACED_DEF := $(BUILD)/flow/6_place/6_place.def
 .PHONY: test signoff-function signoff-early signoff
 
 # each step of the test runs even when an earlier one failed; the last line counts them
-TEST_STEPS := lock signoff-function place check-floorplan equivalence signoff-early
+TEST_STEPS := lock signoff-function place check-floorplan check-faults equivalence signoff-early
 
 test:
 	@passed=0; failed=0; missed=""; \
