@@ -28,21 +28,16 @@ proc add_path {net layer points} {
     $encoder end
 }
 
-# trunk: the mc_clk root feeds clock gates; one M3 wire in the keep-out, far from every pin, and one
-# M2 stub on a clock gate's pin, which is pin access
+# trunk: the mc_clk root feeds clock gates or the first buffer; one M3 wire in the keep-out, far
+# from every pin, and one M2 stub on a load's pin, which is pin access
 set root [[$block findBTerm mc_clk] getNet]
 set keep_x [expr {round(($die_width - $keepout_size / 2) * $dbu)}]
 set keep_y [expr {round(($die_height - $keepout_size / 2) * $dbu)}]
 add_path $root [$tech findLayer M3] [list $keep_x $keep_y $keep_x [expr {$keep_y + 2000}]]
-foreach iterm [$root getITerms] {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set pin [$iterm getBBox]
-        break
-    }
-}
+set pin [[lindex [$root getITerms] 0] getBBox]
 set stub_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 add_path $root [$tech findLayer M2] [list [$pin xMin] $stub_y [expr {[$pin xMin] + 200}] $stub_y]
-puts "fault: M3 trunk wire at ([expr {$keep_x / double($dbu)}], [expr {$keep_y / double($dbu)}]), M2 stub at a clock gate pin"
+puts "fault: M3 trunk wire at ([expr {$keep_x / double($dbu)}], [expr {$keep_y / double($dbu)}]), M2 stub at a load pin"
 
 # reserved track: a data net gets one M6 wire on a reserved track and one on the free track below it
 set rule [dict get $reserved_tracks M6]
