@@ -37,11 +37,26 @@ if {[info exists ::env(SLOW_SPEF)] && $::env(SLOW_SPEF) ne ""} {
     read_spef $::env(SLOW_SPEF)
     result parasitics 1 "read from $::env(SLOW_SPEF)"
 } elseif {$routed} {
+    # the extraction reaches the timer only through a SPEF file
+    set extracted [file rootname $::env(CHECK_REPORT)].spef
+    define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    result parasitics 1 "extracted from the routed wires with the platform's rules"
+    write_spef $extracted
+    read_spef $extracted
+    result parasitics 1 "extracted from the routed wires with the platform's rules into $extracted"
 } else {
     estimate_parasitics -placement
     result parasitics 0 "none: the database has no routing, figures below use a placement estimate"
+}
+
+# drivers left without parasitics, by name
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> bare_count]} {
+    error "clock_report: no annotation count in the parasitics report"
+}
+set bare_drivers {}
+foreach line [lrange [split $annotation \n] 1 end] {
+    if {[regexp {^ (\S+)$} $line -> pin]} { dict set bare_drivers $pin 1 }
 }
 
 # latency is measured without the constraints' derates, which are a margin on every path and no
@@ -59,6 +74,19 @@ foreach clock [all_clocks] {
         continue
     }
     set network [clock_network [$port getNet]]
+    set bare {}
+    foreach net [concat [dict values [dict get $network trunks]] [dict values [dict get $network leaves]]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT"} continue
+            set driver [get_full_name [sta::db_to_sta_pin $iterm]]
+            if {[dict exists $bare_drivers $driver]} { lappend bare [$net getName] }
+        }
+    }
+    foreach bterm [[$port getNet] getBTerms] {
+        if {[dict exists $bare_drivers [$bterm getName]]} { lappend bare [[$port getNet] getName] }
+    }
+    result ${name}_parasitics [expr {$status eq "info" ? "info" : ![llength $bare]}] \
+        "$bare_count drivers in the design without parasitics, [llength $bare] of them on clock nets [lrange $bare 0 4]"
     set register_pins {}
     foreach pin [all_registers -clock $name -clock_pins] { dict set register_pins [get_full_name $pin] 1 }
 
