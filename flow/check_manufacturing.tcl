@@ -11,7 +11,8 @@ set failed 0
 set lines {}
 
 # a trunk shape off the trunk layers is pin access when it lies wholly inside the bounding box of
-# one of its net's pins grown by this much on every side
+# one of its net's pins grown by this much on every side; a free M6 or M7 track lies within 0.1 um
+# of any point, so this leaves room for the via stack and a short jog and no more
 set access_reach_um 0.5
 set access_reach [expr {round($access_reach_um * $dbu)}]
 
