@@ -1,4 +1,4 @@
-# layout checks of the project's own, on any database of the flow (DEF or the layout tool's own)
+# checked database, netlist and parasitics; a DEF or the layout tool's own database
 STAGE_DB ?= $(FLOW_DIR)/final/$(TOP).def
 START_NETLIST ?= $(SYNTH_NETLIST)
 SLOW_SPEF ?= $(FLOW_DIR)/final/$(TOP)_slow.spef
