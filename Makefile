@@ -12,6 +12,7 @@ MISS_ENTRIES ?= 32
 -include mk/flow.mk
 -include mk/gatesim.mk
 -include mk/signoff.mk
+-include mk/checks.mk
 
 .PHONY: help test lock
 
@@ -23,6 +24,10 @@ help:
 	@echo "make place      floorplan, power grid, scan and global placement"
 	@echo "make scan-sim   scan shift through every chain of the netlist (NETLIST=...)"
 	@echo "make reset-sim  four-state reset run of the netlist (NETLIST=...)"
+	@echo "make check-manufacturing STAGE_DB=DB   trunk layers, reserved tracks and padding"
+	@echo "make check-clocks STAGE_DB=DB          clock insertion delay and skew at the slow corner"
+	@echo "make check-cells STAGE_DB=DB           starting utilization and SLVT share"
+	@echo "make check-faults                      the layout checks on faulty copies of the placed design"
 	@echo "make signoff    rebuild from a clean tree and run the sign-off"
 
 lock:
