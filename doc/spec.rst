@@ -456,6 +456,40 @@ queue and the write queue each hold 8 - R requests or writes that wait at a
 busy port before the throttle rises. Each queue takes two pushes in a cycle,
 the one of RCC macro 0 first, and one pop.
 
+Activates that the throttle must not hold back
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two kinds of activate are open in this version, and the design as built does
+not handle them.
+
+Table accesses. Every tracker keeps its row-count table in another channel's
+DRAM, so the twelve trackers' tables form at least one loop. Take trackers A
+and B with each table in the other's channel. A burst of misses brings both
+to their miss-entry reserve and both throttles rise. A's table reads need
+activates in B, which B's throttle forbids, and B's reads wait on A in the
+same way. No response returns, so no entry is freed and neither throttle
+falls. A window start does not help, because stale entries also wait for
+their responses. The same loop can close through the write queues.
+
+Victim refreshes. The scheduler refreshes the victim rows of a request by
+activating them. If those activates obey the throttle, a scheduler that
+finishes one request's refreshes before it accepts the next stops when the
+mitigation queue reaches its reserve, and the queue never drains. If they
+bypass the port, they are not counted, although they disturb the rows two
+further out.
+
+The direction of the fix is to let the throttle depend only on what drains
+inside the channel. A miss that finds no free entry, and an eviction that
+finds no write-queue room, would then queue a refresh request for the row at
+once instead of raising the throttle, so that only the mitigation queue, the
+starvation counters and the window start throttle the scheduler. Victim
+activates would be reported and counted, allowed under the throttle, and
+covered by queue space reserved when their request is accepted. The reserve
+for requests that victim activates raise in turn is not derived yet, and the
+message model must be extended to the two trackers and the victim activates
+before the RTL changes. The bench runs ``cross_channel`` and
+``victim_refresh`` show both cases.
+
 Window start and configuration
 ------------------------------
 
