@@ -104,7 +104,7 @@ set_false_path -hold -from $resets
 # configuration words cross as held data behind a toggle synchroniser, so a crossing path is bounded
 # to one mc_clk period and not timed against the unrelated edges
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks mc_clk]
-# the counter snapshot and the acknowledges cross the other way the same way
+# the counter snapshot, the acknowledges and the core-running flag cross the other way the same way
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks mc_clk] -to [get_clocks hclk]
 # no hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks mc_clk]

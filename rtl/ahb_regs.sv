@@ -318,12 +318,15 @@ module ahb_regs (
     end
   end
 
+  // An address phase sampled at the last edge of the synchronised reset waits
+  // for the register file. Every reset edge reloads these flops from the bus,
+  // so an idle bus gives known outputs after one edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= S_IDLE;
-      kind <= KIND_ERROR;
-      word <= '0;
-      hreadyout <= 1'b1;
+      state <= accept ? S_VALID_WAIT : S_IDLE;
+      kind <= bus_kind;
+      word <= bus_word[4:0];
+      hreadyout <= !accept;
       hresp <= 1'b0;
       hrdata <= '0;
     end else begin

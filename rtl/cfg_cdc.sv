@@ -57,6 +57,7 @@ module cfg_cdc (
   logic        snapshot_ack;
   logic        readback_ack;
   logic        fetch_request;
+  logic        core_running;
   logic        pending_enable;
   logic [31:0] snapshot_value;
 
@@ -71,6 +72,7 @@ module cfg_cdc (
   logic       fetch_view;
   logic       readback_ack_view;
   logic       clearing_view;
+  logic       core_running_view;
 
   sync_cell u_sync_config_ack (
     .clk  (hclk),
@@ -105,6 +107,14 @@ module cfg_cdc (
     .rst_n(h_rst_n),
     .d    (clearing),
     .q    (clearing_view)
+  );
+
+  // no reset, so the view is already valid when the hclk domain leaves reset
+  sync_cell u_sync_core_running (
+    .clk  (hclk),
+    .rst_n(1'b1),
+    .d    (core_running),
+    .q    (core_running_view)
   );
 
   // The snapshot acknowledge takes two more stages than the core-ready view.
@@ -171,6 +181,12 @@ module cfg_cdc (
   logic       settled;
   logic       readback_loading;
   logic       readback_present;
+  logic       readback_skip;
+
+  // A core in reset cannot answer, and it fetches the register file once it
+  // leaves reset. The read-back is then skipped or abandoned, and the register
+  // file keeps its reset values.
+  assign readback_skip = !register_valid && !readback_loading && !core_running_view;
 
   always_ff @(posedge hclk) begin
     if (!h_rst_n) begin
@@ -194,6 +210,11 @@ module cfg_cdc (
         readback_present <= config_present;
       end
       if (readback_loading) begin
+        readback_loading <= 1'b0;
+        register_valid <= 1'b1;
+      end
+      if (readback_skip) begin
+        readback_request <= 1'b0;
         readback_loading <= 1'b0;
         register_valid <= 1'b1;
       end
@@ -305,6 +326,7 @@ module cfg_cdc (
       fetch_request <= 1'b0;
       fetch_asked <= 1'b0;
       readback_ack <= 1'b0;
+      core_running <= 1'b0;
     end else begin
       if (config_take) begin
         config_present <= 1'b1;
@@ -316,6 +338,7 @@ module cfg_cdc (
         fetch_asked <= 1'b1;
       end
       readback_ack <= readback_request_view && !register_valid_view;
+      core_running <= 1'b1;
     end
   end
 
