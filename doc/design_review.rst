@@ -8,7 +8,8 @@ case, its severity, the fix now in the specification, and the bench run,
 model or layout run that covers it. Bench runs are named by their
 ``+test=`` argument. Findings 15 and 16 came after the review. The skewed
 bench run found the first, and the second was a limitation stated in an
-earlier version of the specification.
+earlier version of the specification. Findings 17 and 18 came from a later
+review of the plan's reset cases at the AHB port.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,34 @@ earlier version of the specification.
      - ``+test=registers`` and ``+test=mc_reset``, which send activates
        from the ``ENABLE`` write and from the reset release until after the
        throttles fall
+   * - 17
+     - The reset synchroniser holds the register slave in reset for two
+       ``hclk`` edges after ``hresetn`` rises. A transfer sampled at the
+       second of them, the first one that a master reset by ``hresetn`` can
+       present, is ignored with a zero-wait OKAY, so a write made there is
+       lost without an error.
+     - major
+     - The slave's state, kind, word and ``hreadyout`` flops load from the
+       bus at every edge of the reset. A transfer sampled at its last edge
+       waits with ``hreadyout`` low until the register file is valid, then
+       completes normally. An idle bus clears these flops, so the outputs are
+       known after one edge of reset.
+     - ``+test=first_transfer`` (each kind of transfer sampled at the first
+       edges after ``hresetn``, with the core in reset and running)
+   * - 18
+     - After ``hresetn`` the register file raises register-file-valid only
+       once the core has answered its read-back, and every AHB transfer waits
+       for it. With ``mc_rst_n`` held low, as at power-on until firmware
+       releases it, the core never answers. The register file and the core
+       wait for each other, firmware's first access hangs the bus, and a
+       counter read cannot end at once with ERROR.
+     - critical
+     - A synchronised core-running flag, low while the ``mc_clk`` domain is
+       in reset. When it is low as the ``hclk`` domain leaves reset, or
+       falls during the read-back, the register file keeps its reset values,
+       raises register-file-valid and serves transfers at once. The core
+       fetches the register file's contents, values written meanwhile
+       included, when it leaves reset.
+     - ``+test=core_in_reset`` (transfers with ``mc_rst_n`` held low after
+       ``hresetn``, its later release, and ``mc_rst_n`` pulsed during the
+       read-back)

@@ -644,7 +644,7 @@ a rising ``hclk`` edge. IDLE and BUSY transfers, and cycles without
      - ERROR
      - none
    * - Any transfer while the register file waits for its read-back after
-       ``hresetn``
+       ``hresetn``, with the ``mc_clk`` domain out of reset
      - until the read-back ends
      - as above
      - as above
@@ -735,9 +735,13 @@ Resets
 Both resets are asserted asynchronously and released through a
 synchroniser in their own domain. Each must stay low for at least four
 cycles of its own clock with the clock running. A domain leaves reset at the
-second rising edge of its own clock after its reset pin rises, and its ports
-take no transfer before the third. With ``test_mode`` = 1 the synchronisers
-are bypassed.
+second rising edge of its own clock after its reset pin rises. The
+``mc_clk`` ports take no transfer before the third edge. The AHB port takes
+every transfer whose address phase is sampled at the second edge or later,
+and holds it with wait states until the register file can serve it. The bus
+must be IDLE while ``hresetn`` is low and at the first rising edge after it
+rises, as AHB-Lite requires of a master that is held in reset by
+``hresetn``. With ``test_mode`` = 1 the synchronisers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +759,9 @@ are bypassed.
        side and is lost for the tracker. The register slave keeps working.
        Configuration writes complete with the waits given above and are
        kept in the register file. STATUS reads give CLEARING = 1 and counter
-       reads give ERROR, both at once.
+       reads give ERROR, both at once. This also holds after a reset of
+       ``hresetn`` during the core's reset, once its first transfer has
+       completed.
    * - ``mc_rst_n`` released
      - ``tbl_rsp_ready`` rises at the third rising ``mc_clk`` edge after
        ``mc_rst_n`` rises. The core fetches the configuration from the
@@ -769,42 +775,58 @@ are bypassed.
        ``ENABLE``, so no count held inside the tracker at power-up or
        before the reset is ever read.
    * - ``hresetn`` low
-     - From the first ``hclk`` edge with ``hresetn`` low, ``hreadyout`` is
-       high, ``hresp`` is 0 and no transfer is taken. Tracking goes on
+     - From the first ``hclk`` edge with ``hresetn`` low and the bus idle,
+       ``hreadyout`` is high, ``hresp`` is 0, ``hrdata`` is 0 and no
+       transfer is taken. A transfer offered in reset against the AHB-Lite
+       rule gets one wait state and OKAY and is not taken. Tracking goes on
        unchanged with the configuration the core holds.
    * - ``hresetn`` released
-     - A transfer whose address phase is sampled before the domain is out of
-       reset is ignored. It sees ``hreadyout`` high, ``hresp`` 0 and
-       ``hrdata`` 0. Transfers are then taken, but the register file first
-       reads back the last configuration the core has taken and holds every
-       transfer with wait states until the read-back ends. While the
-       ``mc_clk`` domain is out of reset, the read-back ends at most 32
+     - If the ``mc_clk`` domain is out of reset, the register file reads
+       back the last configuration the core has taken and holds every
+       transfer with wait states until the read-back ends, at most 32
        ``hclk`` cycles after ``hresetn`` rises. This is a bound with margin.
-       As built, the first transfer that can be taken completes after 22
-       wait states. Tracking, the counters, the window number and
-       STATUS.PROTOCOL_ERROR are unchanged. A fabric reset alone never
-       changes tracking.
+       If the ``mc_clk`` domain is in reset, the register file keeps its
+       reset values and serves transfers at once. Tracking, the counters,
+       the window number and STATUS.PROTOCOL_ERROR are unchanged. A fabric
+       reset alone never changes tracking.
    * - Both low, ``mc_rst_n`` released first
      - The core waits for the register file. When ``hresetn`` is released
        the core answers the read-back with no configuration, the register
        file keeps its reset values and the core fetches them. Tracking stays
        disabled.
    * - Both low, ``hresetn`` released first
-     - The register file waits for the read-back, with every transfer held
-       by wait states, until the ``mc_clk`` domain leaves reset and answers
-       with no configuration. It then keeps its reset values and the core
-       fetches them.
+     - The register file keeps its reset values and serves transfers while
+       the ``mc_clk`` domain is still in reset, as under ``mc_rst_n`` low.
+       When ``mc_rst_n`` is released the core fetches the register file's
+       contents, with every value written meanwhile. If ``ENABLE`` = 1 a
+       window start follows, as after ``mc_rst_n`` alone.
    * - ``hresetn`` during the fetch after ``mc_rst_n``
      - If the core has not yet taken its fetch, it answers the read-back
        with none and then fetches the register file's reset values.
        Otherwise the outcome is that of ``hresetn`` alone.
+   * - ``mc_rst_n`` during the read-back after ``hresetn``
+     - The register file gives up the read-back once it sees the ``mc_clk``
+       domain in reset, keeps its reset values and serves transfers. The
+       core fetches them when it leaves reset. A reset of ``mc_rst_n`` after
+       the read-back has ended is the case of ``mc_rst_n`` alone.
    * - First edges after ``mc_rst_n`` rises
      - Activates are ignored and the throttles are high. The table side has
        no read outstanding, because it is reset with ``mc_rst_n``.
    * - First transfer after ``hresetn``
-     - Held with wait states until the read-back ends, then completed
-       normally. A configuration write made then is applied after the
-       read-back and is not overwritten by it.
+     - Taken when its address phase is sampled at the second rising
+       ``hclk`` edge after ``hresetn`` rises or later. It is held with wait
+       states until the register file can serve it, and then completes as
+       any transfer does. A write is applied, a read returns the register,
+       and an illegal access gets the two-cycle ERROR. With the ``mc_clk``
+       domain in reset it completes at most 12 ``hclk`` cycles after
+       ``hresetn`` rises. With the ``mc_clk`` domain out of reset it
+       completes at most 56 ``hclk`` cycles after ``hresetn`` rises, and a
+       configuration write made then is applied after the read-back and is
+       not overwritten by it. These are bounds with margin. As built, at
+       the nominal clock periods, a transfer sampled at the second edge ends
+       at the fifth to seventh edge with the core in reset. With the core
+       running it ends at the 26th edge for a register read, the 31st for a
+       configuration write and the 38th for a STATUS or counter read.
 
 When requests meet
 ------------------

@@ -678,17 +678,42 @@ window number as the new windows, which only over-counts. The integrator
 resets the table port's far side with ``mc_rst_n``, so no response to a
 read from before the reset arrives after it.
 
-A reset of ``hclk`` alone drops register-file-valid, and the core stops
-taking configuration once it sees it low. After release the register file
-waits 16 ``hclk`` cycles, so that the core has seen register-file-valid low,
-and then raises a read-back request level. The core answers only while it
-sees register-file-valid low, with its pending configuration and a flag
-that says whether it has one. The register file loads the answer if the flag
-is set and keeps its reset values otherwise. It then raises
-register-file-valid, re-sends its contents and only then takes AHB
-transfers, so a write just after the reset cannot be overwritten by the
-read-back. Tracking, the counters, the window number and the sticky protocol
-error are on ``mc_clk`` and are not touched.
+A reset of ``hclk`` drops register-file-valid, and the core stops taking
+configuration once it sees it low. What follows depends on a core-running
+flag, which the ``mc_clk`` domain clears in reset and sets at its first edge
+out of reset. The register slave sees it through a synchroniser without a
+reset, so its view is already valid when the ``hclk`` domain leaves reset.
+
+With the flag high, the register file waits 16 ``hclk`` cycles after
+release, so that the core has seen register-file-valid low, and then raises
+a read-back request level. The core answers only while it sees
+register-file-valid low, with its pending configuration and a flag that says
+whether it has one. The register file loads the answer if the flag is set
+and keeps its reset values otherwise. It then raises register-file-valid and
+re-sends its contents. AHB transfers wait for register-file-valid, so a
+write just after the reset cannot be overwritten by the read-back. Tracking,
+the counters, the window number and the sticky protocol error are on
+``mc_clk`` and are not touched.
+
+With the flag low when the domain leaves reset, or falling before an answer
+has been loaded, the register file drops its request, keeps its reset values
+and raises register-file-valid at once. A core in reset cannot answer, and
+it fetches the register file's contents when it leaves reset in any case, so
+neither side waits for the other and both end with the same configuration.
+This is the normal case at power-on, where firmware configures the block
+before it releases ``mc_rst_n``.
+
+The reset synchroniser keeps the register slave in reset for two edges after
+``hresetn`` rises, and an AHB-Lite master reset by ``hresetn`` can present
+its first transfer at the second of them. The slave's state, transfer kind,
+word and ``hreadyout`` flops therefore load from the bus at every edge of the
+reset instead of a fixed value. A transfer sampled at the last reset edge is
+left waiting for register-file-valid with ``hreadyout`` low and completes
+like any other. One sampled at an earlier reset edge, which only a master
+that breaks the reset rule can present, gets one wait state and is dropped
+at the next edge. Because the flops reload at every reset edge, an idle bus
+gives ``hreadyout`` high, ``hresp`` 0 and ``hrdata`` 0 from the first edge of
+the reset, whatever the state before it.
 
 The register slave reads a synchronised core-ready that is low while the
 core is in reset, fetching its configuration or in a window-start sequence.
@@ -1062,9 +1087,9 @@ Clocking
 The two clocks are asynchronous. The crossings are the configuration (held
 words qualified by a toggle synchroniser), the counter and STATUS snapshot
 (request and acknowledge toggles, held data), the read-back and fetch
-handshakes, register-file-valid, core-ready and the resets. Every crossing
-path has a maximum delay of one ``mc_clk`` period, 1.25 ns, so held data is
-stable before its toggle arrives.
+handshakes, register-file-valid, core-ready, core-running and the resets.
+Every crossing path has a maximum delay of one ``mc_clk`` period, 1.25 ns, so
+held data is stable before its toggle arrives.
 
 The ``mc_clk`` root enters at the north edge. Its trunk runs on M6 and M7
 with a non-default rule through the clock gates to the last buffer level
