@@ -200,15 +200,17 @@ review of the plan's reset cases at the AHB port.
    * - 17
      - The reset synchroniser holds the register slave in reset for two
        ``hclk`` edges after ``hresetn`` rises. A transfer sampled at the
-       second of them, the first one that a master reset by ``hresetn`` can
+       first or second of them, which a master reset by ``hresetn`` can
        present, is ignored with a zero-wait OKAY, so a write made there is
        lost without an error.
      - major
      - The slave's state, kind, word and ``hreadyout`` flops load from the
-       bus at every edge of the reset. A transfer sampled at its last edge
-       waits with ``hreadyout`` low until the register file is valid, then
-       completes normally. An idle bus clears these flops, so the outputs are
-       known after one edge of reset.
+       bus at the edges of the reset, and two bus samples without reset keep
+       a transfer taken at either of the two edges before. A transfer
+       sampled from the first edge after ``hresetn`` rises waits with
+       ``hreadyout`` low until the register file is valid, then completes
+       normally. An idle bus gives known outputs from the third edge of
+       reset.
      - ``+test=first_transfer`` (each kind of transfer sampled at the first
        edges after ``hresetn``, with the core in reset and running)
    * - 18

@@ -85,9 +85,9 @@ the slow corner.
 ``mc_rst_n`` and ``hresetn`` are asserted asynchronously and may be released
 in any order, each at least four cycles of its own clock after it was
 asserted, with the clock running. The fabric must keep the bus IDLE while
-``hresetn`` is low and at the first ``hclk`` edge after it rises, as
-AHB-Lite requires. Transfers from the next edge on are taken and held with
-wait states until the register file can serve them. Firmware may configure
+``hresetn`` is low, as AHB-Lite requires. Transfers from the first ``hclk``
+edge after it rises are taken and held with wait states until the register
+file can serve them. Firmware may configure
 the block while ``mc_rst_n`` is still low, which is the usual order at
 power-on, and the values it writes reach the core when ``mc_rst_n`` is
 released. A fabric reset alone never changes tracking. A reset of

@@ -737,11 +737,11 @@ synchroniser in their own domain. Each must stay low for at least four
 cycles of its own clock with the clock running. A domain leaves reset at the
 second rising edge of its own clock after its reset pin rises. The
 ``mc_clk`` ports take no transfer before the third edge. The AHB port takes
-every transfer whose address phase is sampled at the second edge or later,
-and holds it with wait states until the register file can serve it. The bus
-must be IDLE while ``hresetn`` is low and at the first rising edge after it
-rises, as AHB-Lite requires of a master that is held in reset by
-``hresetn``. With ``test_mode`` = 1 the synchronisers are bypassed.
+every transfer whose address phase is sampled at the first rising edge
+after ``hresetn`` rises or later, and holds it with wait states until the
+register file can serve it. The bus must be IDLE while ``hresetn`` is low,
+as AHB-Lite requires. With ``test_mode`` = 1 the synchronisers are
+bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -775,10 +775,12 @@ rises, as AHB-Lite requires of a master that is held in reset by
        ``ENABLE``, so no count held inside the tracker at power-up or
        before the reset is ever read.
    * - ``hresetn`` low
-     - From the first ``hclk`` edge with ``hresetn`` low and the bus idle,
+     - From the third ``hclk`` edge with ``hresetn`` low and the bus idle,
        ``hreadyout`` is high, ``hresp`` is 0, ``hrdata`` is 0 and no
-       transfer is taken. A transfer offered in reset against the AHB-Lite
-       rule gets one wait state and OKAY and is not taken. Tracking goes on
+       transfer is taken. At the first two edges ``hreadyout`` and ``hresp``
+       can still hold their values from before the reset, or from power-up.
+       A transfer offered in reset against the AHB-Lite rule gets two wait
+       states and OKAY and is not taken. Tracking goes on
        unchanged with the configuration the core holds.
    * - ``hresetn`` released
      - If the ``mc_clk`` domain is out of reset, the register file reads
@@ -813,8 +815,10 @@ rises, as AHB-Lite requires of a master that is held in reset by
      - Activates are ignored and the throttles are high. The table side has
        no read outstanding, because it is reset with ``mc_rst_n``.
    * - First transfer after ``hresetn``
-     - Taken when its address phase is sampled at the second rising
-       ``hclk`` edge after ``hresetn`` rises or later. It is held with wait
+     - Taken when its address phase is sampled at the first rising
+       ``hclk`` edge after ``hresetn`` rises or later. The slave's flops are
+       still in reset at that edge and for up to two more, and they keep a
+       transfer sampled there. It is held with wait
        states until the register file can serve it, and then completes as
        any transfer does. A write is applied, a read returns the register,
        and an illegal access gets the two-cycle ERROR. With the ``mc_clk``

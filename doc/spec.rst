@@ -738,16 +738,18 @@ This is the normal case at power-on, where firmware configures the block
 before it releases ``mc_rst_n``.
 
 The reset synchroniser keeps the register slave in reset for two edges after
-``hresetn`` rises, and an AHB-Lite master reset by ``hresetn`` can present
-its first transfer at the second of them. The slave's state, transfer kind,
-word and ``hreadyout`` flops therefore load from the bus at every edge of the
-reset instead of a fixed value. A transfer sampled at the last reset edge is
-left waiting for register-file-valid with ``hreadyout`` low and completes
-like any other. One sampled at an earlier reset edge, which only a master
-that breaks the reset rule can present, gets one wait state and is dropped
-at the next edge. Because the flops reload at every reset edge, an idle bus
-gives ``hreadyout`` high, ``hresp`` 0 and ``hrdata`` 0 from the first edge of
-the reset, whatever the state before it.
+``hresetn`` rises, or three when its first stage resolves late, and an
+AHB-Lite master reset by ``hresetn`` can present its first transfer at the
+first of them. The slave's state, transfer kind, word and ``hreadyout``
+flops therefore load from the bus at the edges of the reset instead of a
+fixed value. Two flops without reset sample the bus at every edge, and while
+either saw a transfer at one of the two edges before, the reset keeps the
+transfer's state and ``hreadyout`` low. A transfer sampled at any of the
+last reset edges is so left waiting for register-file-valid and completes
+like any other. One sampled earlier in the reset, which only a master that
+breaks the reset rule can present, gets two wait states and is dropped. An
+idle bus gives ``hreadyout`` high, ``hresp`` 0 and ``hrdata`` 0 from the
+third edge of the reset, whatever the state before it.
 
 The register slave reads a synchronised core-ready that is low while the
 core is in reset, fetching its configuration or in a window-start sequence.

@@ -318,15 +318,31 @@ module ahb_regs (
     end
   end
 
-  // An address phase sampled at the last edge of the synchronised reset waits
-  // for the register file. Every reset edge reloads these flops from the bus,
-  // so an idle bus gives known outputs after one edge.
+  // bus samples for the reset edges, kept without reset
+  logic taken_first;
+  logic taken_second;
+  logic taken_hold;
+
+  always_ff @(posedge clk) begin
+    taken_first <= accept;
+    taken_second <= taken_first;
+  end
+
+  assign taken_hold = taken_first || taken_second;
+
+  // An address phase sampled while the synchronised reset is still low waits
+  // for the register file. Reset edges reload these flops from the bus, but
+  // keep a transfer taken at either of the two edges before, because the
+  // synchroniser may hold the reset for up to three edges after hresetn
+  // rises. An idle bus gives known outputs from the third edge of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= accept ? S_VALID_WAIT : S_IDLE;
-      kind <= bus_kind;
-      word <= bus_word[4:0];
-      hreadyout <= !accept;
+      if (!taken_hold) begin
+        state <= accept ? S_VALID_WAIT : S_IDLE;
+        kind <= bus_kind;
+        word <= bus_word[4:0];
+      end
+      hreadyout <= !(accept || taken_hold);
       hresp <= 1'b0;
       hrdata <= '0;
     end else begin
