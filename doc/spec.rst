@@ -1010,7 +1010,26 @@ taps and macros fill 52% of the core at the start. The first estimate is:
 
 With width 2H, 2H\ :sup:`2` = 35,273 um\ :sup:`2` gives H = 133 um and a
 core of about 266 x 133 um. The cell area of the first synthesis replaces
-the estimate, and the outline is fixed at RTL freeze. Padding, described
+the estimate. The synthesis of the frozen RTL gives 31,006 cells of
+4,916 um\ :sup:`2`, and with 159 um\ :sup:`2` of taps and end caps the
+fixed outline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 257.6 x 129.8 um, origin at the south-west corner
+   * - Core
+     - 255.42 x 127.44 um, 1.08 um inside the die on every side
+       (4,730 sites of 0.054 um, 472 rows of 0.27 um)
+   * - Starting utilization
+     - 51.97%, (4,916 + 159 + 11,842) / 32,551 um\ :sup:`2`
+
+The starting figure is measured by ``make check-cells`` on the placed
+database. Padding, described
 below, takes two sites beside each cell with six or more pins. If 40% of the
 cells are padded this is about 600 um\ :sup:`2`, which fits in the 48% left
 free.
