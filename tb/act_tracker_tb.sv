@@ -1717,6 +1717,57 @@ module act_tracker_tb;
     end
   endtask
 
+  // the counts of all eight ways of a set on each cache macro, read back from the macro: every eviction
+  // follows a hit on another word of that macro, so its victim never comes from the forwarding register,
+  // and the second round writes each way with the inverse of its first count
+  task automatic macro_words(input int sc);
+    int bank;
+    int sets [2];
+    int counts [8];
+    int breaker [2];
+    bank = 24;
+    sets = '{76, 81};
+    counts = '{682, 341, 240, 783, 204, 819, 455, 568};
+    for (int y = 0; y < 2; y++) begin
+      breaker[y] = mkrow(y, 0, 120 + y);
+      group_below(sc, bank, y);
+      act(sc, bank, breaker[y], 2);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 2 + 2 * round; g < 4 + 2 * round; g++) begin
+        group_below(sc, bank, g);
+        act(sc, bank, mkrow(g, 0, 124), 2);
+      end
+      act_wait(sc, 0);
+
+      // fills in way order, one read at a time
+      for (int w = 0; w < 8; w++) begin
+        for (int y = 0; y < 2; y++) begin
+          int row;
+          int tag;
+          row = mkrow(2 + 2 * round + w / 4, w % 4, sets[y]);
+          preload(sc, bank, row, model.window, (round == 0 ? counts[w] : counts[w] ^ 10'h3ff) - 1);
+          act(sc, bank, row, 2);
+          wait_read(sc, bank, row, reads_of(sc, bank, row), 60, tag);
+        end
+      end
+      mc_wait(lat_max + 60);
+
+      // evictions in way order by fresh splits
+      for (int w = 0; w < 8; w++) begin
+        for (int y = 0; y < 2; y++) begin
+          int g;
+          g = 8 + 16 * round + 8 * y + w;
+          group_below(sc, bank, g);
+          act(sc, bank, breaker[y], 2);
+          act(sc, bank, mkrow(g, 0, sets[y]), 2);
+          act_wait(sc, 0);
+        end
+      end
+      mc_wait(40);
+    end
+  endtask
+
   task automatic run_spacing();
     wd_limit = 40000;
     lat_min = 100;
@@ -1730,6 +1781,13 @@ module act_tracker_tb;
     fork
       forward_stream(0);
       forward_stream(1);
+    join
+    quiesce(2000);
+    cfg_write(A_THRESHOLDS, (1023 << 16) | 2);
+    restart_window();
+    fork
+      macro_words(0);
+      macro_words(1);
     join
     finish_run();
   endtask
@@ -2350,6 +2408,100 @@ module act_tracker_tb;
     for (int i = 0; i < 40; i++) act(sc, bank, mkrow(i % 8, 0, 2 * (i % 8)), 2);
   endtask
 
+  // split groups 0 to 7 of a bank for the rows of entry_rows
+  task automatic split_eight(input int sc, input int bank);
+    for (int g = 0; g < 8; g++) begin
+      group_below(sc, bank, g);
+      act(sc, bank, mkrow(g, 0, 120 + g), 2);
+    end
+    act_wait(sc, 0);
+    mc_wait(20);
+  endtask
+
+  // misses to rows of distinct words and sets until the throttle rises, with their responses held;
+  // returns the rows and the tags of their reads
+  task automatic entry_rows(input int sc, input int bank, input int stored [$], output int rows [$], output int tags [$]);
+    rows.delete();
+    tags.delete();
+    rsp_release[sc] = 64'h7fff_ffff_ffff;
+    for (int k = 0; k < 32 && !throttle[sc]; k++) begin
+      int row;
+      row = mkrow(k % 8, k / 8, 8 + 3 * k);
+      preload(sc, bank, row, model.window, stored[k % stored.size()]);
+      act(sc, bank, row, 2);
+      // an activate that the throttle rule blocks is dropped, since no response comes to lower it
+      while (act_q[sc].size() > 0 && !(thr_hist[sc][0] && thr_hist[sc][1])) @(negedge mc_clk);
+      if (act_q[sc].size() > 0) begin
+        act_q[sc].delete();
+        break;
+      end
+      rows.push_back(row);
+    end
+    mc_wait(20);
+    foreach (rows[i]) begin
+      int tag;
+      wait_read(sc, bank, rows[i], 0, 100, tag);
+      tags.push_back(tag);
+      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+    end
+    rsp_release[sc] = 0;
+  endtask
+
+  // every entry in use, then freed one fill at a time: the throttle stays high while R or fewer are
+  // free and is low from the cycle after the fill that leaves R + 1 free, one cycle before its request
+  task automatic entry_reserve(input int sc);
+    int bank;
+    int rows [$];
+    int tags [$];
+    int stored [$];
+    longint t0;
+    bank = 52;
+    split_eight(sc, bank);
+    stored.push_back(model.rt - 1);
+    entry_rows(sc, bank, stored, rows, tags);
+    if (rows.size() < 32 - 3) bench_fail($sformatf("sc%0d: throttle rose with %0d miss entries in use", sc, rows.size()));
+    t0 = cyc;
+    foreach (rows[i]) begin
+      int free_after;
+      int q0;
+      int key;
+      key = mkkey(bank, rows[i]);
+      q0 = requests_of(sc, bank, rows[i]);
+      free_after = 32 - rows.size() + i + 1;
+      rsp_hold_until[tags[i]] = cyc + 2;
+      while (requests_of(sc, bank, rows[i]) == q0 && cyc < t0 + 100 * (i + 1)) @(negedge mc_clk);
+      mc_wait(6);
+      if (requests_of(sc, bank, rows[i]) == q0) bench_fail($sformatf("sc%0d: fill of row 0x%04h at T sent no request", sc, rows[i]));
+      else if (free_after <= 3) begin
+        if (!throttle[sc] || thr_fall[sc] > t0) bench_fail($sformatf("sc%0d: throttle fell with %0d miss entries free", sc, free_after));
+      end else if (free_after == 4) begin
+        if (throttle[sc] || thr_fall[sc] != req_at[sc][key] - 1)
+          bench_fail($sformatf("sc%0d: throttle low from cycle %0d, the fill that left 4 entries free requested in cycle %0d", sc, thr_fall[sc], req_at[sc][key]));
+        else $display("- sc%0d: %0d miss entries in use, throttle low in cycle %0d, one cycle before the request of the fill that left 4 free", sc, rows.size(), thr_fall[sc]);
+      end else if (throttle[sc]) bench_fail($sformatf("sc%0d: throttle high with %0d miss entries free", sc, free_after));
+      mc_wait(10);
+    end
+  endtask
+
+  // every entry answered two cycles after the one before it, each with another stored count than its
+  // neighbours: each fill takes the base of its own response
+  task automatic entry_bases(input int sc);
+    int bank;
+    int rows [$];
+    int tags [$];
+    int stored [$];
+    longint r;
+    bank = 53;
+    if (model.rt <= model.gt + 3) bench_fail("bench: entry_bases needs T above G + 3");
+    split_eight(sc, bank);
+    for (int i = 0; i < 3; i++) stored.push_back(model.gt + i);
+    entry_rows(sc, bank, stored, rows, tags);
+    r = cyc + 4;
+    foreach (tags[i]) rsp_hold_until[tags[i]] = r + 2 * i;
+    mc_wait(2 * tags.size() + 40);
+    foreach (rows[i]) expect_count(sc, bank, rows[i], model.gt + i % 3 + 1, "fill of one of many back-to-back responses");
+  endtask
+
   task automatic run_backpressure();
     wd_limit = 40000;
     lat_min = 60;
@@ -2498,6 +2650,20 @@ module act_tracker_tb;
       if (wr_log_key.size() - first != 8) bench_fail($sformatf("round robin: %0d writes after the release, expected 8", wr_log_key.size() - first));
       for (int i = first + 1; i < wr_log_key.size(); i++) if (wr_log_key[i][22] == wr_log_key[i - 1][22]) bench_fail("round robin: two writes of one subchannel in a row while the other waits");
     end
+    quiesce(2000);
+
+    // miss entries in use and freed
+    phase = "entries freed one at a time";
+    fork
+      entry_reserve(0);
+      entry_reserve(1);
+    join
+    quiesce(4000);
+    phase = "responses back to back";
+    fork
+      entry_bases(0);
+      entry_bases(1);
+    join
     finish_run();
   endtask
 
