@@ -1,5 +1,5 @@
 SIGNOFF_CONFIG := signoff/act_tracker.toml
-SIGNOFF_CHECKS_CI := lock,design,bench,mutants
+SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 PLACED_DEF := $(BUILD)/flow/6_place/6_place.def
 
 .PHONY: test signoff-function signoff-early signoff
