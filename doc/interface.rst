@@ -662,7 +662,10 @@ been taken is held with wait states until it has been, for at most 12
 has no effect. The handshake runs on through a reset of ``mc_clk``, so the
 same bound holds then. A configuration written while the ``mc_clk`` domain
 is in reset or fetching is kept in the register file and reaches the core
-with the fetch. Reads of CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE
+with the fetch. The fetch itself is such a send, and after every reset of
+``mc_clk`` but the first the register file makes two in a row, because the
+reset returns the fetch toggle to 0. A configuration or STATUS write that
+arrives during either waits for it, within the same bound. Reads of CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE
 never wait for the handshake.
 
 A STATUS or counter read first waits until every earlier configuration or
