@@ -4,8 +4,19 @@ source $::env(FLOW_RULES)
 foreach lef $::env(FLOW_LEF_FILES) {
     read_lef $lef
 }
-foreach lib $::env(FLOW_LIB_FILES) {
-    read_liberty $lib
+# after placement the fast corner joins the slow one, for hold; the macros' one view serves both
+if {[info exists ::env(FLOW_FAST_LIB_FILES)]} {
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FLOW_FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(FLOW_LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 if {[info exists ::env(STAGE_IN)]} {

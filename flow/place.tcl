@@ -36,6 +36,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_connect
 estimate_parasitics -placement
 
+set report_name place
 source flow/report.tcl
 source flow/save.tcl
 write_verilog -remove_cells [list $tap_master] $::env(STAGE_OUT).v

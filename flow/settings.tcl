@@ -61,3 +61,15 @@ set scan_chain_hclk 15
 # placement
 set place_density 0.62
 set place_seed 1
+
+# clock tree: LVT buffers, limits in ps at the slow corner
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# an SRAM clock pin loads as much as some fifty flops
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_leaf_layers {M3 M4}
+set clock_trunk_width 2
+set clock_trunk_spacing 2
+set hold_margin 5
