@@ -2,7 +2,9 @@
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 SYNTH_TOOL_FILES := tools/flow.mk tools/synth.tcl
-LAYOUT_TOOL_FILES := tools/flow.mk tools/log_check.sh
+LAYOUT_TOOL_FILES := tools/flow.mk tools/log_check.sh $(wildcard tools/hooks/*.tcl)
+# steps in the layout tool's own commands
+export FLOW_HOOKS := tools/hooks
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1)
 
 # synthesis: tools/synth.tcl takes its inputs from the environment; a constraint that it
