@@ -10,6 +10,7 @@ MISS_ENTRIES ?= 32
 -include mk/bench.mk
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/backend.mk
 -include mk/signoff.mk
 
 .PHONY: help test lock

@@ -33,3 +33,24 @@ proc clock_tree_nets {port} {
     }
     list $trunk $leaves
 }
+
+# trunk nets get the trunk rule, and keep to the trunk layers; set_routing_layers -clock counts a
+# net that ends on clock gates as a leaf, so the layers of those come from the tool's hook
+proc clock_trunk_rules {} {
+    global trunk_layers clock_trunk_spacing
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+        set range [join $trunk_layers :]
+        create_ndr -name clock_trunk -spacing [list $range *$clock_trunk_spacing]
+    }
+    set ::trunk_nets {}
+    foreach port {mc_clk hclk} {
+        lassign [clock_tree_nets $port] trunk leaves
+        foreach net $trunk {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            lappend ::trunk_nets $net
+        }
+    }
+    flow_hook clock_trunk
+    puts "clock trunk: [llength $::trunk_nets] nets on the trunk rule and layers"
+}

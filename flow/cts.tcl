@@ -73,21 +73,7 @@ foreach {iterm root} $macro_clocks {
 global_connect
 detailed_placement
 
-# trunk nets get the trunk rule: double width and spacing on the trunk layers
-set trunk_layer_range [join $trunk_layers :]
-create_ndr -name clock_trunk -width [list $trunk_layer_range *$clock_trunk_width] -spacing [list $trunk_layer_range *$clock_trunk_spacing]
-proc assign_trunk_rule {} {
-    set count 0
-    foreach port {mc_clk hclk} {
-        lassign [clock_tree_nets $port] trunk leaves
-        foreach net $trunk {
-            assign_ndr -ndr clock_trunk -net [$net getName]
-            incr count
-        }
-    }
-    puts "cts: $count trunk nets on the trunk rule"
-}
-assign_trunk_rule
+clock_trunk_rules
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
@@ -102,7 +88,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-assign_trunk_rule
+clock_trunk_rules
 
 estimate_parasitics -placement
 set report_name cts

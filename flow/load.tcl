@@ -1,6 +1,15 @@
 source flow/settings.tcl
 source $::env(FLOW_RULES)
 
+# steps in the layout tool's own commands, where it needs one, stand in a hook of that name
+proc flow_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} return
+    set path [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $path]} {
+        uplevel #0 [list source $path]
+    }
+}
+
 foreach lef $::env(FLOW_LEF_FILES) {
     read_lef $lef
 }

@@ -70,6 +70,15 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_slew 60
 set clock_leaf_layers {M3 M4}
-set clock_trunk_width 2
+# M6 and M7 take no width between 0.032 and 0.16 um (the LEF's width table), so the trunk rule
+# doubles the spacing and keeps the width
 set clock_trunk_spacing 2
 set hold_margin 5
+
+# global route: the capacity each signal layer keeps back for detailed routing
+set route_adjustment 0.25
+
+# final
+# fillers of each threshold, so that every gap matches the implant of its neighbours
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

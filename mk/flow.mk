@@ -11,9 +11,6 @@ FLOW_CELL_LIBS := $(foreach vt,$(FLOW_VTS),$(addprefix $(KIT_LIB_DIR)/asap7sc7p5
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 FLOW_MACRO_LIBS := $(foreach m,$(FLOW_MACROS),$(KIT_LIB_DIR)/$(m).lib)
-# fast corner for hold after placement; the macros have a typical view only, used at both corners
-FLOW_FAST_CELL_LIBS := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS))
-FLOW_FAST_LIB_FILES := $(FLOW_FAST_CELL_LIBS) $(FLOW_MACRO_LIBS)
 FLOW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 FLOW_CELL_LEFS := $(foreach t,$(FLOW_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef)
 FLOW_MACRO_LEFS := $(foreach m,$(FLOW_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -31,7 +28,6 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_RULES := $(FLOW_DIR)/rules/rules.tcl
 FLOW_REPORTS := $(FLOW_DIR)/reports
 FLOW_PLACED := $(FLOW_DIR)/6_place/6_place
-FLOW_LAYOUT_SDC := constraints/layout.sdc
 
 export TOP MISS_ENTRIES FLOW_THREADS SYNTH_DIR PLATFORM_DIR FLOW_RULES SYNTH_NETLIST FLOW_REPORTS FLOW_DONT_USE SYNTH_RTL FLOW_FUNC_SDC FLOW_CELL_LIBS FLOW_MACRO_LIBS
 export FLOW_LEF_FILES := $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
@@ -106,15 +102,3 @@ $(FLOW_DIR)/act_tracker_placed.png: $(FLOW_PLACED).odb flow/picture.tcl
 	DEF_FILE=$(FLOW_PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
 
-# after placement: both corners, and the layout constraints with the test controls free
-FLOW_BACKEND_INPUTS := $(FLOW_FAST_CELL_LIBS) $(FLOW_LAYOUT_SDC) flow/report.tcl
-FLOW_BACKEND_ENV := FLOW_FAST_LIB_FILES="$(FLOW_FAST_LIB_FILES)" FLOW_SDC=$(FLOW_LAYOUT_SDC)
-
-$(eval $(call layout_stage,7_detail_place,flow/detail_place.tcl,$(FLOW_BACKEND_INPUTS),$(FLOW_PLACED).odb,$(FLOW_BACKEND_ENV)))
-$(eval $(call layout_stage,8_cts,flow/cts.tcl,$(FLOW_BACKEND_INPUTS) flow/clock_nets.tcl,$(FLOW_DIR)/7_detail_place/7_detail_place.odb,$(FLOW_BACKEND_ENV)))
-
-.PHONY: detail-place cts
-detail-place: $(FLOW_DIR)/7_detail_place/7_detail_place.odb
-	@cat $(FLOW_REPORTS)/detail_place_timing.rpt
-cts: $(FLOW_DIR)/8_cts/8_cts.odb
-	@cat $(FLOW_REPORTS)/cts_timing.rpt

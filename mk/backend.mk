@@ -1,0 +1,84 @@
+# layout after global placement: both corners, and the layout constraints with the test controls free
+FLOW_FAST_CELL_LIBS := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS))
+FLOW_FAST_LIB_FILES := $(FLOW_FAST_CELL_LIBS) $(FLOW_MACRO_LIBS)
+FLOW_LAYOUT_SDC := constraints/layout.sdc
+FLOW_BACKEND_INPUTS := mk/backend.mk $(FLOW_FAST_CELL_LIBS) $(FLOW_LAYOUT_SDC) flow/report.tcl flow/clock_nets.tcl
+FLOW_BACKEND_ENV := FLOW_FAST_LIB_FILES="$(FLOW_FAST_LIB_FILES)" FLOW_SDC=$(FLOW_LAYOUT_SDC)
+
+$(eval $(call layout_stage,7_detail_place,flow/detail_place.tcl,$(FLOW_BACKEND_INPUTS),$(FLOW_PLACED).odb,$(FLOW_BACKEND_ENV)))
+$(eval $(call layout_stage,8_cts,flow/cts.tcl,$(FLOW_BACKEND_INPUTS),$(FLOW_DIR)/7_detail_place/7_detail_place.odb,$(FLOW_BACKEND_ENV)))
+$(eval $(call layout_stage,9_global_route,flow/global_route.tcl,$(FLOW_BACKEND_INPUTS),$(FLOW_DIR)/8_cts/8_cts.odb,$(FLOW_BACKEND_ENV)))
+
+.PHONY: detail-place cts global-route
+detail-place: $(FLOW_DIR)/7_detail_place/7_detail_place.odb
+	@cat $(FLOW_REPORTS)/detail_place_timing.rpt
+cts: $(FLOW_DIR)/8_cts/8_cts.odb
+	@cat $(FLOW_REPORTS)/cts_timing.rpt
+global-route: $(FLOW_DIR)/9_global_route/9_global_route.odb
+	@cat $(FLOW_REPORTS)/global_route_timing.rpt
+
+$(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(FLOW_BACKEND_INPUTS) flow/route_report.tcl,$(FLOW_DIR)/9_global_route/9_global_route.odb,$(FLOW_BACKEND_ENV)))
+
+.PHONY: route
+route: $(FLOW_DIR)/10_detail_route/10_detail_route.odb
+	@cat $(FLOW_REPORTS)/detail_route_timing.rpt
+$(eval $(call layout_stage,11_eco,flow/eco.tcl,$(FLOW_BACKEND_INPUTS) flow/route_report.tcl flow/routed_timing.tcl,$(FLOW_DIR)/10_detail_route/10_detail_route.odb,$(FLOW_BACKEND_ENV)))
+
+# the final database, with filler cells: DEF, GDS and the netlist without taps and fillers
+FLOW_FINAL := $(FLOW_DIR)/final/$(TOP)
+FLOW_GDS_FILES := $(foreach t,$(FLOW_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+
+$(FLOW_DIR)/final/inputs.sum: FORCE $(FLOW_RULES) $(FLOW_DIR)/11_eco/11_eco.odb
+	$(call input_sums,flow/final.tcl flow/route_report.tcl flow/routed_timing.tcl $(FLOW_BACKEND_INPUTS) $(FLOW_DIR)/11_eco/11_eco.odb $(FLOW_LAYOUT_COMMON),$(TOOL_VERSIONS))
+
+$(FLOW_FINAL).odb: $(FLOW_DIR)/final/inputs.sum $(FLOW_DIR)/11_eco/11_eco.odb
+	@rm -f $@
+	$(call layout_run,flow/final.tcl,$(FLOW_DIR)/final/final.log,STAGE_OUT=$(FLOW_FINAL) STAGE_IN=$(FLOW_DIR)/11_eco/11_eco.odb $(FLOW_BACKEND_ENV))
+
+$(FLOW_FINAL).def $(FLOW_FINAL).v: $(FLOW_FINAL).odb ;
+
+# GDS: the DEF merged with the kit's cell layouts in KLayout; the SRAM views have no layout
+$(FLOW_FINAL).gds: $(FLOW_FINAL).def flow/gds.py $(FLOW_GDS_FILES)
+	$(PYTHON_EXE) flow/gds.py $(TOP) $< $(PLATFORM_DIR)/KLayout/asap7.lyt $@.new --lef $(FLOW_LEF_FILES) \
+		--gds $(FLOW_GDS_FILES) --empty 'fakeram.*' > $(FLOW_DIR)/final/gds.log 2>&1 || { tail $(FLOW_DIR)/final/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(FLOW_DIR)/final/gds.log
+
+.PHONY: eco final
+eco: $(FLOW_DIR)/11_eco/11_eco.odb
+	@cat $(FLOW_REPORTS)/eco_timing.rpt
+final: $(FLOW_FINAL).gds $(FLOW_FINAL).v
+	@cat $(FLOW_REPORTS)/final_timing.rpt
+
+# hand-off views of the final database: each corner's timing model and SPEF in a session of its
+# own, read against the hand-off constraints less their driving cells
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.sdc _model.sdc .lef .v _slow.lib _fast.lib _slow.spef _fast.spef)
+
+$(VIEW_DIR)/$(TOP).sdc: $(FLOW_FINAL).odb flow/views_sdc.tcl constraints/func.sdc
+	@mkdir -p $(VIEW_DIR)
+	$(call layout_run,flow/views_sdc.tcl,$(VIEW_DIR)/sdc.log,STAGE_IN=$(FLOW_FINAL).odb VIEW_DIR=$(VIEW_DIR) FLOW_SDC=$(FLOW_FUNC_SDC))
+
+$(VIEW_DIR)/$(TOP)_model.sdc: $(VIEW_DIR)/$(TOP).sdc
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEW_DIR)/$(TOP)_slow.lib: $(VIEW_DIR)/$(TOP)_model.sdc $(FLOW_FINAL).odb flow/views.tcl
+	$(call layout_run,flow/views.tcl,$(VIEW_DIR)/slow.log,STAGE_IN=$(FLOW_FINAL).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow FLOW_SDC=$<)
+
+$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_DIR)/$(TOP)_model.sdc $(FLOW_FINAL).odb flow/views.tcl
+	$(call layout_run,flow/views.tcl,$(VIEW_DIR)/fast.log,STAGE_IN=$(FLOW_FINAL).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast FLOW_SDC=$< FLOW_LIB_FILES="$(FLOW_FAST_LIB_FILES)")
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.spef: $(VIEW_DIR)/$(TOP)_slow.lib ;
+$(VIEW_DIR)/$(TOP)_fast.spef: $(VIEW_DIR)/$(TOP)_fast.lib ;
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# picture of the routed layout, drawn by OpenROAD from the final DEF
+.PHONY: route-picture
+route-picture: $(FLOW_DIR)/act_tracker_routed.png
+
+$(FLOW_DIR)/act_tracker_routed.png: $(FLOW_FINAL).def flow/picture_routed.tcl
+	DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture_routed.tcl \
+		> $(FLOW_DIR)/picture_routed.log 2>&1 || { tail $(FLOW_DIR)/picture_routed.log; exit 1; }
