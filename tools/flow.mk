@@ -27,3 +27,8 @@ endef
 .PHONY: equivalence
 equivalence: $(BUILD)/flow/6_place/6_place.odb
 	tools/eqcheck.sh $(BUILD)/flow/eqcheck $(BUILD)/flow/6_place/6_place.v $(BUILD)/flow/synth/stages
+
+# equivalence of the routed netlist, without taps and fillers, with the RTL
+.PHONY: equivalence-final
+equivalence-final: $(BUILD)/flow/final/$(TOP).odb
+	tools/eqcheck.sh $(BUILD)/flow/eqcheck_final $(BUILD)/flow/final/$(TOP).v $(BUILD)/flow/synth/stages
