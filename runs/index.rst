@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one flow run. Slack figures are at the slow corner with 5% derates and the
-specification's uncertainty; before the clock tree the clocks are ideal. Records of runs that
+specification's uncertainty; before the clock tree the clocks are ideal. Hold is at the fast
+corner (FF) and the slow one. Records of runs that
 decided something are beside this file.
 
 .. list-table::
@@ -58,3 +59,13 @@ decided something are beside this file.
      - not routed
      - 33,353
      - 2026-12-20-starved-fill
+   * - 2026-12-20
+     - 02307ec
+     - routed, filled, GDS
+     - +64.5 / 0 (sign-off +81.7)
+     - +226
+     - +5.0 FF, +21.3 SS (sign-off +6.5, +23.2)
+     - 0 (one gcell edge over the adjusted capacity)
+     - 0
+     - 37,874 (6,167 um2)
+     - 2026-12-20-first-route
