@@ -18,8 +18,10 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters -apply_ndr none \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+# the builder's own limits on skew and slew, where it takes them, come from the tool's hook
+set clock_tree_limits {}
+flow_hook clock_tree_limits
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$clock_tree_limits
 report_cts -out_file $::env(FLOW_REPORTS)/cts_tree.rpt
 
 # each SRAM clock pin gets a buffer of its own beside it, at the level of the leaf buffers: its input
