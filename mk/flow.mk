@@ -66,14 +66,14 @@ $(FLOW_RULES): $(FLOW_DIR)/rules/inputs.sum
 FLOW_LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl $(FLOW_RULES) $(FLOW_SDC_FILES) $(FLOW_LEF_FILES) $(FLOW_LIB_FILES) \
 	mk/flow.mk $(LAYOUT_TOOL_FILES)
 
-# stage, script, extra inputs, database read
+# stage, script, extra inputs, database read, environment
 define layout_stage
 $(FLOW_DIR)/$(1)/inputs.sum: FORCE $(FLOW_RULES) $(3) $(4)
 	$$(call input_sums,$(2) $(3) $(4) $(FLOW_LAYOUT_COMMON),$$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/$(1)/$(1).odb: $(FLOW_DIR)/$(1)/inputs.sum $(FLOW_RULES) $(3) $(4)
 	@rm -f $$@
-	$$(call layout_run,$(2),$(FLOW_DIR)/$(1)/$(1).log,STAGE_OUT=$(FLOW_DIR)/$(1)/$(1) $(if $(4),STAGE_IN=$(4)))
+	$$(call layout_run,$(2),$(FLOW_DIR)/$(1)/$(1).log,STAGE_OUT=$(FLOW_DIR)/$(1)/$(1) $(if $(4),STAGE_IN=$(4)) $(5))
 endef
 
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
@@ -101,3 +101,4 @@ flow-picture: $(FLOW_DIR)/act_tracker_placed.png
 $(FLOW_DIR)/act_tracker_placed.png: $(FLOW_PLACED).odb flow/picture.tcl
 	DEF_FILE=$(FLOW_PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
+
