@@ -1021,12 +1021,16 @@ fixed outline is:
    * - Item
      - Value
    * - Die
-     - 257.6 x 129.8 um, origin at the south-west corner
+     - 257.6 x 129.9 um, origin at the south-west corner
    * - Core
-     - 255.42 x 127.44 um, 1.08 um inside the die on every side
-       (4,730 sites of 0.054 um, 472 rows of 0.27 um)
+     - 255.42 x 127.71 um, from (1.08, 1.08) um
+       (4,730 sites of 0.054 um, 473 rows of 0.27 um)
    * - Starting utilization
-     - 51.97%, (4,916 + 159 + 11,842) / 32,551 um\ :sup:`2`
+     - 51.86%, (4,916 + 159 + 11,842) / 32,620 um\ :sup:`2`
+
+The height puts the keep-out's lower edge in the middle of a row. With the
+edge 0.011 um above a row's rail, the grid generator cut that rail short of
+the keep-out and left an end cap without ground.
 
 The starting figure is measured by ``make check-cells`` on the placed
 database. Padding, described

@@ -5,9 +5,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 set signal_layers {M2 M7}
 
 # floorplan: the synthesis at 32 miss entries gives 4,916 um2 of cells; with 11,842 um2 of macros and
-# about 160 um2 of taps and end caps they fill 52% of a 255.4 x 127.4 um core
+# about 160 um2 of taps and end caps they fill 52% of a 255.4 x 127.7 um core; the height keeps the keep-out's edge clear of the nearest rail
 set die_width 257.6
-set die_height 129.8
+set die_height 129.9
 set core_margin 1.08
 set utilization_range {0.50 0.62}
 set keepout_size 18.0
