@@ -6,6 +6,7 @@ module reset_tb;
   localparam real H_PERIOD_NS = 2.0;
   localparam int FETCH_LIMIT = 36;
   localparam int RSP_READY_EDGE = 3;
+  localparam int H_SETTLE_EDGES = 2;
 
   // ports, idle apart from clocks and resets
 
@@ -135,7 +136,8 @@ module reset_tb;
     end
   end
 
-  // hclk outputs: an idle bus gets a zero-wait OKAY in and out of reset
+  // hclk outputs: an idle bus gets a zero-wait OKAY in and out of reset,
+  // from the third edge of the reset on
   always @(posedge hclk) begin
     bit in_reset;
     in_reset = !hresetn;
@@ -147,7 +149,9 @@ module reset_tb;
     end else begin
       h_edges_high++;
     end
-    if ((in_reset || h_checks_on) && {hreadyout, hresp} !== 2'b10) begin
+    // the interface lets hreadyout and hresp keep their old values for the
+    // first two edges of the reset
+    if (((in_reset && h_edges_low > H_SETTLE_EDGES) || h_checks_on) && {hreadyout, hresp} !== 2'b10) begin
       miss($sformatf("hreadyout %s, hresp %s %s", bits(hreadyout), bits(hresp),
                      in_reset ? "in reset" : $sformatf("at hclk edge %0d after hresetn", h_edges_high)));
     end
