@@ -48,8 +48,8 @@ output_ns = [0.0, 3.0]
 # clock-domain crossings, all in u_cdc but the clearing level
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.fetch_request", "u_cdc.readback_request", "u_cdc.readback_ack", "u_cdc.register_valid", "u_cdc.snapshot_request", "u_cdc.snapshot_ack", "u_window.clearing"]
-reason = "request and acknowledge toggles and slow levels, each through a two-stage sync_cell"
+from = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.fetch_request", "u_cdc.readback_request", "u_cdc.readback_ack", "u_cdc.register_valid", "u_cdc.snapshot_request", "u_cdc.snapshot_ack", "u_cdc.core_running", "u_window.clearing"]
+reason = "request and acknowledge toggles and slow levels (register-valid, core running, clearing), each through a two-stage sync_cell"
 
 [[crossing]]
 scheme = "qualified"
