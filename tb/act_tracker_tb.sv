@@ -142,6 +142,7 @@ module act_tracker_tb;
   } rsp_item_t;
 
   string test;
+  int runs_left;
   int errors;
   longint cyc;
   longint hcyc;
@@ -1139,7 +1140,7 @@ module act_tracker_tb;
     end
     if (errors == 0 && model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
-    $finish;
+    if (runs_left == 0) $finish;
   endtask
 
   // workload: both subchannels, one activate every two cycles, one miss in eight
@@ -3499,8 +3500,8 @@ module act_tracker_tb;
     finish_run();
   endtask
 
-  task automatic run_test();
-    case (test)
+  task automatic run_one(input string name);
+    case (name)
       "workload": run_workload();
       "hit_latency": run_hit_latency();
       "splits": run_splits();
@@ -3514,16 +3515,55 @@ module act_tracker_tb;
       "h_reset": run_h_reset();
       "out_of_order": run_out_of_order();
       default: begin
-        $display("ERROR no run named %s", test);
+        $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
         $finish;
       end
     endcase
   endtask
 
+  task automatic start_watchdog();
+    fork
+      begin
+        #2000000;
+        $display("ERROR watchdog: run %s did not finish", test);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+  endtask
+
+  // several runs separated by commas run one after another, each from the bench's start state
+  // and at the clock phase of time 0; flops without a reset keep their values from the run before
+  task automatic run_test();
+    string names [$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test.getc(i) == ",") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      runs_left = names.size() - 1 - i;
+      if (i > 0) begin
+        disable fork;
+        #(10.0 - ($realtime - 10.0 * $floor($realtime / 10.0)));
+        bench_init();
+        if ($value$plusargs("seed=%d", seed)) begin
+        end
+        void'($urandom(seed));
+        start_watchdog();
+      end
+      $display("- run %s", names[i]);
+      run_one(names[i]);
+    end
+  endtask
+
   // start state and watchdog
 
-  initial begin
+  task automatic bench_init();
     model = new();
     errors = 0;
     cyc = 0;
@@ -3653,20 +3693,42 @@ module act_tracker_tb;
     phase = "bring-up";
     rd_wait = 0;
     wr_wait = 0;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("trace=%h", model.trace_key)) begin
     end
+
+    // logs and queues of an earlier run
+    for (int sc = 0; sc < 2; sc++) begin
+      act_q[sc].delete();
+      act_n[sc].delete();
+      req_n[sc].delete();
+      req_at[sc].delete();
+      req_log[sc].delete();
+      req_log_at[sc].delete();
+      recent[sc].delete();
+    end
+    rsp_q.delete();
+    tbl_mem.delete();
+    rd_n.delete();
+    rd_tag_of.delete();
+    rd_take_at.delete();
+    rd_offer_at.delete();
+    rd_log_at.delete();
+    rd_log_tag.delete();
+    wr_n.delete();
+    wr_take_at.delete();
+    wr_log_key.delete();
+    wr_log_win.delete();
+    wl_barrier = 0;
+  endtask
+
+  initial begin
+    runs_left = 0;
+    bench_init();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) begin
     end
     void'($urandom(seed));
-    fork
-      begin
-        #2000000;
-        $display("ERROR watchdog: run %s did not finish", test);
-        $display("BENCH FAIL");
-        $finish;
-      end
-    join_none
+    start_watchdog();
     run_test();
   end
 
