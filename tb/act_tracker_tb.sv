@@ -168,6 +168,7 @@ module act_tracker_tb;
 
   // responder
   int trr_mode [2];
+  bit vr_busy [2];
   int rd_mode;
   int wr_mode;
   int lat_min;
@@ -325,6 +326,7 @@ module act_tracker_tb;
         0: trr_ready[sc] = 1;
         1: trr_ready[sc] = 0;
         2: trr_ready[sc] = $urandom_range(1, 0);
+        4: trr_ready[sc] = !vr_busy[sc];
         default: trr_ready[sc] = $urandom_range(9, 0) != 0;
       endcase
     end
@@ -3500,6 +3502,269 @@ module act_tracker_tb;
     finish_run();
   endtask
 
+  // tables in each other's DRAM
+
+  // the design stands once in the bench, so each subchannel stands for one tracker and the
+  // other subchannel for the channel that holds its table. A table read or write of one side
+  // completes only after the other side's scheduler has opened the table row with an
+  // activate, which obeys that side's throttle and is tracked there like any activate
+  localparam int XC_TABLE_BANK = 48;
+  localparam int XC_ACCESS_CYCLES = 110;
+  localparam int XC_RESPONSE_LIMIT = 3000;
+  localparam int XC_STALL_LIMIT = 2000;
+
+  typedef struct {
+    bit write;
+    int tag;
+    int bank;
+    int row;
+  } xc_access_t;
+
+  bit xc_on;
+  xc_access_t xc_pend [2][$];
+  bit xc_queued [2];
+  bit xc_wr_pending;
+  longint xc_last_progress;
+
+  // 1,024 table words share a DRAM row
+  function automatic xc_access_t xc_access(input bit write, input int tag, input bit [36:0] addr);
+    xc_access_t a;
+    bit [26:0] page;
+    page = addr[36:10];
+    a.write = write;
+    a.tag = tag;
+    a.bank = XC_TABLE_BANK + page[3:0];
+    a.row = page[19:4];
+    return a;
+  endfunction
+
+  always @(posedge mc_clk) begin
+    if (xc_on && mc_rst_n) begin
+      if (act_valid != 0 || tbl_rsp_valid) xc_last_progress = cyc;
+      if (tbl_rd_valid && tbl_rd_ready) xc_pend[1 - tbl_rd_tag[5]].push_back(xc_access(0, tbl_rd_tag, tbl_rd_addr));
+      if (tbl_wr_valid && tbl_wr_ready) begin
+        xc_wr_pending = 0;
+        wr_mode = 1;
+      end else if (tbl_wr_valid && !xc_wr_pending) begin
+        xc_wr_pending = 1;
+        xc_pend[1 - tbl_wr_addr[20]].push_back(xc_access(1, -1, tbl_wr_addr));
+      end
+    end
+  end
+
+  // the scheduler of one side queues the table rows behind the activates it already holds
+  task automatic xc_dram(input int side);
+    while (xc_on) begin
+      @(negedge mc_clk);
+      #0.05;
+      if (xc_queued[side]) begin
+        bit left;
+        left = 0;
+        foreach (act_q[side][i]) if (act_q[side][i].mark == 3) left = 1;
+        if (!left) begin
+          xc_access_t a;
+          a = xc_pend[side].pop_front();
+          xc_queued[side] = 0;
+          if (a.write) wr_mode = 0;
+          else foreach (rsp_q[i]) if (rsp_q[i].tag == a.tag) rsp_q[i].due = cyc + XC_ACCESS_CYCLES;
+        end
+      end
+      if (!xc_queued[side] && xc_pend[side].size() > 0) begin
+        act_item_t item;
+        item.bank = xc_pend[side][0].bank;
+        item.row = xc_pend[side][0].row;
+        item.gap = 2;
+        item.force_ = 0;
+        item.mark = 3;
+        item.at = -1;
+        act_q[side].push_back(item);
+        xc_queued[side] = 1;
+      end
+    end
+  endtask
+
+  // a burst of misses on sixteen rows of each of four split groups, every row in a set of its
+  // own, with four activates queued at the scheduler
+  task automatic xc_burst(input int sc);
+    int bank;
+    bank = 4 + 8 * sc;
+    for (int i = 0; i < 64; i++) begin
+      act(sc, bank, mkrow(i % 4, 0, 2 * i), 2);
+      act_wait(sc, 4);
+    end
+    act_wait(sc, 0);
+  endtask
+
+  // a run that cannot reach its end state stops here with its failure
+  task automatic abandon_run();
+    $display("BENCH FAIL");
+    if (runs_left == 0) $finish;
+  endtask
+
+  task automatic run_cross_channel();
+    longint oldest;
+    wd_limit = 60000;
+    // responses come only when the other side has opened the table row
+    lat_min = 10000000;
+    lat_max = 10000000;
+    bring_up(2, 400, 64'd50000000, 16'h0100);
+    xc_on = 1;
+    wr_mode = 1;
+    xc_wr_pending = 0;
+    for (int side = 0; side < 2; side++) begin
+      automatic int s = side;
+      xc_queued[s] = 0;
+      fork
+        xc_dram(s);
+      join_none
+    end
+    phase = "group splits";
+    for (int sc = 0; sc < 2; sc++) for (int g = 0; g < 4; g++) for (int i = 0; i < rf_gt; i++) act(sc, 4 + 8 * sc, mkrow(g, 3, 2 * g + 1), 2);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(40);
+    phase = "burst of misses";
+    fork
+      xc_burst(0);
+      xc_burst(1);
+    join_none
+    xc_last_progress = cyc;
+    oldest = 0;
+    forever begin
+      @(negedge mc_clk);
+      oldest = 0;
+      foreach (rsp_q[i]) if (cyc - rsp_q[i].t_rd > oldest) oldest = cyc - rsp_q[i].t_rd;
+      if (act_q[0].size() == 0 && act_q[1].size() == 0 && rsp_q.size() == 0 && xc_pend[0].size() == 0 && xc_pend[1].size() == 0 && !tbl_wr_valid && !model.busy()) break;
+      if (cyc - xc_last_progress > XC_STALL_LIMIT || oldest > XC_RESPONSE_LIMIT) break;
+    end
+    if (rsp_q.size() > 0 || act_q[0].size() > 0 || act_q[1].size() > 0) begin
+      bench_fail($sformatf("cross_channel: stuck for %0d cycles with throttles %b; %0d and %0d reads out, the oldest for %0d cycles; %0d and %0d table rows wait to be opened; %0d and %0d activates queued",
+                           cyc - xc_last_progress, throttle, model.outstanding_reads(0), model.outstanding_reads(1), oldest, xc_pend[1].size(), xc_pend[0].size(), act_q[0].size(), act_q[1].size()));
+      abandon_run();
+      return;
+    end
+    xc_on = 0;
+    wr_mode = 0;
+    finish_run();
+  endtask
+
+  // victim refreshes through the activate port
+
+  localparam int VR_STALL_LIMIT = 1500;
+
+  bit vr_on;
+  longint vr_last_take;
+  int vr_victims [2];
+
+  // a request is taken only by an idle scheduler, which then activates its victims first
+  always @(posedge mc_clk) begin
+    if (vr_on && mc_rst_n) begin
+      for (int sc = 0; sc < 2; sc++) begin
+        if (trr_valid[sc] && trr_ready[sc] && trr_mode[sc] == 4) begin
+          vr_busy[sc] = 1;
+          vr_last_take = cyc;
+          for (int i = 3; i >= 0; i--) begin
+            if (trr_victim_valid[sc][i]) begin
+              act_item_t item;
+              item.bank = trr_bank[sc];
+              item.row = trr_victim[sc][16 * i +: 16];
+              item.gap = 2;
+              item.force_ = 0;
+              item.mark = 5;
+              item.at = -1;
+              act_q[sc].push_front(item);
+              vr_victims[sc]++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  task automatic vr_scheduler(input int sc);
+    while (vr_on) begin
+      @(negedge mc_clk);
+      #0.05;
+      if (vr_busy[sc]) begin
+        bit left;
+        left = 0;
+        foreach (act_q[sc][i]) if (act_q[sc][i].mark == 5) left = 1;
+        if (!left) vr_busy[sc] = 0;
+      end
+    end
+  endtask
+
+  // eight aggressors at T - 1, on both cache macros
+  task automatic vr_setup(input int sc);
+    int bank;
+    bank = 24 + sc;
+    for (int g = 0; g < 8; g++) begin
+      act(sc, bank, mkrow(g, 0, 8 * g), 2);
+      act(sc, bank, mkrow(g, 1, 8 * g + 3 + g % 2), 2);
+      for (int h = 0; h < rf_rt - rf_gt - 1; h++) act(sc, bank, mkrow(g, 1, 8 * g + 3 + g % 2), 2);
+    end
+    act_wait(sc, 0);
+  endtask
+
+  // the aggressors cross T together and go on being hammered
+  task automatic vr_hammer(input int sc, input int rounds);
+    int bank;
+    bank = 24 + sc;
+    for (int r = 0; r < rounds; r++) begin
+      for (int g = 0; g < 8; g++) act(sc, bank, mkrow(g, 1, 8 * g + 3 + g % 2), 2);
+      act_wait(sc, 2);
+    end
+    act_wait(sc, 0);
+  endtask
+
+  task automatic run_victim_refresh();
+    longint q0 [2];
+    wd_limit = 60000;
+    lat_min = 60;
+    lat_max = 60;
+    bring_up(2, 6, 64'd50000000, 16'h0000);
+    phase = "aggressors at T - 1";
+    fork
+      vr_setup(0);
+      vr_setup(1);
+    join
+    quiesce(2000);
+    phase = "hammering";
+    vr_on = 1;
+    vr_last_take = cyc;
+    for (int sc = 0; sc < 2; sc++) begin
+      automatic int s = sc;
+      vr_busy[s] = 0;
+      vr_victims[s] = 0;
+      q0[s] = cnt_req[s];
+      trr_mode[s] = 4;
+      fork
+        vr_scheduler(s);
+      join_none
+    end
+    fork
+      vr_hammer(0, 30);
+      vr_hammer(1, 30);
+    join_none
+    forever begin
+      @(negedge mc_clk);
+      if (act_q[0].size() == 0 && act_q[1].size() == 0 && trr_valid == 0 && !vr_busy[0] && !vr_busy[1] && model.pending_requests(0) == 0 && model.pending_requests(1) == 0) break;
+      if (cyc - vr_last_take > VR_STALL_LIMIT) break;
+    end
+    if (act_q[0].size() > 0 || act_q[1].size() > 0 || trr_valid != 0) begin
+      bench_fail($sformatf("victim_refresh: no request taken for %0d cycles; throttles %b, requests offered %b, %0d and %0d taken, %0d and %0d victim activates issued, %0d and %0d activates queued",
+                           cyc - vr_last_take, throttle, trr_valid, cnt_req[0] - q0[0], cnt_req[1] - q0[1], vr_victims[0], vr_victims[1], act_q[0].size(), act_q[1].size()));
+      abandon_run();
+      return;
+    end
+    vr_on = 0;
+    trr_mode[0] = 0;
+    trr_mode[1] = 0;
+    $display("- %0d and %0d requests taken, %0d and %0d victim activates", cnt_req[0] - q0[0], cnt_req[1] - q0[1], vr_victims[0], vr_victims[1]);
+    // the counters hold the victim activates as the model counts them
+    finish_run();
+  endtask
+
   task automatic run_one(input string name);
     case (name)
       "workload": run_workload();
@@ -3514,6 +3779,8 @@ module act_tracker_tb;
       "mc_reset": run_mc_reset();
       "h_reset": run_h_reset();
       "out_of_order": run_out_of_order();
+      "cross_channel": run_cross_channel();
+      "victim_refresh": run_victim_refresh();
       default: begin
         $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
@@ -3719,6 +3986,15 @@ module act_tracker_tb;
     wr_log_key.delete();
     wr_log_win.delete();
     wl_barrier = 0;
+    xc_on = 0;
+    vr_on = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      xc_pend[sc].delete();
+      xc_queued[sc] = 0;
+      vr_busy[sc] = 0;
+      vr_victims[sc] = 0;
+    end
+    xc_wr_pending = 0;
   endtask
 
   initial begin
