@@ -3648,6 +3648,106 @@ module act_tracker_tb;
     finish_run();
   endtask
 
+  // a starved fill and ROW_THRESHOLD
+
+  // M of the specification's fill margin
+  localparam int FILL_MARGIN = 7;
+
+  bit sm_on;
+  int sm_bank;
+  int sm_row;
+  longint sm_acts [2][$];
+
+  task automatic sm_watch();
+    while (sm_on) begin
+      @(negedge mc_clk);
+      #0.05;
+      for (int sc = 0; sc < 2; sc++) if (act_valid[sc] && act_bank[sc] == sm_bank && act_row[sc] == sm_row) sm_acts[sc].push_back(cyc);
+    end
+  endtask
+
+  // twenty rows of twenty banks on cache macro 0 in turn, every slot's activate on that macro
+  task automatic sm_stream(input int sc, input int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < 20; i++) begin
+        act(sc, 3 + 3 * i, mkrow(20 + i, 0, 4 * i), 2);
+        act_wait(sc, 4);
+      end
+    end
+    act_wait(sc, 0);
+  endtask
+
+  // the count at each request of the row: the stored T - 1 before its first request, then
+  // the activates since the last one, must stay within T + M
+  task automatic sm_check(input int sc);
+    int key;
+    int k;
+    int base;
+    int n_req;
+    key = mkkey(sm_bank, sm_row);
+    k = 0;
+    base = model.rt - 1;
+    n_req = 0;
+    foreach (req_log[sc][j]) begin
+      if (req_log[sc][j] == key) begin
+        int n;
+        n = 0;
+        // the cause lies at least three cycles before the request shows
+        while (k < sm_acts[sc].size() && sm_acts[sc][k] <= req_log_at[sc][j] - 3) begin
+          k++;
+          n++;
+        end
+        if (base + n > model.rt + FILL_MARGIN) bench_fail($sformatf("sc%0d row 0x%04h requested at count %0d, over T + M = %0d", sc, sm_row, base + n, model.rt + FILL_MARGIN));
+        if (n_req == 0) $display("- sc%0d: starved fill of row 0x%04h requested after %0d activates, count %0d", sc, sm_row, n, base + n);
+        base = 0;
+        n_req++;
+      end
+    end
+    if (n_req == 0) bench_fail($sformatf("sc%0d row 0x%04h never requested in %0d activates", sc, sm_row, sm_acts[sc].size()));
+    else if (base + sm_acts[sc].size() - k > model.rt + FILL_MARGIN) bench_fail($sformatf("sc%0d row 0x%04h took %0d activates since its last request", sc, sm_row, sm_acts[sc].size() - k));
+  endtask
+
+  task automatic run_starved_macro();
+    longint thr0 [2];
+    wd_limit = 60000;
+    lat_min = 120;
+    lat_max = 120;
+    bring_up(2, 30, 64'd50000000, 16'h0000);
+    sm_bank = 60;
+    sm_row = mkrow(39, 0, 76);
+    phase = "nineteen rows cached";
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int i = 0; i < 19; i++) for (int k = 0; k < rf_gt; k++) act(sc, 3 + 3 * i, mkrow(20 + i, 0, 4 * i), 2);
+      // the row's group splits on a row of cache macro 1
+      for (int k = 0; k < rf_gt; k++) act(sc, sm_bank, mkrow(39, 1, 77), 2);
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int i = 0; i < 19; i++) if (model.row_state(sc, mkkey(3 + 3 * i, mkrow(20 + i, 0, 4 * i))) != 3) bench_fail($sformatf("bench: sc%0d row %0d not cached", sc, i));
+      if (model.row_state(sc, mkkey(sm_bank, sm_row)) != 0) bench_fail($sformatf("bench: sc%0d row 0x%04h cached", sc, sm_row));
+      // its entry holds T - 1 in this window
+      preload(sc, sm_bank, sm_row, model.window, model.rt - 1);
+      thr0[sc] = cnt_thr[sc];
+    end
+    phase = "twenty rows in turn";
+    sm_on = 1;
+    fork
+      sm_watch();
+    join_none
+    fork
+      sm_stream(0, 500);
+      sm_stream(1, 500);
+    join
+    sm_on = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      $display("- sc%0d: throttle high for %0d cycles", sc, cnt_thr[sc] - thr0[sc]);
+      sm_check(sc);
+    end
+    finish_run();
+  endtask
+
   // victim refreshes through the activate port
 
   localparam int VR_STALL_LIMIT = 1500;
@@ -3780,6 +3880,7 @@ module act_tracker_tb;
       "h_reset": run_h_reset();
       "out_of_order": run_out_of_order();
       "cross_channel": run_cross_channel();
+      "starved_macro": run_starved_macro();
       "victim_refresh": run_victim_refresh();
       default: begin
         $display("ERROR no run named %s", name);
@@ -3987,10 +4088,12 @@ module act_tracker_tb;
     wr_log_win.delete();
     wl_barrier = 0;
     xc_on = 0;
+    sm_on = 0;
     vr_on = 0;
     for (int sc = 0; sc < 2; sc++) begin
       xc_pend[sc].delete();
       xc_queued[sc] = 0;
+      sm_acts[sc].delete();
       vr_busy[sc] = 0;
       vr_victims[sc] = 0;
     end
