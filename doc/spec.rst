@@ -456,6 +456,40 @@ queue and the write queue each hold 8 - R requests or writes that wait at a
 busy port before the throttle rises. Each queue takes two pushes in a cycle,
 the one of RCC macro 0 first, and one pop.
 
+Activates that the throttle must not hold back
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two kinds of activate are open in this version, and the design as built does
+not handle them.
+
+Table accesses. Every tracker keeps its row-count table in another channel's
+DRAM, so the twelve trackers' tables form at least one loop. Take trackers A
+and B with each table in the other's channel. A burst of misses brings both
+to their miss-entry reserve and both throttles rise. A's table reads need
+activates in B, which B's throttle forbids, and B's reads wait on A in the
+same way. No response returns, so no entry is freed and neither throttle
+falls. A window start does not help, because stale entries also wait for
+their responses. The same loop can close through the write queues.
+
+Victim refreshes. The scheduler refreshes the victim rows of a request by
+activating them. If those activates obey the throttle, a scheduler that
+finishes one request's refreshes before it accepts the next stops when the
+mitigation queue reaches its reserve, and the queue never drains. If they
+bypass the port, they are not counted, although they disturb the rows two
+further out.
+
+The direction of the fix is to let the throttle depend only on what drains
+inside the channel. A miss that finds no free entry, and an eviction that
+finds no write-queue room, would then queue a refresh request for the row at
+once instead of raising the throttle, so that only the mitigation queue, the
+starvation counters and the window start throttle the scheduler. Victim
+activates would be reported and counted, allowed under the throttle, and
+covered by queue space reserved when their request is accepted. The reserve
+for requests that victim activates raise in turn is not derived yet, and the
+message model must be extended to the two trackers and the victim activates
+before the RTL changes. The bench runs ``cross_channel`` and
+``victim_refresh`` show both cases.
+
 Window start and configuration
 ------------------------------
 
@@ -678,17 +712,44 @@ window number as the new windows, which only over-counts. The integrator
 resets the table port's far side with ``mc_rst_n``, so no response to a
 read from before the reset arrives after it.
 
-A reset of ``hclk`` alone drops register-file-valid, and the core stops
-taking configuration once it sees it low. After release the register file
-waits 16 ``hclk`` cycles, so that the core has seen register-file-valid low,
-and then raises a read-back request level. The core answers only while it
-sees register-file-valid low, with its pending configuration and a flag
-that says whether it has one. The register file loads the answer if the flag
-is set and keeps its reset values otherwise. It then raises
-register-file-valid, re-sends its contents and only then takes AHB
-transfers, so a write just after the reset cannot be overwritten by the
-read-back. Tracking, the counters, the window number and the sticky protocol
-error are on ``mc_clk`` and are not touched.
+A reset of ``hclk`` drops register-file-valid, and the core stops taking
+configuration once it sees it low. What follows depends on a core-running
+flag, which the ``mc_clk`` domain clears in reset and sets at its first edge
+out of reset. The register slave sees it through a synchroniser without a
+reset, so its view is already valid when the ``hclk`` domain leaves reset.
+
+With the flag high, the register file waits 16 ``hclk`` cycles after
+release, so that the core has seen register-file-valid low, and then raises
+a read-back request level. The core answers only while it sees
+register-file-valid low, with its pending configuration and a flag that says
+whether it has one. The register file loads the answer if the flag is set
+and keeps its reset values otherwise. It then raises register-file-valid and
+re-sends its contents. AHB transfers wait for register-file-valid, so a
+write just after the reset cannot be overwritten by the read-back. Tracking,
+the counters, the window number and the sticky protocol error are on
+``mc_clk`` and are not touched.
+
+With the flag low when the domain leaves reset, or falling before an answer
+has been loaded, the register file drops its request, keeps its reset values
+and raises register-file-valid at once. A core in reset cannot answer, and
+it fetches the register file's contents when it leaves reset in any case, so
+neither side waits for the other and both end with the same configuration.
+This is the normal case at power-on, where firmware configures the block
+before it releases ``mc_rst_n``.
+
+The reset synchroniser keeps the register slave in reset for two edges after
+``hresetn`` rises, or three when its first stage resolves late, and an
+AHB-Lite master reset by ``hresetn`` can present its first transfer at the
+first of them. The slave's state, transfer kind, word and ``hreadyout``
+flops therefore load from the bus at the edges of the reset instead of a
+fixed value. Two flops without reset sample the bus at every edge, and while
+either saw a transfer at one of the two edges before, the reset keeps the
+transfer's state and ``hreadyout`` low. A transfer sampled at any of the
+last reset edges is so left waiting for register-file-valid and completes
+like any other. One sampled earlier in the reset, which only a master that
+breaks the reset rule can present, gets two wait states and is dropped. An
+idle bus gives ``hreadyout`` high, ``hresp`` 0 and ``hrdata`` 0 from the
+third edge of the reset, whatever the state before it.
 
 The register slave reads a synchronised core-ready that is low while the
 core is in reset, fetching its configuration or in a window-start sequence.
@@ -1062,9 +1123,9 @@ Clocking
 The two clocks are asynchronous. The crossings are the configuration (held
 words qualified by a toggle synchroniser), the counter and STATUS snapshot
 (request and acknowledge toggles, held data), the read-back and fetch
-handshakes, register-file-valid, core-ready and the resets. Every crossing
-path has a maximum delay of one ``mc_clk`` period, 1.25 ns, so held data is
-stable before its toggle arrives.
+handshakes, register-file-valid, core-ready, core-running and the resets.
+Every crossing path has a maximum delay of one ``mc_clk`` period, 1.25 ns, so
+held data is stable before its toggle arrives.
 
 The ``mc_clk`` root enters at the north edge. Its trunk runs on M6 and M7
 with a non-default rule through the clock gates to the last buffer level
