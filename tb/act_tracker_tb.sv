@@ -3865,6 +3865,409 @@ module act_tracker_tb;
     finish_run();
   endtask
 
+  // AHB transfers just after the resets
+
+  // the hclk edge after hresetn rises by which the first transfer ends, core running or in reset
+  localparam int FIRST_XFER_EDGES = 56;
+  localparam int CORE_RESET_EDGES = 12;
+
+  // releases hresetn so that rising hclk edge number at (1 for the first) after the release samples
+  // the address phase; done is the edge at which the transfer ends
+  task automatic xfer_at_release(input bit wr, input bit [31:0] addr, input bit [31:0] wdata, input int at,
+                                 output bit [31:0] rdata, output bit err, output int done);
+    longint c0;
+    longint c1;
+    longint h0;
+    int waits;
+    fork
+      begin
+        repeat (at - 1) @(negedge hclk);
+        ahb_xfer(wr, addr, wdata, 3'b010, rdata, err, waits, c0, c1);
+      end
+      begin
+        @(negedge hclk);
+        hresetn = 1;
+        h0 = hcyc;
+      end
+    join
+    done = hcyc - h0 + 1;
+    if (wr) $display("- write of 0x%02h sampled at hclk edge %0d after hresetn ends at edge %0d", addr[7:0], at, done);
+    else $display("- read of 0x%02h sampled at hclk edge %0d after hresetn ends at edge %0d", addr[7:0], at, done);
+  endtask
+
+  task automatic fabric_reset_start();
+    @(negedge hclk);
+    #0.3;
+    hresetn = 0;
+    repeat (4) @(negedge hclk);
+  endtask
+
+  // a fresh split at G and hits up to T on both subchannels, against the register file's values
+  task automatic thr_probe(input int sc, input int group, input string what);
+    int bank;
+    int row;
+    bank = 33;
+    row = mkrow(group, 0, 9);
+    group_below(sc, bank, group);
+    act(sc, bank, row, 2);
+    act_wait(sc, 0);
+    mc_wait(20);
+    expect_count(sc, bank, row, model.gt, what);
+  endtask
+
+  task automatic check_thresholds(input int group, input string what);
+    if (model.gt != rf_gt || model.rt != rf_rt) bench_fail($sformatf("bench: %s: thresholds %0d/%0d applied, %0d/%0d written", what, model.gt, model.rt, rf_gt, rf_rt));
+    fork
+      thr_probe(0, group, what);
+      thr_probe(1, group, what);
+    join
+  endtask
+
+  // ENABLE written 1 in the first cycle after hresetn: the window start follows as for any write
+  task automatic enable_at_release();
+    bit [31:0] d;
+    bit err;
+    int done;
+    ws_lo = cyc;
+    ws_hi = cyc + 400;
+    ctrl_enable = 1;
+    xfer_at_release(1, A_CTRL, 1, 1, d, err, done);
+    if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("ENABLE written in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    rf_ctrl = 1;
+    ws_hi = cyc + 11;
+    while (!(ws_state == 0 && ws_lo != cyc && ws_count > 0 && trk_enabled)) begin
+      @(negedge mc_clk);
+      if (ws_lo < 0 && ws_state == 0 && !trk_enabled) begin
+        bench_fail("tracking did not start after ENABLE was written in the first cycle after hresetn");
+        break;
+      end
+    end
+  endtask
+
+  // STATUS, a counter of each subchannel and an unmapped offset, each the first transfer after a
+  // fabric reset, with the core running or held in reset
+  task automatic first_kinds(input bit core_reset);
+    bit [31:0] d;
+    bit err;
+    int done;
+    int limit;
+    limit = core_reset ? CORE_RESET_EDGES : FIRST_XFER_EDGES;
+    fabric_reset_start();
+    xfer_at_release(0, A_STATUS, 0, 1, d, err, done);
+    if (err || done > limit) bench_fail($sformatf("STATUS read in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    if (core_reset && d !== 1) bench_fail($sformatf("STATUS read in the first cycle after hresetn reads 0x%08h with the core in reset", d));
+    if (!core_reset && d !== {15'h0, perr_flag, 2'b00, model.window[5:0], 8'h00}) bench_fail($sformatf("STATUS read in the first cycle after hresetn reads 0x%08h, expected 0x%08h", d, {15'h0, perr_flag, 2'b00, model.window[5:0], 8'h00}));
+    for (int sc = 0; sc < 2; sc++) begin
+      int i;
+      i = sc * 8 + 2 + 3 * sc;
+      fabric_reset_start();
+      xfer_at_release(0, 32'h40 + 4 * i, 0, 1, d, err, done);
+      if (done > limit) bench_fail($sformatf("counter read in the first cycle after hresetn ends at hclk edge %0d", done));
+      if (err != core_reset) bench_fail($sformatf("counter read in the first cycle after hresetn: %s", err ? "ERROR" : "OKAY"));
+      if (!err && (d < tot_lo[i] - clr_lo[i] || d > tot_hi[i] - clr_hi[i])) bench_fail($sformatf("counter read in the first cycle after hresetn returns %0d, expected %0d to %0d", d, tot_lo[i] - clr_lo[i], tot_hi[i] - clr_hi[i]));
+    end
+    fabric_reset_start();
+    xfer_at_release(0, 32'h14, 0, 1, d, err, done);
+    if (!err || done > limit) bench_fail($sformatf("unmapped read in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+  endtask
+
+  task automatic run_first_transfer();
+    bit [31:0] d;
+    bit err;
+    int done;
+    pool_t p0;
+    pool_t p1;
+    wd_limit = 80000;
+    lat_min = 60;
+    lat_max = 140;
+
+    // power-up with the core out of reset first: THRESHOLDS written in the first cycle
+    phase = "first write after power-up";
+    mc_rst_n = 0;
+    hresetn = 0;
+    mc_wait(10);
+    mc_rst_n = 1;
+    mc_wait(60);
+    xfer_at_release(1, A_THRESHOLDS, (12 << 16) | 3, 1, d, err, done);
+    if (err) bench_fail("THRESHOLDS written in the first cycle after power-up: ERROR");
+    if (done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS written in the first cycle after power-up ends at hclk edge %0d", done));
+    rf_gt = 3;
+    rf_rt = 12;
+    reg_expect(A_THRESHOLDS, (12 << 16) | 3);
+    wait_release(200);
+    cfg_write(A_WINDOW, 9000);
+    cfg_write(A_BASE, 16'h0033);
+    enable_tracking();
+    check_thresholds(1, "THRESHOLDS written in the first cycle after power-up");
+
+    // hresetn alone in mid-traffic: a read, then a write, in the first cycle after each release
+    phase = "first transfers after fabric resets";
+    ws_periodic = 1;
+    ws_wc = rf_wc;
+    ws_lo = ws_last_begin + rf_wc;
+    ws_hi = ws_lo;
+    act_guard = 300;
+    p0 = make_pool(0, 50, 60, 51, 61);
+    p1 = make_pool(1, 50, 60, 52, 62);
+    fork
+      rand_traffic(0, p0, 1500, 50, 11, 3);
+      rand_traffic(1, p1, 1500, 50, 11, 3);
+      begin
+        mc_wait(400);
+        fabric_reset_start();
+        xfer_at_release(0, A_THRESHOLDS, 0, 1, d, err, done);
+        if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS read in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+        if (d !== ((12 << 16) | 3)) bench_fail($sformatf("THRESHOLDS read in the first cycle after hresetn returns 0x%08h, expected 0x%08h", d, (12 << 16) | 3));
+        reg_expect(A_CTRL, 1);
+        reg_expect(A_WINDOW, 9000);
+        reg_expect(A_BASE, 16'h0033);
+        mc_wait(300);
+        fabric_reset_start();
+        xfer_at_release(1, A_THRESHOLDS, (14 << 16) | 4, 1, d, err, done);
+        if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS written in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+        rf_gt = 4;
+        rf_rt = 14;
+        reg_expect(A_THRESHOLDS, (14 << 16) | 4);
+      end
+    join
+    wait_window(12000);
+    check_thresholds(2, "THRESHOLDS written in the first cycle after hresetn");
+
+    // ENABLE written 0 and then 1 in the first cycle after two more fabric resets
+    phase = "ENABLE after fabric resets";
+    quiesce(4000);
+    ws_periodic = 0;
+    ws_lo = -1;
+    fabric_reset_start();
+    ctrl_enable = 0;
+    xfer_at_release(1, A_CTRL, 0, 1, d, err, done);
+    if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("ENABLE written 0 in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    rf_ctrl = 0;
+    mc_wait(12);
+    trk_enabled = 0;
+    reg_expect(A_CTRL, 0);
+    for (int i = 0; i < 20; i++) act(i % 2, 50, mkrow(60, i % 4, 3 * i), 2);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(20);
+    if (throttle != 0) bench_fail($sformatf("throttles %b after ENABLE was written 0 in the first cycle after hresetn", throttle));
+    check_counters();
+    fabric_reset_start();
+    enable_at_release();
+    check_thresholds(3, "ENABLE written in the first cycle after hresetn");
+
+    // STATUS, a counter and an unmapped offset at the first edge, and a write at the second
+    phase = "other transfers after fabric resets";
+    quiesce(4000);
+    first_kinds(0);
+    fabric_reset_start();
+    xfer_at_release(1, A_THRESHOLDS, (15 << 16) | 5, 2, d, err, done);
+    if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS written at the second edge after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    rf_gt = 5;
+    rf_rt = 15;
+    reg_expect(A_THRESHOLDS, (15 << 16) | 5);
+
+    // the same with the core in reset, where every transfer ends at once
+    phase = "first transfers with the core in reset";
+    ctrl_enable = 0;
+    cfg_write(A_CTRL, 0);
+    mc_wait(12);
+    trk_enabled = 0;
+    #(mc_period * 0.3);
+    mc_rst_n = 0;
+    mc_wait(6);
+    first_kinds(1);
+    fabric_reset_start();
+    xfer_at_release(1, A_THRESHOLDS, (13 << 16) | 4, 1, d, err, done);
+    if (err || done > CORE_RESET_EDGES) bench_fail($sformatf("THRESHOLDS written in the first cycle after hresetn, core in reset: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    rf_gt = 4;
+    rf_rt = 13;
+    reg_expect(A_THRESHOLDS, (13 << 16) | 4);
+
+    // an activate in the first cycle after mc_rst_n is ignored: it is neither counted nor an error
+    phase = "activate in the first cycle after mc_rst_n";
+    @(posedge mc_clk);
+    #0.1;
+    mc_rst_n = 1;
+    act_at(0, 50, mkrow(60, 0, 1), cyc);
+    act_at(1, 50, mkrow(60, 0, 1), cyc);
+    wait_release(40);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    // the register slave sees the core ready a few cycles after the throttles fall
+    mc_wait(20);
+    check_counter(0, 0);
+    check_counter(1, 0);
+    check_counter(0, 7);
+    check_counter(1, 7);
+    check_status(0);
+    finish_run();
+  endtask
+
+  // the transfers of firmware before it releases the core; a transfer that does not end leaves
+  // the bus held, and the run stops
+  task automatic cir_transfers(output bit held);
+    bit [31:0] d;
+    bit err;
+    int done;
+    held = 1;
+    xfer_at_release(0, A_CTRL, 0, 1, d, err, done);
+    if (err || done > CORE_RESET_EDGES) bench_fail($sformatf("CTRL read in the first cycle after hresetn, core in reset: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    if (d !== 0) bench_fail($sformatf("CTRL reads 0x%08h in the first cycle after hresetn", d));
+    for (int k = 0; k < 4; k++) begin
+      ahb_check(0, A_CTRL, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 0) bench_fail($sformatf("CTRL reads 0x%08h with the core in reset", d));
+      ahb_check(0, A_THRESHOLDS, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 32'h0100_0040) bench_fail($sformatf("THRESHOLDS reads 0x%08h with the core in reset", d));
+      ahb_check(0, A_WINDOW, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 32'd25600000) bench_fail($sformatf("WINDOW_CYCLES reads 0x%08h with the core in reset", d));
+      ahb_check(0, A_BASE, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 0) bench_fail($sformatf("TABLE_BASE reads 0x%08h with the core in reset", d));
+      ahb_check(0, A_STATUS, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 1) bench_fail($sformatf("STATUS reads 0x%08h with the core in reset", d));
+      ahb_check(0, 32'h40 + 4 * k, 0, 3'b010, 1, 0, 0, d);
+      if (!hreadyout) return;
+      ahb_check(0, 32'h7C - 4 * k, 0, 3'b010, 1, 0, 0, d);
+      if (!hreadyout) return;
+      mc_wait(200);
+    end
+
+    // firmware configures the block before it releases the core
+    ahb_check(1, A_THRESHOLDS, (10 << 16) | 3, 3'b010, 0, 1, 13, d);
+    if (!hreadyout) return;
+    ahb_check(1, A_WINDOW, 32'd20000, 3'b010, 0, 1, 13, d);
+    if (!hreadyout) return;
+    ahb_check(1, A_BASE, 32'h0044, 3'b010, 0, 0, 12, d);
+    if (!hreadyout) return;
+    ahb_check(1, A_CTRL, 32'h1, 3'b010, 0, 0, 12, d);
+    if (!hreadyout) return;
+    rf_gt = 3;
+    rf_rt = 10;
+    rf_wc = 20000;
+    rf_tb = 16'h0044;
+    rf_ctrl = 1;
+    ctrl_enable = 1;
+    mc_wait(1000);
+    reg_expect(A_THRESHOLDS, (10 << 16) | 3);
+    reg_expect(A_WINDOW, 20000);
+    reg_expect(A_BASE, 16'h0044);
+    reg_expect(A_CTRL, 1);
+    ahb_check(0, A_STATUS, 0, 3'b010, 0, 0, 0, d);
+    if (d !== 1) bench_fail($sformatf("STATUS reads 0x%08h with the core in reset", d));
+    ahb_check(0, 32'h58, 0, 3'b010, 1, 0, 0, d);
+    held = !hreadyout;
+  endtask
+
+  task automatic run_core_in_reset();
+    bit [31:0] d;
+    bit err;
+    int done;
+    pool_t p0;
+    pool_t p1;
+    bit held;
+    wd_limit = 80000;
+    lat_min = 60;
+    lat_max = 140;
+    p0 = make_pool(0, 50, 60, 51, 61);
+    p1 = make_pool(1, 50, 60, 52, 62);
+
+    // power-up with the core held in reset: the register file serves every transfer
+    phase = "core held in reset";
+    mc_rst_n = 0;
+    hresetn = 0;
+    mc_wait(10);
+    cir_transfers(held);
+    if (held) begin
+      bench_fail("the register slave holds the bus while the core is in reset");
+      abandon_run();
+      return;
+    end
+
+    // the core fetches that configuration and starts tracking with it
+    phase = "core released";
+    @(negedge mc_clk);
+    #(mc_period * 0.2);
+    mc_rst_n = 1;
+    wait_window_after_reset();
+    check_status(0);
+    check_thresholds(1, "configuration written while the core was in reset");
+    fork
+      rand_traffic(0, p0, 400, 50, 11, 3);
+      rand_traffic(1, p1, 400, 50, 11, 3);
+    join
+    quiesce(4000);
+    check_counters();
+
+    // mc_rst_n pulsed during a fabric reset: both sides end with the reset values
+    phase = "core reset during a fabric reset";
+    fabric_reset_start();
+    #(mc_period * 0.3);
+    mc_rst_n = 0;
+    mc_wait(8);
+    rf_ctrl = 0;
+    rf_gt = 64;
+    rf_rt = 256;
+    rf_wc = 25600000;
+    rf_tb = 0;
+    ctrl_enable = 0;
+    trk_enabled = 0;
+    mc_rst_n = 1;
+    mc_wait(60);
+    xfer_at_release(0, A_THRESHOLDS, 0, 1, d, err, done);
+    if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS read in the first cycle after both resets: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    if (d !== 32'h0100_0040) bench_fail($sformatf("THRESHOLDS reads 0x%08h after both resets", d));
+    wait_release(200);
+    reg_expect(A_CTRL, 0);
+    reg_expect(A_WINDOW, 32'd25600000);
+    reg_expect(A_BASE, 0);
+    check_status(0);
+    cfg_write(A_THRESHOLDS, (9 << 16) | 4);
+    cfg_write(A_BASE, 16'h0055);
+    enable_tracking();
+    check_thresholds(2, "configuration after a core reset during a fabric reset");
+
+    // mc_rst_n pulsed while the register file reads back: it gives the read-back up and keeps
+    // its reset values, which the core fetches
+    phase = "core reset during the read-back";
+    ctrl_enable = 0;
+    cfg_write(A_CTRL, 0);
+    mc_wait(12);
+    trk_enabled = 0;
+    cfg_write(A_THRESHOLDS, (11 << 16) | 5);
+    quiesce(2000);
+    fabric_reset_start();
+    @(negedge hclk);
+    hresetn = 1;
+    repeat (4) @(negedge hclk);
+    #(mc_period * 0.3);
+    mc_rst_n = 0;
+    mc_wait(6);
+    mc_rst_n = 1;
+    rf_gt = 64;
+    rf_rt = 256;
+    rf_wc = 25600000;
+    rf_tb = 0;
+    ahb_check(0, A_THRESHOLDS, 0, 3'b010, 0, 0, FIRST_XFER_EDGES, d);
+    if (d !== 32'h0100_0040) bench_fail($sformatf("THRESHOLDS reads 0x%08h after a core reset during the read-back", d));
+    reg_expect(A_BASE, 0);
+    reg_expect(A_WINDOW, 32'd25600000);
+    reg_expect(A_CTRL, 0);
+    wait_release(200);
+    mc_wait(20);
+    check_status(0);
+    cfg_write(A_THRESHOLDS, (8 << 16) | 3);
+    rf_gt = 3;
+    rf_rt = 8;
+    enable_tracking();
+    check_thresholds(3, "configuration after a core reset during the read-back");
+    finish_run();
+  endtask
+
   task automatic run_one(input string name);
     case (name)
       "workload": run_workload();
@@ -3882,6 +4285,8 @@ module act_tracker_tb;
       "cross_channel": run_cross_channel();
       "starved_macro": run_starved_macro();
       "victim_refresh": run_victim_refresh();
+      "first_transfer": run_first_transfer();
+      "core_in_reset": run_core_in_reset();
       default: begin
         $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
