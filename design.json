@@ -56,17 +56,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=hit_latency",
+      "+test=hit_latency,spacing",
       "+test=splits",
-      "+test=spacing",
       "+test=hammer_fill",
       "+test=window_slow",
       "+test=backpressure",
-      "+test=skewed",
-      "+test=registers",
-      "+test=mc_reset",
+      "+test=skewed,starved_macro",
+      "+test=registers,first_transfer",
+      "+test=mc_reset,core_in_reset",
       "+test=h_reset",
-      "+test=out_of_order"
+      "+test=out_of_order",
+      "+test=cross_channel,victim_refresh"
     ]
   },
   "spec": "doc/spec.rst",
