@@ -9,7 +9,8 @@ model or layout run that covers it. Bench runs are named by their
 ``+test=`` argument. Findings 15 and 16 came after the review. The skewed
 bench run found the first, and the second was a limitation stated in an
 earlier version of the specification. Findings 17 and 18 came from a later
-review of the plan's reset cases at the AHB port.
+review of the plan's reset cases at the AHB port, and findings 19 to 21 from
+the same review's cases on the throttle.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +231,48 @@ review of the plan's reset cases at the AHB port.
      - ``+test=core_in_reset`` (transfers with ``mc_rst_n`` held low after
        ``hresetn``, its later release, and ``mc_rst_n`` pulsed during the
        read-back)
+   * - 19
+     - Every tracker keeps its table in another channel's DRAM, so the
+       tables of the channels form a loop, at least between two trackers.
+       A burst of misses in both brings each to its miss-entry reserve and
+       both throttles rise. Each one's table reads then wait for activates
+       that the other's throttle forbids, no response returns and no entry
+       is freed. Finding 12 moved the table out of its own channel but does
+       not break this loop.
+     - critical
+     - Open. The specification, under activates that the throttle must not
+       hold back, gives the direction of a fix, a throttle that depends only
+       on what drains inside the channel. The design as built does not have
+       it. The run hangs with both throttles high and 32 and 31 reads
+       waiting for table rows that no scheduler may open. A far-side
+       scheduler that opened table rows ahead of the activates it already
+       held finished the same burst.
+     - ``+test=cross_channel`` (each subchannel serves the other's table,
+       64 misses each, four activates queued at each scheduler)
+   * - 20
+     - A fill can use its cache macro only in a slot whose activate leaves
+       it free. Twenty rows of twenty banks on one cache macro, activated in
+       turn at the full rate, leave no such slot, so without a throttle a
+       missing row is never compared with ``ROW_THRESHOLD``.
+     - critical
+     - None beyond finding 15. The run confirms that the pass counters
+       bound the wait. With the row's stored count at T - 1 (T = 30), its
+       starved fill is requested at a count of 34 against T + M = 37.
+     - ``+test=starved_macro`` (20,000 cycles, the scheduler obeying the
+       throttle and the protocol-error rule)
+   * - 21
+     - The scheduler refreshes a request's victims by activating them. If
+       those activates obey the throttle, a scheduler that finishes one
+       request's victims before it takes the next stops once the mitigation
+       queue reaches its reserve, and the queue never drains. If they bypass
+       the activate port, they are not counted, although they disturb the
+       rows two further out.
+     - critical
+     - Open, with finding 19. Victim activates are to be reported and
+       counted, allowed under the throttle and covered by queue space
+       reserved when their request is taken. The run stops after 26
+       requests per subchannel, with both throttles high and the next
+       victims queued.
+     - ``+test=victim_refresh`` (eight aggressors crossing
+       ``ROW_THRESHOLD`` together, one request at a time, victim activates
+       on the activate port and counted by the model)
