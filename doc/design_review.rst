@@ -243,7 +243,7 @@ the same review's cases on the throttle.
      - Open. The specification, under activates that the throttle must not
        hold back, gives the direction of a fix, a throttle that depends only
        on what drains inside the channel. The design as built does not have
-       it. The run hangs with both throttles high and 32 and 31 reads
+       it. The run hangs with both throttles high and 30 reads of each side
        waiting for table rows that no scheduler may open. A far-side
        scheduler that opened table rows ahead of the activates it already
        held finished the same burst.
