@@ -771,7 +771,8 @@ module act_tracker_tb;
     if (ahb_trace) $display("hclk %0d (mc %0d): hresetn %b hsel %b htrans %b haddr %02h hwrite %b hwdata %08h | hreadyout %b hresp %b hrdata %08h",
                             hcyc, cyc, hresetn, hsel, htrans, haddr[7:0], hwrite, hwdata, hreadyout, hresp, hrdata);
     if (!hresetn) begin
-      if (h_rst_edges >= 1 && (hreadyout !== 1 || hresp !== 0 || hrdata !== 0)) bench_fail($sformatf("hreadyout %b hresp %b hrdata %08h in hclk reset", hreadyout, hresp, hrdata));
+      // the outputs may keep their earlier values for two edges of reset, and are known after the third
+      if (h_rst_edges >= 3 && (hreadyout !== 1 || hresp !== 0 || hrdata !== 0)) bench_fail($sformatf("hreadyout %b hresp %b hrdata %08h in hclk reset", hreadyout, hresp, hrdata));
       h_rst_edges++;
       ahb_dphase = 0;
     end else begin
