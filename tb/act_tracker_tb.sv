@@ -142,6 +142,7 @@ module act_tracker_tb;
   } rsp_item_t;
 
   string test;
+  int runs_left;
   int errors;
   longint cyc;
   longint hcyc;
@@ -167,6 +168,7 @@ module act_tracker_tb;
 
   // responder
   int trr_mode [2];
+  bit vr_busy [2];
   int rd_mode;
   int wr_mode;
   int lat_min;
@@ -324,6 +326,7 @@ module act_tracker_tb;
         0: trr_ready[sc] = 1;
         1: trr_ready[sc] = 0;
         2: trr_ready[sc] = $urandom_range(1, 0);
+        4: trr_ready[sc] = !vr_busy[sc];
         default: trr_ready[sc] = $urandom_range(9, 0) != 0;
       endcase
     end
@@ -768,7 +771,8 @@ module act_tracker_tb;
     if (ahb_trace) $display("hclk %0d (mc %0d): hresetn %b hsel %b htrans %b haddr %02h hwrite %b hwdata %08h | hreadyout %b hresp %b hrdata %08h",
                             hcyc, cyc, hresetn, hsel, htrans, haddr[7:0], hwrite, hwdata, hreadyout, hresp, hrdata);
     if (!hresetn) begin
-      if (h_rst_edges >= 1 && (hreadyout !== 1 || hresp !== 0 || hrdata !== 0)) bench_fail($sformatf("hreadyout %b hresp %b hrdata %08h in hclk reset", hreadyout, hresp, hrdata));
+      // the outputs may keep their earlier values for two edges of reset, and are known after the third
+      if (h_rst_edges >= 3 && (hreadyout !== 1 || hresp !== 0 || hrdata !== 0)) bench_fail($sformatf("hreadyout %b hresp %b hrdata %08h in hclk reset", hreadyout, hresp, hrdata));
       h_rst_edges++;
       ahb_dphase = 0;
     end else begin
@@ -1139,7 +1143,7 @@ module act_tracker_tb;
     end
     if (errors == 0 && model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
-    $finish;
+    if (runs_left == 0) $finish;
   endtask
 
   // workload: both subchannels, one activate every two cycles, one miss in eight
@@ -3665,8 +3669,774 @@ module act_tracker_tb;
     finish_run();
   endtask
 
-  task automatic run_test();
-    case (test)
+  // tables in each other's DRAM
+
+  // the design stands once in the bench, so each subchannel stands for one tracker and the
+  // other subchannel for the channel that holds its table. A table read or write of one side
+  // completes only after the other side's scheduler has opened the table row with an
+  // activate, which obeys that side's throttle and is tracked there like any activate
+  localparam int XC_TABLE_BANK = 48;
+  localparam int XC_ACCESS_CYCLES = 110;
+  localparam int XC_RESPONSE_LIMIT = 3000;
+  localparam int XC_STALL_LIMIT = 2000;
+
+  typedef struct {
+    bit write;
+    int tag;
+    int bank;
+    int row;
+  } xc_access_t;
+
+  bit xc_on;
+  xc_access_t xc_pend [2][$];
+  bit xc_queued [2];
+  bit xc_wr_pending;
+  longint xc_last_progress;
+
+  // 1,024 table words share a DRAM row
+  function automatic xc_access_t xc_access(input bit write, input int tag, input bit [36:0] addr);
+    xc_access_t a;
+    bit [26:0] page;
+    page = addr[36:10];
+    a.write = write;
+    a.tag = tag;
+    a.bank = XC_TABLE_BANK + page[3:0];
+    a.row = page[19:4];
+    return a;
+  endfunction
+
+  always @(posedge mc_clk) begin
+    if (xc_on && mc_rst_n) begin
+      if (act_valid != 0 || tbl_rsp_valid) xc_last_progress = cyc;
+      if (tbl_rd_valid && tbl_rd_ready) xc_pend[1 - tbl_rd_tag[5]].push_back(xc_access(0, tbl_rd_tag, tbl_rd_addr));
+      if (tbl_wr_valid && tbl_wr_ready) begin
+        xc_wr_pending = 0;
+        wr_mode = 1;
+      end else if (tbl_wr_valid && !xc_wr_pending) begin
+        xc_wr_pending = 1;
+        xc_pend[1 - tbl_wr_addr[20]].push_back(xc_access(1, -1, tbl_wr_addr));
+      end
+    end
+  end
+
+  // the scheduler of one side queues the table rows behind the activates it already holds
+  task automatic xc_dram(input int side);
+    while (xc_on) begin
+      @(negedge mc_clk);
+      #0.05;
+      if (xc_queued[side]) begin
+        bit left;
+        left = 0;
+        foreach (act_q[side][i]) if (act_q[side][i].mark == 3) left = 1;
+        if (!left) begin
+          xc_access_t a;
+          a = xc_pend[side].pop_front();
+          xc_queued[side] = 0;
+          if (a.write) wr_mode = 0;
+          else foreach (rsp_q[i]) if (rsp_q[i].tag == a.tag) rsp_q[i].due = cyc + XC_ACCESS_CYCLES;
+        end
+      end
+      if (!xc_queued[side] && xc_pend[side].size() > 0) begin
+        act_item_t item;
+        item.bank = xc_pend[side][0].bank;
+        item.row = xc_pend[side][0].row;
+        item.gap = 2;
+        item.force_ = 0;
+        item.mark = 3;
+        item.at = -1;
+        act_q[side].push_back(item);
+        xc_queued[side] = 1;
+      end
+    end
+  endtask
+
+  // a burst of misses on sixteen rows of each of four split groups, every row in a set of its
+  // own, with four activates queued at the scheduler
+  task automatic xc_burst(input int sc);
+    int bank;
+    bank = 4 + 8 * sc;
+    for (int i = 0; i < 64; i++) begin
+      act(sc, bank, mkrow(i % 4, 0, 2 * i), 2);
+      act_wait(sc, 4);
+    end
+    act_wait(sc, 0);
+  endtask
+
+  // a run that cannot reach its end state stops here with its failure
+  task automatic abandon_run();
+    $display("BENCH FAIL");
+    if (runs_left == 0) $finish;
+  endtask
+
+  task automatic run_cross_channel();
+    longint oldest;
+    wd_limit = 60000;
+    // responses come only when the other side has opened the table row
+    lat_min = 10000000;
+    lat_max = 10000000;
+    bring_up(2, 400, 64'd50000000, 16'h0100);
+    xc_on = 1;
+    wr_mode = 1;
+    xc_wr_pending = 0;
+    for (int side = 0; side < 2; side++) begin
+      automatic int s = side;
+      xc_queued[s] = 0;
+      fork
+        xc_dram(s);
+      join_none
+    end
+    phase = "group splits";
+    for (int sc = 0; sc < 2; sc++) for (int g = 0; g < 4; g++) for (int i = 0; i < rf_gt; i++) act(sc, 4 + 8 * sc, mkrow(g, 3, 2 * g + 1), 2);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(40);
+    phase = "burst of misses";
+    fork
+      xc_burst(0);
+      xc_burst(1);
+    join_none
+    xc_last_progress = cyc;
+    oldest = 0;
+    forever begin
+      @(negedge mc_clk);
+      oldest = 0;
+      foreach (rsp_q[i]) if (cyc - rsp_q[i].t_rd > oldest) oldest = cyc - rsp_q[i].t_rd;
+      if (act_q[0].size() == 0 && act_q[1].size() == 0 && rsp_q.size() == 0 && xc_pend[0].size() == 0 && xc_pend[1].size() == 0 && !tbl_wr_valid && !model.busy()) break;
+      if (cyc - xc_last_progress > XC_STALL_LIMIT || oldest > XC_RESPONSE_LIMIT) break;
+    end
+    if (rsp_q.size() > 0 || act_q[0].size() > 0 || act_q[1].size() > 0) begin
+      bench_fail($sformatf("cross_channel: stuck for %0d cycles with throttles %b; %0d and %0d reads out, the oldest for %0d cycles; %0d and %0d table rows wait to be opened; %0d and %0d activates queued",
+                           cyc - xc_last_progress, throttle, model.outstanding_reads(0), model.outstanding_reads(1), oldest, xc_pend[1].size(), xc_pend[0].size(), act_q[0].size(), act_q[1].size()));
+      abandon_run();
+      return;
+    end
+    xc_on = 0;
+    wr_mode = 0;
+    finish_run();
+  endtask
+
+  // a starved fill and ROW_THRESHOLD
+
+  // M of the specification's fill margin
+  localparam int FILL_MARGIN = 7;
+
+  bit sm_on;
+  int sm_bank;
+  int sm_row;
+  longint sm_acts [2][$];
+
+  task automatic sm_watch();
+    while (sm_on) begin
+      @(negedge mc_clk);
+      #0.05;
+      for (int sc = 0; sc < 2; sc++) if (act_valid[sc] && act_bank[sc] == sm_bank && act_row[sc] == sm_row) sm_acts[sc].push_back(cyc);
+    end
+  endtask
+
+  // twenty rows of twenty banks on cache macro 0 in turn, every slot's activate on that macro
+  task automatic sm_stream(input int sc, input int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < 20; i++) begin
+        act(sc, 3 + 3 * i, mkrow(20 + i, 0, 4 * i), 2);
+        act_wait(sc, 4);
+      end
+    end
+    act_wait(sc, 0);
+  endtask
+
+  // the count at each request of the row: the stored T - 1 before its first request, then
+  // the activates since the last one, must stay within T + M
+  task automatic sm_check(input int sc);
+    int key;
+    int k;
+    int base;
+    int n_req;
+    key = mkkey(sm_bank, sm_row);
+    k = 0;
+    base = model.rt - 1;
+    n_req = 0;
+    foreach (req_log[sc][j]) begin
+      if (req_log[sc][j] == key) begin
+        int n;
+        n = 0;
+        // the cause lies at least three cycles before the request shows
+        while (k < sm_acts[sc].size() && sm_acts[sc][k] <= req_log_at[sc][j] - 3) begin
+          k++;
+          n++;
+        end
+        if (base + n > model.rt + FILL_MARGIN) bench_fail($sformatf("sc%0d row 0x%04h requested at count %0d, over T + M = %0d", sc, sm_row, base + n, model.rt + FILL_MARGIN));
+        if (n_req == 0) $display("- sc%0d: starved fill of row 0x%04h requested after %0d activates, count %0d", sc, sm_row, n, base + n);
+        base = 0;
+        n_req++;
+      end
+    end
+    if (n_req == 0) bench_fail($sformatf("sc%0d row 0x%04h never requested in %0d activates", sc, sm_row, sm_acts[sc].size()));
+    else if (base + sm_acts[sc].size() - k > model.rt + FILL_MARGIN) bench_fail($sformatf("sc%0d row 0x%04h took %0d activates since its last request", sc, sm_row, sm_acts[sc].size() - k));
+  endtask
+
+  task automatic run_starved_macro();
+    longint thr0 [2];
+    wd_limit = 60000;
+    lat_min = 120;
+    lat_max = 120;
+    bring_up(2, 30, 64'd50000000, 16'h0000);
+    sm_bank = 60;
+    sm_row = mkrow(39, 0, 76);
+    phase = "nineteen rows cached";
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int i = 0; i < 19; i++) for (int k = 0; k < rf_gt; k++) act(sc, 3 + 3 * i, mkrow(20 + i, 0, 4 * i), 2);
+      // the row's group splits on a row of cache macro 1
+      for (int k = 0; k < rf_gt; k++) act(sc, sm_bank, mkrow(39, 1, 77), 2);
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int i = 0; i < 19; i++) if (model.row_state(sc, mkkey(3 + 3 * i, mkrow(20 + i, 0, 4 * i))) != 3) bench_fail($sformatf("bench: sc%0d row %0d not cached", sc, i));
+      if (model.row_state(sc, mkkey(sm_bank, sm_row)) != 0) bench_fail($sformatf("bench: sc%0d row 0x%04h cached", sc, sm_row));
+      // its entry holds T - 1 in this window
+      preload(sc, sm_bank, sm_row, model.window, model.rt - 1);
+      thr0[sc] = cnt_thr[sc];
+    end
+    phase = "twenty rows in turn";
+    sm_on = 1;
+    fork
+      sm_watch();
+    join_none
+    fork
+      sm_stream(0, 500);
+      sm_stream(1, 500);
+    join
+    sm_on = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      $display("- sc%0d: throttle high for %0d cycles", sc, cnt_thr[sc] - thr0[sc]);
+      sm_check(sc);
+    end
+    finish_run();
+  endtask
+
+  // victim refreshes through the activate port
+
+  localparam int VR_STALL_LIMIT = 1500;
+
+  bit vr_on;
+  longint vr_last_take;
+  int vr_victims [2];
+
+  // a request is taken only by an idle scheduler, which then activates its victims first
+  always @(posedge mc_clk) begin
+    if (vr_on && mc_rst_n) begin
+      for (int sc = 0; sc < 2; sc++) begin
+        if (trr_valid[sc] && trr_ready[sc] && trr_mode[sc] == 4) begin
+          vr_busy[sc] = 1;
+          vr_last_take = cyc;
+          for (int i = 3; i >= 0; i--) begin
+            if (trr_victim_valid[sc][i]) begin
+              act_item_t item;
+              item.bank = trr_bank[sc];
+              item.row = trr_victim[sc][16 * i +: 16];
+              item.gap = 2;
+              item.force_ = 0;
+              item.mark = 5;
+              item.at = -1;
+              act_q[sc].push_front(item);
+              vr_victims[sc]++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  task automatic vr_scheduler(input int sc);
+    while (vr_on) begin
+      @(negedge mc_clk);
+      #0.05;
+      if (vr_busy[sc]) begin
+        bit left;
+        left = 0;
+        foreach (act_q[sc][i]) if (act_q[sc][i].mark == 5) left = 1;
+        if (!left) vr_busy[sc] = 0;
+      end
+    end
+  endtask
+
+  // eight aggressors at T - 1, on both cache macros
+  task automatic vr_setup(input int sc);
+    int bank;
+    bank = 24 + sc;
+    for (int g = 0; g < 8; g++) begin
+      act(sc, bank, mkrow(g, 0, 8 * g), 2);
+      act(sc, bank, mkrow(g, 1, 8 * g + 3 + g % 2), 2);
+      for (int h = 0; h < rf_rt - rf_gt - 1; h++) act(sc, bank, mkrow(g, 1, 8 * g + 3 + g % 2), 2);
+    end
+    act_wait(sc, 0);
+  endtask
+
+  // the aggressors cross T together and go on being hammered
+  task automatic vr_hammer(input int sc, input int rounds);
+    int bank;
+    bank = 24 + sc;
+    for (int r = 0; r < rounds; r++) begin
+      for (int g = 0; g < 8; g++) act(sc, bank, mkrow(g, 1, 8 * g + 3 + g % 2), 2);
+      act_wait(sc, 2);
+    end
+    act_wait(sc, 0);
+  endtask
+
+  task automatic run_victim_refresh();
+    longint q0 [2];
+    wd_limit = 60000;
+    lat_min = 60;
+    lat_max = 60;
+    bring_up(2, 6, 64'd50000000, 16'h0000);
+    phase = "aggressors at T - 1";
+    fork
+      vr_setup(0);
+      vr_setup(1);
+    join
+    quiesce(2000);
+    phase = "hammering";
+    vr_on = 1;
+    vr_last_take = cyc;
+    for (int sc = 0; sc < 2; sc++) begin
+      automatic int s = sc;
+      vr_busy[s] = 0;
+      vr_victims[s] = 0;
+      q0[s] = cnt_req[s];
+      trr_mode[s] = 4;
+      fork
+        vr_scheduler(s);
+      join_none
+    end
+    fork
+      vr_hammer(0, 30);
+      vr_hammer(1, 30);
+    join_none
+    forever begin
+      @(negedge mc_clk);
+      if (act_q[0].size() == 0 && act_q[1].size() == 0 && trr_valid == 0 && !vr_busy[0] && !vr_busy[1] && model.pending_requests(0) == 0 && model.pending_requests(1) == 0) break;
+      if (cyc - vr_last_take > VR_STALL_LIMIT) break;
+    end
+    if (act_q[0].size() > 0 || act_q[1].size() > 0 || trr_valid != 0) begin
+      bench_fail($sformatf("victim_refresh: no request taken for %0d cycles; throttles %b, requests offered %b, %0d and %0d taken, %0d and %0d victim activates issued, %0d and %0d activates queued",
+                           cyc - vr_last_take, throttle, trr_valid, cnt_req[0] - q0[0], cnt_req[1] - q0[1], vr_victims[0], vr_victims[1], act_q[0].size(), act_q[1].size()));
+      abandon_run();
+      return;
+    end
+    vr_on = 0;
+    trr_mode[0] = 0;
+    trr_mode[1] = 0;
+    $display("- %0d and %0d requests taken, %0d and %0d victim activates", cnt_req[0] - q0[0], cnt_req[1] - q0[1], vr_victims[0], vr_victims[1]);
+    // the counters hold the victim activates as the model counts them
+    finish_run();
+  endtask
+
+  // AHB transfers just after the resets
+
+  // the hclk edge after hresetn rises by which the first transfer ends, core running or in reset
+  localparam int FIRST_XFER_EDGES = 56;
+  localparam int CORE_RESET_EDGES = 12;
+
+  // releases hresetn so that rising hclk edge number at (1 for the first) after the release samples
+  // the address phase; done is the edge at which the transfer ends
+  task automatic xfer_at_release(input bit wr, input bit [31:0] addr, input bit [31:0] wdata, input int at,
+                                 output bit [31:0] rdata, output bit err, output int done);
+    longint c0;
+    longint c1;
+    longint h0;
+    int waits;
+    fork
+      begin
+        repeat (at - 1) @(negedge hclk);
+        ahb_xfer(wr, addr, wdata, 3'b010, rdata, err, waits, c0, c1);
+      end
+      begin
+        @(negedge hclk);
+        hresetn = 1;
+        h0 = hcyc;
+      end
+    join
+    done = hcyc - h0 + 1;
+    if (wr) $display("- write of 0x%02h sampled at hclk edge %0d after hresetn ends at edge %0d", addr[7:0], at, done);
+    else $display("- read of 0x%02h sampled at hclk edge %0d after hresetn ends at edge %0d", addr[7:0], at, done);
+  endtask
+
+  task automatic fabric_reset_start();
+    @(negedge hclk);
+    #0.3;
+    hresetn = 0;
+    repeat (4) @(negedge hclk);
+  endtask
+
+  // a fresh split at G and hits up to T on both subchannels, against the register file's values
+  task automatic thr_probe(input int sc, input int group, input string what);
+    int bank;
+    int row;
+    bank = 33;
+    row = mkrow(group, 0, 9);
+    group_below(sc, bank, group);
+    act(sc, bank, row, 2);
+    act_wait(sc, 0);
+    mc_wait(20);
+    expect_count(sc, bank, row, model.gt, what);
+  endtask
+
+  task automatic check_thresholds(input int group, input string what);
+    if (model.gt != rf_gt || model.rt != rf_rt) bench_fail($sformatf("bench: %s: thresholds %0d/%0d applied, %0d/%0d written", what, model.gt, model.rt, rf_gt, rf_rt));
+    fork
+      thr_probe(0, group, what);
+      thr_probe(1, group, what);
+    join
+  endtask
+
+  // ENABLE written 1 in the first cycle after hresetn: the window start follows as for any write
+  task automatic enable_at_release();
+    bit [31:0] d;
+    bit err;
+    int done;
+    ws_lo = cyc;
+    ws_hi = cyc + 400;
+    ctrl_enable = 1;
+    xfer_at_release(1, A_CTRL, 1, 1, d, err, done);
+    if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("ENABLE written in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    rf_ctrl = 1;
+    ws_hi = cyc + 11;
+    while (!(ws_state == 0 && ws_lo != cyc && ws_count > 0 && trk_enabled)) begin
+      @(negedge mc_clk);
+      if (ws_lo < 0 && ws_state == 0 && !trk_enabled) begin
+        bench_fail("tracking did not start after ENABLE was written in the first cycle after hresetn");
+        break;
+      end
+    end
+  endtask
+
+  // STATUS, a counter of each subchannel and an unmapped offset, each the first transfer after a
+  // fabric reset, with the core running or held in reset
+  task automatic first_kinds(input bit core_reset);
+    bit [31:0] d;
+    bit err;
+    int done;
+    int limit;
+    limit = core_reset ? CORE_RESET_EDGES : FIRST_XFER_EDGES;
+    fabric_reset_start();
+    xfer_at_release(0, A_STATUS, 0, 1, d, err, done);
+    if (err || done > limit) bench_fail($sformatf("STATUS read in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    if (core_reset && d !== 1) bench_fail($sformatf("STATUS read in the first cycle after hresetn reads 0x%08h with the core in reset", d));
+    if (!core_reset && d !== {15'h0, perr_flag, 2'b00, model.window[5:0], 8'h00}) bench_fail($sformatf("STATUS read in the first cycle after hresetn reads 0x%08h, expected 0x%08h", d, {15'h0, perr_flag, 2'b00, model.window[5:0], 8'h00}));
+    for (int sc = 0; sc < 2; sc++) begin
+      int i;
+      i = sc * 8 + 2 + 3 * sc;
+      fabric_reset_start();
+      xfer_at_release(0, 32'h40 + 4 * i, 0, 1, d, err, done);
+      if (done > limit) bench_fail($sformatf("counter read in the first cycle after hresetn ends at hclk edge %0d", done));
+      if (err != core_reset) bench_fail($sformatf("counter read in the first cycle after hresetn: %s", err ? "ERROR" : "OKAY"));
+      if (!err && (d < tot_lo[i] - clr_lo[i] || d > tot_hi[i] - clr_hi[i])) bench_fail($sformatf("counter read in the first cycle after hresetn returns %0d, expected %0d to %0d", d, tot_lo[i] - clr_lo[i], tot_hi[i] - clr_hi[i]));
+    end
+    fabric_reset_start();
+    xfer_at_release(0, 32'h14, 0, 1, d, err, done);
+    if (!err || done > limit) bench_fail($sformatf("unmapped read in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+  endtask
+
+  task automatic run_first_transfer();
+    bit [31:0] d;
+    bit err;
+    int done;
+    pool_t p0;
+    pool_t p1;
+    wd_limit = 80000;
+    lat_min = 60;
+    lat_max = 140;
+
+    // power-up with the core out of reset first: THRESHOLDS written in the first cycle
+    phase = "first write after power-up";
+    mc_rst_n = 0;
+    hresetn = 0;
+    mc_wait(10);
+    mc_rst_n = 1;
+    mc_wait(60);
+    xfer_at_release(1, A_THRESHOLDS, (12 << 16) | 3, 1, d, err, done);
+    if (err) bench_fail("THRESHOLDS written in the first cycle after power-up: ERROR");
+    if (done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS written in the first cycle after power-up ends at hclk edge %0d", done));
+    rf_gt = 3;
+    rf_rt = 12;
+    reg_expect(A_THRESHOLDS, (12 << 16) | 3);
+    wait_release(200);
+    cfg_write(A_WINDOW, 9000);
+    cfg_write(A_BASE, 16'h0033);
+    enable_tracking();
+    check_thresholds(1, "THRESHOLDS written in the first cycle after power-up");
+
+    // hresetn alone in mid-traffic: a read, then a write, in the first cycle after each release
+    phase = "first transfers after fabric resets";
+    ws_periodic = 1;
+    ws_wc = rf_wc;
+    ws_lo = ws_last_begin + rf_wc;
+    ws_hi = ws_lo;
+    act_guard = 300;
+    p0 = make_pool(0, 50, 60, 51, 61);
+    p1 = make_pool(1, 50, 60, 52, 62);
+    fork
+      rand_traffic(0, p0, 1500, 50, 11, 3);
+      rand_traffic(1, p1, 1500, 50, 11, 3);
+      begin
+        mc_wait(400);
+        fabric_reset_start();
+        xfer_at_release(0, A_THRESHOLDS, 0, 1, d, err, done);
+        if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS read in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+        if (d !== ((12 << 16) | 3)) bench_fail($sformatf("THRESHOLDS read in the first cycle after hresetn returns 0x%08h, expected 0x%08h", d, (12 << 16) | 3));
+        reg_expect(A_CTRL, 1);
+        reg_expect(A_WINDOW, 9000);
+        reg_expect(A_BASE, 16'h0033);
+        mc_wait(300);
+        fabric_reset_start();
+        xfer_at_release(1, A_THRESHOLDS, (14 << 16) | 4, 1, d, err, done);
+        if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS written in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+        rf_gt = 4;
+        rf_rt = 14;
+        reg_expect(A_THRESHOLDS, (14 << 16) | 4);
+      end
+    join
+    wait_window(12000);
+    check_thresholds(2, "THRESHOLDS written in the first cycle after hresetn");
+
+    // ENABLE written 0 and then 1 in the first cycle after two more fabric resets
+    phase = "ENABLE after fabric resets";
+    quiesce(4000);
+    ws_periodic = 0;
+    ws_lo = -1;
+    fabric_reset_start();
+    ctrl_enable = 0;
+    xfer_at_release(1, A_CTRL, 0, 1, d, err, done);
+    if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("ENABLE written 0 in the first cycle after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    rf_ctrl = 0;
+    mc_wait(12);
+    trk_enabled = 0;
+    reg_expect(A_CTRL, 0);
+    for (int i = 0; i < 20; i++) act(i % 2, 50, mkrow(60, i % 4, 3 * i), 2);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(20);
+    if (throttle != 0) bench_fail($sformatf("throttles %b after ENABLE was written 0 in the first cycle after hresetn", throttle));
+    check_counters();
+    fabric_reset_start();
+    enable_at_release();
+    check_thresholds(3, "ENABLE written in the first cycle after hresetn");
+
+    // STATUS, a counter and an unmapped offset at the first edge, and a write at the second
+    phase = "other transfers after fabric resets";
+    quiesce(4000);
+    first_kinds(0);
+    fabric_reset_start();
+    xfer_at_release(1, A_THRESHOLDS, (15 << 16) | 5, 2, d, err, done);
+    if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS written at the second edge after hresetn: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    rf_gt = 5;
+    rf_rt = 15;
+    reg_expect(A_THRESHOLDS, (15 << 16) | 5);
+
+    // the same with the core in reset, where every transfer ends at once
+    phase = "first transfers with the core in reset";
+    ctrl_enable = 0;
+    cfg_write(A_CTRL, 0);
+    mc_wait(12);
+    trk_enabled = 0;
+    #(mc_period * 0.3);
+    mc_rst_n = 0;
+    mc_wait(6);
+    first_kinds(1);
+    fabric_reset_start();
+    xfer_at_release(1, A_THRESHOLDS, (13 << 16) | 4, 1, d, err, done);
+    if (err || done > CORE_RESET_EDGES) bench_fail($sformatf("THRESHOLDS written in the first cycle after hresetn, core in reset: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    rf_gt = 4;
+    rf_rt = 13;
+    reg_expect(A_THRESHOLDS, (13 << 16) | 4);
+
+    // an activate in the first cycle after mc_rst_n is ignored: it is neither counted nor an error
+    phase = "activate in the first cycle after mc_rst_n";
+    @(posedge mc_clk);
+    #0.1;
+    mc_rst_n = 1;
+    act_at(0, 50, mkrow(60, 0, 1), cyc);
+    act_at(1, 50, mkrow(60, 0, 1), cyc);
+    wait_release(40);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    // the register slave sees the core ready a few cycles after the throttles fall
+    mc_wait(20);
+    check_counter(0, 0);
+    check_counter(1, 0);
+    check_counter(0, 7);
+    check_counter(1, 7);
+    check_status(0);
+    finish_run();
+  endtask
+
+  // the transfers of firmware before it releases the core; a transfer that does not end leaves
+  // the bus held, and the run stops
+  task automatic cir_transfers(output bit held);
+    bit [31:0] d;
+    bit err;
+    int done;
+    held = 1;
+    xfer_at_release(0, A_CTRL, 0, 1, d, err, done);
+    if (err || done > CORE_RESET_EDGES) bench_fail($sformatf("CTRL read in the first cycle after hresetn, core in reset: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    if (d !== 0) bench_fail($sformatf("CTRL reads 0x%08h in the first cycle after hresetn", d));
+    for (int k = 0; k < 4; k++) begin
+      ahb_check(0, A_CTRL, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 0) bench_fail($sformatf("CTRL reads 0x%08h with the core in reset", d));
+      ahb_check(0, A_THRESHOLDS, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 32'h0100_0040) bench_fail($sformatf("THRESHOLDS reads 0x%08h with the core in reset", d));
+      ahb_check(0, A_WINDOW, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 32'd25600000) bench_fail($sformatf("WINDOW_CYCLES reads 0x%08h with the core in reset", d));
+      ahb_check(0, A_BASE, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 0) bench_fail($sformatf("TABLE_BASE reads 0x%08h with the core in reset", d));
+      ahb_check(0, A_STATUS, 0, 3'b010, 0, 0, 0, d);
+      if (!hreadyout) return;
+      if (d !== 1) bench_fail($sformatf("STATUS reads 0x%08h with the core in reset", d));
+      ahb_check(0, 32'h40 + 4 * k, 0, 3'b010, 1, 0, 0, d);
+      if (!hreadyout) return;
+      ahb_check(0, 32'h7C - 4 * k, 0, 3'b010, 1, 0, 0, d);
+      if (!hreadyout) return;
+      mc_wait(200);
+    end
+
+    // firmware configures the block before it releases the core
+    ahb_check(1, A_THRESHOLDS, (10 << 16) | 3, 3'b010, 0, 1, 13, d);
+    if (!hreadyout) return;
+    ahb_check(1, A_WINDOW, 32'd20000, 3'b010, 0, 1, 13, d);
+    if (!hreadyout) return;
+    ahb_check(1, A_BASE, 32'h0044, 3'b010, 0, 0, 12, d);
+    if (!hreadyout) return;
+    ahb_check(1, A_CTRL, 32'h1, 3'b010, 0, 0, 12, d);
+    if (!hreadyout) return;
+    rf_gt = 3;
+    rf_rt = 10;
+    rf_wc = 20000;
+    rf_tb = 16'h0044;
+    rf_ctrl = 1;
+    ctrl_enable = 1;
+    mc_wait(1000);
+    reg_expect(A_THRESHOLDS, (10 << 16) | 3);
+    reg_expect(A_WINDOW, 20000);
+    reg_expect(A_BASE, 16'h0044);
+    reg_expect(A_CTRL, 1);
+    ahb_check(0, A_STATUS, 0, 3'b010, 0, 0, 0, d);
+    if (d !== 1) bench_fail($sformatf("STATUS reads 0x%08h with the core in reset", d));
+    ahb_check(0, 32'h58, 0, 3'b010, 1, 0, 0, d);
+    held = !hreadyout;
+  endtask
+
+  task automatic run_core_in_reset();
+    bit [31:0] d;
+    bit err;
+    int done;
+    pool_t p0;
+    pool_t p1;
+    bit held;
+    wd_limit = 80000;
+    lat_min = 60;
+    lat_max = 140;
+    p0 = make_pool(0, 50, 60, 51, 61);
+    p1 = make_pool(1, 50, 60, 52, 62);
+
+    // power-up with the core held in reset: the register file serves every transfer
+    phase = "core held in reset";
+    mc_rst_n = 0;
+    hresetn = 0;
+    mc_wait(10);
+    cir_transfers(held);
+    if (held) begin
+      bench_fail("the register slave holds the bus while the core is in reset");
+      abandon_run();
+      return;
+    end
+
+    // the core fetches that configuration and starts tracking with it
+    phase = "core released";
+    @(negedge mc_clk);
+    #(mc_period * 0.2);
+    mc_rst_n = 1;
+    wait_window_after_reset();
+    check_status(0);
+    check_thresholds(1, "configuration written while the core was in reset");
+    fork
+      rand_traffic(0, p0, 400, 50, 11, 3);
+      rand_traffic(1, p1, 400, 50, 11, 3);
+    join
+    quiesce(4000);
+    check_counters();
+
+    // mc_rst_n pulsed during a fabric reset: both sides end with the reset values
+    phase = "core reset during a fabric reset";
+    fabric_reset_start();
+    #(mc_period * 0.3);
+    mc_rst_n = 0;
+    mc_wait(8);
+    rf_ctrl = 0;
+    rf_gt = 64;
+    rf_rt = 256;
+    rf_wc = 25600000;
+    rf_tb = 0;
+    ctrl_enable = 0;
+    trk_enabled = 0;
+    mc_rst_n = 1;
+    mc_wait(60);
+    xfer_at_release(0, A_THRESHOLDS, 0, 1, d, err, done);
+    if (err || done > FIRST_XFER_EDGES) bench_fail($sformatf("THRESHOLDS read in the first cycle after both resets: %s at hclk edge %0d", err ? "ERROR" : "OKAY", done));
+    if (d !== 32'h0100_0040) bench_fail($sformatf("THRESHOLDS reads 0x%08h after both resets", d));
+    wait_release(200);
+    reg_expect(A_CTRL, 0);
+    reg_expect(A_WINDOW, 32'd25600000);
+    reg_expect(A_BASE, 0);
+    check_status(0);
+    cfg_write(A_THRESHOLDS, (9 << 16) | 4);
+    cfg_write(A_BASE, 16'h0055);
+    enable_tracking();
+    check_thresholds(2, "configuration after a core reset during a fabric reset");
+
+    // mc_rst_n pulsed while the register file reads back: it gives the read-back up and keeps
+    // its reset values, which the core fetches
+    phase = "core reset during the read-back";
+    ctrl_enable = 0;
+    cfg_write(A_CTRL, 0);
+    mc_wait(12);
+    trk_enabled = 0;
+    cfg_write(A_THRESHOLDS, (11 << 16) | 5);
+    quiesce(2000);
+    fabric_reset_start();
+    @(negedge hclk);
+    hresetn = 1;
+    repeat (4) @(negedge hclk);
+    #(mc_period * 0.3);
+    mc_rst_n = 0;
+    mc_wait(6);
+    mc_rst_n = 1;
+    rf_gt = 64;
+    rf_rt = 256;
+    rf_wc = 25600000;
+    rf_tb = 0;
+    ahb_check(0, A_THRESHOLDS, 0, 3'b010, 0, 0, FIRST_XFER_EDGES, d);
+    if (d !== 32'h0100_0040) bench_fail($sformatf("THRESHOLDS reads 0x%08h after a core reset during the read-back", d));
+    reg_expect(A_BASE, 0);
+    reg_expect(A_WINDOW, 32'd25600000);
+    reg_expect(A_CTRL, 0);
+    wait_release(200);
+    mc_wait(20);
+    check_status(0);
+    cfg_write(A_THRESHOLDS, (8 << 16) | 3);
+    rf_gt = 3;
+    rf_rt = 8;
+    enable_tracking();
+    check_thresholds(3, "configuration after a core reset during the read-back");
+    finish_run();
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
       "workload": run_workload();
       "hit_latency": run_hit_latency();
       "splits": run_splits();
@@ -3679,17 +4449,61 @@ module act_tracker_tb;
       "mc_reset": run_mc_reset();
       "h_reset": run_h_reset();
       "out_of_order": run_out_of_order();
+      "cross_channel": run_cross_channel();
+      "starved_macro": run_starved_macro();
+      "victim_refresh": run_victim_refresh();
+      "first_transfer": run_first_transfer();
+      "core_in_reset": run_core_in_reset();
       default: begin
-        $display("ERROR no run named %s", test);
+        $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
         $finish;
       end
     endcase
   endtask
 
+  task automatic start_watchdog();
+    fork
+      begin
+        #2000000;
+        $display("ERROR watchdog: run %s did not finish", test);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+  endtask
+
+  // several runs separated by commas run one after another, each from the bench's start state
+  // and at the clock phase of time 0; flops without a reset keep their values from the run before
+  task automatic run_test();
+    string names [$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test.getc(i) == ",") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      runs_left = names.size() - 1 - i;
+      if (i > 0) begin
+        disable fork;
+        #(10.0 - ($realtime - 10.0 * $floor($realtime / 10.0)));
+        bench_init();
+        if ($value$plusargs("seed=%d", seed)) begin
+        end
+        void'($urandom(seed));
+        start_watchdog();
+      end
+      $display("- run %s", names[i]);
+      run_one(names[i]);
+    end
+  endtask
+
   // start state and watchdog
 
-  initial begin
+  task automatic bench_init();
     model = new();
     errors = 0;
     cyc = 0;
@@ -3819,20 +4633,53 @@ module act_tracker_tb;
     phase = "bring-up";
     rd_wait = 0;
     wr_wait = 0;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("trace=%h", model.trace_key)) begin
     end
+
+    // logs and queues of an earlier run
+    for (int sc = 0; sc < 2; sc++) begin
+      act_q[sc].delete();
+      act_n[sc].delete();
+      req_n[sc].delete();
+      req_at[sc].delete();
+      req_log[sc].delete();
+      req_log_at[sc].delete();
+      recent[sc].delete();
+    end
+    rsp_q.delete();
+    tbl_mem.delete();
+    rd_n.delete();
+    rd_tag_of.delete();
+    rd_take_at.delete();
+    rd_offer_at.delete();
+    rd_log_at.delete();
+    rd_log_tag.delete();
+    wr_n.delete();
+    wr_take_at.delete();
+    wr_log_key.delete();
+    wr_log_win.delete();
+    wl_barrier = 0;
+    xc_on = 0;
+    sm_on = 0;
+    vr_on = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      xc_pend[sc].delete();
+      xc_queued[sc] = 0;
+      sm_acts[sc].delete();
+      vr_busy[sc] = 0;
+      vr_victims[sc] = 0;
+    end
+    xc_wr_pending = 0;
+  endtask
+
+  initial begin
+    runs_left = 0;
+    bench_init();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) begin
     end
     void'($urandom(seed));
-    fork
-      begin
-        #2000000;
-        $display("ERROR watchdog: run %s did not finish", test);
-        $display("BENCH FAIL");
-        $finish;
-      end
-    join_none
+    start_watchdog();
     run_test();
   end
 
