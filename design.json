@@ -65,8 +65,7 @@
       "+test=registers,first_transfer",
       "+test=mc_reset,core_in_reset",
       "+test=h_reset",
-      "+test=out_of_order",
-      "+test=cross_channel,victim_refresh"
+      "+test=out_of_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -782,7 +782,7 @@ bypassed.
        ``hreadyout`` is high, ``hresp`` is 0, ``hrdata`` is 0 and no
        transfer is taken. At the first two edges ``hreadyout`` and ``hresp``
        can still hold their values from before the reset, or from power-up.
-       A transfer offered in reset against the AHB-Lite rule gets two wait
+       A transfer offered in reset against the AHB-Lite rule gets three wait
        states and OKAY and is not taken. Tracking goes on
        unchanged with the configuration the core holds.
    * - ``hresetn`` released

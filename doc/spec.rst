@@ -747,7 +747,7 @@ either saw a transfer at one of the two edges before, the reset keeps the
 transfer's state and ``hreadyout`` low. A transfer sampled at any of the
 last reset edges is so left waiting for register-file-valid and completes
 like any other. One sampled earlier in the reset, which only a master that
-breaks the reset rule can present, gets two wait states and is dropped. An
+breaks the reset rule can present, gets three wait states and is dropped. An
 idle bus gives ``hreadyout`` high, ``hresp`` 0 and ``hrdata`` 0 from the
 third edge of the reset, whatever the state before it.
 

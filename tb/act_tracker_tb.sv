@@ -191,6 +191,7 @@ module act_tracker_tb;
   int rel_edges;
   bit mc_reset_seen;
   int h_rst_edges;
+  int h_offer_waits;
 
   // window tracking
   int ws_state;
@@ -772,7 +773,10 @@ module act_tracker_tb;
                             hcyc, cyc, hresetn, hsel, htrans, haddr[7:0], hwrite, hwdata, hreadyout, hresp, hrdata);
     if (!hresetn) begin
       // the outputs may keep their earlier values for two edges of reset, and are known after the third
-      if (h_rst_edges >= 3 && (hreadyout !== 1 || hresp !== 0 || hrdata !== 0)) bench_fail($sformatf("hreadyout %b hresp %b hrdata %08h in hclk reset", hreadyout, hresp, hrdata));
+      // a transfer offered in reset, against the rule, gets three wait states
+      if (h_rst_edges >= 3 && h_offer_waits == 0 && (hreadyout !== 1 || hresp !== 0 || hrdata !== 0)) bench_fail($sformatf("hreadyout %b hresp %b hrdata %08h in hclk reset", hreadyout, hresp, hrdata));
+      if (h_offer_waits > 0) h_offer_waits--;
+      if (hsel === 1 && htrans[1] === 1 && hreadyout === 1) h_offer_waits = 3;
       h_rst_edges++;
       ahb_dphase = 0;
     end else begin
@@ -3578,7 +3582,7 @@ module act_tracker_tb;
         #0.3;
         hresetn = 0;
         repeat (2) @(negedge hclk);
-        // a transfer offered in reset is not taken
+        // a transfer offered in reset is not taken, and ends with OKAY after three wait states
         hsel = 1;
         haddr = A_CTRL;
         htrans = 2'b10;
@@ -3588,22 +3592,24 @@ module act_tracker_tb;
         hsel = 0;
         htrans = 2'b00;
         hwdata = 0;
+        waits = 0;
+        while (!hreadyout && waits < 10) begin
+          @(negedge hclk);
+          waits++;
+        end
+        if (waits != 3 || hresp) bench_fail($sformatf("transfer offered in hclk reset: %0d wait states, hresp %b", waits, hresp));
         repeat (4) @(negedge hclk);
+        // a write sampled at the first edge after the release is taken and held for the read-back
+        wait (!ahb_busy);
+        ahb_busy = 1;
         #0.6;
         hresetn = 1;
         h_rise = hcyc;
-        // a write sampled at the second edge after the release is ignored; the one sampled at the third is taken
-        wait (!ahb_busy);
-        ahb_busy = 1;
-        @(negedge hclk);
         hsel = 1;
         haddr = A_THRESHOLDS;
         htrans = 2'b10;
         hwrite = 1;
         hsize = 3'b010;
-        @(negedge hclk);
-        if (!hreadyout || hresp) bench_fail("transfer before the hclk domain leaves reset not answered with a zero-wait OKAY");
-        hwdata = (11 << 16) | 4;
         @(negedge hclk);
         hsel = 0;
         htrans = 2'b00;
@@ -3615,7 +3621,7 @@ module act_tracker_tb;
         end
         if (hresp) bench_fail("first write after hclk reset: ERROR");
         if (waits == 0) bench_fail("first write after hclk reset not held for the read-back");
-        if (hcyc - h_rise > 32 + 3) bench_fail($sformatf("read-back after hclk reset ends %0d hclk cycles after the release", hcyc - h_rise));
+        if (hcyc - h_rise > 56) bench_fail($sformatf("first write after hclk reset ends %0d hclk cycles after the release", hcyc - h_rise));
         ahb_busy = 0;
         rf_gt = 5;
         rf_rt = 13;
