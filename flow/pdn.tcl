@@ -29,7 +29,7 @@ foreach name {M6 M7} {
     add_pdn_stripe -grid core -layer $name -width [dict get $fine $name width] -spacing [dict get $fine $name spacing] \
         -pitch [dict get $fine $name pitch] -offset [dict get $fine $name offset] -snap_to_grid
 }
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -40,6 +40,9 @@ set m5_offset 0.3
 set fine_pitch_groups 10
 set m8_width 1.6
 set m8_pitch 10.8
+# the top M8 strap ends 0.5 um below the core edge, where the M7 straps end, so that its V7 cuts
+# keep their M7 enclosure
+set m8_offset 2.2
 set m9_width 1.6
 set m9_pitch 21.6
 set m6_m7_cut_pitch 0.078

@@ -24,5 +24,23 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# the release run: a clean tree, every layout step from synthesis, the sign-off and the project's own
+# checks; each step runs even when an earlier one failed, and the last line counts them
+SIGNOFF_OWN_CHECKS := check-manufacturing check-clocks check-cells scan-sim reset-sim check-faults scan-sim-fault reset-sim-fault
+
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "signoff: the tree has changes that are not committed"; exit 1; }
+	@echo "signoff: commit $$(git rev-parse --short HEAD), rebuilding $(BUILD)/flow and $(BUILD)/sim from nothing"
+	rm -rf $(BUILD)/flow $(BUILD)/sim
+	$(MAKE) --no-print-directory final views
+	@passed=0; failed=0; missed=""; \
+	echo "== sign-off"; \
+	if signoff run $(SIGNOFF_CONFIG); then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed sign-off"; fi; \
+	for step in $(SIGNOFF_OWN_CHECKS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
