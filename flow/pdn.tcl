@@ -35,7 +35,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # close cuts on V6 and V8 break the kit's spacing rules, so their pitch is set
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
-add_pdn_connect -grid core -layers {M7 M8}
+# the M7 straps end at the edge of the top M8 strap, so the V7 arrays keep one cut row clear of
+# each edge of the M8 strap to leave their M7 enclosure
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 19
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # macros: their M4 supply stripes join the M5 straps that cross them
