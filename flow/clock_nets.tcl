@@ -41,7 +41,7 @@ proc clock_trunk_rules {} {
     set block [ord::get_db_block]
     if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
         set range [join $trunk_layers :]
-        create_ndr -name clock_trunk -spacing [list $range *$clock_trunk_spacing]
+        create_ndr -name clock_trunk -spacing [list $range $clock_trunk_spacing]
     }
     set ::trunk_nets {}
     foreach port {mc_clk hclk} {

@@ -27,6 +27,7 @@ foreach {name rule} $reserved_tracks {
     set pitch [expr {round([dict get $rule pitch] * $dbu)}]
     set offset [expr {round([dict get $rule offset] * $dbu)}]
     set half [expr {round([dict get $rule width] * $dbu / 2)}]
+    set blockage_half [expr {round($reserved_blockage_width * $dbu / 2)}]
     set period [dict get $rule period]
     set index [dict get $rule index]
     if {[dict get $rule direction] eq "horizontal"} {
@@ -47,9 +48,9 @@ foreach {name rule} $reserved_tracks {
             for {set k 0} {$k < $count} {incr k} {
                 set center [expr {$origin + $k * $pitch * $period}]
                 if {[dict get $rule direction] eq "horizontal"} {
-                    odb::dbObstruction_create $block $layer 0 [expr {$center - $half}] $across [expr {$center + $half}]
+                    odb::dbObstruction_create $block $layer 0 [expr {$center - $blockage_half}] $across [expr {$center + $blockage_half}]
                 } else {
-                    odb::dbObstruction_create $block $layer [expr {$center - $half}] 0 [expr {$center + $half}] $across
+                    odb::dbObstruction_create $block $layer [expr {$center - $blockage_half}] 0 [expr {$center + $blockage_half}] $across
                 }
             }
             continue

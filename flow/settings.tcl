@@ -12,6 +12,9 @@ set core_margin 1.08
 set utilization_range {0.50 0.62}
 set keepout_size 18.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+# reserved tracks are blocked by a line this wide on their centre; every shape keeps its spacing
+# from it, so the track's band stays empty
+set reserved_blockage_width 0.002
 
 # macros: instance, edge, left x, orientation (MY faces east, R0 faces west); the GCT pairs stand
 # side by side, since two 84 um macros do not fit one above the other, and the RCC pairs share
@@ -74,8 +77,9 @@ set clock_max_skew 40
 set clock_max_slew 60
 set clock_leaf_layers {M3 M4}
 # M6 and M7 take no width between 0.032 and 0.16 um (the LEF's width table), so the trunk rule
-# doubles the spacing and keeps the width
-set clock_trunk_spacing 2
+# keeps the width and widens the spacing: above the layer's 0.032 um it keeps the neighbouring free
+# track empty, and up to 0.047 um it can be had beside a reserved track's 2 nm blockage
+set clock_trunk_spacing 0.046
 set hold_margin 5
 
 # global route: the capacity each signal layer keeps back for detailed routing
