@@ -10,11 +10,7 @@ set dbu [$tech getDbUnitsPerMicron]
 set failed 0
 set lines {}
 
-# a trunk shape off the trunk layers is pin access when it lies wholly inside the bounding box of
-# one of its net's pins grown by this much on every side; a free M6 or M7 track lies within 0.1 um
-# of any point, so this leaves room for the via stack and a short jog and no more
-set access_reach_um 0.5
-set access_reach [expr {round($access_reach_um * $dbu)}]
+source flow/trunk_wires.tcl
 
 proc result {name ok detail} {
     global failed lines
@@ -66,33 +62,6 @@ foreach clock [all_clocks] {
 }
 if {![llength $roots]} {
     result clock_root 0 "no clock port found in the constraints"
-}
-
-proc grown_boxes {net} {
-    global access_reach
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend boxes [list [expr {[$box xMin] - $access_reach}] [expr {[$box yMin] - $access_reach}] \
-            [expr {[$box xMax] + $access_reach}] [expr {[$box yMax] + $access_reach}]]
-    }
-    foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-            foreach box [$pin getBoxes] {
-                lappend boxes [list [expr {[$box xMin] - $access_reach}] [expr {[$box yMin] - $access_reach}] \
-                    [expr {[$box xMax] + $access_reach}] [expr {[$box yMax] + $access_reach}]]
-            }
-        }
-    }
-    return $boxes
-}
-proc inside_any {box windows} {
-    lassign $box x0 y0 x1 y1
-    foreach window $windows {
-        lassign $window wx0 wy0 wx1 wy1
-        if {$x0 >= $wx0 && $y0 >= $wy0 && $x1 <= $wx1 && $y1 <= $wy1} { return 1 }
-    }
-    return 0
 }
 
 # reserved tracks in database units, by layer

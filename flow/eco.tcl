@@ -11,6 +11,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
 
+# trunk nets that the router led off the trunk layers are routed again first, also before the
+# extraction, which takes no stray or shorted metal
+source flow/trunk_repair.tcl
+set rounds [expr {[info exists ::env(TRUNK_REPAIR_ROUNDS)] ? $::env(TRUNK_REPAIR_ROUNDS) : $trunk_repair_rounds}]
+clock_trunk_rules
+repair_trunk_wires $rounds $reports/eco_drc.rpt
+
 routed_parasitics $::env(STAGE_OUT)_before.spef
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -60,6 +67,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
         -output_drc $reports/eco_drc.rpt -verbose 1
+    repair_trunk_wires $rounds $reports/eco_drc.rpt
 } else {
     puts "eco: nothing to repair"
 }

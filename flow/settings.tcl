@@ -85,6 +85,9 @@ set hold_margin 5
 # global route: the capacity each signal layer keeps back for detailed routing
 set route_adjustment 0.25
 
+# eco: rounds of rerouting trunk nets that left the trunk layers
+set trunk_repair_rounds 3
+
 # final
 # fillers of each threshold, so that every gap matches the implant of its neighbours
 set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

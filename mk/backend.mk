@@ -22,7 +22,8 @@ $(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(FLOW_BACKEND_
 .PHONY: route
 route: $(FLOW_DIR)/10_detail_route/10_detail_route.odb
 	@cat $(FLOW_REPORTS)/detail_route_timing.rpt
-$(eval $(call layout_stage,11_eco,flow/eco.tcl,$(FLOW_BACKEND_INPUTS) flow/route_report.tcl flow/routed_timing.tcl,$(FLOW_DIR)/10_detail_route/10_detail_route.odb,$(FLOW_BACKEND_ENV)))
+FLOW_TRUNK_REPAIR := flow/trunk_repair.tcl flow/trunk_wires.tcl flow/clock_tree.tcl
+$(eval $(call layout_stage,11_eco,flow/eco.tcl,$(FLOW_BACKEND_INPUTS) flow/route_report.tcl flow/routed_timing.tcl $(FLOW_TRUNK_REPAIR),$(FLOW_DIR)/10_detail_route/10_detail_route.odb,$(FLOW_BACKEND_ENV)))
 
 # the final database, with filler cells: DEF, GDS and the netlist without taps and fillers
 FLOW_FINAL := $(FLOW_DIR)/final/$(TOP)
