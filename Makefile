@@ -29,6 +29,7 @@ help:
 	@echo "make check-clocks STAGE_DB=DB          clock insertion delay and skew at the slow corner"
 	@echo "make check-cells STAGE_DB=DB           starting utilization and SLVT share"
 	@echo "make check-faults                      the layout checks on faulty copies of the placed design"
+	@echo "make check-trunk-repair                the ECO stage's trunk repair on a routed copy with a trunk wire on M3"
 	@echo "make signoff    rebuild from a clean tree and run the sign-off"
 
 lock:

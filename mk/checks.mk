@@ -50,3 +50,29 @@ check-faults: $(FLOW_RULES)
 	@test -f $(FAULT_BASE) || { echo "check-faults: no database $(FAULT_BASE)"; exit 1; }
 	@mkdir -p $(FAULT_DIR)
 	$(foreach fault,$(FAULTS),$(call fault_run,$(fault)))
+
+# the ECO stage's trunk repair on a routed copy with a trunk wire pushed to M3: without repair rounds
+# the stage must stop, and with them the manufacturability check must pass on its output
+TRUNK_FAULT_DIR := $(FAULT_DIR)/trunk_repair
+TRUNK_FAULT_BASE ?= $(FLOW_DIR)/11_eco/11_eco.odb
+TRUNK_REPAIR_ROUNDS ?=
+
+.PHONY: check-trunk-repair trunk-repair-run
+trunk-repair-run:
+	$(call layout_run,flow/eco.tcl,$(TRUNK_FAULT_DIR)/$(TRUNK_RUN).log,STAGE_IN=$(TRUNK_FAULT_DIR)/fault.odb \
+		STAGE_OUT=$(TRUNK_FAULT_DIR)/$(TRUNK_RUN) FLOW_REPORTS=$(TRUNK_FAULT_DIR)/reports \
+		$(if $(TRUNK_REPAIR_ROUNDS),TRUNK_REPAIR_ROUNDS=$(TRUNK_REPAIR_ROUNDS)) $(FLOW_BACKEND_ENV))
+
+check-trunk-repair: $(FLOW_RULES)
+	@test -f $(TRUNK_FAULT_BASE) || { echo "check-trunk-repair: no routed database $(TRUNK_FAULT_BASE)"; exit 1; }
+	@mkdir -p $(TRUNK_FAULT_DIR)/reports
+	$(call layout_run,tests/faults/trunk_repair.tcl,$(TRUNK_FAULT_DIR)/fault.log,STAGE_IN=$(TRUNK_FAULT_BASE) \
+		FAULT_OUT=$(TRUNK_FAULT_DIR)/fault.odb $(FLOW_BACKEND_ENV))
+	@grep "^fault:" $(TRUNK_FAULT_DIR)/fault.log
+	@if $(MAKE) --no-print-directory trunk-repair-run TRUNK_RUN=stopped TRUNK_REPAIR_ROUNDS=0 > $(TRUNK_FAULT_DIR)/stopped.out 2>&1; then \
+		echo "check-trunk-repair: the stage passed a trunk wire on M3"; exit 1; fi
+	@grep -h "trunk repair: 1 of [0-9]* trunk nets still leave" $(TRUNK_FAULT_DIR)/stopped.log \
+		|| { echo "check-trunk-repair: the stage stopped for another reason"; tail -5 $(TRUNK_FAULT_DIR)/stopped.log; exit 1; }
+	@$(MAKE) --no-print-directory trunk-repair-run TRUNK_RUN=repaired
+	@grep -h "^trunk repair:" $(TRUNK_FAULT_DIR)/repaired.log
+	@$(MAKE) --no-print-directory check-manufacturing STAGE_DB=$(TRUNK_FAULT_DIR)/repaired.odb CHECK_REPORTS=$(TRUNK_FAULT_DIR)/reports
