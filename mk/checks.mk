@@ -76,3 +76,10 @@ check-trunk-repair: $(FLOW_RULES)
 	@$(MAKE) --no-print-directory trunk-repair-run TRUNK_RUN=repaired
 	@grep -h "^trunk repair:" $(TRUNK_FAULT_DIR)/repaired.log
 	@$(MAKE) --no-print-directory check-manufacturing STAGE_DB=$(TRUNK_FAULT_DIR)/repaired.odb CHECK_REPORTS=$(TRUNK_FAULT_DIR)/reports
+
+# share of the trunk wire on the trunk layers that keeps the trunk rule, by track position
+.PHONY: trunk-rule
+trunk-rule: $(FLOW_FINAL).def $(FLOW_RULES) flow/trunk_rule.py
+	@mkdir -p $(FLOW_REPORTS)
+	$(PYTHON_EXE) flow/trunk_rule.py $< $(FLOW_RULES) > $(FLOW_REPORTS)/trunk_rule.rpt
+	@cat $(FLOW_REPORTS)/trunk_rule.rpt
