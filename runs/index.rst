@@ -69,3 +69,13 @@ decided something are beside this file.
      - 0
      - 37,874 (6,167 um2)
      - 2026-12-20-first-route
+   * - 2026-12-20
+     - f73c7bf
+     - routed, filled, GDS
+     - +51.2 / 0 (sign-off +56.8)
+     - +295
+     - +4.7 FF, +19.1 SS (sign-off +2.7, +14.6)
+     - 0 (five gcell edges one track over the adjusted capacity, with free tracks)
+     - 0 router markers; sign-off DRC 15 V7.M7.EN.1 in the power grid
+     - 37,783 (6,142 um2)
+     - 2026-12-20-trunk-layers
