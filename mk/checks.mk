@@ -36,8 +36,13 @@ FAULT_DIR := $(FLOW_DIR)/faults
 FAULT_BASE ?= $(FLOW_PLACED).odb
 FAULTS := manufacturing clocks cells
 
+# the clock fault needs a built tree, since before it every sink's arrival is an estimate of an
+# unbuffered net and the SRAM pin need not be the latest
+FAULT_TREE_BASE ?= $(FLOW_DIR)/8_cts/8_cts.odb
+fault_base = $(if $(filter clocks,$(1)),$(FAULT_TREE_BASE),$(FAULT_BASE))
+
 define fault_run
-	$(call layout_run,tests/faults/$(1).tcl,$(FAULT_DIR)/$(1).log,STAGE_IN=$(FAULT_BASE) FAULT_OUT=$(FAULT_DIR)/$(1).odb)
+	$(call layout_run,tests/faults/$(1).tcl,$(FAULT_DIR)/$(1).log,STAGE_IN=$(call fault_base,$(1)) FAULT_OUT=$(FAULT_DIR)/$(1).odb)
 	@if $(MAKE) --no-print-directory check-$(1) STAGE_DB=$(FAULT_DIR)/$(1).odb CHECK_REPORTS=$(FAULT_DIR)/reports SLOW_SPEF= \
 		> $(FAULT_DIR)/$(1).out 2>&1; then echo "fault $(1): the check passed"; exit 1; fi
 	@tests/faults/expect.sh $(1) $(FAULT_DIR)/reports/$(1).rpt
@@ -46,7 +51,7 @@ endef
 
 .PHONY: check-faults
 check-faults: FLOW_THREADS := 4
-check-faults: $(FLOW_RULES)
+check-faults: $(FLOW_RULES) $(FAULT_TREE_BASE)
 	@test -f $(FAULT_BASE) || { echo "check-faults: no database $(FAULT_BASE)"; exit 1; }
 	@mkdir -p $(FAULT_DIR)
 	$(foreach fault,$(FAULTS),$(call fault_run,$(fault)))
