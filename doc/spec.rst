@@ -478,17 +478,227 @@ mitigation queue reaches its reserve, and the queue never drains. If they
 bypass the port, they are not counted, although they disturb the rows two
 further out.
 
-The direction of the fix is to let the throttle depend only on what drains
-inside the channel. A miss that finds no free entry, and an eviction that
-finds no write-queue room, would then queue a refresh request for the row at
-once instead of raising the throttle, so that only the mitigation queue, the
-starvation counters and the window start throttle the scheduler. Victim
-activates would be reported and counted, allowed under the throttle, and
-covered by queue space reserved when their request is accepted. The reserve
-for requests that victim activates raise in turn is not derived yet, and the
-message model must be extended to the two trackers and the victim activates
-before the RTL changes. The bench runs ``cross_channel`` and
-``victim_refresh`` show both cases.
+The rules below settle both cases. They are not built in the RTL yet. The
+RTL will follow as a reviewed change, and until then the bench runs
+``cross_channel`` and ``victim_refresh`` fail on the design as built. In
+short, the throttle is made to depend only on what drains inside the
+channel, victim activates are marked, counted and allowed under the
+throttle, and the resources they may need are reserved when their request
+is taken.
+
+Why a plain fallback is not enough
+""""""""""""""""""""""""""""""""""
+
+A miss that finds no free entry can be answered with a refresh request for
+its row, because the refresh restarts the row's danger and the stale table
+count can then only over-count. The same answer does not work for a victim
+activate that misses while every entry waits for the other channel. Its
+fallback request has victims of its own, two rows further out, which miss in
+the same way, so the requests walk along the bank for as long as the other
+channel does not answer. The other channel may itself be throttled by the
+same walk, and the queue cannot hold it. Victim activates therefore get
+their own miss entries, and a request is offered only while its victims can
+be counted, with a bounded escape for the case where the entries wait on the
+other channel.
+
+Throttle
+""""""""
+
+The throttle flop's next value becomes
+
+    throttle = hold | (tracking & (queue_low | starved))
+
+Miss entries and write-queue space no longer raise it. ``queue_low`` is set
+when the free mitigation-queue entries, less the entries reserved for owed
+victims (below), are at most R + V - 1, where V = 4 is the number of victims
+of one request. R stays 3, because an ordinary activate still takes at most
+one queue entry, for a request at a hit or for a fallback, and the read
+phases that follow a rise are unchanged. Miss entries and write-queue
+entries need no reserve for activates in flight any more, because an
+activate that finds none falls back or places no way.
+
+Ordinary activates
+""""""""""""""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Rule
+   * - Miss with more than four entries free
+     - Takes an entry, as now.
+   * - Miss with four or fewer entries free
+     - Queues a refresh request for its row at once (a fallback request) and
+       places nothing. The four entries are kept for victim activates.
+   * - Fresh split whose way choice is dirty, write queue full
+     - Places no way. A later fill of the row reads at least
+       ``GROUP_THRESHOLD``, which covers the split's count.
+   * - Fill whose way choice is dirty, write queue full
+     - Queues a refresh request for the evicted row instead of its
+       write-back, under the fill rule below, and waits for that entry like
+       any fill.
+   * - Fill whose count reaches ``ROW_THRESHOLD``, queue without room
+     - Writes its count into the way and defers its request (below), so that
+       no miss entry waits for queue room.
+
+A fill takes a queue entry only while more than R + V - 1 are free beyond
+the reservation, or one more when the activate in the same update stage may
+take one. Fills and fallbacks therefore never reach the room that the next
+request's victims need.
+
+Victim activates
+""""""""""""""""
+
+The scheduler marks each activate that refreshes a victim of a taken request
+with a new input, ``actN_victim``. The tracker keeps the bank and the valid
+victim rows of the taken request, each with an owed bit. A marked activate
+whose bank and row match an owed victim clears that bit, is legal whatever
+the throttle, and is tracked like any activate. A marked activate that
+matches no owed victim is a protocol error. Matching alone cannot replace
+the bit. If the scheduler opens a victim row for its own traffic before the
+refresh, a match would take that activate for the refresh, and the refresh
+itself, issued under the throttle, would then be a protocol error and would
+be dropped without being counted. The bit costs one pin per subchannel on
+the west edge.
+
+While a window-start sequence holds the slices, no activate can enter the
+pipeline, so marked activates sampled then are ignored. They are neither
+tracked nor errors. At most the victims of the one taken request fall into a
+sequence, and each of them is one activate of its row that the new window
+does not count.
+
+At most one taken request owes victims. The request register loads the next
+request only after every owed victim of the last one has been activated. The
+victims of one request lie in one bank and take about three tRC, so a second
+request in flight would only help requests of other banks, while it would
+double the reserves below and the compares that recognise victims.
+
+Offering a request
+""""""""""""""""""
+
+The request register loads the head of the queue normally when
+
+* no victim is owed,
+* at least four miss entries are free, and
+* at least V - 1 = 3 queue entries are free.
+
+The pop frees one entry, so the queue then has V entries beyond R for the
+requests that the four victims may raise. While victims are owed, one queue
+entry is reserved for each of them. A victim activate that raises a request,
+because its row's count reaches ``ROW_THRESHOLD`` or because its row's
+request was deferred, takes its reserved entry. One that raises none
+releases it. A victim that misses takes a miss entry, and the four kept
+entries guarantee one. Every victim of a normally offered request is
+therefore counted exactly, and every request it raises is queued at once.
+
+The last two conditions hold in every state that ordinary traffic reaches. The
+throttle rises with R + V - 1 entries free beyond the reservation, the at
+most R activates that follow take one each, and V - 1 stay free. The miss
+entries fail the second condition only while victims' reads wait at the far
+side, and the queue fails the third only after victims have raised requests.
+
+Blind requests
+""""""""""""""
+
+When the second or third condition has failed for 256 cycles with the
+throttle high, the head is offered anyway, at most B = R + 1 = 4 times per
+window and subchannel. Its victims have no reservation. One that misses with
+no entry free is not counted, and one that raises a request queues it only
+while more than R + V - 1 entries are free, and defers it otherwise. The
+count of blind requests clears at each window start.
+
+Blind requests break the loop between two channels. With both throttles high
+and each tracker's victim entries waiting on the other channel, four blind
+requests bring the queue from the level that ordinary traffic leaves, V - 1
+entries free, to R + V, and the throttle falls. The other channel's table
+accesses can then take activates, its responses come back and the entries
+free. The 256 cycles cover a victim's read at the nominal latency and the
+longest fill wait, 133 + 116 = 249 cycles, so the blind budget is not spent
+on misses that are merely slow.
+
+Deferred requests
+"""""""""""""""""
+
+A deferred request stays with its row. The way keeps a count at or above
+``ROW_THRESHOLD``, and RCC counts now saturate at 1023. The next activate of
+the row queues the request. An ordinary activate does so under R, and a
+victim of a normally offered request under its reservation. Only a victim of
+a blind request can find no room and defer it again. A deferred way that is
+evicted is written back with its count, so the fill that fetches the row
+again reaches ``ROW_THRESHOLD`` at once.
+
+Margin
+""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Source
+     - Activates
+     - Bound
+   * - Joins while a fill waits for a slot, as now
+     - 7
+     - `Fill margin and threshold setting`_
+   * - Victim activates that join a fill waiting for queue room
+     - 4
+     - R + 1 requests taken before the fill finds room
+   * - Blind requests, one uncounted or late activate of a row each
+     - 4
+     - B per window
+   * - Victim activate ignored during a window start
+     - 1
+     - one request's victims per start
+
+A row is a victim of a request at most once, so each blind request costs a
+row at most one activate. The margin becomes
+
+    M = 7 + 4 + 4 + 1 = 16
+
+and the software rule ``ROW_THRESHOLD`` <= N_flip / 2 - M keeps its form.
+The reset value of 256 then suits a flip threshold of 544 or more, against
+526 now.
+
+Throughput
+""""""""""
+
+In the workload of the throughput figure at most 9 entries are in use, well
+below the 28 that ordinary misses may take, so the fallback never fires. The
+figure needs 9 + 4 + 1 = 14 entries or more, against 13 now, and the
+sustainable miss rate becomes 2 (``MISS_ENTRIES`` - 4) / D = 0.42. The
+workload raises no refresh requests and its write-backs leave at the rate
+they arrive, so the queue part of the throttle and the write-queue rule never
+act, and the throttle-cycle count stays 0. The queue now throttles with two
+requests waiting instead of five, because V of its eight entries are kept
+for victims. A burst of crossings, as in ``victim_refresh``, is throttled
+sooner, and no request is lost.
+
+Event counters
+""""""""""""""
+
+The counters keep their number and offsets. Marked activates are tracked
+activates and count in counter 0 and in counters 1 to 3 like any other. A
+miss that falls back counts in counter 3, and so does a blind victim miss
+that is not counted in the tables. A fallback request, and the request that
+replaces a write-back, count in counter 5 when the scheduler takes them like
+any request, and the replaced write-back does not count in counter 4.
+Counter 6 counts the cycles of the new throttle. A marked activate that
+matches no owed victim counts in counter 7. No counter tells fallback or
+blind requests apart, so software cannot yet see how much of the margin a
+window has spent.
+
+What the fix leaves open
+""""""""""""""""""""""""
+
+Progress is certain within one window, not at once. A far-side scheduler
+that spends every short fall of the throttle on its own activates, instead
+of the table accesses that wait, can use up both trackers' blind requests,
+and the two subchannels then stay throttled until one of them starts a
+window. Rows pre-charged to ``ROW_THRESHOLD`` - 1 along a bank can make
+victims raise requests faster than the queue drains, and the third offer
+condition can then fail until the next window start in the same way. Both
+cost throughput, not counts.
 
 Window start and configuration
 ------------------------------
@@ -684,7 +894,8 @@ where N_flip is the flip threshold of the DRAM in activates per refresh
 window. The reset value of 256 suits a flip threshold of 526 or more. The
 rule also covers a fill that still waits at a window start, as explained
 under `Protocol models`_. The integration notes repeat the rule for
-software.
+software. The throttle fix under `Activates that the throttle must not hold
+back`_ raises M to 16 once it is built.
 
 Resets
 ------
@@ -759,11 +970,11 @@ read waits for an answer that cannot come.
 Protocol models
 ---------------
 
-The miss handling and its ordering are checked with two Murphi models.
+The miss handling and its ordering are checked with three Murphi models.
 ``make model`` runs them with rumur at four threads. A run fails on a
 violated invariant, on an error raised by a rule, on a cover that is never
-reached, and in the message model on a state from which the tracker cannot
-drain. These runs are not part of CI.
+reached, and in the message model and the cross-channel model on a state
+from which the trackers cannot drain. These runs are not part of CI.
 
 The message model holds one slice as atomic messages: activates, miss
 entries, the write queue, the table port with a far side that completes
@@ -813,6 +1024,32 @@ the table read, the second GCT macro and other groups' rows in the GCT. It
 runs with the RCC written in the update stage, as built, and again with the
 write two cycles later, in cycle I + 5.
 
+The cross-channel model checks the throttle fix of `Activates that the
+throttle must not hold back`_, which is not built yet. It holds two trackers,
+each with two rows, two miss entries, a queue of three requests, a write
+queue of one and a reserve R of one, and one victim per request (V = 1). The
+victim of a row is the other row. Every table read and write of one tracker
+completes only when the other channel's scheduler has issued an activate for
+it, and that activate obeys the host's throttle and is tracked by the host
+like any activate. Each scheduler also issues its own activates, takes one
+request at a time and then activates its victim. Counts are abstracted, so
+every activate may hit, reach ``ROW_THRESHOLD``, miss or split, and every
+fill may be plain, reach the threshold or evict a dirty way. Window starts
+can come at any time, since the window timer never stops. From the moment
+the schedulers go quiet, activates hit and fills are plain, which keeps the
+drain short for the liveness check.
+
+The model runs in three forms. The first has the new rules and two trackers,
+and checks that no request, entry or write is lost and that from every
+state every read returns and every victim is activated once the schedulers
+are quiet. The second is the same file with the rules as built, and it must
+fail that liveness check. The third has one tracker whose far side answers
+at any time, and counts. Each row then carries the activates that no count
+or request covers in time, from blind requests, from requests they defer and
+from victims ignored in a window start. A push of the row's request or a
+window start clears it, and it must never pass B + 1, which is 3 at the
+model's sizes (B = R + 1 = 2).
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
@@ -829,13 +1066,77 @@ write two cycles later, in cycle I + 5.
    * - Pipeline model, RCC write in I + 5
      - 705,016
      - 15 s
+   * - Cross-channel model, new rules
+     - 1,895,259
+     - about 240 s
+   * - Cross-channel model, one tracker with counts
+     - 24,856
+     - 1 s
+   * - Cross-channel model, rules as built
+     - fails, as it must
+     - 6 s
 
-Every run passes and reaches every cover. With the RCC written in the
-update stage, one forwarding slot is enough, and with the write in I + 5
-two are needed. In both the written word must stay in its forwarding
-register for one cycle after the macro write, because the next slot on the
-macro reads it one cycle before that write. The RCC update register and the
-GCT write register hold it so, and the GCT needs one slot.
+Every run passes and reaches every cover, but for the rules as built. The
+cross-channel model spends about 60 s on the search and 180 s on the
+liveness check. The run with the rules as built stops after 35,413 states
+(one thread) on this trace, in which tracker 1 throttles on its queue while
+its taken request's victim obeys that throttle, and tracker 0's read waits
+for an activate in tracker 1's channel::
+
+    liveness property "every read returns and every victim is activated once quiet" violated
+    activate         tracker 1 row 1 reaches the threshold, queue 1
+    activate         tracker 0 row 0 misses, entry 0 reads
+    activate         tracker 1 row 0 reaches the threshold, queue 2
+    take request     tracker 1 takes a request, victim row 0 owed, queue 1
+    activate         tracker 1 row 0 reaches the threshold, queue 2, throttle high
+    table read       tracker 1 opens tracker 0's row (its last legal activate),
+                     which misses in tracker 1, entry 1 reads
+    table read       tracker 0 opens tracker 1's row (its last legal
+                     activate), which misses in tracker 0, entry 1 reads
+    fill             tracker 0 fills entry 0, one entry still waiting
+    schedulers quiet tracker 0 throttles on its entries, tracker 1 on its
+                     queue, and the victim and tracker 0's read wait for ever
+
+With the victim exempt from the throttle but no other change, the run stops
+after 1,948 states on a write queue overflow, because an exempt victim's
+fresh split takes the write-queue entry that the reserve kept for the
+activates in flight.
+
+Changes made once to copies of the cross-channel model, none left in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Change
+     - Failing check
+     - States
+   * - allowance one below B + 1 (one tracker with counts)
+     - row passed its allowance
+     - 6,050
+   * - no queue entry reserved for an owed victim
+     - refresh request lost
+     - 197
+   * - ordinary misses may take the entries kept for victims
+     - no free miss entry
+     - 380
+
+The counts are from one thread. A copy in which the victim activate obeys
+the throttle but may still be taken by a window start passes, because a
+window start that ignores the owed victim ends the wait. The model does not
+show the walk of fallback requests described under `Why a plain fallback is
+not enough`_, because with two rows every victim may hit. It leaves out
+time, so the 256-cycle wait before a blind request and the margins are
+derived above rather than checked, and it leaves out the ordering of reads
+and writes to one row, the RCC ways and LRU, the second slice and more than
+one victim per request.
+
+In the pipeline model, with the RCC written in the update stage, one
+forwarding slot is enough, and with the write in I + 5 two are needed. In
+both the written word must stay in its forwarding register for one cycle
+after the macro write, because the next slot on the macro reads it one cycle
+before that write. The RCC update register and the GCT write register hold
+it so, and the GCT needs one slot.
 
 The models hold only with these rules, which the RTL follows:
 
