@@ -67,6 +67,12 @@ vector, and bit 0 is the least significant.
      - 16
      - mc_clk
      - Row of the activate
+   * - ``actN_victim``
+     - in
+     - 1
+     - mc_clk
+     - The activate refreshes a victim of a taken request. Not built yet, see
+       `Planned change to the throttle`_
    * - ``throttleN``
      - out
      - 1
@@ -274,6 +280,52 @@ its value and the exact cycles under starved fills. Every tracked activate
 is counted, and every request that the counting rules call for is sent,
 whatever ``trrN_ready`` and ``tbl_wr_ready`` do. A fill never takes one of
 the last R entries of the mitigation queue or of the write queue.
+
+Planned change to the throttle
+------------------------------
+
+This section describes a change that is not built in the RTL yet. The
+design as built deadlocks when the tables of two trackers lie in each
+other's channels, and it stops a scheduler that refreshes victims one
+request at a time, as the specification explains under activates that the
+throttle must not hold back. The change will be made as a reviewed change,
+and until then the rest of this document describes the block as built.
+
+``actN_victim`` is high with ``actN_valid`` when the activate refreshes a
+victim row of the request that the scheduler took last at ``trrN``. The
+scheduler must activate every victim whose ``trrN_victim_valid`` bit is set,
+in the bank ``trrN_bank``, each once and marked. It may interleave its own
+activates. ``trrN_valid`` stays low after a request has been taken until all
+of its victims have been activated.
+
+The protocol-error rule changes for marked activates. A marked activate is
+legal whatever the throttle, and it is a protocol error when its bank and row
+match no victim of the last taken request that is still to be activated, or
+when ``actN_valid`` was also high in the cycle before. Marked activates
+sampled while a window-start sequence runs are ignored, like activates
+during reset.
+
+``throttleN`` is then high only during reset, the configuration fetch and a
+window-start sequence, while a pass counter is at W, and while tracking is
+enabled in the cycle after every cycle that ends with R + V - 1 or fewer free
+mitigation-queue entries beyond those kept for victims still to be
+activated, with V = 4. Miss entries and write-queue space no longer raise
+it. A miss that finds four or fewer free entries queues a refresh request
+for its own row instead of taking one, and an eviction that finds the write
+queue full queues a refresh request for the evicted row instead of its
+write, so that requests can come for rows that have not reached the
+threshold. Every tracked activate is still counted, but for at most four
+victim activates per window and subchannel of requests that were offered
+while the victims' miss entries waited on the table side, which the
+specification counts in the margin.
+
+The throughput conditions hold with ``MISS_ENTRIES`` = 14 or more, against
+13 now, and the queue throttles with two requests waiting instead of five.
+The counters keep their offsets. Marked activates count like any tracked
+activate, refresh requests raised for a miss or an eviction count in counter
+5, and a marked activate that matches no victim counts in counter 7. The
+fill margin M becomes 16, so ``ROW_THRESHOLD`` must be set to at most
+N_flip / 2 - 16.
 
 Counting
 --------

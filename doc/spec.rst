@@ -560,7 +560,8 @@ the bit. If the scheduler opens a victim row for its own traffic before the
 refresh, a match would take that activate for the refresh, and the refresh
 itself, issued under the throttle, would then be a protocol error and would
 be dropped without being counted. The bit costs one pin per subchannel on
-the west edge.
+the west edge, 234 pins there instead of 232, which the edge still holds at
+0.57 um a pin.
 
 While a window-start sequence holds the slices, no activate can enter the
 pipeline, so marked activates sampled then are ignored. They are neither
