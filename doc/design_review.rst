@@ -10,7 +10,8 @@ model or layout run that covers it. Bench runs are named by their
 bench run found the first, and the second was a limitation stated in an
 earlier version of the specification. Findings 17 and 18 came from a later
 review of the plan's reset cases at the AHB port, and findings 19 to 21 from
-the same review's cases on the throttle.
+the same review's cases on the throttle. Findings 22 and 23 came from
+working out the fix for findings 19 and 21 in the cross-channel model.
 
 .. list-table::
    :header-rows: 1
@@ -240,15 +241,18 @@ the same review's cases on the throttle.
        is freed. Finding 12 moved the table out of its own channel but does
        not break this loop.
      - critical
-     - Open. The specification, under activates that the throttle must not
-       hold back, gives the direction of a fix, a throttle that depends only
-       on what drains inside the channel. The design as built does not have
-       it. The run hangs with both throttles high and 30 reads of each side
+     - Open in the RTL. The specification, under activates that the
+       throttle must not hold back, now gives the rules of the fix: a
+       throttle that depends only on the queue, the pass counters and the
+       window start, fallback requests for misses and evictions, and
+       blind requests as the escape. The design as built does not have
+       them. The run hangs with both throttles high and 30 reads of each side
        waiting for table rows that no scheduler may open. A far-side
        scheduler that opened table rows ahead of the activates it already
        held finished the same burst.
      - ``+test=cross_channel`` (each subchannel serves the other's table,
-       64 misses each, four activates queued at each scheduler)
+       64 misses each, four activates queued at each scheduler),
+       cross-channel model
    * - 20
      - A fill can use its cache macro only in a slot whose activate leaves
        it free. Twenty rows of twenty banks on one cache macro, activated in
@@ -268,11 +272,39 @@ the same review's cases on the throttle.
        the activate port, they are not counted, although they disturb the
        rows two further out.
      - critical
-     - Open, with finding 19. Victim activates are to be reported and
-       counted, allowed under the throttle and covered by queue space
-       reserved when their request is taken. The run stops after 26
+     - Open in the RTL, with finding 19. The specification gives the rules:
+       victim activates are marked by ``actN_victim``, matched against the
+       one taken request, allowed under the throttle and counted, with a
+       miss entry and a queue entry kept for each victim. The run stops after 26
        requests per subchannel, with both throttles high and the next
        victims queued.
      - ``+test=victim_refresh`` (eight aggressors crossing
        ``ROW_THRESHOLD`` together, one request at a time, victim activates
-       on the activate port and counted by the model)
+       on the activate port and counted by the model), cross-channel model
+   * - 22
+     - A refresh request for a victim activate that misses while every miss
+       entry waits for the other channel has victims of its own, two rows
+       further out, which miss in the same way. The requests walk along the
+       bank for as long as the other channel does not answer, and that
+       channel may be held by the same walk. The direction's fallback for
+       misses therefore cannot serve victim activates.
+     - critical
+     - Specified, not built. Ordinary misses leave four entries for victims,
+       and a request is offered only while its victims can be counted. When
+       the entries wait at the far side, a request may be offered blind at
+       most four times per window, and its uncounted or late activates are
+       part of the margin of 16.
+     - cross-channel model (two trackers, and one tracker with counts)
+   * - 23
+     - The fix makes progress certain only within a window. A far-side
+       scheduler that spends every short fall of the throttle on its own
+       activates, or rows pre-charged to ``ROW_THRESHOLD`` - 1 that make
+       victims raise requests faster than the queue drains, can use up the
+       blind requests and throttle a subchannel until its next window start.
+     - major
+     - Open. No count is lost, so the cost is throughput. A rule for the
+       far-side scheduler, to serve a waiting table access first when its
+       throttle falls, or a blind budget that refills sooner, would be
+       needed, and either is to be modelled before the RTL change.
+     - cross-channel model (the liveness check passes only with window
+       starts), no bench run yet
