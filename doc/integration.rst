@@ -74,6 +74,20 @@ The table needs no initialisation for correct counting, because each entry
 carries a window number. Random contents can only raise counts and cause
 early requests. Clearing the table to zero at boot avoids those.
 
+Placing the table in another channel is not enough on its own. The tables of
+the chip's trackers always form a loop, and two trackers whose tables lie in
+each other's channels can each wait for activates that the other's throttle
+forbids, as finding 19 of the design review shows. The block as built has
+no cure for this. A change that is not built yet makes the throttle depend
+only on what drains inside the channel, and the interface document gives
+what it asks of the scheduler under its planned change to the throttle. The
+scheduler will then mark each victim refresh with ``actN_victim``, refresh
+every victim of a request before it is offered the next one, and issue
+those refreshes even while its throttle is high. With that change a far-side
+scheduler should issue a waiting table access first whenever its throttle
+falls. Without that rule the block still keeps every count, but two
+channels can stay throttled until the next window start.
+
 Clocks and resets
 -----------------
 
@@ -243,7 +257,10 @@ while the fetched count waits for the block's cache to take it, which the
 block bounds by throttling. It also covers a row whose fetched count is
 dropped at a window start. For a flip threshold of 1,000 activates,
 ``ROW_THRESHOLD`` must be 493 or less. If the table's read latency is
-longer, the margin grows by one for every 38 cycles (one tRC).
+longer, the margin grows by one for every 38 cycles (one tRC). The planned change
+to the throttle raises the 7 to 16, for refreshes that the block must let
+through uncounted or late when the table side is slow, and the limit for a
+flip threshold of 1,000 becomes 484.
 
 ``GROUP_THRESHOLD`` sets when a group's rows start to be counted one by
 one. A row of a split group starts at ``GROUP_THRESHOLD``, so a lower value
