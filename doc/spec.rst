@@ -582,20 +582,23 @@ The request register loads the head of the queue normally when
 
 * no victim is owed,
 * at least four miss entries are free, and
-* at least V - 1 = 3 queue entries are free.
+* at least V - 1 = 3 queue entries are free beyond one for each activate in
+  the intake or in the pipeline before its update stage, since each of them
+  may still take one.
 
-The pop frees one entry, so the queue then has V entries beyond R for the
-requests that the four victims may raise. While victims are owed, one queue
-entry is reserved for each of them. A victim activate that raises a request,
-because its row's count reaches ``ROW_THRESHOLD`` or because its row's
-request was deferred, takes its reserved entry. One that raises none
-releases it. A victim that misses takes a miss entry, and the four kept
-entries guarantee one. Every victim of a normally offered request is
-therefore counted exactly, and every request it raises is queued at once.
+With V - 1 entries free beyond those of the activates in flight, the pop
+leaves V entries for the requests that the four victims may raise. While
+victims are owed, one queue entry is reserved for each of them. A victim
+activate that raises a request, because its row's count reaches
+``ROW_THRESHOLD`` or because its row's request was deferred, takes its
+reserved entry. One that raises none releases it. A victim that misses takes
+a miss entry, and the four kept entries guarantee one. Every victim of a
+normally offered request is therefore counted exactly, and every request it
+raises is queued at once.
 
-The last two conditions hold in every state that ordinary traffic reaches. The
-throttle rises with R + V - 1 entries free beyond the reservation, the at
-most R activates that follow take one each, and V - 1 stay free. The miss
+The last two conditions hold in every state that ordinary traffic reaches.
+The throttle rises with R + V - 1 entries free beyond the reservation, the
+at most R activates that follow take one each, and V - 1 stay free. The miss
 entries fail the second condition only while victims' reads wait at the far
 side, and the queue fails the third only after victims have raised requests.
 
