@@ -1072,7 +1072,7 @@ model's sizes (B = R + 1 = 2).
      - 15 s
    * - Cross-channel model, new rules
      - 1,895,259
-     - about 240 s
+     - about 230 s
    * - Cross-channel model, one tracker with counts
      - 24,856
      - 1 s
@@ -1081,7 +1081,7 @@ model's sizes (B = R + 1 = 2).
      - 6 s
 
 Every run passes and reaches every cover, but for the rules as built. The
-cross-channel model spends about 60 s on the search and 180 s on the
+cross-channel model spends about 60 s on the search and up to 180 s on the
 liveness check. The run with the rules as built stops after 35,413 states
 (one thread) on this trace, in which tracker 1 throttles on its queue while
 its taken request's victim obeys that throttle, and tracker 0's read waits
@@ -1127,7 +1127,11 @@ Changes made once to copies of the cross-channel model, none left in:
 
 The counts are from one thread. A copy in which the victim activate obeys
 the throttle but may still be taken by a window start passes, because a
-window start that ignores the owed victim ends the wait. The model does not
+window start that ignores the owed victim ends the wait. A copy in which
+window starts stop once the schedulers are quiet stops on a deadlock after
+1,751,372 states at four threads, with both trackers' reads waiting on each
+other, two requests queued on each side and both blind budgets spent, which
+is the case of what the fix leaves open. The model does not
 show the walk of fallback requests described under `Why a plain fallback is
 not enough`_, because with two rows every victim may hit. It leaves out
 time, so the 256-cycle wait before a blind request and the margins are
