@@ -79,3 +79,23 @@ decided something are beside this file.
      - 0 router markers; sign-off DRC 15 V7.M7.EN.1 in the power grid
      - 37,783 (6,142 um2)
      - 2026-12-20-trunk-layers
+   * - 2026-12-20
+     - 2900161
+     - routed, GDS, first whole sign-off (FAIL)
+     - +67.5 / 0 (sign-off)
+     - met
+     - +3.2 FF, +19.0 SS (sign-off)
+     - 0
+     - 15 (V7.M7.EN.1)
+     - 37,787 (6,144 um2)
+     - 2026-12-20-first-signoff
+   * - 2026-12-20
+     - 3518131
+     - routed, GDS, second whole sign-off (PASS)
+     - +55.4 / 0 (sign-off)
+     - +307
+     - +4.0 FF, +19.9 SS (sign-off)
+     - 0
+     - 0
+     - 37,764 (6,142 um2)
+     - 2026-12-20-second-signoff
