@@ -99,3 +99,13 @@ decided something are beside this file.
      - 0
      - 37,764 (6,142 um2)
      - 2026-12-20-second-signoff
+   * - 2026-12-20
+     - f2965b5
+     - release run, make signoff from nothing (PASS, own checks pass)
+     - +71.1 / 0 (sign-off)
+     - +304
+     - +3.2 FF, +19.1 SS (sign-off)
+     - 0
+     - 0
+     - 37,784 (6,146 um2)
+     - 2026-12-20-release
