@@ -4,16 +4,23 @@ PLACED_DEF := $(BUILD)/flow/6_place/6_place.def
 
 .PHONY: test signoff-function signoff-early signoff
 
-# each step of the test runs even when an earlier one failed; the last line counts them
-TEST_STEPS := lock signoff-function place check-floorplan check-faults equivalence signoff-early
+# each step of the test runs even when an earlier one failed; the last line counts them. The
+# sign-off's function checks, the longest step, run beside the layout steps and are waited for
+TEST_STEPS := lock place check-floorplan check-faults equivalence signoff-early
+TEST_FUNCTION_LOG := $(BUILD)/signoff/function.log
 
 test:
-	@passed=0; failed=0; missed=""; \
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory signoff-function > $(TEST_FUNCTION_LOG) 2>&1 & function_pid=$$!; \
+	passed=0; failed=0; missed=""; \
 	for step in $(TEST_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
 		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
 	done; \
+	echo "== signoff-function"; \
+	if wait $$function_pid; then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed signoff-function"; fi; \
+	cat $(TEST_FUNCTION_LOG); \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
