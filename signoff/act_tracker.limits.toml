@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 104000                 # ceiling: twice the planned 52,000
+cells = 80000                  # ceiling: twice the planned size, 40,000 placed with 32 miss entries
 
 [limits]
 ir_drop_pct = 2
@@ -99,5 +99,11 @@ figure = "bench_workload_activates"       # activates in the workload window, bo
 min = 10000
 
 [[goal]]
-figure = "bench_max_hit_latency_cycles"   # uncontended hit, activate valid to request valid
+figure = "bench_hit_latency_cycles"       # uncontended hit, activate valid to request valid
 max = 8
+
+# outline fixed at RTL freeze: 257.6 x 129.9 um die, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33461
+max = 33463
