@@ -33,6 +33,8 @@ signoff-early: $(PLACED_DEF)
 
 # the release run: a clean tree, every layout step from synthesis, the sign-off and the project's own
 # checks; each step runs even when an earlier one failed, and the last line counts them
+# SIGNOFF_FLAGS takes the sign-off's own options, such as --release or --record
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-manufacturing check-clocks check-cells scan-sim reset-sim check-faults scan-sim-fault reset-sim-fault
 
 signoff:
@@ -42,7 +44,7 @@ signoff:
 	$(MAKE) --no-print-directory final views
 	@passed=0; failed=0; missed=""; \
 	echo "== sign-off"; \
-	if signoff run $(SIGNOFF_CONFIG); then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed sign-off"; fi; \
+	if signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed sign-off"; fi; \
 	for step in $(SIGNOFF_OWN_CHECKS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
