@@ -7,9 +7,11 @@ module act_tracker #(
   input  logic        hresetn,
 
   input  logic        act0_valid,
+  input  logic        act0_victim,
   input  logic [5:0]  act0_bank,
   input  logic [15:0] act0_row,
   input  logic        act1_valid,
+  input  logic        act1_victim,
   input  logic [5:0]  act1_bank,
   input  logic [15:0] act1_row,
 
@@ -146,6 +148,7 @@ module act_tracker #(
     .rst_n           (mc_rst_sync_n),
     .scan_en         (scan_en),
     .act_valid       (act0_valid),
+    .act_victim      (act0_victim),
     .act_bank        (act0_bank),
     .act_row         (act0_row),
     .throttle        (throttle0),
@@ -195,6 +198,7 @@ module act_tracker #(
     .rst_n           (mc_rst_sync_n),
     .scan_en         (scan_en),
     .act_valid       (act1_valid),
+    .act_victim      (act1_victim),
     .act_bank        (act1_bank),
     .act_row         (act1_row),
     .throttle        (throttle1),

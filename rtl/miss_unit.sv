@@ -1,6 +1,5 @@
 module miss_unit #(
-  parameter int MISS_ENTRIES = 32,
-  parameter int RESERVE = 3
+  parameter int MISS_ENTRIES = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +16,11 @@ module miss_unit #(
   input  logic [15:0]      lookup_row,
   input  logic             act_hit,
   input  logic             act_miss,
+  input  logic             act_marked,
+  input  logic             act_reserved,
+  input  logic [2:0]       marked_in_flight,
+  output logic             fallback,
+  output logic [5:0]       free_entries,
   output logic             fill_valid,
   output logic [5:0]       fill_bank,
   output logic [15:0]      fill_row,
@@ -28,10 +32,9 @@ module miss_unit #(
   input  logic [1:0][1:0]  writeback_lane,
   input  logic [1:0][9:0]  writeback_count,
   input  logic             queue_room,
+  input  logic             queue_room_spare,
   output logic             write_room,
   output logic             write_room_spare,
-  output logic             entries_low,
-  output logic             writes_low,
   output logic             starved,
   output logic             rd_valid,
   input  logic             rd_ready,
@@ -56,6 +59,8 @@ module miss_unit #(
   localparam int PASS_LIMIT = 24;
   localparam int PASS_BITS = $clog2(PASS_LIMIT + 1);
   localparam int WAIT_BITS = $clog2(PASS_LIMIT + ENTRIES + 2);
+  localparam int JOIN_LIMIT = 8;
+  localparam int VICTIM_ENTRIES = 4;
 
   logic [ENTRIES-1:0]        valid;
   logic [ENTRIES-1:0]        valid_next;
@@ -64,6 +69,7 @@ module miss_unit #(
   logic [ENTRIES-1:0]        first_free;
   logic [ENTRIES-1:0]        allocate;
   logic [ENTRIES-1:0]        add;
+  logic [ENTRIES-1:0]        restart;
   logic [ENTRIES-1:0]        retire;
   logic [ENTRIES-1:0]        update_entry;
   logic [ENTRIES-1:0]        kept;
@@ -72,12 +78,18 @@ module miss_unit #(
   logic [ENTRIES-1:0]        issue_read;
   logic [ENTRIES-1:0][1:0]   ready;
   logic [ENTRIES-1:0][21:0]  entry_row;
-  logic [ENTRIES-1:0][9:0]   entry_pending;
+  logic [ENTRIES-1:0][3:0]   entry_pending;
   logic [ENTRIES-1:0][9:0]   entry_base;
   logic [21:0]               lookup;
-  logic [9:0]                pending_matched;
-  logic [9:0]                pending_next;
+  logic [3:0]                pending_matched;
+  logic [3:0]                pending_next;
+  logic                      joined;
+  logic                      capped;
+  logic                      blind_victim;
+  logic                      may_allocate;
+  logic                      cap_request;
   logic [5:0]                kept_count;
+  logic [5:0]                used_count;
   logic                      taking;
   logic                      fill_held;
   logic                      fill_room;
@@ -103,7 +115,7 @@ module miss_unit #(
   logic                      fill_retry_valid;
   logic [4:0]                fill_retry_entry;
   logic [9:0]                fill_base;
-  logic [9:0]                fill_pending;
+  logic [3:0]                fill_pending;
   logic [10:0]               fill_sum;
   logic [9:0]                fill_total;
 
@@ -117,7 +129,6 @@ module miss_unit #(
   logic [3:0]                write_second;
   logic [3:0]                write_used;
   logic [3:0]                write_used_next;
-  logic [3:0]                write_left;
   logic [WRITE_DEPTH-1:0]    write_occupied;
   logic [WRITE_DEPTH-1:0]    write_conflict;
   logic [37:0]               write_stored [WRITE_DEPTH];
@@ -126,17 +137,29 @@ module miss_unit #(
   // lookup of the activate in the update stage
   assign lookup = {lookup_bank, lookup_row};
   assign first_free = ~valid & (valid + ENTRIES'(1));
-  assign allocate = (act_miss & ~(|match)) ? first_free : '0;
-  assign add = act_miss ? match : '0;
 
   always_comb begin
-    pending_matched = 10'd0;
+    pending_matched = 4'd0;
     for (int k = 0; k < ENTRIES; k++) begin
-      pending_matched = pending_matched | (match[k] ? entry_pending[k] : 10'd0);
+      pending_matched = pending_matched | (match[k] ? entry_pending[k] : 4'd0);
     end
   end
 
-  assign pending_next = (|allocate) ? 10'd1 : ((pending_matched == 10'h3ff) ? 10'h3ff : pending_matched + 10'd1);
+  // ordinary misses leave four entries for the victims in flight and owed; a victim of a
+  // blind request that finds no room is left uncounted
+  assign joined = |match;
+  assign capped = pending_matched == 4'(JOIN_LIMIT);
+  assign blind_victim = act_marked & ~act_reserved;
+  assign may_allocate = act_marked ? (free_entries != 6'd0)
+                                   : (free_entries > {3'b000, marked_in_flight} + 6'(VICTIM_ENTRIES));
+  assign cap_request = capped & (~blind_victim | queue_room);
+  assign allocate = (act_miss & ~joined & may_allocate) ? first_free : '0;
+  assign add = (act_miss & ~capped) ? match : '0;
+  assign restart = (act_miss & cap_request) ? match : '0;
+  assign fallback = act_miss & (joined ? cap_request : (~act_marked & ~may_allocate));
+
+  // a join past the cap asks for a refresh of the row and counts again from 0
+  assign pending_next = (|allocate) ? 4'd1 : (capped ? 4'd0 : pending_matched + 4'd1);
 
   // response lane select, then base count one cycle later
   always_comb begin
@@ -177,7 +200,7 @@ module miss_unit #(
     logic        pending_clock;
     logic        base_clock;
     logic [21:0] row;
-    logic [9:0]  pending;
+    logic [3:0]  pending;
     logic [9:0]  base;
 
     assign current[k] = valid[k] & ~stale;
@@ -218,7 +241,7 @@ module miss_unit #(
 
     clock_gate u_pending_gate (
       .clk       (clk),
-      .enable    (allocate[k] | add[k]),
+      .enable    (allocate[k] | add[k] | restart[k]),
       .scan_en   (scan_en),
       .gated_clk (pending_clock)
     );
@@ -259,6 +282,7 @@ module miss_unit #(
     end
 
     fill_wait_bounded : assert property (@(posedge clk) disable iff (!rst_n) waited <= WAIT_BITS'(PASS_LIMIT + ENTRIES + 2));
+    join_capped : assert property (@(posedge clk) disable iff (!rst_n) !(valid[k] && pending > 4'(JOIN_LIMIT)));
     answer_expected : assert property (@(posedge clk) disable iff (!rst_n) !(answered && !(valid[k] && issued && !loaded)));
 
     for (genvar j = k + 1; j < ENTRIES; j++) begin : pair
@@ -277,9 +301,16 @@ module miss_unit #(
 
   assign taking = |allocate;
   assign fill_held = (|(valid & ~retire & update_entry)) & ~fill_done;
-  assign entries_low = (kept_count >= 6'(ENTRIES - RESERVE))
-                     | ((taking | fill_held) & (kept_count >= 6'(ENTRIES - RESERVE - 1)))
-                     | (taking & fill_held & (kept_count >= 6'(ENTRIES - RESERVE - 2)));
+  assign used_count = kept_count + 6'(fill_held) + 6'(taking);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_entries <= 6'(ENTRIES);
+    end
+    else begin
+      free_entries <= 6'(ENTRIES) - used_count;
+    end
+  end
 
   // table read, held back while a write of the same entry waits
   assign first_read = need_read & (~need_read + ENTRIES'(1));
@@ -317,8 +348,9 @@ module miss_unit #(
     end
   end
 
-  // a held fill retries only once both queues have room, so that it cannot shut out other fills
-  assign fill_room = queue_room & write_room;
+  // a held fill retries only once it would go through beside an activate, so that it cannot
+  // shut out other fills
+  assign fill_room = queue_room_spare | write_room_spare;
 
   // fill candidates, one per cache macro
   for (genvar y = 0; y < 2; y++) begin : candidate
@@ -409,10 +441,10 @@ module miss_unit #(
 
   always_comb begin
     fill_base = 10'd0;
-    fill_pending = 10'd0;
+    fill_pending = 4'd0;
     for (int k = 0; k < ENTRIES; k++) begin
       fill_base = fill_base | ((fill_slot_entry == 5'(k)) ? entry_base[k] : 10'd0);
-      fill_pending = fill_pending | ((fill_slot_entry == 5'(k)) ? entry_pending[k] : 10'd0);
+      fill_pending = fill_pending | ((fill_slot_entry == 5'(k)) ? entry_pending[k] : 4'd0);
     end
   end
 
@@ -433,7 +465,7 @@ module miss_unit #(
   end
 
   // fill count, read in the lookup stage after the last join
-  assign fill_sum = {1'b0, fill_base} + {1'b0, fill_pending};
+  assign fill_sum = {1'b0, fill_base} + {7'd0, fill_pending};
   assign fill_total = fill_sum[10] ? 10'h3ff : fill_sum[9:0];
 
   always_ff @(posedge clk) begin
@@ -452,7 +484,7 @@ module miss_unit #(
     fill_update_entry <= fill_slot_entry;
     fill_retry_entry <= fill_update_entry;
     fill_request <= fill_total >= row_threshold;
-    fill_count <= (fill_total >= row_threshold) ? 10'd0 : fill_total;
+    fill_count <= fill_total;
   end
 
   // write-back queue, two pushes and one pop per cycle
@@ -487,12 +519,8 @@ module miss_unit #(
   assign {wr_index, wr_lane, wr_entry} = write_stored[write_head[2:0]];
   assign write_pop = wr_valid & wr_ready;
   assign write_used_next = write_used + 4'(writeback_push[0]) + 4'(writeback_push[1]) - 4'(write_pop);
-  assign write_room = write_used < 4'(WRITE_DEPTH - RESERVE);
-  assign write_room_spare = write_used < 4'(WRITE_DEPTH - RESERVE - 1);
-  assign write_left = write_used - 4'(write_pop);
-  assign writes_low = (write_left >= 4'(WRITE_DEPTH - RESERVE))
-                    | ((|writeback_push) & (write_left >= 4'(WRITE_DEPTH - RESERVE - 1)))
-                    | ((&writeback_push) & (write_left >= 4'(WRITE_DEPTH - RESERVE - 2)));
+  assign write_room = write_used < 4'(WRITE_DEPTH);
+  assign write_room_spare = write_used < 4'(WRITE_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -507,10 +535,10 @@ module miss_unit #(
     end
   end
 
-  entry_available : assert property (@(posedge clk) disable iff (!rst_n) !(act_miss && !(|match) && !(|first_free)));
+  entry_available : assert property (@(posedge clk) disable iff (!rst_n) !(taking && !(|first_free)));
+  victim_entry : assert property (@(posedge clk) disable iff (!rst_n) !(act_miss && act_reserved && !joined && !may_allocate));
   hit_without_entry : assert property (@(posedge clk) disable iff (!rst_n) !(act_hit && (|match)));
-  entries_counted : assert property (@(posedge clk) disable iff (!rst_n) entries_low == ($countones(~valid_next) <= RESERVE));
+  entries_counted : assert property (@(posedge clk) disable iff (!rst_n) free_entries == 6'(ENTRIES - $countones(valid)));
   write_overflow : assert property (@(posedge clk) disable iff (!rst_n) write_used_next <= 4'(WRITE_DEPTH));
-  writes_counted : assert property (@(posedge clk) disable iff (!rst_n) writes_low == (write_used_next > 4'(WRITE_DEPTH - RESERVE - 1)));
 
 endmodule

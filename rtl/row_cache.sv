@@ -15,6 +15,9 @@ module row_cache (
   input  logic [9:0]       row_threshold,
   input  logic [9:0]       fill_count,
   input  logic             fill_request,
+  input  logic             act_marked,
+  input  logic             act_reserved,
+  input  logic             fallback,
   input  logic             queue_room,
   input  logic             queue_room_spare,
   input  logic             write_room,
@@ -52,12 +55,16 @@ module row_cache (
   logic [1:0]        fill_go;
   logic [1:0]        act_eviction;
   logic              act_writeback;
+  logic              act_busy;
+  logic              blind_victim;
 
   assign sweep_here = sweeping & (sweep_word[7:6] == 2'b00);
 
   // an activate in either lane may take a queue entry or write slot in this cycle
   assign act_hit = |hit_update;
+  assign act_busy = act_hit | act_miss;
   assign act_writeback = |act_eviction;
+  assign blind_victim = act_marked & ~act_reserved;
 
   for (genvar y = 0; y < 2; y++) begin : lane
     logic              act_here;
@@ -102,7 +109,11 @@ module row_cache (
     logic              fresh_alloc;
     logic [9:0]        incremented;
     logic              reached;
-    logic              blocked;
+    logic              hit_request;
+    logic              evict_write;
+    logic              evict_request;
+    logic              fill_queue;
+    logic              fill_push;
     logic              write_enable;
     logic [9:0]        new_count;
     logic              new_dirty;
@@ -212,19 +223,26 @@ module row_cache (
     assign fill_op = check_valid & stage_fill;
     assign hit_update[y] = act_op & split & check_hit;
     assign miss[y] = act_op & split & ~check_hit;
-    assign fresh_alloc = act_op & fresh;
+    // a fresh split places no way when its dirty victim finds the write queue full
+    assign fresh_alloc = act_op & fresh & ~(check_writeback & ~write_room);
     assign act_eviction[y] = fresh_alloc & check_writeback;
 
-    assign incremented = check_count + 10'd1;
+    // a request that finds no room stays with its row as a count at or above the threshold
+    assign incremented = (check_count == 10'h3ff) ? 10'h3ff : check_count + 10'd1;
     assign reached = incremented >= row_threshold;
+    assign hit_request = hit_update[y] & reached & (~blind_victim | queue_room);
 
-    // a fill takes a queue entry or write slot only above the reserve
-    assign blocked = (fill_request & ~(act_hit ? queue_room_spare : queue_room))
-                   | (check_writeback & ~(act_writeback ? write_room_spare : write_room));
-    assign fill_go[y] = fill_op & ~blocked;
+    // a fill never waits for room for its own request; a dirty victim that finds the write
+    // queue full is replaced by a request for its row, and only that can hold the fill
+    assign evict_write = check_writeback & (act_writeback ? write_room_spare : write_room);
+    assign evict_request = check_writeback & ~evict_write;
+    assign fill_queue = act_busy ? queue_room_spare : queue_room;
+    assign fill_go[y] = fill_op & ~(evict_request & ~fill_queue);
+    assign fill_push = fill_request & fill_queue & ~evict_request;
 
     assign write_enable = hit_update[y] | fresh_alloc | fill_go[y];
-    assign new_count = stage_fill ? fill_count : (split ? (reached ? 10'd0 : incremented) : {2'b00, group_threshold});
+    assign new_count = stage_fill ? (fill_push ? 10'd0 : fill_count)
+                                  : (split ? (hit_request ? 10'd0 : incremented) : {2'b00, group_threshold});
     assign new_dirty = stage_fill | split;
 
     for (genvar w = 0; w < 8; w++) begin : merge
@@ -268,10 +286,10 @@ module row_cache (
       end
     end
 
-    assign request_push[y] = (hit_update[y] & reached) | (fill_go[y] & fill_request);
-    assign request_bank[y] = stage_tag[14:9];
-    assign request_row[y] = {stage_tag[8:0], stage_word, stage_word[0] ^ 1'(y)};
-    assign writeback_push[y] = (fresh_alloc | fill_go[y]) & check_writeback;
+    assign request_push[y] = hit_request | (fallback & miss[y]) | (fill_go[y] & (fill_push | evict_request));
+    assign request_bank[y] = (fill_op & evict_request) ? victim_tag[14:9] : stage_tag[14:9];
+    assign request_row[y] = {(fill_op & evict_request) ? victim_tag[8:0] : stage_tag[8:0], stage_word, stage_word[0] ^ 1'(y)};
+    assign writeback_push[y] = act_eviction[y] | (fill_go[y] & evict_write);
     assign writeback_index[y] = {victim_tag, stage_word[5:1]};
     assign writeback_lane[y] = {stage_word[0], stage_word[0] ^ 1'(y)};
     assign writeback_count[y] = victim_count;

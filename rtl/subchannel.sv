@@ -9,6 +9,7 @@ module subchannel #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        act_valid,
+  input  logic        act_victim,
   input  logic [5:0]  act_bank,
   input  logic [15:0] act_row,
   output logic        throttle,
@@ -73,9 +74,24 @@ module subchannel #(
   logic             queue_room_spare;
   logic             write_room;
   logic             write_room_spare;
-  logic             entries_low;
-  logic             writes_low;
   logic             starved;
+  logic [3:0]       owed;
+  logic [3:0]       victim_clear;
+  logic             victim_reserve;
+  logic             waiting;
+  logic             waiting_marked;
+  logic             waiting_reserved;
+  logic             issue_marked;
+  logic             issue_reserved;
+  logic [3:1]       stage_act;
+  logic [3:1]       stage_marked;
+  logic [3:1]       stage_reserved;
+  logic [2:0]       in_flight;
+  logic [2:0]       marked_in_flight;
+  logic [2:0]       reserved_in_flight;
+  logic             fallback;
+  logic [5:0]       free_entries;
+  logic             entries_ok;
   logic [5:0]       lookup_bank;
   logic [15:0]      lookup_row;
   logic [1:0]       request_push;
@@ -88,21 +104,53 @@ module subchannel #(
   logic             cache_idle;
 
   act_intake u_intake (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .act_valid   (act_valid),
-    .act_bank    (act_bank),
-    .act_row     (act_row),
-    .enable      (enable),
-    .throttle    (throttle),
-    .read_cycle  (read_cycle),
-    .issue_valid (issue_valid),
-    .issue_bank  (issue_bank),
-    .issue_row   (issue_row),
-    .idle        (intake_idle),
-    .ev_activate (ev_activate),
-    .ev_error    (ev_error)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .act_valid        (act_valid),
+    .act_victim       (act_victim),
+    .act_bank         (act_bank),
+    .act_row          (act_row),
+    .enable           (enable),
+    .hold             (hold),
+    .throttle         (throttle),
+    .victim_bank      (trr_bank),
+    .victim_row       (trr_victim),
+    .owed             (owed),
+    .victim_reserve   (victim_reserve),
+    .victim_clear     (victim_clear),
+    .read_cycle       (read_cycle),
+    .issue_valid      (issue_valid),
+    .issue_bank       (issue_bank),
+    .issue_row        (issue_row),
+    .waiting          (waiting),
+    .waiting_marked   (waiting_marked),
+    .waiting_reserved (waiting_reserved),
+    .idle             (intake_idle),
+    .ev_activate      (ev_activate),
+    .ev_error         (ev_error)
   );
+
+  // activates between the intake and the end of their update stage, I+1 to I+3
+  assign issue_marked = waiting_marked;
+  assign issue_reserved = waiting_reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_act <= '0;
+      stage_marked <= '0;
+      stage_reserved <= '0;
+    end
+    else begin
+      stage_act <= {stage_act[2:1], issue_valid};
+      stage_marked <= {stage_marked[2:1], issue_valid & issue_marked};
+      stage_reserved <= {stage_reserved[2:1], issue_valid & issue_reserved};
+    end
+  end
+
+  assign in_flight = 3'(waiting) + 3'(stage_act[1]) + 3'(stage_act[2]) + 3'(stage_act[3]);
+  assign marked_in_flight = 3'(waiting_marked) + 3'(stage_marked[1]) + 3'(stage_marked[2]) + 3'(stage_marked[3]);
+  assign reserved_in_flight = 3'(waiting_reserved) + 3'(stage_reserved[1]) + 3'(stage_reserved[2]) + 3'(stage_reserved[3]);
+  assign entries_ok = free_entries >= {3'b000, marked_in_flight} + 6'd4;
 
   group_pipe u_group (
     .clk             (clk),
@@ -139,6 +187,9 @@ module subchannel #(
     .row_threshold    (row_threshold),
     .fill_count       (fill_count),
     .fill_request     (fill_request),
+    .act_marked       (stage_marked[3]),
+    .act_reserved     (stage_reserved[3]),
+    .fallback         (fallback),
     .queue_room       (queue_room),
     .queue_room_spare (queue_room_spare),
     .write_room       (write_room),
@@ -162,8 +213,7 @@ module subchannel #(
   );
 
   miss_unit #(
-    .MISS_ENTRIES (MISS_ENTRIES),
-    .RESERVE      (RESERVE)
+    .MISS_ENTRIES (MISS_ENTRIES)
   ) u_miss (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -180,6 +230,11 @@ module subchannel #(
     .lookup_row       (lookup_row),
     .act_hit          (ev_hit),
     .act_miss         (ev_miss),
+    .act_marked       (stage_marked[3]),
+    .act_reserved     (stage_reserved[3]),
+    .marked_in_flight (marked_in_flight),
+    .fallback         (fallback),
+    .free_entries     (free_entries),
     .fill_valid       (fill_valid),
     .fill_bank        (fill_bank),
     .fill_row         (fill_row),
@@ -191,10 +246,9 @@ module subchannel #(
     .writeback_lane   (writeback_lane),
     .writeback_count  (writeback_count),
     .queue_room       (queue_room),
+    .queue_room_spare (queue_room_spare),
     .write_room       (write_room),
     .write_room_spare (write_room_spare),
-    .entries_low      (entries_low),
-    .writes_low       (writes_low),
     .starved          (starved),
     .rd_valid         (rd_valid),
     .rd_ready         (rd_ready),
@@ -231,9 +285,15 @@ module subchannel #(
     .trr_victim_valid (trr_victim_valid),
     .enable           (enable),
     .hold             (hold),
-    .entries_low      (entries_low),
-    .writes_low       (writes_low),
+    .clear            (clear),
     .starved          (starved),
+    .entries_ok       (entries_ok),
+    .in_flight        (in_flight),
+    .in_flight_reserved (reserved_in_flight),
+    .update_reserved  (stage_reserved[3]),
+    .victim_clear     (victim_clear),
+    .owed             (owed),
+    .victim_reserve   (victim_reserve),
     .queue_room       (queue_room),
     .queue_room_spare (queue_room_spare),
     .throttle         (throttle),
@@ -241,5 +301,9 @@ module subchannel #(
   );
 
   assign drained = intake_idle & group_idle & cache_idle;
+
+  victims_counted : assert property (@(posedge clk) disable iff (!rst_n)
+    !(enable && !hold && owed != 4'd0 && victim_reserve
+      && 6'($countones(owed)) + {3'b000, marked_in_flight} > free_entries));
 
 endmodule
