@@ -61,7 +61,9 @@ Sizes and encodings
    * - Miss entries
      - ``MISS_ENTRIES`` per subchannel, 32 (legal 8 to 32)
    * - Mitigation queue
-     - 8 entries per subchannel, the request register at the port included
+     - 12 entries per subchannel, the request register at the port included
+   * - Pending count
+     - 4 bits, at most 1 + J = 8 per miss entry
    * - Write queue
      - 8 entries per subchannel
    * - Window number
@@ -88,8 +90,8 @@ Units
    * - Activate intake
      - ``act_intake``
      - 2
-     - port register, protocol check, slot alignment, event pulses for
-       activates and protocol errors
+     - port register, protocol check, victim match, slot alignment, event
+       pulses for activates and protocol errors
    * - Group-count pipeline
      - ``group_pipe``
      - 2
@@ -109,7 +111,8 @@ Units
    * - Mitigation queue
      - ``mitig_queue``
      - 2
-     - refresh requests, victim rows, throttle flop
+     - refresh requests, victim rows, owed victims and their reservation,
+       offer conditions, hold timer and budget, throttle flop
    * - Table port
      - ``table_port``
      - 1
@@ -176,8 +179,9 @@ cycle, 1 for an activate issued at once and 2 for one held in the intake.
      - Macro access
    * - 0
      - Activate at the port. Protocol check against the previous cycle's
-       activate and the throttle's two previous values. The intake register
-       loads at the end.
+       activate and the throttle's two previous values, or for a marked
+       activate against the owed victims. The intake register loads at the
+       end.
      -
    * - I
      - GCT and RCC addresses driven from the intake register. A waiting fill
@@ -199,8 +203,8 @@ cycle, 1 for an activate issued at once and 2 for one held in the intake.
    * - I+3, update
      - GCT write. RCC increment and compare with ``ROW_THRESHOLD``, LRU
        update, new set word to the macro and to the update register. Miss
-       entry joined or allocated, fill done or held, write-back pushes,
-       request push into the queue storage.
+       entry joined, allocated or restarted, or a fallback request, fill done
+       or held, write-back pushes, request push into the queue storage.
      - GCT write, RCC write
    * - I+4
      - The request register at the port loads at the end.
@@ -269,17 +273,20 @@ or from before a reset of the core, can then only over-count, so the window
 field is never scrubbed. Initialising a group's 512 entries at the split
 would cost 128 table writes and stall the port at low thresholds.
 
-An unsplit group count stays below ``GROUP_THRESHOLD`` and a row count in
-the RCC stays below ``ROW_THRESHOLD``, so neither increment needs
-saturation logic. Pending counts and the fill's sum saturate at 1023.
+An unsplit group count stays below ``GROUP_THRESHOLD``, so its increment
+needs no saturation logic. A row count in the RCC can stay at or above
+``ROW_THRESHOLD`` while its request is deferred, so the hit increment and
+the fill's sum saturate at 1023.
 
 Miss handling
 -------------
 
 An activate to a split group whose row is not in the RCC takes the free
 miss entry with the lowest index at the end of its update stage and starts
-it with a pending count of 1. A later activate to a row that already has an
-entry adds one to that entry's pending count and takes no entry. An entry
+it with a pending count of 1, under the rules of `Ordinary activates`_ and
+`Victim activates`_. A later activate to a row that already has an entry
+adds one to that entry's pending count and takes no entry, up to the join
+cap of `Ordinary activates`_. An entry
 issues its RCT read when no write to the row's entry waits in the tracker
 (see `Ordering rules`_). Its tag is ``{subchannel, entry}``.
 
@@ -297,21 +304,16 @@ update stage is included, and no later join can reach the entry. In the
 update stage the fill writes the count into the way that its own lookup
 chose. That is an invalid way if the set has one (the lowest), else the
 least recently used way. A dirty victim goes to the write queue with the
-current window number. If the sum is at least ``ROW_THRESHOLD`` the fill
-queues a refresh request and writes 0. A fill that finds its own row already
+current window number, or is replaced by a request (see `Fills`_). If the
+sum is at least ``ROW_THRESHOLD`` the fill queues a refresh request and
+writes 0, or defers the request. A fill that finds its own row already
 in the set would use that way and evict nothing, which the invariants below
 rule out and the RTL asserts.
 
-A fill takes a mitigation queue entry or write-queue entry only while more
-than R entries of that queue are free, or more than R + 1 when the activate
-in the same update stage may take one too. Otherwise it is held, and
-activates to its row keep joining its pending count. A held fill becomes a
-candidate again only when both queues have more than R entries free, and
-while they do not the subchannel is throttled. Were it a candidate at once,
-three or more held fills of one macro would take every free slot of that
-macro in turn and shut out its other fills. The activate path never waits,
-and R is derived below so that it always finds room. No fill issues while a
-window-start sequence holds the slices.
+The room that a fill needs in the mitigation queue and the write queue is
+given under `Fills`_. A fill that finds neither is held, and activates to
+its row keep joining its pending count. The activate path never waits. No
+fill issues while a window-start sequence holds the slices.
 
 The entry keeps matching its row until its fill's write is visible to every
 younger lookup. It is freed at the edge at which the fill's word enters the
@@ -333,8 +335,7 @@ wait for as long as the traffic lasts. Each RCC macro of a slice therefore
 has a pass counter. It counts the read slots in which a fill of that macro
 was ready and the slot's fill went to the other macro or none, and it
 saturates at W. It returns to 0 one cycle after no fill of that macro is
-ready. A held fill that waits for queue room is not ready and is not
-counted. While tracking is enabled, a counter at W raises the throttle.
+ready. A held fill that waits for room is not ready and is not counted. While tracking is enabled, a counter at W raises the throttle.
 
 Let c be the read cycle of the W-th passed slot. The pass is counted at the
 end of cycle c + 1, the counter is at W in cycle c + 2 and the throttle is
@@ -410,115 +411,119 @@ Throttle and reserve
 
 ``throttleN`` comes straight from a flop in the mitigation queue. It is
 high during reset, the configuration fetch and the window-start sequence.
-While tracking is enabled it is also high when the free miss entries, the
-free mitigation-queue entries or the free write-queue entries of the slice
-are at or below the reserve R, and while a pass counter is at W (see
+While tracking is enabled it is also high while the mitigation queue runs
+low or its head is held (below), and while a pass counter is at W (see
 `Starved fills`_). The flop's next value is
 
-    throttle = hold | (tracking & (entries_low | writes_low | queue_low |
-    starved))
+    throttle = hold | (tracking & (queue_low | starved))
 
-where ``hold`` comes from ``window_ctrl``. R must cover every activate that
-can still take one of the three resources once a free count has fallen to R.
+where ``hold`` comes from ``window_ctrl``. Miss entries and write-queue
+space do not raise it. An activate that finds no miss entry it may take
+falls back to a refresh request or, for a fresh split, places no way, and
+every write-queue shortage is settled inside the channel. The throttle
+therefore depends only on what drains without the help of another channel,
+which the table accesses of other trackers need (see `Activates that the
+throttle must not hold back`_).
 
-The derivation rests on these properties of the RTL:
+The queue is low when
 
-#. An activate takes at most one resource. A miss that allocates takes a
-   miss entry, a hit that reaches ``ROW_THRESHOLD`` takes a queue entry,
-   and a fresh split that evicts a dirty way takes a write-queue entry. The
-   resource is taken at the end of the update stage, cycle I + 3.
+    queue_low = (free - reserved <= R + V - 1) | head_held
+
+Here free counts the free entries of the 12-entry queue (the request
+register included) and reserved the entries kept for victims (see `Victim
+activates`_), both after the current cycle's pushes, take, update stage and
+release. V = 4 is the number of victims of one request. ``head_held`` is
+set in a cycle in which the queue holds a request, the request register is
+empty or taken in that cycle, and the offer conditions under `Offering a
+request`_ keep the head from loading, for any reason.
+
+R is the number of ordinary activates that can still take a queue entry
+once the throttle flop has risen. The derivation rests on these properties
+of the RTL:
+
+#. An activate takes at most one resource, a miss entry, a queue entry or a
+   write-queue entry, at the end of its update stage, cycle I + 3.
 #. Activates issue only in read phases, so every update stage falls in the
-   other phase. Activates and fills take resources only at the end of a
-   cycle of that phase.
-#. The throttle flop is loaded from the free counts after the current
-   cycle's changes, so it is high in the cycle after the one that leaves R
-   free.
+   other phase.
+#. The throttle flop is loaded from the counts after the current cycle's
+   changes, so it is high in the cycle after the one that leaves
+   R + V - 1 entries or fewer free beyond the reservation.
 #. The scheduler obeys the protocol-error rule of the interface, so its last
-   legal activate comes in the second cycle in which the throttle is high.
-#. A fill never leaves fewer than R entries free, as above.
+   legal ordinary activate comes in the second cycle in which the throttle
+   is high.
+#. Fills and victims of blind requests take a queue entry only above the low
+   mark, and reserved victims only their reserved entry.
 
-Let a free count fall to R at the end of cycle t, which is an update cycle.
-The throttle is high from cycle t + 1, so the last legal activate is at the
-port in cycle t + 2. The read phases are the cycles t - 1, t + 1, t + 3 and
-so on. An activate whose update stage ended at t or earlier has taken its
-resource already, so only those issued in cycle t - 1 or later can still
-take one. An activate at the port in cycle t + 2 issues in cycle t + 3,
-which is a read phase. That leaves the three read phases t - 1, t + 1 and
-t + 3 with at most one activate each, so
+Let the count fall at the end of cycle t, an update cycle. The throttle is
+high from cycle t + 1, so the last legal activate is at the port in cycle
+t + 2. The read phases are the cycles t - 1, t + 1, t + 3 and so on. An
+activate whose update stage ended at t or earlier has taken its entry
+already, so only those issued in cycle t - 1 or later can still take one.
+An activate at the port in cycle t + 2 issues in cycle t + 3, which is a
+read phase. That leaves the three read phases t - 1, t + 1 and t + 3 with at
+most one activate each, so
 
     R = 3
 
-Had the flop been loaded from the registered counts, it would rise one
-cycle later, the read phase t + 5 would also be reachable and R would be 4.
+and at least V - 1 = 3 entries stay free beyond the reservation. Had the
+flop been loaded from the registered counts, it would rise one cycle later,
+the read phase t + 5 would also be reachable and R would be 4.
 
-With 32 miss entries the throttle rises when 29 are in use. The mitigation
-queue and the write queue each hold 8 - R requests or writes that wait at a
-busy port before the throttle rises. Each queue takes two pushes in a cycle,
-the one of RCC macro 0 first, and one pop.
+A take can lower the free count beyond the reservation in any cycle,
+because it reserves up to V entries and frees one. It does so only for a
+request offered under the third offer condition below, which counts every
+activate that can still take an entry at that time, so the reservation is
+always backed. The queue takes two pushes in a cycle, the one of RCC macro 0
+first, and one take. Its depth is 8 + V = 12, so that with V entries kept
+for victims it still holds the 8 requests of the previous design.
 
 Activates that the throttle must not hold back
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Two kinds of activate are open in this version, and the design as built does
-not handle them.
+Two kinds of activate must pass a throttled subchannel.
 
 Table accesses. Every tracker keeps its row-count table in another channel's
 DRAM, so the twelve trackers' tables form at least one loop. Take trackers A
-and B with each table in the other's channel. A burst of misses brings both
-to their miss-entry reserve and both throttles rise. A's table reads need
-activates in B, which B's throttle forbids, and B's reads wait on A in the
-same way. No response returns, so no entry is freed and neither throttle
-falls. A window start does not help, because stale entries also wait for
-their responses. The same loop can close through the write queues.
+and B with each table in the other's channel. Were the throttle to follow
+the miss entries, a burst of misses would bring both to their reserve and
+raise both throttles. A's table reads need activates in B, which B's
+throttle forbids, and B's reads wait on A in the same way. No response
+returns, so no entry is freed and neither throttle falls. A window start
+does not help, because stale entries also wait for their responses. The
+same loop can close through the write queues.
 
 Victim refreshes. The scheduler refreshes the victim rows of a request by
-activating them. If those activates obey the throttle, a scheduler that
-finishes one request's refreshes before it accepts the next stops when the
-mitigation queue reaches its reserve, and the queue never drains. If they
-bypass the port, they are not counted, although they disturb the rows two
-further out.
+activating them. If those activates obeyed the throttle, a scheduler that
+finishes one request's refreshes before it accepts the next would stop when
+the queue reaches its low mark, and the queue would never drain. If they
+bypassed the port, they would not be counted, although they disturb the rows
+two further out.
 
-The rules below settle both cases. They are not built in the RTL yet. The
-RTL will follow as a reviewed change, and until then the bench runs
-``cross_channel`` and ``victim_refresh`` fail on the design as built. In
-short, the throttle is made to depend only on what drains inside the
-channel, victim activates are marked, counted and allowed under the
-throttle, and the resources they may need are reserved when their request
-is taken.
+The design settles both. The throttle follows only the queue, which drains
+inside the channel, and the pass counters. Victim activates are marked,
+counted and allowed under the throttle, and the miss entries and queue
+entries they may need are kept for them from the take of their request.
 
 Why a plain fallback is not enough
 """"""""""""""""""""""""""""""""""
 
-A miss that finds no free entry can be answered with a refresh request for
-its row, because the refresh restarts the row's danger and the stale table
-count can then only over-count. The same answer does not work for a victim
+A miss that finds no entry can be answered with a refresh request for its
+row, because the refresh restarts the row's danger and the stale table
+count can then only over-count. The same answer does not serve a victim
 activate that misses while every entry waits for the other channel. Its
-fallback request has victims of its own, two rows further out, which miss in
-the same way, so the requests walk along the bank for as long as the other
-channel does not answer. The other channel may itself be throttled by the
-same walk, and the queue cannot hold it. Victim activates therefore get
-their own miss entries, and a request is offered only while its victims can
-be counted, with a bounded escape for the case where the entries wait on the
+fallback request has victims of its own, two rows further out, which would
+miss in the same way, so the requests would walk along the bank for as long
+as the other channel does not answer. Victim activates therefore get their
+own miss entries, and a request is offered only while its victims can be
+counted, with a bounded escape for the case where the entries wait on the
 other channel.
 
-Throttle
-""""""""
-
-The throttle flop's next value becomes
-
-    throttle = hold | (tracking & (queue_low | starved))
-
-Miss entries and write-queue space no longer raise it. ``queue_low`` is set
-when the free mitigation-queue entries, less the entries reserved for owed
-victims (below), are at most R + V - 1, where V = 4 is the number of victims
-of one request. R stays 3, because an ordinary activate still takes at most
-one queue entry, for a request at a hit or for a fallback, and the read
-phases that follow a rise are unchanged. Miss entries and write-queue
-entries need no reserve for activates in flight any more, because an
-activate that finds none falls back or places no way.
-
 Ordinary activates
-""""""""""""""""""
+^^^^^^^^^^^^^^^^^^
+
+Let F be the free miss entries at the start of a cycle and K the marked
+activates in flight, that is in the intake or in cycles I + 1 to I + 3 of
+the pipeline, the update stage included.
 
 .. list-table::
    :header-rows: 1
@@ -526,183 +531,201 @@ Ordinary activates
 
    * - Case
      - Rule
-   * - Miss with more than four entries free
-     - Takes an entry, as now.
-   * - Miss with four or fewer entries free
-     - Queues a refresh request for its row at once (a fallback request) and
+   * - Miss with F - K > 4
+     - Takes an entry.
+   * - Miss with F - K <= 4
+     - Queues a refresh request for its own row (a fallback request) and
        places nothing. The four entries are kept for victim activates.
+   * - Join that finds the entry's pending count at 1 + J
+     - Queues a fallback request for its row, and the entry's pending count
+       restarts at 0.
    * - Fresh split whose way choice is dirty, write queue full
      - Places no way. A later fill of the row reads at least
        ``GROUP_THRESHOLD``, which covers the split's count.
-   * - Fill whose way choice is dirty, write queue full
-     - Queues a refresh request for the evicted row instead of its
-       write-back, under the fill rule below, and waits for that entry like
-       any fill.
-   * - Fill whose count reaches ``ROW_THRESHOLD``, queue without room
-     - Writes its count into the way and defers its request (below), so that
-       no miss entry waits for queue room.
+   * - Hit that reaches ``ROW_THRESHOLD``, or hit on a way whose count is
+       already at or above it
+     - Queues a request and writes count 0.
+
+Every request of an ordinary activate takes one queue entry within R. A
+miss entry's pending count is therefore at most 1 + J, with
+
+    J = 7
+
+joins after the allocating activate. After a restart the table base is
+older than the refresh, so the fill can only over-count.
+
+Fills
+^^^^^
 
 A fill takes a queue entry only while more than R + V - 1 are free beyond
-the reservation, or one more when the activate in the same update stage may
-take one. Fills and fallbacks therefore never reach the room that the next
-request's victims need.
+the reservation, or more than R + V when an activate in the same update
+stage hits or misses. It never waits for room for its own request:
+
+* A fill whose count reaches ``ROW_THRESHOLD`` queues the request and
+  writes 0 when the room is there. Otherwise it writes its count into the
+  way and defers the request (see `Deferred requests`_).
+* A dirty way that the fill evicts goes to the write queue when that has a
+  free entry, or two when a fresh split in the same update stage evicts a
+  dirty way too. Otherwise the fill queues a refresh request for the evicted
+  row instead of its write-back, under the room rule above, and its own
+  request, if any, is deferred, since a lane pushes one request a cycle.
+  Without room for that request the fill is held.
+
+A held fill becomes a candidate again only when it would go through beside
+an activate, that is with two write-queue entries free or with more than
+R + V entries free beyond the reservation. Were it a candidate at once,
+three or more held fills of one macro would take every free slot of that
+macro in turn and shut out its other fills. A fill is held only while both
+queues are full enough that they drain inside the channel.
 
 Victim activates
-""""""""""""""""
+^^^^^^^^^^^^^^^^
 
 The scheduler marks each activate that refreshes a victim of a taken request
-with a new input, ``actN_victim``. The tracker keeps the bank and the valid
-victim rows of the taken request, each with an owed bit. A marked activate
-whose bank and row match an owed victim clears that bit, is legal whatever
-the throttle, and is tracked like any activate. A marked activate that
-matches no owed victim is a protocol error. Matching alone cannot replace
-the bit. If the scheduler opens a victim row for its own traffic before the
-refresh, a match would take that activate for the refresh, and the refresh
-itself, issued under the throttle, would then be a protocol error and would
-be dropped without being counted. The bit costs one pin per subchannel on
-the west edge, 234 pins there instead of 232, which the edge still holds at
-0.57 um a pin.
+with ``actN_victim``. The request register keeps the bank and the victim
+rows of the request after the take, and four owed bits mark the victims
+still to be activated. A take while tracking is enabled sets them to
+``trrN_victim_valid``. A request offered normally (below) also reserves one
+queue entry for each owed victim, and a blind one reserves none.
 
-While a window-start sequence holds the slices, no activate can enter the
-pipeline, so marked activates sampled then are ignored. They are neither
-tracked nor errors. At most the victims of the one taken request fall into a
-sequence, and each of them is one activate of its row that the new window
-does not count.
+A marked activate whose bank and row match an owed victim clears that bit,
+is legal whatever the throttle, and is tracked like any activate. Its
+reservation travels with it down the pipeline. A reserved victim that misses
+takes a miss entry even with four or fewer free, and the second offer
+condition guarantees one. One that raises a request, because its count
+reaches ``ROW_THRESHOLD``, its way holds a deferred request or its join
+passes the cap, takes its reserved entry. One that raises none releases it
+in its update stage. A marked activate that matches no owed victim is a
+protocol error, and so is one with an activate in the cycle before.
+
+Matching alone cannot replace the bit. If the scheduler opened a victim row
+for its own traffic before the refresh, a match would take that activate
+for the refresh, and the refresh itself, issued under the throttle, would
+then be dropped without being counted. The bank and row compare is the one
+input path with logic ahead of the intake register. It is four 22-bit
+compares, well within the 770 ps that the activate budget leaves.
+
+While tracking is disabled or the window-start hold is high, marked
+activates are ignored, so no activate enters a slice that must drain. One
+that matches an owed victim still clears the bit. Owed bits, and with them
+their reservations, clear at the clear pulse of every window start and in
+every cycle with tracking disabled. A request taken in the rest of a
+sequence owes its victims normally.
 
 At most one taken request owes victims. The request register loads the next
-request only after every owed victim of the last one has been activated. The
-victims of one request lie in one bank and take about three tRC, so a second
-request in flight would only help requests of other banks, while it would
-double the reserves below and the compares that recognise victims.
+request only once no victim is owed, so ``trrN_valid`` stays low after a
+take until every victim has been activated or released. The victims of one
+request lie in one bank and take about three tRC, so a second request in
+flight would only help requests of other banks, while it would double the
+reserves and the compares that recognise victims.
 
 Offering a request
-""""""""""""""""""
+^^^^^^^^^^^^^^^^^^
 
-The request register loads the head of the queue normally when
+The request register loads the head of the queue at the end of a cycle in
+which it is empty or taken, and either tracking is disabled or all of these
+hold:
 
-* no victim is owed,
-* at least four miss entries are free, and
-* at least V - 1 = 3 queue entries are free beyond one for each activate in
-  the intake or in the pipeline before its update stage, since each of them
-  may still take one.
+#. no victim is owed and no request is taken in the cycle,
+#. F - K >= 4, with F and K as above,
+#. the free queue entries at the start of the cycle, less one for each
+   activate in the intake or in cycles I + 1 to I + 3, are at least
+   V - 1 = 3.
 
-With V - 1 entries free beyond those of the activates in flight, the pop
-leaves V entries for the requests that the four victims may raise. While
-victims are owed, one queue entry is reserved for each of them. A victim
-activate that raises a request, because its row's count reaches
-``ROW_THRESHOLD`` or because its row's request was deferred, takes its
-reserved entry. One that raises none releases it. A victim that misses takes
-a miss entry, and the four kept entries guarantee one. Every victim of a
-normally offered request is therefore counted exactly, and every request it
-raises is queued at once.
+With V - 1 entries free beyond the activates in flight, the take leaves V
+entries for the requests of the four victims, since it also frees the
+register. An ordinary miss takes an entry only while more than four are
+free beyond the marked activates in flight, so from the offer on the owed
+victims and those in flight always find an entry. Every victim of a normally
+offered request is therefore counted exactly, and every request it raises is
+queued at once.
 
-The last two conditions hold in every state that ordinary traffic reaches.
-The throttle rises with R + V - 1 entries free beyond the reservation, the
-at most R activates that follow take one each, and V - 1 stay free. The miss
-entries fail the second condition only while victims' reads wait at the far
-side, and the queue fails the third only after victims have raised requests.
+The last two conditions hold in every state that ordinary traffic reaches
+once the throttle has held new activates back. The miss entries fail the
+second only while victims' reads wait at the far side, and the queue fails
+the third only after victims have raised requests.
 
-Blind requests
-""""""""""""""
+Hold timer and blind requests
+"""""""""""""""""""""""""""""
 
-When the second or third condition has failed for 256 cycles with the
-throttle high, the head is offered anyway, at most B = R + 1 = 4 times per
-window and subchannel. Its victims have no reservation. One that misses with
-no entry free is not counted, and one that raises a request queues it only
-while more than R + V - 1 entries are free, and defers it otherwise. The
-count of blind requests clears at each window start.
+A hold timer counts the cycles in which ``head_held`` and the throttle are
+both high, and clears in every other cycle. In a cycle in which both are
+high and the timer stands at
+
+    HOLD_LIMIT = 256
+
+the subchannel acts, if its budget is not spent:
+
+* with victims owed, it releases them, clearing their owed bits and their
+  reservations,
+* otherwise, and with no take in the cycle, it offers the head blind, with
+  no reservation.
+
+Either action uses one of a budget of
+
+    B = 4
+
+per window and subchannel, and clears the timer. The count of used budget
+clears at the clear pulse of every window start. With the budget spent the
+head waits until the offer conditions hold or the next window start.
+
+A victim of a blind request that misses with no entry free is not counted,
+nor is one whose join finds the cap with no queue room. One that raises a
+request queues it only while more than R + V - 1 entries are free beyond the
+reservation, and defers it otherwise. A released victim that the scheduler
+activates later is a protocol error and is not counted. The scheduler can
+tell a release only from ``trrN_valid``, which rises with the next request.
 
 Blind requests break the loop between two channels. With both throttles high
 and each tracker's victim entries waiting on the other channel, four blind
-requests bring the queue from the level that ordinary traffic leaves, V - 1
-entries free, to R + V, and the throttle falls. The other channel's table
+requests bring the queue from the level that ordinary traffic leaves to
+R + V free entries, and the throttle falls. The other channel's table
 accesses can then take activates, its responses come back and the entries
 free. The 256 cycles cover a victim's read at the nominal latency and the
-longest fill wait, 133 + 116 = 249 cycles, so the blind budget is not spent
-on misses that are merely slow.
+longest fill wait, 133 + 116 = 249 cycles, so the budget is not spent on
+misses that are merely slow.
 
 Deferred requests
-"""""""""""""""""
+^^^^^^^^^^^^^^^^^
 
 A deferred request stays with its row. The way keeps a count at or above
-``ROW_THRESHOLD``, and RCC counts now saturate at 1023. The next activate of
-the row queues the request. An ordinary activate does so under R, and a
-victim of a normally offered request under its reservation. Only a victim of
-a blind request can find no room and defer it again. A deferred way that is
-evicted is written back with its count, so the fill that fetches the row
-again reaches ``ROW_THRESHOLD`` at once.
-
-Margin
-""""""
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 32
-
-   * - Source
-     - Activates
-     - Bound
-   * - Joins while a fill waits for a slot, as now
-     - 7
-     - `Fill margin and threshold setting`_
-   * - Victim activates that join a fill waiting for queue room
-     - 4
-     - R + 1 requests taken before the fill finds room
-   * - Blind requests, one uncounted or late activate of a row each
-     - 4
-     - B per window
-   * - Victim activate ignored during a window start
-     - 1
-     - one request's victims per start
-
-A row is a victim of a request at most once, so each blind request costs a
-row at most one activate. The margin becomes
-
-    M = 7 + 4 + 4 + 1 = 16
-
-and the software rule ``ROW_THRESHOLD`` <= N_flip / 2 - M keeps its form.
-The reset value of 256 then suits a flip threshold of 544 or more, against
-526 now.
-
-Throughput
-""""""""""
-
-In the workload of the throughput figure at most 9 entries are in use, well
-below the 28 that ordinary misses may take, so the fallback never fires. The
-figure needs 9 + 4 + 1 = 14 entries or more, against 13 now, and the
-sustainable miss rate becomes 2 (``MISS_ENTRIES`` - 4) / D = 0.42. The
-workload raises no refresh requests and its write-backs leave at the rate
-they arrive, so the queue part of the throttle and the write-queue rule never
-act, and the throttle-cycle count stays 0. The queue now throttles with two
-requests waiting instead of five, because V of its eight entries are kept
-for victims. A burst of crossings, as in ``victim_refresh``, is throttled
-sooner, and no request is lost.
+``ROW_THRESHOLD``, and RCC counts saturate at 1023. The next activate of the
+row that hits queues the request, an ordinary one within R and a reserved
+victim in its reserved entry. Only a victim of a blind request can find no
+room and defer it again. A deferred way that is evicted is written back with
+its count, or replaced by a request for its row, so the fill that fetches
+the row again reaches ``ROW_THRESHOLD`` at once.
 
 Event counters
-""""""""""""""
+^^^^^^^^^^^^^^
 
-The counters keep their number and offsets. Marked activates are tracked
-activates and count in counter 0 and in counters 1 to 3 like any other. A
-miss that falls back counts in counter 3, and so does a blind victim miss
-that is not counted in the tables. A fallback request, and the request that
-replaces a write-back, count in counter 5 when the scheduler takes them like
-any request, and the replaced write-back does not count in counter 4.
-Counter 6 counts the cycles of the new throttle. A marked activate that
-matches no owed victim counts in counter 7. No counter tells fallback or
-blind requests apart, so software cannot yet see how much of the margin a
-window has spent.
+Marked activates are tracked activates and count in counter 0 and in
+counters 1 to 3 like any other. A miss or join that falls back counts in
+counter 3, and so does a victim of a blind request that is not counted in
+the tables. A fallback request, and the request that replaces a write-back,
+count in counter 5 when the scheduler takes them like any request, and the
+replaced write-back does not count in counter 4. Counter 6 counts every
+cycle of the throttle. A marked activate that matches no owed victim counts
+in counter 7. No counter tells fallback or blind requests apart, so software
+cannot see how much of the margin a window has spent.
 
-What the fix leaves open
-""""""""""""""""""""""""
+Progress across channels
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-Progress is certain within one window, not at once. A far-side scheduler
-that spends every short fall of the throttle on its own activates, instead
-of the table accesses that wait, can use up both trackers' blind requests,
-and the two subchannels then stay throttled until one of them starts a
-window. Rows pre-charged to ``ROW_THRESHOLD`` - 1 along a bank can make
-victims raise requests faster than the queue drains, and the third offer
-condition can then fail until the next window start in the same way. Both
-cost throughput, not counts.
+Within one window progress is certain: every owed victim can be activated
+under the throttle, and the budget B breaks a wait on the other channel. It
+is certain at once only with a rule for the scheduler. When a subchannel's
+throttle falls, its scheduler must serve a waiting table access, an activate
+that a table read or write of another tracker needs, before its own
+activates. Two trackers with each other's tables then make progress without
+a window start, because each short fall of one throttle lets the other's
+waiting reads through and frees its entries. A scheduler that breaks the
+rule can spend every fall on its own activates and use up both trackers'
+budgets, and the two subchannels then stay throttled until one of them
+starts a window. Rows pre-charged to ``ROW_THRESHOLD`` - 1 along a bank can
+make victims raise requests faster than the queue drains, and the third
+offer condition can then fail until the next window start in the same way.
+Both cost throughput, not counts.
 
 Window start and configuration
 ------------------------------
@@ -725,9 +748,11 @@ sequence is:
    both slices. A slice is drained when its intake holds no activate, its
    throttle was high in both previous cycles so that no legal activate can
    still arrive, and no activate or fill is in its GCT or RCC pipeline.
-   Miss entries may still be outstanding.
-#. A one-cycle clear pulse empties the forwarding registers, makes every
-   miss entry stale and starts the sweep.
+   Miss entries may still be outstanding. Marked activates are ignored from
+   cycle B while ``hold`` is high, so they never delay the drain.
+#. A one-cycle clear pulse, in cycle B + 10, empties the forwarding
+   registers, makes every miss entry stale, clears the owed victims and the
+   used budget of blind requests and releases, and starts the sweep.
 #. The sweep writes zeros from the GCT write register to all four GCT
    macros at once, one word a cycle. In the first 64 of these cycles both
    RCC macros of each slice write every word with every way invalid and its
@@ -768,8 +793,17 @@ drain always ends at once and the sequence has a fixed length:
 in cycles B + 1 to B + 269. That is 0.001% of a 32 ms window, and 26% of
 the smallest legal window of 1,024 cycles, so throughput is measured away
 from window starts.
+
 Pending refresh requests and queued writes survive the sequence. Dirty ways
-are not written back, because their counts belong to the old window.
+are not written back, because their counts belong to the old window. A
+request can be offered and taken during the sequence, and one taken after
+the clear pulse owes its victims into the new window. Its marked activates
+are ignored until ``hold`` falls at the end of cycle B + 268 but clear their
+owed bits. The pulse clears the owed bits of an earlier request so that no
+stale reservation or held head outlives the window. A scheduler that
+activates those victims after the sequence gets protocol errors, so it must
+finish a request's victims promptly, as the integration notes require under
+scheduler rules.
 
 Thresholds, ``TABLE_BASE`` and ``WINDOW_CYCLES`` change only at a window
 start. A group threshold lowered in mid-window would start rows below their
@@ -852,42 +886,45 @@ Fill margin and threshold setting
 
 A fill adds its pending count before it compares the count with
 ``ROW_THRESHOLD``. A row can therefore pass the threshold by the activates
-that join its miss entry while the entry is held. Activates to one row are
-at least tRC apart (about 48 ns, 38 cycles). A fill that gets a slot within
-the usual wait holds its entry for D (see `Throughput and miss entries`_).
-A fill that is passed over waits longer, and the pass counters bound that
-wait (see `Starved fills`_):
+that join its miss entry while the entry waits for its response, for a
+cache slot or for room. Activates to one row are at least tRC apart (about
+48 ns, 38 cycles), so at the nominal table latency and the longest fill
+wait, 133 + 116 = 249 cycles, about seven join. The join cap bounds the
+number whatever the table latency, and the other sources of late or
+uncounted activates are bounded by the rules of `Throttle and reserve`_:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 52 16 32
 
-   * - Case
-     - Wait beyond D
-     - Activates that can join
-   * - Slot within the usual wait
-     - none
-     - ceil(133 / 38) = 4
-   * - One starved fill
-     - W + 3 slots, 2W + 6 = 54 cycles
-     - ceil(187 / 38) = 5
-   * - Every entry waiting on one macro
-     - W + ``MISS_ENTRIES`` + 2 = 58 slots, 116 cycles
-     - ceil(249 / 38) = 7
+   * - Source
+     - Activates
+     - Bound
+   * - Joins to one miss entry beyond the allocating activate
+     - J = 7
+     - the join cap, whose fallback request covers the row
+   * - Victim activates that join a held fill or meet a deferred request
+     - 4
+     - one per request, and the queue is above its low mark again after
+       R + 1 takes
+   * - Blind requests and releases, one uncounted or late activate of a row
+       each
+     - 4
+     - B per window
+   * - Victim activate ignored during a window start
+     - 1
+     - one request's victims per start
 
-In the last case the first fill waits W + 3 slots. The throttle then holds
-until the macro has no fill waiting, and the other fills issue one a slot,
-the last of them ``MISS_ENTRIES`` - 1 slots later. The margin is the worst
-case,
+A deferred request or a held fill occurs only while the queue is at its low
+mark, when the throttle holds ordinary activates back and only victim
+activates reach the row, one for each request taken. A row is a victim of a
+request at most once, so each blind request or release costs a row at most
+one activate. The margin is
 
-    M = 7
+    M = J + 4 + 4 + 1 = 16
 
-activates. A held fill is not counted as passed, and while it waits for a
-queue entry the subchannel is throttled, so only the activates already in
-flight can join it.
-
-Counts restart at a window start that is not aligned with the DRAM's own
-refresh of the victim rows. An aggressor can place just under
+activates. Counts restart at a window start that is not aligned with the
+DRAM's own refresh of the victim rows. An aggressor can place just under
 ``ROW_THRESHOLD`` + M activates before a window start and as many after it,
 within one refresh interval of its victims, and get no request. Software
 must therefore set
@@ -895,11 +932,10 @@ must therefore set
     ROW_THRESHOLD <= N_flip / 2 - M
 
 where N_flip is the flip threshold of the DRAM in activates per refresh
-window. The reset value of 256 suits a flip threshold of 526 or more. The
+window. The reset value of 256 suits a flip threshold of 544 or more. The
 rule also covers a fill that still waits at a window start, as explained
 under `Protocol models`_. The integration notes repeat the rule for
-software. The throttle fix under `Activates that the throttle must not hold
-back`_ raises M to 16 once it is built.
+software.
 
 Resets
 ------
@@ -1215,12 +1251,32 @@ misses, so a miss arrives every 16 cycles. A miss entry is held for
      - about 133
 
 By Little's law the entries in use average D / 16 = 8.3, so with misses
-spread evenly at most 9 are in use. The throttle stays low while fewer than
-``MISS_ENTRIES`` - R entries are in use, so the figure needs 9 + R + 1 = 13
-entries or more. At 32 entries up to 28 can be in use without throttling,
-which leaves 19 for unevenness. In general the sustainable miss rate per
-activate is 2 (``MISS_ENTRIES`` - R) / D, which is 0.44 at 32 entries
-against the 0.125 of the figure.
+spread evenly at most 9 are in use. Ordinary misses take entries while more
+than four are free, so the figure needs 9 + 4 + 1 = 14 entries or more. At
+32 entries up to 28 can be in use by ordinary misses, which leaves 19 for
+unevenness, and the fallback never fires. In general the sustainable miss
+rate per activate is 2 (``MISS_ENTRIES`` - 4) / D, which is 0.42 at 32
+entries against the 0.125 of the figure. Above it, misses fall back to
+refresh requests, which the scheduler pays for with victim activates and,
+once the queue runs low, with throttle cycles. The workload raises no
+refresh requests and its write-backs leave at the rate they arrive, so the
+queue part of the throttle and the write-queue rules never act, and the
+throttle-cycle count stays 0.
+
+Mitigation queue
+^^^^^^^^^^^^^^^^
+
+The queue throttles on its free entries when six requests wait with no
+victim owed (queue and request register together, 12 - (R + V - 1)), and
+with fewer while the victims of a normal request are owed, one fewer for
+each. It also throttles while its head is held. With a request waiting
+behind a taken one, that is the case until the taken request's victims have
+been activated, so a burst of requests throttles the subchannel for about
+one victim round, three tRC or about 115 cycles, per request. A scheduler
+that refreshes victims back to back shortens this to the eight cycles of
+four marked activates. Requests come from rows that reach
+``ROW_THRESHOLD``, from fallbacks and from evictions that find the write
+queue full, none of which occurs in the workload.
 
 Cache macro balance
 ^^^^^^^^^^^^^^^^^^^
@@ -1259,7 +1315,9 @@ Hit latency
 On a hit that reaches ``ROW_THRESHOLD`` the request is pushed in the update
 stage, the request register loads at the end of cycle I + 4 and
 ``trrN_valid`` is high in cycle I + 5. That is cycle 6 after the port cycle,
-or 7 when the intake holds the activate, against a limit of 8.
+or 7 when the intake holds the activate, against a limit of 8. The offer
+conditions hold at once when the queue is empty, no victim is owed and the
+miss entries are not at their kept four.
 
 Modes and scan
 --------------
@@ -1364,7 +1422,7 @@ Pins
      - Room
    * - west
      - activates, throttles, refresh requests
-     - 232
+     - 234
      - 133 um, 0.57 um a pin
    * - south
      - table port
