@@ -67,6 +67,7 @@ module mitig_queue #(
   logic              expired;
   logic              release_owed;
   logic              blind_offer;
+  logic              acted;
   logic [2:0]        owed_reserved;
   logic [2:0]        take_reserve;
   logic [3:0]        reserved;
@@ -196,6 +197,7 @@ module mitig_queue #(
   assign expired = head_held & throttle & (hold_count == 9'(HOLD_LIMIT)) & (budget_used != 3'(BUDGET));
   assign release_owed = expired & owing;
   assign blind_offer = expired & ~owing & ~pop;
+  assign acted = release_owed | blind_offer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,7 +205,7 @@ module mitig_queue #(
       budget_used <= 3'd0;
     end
     else begin
-      if (!(head_held & throttle) || expired) begin
+      if (!(head_held & throttle) || acted) begin
         hold_count <= 9'd0;
       end
       else if (hold_count != 9'(HOLD_LIMIT)) begin
@@ -212,7 +214,7 @@ module mitig_queue #(
       if (clear) begin
         budget_used <= 3'd0;
       end
-      else if (expired) begin
+      else if (acted) begin
         budget_used <= budget_used + 3'd1;
       end
     end
