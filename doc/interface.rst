@@ -71,8 +71,7 @@ vector, and bit 0 is the least significant.
      - in
      - 1
      - mc_clk
-     - The activate refreshes a victim of a taken request. Not built yet, see
-       `Planned change to the throttle`_
+     - The activate refreshes an owed victim of the last taken request
    * - ``throttleN``
      - out
      - 1
@@ -228,13 +227,24 @@ Activates
 ---------
 
 The scheduler of subchannel N presents an activate by driving
-``actN_valid`` high for one cycle with ``actN_bank`` and ``actN_row``. Bank
-and row are don't-care while ``actN_valid`` is low. A subchannel issues at
-most one activate every two cycles, and it stops issuing when it sees its
-throttle.
+``actN_valid`` high for one cycle with ``actN_bank`` and ``actN_row``, and
+with ``actN_victim`` high when the activate refreshes a victim row of the
+request that it took last at ``trrN`` (a marked activate). Bank, row and
+victim are don't-care while ``actN_valid`` is low. A subchannel issues at
+most one activate every two cycles, and it stops issuing ordinary
+activates when it sees its throttle. Marked activates may be issued
+whatever the throttle.
 
-An activate sampled at the end of cycle c is a protocol error when either
-holds:
+After a request is taken while tracking is enabled, its victims whose
+``trrN_victim_valid`` bit is set are owed, from the cycle after the take.
+The scheduler must activate every owed victim once, marked, in the bank
+``trrN_bank``, and it may interleave its own activates. An owed victim stops
+being owed when a marked activate matches it, when it is released (see
+`Refresh requests`_), at the end of cycle B+10 of every window start (see
+`Window and configuration`_), and in every cycle with tracking disabled.
+
+An ordinary activate sampled at the end of cycle c is a protocol error when
+either holds:
 
 * ``throttleN`` was high in both cycles c-1 and c-2,
 * ``actN_valid`` was also high in cycle c-1, whether or not that earlier
@@ -245,14 +255,21 @@ The rule lets the scheduler react to the throttle one cycle late. If
 are legal and an activate in cycle t+2 is an error. After ``throttleN``
 falls at the start of cycle t, the first legal activate is in cycle t+1.
 
+A marked activate sampled at the end of cycle c is a protocol error when
+``actN_valid`` was also high in cycle c-1, or when its bank and row match no
+victim that is owed in cycle c.
+
 A protocol error is dropped. It changes no table count and queues no
 request. It adds one to the subchannel's protocol-error counter and sets
 ``STATUS.PROTOCOL_ERROR``. Every other activate sampled while tracking is
-enabled is tracked. Tracking is disabled while ``CTRL.ENABLE`` = 0, before
-the core has fetched its configuration after reset, and after every rise of
-``ENABLE`` until the window start that it begins has cleared the counts (see
-`Window and configuration`_). While tracking is disabled every activate is
-ignored. It is not tracked, not counted and never a protocol error.
+enabled is tracked, with two exceptions. A marked activate sampled at the
+end of cycles B to B+268 of a window start is ignored, and it still ends the
+owed victim that it matches. Tracking is disabled while ``CTRL.ENABLE`` = 0,
+before the core has fetched its configuration after reset, and after every
+rise of ``ENABLE`` until the window start that it begins has cleared the
+counts (see `Window and configuration`_). While tracking is disabled every
+activate is ignored. It is not tracked, not counted and never a protocol
+error.
 
 Throttle
 --------
@@ -263,8 +280,9 @@ Throttle
   through the reset and through the configuration fetch that follows it,
 * during each window-start sequence, on both subchannels,
 * while tracking is enabled, in the cycle after every cycle that ends with
-  R or fewer free miss entries, free mitigation-queue entries or free
-  write-queue entries in subchannel N,
+  R + V - 1 = 6 or fewer free mitigation-queue entries beyond those reserved
+  for victims, or in which the head of the queue is held (see `Refresh
+  requests`_),
 * while tracking is enabled, when the fills of one cache macro of
   subchannel N have been passed over in W read slots since that macro last
   had no fill ready, and until it has none ready.
@@ -272,60 +290,15 @@ Throttle
 While tracking is disabled the throttle is low except during reset, the
 configuration fetch and a window-start sequence that is still running.
 
-R is the number of activates that can still need one of those resources
-after the throttle flop rises. It is the same for the three resources and
-for both subchannels, and the specification derives its value in its
-throttle section. W bounds the wait of a fill, and the specification gives
-its value and the exact cycles under starved fills. Every tracked activate
-is counted, and every request that the counting rules call for is sent,
-whatever ``trrN_ready`` and ``tbl_wr_ready`` do. A fill never takes one of
-the last R entries of the mitigation queue or of the write queue.
-
-Planned change to the throttle
-------------------------------
-
-This section describes a change that is not built in the RTL yet. The
-design as built deadlocks when the tables of two trackers lie in each
-other's channels, and it stops a scheduler that refreshes victims one
-request at a time, as the specification explains under activates that the
-throttle must not hold back. The change will be made as a reviewed change,
-and until then the rest of this document describes the block as built.
-
-``actN_victim`` is high with ``actN_valid`` when the activate refreshes a
-victim row of the request that the scheduler took last at ``trrN``. The
-scheduler must activate every victim whose ``trrN_victim_valid`` bit is set,
-in the bank ``trrN_bank``, each once and marked. It may interleave its own
-activates. ``trrN_valid`` stays low after a request has been taken until all
-of its victims have been activated.
-
-The protocol-error rule changes for marked activates. A marked activate is
-legal whatever the throttle, and it is a protocol error when its bank and row
-match no victim of the last taken request that is still to be activated, or
-when ``actN_valid`` was also high in the cycle before. Marked activates
-sampled while a window-start sequence runs are ignored, like activates
-during reset.
-
-``throttleN`` is then high only during reset, the configuration fetch and a
-window-start sequence, while a pass counter is at W, and while tracking is
-enabled in the cycle after every cycle that ends with R + V - 1 or fewer free
-mitigation-queue entries beyond those kept for victims still to be
-activated, with V = 4. Miss entries and write-queue space no longer raise
-it. A miss that finds four or fewer free entries queues a refresh request
-for its own row instead of taking one, and an eviction that finds the write
-queue full queues a refresh request for the evicted row instead of its
-write, so that requests can come for rows that have not reached the
-threshold. Every tracked activate is still counted, but for at most four
-victim activates per window and subchannel of requests that were offered
-while the victims' miss entries waited on the table side, which the
-specification counts in the margin.
-
-The throughput conditions hold with ``MISS_ENTRIES`` = 14 or more, against
-13 now, and the queue throttles with two requests waiting instead of five.
-The counters keep their offsets. Marked activates count like any tracked
-activate, refresh requests raised for a miss or an eviction count in counter
-5, and a marked activate that matches no victim counts in counter 7. The
-fill margin M becomes 16, so ``ROW_THRESHOLD`` must be set to at most
-N_flip / 2 - 16.
+R = 3 is the number of ordinary activates that can still take a queue entry
+after the throttle flop rises, and V = 4 the number of victims of a request.
+The free entries and the reservation are counted after the cycle's queued
+requests, take, victim updates and release. Miss entries and write-queue
+space never raise the throttle. W bounds the wait of a fill, and the
+specification gives its value and the exact cycles under starved fills.
+Every tracked activate is counted, except the victim activates of blind
+requests given below, and every request that the counting rules call for is
+sent, whatever ``trrN_ready`` and ``tbl_wr_ready`` do.
 
 Counting
 --------
@@ -336,37 +309,71 @@ cache of 10-bit counts for rows of split groups, backed by the table in
 DRAM. All counts restart at each window start. G is the applied
 ``GROUP_THRESHOLD`` and T the applied ``ROW_THRESHOLD``.
 
-A tracked activate is handled as follows.
+A tracked activate is handled as follows. F is the number of free miss
+entries at the start of the activate's update stage and K the number of
+marked activates in flight then. An activate is in flight from the cycle
+after it is sampled through its update stage, cycle I+3 of the pipeline in
+the specification. A reserved victim is a marked activate of a request that
+was offered normally, and a blind victim one of a request offered blind (see
+`Refresh requests`_). Room means more than R + V - 1 = 6 free
+mitigation-queue entries beyond the reservation at the start of the cycle.
 
 #. Group count c, not split (c < 255). The new count is min(c+1, 254). If
    it is at least G the group becomes split (code 255) and this activate
    places its row in the row cache at count G without a table read (a fresh
-   split). Otherwise the group count becomes the new count.
+   split). Otherwise the group count becomes the new count. A fresh split
+   whose way choice is a dirty way, with the write queue full, places no
+   way.
 #. Split group, row in the cache (a hit). The new count is
    min(r+1, 1023). If it is at least T a refresh request is queued and the
-   count becomes 0. Otherwise the count becomes the new count.
-#. Split group, row not in the cache (a miss). The activate takes a miss
-   entry, or joins the entry that its row already has, and adds one to that
-   entry's pending count. The entry reads the row's table entry.
+   count becomes 0. A blind victim queues the request only with room, and
+   otherwise writes the new count and so defers the request. Otherwise the
+   count becomes the new count.
+#. Split group, row not in the cache, no miss entry for the row (a miss).
+   An ordinary activate takes a miss entry with pending count 1 when
+   F - K > 4, and otherwise queues a refresh request for its own row (a
+   fallback request) and places nothing. A reserved victim always takes an
+   entry. A blind victim takes one when F > 0 and is not counted otherwise.
+   The entry reads the row's table entry.
+#. Split group, row not in the cache, with a miss entry (a join). The entry's
+   pending count increases by one up to 1 + J = 8. A join that finds it at 8
+   queues a fallback request for the row and sets the pending count to 0
+   instead. A blind victim does so only with room and is not counted
+   otherwise.
+
+Every request of a hit, miss or join of an ordinary activate is queued at
+once, and so is every request of a reserved victim, in its reserved entry.
 
 When the read returns, the fill computes a base. The base is G when the
 entry's window field differs from the current window number mod 64, and
 max(stored count, G) when it is equal. The fill's count is
-min(1023, base + pending). If that is at least T the fill queues a refresh
-request and writes count 0 into the cache. Otherwise it writes its count.
-A fill queues a request, or moves a dirty victim to the write queue, only
-while more than R entries of that queue are free, and more than R + 1 when
-in the same cycle a hit (for the mitigation queue) or a fresh split with a
-dirty victim (for the write queue) updates the other cache macro.
-Otherwise it waits, holding its count, and activates to its row keep
-joining its pending count while it waits. It tries again only once both
-queues have more than R entries free.
+min(1023, base + pending). The fill may need a write-queue entry for a dirty
+way that it evicts and a queue entry for its request. An activate in the
+same cycle on the other cache macro counts when it is a hit or a miss
+(for the mitigation queue) or a fresh split with a dirty victim (for the
+write queue).
+
+* A dirty way goes to the write queue when it has a free entry, or two with
+  such an activate. Otherwise the fill queues a refresh request for the
+  evicted row in place of the write, when there is room, or room and one
+  more entry with such an activate. Without that room the fill waits,
+  holding its count, and activates to its row keep joining its pending
+  count. It tries again only once the write queue has two free entries or
+  the mitigation queue room and one more.
+* If the count is at least T and the eviction has not been replaced by a
+  request, the fill queues a refresh request and writes 0 when there is
+  room (or room and one more with such an activate). Otherwise it writes its
+  count and so defers the request. A fill never waits for its own request.
+
+A way whose count is at or above T holds a deferred request. The next
+activate of the row that hits it queues the request as in rule 2.
 
 Every activate to a row that arrives while the row's fill is outstanding is
 counted in that fill. An activate that arrives after the fill has been
 written sees the filled count. So a request for a row can come after more
-than T activates, by the activates that arrived during the fill. The
-specification gives this margin.
+than T activates, by the activates that joined the fill or met a deferred
+request, and by the uncounted victims of blind requests. The specification
+gives this margin.
 
 A row of a group that has split before its first fill in the window starts
 at G. A row whose count was reset by a request and later evicted also reads
@@ -381,13 +388,14 @@ writes nothing.
 Refresh requests
 ----------------
 
-Each subchannel queues its requests in an 8-entry queue, which counts the
+Each subchannel queues its requests in a 12-entry queue, which counts the
 request offered at ``trrN``, and offers them in the order they were queued.
 Two requests queued in one cycle come from the two cache macros, and the one
 of macro 0 (``row[0] XOR row[1]`` = 0) goes first. ``trrN_valid`` stays high
 with a stable payload until ``trrN_ready`` is high at a rising edge. A
 request is taken at every rising edge at which both are high. A row can have
-more than one request in the queue.
+more than one request in the queue. The payload of a taken request stays on
+the ports until the next request is offered.
 
 .. list-table::
    :header-rows: 1
@@ -411,10 +419,46 @@ more than one request in the queue.
      - 1 when victim i lies in 0 to 65535. Otherwise 0, and the victim
        field is 0
 
-On an uncontended hit (empty queue, ``trrN_ready`` high) that reaches T,
-``trrN_valid`` is high at the latest in cycle c+8, where c is the cycle in
-which ``actN_valid`` was high. This is a bound with one cycle of margin over
-the pipeline given in the specification.
+Offering
+^^^^^^^^
+
+The request at the head of the queue is loaded into the port register, and
+``trrN_valid`` rises in the next cycle, at the end of a cycle in which the
+register is empty or taken and either tracking is disabled or all of these
+hold:
+
+#. no victim is owed and no request is taken in the cycle,
+#. F - K >= 4, with the free miss entries F at the start of the cycle and
+   the marked activates K in flight in it,
+#. the free queue entries at the start of the cycle, less one for each
+   activate in flight in it, are at least V - 1 = 3.
+
+A request offered so is offered normally. At its take it reserves one queue
+entry for each owed victim, which a reserved victim keeps until its update
+stage and which is given back there unless the victim raises a request.
+Offers under these conditions are always backed, so every victim of a
+normally offered request is counted and every request it raises is queued.
+
+The head is held in a cycle in which the queue holds a request behind an
+empty or taken register and the conditions fail. A hold timer counts the
+cycles in which the head is held and ``throttleN`` is high, and clears in
+every other cycle. In a cycle in which both are high and the timer stands at
+HOLD_LIMIT = 256, the subchannel acts, unless its budget of B = 4 actions
+per window is spent. With victims owed it releases them, and they stop being
+owed. Without, and with no request taken in that cycle, it loads the head
+blind, with no reservation. Either action clears the timer and uses one of
+B. The budget is renewed at the end of cycle B+10 of every window start. A
+marked activate of a released victim is a protocol error.
+
+A taken request's victims must be activated, or released, before the next
+request is offered, so ``trrN_valid`` is low from the take until at least
+the cycle after the one in which the last owed victim ends.
+
+On an uncontended hit (empty queue, no victim owed, at least four miss
+entries free beyond the marked activates in flight, ``trrN_ready`` high)
+that reaches T, ``trrN_valid`` is high at the latest in cycle c+8, where c
+is the cycle in which ``actN_valid`` was high. This is a bound with one
+cycle of margin over the pipeline given in the specification.
 
 Table port
 ----------
@@ -510,11 +554,29 @@ when all of these hold, away from window starts:
 * the table read latency is at most 120 cycles,
 * at most 8/9 of the activates of a subchannel fall on one of its two cache
   macros, where the macro of a row is ``row[0] XOR row[1]``,
-* ``trrN_ready``, ``tbl_rd_ready`` and ``tbl_wr_ready`` are held high.
+* ``trrN_ready``, ``tbl_rd_ready`` and ``tbl_wr_ready`` are held high,
+* no row reaches T.
 
 In that workload each subchannel offers at most one table read and one
 table write every 16 cycles. The specification derives these figures, which
-hold for ``MISS_ENTRIES`` = 32 and for any value from 13 up.
+hold for ``MISS_ENTRIES`` = 32 and for any value from 14 up.
+
+Refresh requests cost throughput. While a request waits behind a taken one,
+the head is held and the subchannel is throttled until the taken request's
+victims have been activated, so a scheduler that refreshes the victims of a
+request back to back loses the fewest cycles.
+
+The tables of the chip's trackers lie in each other's channels, so a
+tracker's table reads and writes need activates from schedulers that other
+trackers throttle. When ``throttleN`` falls, the scheduler of subchannel N
+must serve a waiting table access, an activate that a table read or write of
+another tracker needs, before its own activates. Two trackers with each
+other's tables then make progress without a window start. A scheduler that
+breaks the rule loses no count, but its subchannel and the other tracker's
+can stay throttled until the budget B of one of them breaks the wait, and
+once both budgets are spent, until the next window start. Rows pre-charged
+to T - 1 along a bank, whose victims raise requests faster than the queue
+drains, can hold the head in the same way.
 
 Window and configuration
 ------------------------
@@ -552,6 +614,11 @@ survive it. When the reserve does not hold them, the throttles stay high for
 at most 300 cycles. This is a bound with margin over the fixed length of the
 sequence in the specification. The window number is 6 bits, 0 after
 ``mc_rst_n``, so the first window start after a reset makes it 1.
+
+The owed victims end and the budget of the hold timer is renewed at the end
+of cycle B+10, so a request taken later in the sequence owes its victims
+normally. Marked activates sampled at the end of cycles B to B+268 are
+ignored, and each still ends the owed victim that it matches.
 
 A miss entry retired at a window start matches no row, takes no pending
 count and issues no read. If its read is outstanding, its response is taken
@@ -747,7 +814,7 @@ throttle cycles can still occur.
      - Adds one for each
    * - 0
      - activates
-     - tracked activate
+     - tracked activate, marked or not
    * - 1
      - splits
      - fresh split
@@ -757,22 +824,26 @@ throttle cycles can still occur.
        including through forwarding
    * - 3
      - misses
-     - tracked activate to a split group that took or joined a miss entry
+     - tracked activate to a split group that did not find its row in the
+       cache, whether it took or joined a miss entry, fell back to a refresh
+       request or, as a blind victim, was not counted
    * - 4
      - write-backs
      - table write of this subchannel accepted by the table port, in the
        cycle before it is first offered at ``tbl_wr``
    * - 5
      - refresh requests
-     - request taken at ``trrN``
+     - request taken at ``trrN``, fallback requests and requests that
+       replace a write-back included
    * - 6
      - throttle cycles
      - ``mc_clk`` cycle with ``throttleN`` high
    * - 7
      - protocol errors
-     - protocol error
+     - protocol error, marked activates that match no owed victim included
 
-Counter 0 equals the group-only activates plus counters 1, 2 and 3.
+A write-back replaced by a request is not a table write and does not count
+in counter 4. Counter 0 equals the group-only activates plus counters 1, 2 and 3.
 
 The counters clear at one edge near the end of each window-start sequence.
 Let F be the cycle in which the throttles fall at the end of the sequence,
@@ -917,10 +988,17 @@ When requests meet
      - The fill waits. After W passed read slots the throttle rises, the
        fill is written once the activates stop, and the throttle falls when
        that macro has no fill waiting.
-   * - A hit and a fill in one cycle that both need a mitigation-queue
-       entry, with R+1 entries free
-     - The hit takes an entry. The fill waits. With more entries free both
-       requests are queued, the one of cache macro 0 first.
+   * - A hit and a fill in one cycle that both reach T, with R + V free
+       entries beyond the reservation
+     - The hit queues its request. The fill writes its count and defers its
+       request. With more entries free both requests are queued, the one of
+       cache macro 0 first.
+   * - A marked activate and the take of a request in one cycle
+     - The activate is matched against the victims owed before the take.
+       The new victims are owed from the next cycle.
+   * - Hold timer at HOLD_LIMIT in the cycle of a take
+     - With no victim owed before the take, no blind offer is made in that
+       cycle, and the timer goes on while the head stays held.
    * - Two write-backs in one cycle, one from each cache macro
      - Both are queued, the one of cache macro 0 first.
    * - Table read for a row while a write to that row's entry is queued
@@ -936,7 +1014,7 @@ When requests meet
        the same row takes a new entry and issues a new read, so two reads of
        one word can be outstanding with different tags.
    * - Window start while a fill that has its response waits for a cache
-       macro slot or for queue room
+       macro slot or for room
      - The fill is dropped with its entry. No count of the new window is
        lost, but a refresh request that the fill would have queued is not
        sent. The threshold rule for software in the integration notes
