@@ -46,6 +46,27 @@ sees its throttle high, and must issue at most one activate every two cycles
 to each subchannel. An activate that breaks either rule is dropped and
 flagged as a protocol error.
 
+Scheduler rules
+---------------
+
+Besides the activate spacing and the throttle, each subchannel scheduler
+must follow these rules, which the interface document states exactly:
+
+* Drive ``actN_victim`` high with every activate that refreshes a victim of
+  the request it took last, and with no other activate. Each victim whose
+  ``trrN_victim_valid`` bit was set is activated once, in ``trrN_bank``.
+  Victim activates may be issued while ``throttleN`` is high.
+* Activate a taken request's victims promptly, back to back where the bank
+  allows. The next request is offered only once they are done, and while
+  other requests wait the subchannel is throttled. Victims left for 256
+  cycles with the throttle high can be released, and a victim activate after
+  a release or after a window start is a protocol error.
+* When ``throttleN`` falls, serve a waiting table access, an activate that a
+  table read or write of another tracker needs, before any own activate.
+  Two trackers whose tables lie in each other's channels then always make
+  progress. A scheduler that breaks this rule keeps every count, but two
+  channels can stay throttled until the next window start.
+
 Table placement
 ---------------
 
