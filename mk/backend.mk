@@ -52,15 +52,16 @@ final: $(FLOW_FINAL).gds $(FLOW_FINAL).v
 	@cat $(FLOW_REPORTS)/final_timing.rpt
 
 # hand-off views of the final database: each corner's timing model and SPEF in a session of its
-# own, read against the hand-off constraints less their driving cells
+# own, read against the functional constraints less their driving cells
 VIEW_DIR := $(FLOW_DIR)/views
-VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.sdc _model.sdc .lef .v _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),$(VIEW_MODES:%=_%.sdc) _model.sdc .lef .v _slow.lib _fast.lib _slow.spef _fast.spef)
 
-$(VIEW_DIR)/$(TOP).sdc: $(FLOW_FINAL).odb flow/views_sdc.tcl constraints/func.sdc
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_FINAL).odb flow/views_sdc.tcl constraints/%.sdc constraints/act_tracker.sdc
 	@mkdir -p $(VIEW_DIR)
-	$(call layout_run,flow/views_sdc.tcl,$(VIEW_DIR)/sdc.log,STAGE_IN=$(FLOW_FINAL).odb VIEW_DIR=$(VIEW_DIR) FLOW_SDC=$(FLOW_FUNC_SDC))
+	$(call layout_run,flow/views_sdc.tcl,$(VIEW_DIR)/sdc_$*.log,STAGE_IN=$(FLOW_FINAL).odb VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* FLOW_SDC=constraints/$*.sdc)
 
-$(VIEW_DIR)/$(TOP)_model.sdc: $(VIEW_DIR)/$(TOP).sdc
+$(VIEW_DIR)/$(TOP)_model.sdc: $(VIEW_DIR)/$(TOP)_func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(VIEW_DIR)/$(TOP)_slow.lib: $(VIEW_DIR)/$(TOP)_model.sdc $(FLOW_FINAL).odb flow/views.tcl
@@ -72,9 +73,56 @@ $(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_DIR)/$(TOP)_model.sdc $(FLOW_FINAL).odb flow
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.spef: $(VIEW_DIR)/$(TOP)_slow.lib ;
 $(VIEW_DIR)/$(TOP)_fast.spef: $(VIEW_DIR)/$(TOP)_fast.lib ;
 
-.PHONY: views
+.PHONY: views views-commit check-abstract check-abstract-fault
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
+
+# the small views are committed in views/, and the sign-off holds them equal to the rebuilt ones
+COMMITTED_VIEWS := $(addprefix $(TOP),.lef _slow.lib _fast.lib)
+
+views-commit: $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# pins by edge, keep-out and reserved-track openings and supply pins of the abstract
+check-abstract: $(VIEW_DIR)/$(TOP).lef $(FLOW_RULES)
+	@mkdir -p $(FLOW_REPORTS)
+	tclsh flow/check_abstract.tcl $< $(FLOW_RULES) > $(FLOW_REPORTS)/abstract.rpt || { cat $(FLOW_REPORTS)/abstract.rpt; exit 1; }
+	@cat $(FLOW_REPORTS)/abstract.rpt
+
+# the same check on a copy with the keep-out closed on M3, a reserved M6 track covered and VDD on M8
+check-abstract-fault: $(VIEW_DIR)/$(TOP).lef $(FLOW_RULES)
+	@mkdir -p $(FAULT_DIR)/reports
+	$(PYTHON_EXE) tests/faults/abstract.py $< $(FAULT_DIR)/abstract.lef
+	@if tclsh flow/check_abstract.tcl $(FAULT_DIR)/abstract.lef $(FLOW_RULES) > $(FAULT_DIR)/reports/abstract.rpt; then \
+		echo "fault abstract: the check passed"; exit 1; fi
+	@tests/faults/expect.sh abstract $(FAULT_DIR)/reports/abstract.rpt
+
+# manufacturability report of the final database beside the views, quoted with the sign-off's DRC and LVS
+.PHONY: views-rules
+views-rules: $(FLOW_FINAL).def
+	$(MAKE) --no-print-directory check-manufacturing STAGE_DB=$(FLOW_FINAL).def CHECK_REPORTS=$(VIEW_DIR)
+
+# the timing model at the slow corner against the flat block's port timing, and what each timing
+# exception covers in each mode, both in OpenSTA on the routed netlist with the slow SPEF
+VIEW_STA := sta -no_splash -exit
+VIEW_STA_ENV := NETLIST=$(VIEW_DIR)/$(TOP).v SPEF=$(VIEW_DIR)/$(TOP)_slow.spef
+
+.PHONY: model-compare exceptions
+model-compare: $(VIEW_DIR)/$(TOP)_slow.lib flow/port_timing.tcl flow/model_compare.py
+	$(VIEW_STA_ENV) PORT_LIBS="$(FLOW_LIB_FILES)" PORT_REPORT=$(VIEW_DIR)/ports.tsv $(VIEW_STA) flow/port_timing.tcl \
+		> $(VIEW_DIR)/ports.log 2>&1 || { tail $(VIEW_DIR)/ports.log; exit 1; }
+	$(PYTHON_EXE) flow/model_compare.py $< signoff/act_tracker.limits.toml $(VIEW_DIR)/ports.tsv > $(VIEW_DIR)/model_compare.rpt \
+		|| { cat $(VIEW_DIR)/model_compare.rpt; exit 1; }
+	@cat $(VIEW_DIR)/model_compare.rpt
+
+exceptions: $(VIEW_DIR)/$(TOP)_slow.lib flow/exceptions.tcl
+	$(foreach mode,$(VIEW_MODES),$(VIEW_STA_ENV) EXCEPTION_LIBS="$(FLOW_LIB_FILES)" EXCEPTION_MODE=$(mode) \
+		EXCEPTION_REPORT=$(VIEW_DIR)/exceptions_$(mode).rpt $(VIEW_STA) flow/exceptions.tcl > $(VIEW_DIR)/exceptions_$(mode).log 2>&1 \
+		|| { tail $(VIEW_DIR)/exceptions_$(mode).log; exit 1; }
+	grep -q "^mode $(mode): .* under" $(VIEW_DIR)/exceptions_$(mode).rpt || { tail $(VIEW_DIR)/exceptions_$(mode).log; exit 1; }
+	)
+	@grep -h "endpoints" $(VIEW_DIR)/exceptions_*.rpt
 
 # picture of the routed layout, drawn by OpenROAD from the final DEF
 .PHONY: route-picture
