@@ -91,3 +91,12 @@ reason = "test_mode takes the resets straight from the pins during scan shift, w
 what = "unread_input"
 names = ["haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "the register map is 256 bytes, decoded from haddr[7:0] once the fabric's decoder has selected the slave by hsel; burst, protection and lock attributes and the SEQ/NONSEQ difference change nothing in a slave that takes single word transfers"
+
+# the small hand-off views, committed by make views-commit
+[[rebuilt]]
+committed = "views/act_tracker.lef"
+built = "build/flow/views/act_tracker.lef"
+
+[[rebuilt]]
+committed = "views/act_tracker_*.lib"
+built = "build/flow/views/act_tracker_*.lib"
