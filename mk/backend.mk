@@ -117,11 +117,11 @@ model-compare: $(VIEW_DIR)/$(TOP)_slow.lib flow/port_timing.tcl flow/model_compa
 	@cat $(VIEW_DIR)/model_compare.rpt
 
 exceptions: $(VIEW_DIR)/$(TOP)_slow.lib flow/exceptions.tcl
-	$(foreach mode,$(VIEW_MODES),$(VIEW_STA_ENV) EXCEPTION_LIBS="$(FLOW_LIB_FILES)" EXCEPTION_MODE=$(mode) \
-		EXCEPTION_REPORT=$(VIEW_DIR)/exceptions_$(mode).rpt $(VIEW_STA) flow/exceptions.tcl > $(VIEW_DIR)/exceptions_$(mode).log 2>&1 \
-		|| { tail $(VIEW_DIR)/exceptions_$(mode).log; exit 1; }
-	grep -q "^mode $(mode): .* under" $(VIEW_DIR)/exceptions_$(mode).rpt || { tail $(VIEW_DIR)/exceptions_$(mode).log; exit 1; }
-	)
+	@for mode in $(VIEW_MODES); do \
+		$(VIEW_STA_ENV) EXCEPTION_LIBS="$(FLOW_LIB_FILES)" EXCEPTION_MODE=$$mode EXCEPTION_REPORT=$(VIEW_DIR)/exceptions_$$mode.rpt \
+			$(VIEW_STA) flow/exceptions.tcl > $(VIEW_DIR)/exceptions_$$mode.log 2>&1; \
+		grep -q "^mode $$mode: .* under" $(VIEW_DIR)/exceptions_$$mode.rpt || { tail $(VIEW_DIR)/exceptions_$$mode.log; exit 1; }; \
+	done
 	@grep -h "endpoints" $(VIEW_DIR)/exceptions_*.rpt
 
 # picture of the routed layout, drawn by OpenROAD from the final DEF
