@@ -199,29 +199,62 @@ is clocked by ``hclk``. The synchronisers' first stages are not scanned.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed block:
+The Makefile builds these views from the routed block (``make views``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 24 54
 
    * - View
+     - File
      - Content
    * - GDS
-     - the layout, with the SRAM macros merged
+     - ``act_tracker.gds``
+     - the routed layout merged with the kit's standard-cell layouts
    * - LEF
+     - ``act_tracker.lef``
      - abstract with pins and obstructions, leaving the keep-out and the
        reserved tracks free
    * - Liberty
-     - timing models at SS 0.63 V 100 C and at FF
+     - ``act_tracker_slow.lib``, ``act_tracker_fast.lib``
+     - timing models of both clocks at SS 0.63 V 100 C and at FF
    * - Netlist
-     - the routed Verilog netlist
+     - ``act_tracker.v``
+     - the routed Verilog netlist without taps and fillers
    * - SPEF
-     - parasitics of the routed block
+     - ``act_tracker_slow.spef``, ``act_tracker_fast.spef``
+     - parasitics of the routed block, from the kit's one extraction rule
+       set, so the two files hold the same values
    * - SDC
-     - constraints for func and shift modes
+     - ``act_tracker_func.sdc``, ``act_tracker_shift.sdc``
+     - constraints of the two modes, with the port budgets counted from the
+       block's own clock tree
 
-The macros' views come from the kit and are not part of the hand-off.
+The LEF and both Liberty files are also kept in ``views/`` of the
+repository. Their first line names the target that wrote them, and the
+sign-off holds them equal to the rebuilt ones.
+
+The GDS holds no layout of the SRAM macros. The kit has only abstracts for
+``fakeram_256x128`` and ``fakeram7_64x256``, so the merge keeps each of
+the two as an empty cell of that name, and the eight instances are
+references to these empty cells. The wires and vias to their pins are in
+the GDS, and they end at the pin shapes of the macros' LEF. The chip must
+put the real macro layouts in cells of the same names before its DRC and
+LVS.
+
+Each Liberty model is written in a session of its own corner, from the
+functional constraints without the driving cells, so that the driver of
+the chip is counted once. The models carry no derate. The chip's 5% late
+derate on cell delays applies to their clock-to-output arcs, and with it
+the slow model is within 9 ps of the block's own timing at every output
+and within 28 ps at every input. The ``mc_clk`` clock pin shows an
+insertion delay of 212 to 255 ps at SS.
+
+The abstract blocks M1 to M7 over the whole block except the keep-out and
+a band of 0.096 um around each reserved track on M6 and M7, which leaves
+room for a chip wire on the track. M8 and M9 are blocked over the whole
+block, keep-out included, because the straps cross it. The supply pins
+``VDD`` and ``VSS`` are the twelve M9 straps of each net.
 
 Software
 --------
