@@ -47,7 +47,6 @@ proc endpoints {words delay} {
 
 set report [open $::env(EXCEPTION_REPORT) w]
 set total 0
-set delayed {}
 foreach entry $exceptions {
     lassign $entry number text reason
     set words [uplevel #0 "list $text"]
