@@ -1423,7 +1423,7 @@ Pins
    * - west
      - activates, throttles, refresh requests
      - 234
-     - 133 um, 0.57 um a pin
+     - 124 um (2 to 126 um up the edge), 0.53 um a pin
    * - south
      - table port
      - 228
