@@ -94,9 +94,15 @@ set_output_delay {*}$h -min 0 $h_scan_out
 
 # resets
 set resets [get_ports {mc_rst_n hresetn}]
-# mc_rst_n and hresetn are asserted asynchronously and released through the reset synchronisers, so
-# they are bounded to one mc_clk period from the pin instead of a budget
-set_max_delay 1250 -ignore_clock_latency -from $resets
+if {$mode eq "func"} {
+    # mc_rst_n and hresetn are asserted asynchronously and released through the reset synchronisers,
+    # so they are bounded to one mc_clk period from the pin instead of a budget
+    set_max_delay 1250 -ignore_clock_latency -from $resets
+} else {
+    # in shift test_mode takes the resets straight to every register, held steady by the tester, so
+    # they are bounded to one functional mc_clk period like the synchronised release
+    set_max_delay 1250 -ignore_clock_latency -from $resets
+}
 # no hold check on the asynchronous resets, whose release is synchronised inside
 set_false_path -hold -from $resets
 
