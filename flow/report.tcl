@@ -53,7 +53,7 @@ while {[llength $nets]} {
     dict set scan_enable_nets [$net getName] 1
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
         foreach out [$inst getITerms] {
             if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }
