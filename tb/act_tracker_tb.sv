@@ -4441,6 +4441,140 @@ module act_tracker_tb;
     finish_run();
   endtask
 
+  // CTRL writes just after the throttles fall at the end of the fetch that follows mc_rst_n
+
+  localparam int FALL_OFFSETS = 11;
+  localparam int FALL_PHASES = 40;
+  localparam int FALL_LENGTHS = 8;
+  // hclk edges after the fall at which a write may wait, its most wait states, and the
+  // edges of those writes that may reach the core behind the second send
+  localparam int FALL_WINDOW = 9;
+  localparam int FALL_WAITS = 6;
+  localparam int FALL_LATE_WRITES = 3;
+  localparam int FALL_ENABLE_EDGES = 17;
+
+  // mc_rst_n low from at ns past a 10 ns boundary for low ns, then CTRL written with its address
+  // phase sampled at the rising hclk edge offset after the throttles fall (0 for the first); edges
+  // counts the mc_clk edges from the write's last edge to the rise of the throttles for ENABLE
+  task automatic ctrl_at_fall(input real at, input real low, input int offset, input bit value,
+                              output int waits, output int edges, output longint fall);
+    int n;
+    #(10.0 - ($realtime - 10.0 * $floor($realtime / 10.0)) + at);
+    mc_rst_n = 0;
+    #(low);
+    mc_rst_n = 1;
+
+    n = 0;
+    do begin
+      @(posedge mc_clk);
+      #0.01;
+      n++;
+    end while (throttle != 0 && n < 60);
+    fall = cyc;
+    waits = -1;
+    edges = 0;
+    if (throttle != 0) begin
+      bench_fail($sformatf("throttles %b 60 cycles after mc_rst_n rose", throttle));
+      return;
+    end
+
+    ahb_busy = 1;
+    repeat (offset) begin
+      @(posedge hclk);
+      #0.01;
+    end
+    hsel = 1;
+    haddr = A_CTRL;
+    htrans = 2'b10;
+    hwrite = 1;
+    hsize = 3'b010;
+    @(posedge hclk);
+    #0.01;
+    hsel = 0;
+    htrans = 2'b00;
+    hwdata = value;
+    waits = 0;
+    @(negedge hclk);
+    while (!hreadyout && waits < 40) begin
+      waits++;
+      @(negedge hclk);
+    end
+    if (hresp) bench_fail("CTRL write after mc_rst_n: ERROR");
+    @(posedge hclk);
+    #0.01;
+    ahb_busy = 0;
+
+    // ENABLE begins a window start, which the bench follows as for any other write
+    if (value) begin
+      ws_lo = cyc;
+      ws_hi = cyc + 40;
+      ctrl_enable = 1;
+      rf_ctrl = 1;
+      while (throttle != 2'b11 && edges < 40) begin
+        @(posedge mc_clk);
+        #0.01;
+        edges++;
+      end
+      wait_window(600);
+      ctrl_enable = 0;
+      cfg_write(A_CTRL, 0);
+      mc_wait(12);
+      trk_enabled = 0;
+    end
+    mc_wait(40);
+  endtask
+
+  task automatic run_ctrl_after_reset();
+    int waits;
+    int edges;
+    longint fall;
+    int worst [FALL_OFFSETS];
+    int waited [FALL_OFFSETS];
+    int latest [FALL_OFFSETS];
+    wd_limit = 2000000;
+    mc_rst_n = 0;
+    hresetn = 0;
+    mc_wait(10);
+    hresetn = 1;
+    mc_rst_n = 1;
+    mc_wait(40);
+    wait_release(200);
+    for (int k = 0; k < FALL_OFFSETS; k++) begin
+      worst[k] = 0;
+      waited[k] = 0;
+      latest[k] = 0;
+    end
+
+    // every reset after the first, so that the reset returns the fetch toggle to 0; CTRL is
+    // written 0 at every phase, and 1 at every phase of the shortest reset
+    for (int l = -1; l < FALL_LENGTHS; l++) begin
+      for (int p = 0; p < FALL_PHASES; p++) begin
+        for (int k = 0; k < FALL_OFFSETS; k++) begin
+          real at;
+          real low;
+          bit value;
+          at = 0.1 + 0.25 * p;
+          low = 5.0 + 0.25 * (l < 0 ? 0 : l);
+          value = l < 0;
+          ctrl_at_fall(at, low, k, value, waits, edges, fall);
+          if (value) $display("- reset at %.2f ns for %.2f ns, throttles fall in cycle %0d, ENABLE written at hclk edge %0d: %0d wait states, throttles rise at the %0d. mc_clk edge after", at, low, fall, k, waits, edges);
+          else $display("- reset at %.2f ns for %.2f ns, throttles fall in cycle %0d, CTRL written at hclk edge %0d: %0d wait states", at, low, fall, k, waits);
+          if (waits > worst[k]) worst[k] = waits;
+          if (waits > 0) waited[k]++;
+          if (edges > latest[k]) latest[k] = edges;
+          if (k < FALL_WINDOW && waits > FALL_WAITS) bench_fail($sformatf("CTRL write at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns): %0d wait states, at most %0d allowed", k, at, low, waits, FALL_WAITS));
+          if (k >= FALL_WINDOW && waits != 0) bench_fail($sformatf("CTRL write at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns): %0d wait states, none allowed", k, at, low, waits));
+          if (value && edges > (k < FALL_LATE_WRITES ? FALL_ENABLE_EDGES : 10)) bench_fail($sformatf("ENABLE written at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns) took effect at mc_clk edge %0d", k, at, low, edges));
+        end
+      end
+    end
+    for (int k = 0; k < FALL_OFFSETS; k++)
+      $display("hclk edge %0d after the fall: %0d of %0d writes waited, at most %0d wait states; ENABLE at mc_clk edge %0d at the latest", k, waited[k], FALL_PHASES * (FALL_LENGTHS + 1), worst[k], latest[k]);
+    reg_expect(A_CTRL, 0);
+    check_status(0);
+    finish_run();
+  endtask
+
   task automatic run_one(input string name);
     case (name)
       "workload": run_workload();
@@ -4460,6 +4594,7 @@ module act_tracker_tb;
       "victim_refresh": run_victim_refresh();
       "first_transfer": run_first_transfer();
       "core_in_reset": run_core_in_reset();
+      "ctrl_after_reset": run_ctrl_after_reset();
       default: begin
         $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
