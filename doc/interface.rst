@@ -666,21 +666,21 @@ a rising ``hclk`` edge. IDLE and BUSY transfers, and cycles without
      - OKAY
      - returns the last value written
    * - Write to CTRL or TABLE_BASE
-     - 0, or the wait for an earlier write
+     - 0, or the wait for an earlier send
      - OKAY
      - register written
    * - Legal write to THRESHOLDS or WINDOW_CYCLES
-     - 1, plus the wait for an earlier write
+     - 1, plus the wait for an earlier send
      - OKAY
      - register written
    * - THRESHOLDS write with GROUP_THRESHOLD outside 1 to 254 or
        ROW_THRESHOLD not above GROUP_THRESHOLD, or WINDOW_CYCLES write
        below 1,024
-     - 1, plus the wait for an earlier write
+     - 1, plus the wait for an earlier send
      - ERROR
      - none
    * - Write to STATUS
-     - 0, or the wait for an earlier write
+     - 0, or the wait for an earlier send
      - OKAY
      - bit 16 = 1 clears PROTOCOL_ERROR
    * - Read of STATUS or a counter, core ready
@@ -708,17 +708,31 @@ either way. A STATUS or counter read that is waiting when the core stops
 being ready ends at once, as for a core that is not ready.
 
 Configuration writes and STATUS writes are passed to the ``mc_clk`` side
-with one handshake. Such a write that arrives before the previous one has
-been taken is held with wait states until it has been, for at most 12
-``hclk`` cycles. A STATUS write with bit 16 = 0 waits in the same way and
-has no effect. The handshake runs on through a reset of ``mc_clk``, so the
-same bound holds then. A configuration written while the ``mc_clk`` domain
-is in reset or fetching is kept in the register file and reaches the core
-with the fetch. The fetch itself is such a send, and after every reset of
-``mc_clk`` but the first the register file makes two in a row, because the
-reset returns the fetch toggle to 0. A configuration or STATUS write that
-arrives during either waits for it, within the same bound. Reads of CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE
-never wait for the handshake.
+with one handshake, and each is sent as a copy of the whole register file.
+Such a write that arrives before the previous send has been taken is held
+with wait states until it has been, for at most 12 ``hclk`` cycles. A STATUS
+write with bit 16 = 0 waits in the same way and has no effect. The handshake
+runs on through a reset of ``mc_clk``, so the same bound holds then. A
+configuration written while the ``mc_clk`` domain is in reset or fetching is
+kept in the register file and reaches the core with the fetch. Reads of
+CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE never wait for the handshake.
+
+The fetch is also a send. After every reset of ``mc_clk`` but the first, the
+register file makes two sends of the same contents. The reset returns the
+core's fetch toggle to 0, which the register file takes as a request and
+answers during the reset, and the core toggles it again once it leaves
+reset. When the first send reaches the core just after it has left reset,
+the core takes it as the fetch and the throttles fall while the second send
+is still to come. A configuration or STATUS write whose address phase is
+sampled at one of the first nine rising ``hclk`` edges after the throttles
+fall can therefore wait up to 6 states for it, with the check's one wait
+state on top for THRESHOLDS and WINDOW_CYCLES. From the tenth edge on, a
+write waits only for an earlier write. A write sampled at one of the first
+three edges can also reach the core behind the second send, so ENABLE
+written there takes effect no later than the 17th rising ``mc_clk`` edge
+after the ``hclk`` edge that completes the write, instead of the tenth given
+under `Window and configuration`_. These bounds allow each synchroniser one
+late edge.
 
 A STATUS or counter read first waits until every earlier configuration or
 STATUS write has been taken, and then for the snapshot. The snapshot returns
@@ -729,6 +743,9 @@ The wait-state figures in this section are bounds with margin. At the
 nominal clock periods the design as built takes 7 wait states for a STATUS
 or counter read, about 12 for one that directly follows a configuration
 write, and about 6 for a configuration write that directly follows another.
+After a reset of ``mc_clk`` it takes at most 4 wait states at the first six
+edges after the throttles fall and none later, and ENABLE written at the
+first two edges takes effect at about the 12th edge.
 
 Counters
 ^^^^^^^^
