@@ -137,10 +137,12 @@ module cfg_cdc (
   logic held_clk;
   logic readback_done;
 
+  // A reset of the core returns its fetch toggle to 0, so only a rise asks for a fetch. A fetch
+  // not yet sent counts as busy to keep a write from being sent behind it.
   assign config_idle = (config_request == config_ack_view);
-  assign fetch_pending = (fetch_view != fetch_served);
+  assign fetch_pending = fetch_view && !fetch_served;
   assign push = register_valid && config_idle && (config_dirty || clear_pending || fetch_pending);
-  assign config_busy = config_dirty || clear_pending || !config_idle;
+  assign config_busy = config_dirty || clear_pending || fetch_pending || !config_idle;
 
   always_ff @(posedge hclk) begin
     if (!h_rst_n) begin
@@ -151,8 +153,8 @@ module cfg_cdc (
     end else begin
       if (push) begin
         config_request <= !config_request;
-        fetch_served <= fetch_view;
       end
+      fetch_served <= fetch_view && (fetch_served || push);
       config_dirty <= (config_dirty && !push) || config_written || readback_done;
       clear_pending <= (clear_pending && !push) || error_clear_request;
     end
