@@ -4446,12 +4446,11 @@ module act_tracker_tb;
   localparam int FALL_OFFSETS = 11;
   localparam int FALL_PHASES = 40;
   localparam int FALL_LENGTHS = 8;
-  // hclk edges after the fall at which a write may wait, its most wait states, and the
-  // edges of those writes that may reach the core behind the second send
-  localparam int FALL_WINDOW = 9;
-  localparam int FALL_WAITS = 6;
-  localparam int FALL_LATE_WRITES = 3;
-  localparam int FALL_ENABLE_EDGES = 17;
+  // only the fetch's own acknowledge can hold a write, at the first edge after the fall, and
+  // ENABLE keeps the edge count of any other write; both are the figures as built
+  localparam int FALL_WINDOW = 1;
+  localparam int FALL_WAITS = 1;
+  localparam int FALL_ENABLE_EDGES = 8;
 
   // mc_rst_n low from at ns past a 10 ns boundary for low ns, then CTRL written with its address
   // phase sampled at the rising hclk edge offset after the throttles fall (0 for the first); edges
@@ -4564,7 +4563,7 @@ module act_tracker_tb;
           if (edges > latest[k]) latest[k] = edges;
           if (k < FALL_WINDOW && waits > FALL_WAITS) bench_fail($sformatf("CTRL write at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns): %0d wait states, at most %0d allowed", k, at, low, waits, FALL_WAITS));
           if (k >= FALL_WINDOW && waits != 0) bench_fail($sformatf("CTRL write at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns): %0d wait states, none allowed", k, at, low, waits));
-          if (value && edges > (k < FALL_LATE_WRITES ? FALL_ENABLE_EDGES : 10)) bench_fail($sformatf("ENABLE written at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns) took effect at mc_clk edge %0d", k, at, low, edges));
+          if (value && edges > FALL_ENABLE_EDGES) bench_fail($sformatf("ENABLE written at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns) took effect at mc_clk edge %0d, at most %0d allowed", k, at, low, edges, FALL_ENABLE_EDGES));
         end
       end
     end
