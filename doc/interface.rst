@@ -717,22 +717,21 @@ configuration written while the ``mc_clk`` domain is in reset or fetching is
 kept in the register file and reaches the core with the fetch. Reads of
 CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE never wait for the handshake.
 
-The fetch is also a send. After every reset of ``mc_clk`` but the first, the
-register file makes two sends of the same contents. The reset returns the
-core's fetch toggle to 0, which the register file takes as a request and
-answers during the reset, and the core toggles it again once it leaves
-reset. When the first send reaches the core just after it has left reset,
-the core takes it as the fetch and the throttles fall while the second send
-is still to come. A configuration or STATUS write whose address phase is
-sampled at one of the first nine rising ``hclk`` edges after the throttles
-fall can therefore wait up to 6 states for it, with the check's one wait
-state on top for THRESHOLDS and WINDOW_CYCLES. From the tenth edge on, a
-write waits only for an earlier write. A write sampled at one of the first
-three edges can also reach the core behind the second send, so ENABLE
-written there takes effect no later than the 17th rising ``mc_clk`` edge
-after the ``hclk`` edge that completes the write, instead of the tenth given
-under `Window and configuration`_. These bounds allow each synchroniser one
-late edge.
+The fetch after a reset of ``mc_clk`` is also a send, and the throttles can
+fall before its acknowledge has reached the register file. A configuration
+or STATUS write whose address phase is sampled at the first rising ``hclk``
+edge after the throttles fall can therefore wait up to 2 states for it, and
+one sampled at the second edge up to 1 state. From the third edge on, a
+write waits only for an earlier write. ENABLE written after the fall takes
+effect within the bound given under `Window and configuration`_.
+
+When both resets are low and ``mc_rst_n`` is released first, the register
+file sends the result of its read-back, and the core, which has asked for
+its fetch before that send arrives, is sent the same contents a second time.
+The second send can come after the throttles fall. A configuration or STATUS
+write sampled at one of the first nine rising ``hclk`` edges after the fall
+can then wait up to 9 states for it, within the 12-cycle bound above, and
+ENABLE written there still takes effect within the tenth-edge bound.
 
 A STATUS or counter read first waits until every earlier configuration or
 STATUS write has been taken, and then for the snapshot. The snapshot returns
@@ -743,9 +742,11 @@ The wait-state figures in this section are bounds with margin. At the
 nominal clock periods the design as built takes 7 wait states for a STATUS
 or counter read, about 12 for one that directly follows a configuration
 write, and about 6 for a configuration write that directly follows another.
-After a reset of ``mc_clk`` it takes at most 4 wait states at the first six
-edges after the throttles fall and none later, and ENABLE written at the
-first two edges takes effect at about the 12th edge.
+After a reset of ``mc_clk`` alone, or of both with ``hresetn`` released
+first, a write waits 1 state at the first edge after the throttles fall in
+about half of the clock phases and at no later edge. With ``mc_rst_n``
+released first it waits up to 6 states at the first edge and none from the
+seventh.
 
 Counters
 ^^^^^^^^
