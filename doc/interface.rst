@@ -733,21 +733,21 @@ a rising ``hclk`` edge. IDLE and BUSY transfers, and cycles without
      - OKAY
      - returns the last value written
    * - Write to CTRL or TABLE_BASE
-     - 0, or the wait for an earlier write
+     - 0, or the wait for an earlier send
      - OKAY
      - register written
    * - Legal write to THRESHOLDS or WINDOW_CYCLES
-     - 1, plus the wait for an earlier write
+     - 1, plus the wait for an earlier send
      - OKAY
      - register written
    * - THRESHOLDS write with GROUP_THRESHOLD outside 1 to 254 or
        ROW_THRESHOLD not above GROUP_THRESHOLD, or WINDOW_CYCLES write
        below 1,024
-     - 1, plus the wait for an earlier write
+     - 1, plus the wait for an earlier send
      - ERROR
      - none
    * - Write to STATUS
-     - 0, or the wait for an earlier write
+     - 0, or the wait for an earlier send
      - OKAY
      - bit 16 = 1 clears PROTOCOL_ERROR
    * - Read of STATUS or a counter, core ready
@@ -775,17 +775,30 @@ either way. A STATUS or counter read that is waiting when the core stops
 being ready ends at once, as for a core that is not ready.
 
 Configuration writes and STATUS writes are passed to the ``mc_clk`` side
-with one handshake. Such a write that arrives before the previous one has
-been taken is held with wait states until it has been, for at most 12
-``hclk`` cycles. A STATUS write with bit 16 = 0 waits in the same way and
-has no effect. The handshake runs on through a reset of ``mc_clk``, so the
-same bound holds then. A configuration written while the ``mc_clk`` domain
-is in reset or fetching is kept in the register file and reaches the core
-with the fetch. The fetch itself is such a send, and after every reset of
-``mc_clk`` but the first the register file makes two in a row, because the
-reset returns the fetch toggle to 0. A configuration or STATUS write that
-arrives during either waits for it, within the same bound. Reads of CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE
-never wait for the handshake.
+with one handshake, and each is sent as a copy of the whole register file.
+Such a write that arrives before the previous send has been taken is held
+with wait states until it has been, for at most 12 ``hclk`` cycles. A STATUS
+write with bit 16 = 0 waits in the same way and has no effect. The handshake
+runs on through a reset of ``mc_clk``, so the same bound holds then. A
+configuration written while the ``mc_clk`` domain is in reset or fetching is
+kept in the register file and reaches the core with the fetch. Reads of
+CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE never wait for the handshake.
+
+The fetch after a reset of ``mc_clk`` is also a send, and the throttles can
+fall before its acknowledge has reached the register file. A configuration
+or STATUS write whose address phase is sampled at the first rising ``hclk``
+edge after the throttles fall can therefore wait up to 2 states for it, and
+one sampled at the second edge up to 1 state. From the third edge on, a
+write waits only for an earlier write. ENABLE written after the fall takes
+effect within the bound given under `Window and configuration`_.
+
+When both resets are low and ``mc_rst_n`` is released first, the register
+file sends the result of its read-back, and the core, which has asked for
+its fetch before that send arrives, is sent the same contents a second time.
+The second send can come after the throttles fall. A configuration or STATUS
+write sampled at one of the first nine rising ``hclk`` edges after the fall
+can then wait up to 9 states for it, within the 12-cycle bound above, and
+ENABLE written there still takes effect within the tenth-edge bound.
 
 A STATUS or counter read first waits until every earlier configuration or
 STATUS write has been taken, and then for the snapshot. The snapshot returns
@@ -796,6 +809,11 @@ The wait-state figures in this section are bounds with margin. At the
 nominal clock periods the design as built takes 7 wait states for a STATUS
 or counter read, about 12 for one that directly follows a configuration
 write, and about 6 for a configuration write that directly follows another.
+After a reset of ``mc_clk`` alone, or of both with ``hresetn`` released
+first, a write waits 1 state at the first edge after the throttles fall in
+about half of the clock phases and at no later edge. With ``mc_rst_n``
+released first it waits up to 6 states at the first edge and none from the
+seventh.
 
 Counters
 ^^^^^^^^
