@@ -70,15 +70,17 @@ must follow these rules, which the interface document states exactly:
 Table placement
 ---------------
 
-The table must lie in the DRAM of another channel. If it lay in this
-channel's DRAM, the case below would deadlock:
+The table must lie in the DRAM of another channel. Its reads and writes
+need activates in the channel that holds it, and in this channel's own DRAM
+those activates would obey the throttle that is waiting for them:
 
-#. Misses to many rows fill the miss entries of a subchannel while their
-   table reads are outstanding.
-#. The tracker raises the throttle of that subchannel.
+#. Misses and the victims of a taken request wait for table reads.
+#. With too few miss entries free, the next request is held, and the held
+   request raises the throttle of that subchannel.
 #. The table reads need activates in this channel, which the throttled
    scheduler can no longer issue.
-#. No read returns, no miss entry is freed, and the throttle stays high.
+#. No read returns, no miss entry is freed, and the throttle falls only
+   through the block's blind requests or at the next window start.
 
 ``TABLE_BASE`` holds bits 39:24 of the table's byte address, so the table is
 always aligned to 16 MiB. The table port gives 64-bit word addresses (byte
@@ -96,18 +98,11 @@ carries a window number. Random contents can only raise counts and cause
 early requests. Clearing the table to zero at boot avoids those.
 
 Placing the table in another channel is not enough on its own. The tables of
-the chip's trackers always form a loop, and two trackers whose tables lie in
-each other's channels can each wait for activates that the other's throttle
-forbids, as finding 19 of the design review shows. The block as built has
-no cure for this. A change that is not built yet makes the throttle depend
-only on what drains inside the channel, and the interface document gives
-what it asks of the scheduler under its planned change to the throttle. The
-scheduler will then mark each victim refresh with ``actN_victim``, refresh
-every victim of a request before it is offered the next one, and issue
-those refreshes even while its throttle is high. With that change a far-side
-scheduler should issue a waiting table access first whenever its throttle
-falls. Without that rule the block still keeps every count, but two
-channels can stay throttled until the next window start.
+the chip's trackers always form a loop, so two trackers can hold each
+other's tables. The throttle therefore depends only on what drains inside
+the channel, and the scheduler rules above keep the loop moving: each
+tracker's table accesses are served first whenever the other channel's
+throttle falls.
 
 Clocks and resets
 -----------------
@@ -302,19 +297,15 @@ still receive write-backs until the window start that this begins has ended,
 and a write already offered at the table port then still goes to it, so the
 old region must stay mapped until that write has left.
 
-``ROW_THRESHOLD`` must be at most half the DRAM's flip threshold, less 7.
+``ROW_THRESHOLD`` must be at most half the DRAM's flip threshold, less 16.
 Counts restart at every window start, and a window start is not aligned with
 the DRAM's own refresh, so an aggressor's activates can be split across two
-windows. The 7 covers the activates that a row gains while its count is
-fetched from the table, at a table read latency of about 120 cycles, and
-while the fetched count waits for the block's cache to take it, which the
-block bounds by throttling. It also covers a row whose fetched count is
-dropped at a window start. For a flip threshold of 1,000 activates,
-``ROW_THRESHOLD`` must be 493 or less. If the table's read latency is
-longer, the margin grows by one for every 38 cycles (one tRC). The planned change
-to the throttle raises the 7 to 16, for refreshes that the block must let
-through uncounted or late when the table side is slow, and the limit for a
-flip threshold of 1,000 becomes 484.
+windows. The 16 covers the activates that a row gains while its count is
+fetched from the table, which the block caps at 7 whatever the table's
+latency, the victim refreshes that the block lets through late or uncounted
+while its queue is at its low mark or the table side is slow, and a victim
+refresh that falls into a window start. For a flip threshold of 1,000
+activates, ``ROW_THRESHOLD`` must be 484 or less.
 
 ``GROUP_THRESHOLD`` sets when a group's rows start to be counted one by
 one. A row of a split group starts at ``GROUP_THRESHOLD``, so a lower value
