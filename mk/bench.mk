@@ -1,5 +1,5 @@
 BENCH_DIR := $(BUILD)/bench
-BENCH_RUNS := workload hit_latency splits spacing hammer_fill window_slow backpressure skewed starved_macro registers mc_reset h_reset out_of_order first_transfer core_in_reset cross_channel victim_refresh
+BENCH_RUNS := workload hit_latency splits spacing hammer_fill window_slow backpressure skewed starved_macro registers mc_reset h_reset out_of_order first_transfer core_in_reset cross_channel victim_refresh c1_join_cap c2_held_head c3_victim_flight c4_disable_owed c5_request_rate table_first
 BENCH_FILES = $(wildcard rtl/*.sv) $(wildcard model/macros/*.sv) $(wildcard model/cells/*.sv) $(wildcard model/ref/*.sv) $(wildcard tb/*.sv)
 PERIOD_NS ?= 1.25
 VERILATOR_BENCH ?= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top act_tracker_tb
@@ -40,3 +40,23 @@ bench-sim: $(BENCH_DIR)/files.f
 $(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_DIR)/files.f
 	$(SIM_BENCH) $(BENCH_DIR)/files.f +test=$* +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/sim-$*.log
 	@grep -q '^BENCH PASS' $(BENCH_DIR)/sim-$*.log
+
+# each patch under tests/faults takes one fix of the throttle change out of a copy of the RTL;
+# the run of the same name must end with BENCH FAIL on that copy
+FAULT_DIR := $(BUILD)/faults
+FAULTS := $(basename $(notdir $(wildcard tests/faults/*.patch)))
+FAULT_SECONDS ?= 300
+
+.PHONY: bench-faults $(addprefix bench-fault-,$(FAULTS))
+
+bench-faults: $(addprefix bench-fault-,$(FAULTS))
+
+$(addprefix bench-fault-,$(FAULTS)): bench-fault-%:
+	@rm -rf $(FAULT_DIR)/$* && mkdir -p $(FAULT_DIR)/$*
+	@cp -r rtl model tb $(FAULT_DIR)/$*/
+	@cd $(FAULT_DIR)/$* && patch -p1 -s < $(CURDIR)/tests/faults/$*.patch
+	@cd $(FAULT_DIR)/$* && $(VERILATOR_BENCH) -Mdir obj -o ../act_tracker_tb $(BENCH_FILES) > build.log 2>&1 || (tail -20 build.log; false)
+	@cd $(FAULT_DIR)/$* && timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$* +period_ns=$(PERIOD_NS) > run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' run.log | tail -1); \
+	  printf '%-18s %-11s %s\n' $* "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' run.log)"; \
+	  [ "$$verdict" = "BENCH FAIL" ]

@@ -13,6 +13,10 @@ module act_tracker_tb;
   localparam int PASS_SLOTS = 24;
   // activates at tRC that can join a lone starved fill
   localparam int STARVED_JOINS = 5;
+  // throttle cycles with the queue head held before the tracker releases owed victims or offers blind
+  localparam int HOLD_LIMIT = 256;
+  // releases and blind offers per window and subchannel
+  localparam int BLIND_BUDGET = 4;
 
   // clocks and resets
 
@@ -27,6 +31,7 @@ module act_tracker_tb;
   logic [1:0] act_valid;
   logic [5:0] act_bank [2];
   logic [15:0] act_row [2];
+  logic [1:0] act_victim;
   logic [1:0] throttle;
   logic [1:0] trr_valid;
   logic [1:0] trr_ready;
@@ -72,9 +77,11 @@ module act_tracker_tb;
     .act0_valid(act_valid[0]),
     .act0_bank(act_bank[0]),
     .act0_row(act_row[0]),
+    .act0_victim(act_victim[0]),
     .act1_valid(act_valid[1]),
     .act1_bank(act_bank[1]),
     .act1_row(act_row[1]),
+    .act1_victim(act_victim[1]),
     .throttle0(throttle[0]),
     .throttle1(throttle[1]),
     .trr0_valid(trr_valid[0]),
@@ -132,6 +139,7 @@ module act_tracker_tb;
     bit force_;
     int mark;
     longint at;
+    bit victim;
   } act_item_t;
 
   typedef struct {
@@ -149,6 +157,16 @@ module act_tracker_tb;
   int seed;
 
   act_item_t act_q [2][$];
+  // victim activates of the taken request, served ahead of the scheduler's own
+  act_item_t vic_q [2][$];
+  bit vic_auto [2];
+  bit vic_hold [2];
+  longint vic_issued [2];
+  longint vic_takes [2];
+  int thr_run [2];
+  int offer_thr_run [2];
+  int releases [2];
+  longint release_cycle [2];
   longint last_issue [2];
   bit thr_hist [2][2];
   bit prev_act [2];
@@ -296,7 +314,23 @@ module act_tracker_tb;
   always @(negedge mc_clk) begin
     for (int sc = 0; sc < 2; sc++) begin
       act_valid[sc] = 0;
-      if (act_q[sc].size() > 0 && mc_rst_n) begin
+      act_victim[sc] = 0;
+      // a victim activate ignores the throttle but keeps the spacing, and gives way to a timed activate
+      if (vic_q[sc].size() > 0 && mc_rst_n && !vic_hold[sc] && cyc - last_issue[sc] >= 2) begin
+        bit due;
+        due = act_block || (ws_periodic && ws_lo >= 0 && cyc >= ws_lo - act_guard);
+        foreach (act_q[sc][i]) if (act_q[sc][i].at >= 0 && act_q[sc][i].at <= cyc + 1) due = 1;
+        if (!due) begin
+          act_valid[sc] = 1;
+          act_victim[sc] = 1;
+          act_bank[sc] = vic_q[sc][0].bank[5:0];
+          act_row[sc] = vic_q[sc][0].row[15:0];
+          last_issue[sc] = cyc;
+          vic_issued[sc]++;
+          void'(vic_q[sc].pop_front());
+        end
+      end
+      if (act_q[sc].size() > 0 && mc_rst_n && !act_valid[sc]) begin
         act_item_t item;
         bit legal;
         bit hold;
@@ -385,7 +419,10 @@ module act_tracker_tb;
         ws_lo = -1;
         ws_model_due = 0;
         ws_enable_start = 0;
-        for (int sc = 0; sc < 2; sc++) trr_seen[sc] = 0;
+        for (int sc = 0; sc < 2; sc++) begin
+          trr_seen[sc] = 0;
+          vic_q[sc].delete();
+        end
         rd_was_valid = 0;
         wr_offered = 0;
         perr_flag = 0;
@@ -480,7 +517,24 @@ module act_tracker_tb;
           meas_hit0[sc] = model.n_hit_lo[sc];
           meas_miss0[sc] = model.n_miss_lo[sc];
         end
-        if (act_valid[sc]) begin
+        if (act_valid[sc] && act_victim[sc]) begin
+          // a marked activate must match an owed victim; while tracking is off or a window start
+          // holds the slices it is ignored but still clears its victim
+          if (!trk_enabled || ws_state == 1) void'(model.marked(sc, act_bank[sc], act_row[sc]));
+          else if (!prev_act[sc] && model.marked(sc, act_bank[sc], act_row[sc])) begin
+            model.activate(sc, act_bank[sc], act_row[sc], c, 1);
+            begin
+              int akey;
+              akey = mkkey(act_bank[sc], act_row[sc]);
+              if (!act_n[sc].exists(akey)) act_n[sc][akey] = 0;
+              act_n[sc][akey]++;
+            end
+          end else begin
+            cnt_perr[sc]++;
+            perr_flag = 1;
+            perr_cycle = c;
+          end
+        end else if (act_valid[sc]) begin
           bit perr;
           if (ws_state == 1 && ws_enable_start) seq_act[sc] = c;
           perr = prev_act[sc] || (thr_hist[sc][0] && thr_hist[sc][1]);
@@ -522,7 +576,7 @@ module act_tracker_tb;
         rsp_item_t r;
         int sc;
         sc = tbl_rd_addr[20];
-        model.read(sc, tbl_rd_addr, tbl_rd_tag, c, rd_offer);
+        model.read(sc, tbl_rd_addr, tbl_rd_tag, c, rd_offer, tbl_mem.exists(tbl_rd_addr) ? tbl_mem[tbl_rd_addr] : 64'h0);
         if (tbl_rd_tag[5] != tbl_rd_addr[20]) bench_fail($sformatf("table read tag %0d and address 0x%010h name different subchannels", tbl_rd_tag, tbl_rd_addr));
         if (tag_watch[tbl_rd_tag]) bench_fail($sformatf("table read reuses tag %0d before its stale response", tbl_rd_tag));
         if (!rd_n.exists(tbl_rd_addr)) rd_n[tbl_rd_addr] = 0;
@@ -557,6 +611,16 @@ module act_tracker_tb;
             vic[16 * i +: 16] = vv[i] ? v[15:0] : 16'h0;
           end
           if (trr_victim[sc] !== vic || trr_victim_valid[sc] !== vv) bench_fail($sformatf("sc%0d request for row 0x%04h carries victims %016h/%b, expected %016h/%b", sc, row, trr_victim[sc], trr_victim_valid[sc], vic, vv));
+          // a request offered while victims are owed means the hold timer released them
+          offer_thr_run[sc] = thr_run[sc];
+          if (model.owed_count(sc) > 0) begin
+            releases[sc]++;
+            release_cycle[sc] = c;
+            if (thr_run[sc] < HOLD_LIMIT) bench_fail($sformatf("sc%0d request offered with %0d victims owed, after %0d throttle cycles", sc, model.owed_count(sc), thr_run[sc]));
+            if (releases[sc] > BLIND_BUDGET) bench_fail($sformatf("sc%0d: %0d victim releases in one window", sc, releases[sc]));
+            model.release_owed(sc);
+            vic_q[sc].delete();
+          end
           lat = model.request(sc, trr_bank[sc], trr_row[sc], c);
           begin
             int rkey;
@@ -576,7 +640,26 @@ module act_tracker_tb;
         if (trr_valid[sc] && trr_ready[sc]) begin
           cnt_req[sc]++;
           trr_seen[sc] = 0;
+          model.take(sc, trr_bank[sc], trr_victim[sc], trr_victim_valid[sc], trk_enabled && ws_state == 0, offer_thr_run[sc] >= HOLD_LIMIT, c);
+          vic_takes[sc]++;
+          vic_q[sc].delete();
+          if (vic_auto[sc]) begin
+            for (int i = 0; i < 4; i++) begin
+              if (trr_victim_valid[sc][i]) begin
+                act_item_t v;
+                v.bank = trr_bank[sc];
+                v.row = trr_victim[sc][16 * i +: 16];
+                v.gap = 2;
+                v.force_ = 0;
+                v.mark = 5;
+                v.at = -1;
+                v.victim = 1;
+                vic_q[sc].push_back(v);
+              end
+            end
+          end
         end
+        if (!trk_enabled) model.clear_owed(sc);
       end
 
       // window starts
@@ -588,6 +671,11 @@ module act_tracker_tb;
           ws_begin = c;
           ws_after_reset = 0;
           ws_enable_start = !trk_enabled;
+          for (int sc = 0; sc < 2; sc++) begin
+            vic_q[sc].delete();
+            model.clear_owed(sc);
+            releases[sc] = 0;
+          end
           for (int i = 0; i < 16; i++) clr_hi[i] = ring_hi[(c - ((i % 8) < 4 ? LAG_CORE : LAG_PORT)) % 128][i];
           // an activate in the cycle after the rise is still legal and belongs to the ending window
           ws_model_due = 1;
@@ -657,6 +745,7 @@ module act_tracker_tb;
     // throttle edges
     if (mc_rst_n) begin
       for (int sc = 0; sc < 2; sc++) begin
+        thr_run[sc] = thr[sc] ? thr_run[sc] + 1 : 0;
         if (thr[sc] && !thr_hist[sc][0]) begin
           thr_rise[sc] = c;
           thr_rises[sc]++;
@@ -945,6 +1034,7 @@ module act_tracker_tb;
     item.force_ = 0;
     item.mark = 0;
     item.at = -1;
+    item.victim = 0;
     act_q[sc].push_back(item);
   endtask
 
@@ -956,6 +1046,7 @@ module act_tracker_tb;
     item.force_ = 1;
     item.mark = 0;
     item.at = -1;
+    item.victim = 0;
     act_q[sc].push_back(item);
   endtask
 
@@ -984,6 +1075,7 @@ module act_tracker_tb;
     item.force_ = 1;
     item.mark = 0;
     item.at = at;
+    item.victim = 0;
     act_q[sc].push_back(item);
   endtask
 
@@ -1058,7 +1150,7 @@ module act_tracker_tb;
     int n;
     n = 0;
     while (n < limit) begin
-      if (act_q[0].size() == 0 && act_q[1].size() == 0 && rsp_q.size() == 0 && !model.busy()
+      if (act_q[0].size() == 0 && act_q[1].size() == 0 && vic_q[0].size() == 0 && vic_q[1].size() == 0 && rsp_q.size() == 0 && !model.busy()
           && model.pending_requests(0) == 0 && model.pending_requests(1) == 0
           && model.pending_writes(0) == 0 && model.pending_writes(1) == 0
           && trr_valid == 0 && !tbl_wr_valid && !tbl_rd_valid && ws_state == 0) break;
@@ -1252,6 +1344,7 @@ module act_tracker_tb;
           item.force_ = 0;
           item.mark = 0;
           item.at = -1;
+          item.victim = 0;
           if (r == 2 && j == 0 && q == 0) item.mark = 1;
           if (r == 6 && j == 7 && q == 127) item.mark = 2;
           act_q[sc].push_back(item);
@@ -2550,6 +2643,7 @@ module act_tracker_tb;
       item.force_ = 1;
       item.mark = 0;
       item.at = -1;
+      item.victim = 0;
       act_q[sc].push_front(item);
     end
     while (act_q[0][0].force_ || act_q[1][0].force_) @(negedge mc_clk);
@@ -3750,7 +3844,9 @@ module act_tracker_tb;
         item.force_ = 0;
         item.mark = 3;
         item.at = -1;
-        act_q[side].push_back(item);
+        item.victim = 0;
+        if (xc_first) act_q[side].push_front(item);
+        else act_q[side].push_back(item);
         xc_queued[side] = 1;
       end
     end
@@ -3776,6 +3872,11 @@ module act_tracker_tb;
 
   task automatic run_cross_channel();
     longint oldest;
+    longint worst_read;
+    longint worst_take;
+    longint last_take [2];
+    longint takes0 [2];
+    int ws0;
     wd_limit = 60000;
     // responses come only when the other side has opened the table row
     lat_min = 10000000;
@@ -3803,16 +3904,36 @@ module act_tracker_tb;
     join_none
     xc_last_progress = cyc;
     oldest = 0;
+    worst_read = 0;
+    worst_take = 0;
+    ws0 = ws_count;
+    for (int sc = 0; sc < 2; sc++) begin
+      takes0[sc] = vic_takes[sc];
+      last_take[sc] = cyc;
+    end
     forever begin
       @(negedge mc_clk);
       oldest = 0;
       foreach (rsp_q[i]) if (cyc - rsp_q[i].t_rd > oldest) oldest = cyc - rsp_q[i].t_rd;
-      if (act_q[0].size() == 0 && act_q[1].size() == 0 && rsp_q.size() == 0 && xc_pend[0].size() == 0 && xc_pend[1].size() == 0 && !tbl_wr_valid && !model.busy()) break;
-      if (cyc - xc_last_progress > XC_STALL_LIMIT || oldest > XC_RESPONSE_LIMIT) break;
+      if (oldest > worst_read) worst_read = oldest;
+      for (int sc = 0; sc < 2; sc++) begin
+        if (vic_takes[sc] != takes0[sc] || model.pending_requests(sc) == 0) last_take[sc] = cyc;
+        takes0[sc] = vic_takes[sc];
+        if (cyc - last_take[sc] > worst_take) worst_take = cyc - last_take[sc];
+      end
+      if (act_q[0].size() == 0 && act_q[1].size() == 0 && vic_q[0].size() == 0 && vic_q[1].size() == 0 && rsp_q.size() == 0 && xc_pend[0].size() == 0 && xc_pend[1].size() == 0 && !tbl_wr_valid && !model.busy()) break;
+      if (cyc - xc_last_progress > XC_STALL_LIMIT || oldest > (xc_first ? TF_RESPONSE_LIMIT : XC_RESPONSE_LIMIT)) break;
+    end
+    $display("- longest read %0d cycles, longest wait for a take with requests due %0d cycles, %0d window starts, %0d and %0d requests taken",
+             worst_read, worst_take, ws_count - ws0, cnt_req[0], cnt_req[1]);
+    if (xc_first) begin
+      if (ws_count != ws0) bench_fail($sformatf("table_first: %0d window starts during the run", ws_count - ws0));
+      if (worst_read > TF_RESPONSE_LIMIT) bench_fail($sformatf("table_first: a read waited %0d cycles, bound %0d", worst_read, TF_RESPONSE_LIMIT));
+      if (worst_take > TF_RESPONSE_LIMIT) bench_fail($sformatf("table_first: no request taken for %0d cycles with requests due, bound %0d", worst_take, TF_RESPONSE_LIMIT));
     end
     if (rsp_q.size() > 0 || act_q[0].size() > 0 || act_q[1].size() > 0) begin
-      bench_fail($sformatf("cross_channel: stuck for %0d cycles with throttles %b; %0d and %0d reads out, the oldest for %0d cycles; %0d and %0d table rows wait to be opened; %0d and %0d activates queued",
-                           cyc - xc_last_progress, throttle, model.outstanding_reads(0), model.outstanding_reads(1), oldest, xc_pend[1].size(), xc_pend[0].size(), act_q[0].size(), act_q[1].size()));
+      bench_fail($sformatf("%s: stuck for %0d cycles with throttles %b; %0d and %0d reads out, the oldest for %0d cycles; %0d and %0d table rows wait to be opened; %0d and %0d activates queued",
+                           test, cyc - xc_last_progress, throttle, model.outstanding_reads(0), model.outstanding_reads(1), oldest, xc_pend[1].size(), xc_pend[0].size(), act_q[0].size(), act_q[1].size()));
       abandon_run();
       return;
     end
@@ -3929,26 +4050,14 @@ module act_tracker_tb;
   longint vr_last_take;
   int vr_victims [2];
 
-  // a request is taken only by an idle scheduler, which then activates its victims first
+  // a request is taken only by an idle scheduler, which activates its victims first
   always @(posedge mc_clk) begin
     if (vr_on && mc_rst_n) begin
       for (int sc = 0; sc < 2; sc++) begin
         if (trr_valid[sc] && trr_ready[sc] && trr_mode[sc] == 4) begin
           vr_busy[sc] = 1;
           vr_last_take = cyc;
-          for (int i = 3; i >= 0; i--) begin
-            if (trr_victim_valid[sc][i]) begin
-              act_item_t item;
-              item.bank = trr_bank[sc];
-              item.row = trr_victim[sc][16 * i +: 16];
-              item.gap = 2;
-              item.force_ = 0;
-              item.mark = 5;
-              item.at = -1;
-              act_q[sc].push_front(item);
-              vr_victims[sc]++;
-            end
-          end
+          for (int i = 0; i < 4; i++) vr_victims[sc] += trr_victim_valid[sc][i];
         end
       end
     end
@@ -3961,7 +4070,7 @@ module act_tracker_tb;
       if (vr_busy[sc]) begin
         bit left;
         left = 0;
-        foreach (act_q[sc][i]) if (act_q[sc][i].mark == 5) left = 1;
+        if (vic_q[sc].size() > 0) left = 1;
         if (!left) vr_busy[sc] = 0;
       end
     end
@@ -4036,6 +4145,412 @@ module act_tracker_tb;
     $display("- %0d and %0d requests taken, %0d and %0d victim activates", cnt_req[0] - q0[0], cnt_req[1] - q0[1], vr_victims[0], vr_victims[1]);
     // the counters hold the victim activates as the model counts them
     finish_run();
+  endtask
+
+
+  // review findings of the throttle change
+
+  localparam int JOIN_LIMIT = 7;
+  localparam int SOFTWARE_MARGIN = 16;
+  localparam int FAR_STALL_CYCLES = 2000;
+
+  bit watch_on;
+  int watch_key [2];
+  longint watch_acts [2][$];
+
+  // every activate of one row per subchannel, marked or not, by its port cycle
+  task automatic row_watch();
+    while (watch_on) begin
+      @(negedge mc_clk);
+      #0.05;
+      for (int sc = 0; sc < 2; sc++) if (act_valid[sc] && mkkey(act_bank[sc], act_row[sc]) == watch_key[sc]) watch_acts[sc].push_back(cyc);
+    end
+  endtask
+
+  function automatic int acts_between(input int sc, input longint from, input longint to);
+    int n;
+    n = 0;
+    foreach (watch_acts[sc][i]) if (watch_acts[sc][i] > from && watch_acts[sc][i] <= to) n++;
+    return n;
+  endfunction
+
+  // the row placed by the fresh split of its group, then hit up to count
+  task automatic row_at(input int sc, input int bank, input int row, input int count);
+    group_below(sc, bank, (row >> 9) & 127);
+    act(sc, bank, row, 2);
+    for (int i = model.gt; i < count; i++) act(sc, bank, row, 2);
+  endtask
+
+  // n misses whose responses the far side keeps; returns their tags
+  task automatic held_entries(input int sc, input int bank, input int n, output int tags [$]);
+    split_eight(sc, bank);
+    tags.delete();
+    rsp_release[sc] = 64'h7fff_ffff_ffff;
+    for (int k = 0; k < n; k++) act(sc, bank, mkrow(k % 8, k / 8, 8 + 3 * k), 2);
+    act_wait(sc, 0);
+    mc_wait(20);
+    for (int k = 0; k < n; k++) begin
+      int tag;
+      wait_read(sc, bank, mkrow(k % 8, k / 8, 8 + 3 * k), 0, 200, tag);
+      tags.push_back(tag);
+      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+    end
+    rsp_release[sc] = 0;
+  endtask
+
+  // C1: a row hammered while its read waits at the far side falls back to a request after every
+  // 1 + J + 1 activates, and goes no further than T + M without one
+  task automatic c1_hammer(input int sc);
+    int bank;
+    int row;
+    int r0;
+    longint last;
+    longint hold_end;
+    bank = 33 + sc;
+    row = mkrow(5, 1, 40);
+    group_below(sc, bank, 5);
+    act(sc, bank, mkrow(5, 0, 121), 2);
+    act_wait(sc, 0);
+    quiesce(1000);
+    watch_key[sc] = mkkey(bank, row);
+    r0 = req_log[sc].size();
+    hold_end = cyc + FAR_STALL_CYCLES;
+    rsp_release[sc] = hold_end;
+    while (cyc < hold_end - 30) begin
+      act(sc, bank, row, 2);
+      act_wait(sc, 0);
+      mc_wait(24);
+    end
+    mc_wait(200);
+    // after the stall the fill lands and ordinary hits take the row to T
+    begin
+      int r1;
+      r1 = requests_of(sc, bank, row);
+      while (requests_of(sc, bank, row) == r1 && cyc < hold_end + 4000) begin
+        act(sc, bank, row, 2);
+        act_wait(sc, 0);
+        mc_wait(24);
+      end
+    end
+    mc_wait(40);
+    last = -1;
+    begin
+      int n_req;
+      int fallbacks;
+      int worst;
+      n_req = 0;
+      fallbacks = 0;
+      worst = 0;
+      for (int j = r0; j < req_log[sc].size(); j++) begin
+        if (req_log[sc][j] == watch_key[sc]) begin
+          int n;
+          // the cause lies at least five cycles before the request shows
+          n = acts_between(sc, last, req_log_at[sc][j] - 5);
+          if (n > worst) worst = n;
+          if (req_log_at[sc][j] < hold_end) begin
+            fallbacks++;
+            if (n != JOIN_LIMIT + 2) bench_fail($sformatf("c1_join_cap: sc%0d fallback request %0d after %0d activates of the row, expected 1 + J + 1 = %0d", sc, fallbacks, n, JOIN_LIMIT + 2));
+          end
+          if (n > model.rt + SOFTWARE_MARGIN) bench_fail($sformatf("c1_join_cap: sc%0d row 0x%04h requested after %0d activates, over T + M = %0d", sc, row, n, model.rt + SOFTWARE_MARGIN));
+          last = req_log_at[sc][j] - 5;
+          n_req++;
+        end
+      end
+      if (acts_between(sc, last, cyc) > model.rt + SOFTWARE_MARGIN) bench_fail($sformatf("c1_join_cap: sc%0d row 0x%04h took %0d activates without a request, over T + M = %0d", sc, row, acts_between(sc, last, cyc), model.rt + SOFTWARE_MARGIN));
+      if (fallbacks == 0) bench_fail($sformatf("c1_join_cap: sc%0d no fallback request in %0d activates during the stall", sc, acts_between(sc, -1, hold_end)));
+      $display("- sc%0d: %0d activates of row 0x%04h during a %0d-cycle stall, %0d fallback requests, at most %0d activates between requests (T + M = %0d)",
+               sc, acts_between(sc, -1, hold_end), row, FAR_STALL_CYCLES, fallbacks, worst, model.rt + SOFTWARE_MARGIN);
+    end
+  endtask
+
+  task automatic run_c1_join_cap();
+    wd_limit = 60000;
+    bring_up(2, 40, 64'd50000000, 16'h0000);
+    phase = "row hammered through a far-side stall";
+    watch_on = 1;
+    fork
+      row_watch();
+    join_none
+    fork
+      c1_hammer(0);
+      c1_hammer(1);
+    join
+    watch_on = 0;
+    finish_run();
+  endtask
+
+  // C2: with every entry waiting at the far side, a request that cannot be offered raises the
+  // throttle, the hold timer offers it blind, and its row's victims are refreshed within T + M
+  task automatic c2_held(input int sc);
+    int bank;
+    int tags [$];
+    int a;
+    int b;
+    longint t_due;
+    longint t_vic;
+    longint t_offer;
+    longint v0;
+    int r0;
+    bank = 36 + sc;
+    a = mkrow(8, 1, 40);
+    b = mkrow(9, 1, 60);
+    held_entries(sc, bank, 28, tags);
+    row_at(sc, bank, a, model.rt - 1);
+    row_at(sc, bank, b, model.rt - 1);
+    act_wait(sc, 0);
+    mc_wait(40);
+    // the far side stalls: no response at all, so the victims of A keep the last four entries
+    rsp_release[sc] = 64'h7fff_ffff_ffff;
+    act(sc, bank, a, 2);
+    act_wait(sc, 0);
+    t_due = cyc;
+    while (requests_of(sc, bank, a) == 0 && cyc < t_due + 200) @(negedge mc_clk);
+    while (vic_q[sc].size() > 0) @(negedge mc_clk);
+    mc_wait(20);
+    watch_key[sc] = mkkey(bank, b);
+    v0 = vic_issued[sc];
+    r0 = requests_of(sc, bank, b);
+    t_due = cyc;
+    // hits only: B crosses T and goes on being hammered while the scheduler may
+    t_vic = -1;
+    t_offer = -1;
+    while (cyc < t_due + FAR_STALL_CYCLES) begin
+      if (act_q[sc].size() < 2) act(sc, bank, b, 4);
+      if (requests_of(sc, bank, b) > r0 && t_offer < 0) t_offer = req_at[sc][mkkey(bank, b)];
+      if (vic_issued[sc] > v0) begin
+        t_vic = cyc;
+        break;
+      end
+      @(negedge mc_clk);
+    end
+    act_q[sc].delete();
+    begin
+      int n;
+      n = model.rt - 1 + acts_between(sc, t_due, t_vic < 0 ? cyc : t_vic);
+      if (t_vic < 0) bench_fail($sformatf("c2_held_head: sc%0d victims of row 0x%04h not refreshed in %0d cycles", sc, b, FAR_STALL_CYCLES));
+      else begin
+        $display("- sc%0d: request held with every entry at the far side, throttle high from cycle %0d, offered in cycle %0d, victims from cycle %0d; row at %0d activates (T + M = %0d)",
+                 sc, thr_rise[sc], t_offer, t_vic, n, model.rt + SOFTWARE_MARGIN);
+        if (t_offer - thr_rise[sc] < HOLD_LIMIT || t_offer - thr_rise[sc] > HOLD_LIMIT + 8) bench_fail($sformatf("c2_held_head: sc%0d blind offer %0d cycles after the throttle rose, expected %0d to %0d", sc, t_offer - thr_rise[sc], HOLD_LIMIT, HOLD_LIMIT + 8));
+      end
+      if (n > model.rt + SOFTWARE_MARGIN) bench_fail($sformatf("c2_held_head: sc%0d row 0x%04h reached %0d activates before its victims were refreshed, over T + M = %0d", sc, b, n, model.rt + SOFTWARE_MARGIN));
+    end
+    act_wait(sc, 0);
+    mc_wait(40);
+    rsp_release[sc] = 0;
+    foreach (tags[i]) rsp_hold_until[tags[i]] = 0;
+  endtask
+
+  task automatic run_c2_held_head();
+    wd_limit = 60000;
+    bring_up(2, 20, 64'd50000000, 16'h0000);
+    phase = "request held behind the far side";
+    watch_on = 1;
+    fork
+      row_watch();
+    join_none
+    fork
+      c2_held(0);
+      c2_held(1);
+    join
+    watch_on = 0;
+    finish_run();
+  endtask
+
+  // C3: two requests whose victims miss, back to back, with seven entries free: the second is
+  // offered only once the first one's victims have their entries, so every victim is counted
+  task automatic c3_flight(input int sc);
+    int bank;
+    int tags [$];
+    int a;
+    int b;
+    longint u0;
+    bank = 38 + sc;
+    a = mkrow(8, 1, 40);
+    b = mkrow(9, 1, 60);
+    held_entries(sc, bank, 25, tags);
+    row_at(sc, bank, a, model.rt - 1);
+    row_at(sc, bank, b, model.rt - 1);
+    act_wait(sc, 0);
+    mc_wait(40);
+    u0 = model.n_uncounted[sc];
+    act(sc, bank, a, 2);
+    act(sc, bank, b, 2);
+    act_wait(sc, 0);
+    begin
+      longint t0;
+      t0 = cyc;
+      while ((requests_of(sc, bank, a) == 0 || requests_of(sc, bank, b) == 0) && cyc < t0 + 2000) @(negedge mc_clk);
+    end
+    while (vic_q[sc].size() > 0) @(negedge mc_clk);
+    mc_wait(300);
+    if (requests_of(sc, bank, a) != 1 || requests_of(sc, bank, b) != 1) bench_fail($sformatf("c3_victim_flight: sc%0d requests %0d and %0d", sc, requests_of(sc, bank, a), requests_of(sc, bank, b)));
+    else $display("- sc%0d: requests offered in cycles %0d and %0d, %0d victims found no entry", sc, req_at[sc][mkkey(bank, a)], req_at[sc][mkkey(bank, b)], model.n_uncounted[sc] - u0);
+    if (model.n_uncounted[sc] != u0) bench_fail($sformatf("c3_victim_flight: sc%0d %0d victims found no entry", sc, model.n_uncounted[sc] - u0));
+    foreach (tags[i]) rsp_hold_until[tags[i]] = 0;
+  endtask
+
+  task automatic run_c3_victim_flight();
+    wd_limit = 60000;
+    bring_up(2, 20, 64'd50000000, 16'h0000);
+    phase = "victims that miss, back to back";
+    fork
+      c3_flight(0);
+      c3_flight(1);
+    join
+    finish_run();
+  endtask
+
+  // C4: ENABLE written 0 between a take and its victims, then 1: the owed victims clear, the
+  // waiting request is offered and tracking goes on without a protocol error
+  localparam int ENABLE_OFFER_CYCLES = 20;
+
+  task automatic run_c4_disable_owed();
+    int bank;
+    int a;
+    int b;
+    int c;
+    longint t_w;
+    longint e0 [2];
+    wd_limit = 60000;
+    bring_up(2, 20, 64'd50000000, 16'h0000);
+    bank = 44;
+    a = mkrow(8, 1, 40);
+    b = mkrow(9, 1, 60);
+    c = mkrow(10, 1, 80);
+    phase = "victims withheld";
+    for (int sc = 0; sc < 2; sc++) begin
+      row_at(sc, bank, a, model.rt - 1);
+      row_at(sc, bank, b, model.rt - 1);
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) begin
+      vic_auto[sc] = 0;
+      e0[sc] = cnt_perr[sc];
+      act(sc, bank, a, 2);
+      act(sc, bank, b, 2);
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    mc_wait(60);
+    for (int sc = 0; sc < 2; sc++) begin
+      if (requests_of(sc, bank, a) != 1) bench_fail($sformatf("c4_disable_owed: sc%0d first request not taken", sc));
+      if (requests_of(sc, bank, b) != 0 || trr_valid[sc]) bench_fail($sformatf("c4_disable_owed: sc%0d second request offered with victims owed", sc));
+    end
+    phase = "ENABLE low";
+    ctrl_enable = 0;
+    cfg_write(A_CTRL, 0);
+    t_w = cyc;
+    mc_wait(12);
+    trk_enabled = 0;
+    for (int sc = 0; sc < 2; sc++) vic_auto[sc] = 1;
+    while ((requests_of(0, bank, b) == 0 || requests_of(1, bank, b) == 0) && cyc < t_w + 400) @(negedge mc_clk);
+    for (int sc = 0; sc < 2; sc++) begin
+      if (requests_of(sc, bank, b) == 0) bench_fail($sformatf("c4_disable_owed: sc%0d waiting request not offered %0d cycles after ENABLE was written 0", sc, cyc - t_w));
+      else begin
+        $display("- sc%0d: waiting request offered %0d cycles after the ENABLE write completed", sc, req_at[sc][mkkey(bank, b)] - t_w);
+        if (req_at[sc][mkkey(bank, b)] - t_w > ENABLE_OFFER_CYCLES) bench_fail($sformatf("c4_disable_owed: sc%0d waiting request offered %0d cycles after the ENABLE write, bound %0d", sc, req_at[sc][mkkey(bank, b)] - t_w, ENABLE_OFFER_CYCLES));
+      end
+    end
+    // the first request's victims come late, with tracking off: ignored
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int i = 0; i < 4; i++) begin
+        act_item_t v;
+        v.bank = bank;
+        v.row = a + (i < 2 ? i - 2 : i - 1);
+        v.gap = 2;
+        v.force_ = 0;
+        v.mark = 5;
+        v.at = -1;
+        v.victim = 1;
+        vic_q[sc].push_back(v);
+      end
+    end
+    mc_wait(100);
+    phase = "ENABLE high again";
+    enable_tracking();
+    // after the window start: C reaches T and its victims are counted
+    for (int sc = 0; sc < 2; sc++) row_at(sc, bank, c, model.rt);
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) begin
+      if (requests_of(sc, bank, c) != 1) bench_fail($sformatf("c4_disable_owed: sc%0d no request after tracking resumed", sc));
+      if (cnt_perr[sc] != e0[sc]) bench_fail($sformatf("c4_disable_owed: sc%0d %0d protocol errors", sc, cnt_perr[sc] - e0[sc]));
+    end
+    finish_run();
+  endtask
+
+  // C5: one request every 1,000 cycles, each with its victims activated at once, over hits at the
+  // full rate: the reservation of the owed victims never reaches the throttle level
+  localparam int RATE_ROWS = 25;
+  localparam int RATE_SPACING = 20;
+
+  task automatic c5_stream(input int sc, input int rounds);
+    int bank;
+    bank = 46 + sc;
+    for (int r = 0; r < rounds; r++) begin
+      for (int k = 0; k < RATE_ROWS; k++) begin
+        act(sc, bank, mkrow(k / 5, 1, 20 * (k % 5) + 8), 2);
+        act_wait(sc, 4);
+      end
+    end
+    act_wait(sc, 0);
+  endtask
+
+  task automatic run_c5_request_rate();
+    int bank;
+    longint thr0 [2];
+    longint q0 [2];
+    longint t0;
+    wd_limit = 60000;
+    bring_up(2, 500, 64'd50000000, 16'h0000);
+    phase = "rows at staggered counts";
+    for (int sc = 0; sc < 2; sc++) begin
+      bank = 46 + sc;
+      for (int g = 0; g < 5; g++) begin
+        group_below(sc, bank, g);
+        act(sc, bank, mkrow(g, 3, 120), 2);
+      end
+      // row k's fill starts it at 490 - 20 k, so one row reaches T every 20 rounds of 50 cycles
+      for (int k = 0; k < RATE_ROWS; k++) preload(sc, bank, mkrow(k / 5, 1, 20 * (k % 5) + 8), model.window, model.rt - RATE_SPACING * k - 11);
+    end
+    act_wait(0, 0);
+    act_wait(1, 0);
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) begin
+      thr0[sc] = cnt_thr[sc];
+      q0[sc] = cnt_req[sc];
+    end
+    t0 = cyc;
+    phase = "one request per 1,000 cycles";
+    fork
+      c5_stream(0, 240);
+      c5_stream(1, 240);
+    join
+    mc_wait(20);
+    begin
+      longint thr;
+      thr = cnt_thr[0] - thr0[0] + cnt_thr[1] - thr0[1];
+      $display("- %0d and %0d requests taken in %0d cycles, %0d and %0d victim activates", cnt_req[0] - q0[0], cnt_req[1] - q0[1], cyc - t0, vic_issued[0], vic_issued[1]);
+      $display("FIGURE victim_throttle_cycles %0d", thr);
+      if (cnt_req[0] - q0[0] < 10 || cnt_req[1] - q0[1] < 10) bench_fail("c5_request_rate: fewer than ten requests on a subchannel");
+      if (thr != 0) bench_fail($sformatf("c5_request_rate: throttle high for %0d cycles", thr));
+    end
+    finish_run();
+  endtask
+
+  // finding 23: the schedulers serve a waiting table access first whenever their throttle
+  // falls, so both trackers progress without a window start
+  localparam int TF_RESPONSE_LIMIT = 2000;
+
+  bit xc_first;
+
+  task automatic run_table_first();
+    xc_first = 1;
+    run_cross_channel();
   endtask
 
   // AHB transfers just after the resets
@@ -4460,6 +4975,12 @@ module act_tracker_tb;
       "victim_refresh": run_victim_refresh();
       "first_transfer": run_first_transfer();
       "core_in_reset": run_core_in_reset();
+      "c1_join_cap": run_c1_join_cap();
+      "c2_held_head": run_c2_held_head();
+      "c3_victim_flight": run_c3_victim_flight();
+      "c4_disable_owed": run_c4_disable_owed();
+      "c5_request_rate": run_c5_request_rate();
+      "table_first": run_table_first();
       default: begin
         $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
@@ -4534,6 +5055,15 @@ module act_tracker_tb;
       meas_s[sc] = -1;
       meas_e[sc] = -1;
       trr_wait[sc] = 0;
+      vic_q[sc].delete();
+      vic_auto[sc] = 1;
+      vic_hold[sc] = 0;
+      vic_issued[sc] = 0;
+      vic_takes[sc] = 0;
+      thr_run[sc] = 0;
+      offer_thr_run[sc] = 0;
+      releases[sc] = 0;
+      release_cycle[sc] = -1;
     end
     for (int i = 0; i < 16; i++) begin
       tot_lo[i] = 0;
@@ -4676,6 +5206,12 @@ module act_tracker_tb;
       vr_victims[sc] = 0;
     end
     xc_wr_pending = 0;
+    xc_first = 0;
+    watch_on = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      watch_acts[sc].delete();
+      watch_key[sc] = -1;
+    end
   endtask
 
   initial begin

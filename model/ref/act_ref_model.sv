@@ -22,6 +22,14 @@
 // An entry that carries the current window number without a write of this
 // window (left from 64 windows earlier, or preloaded) may raise c above A + G,
 // so the lower bound is not applied to such a row.
+//
+// Victim activates of a taken request are marked; the model keeps the owed
+// victims and matches each marked activate against them. A miss falls back to
+// a request for its row when four or fewer entries are free, and a join that
+// would take an entry past 1 + J activates does too. Where the free entries,
+// the write queue or the request queue at an update stage lie between the
+// model's bounds, the row is left loose: its reads, requests and write-backs
+// are accepted and its count is no longer checked until the next window.
 
 class act_ref_model;
 
@@ -36,6 +44,12 @@ class act_ref_model;
   localparam int ORDER_SLACK = 64;
   localparam int HISTORY = 256;
   localparam int TRC_LATENCY = 32;
+  localparam int VICTIMS = 4;
+  localparam int KEPT_ENTRIES = 4;
+  localparam int JOIN_LIMIT = 7;
+  localparam int QUEUE_DEPTH = 12;
+  localparam int WRITE_DEPTH = 8;
+  localparam int RESERVE = 3;
 
   typedef struct {
     int st;
@@ -60,6 +74,9 @@ class act_ref_model;
     bit clean;
     int nfree;
     longint t_free;
+    bit deferred;
+    bit maybe;
+    bit loose;
   } row_t;
 
   typedef struct {
@@ -71,6 +88,7 @@ class act_ref_model;
     bit fill;
     bit optional_;
     bit matched;
+    bit early;
     int gen;
   } pred_t;
 
@@ -131,6 +149,22 @@ class act_ref_model;
   longint n_miss_hi[2];
   longint n_reads[2];
 
+  // owed victims of the last taken request
+  int owed_key [2][VICTIMS];
+  bit owed_on [2][VICTIMS];
+  bit offered [2];
+  int n_maybe [2];
+  longint n_fallback [2];
+  longint n_uncounted [2];
+  longint n_marked [2];
+  bit loose [2];
+  int loose_windows [2];
+  longint loose_at [2];
+  string loose_why [2];
+  int used_hist [2][256];
+  int used_low_hist [2][256];
+  bit maybe_blind [2];
+
   int errors;
   int trace_key;
   int ambiguous_reads;
@@ -157,6 +191,20 @@ class act_ref_model;
     n_tags = 0;
     ambiguous_reads = 0;
     for (int sc = 0; sc < 2; sc++) begin
+      loose[sc] = 0;
+      loose_windows[sc] = 0;
+      loose_at[sc] = -1;
+      loose_why[sc] = "";
+      maybe_blind[sc] = 0;
+      for (int i = 0; i < 256; i++) begin
+        used_hist[sc][i] = 0;
+        used_low_hist[sc][i] = 0;
+      end
+      offered[sc] = 0;
+      n_fallback[sc] = 0;
+      n_uncounted[sc] = 0;
+      n_marked[sc] = 0;
+      for (int i = 0; i < VICTIMS; i++) owed_on[sc][i] = 0;
       n_act[sc] = 0;
       n_split[sc] = 0;
       n_hit_lo[sc] = 0;
@@ -185,6 +233,7 @@ class act_ref_model;
       rows[sc].delete();
       settling[sc].delete();
       n_open[sc] = 0;
+      n_maybe[sc] = 0;
     end
   endfunction
 
@@ -211,6 +260,9 @@ class act_ref_model;
     r.clean = 0;
     r.nfree = 0;
     r.t_free = 0;
+    r.deferred = 0;
+    r.maybe = 0;
+    r.loose = 0;
     return r;
   endfunction
 
@@ -307,7 +359,7 @@ class act_ref_model;
     lru[sc][set].push_back(key);
   endfunction
 
-  function void evict(int sc, int key, longint now);
+  function void evict(int sc, int key, longint now, bit by_fill = 0);
     wexp_t w;
     if (rows[sc][key].st == ST_SETTLE) finalize(sc, key, now);
     if (key == trace_key) trace(sc, key, now, "evicted");
@@ -317,21 +369,36 @@ class act_ref_model;
       rows[sc][key].t_ev = now;
       return;
     end
+    if (by_fill) begin
+      int wf;
+      wf = write_full(sc);
+      if (wf == 2) go_loose(sc, now, "fill evicts a dirty way with the write queue nearly full");
+      if (wf == 1) begin
+        if (key == trace_key) trace(sc, key, now, "write-back replaced by a request");
+        predict(sc, key, rows[sc][key].n, rows[sc][key].n, now, now, 1, 0);
+        preds[sc][$].early = 1;
+        rows[sc][key].st = ST_NONE;
+        rows[sc][key].t_ev = now;
+        return;
+      end
+    end
     w.key = key;
     w.win = window;
     w.lo = rows[sc][key].lo;
     w.hi = rows[sc][key].hi;
-    w.open_ = rows[sc][key].open_ia >= 0;
+    w.open_ = rows[sc][key].open_ia >= 0 && !rows[sc][key].deferred;
     w.rt = rt;
     w.t = now;
     w.matched = 0;
     wexp[sc].push_back(w);
+    if (rows[sc][key].deferred) rows[sc][key].open_ia = -1;
+    rows[sc][key].deferred = 0;
     rows[sc][key].st = ST_EVICT;
     rows[sc][key].t_ev = now;
   endfunction
 
   // place a row in its set, evicting the least recently used way when full
-  function void place(int sc, int key, longint now);
+  function void place(int sc, int key, longint now, bit by_fill = 0);
     int set;
     set = key & 127;
     for (int i = 0; i < lru[sc][set].size(); i++) begin
@@ -343,7 +410,7 @@ class act_ref_model;
     if (lru[sc][set].size() >= 8) begin
       int victim;
       victim = lru[sc][set].pop_front();
-      evict(sc, victim, now);
+      evict(sc, victim, now, by_fill);
     end
     lru[sc][set].push_back(key);
   endfunction
@@ -370,12 +437,35 @@ class act_ref_model;
     p.fill = fill;
     p.optional_ = optional_;
     p.matched = 0;
+    p.early = 0;
     p.gen = gen;
     preds[sc].push_back(p);
   endfunction
 
   // one more activate on a resident row; the count interval may straddle T
-  function void count_hit(int sc, int key, longint now);
+  function void count_hit(int sc, int key, longint now, bit victim = 0);
+    // a deferred row queues its request at its next hit, unless a blind victim finds no room
+    if (rows[sc][key].deferred) begin
+      if (victim && maybe_blind[sc]) begin
+        int qs;
+        qs = queue_room_state(sc, now - 2, now, 1);
+        if (qs == 2) begin
+          go_loose(sc, now, "blind victim of a deferred row");
+          return;
+        end
+        if (qs == 1) begin
+          if (rows[sc][key].lo < 1023) rows[sc][key].lo++;
+          if (rows[sc][key].hi < 1023) rows[sc][key].hi++;
+          return;
+        end
+      end
+      predict(sc, key, rows[sc][key].open_ia, rows[sc][key].n, rows[sc][key].open_t, now, 0, 0);
+      rows[sc][key].lo = 0;
+      rows[sc][key].hi = 0;
+      rows[sc][key].open_ia = -1;
+      rows[sc][key].deferred = 0;
+      return;
+    end
     rows[sc][key].lo++;
     rows[sc][key].hi++;
     if (rows[sc][key].open_ia < 0 && rows[sc][key].hi >= rt) begin
@@ -383,6 +473,18 @@ class act_ref_model;
       rows[sc][key].open_t = now;
     end
     if (rows[sc][key].open_ia >= 0 && rows[sc][key].lo >= rt) begin
+      if (victim && maybe_blind[sc]) begin
+        int qs;
+        qs = queue_room_state(sc, now - 2, now, 1);
+        if (qs == 2) begin
+          go_loose(sc, now, "blind victim reaches the threshold");
+          return;
+        end
+        if (qs == 1) begin
+          rows[sc][key].deferred = 1;
+          return;
+        end
+      end
       predict(sc, key, rows[sc][key].open_ia, rows[sc][key].n, rows[sc][key].open_t, now, 0, 0);
       rows[sc][key].lo -= rt;
       rows[sc][key].hi -= rt;
@@ -421,6 +523,32 @@ class act_ref_model;
     if (tot_hi > 1023) tot_hi = 1023;
     if (tot_lo > 1023) tot_lo = 1023;
     if (rows[sc][key].pend - 1 + amb > rows[sc][key].joins) rows[sc][key].joins = rows[sc][key].pend - 1 + amb;
+    if (tot_hi >= rt) begin
+      int qs;
+      qs = queue_room_state(sc, rows[sc][key].t_rsp, now, 1);
+      if (qs == 2) go_loose(sc, now, "fill at the threshold with the queue near its reserve");
+      if (qs == 1 && tot_lo < rt) go_loose(sc, now, "fill near the threshold with the queue at its reserve");
+      if (qs == 1 && tot_lo >= rt) begin
+        // no room: the count stays in the way and the row's next hit queues the request
+        if (key == trace_key) trace(sc, key, now, "request deferred");
+        rows[sc][key].deferred = 1;
+        rows[sc][key].open_ia = rows[sc][key].n_rsp;
+        rows[sc][key].open_t = rows[sc][key].t_rsp;
+        rows[sc][key].lo = tot_lo;
+        rows[sc][key].hi = tot_hi;
+        rows[sc][key].st = ST_RES;
+        rows[sc][key].amb = 0;
+        rows[sc][key].pend = 0;
+        n_open[sc]--;
+        for (int i = 0; i < settling[sc].size(); i++) begin
+          if (settling[sc][i] == key) begin
+            settling[sc].delete(i);
+            break;
+          end
+        end
+        return;
+      end
+    end
     if (tot_hi < rt) begin
       rows[sc][key].lo = tot_hi;
       rows[sc][key].hi = tot_hi;
@@ -457,19 +585,134 @@ class act_ref_model;
     else $display("trace cycle %0d: %s %s", now, row_name(sc, key), what);
   endfunction
 
-  function void activate(int sc, int bank, int row, longint now);
+
+  // a state that the model cannot settle from the ports: stop predicting this
+  // subchannel's rows until the second window start from now
+  function void go_loose(int sc, longint now, string why);
+    if (!loose[sc]) begin
+      loose_at[sc] = now;
+      loose_why[sc] = why;
+      if (key_trace_on()) $display("trace cycle %0d: sc%0d loose: %s", now, sc, why);
+      for (int i = 0; i < preds[sc].size(); i++) preds[sc][i].optional_ = 1;
+      for (int i = 0; i < wexp[sc].size(); i++) wexp[sc][i].lo = -1;
+    end
+    loose[sc] = 1;
+    loose_windows[sc] = 2;
+  endfunction
+
+  function bit key_trace_on();
+    return trace_key >= 0;
+  endfunction
+
+  // requests in the queue, the one at the port included, and owed victims
+  function int queue_used_hi(int sc);
+    int n;
+    n = offered[sc];
+    for (int i = 0; i < preds[sc].size(); i++) if (!preds[sc][i].matched) n++;
+    return n;
+  endfunction
+
+  function int queue_used_lo(int sc, longint now);
+    int n;
+    n = offered[sc];
+    for (int i = 0; i < preds[sc].size(); i++) if (!preds[sc][i].matched && !preds[sc][i].optional_ && preds[sc][i].tb + 6 <= now) n++;
+    return n;
+  endfunction
+
+  function int owed_count(int sc);
+    int n;
+    n = 0;
+    for (int i = 0; i < VICTIMS; i++) n += owed_on[sc][i];
+    return n;
+  endfunction
+
+  function int free_lo(int sc);
+    return MISS_ENTRIES - n_open[sc];
+  endfunction
+
+  function int free_hi(int sc);
+    return MISS_ENTRIES - n_open[sc] + settling[sc].size() + n_maybe[sc];
+  endfunction
+
+  // 0: the write queue has room, 1: it is full, 2: either
+  function int write_full(int sc);
+    int n;
+    n = pending_writes(sc);
+    if (n <= WRITE_DEPTH - 2) return 0;
+    if (n >= WRITE_DEPTH + 2) return 1;
+    return 2;
+  endfunction
+
+  // a taken request owes its valid victims
+  function void take(int sc, int bank, bit [63:0] victims, bit [3:0] valid, bit tracking, bit blind_possible, longint now);
+    offered[sc] = 0;
+    maybe_blind[sc] = blind_possible;
+    for (int i = 0; i < VICTIMS; i++) begin
+      owed_on[sc][i] = valid[i] && tracking;
+      owed_key[sc][i] = {bank[5:0], victims[16 * i +: 16]};
+    end
+  endfunction
+
+  // a marked activate: clears its owed victim; returns 0 when it matches none
+  function bit marked(int sc, int bank, int row);
+    int key;
+    key = {bank[5:0], row[15:0]};
+    for (int i = 0; i < VICTIMS; i++) begin
+      if (owed_on[sc][i] && owed_key[sc][i] == key) begin
+        owed_on[sc][i] = 0;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function void clear_owed(int sc);
+    for (int i = 0; i < VICTIMS; i++) owed_on[sc][i] = 0;
+  endfunction
+
+  // a request offered while victims are owed: the hold timer released them
+  function void release_owed(int sc);
+    clear_owed(sc);
+  endfunction
+
+  // queue state over the last cycles: 0 room, 1 no room, 2 either
+  function int queue_room_state(int sc, longint from, longint now, int extra);
+    int hi;
+    int lo;
+    hi = 0;
+    lo = 1000;
+    if (now - from > 255) from = now - 255;
+    for (longint t = from; t <= now; t++) begin
+      if (used_hist[sc][t % 256] > hi) hi = used_hist[sc][t % 256];
+      if (used_low_hist[sc][t % 256] < lo) lo = used_low_hist[sc][t % 256];
+    end
+    if (hi + extra < QUEUE_DEPTH - RESERVE - VICTIMS + 1) return 0;
+    if (lo >= QUEUE_DEPTH - RESERVE - VICTIMS + 1) return 1;
+    return 2;
+  endfunction
+
+  // a request for the row at this activate, instead of an entry
+  function void fallback(int sc, int key, longint now, string why);
+    if (key == trace_key) trace(sc, key, now, why);
+    n_fallback[sc]++;
+    predict(sc, key, rows[sc][key].n, rows[sc][key].n, now, now, 0, 0);
+    preds[sc][$].early = 1;
+  endfunction
+
+  function void activate(int sc, int bank, int row, longint now, bit victim = 0);
     int key;
     int g;
     int c;
     int st;
     key = {bank[5:0], row[15:0]};
     g = {bank[5:0], row[15:9]};
-    if (key == trace_key) trace(sc, key, now, "activate");
+    if (key == trace_key) trace(sc, key, now, victim ? "victim activate" : "activate");
     if (!rows[sc].exists(key)) rows[sc][key] = new_row();
     rows[sc][key].n++;
     rows[sc][key].at.push_back(now);
     if (rows[sc][key].at.size() > HISTORY) void'(rows[sc][key].at.pop_front());
     n_act[sc]++;
+    if (victim) n_marked[sc]++;
     prev_act_at[sc] = act_at[sc];
     act_at[sc] = now;
     act_macro[sc] = row[0] ^ row[1];
@@ -481,6 +724,24 @@ class act_ref_model;
       if (nw >= gt) begin
         gct[sc][g] = 255;
         n_split[sc]++;
+        if (loose[sc]) return;
+        // a fresh split whose way choice is dirty places nothing while the write queue is full
+        if (lru[sc][key & 127].size() >= 8) begin
+          int lru_key;
+          lru_key = lru[sc][key & 127][0];
+          if (!rows[sc][lru_key].clean) begin
+            int wf;
+            wf = write_full(sc);
+            if (wf == 2) begin
+              go_loose(sc, now, "fresh split with the write queue nearly full");
+              return;
+            end
+            if (wf == 1) begin
+              if (key == trace_key) trace(sc, key, now, "fresh split places no way");
+              return;
+            end
+          end
+        end
         rows[sc][key].st = ST_RES;
         rows[sc][key].lo = gt;
         rows[sc][key].hi = gt;
@@ -492,11 +753,48 @@ class act_ref_model;
       end
       return;
     end
+    if (loose[sc]) begin
+      n_hit_hi[sc]++;
+      n_miss_hi[sc]++;
+      return;
+    end
     st = rows[sc][key].st;
     case (st)
       ST_NONE, ST_EVICT: begin
         n_miss_lo[sc]++;
         n_miss_hi[sc]++;
+        if (victim) begin
+          // a victim takes one of the kept entries; only a blind request's victim can find none
+          if (free_hi(sc) == 0) begin
+            n_uncounted[sc]++;
+            if (key == trace_key) trace(sc, key, now, "victim finds no entry");
+            return;
+          end
+          if (free_lo(sc) == 0) begin
+            go_loose(sc, now, "victim miss with the last entry freeing");
+            return;
+          end
+        end else begin
+          if (free_hi(sc) <= KEPT_ENTRIES) begin
+            fallback(sc, key, now, "miss falls back");
+            return;
+          end
+          // entries may free before the update stage: the miss takes one or falls back, and the
+          // table read or the request shows which
+          if (free_lo(sc) <= KEPT_ENTRIES) begin
+            if (key == trace_key) trace(sc, key, now, "miss takes an entry or falls back");
+            n_open[sc]++;
+            n_maybe[sc]++;
+            rows[sc][key].st = ST_MISS;
+            rows[sc][key].maybe = 1;
+            rows[sc][key].pend = 1;
+            rows[sc][key].tag = -1;
+            rows[sc][key].t_miss = now;
+            predict(sc, key, rows[sc][key].n, rows[sc][key].n, now, now, 0, 1);
+            preds[sc][$].early = 1;
+            return;
+          end
+        end
         n_open[sc]++;
         rows[sc][key].st = ST_MISS;
         rows[sc][key].pend = 1;
@@ -506,11 +804,25 @@ class act_ref_model;
       ST_MISS: begin
         n_miss_lo[sc]++;
         n_miss_hi[sc]++;
-        rows[sc][key].pend++;
+        if (rows[sc][key].maybe) begin
+          go_loose(sc, now, "activate to a row whose miss may have fallen back");
+          return;
+        end
+        // a join past 1 + J falls back and the entry's pending count restarts
+        if (rows[sc][key].pend >= 1 + JOIN_LIMIT) begin
+          rows[sc][key].pend = 0;
+          fallback(sc, key, now, "join falls back");
+        end else begin
+          rows[sc][key].pend++;
+        end
       end
       ST_SETTLE: begin
         n_hit_hi[sc]++;
         n_miss_hi[sc]++;
+        if (rows[sc][key].pend + rows[sc][key].amb >= 1 + JOIN_LIMIT) begin
+          go_loose(sc, now, "join at the limit while the fill lands");
+          return;
+        end
         rows[sc][key].clean = 0;
         rows[sc][key].amb++;
         touch(sc, key);
@@ -520,7 +832,7 @@ class act_ref_model;
         n_hit_hi[sc]++;
         rows[sc][key].clean = 0;
         touch(sc, key);
-        count_hit(sc, key, now);
+        count_hit(sc, key, now, victim);
       end
     endcase
   endfunction
@@ -531,7 +843,7 @@ class act_ref_model;
     return 0;
   endfunction
 
-  function void read(int sc, bit [36:0] addr, int tag, longint now, longint offer);
+  function void read(int sc, bit [36:0] addr, int tag, longint now, longint offer, bit [63:0] data = 0);
     int word;
     int found;
     int key;
@@ -572,7 +884,23 @@ class act_ref_model;
         end
       end
     end
-    if (found > 1) ambiguous_reads++;
+    if (found == 0 && loose[sc]) begin
+      n_reads[sc]++;
+      if (!tags[tag].busy) n_tags++;
+      tags[tag] = '{busy: 1, stale: 1, sc: sc, key: -1, t: now};
+      return;
+    end
+    // rows of one word whose table entries agree fill alike, whichever read is theirs
+    if (found > 1) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int k;
+        k = {word[19:0], lane[1:0]};
+        if (k != key && rows[sc].exists(k)) if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0 && data[16 * lane +: 16] != data[16 * (key & 3) +: 16]) begin
+          ambiguous_reads++;
+          break;
+        end
+      end
+    end
     n_reads[sc]++;
     if (!tags[tag].busy) n_tags++;
     tags[tag] = '{busy: 1, stale: from_old, sc: sc, key: key, t: now};
@@ -589,7 +917,28 @@ class act_ref_model;
     end
     if (taken[sc].exists(key)) if (taken[sc][key] >= offer) fail(now, $sformatf("table read of %s offered in cycle %0d, before its write-back was taken in cycle %0d", row_name(sc, key), offer, taken[sc][key]));
     if (from_old) old_rows[sc][key].tag = tag;
-    else rows[sc][key].tag = tag;
+    else begin
+      rows[sc][key].tag = tag;
+      if (rows[sc][key].maybe) resolve_maybe(sc, key, 1);
+    end
+  endfunction
+
+  // a miss that may have fallen back: its table read or its request settles it
+  function void resolve_maybe(int sc, int key, bit took);
+    rows[sc][key].maybe = 0;
+    n_maybe[sc]--;
+    for (int i = 0; i < preds[sc].size(); i++) begin
+      if (!preds[sc][i].matched && preds[sc][i].optional_ && preds[sc][i].key == key) begin
+        if (took) preds[sc].delete(i);
+        break;
+      end
+    end
+    if (!took) begin
+      n_open[sc]--;
+      n_fallback[sc]++;
+      rows[sc][key].st = ST_NONE;
+      rows[sc][key].pend = 0;
+    end
   endfunction
 
   function void response(int tag, bit [63:0] data, longint now);
@@ -634,7 +983,7 @@ class act_ref_model;
     rows[sc][key].amb = 0;
     rows[sc][key].nfree = 0;
     rows[sc][key].tag = -1;
-    place(sc, key, now);
+    place(sc, key, now, 1);
     settling[sc].push_back(key);
   endfunction
 
@@ -671,6 +1020,7 @@ class act_ref_model;
         break;
       end
     end
+    if (idx < 0 && loose[sc]) return;
     if (idx < 0) begin
       fail(now, $sformatf("write-back of %s (window %0d, count %0d) with no eviction of it", row_name(sc, key), entry[15:10], entry[9:0]));
       return;
@@ -682,7 +1032,7 @@ class act_ref_model;
       end
     end
     if (entry[15:10] != wexp[sc][idx].win[5:0]) fail(now, $sformatf("write-back of %s carries window %0d, evicted in window %0d", row_name(sc, key), entry[15:10], wexp[sc][idx].win));
-    if (!write_value_ok(wexp[sc][idx], entry[9:0])) begin
+    if (wexp[sc][idx].lo >= 0 && !write_value_ok(wexp[sc][idx], entry[9:0])) begin
       if (wexp[sc][idx].open_) fail(now, $sformatf("write-back of %s count %0d, expected %0d..%0d or 0..%0d", row_name(sc, key), entry[9:0], wexp[sc][idx].lo, wexp[sc][idx].rt - 1, wexp[sc][idx].hi - wexp[sc][idx].rt));
       else if (wexp[sc][idx].lo == wexp[sc][idx].hi) fail(now, $sformatf("write-back of %s count %0d, expected %0d", row_name(sc, key), entry[9:0], wexp[sc][idx].lo));
       else fail(now, $sformatf("write-back of %s count %0d, expected %0d..%0d", row_name(sc, key), entry[9:0], wexp[sc][idx].lo, wexp[sc][idx].hi));
@@ -714,6 +1064,7 @@ class act_ref_model;
         break;
       end
     end
+    if (rows[sc].exists(key)) if (rows[sc][key].maybe) resolve_maybe(sc, key, 0);
     // a request from a fill shows that the fill has landed
     if (idx < 0 && rows[sc].exists(key)) if (rows[sc][key].st == ST_SETTLE) begin
       finalize(sc, key, now);
@@ -732,6 +1083,8 @@ class act_ref_model;
       rows[sc][key].open_ia = -1;
       idx = preds[sc].size() - 1;
     end
+    offered[sc] = 1;
+    if (idx < 0 && loose[sc]) return -1;
     if (idx < 0) begin
       fail(now, $sformatf("refresh request for %s that no count calls for", row_name(sc, key)));
       return -1;
@@ -745,7 +1098,7 @@ class act_ref_model;
     end
     preds[sc][idx].matched = 1;
     if (!preds[sc][idx].fill && preds[sc][idx].ia == preds[sc][idx].ib) lat = now - preds[sc][idx].tb;
-    if (preds[sc][idx].gen == gen && rows[sc].exists(key)) bound_check(sc, key, now);
+    if (preds[sc][idx].gen == gen && rows[sc].exists(key) && !loose[sc]) bound_check(sc, key, now, preds[sc][idx].early);
     while (preds[sc].size() > 0 && preds[sc][0].matched) void'(preds[sc].pop_front());
     return lat;
   endfunction
@@ -757,7 +1110,7 @@ class act_ref_model;
   endfunction
 
   // the stated bounds, from the activates alone
-  function void bound_check(int sc, int key, longint now);
+  function void bound_check(int sc, int key, longint now, bit early = 0);
     int e;
     int l;
     int avail;
@@ -772,6 +1125,7 @@ class act_ref_model;
       late = acts_before(sc, key, now - TRC_LATENCY);
       if (late > e) e = late;
     end
+    if (early) e = avail < l ? avail : l;
     if (!rows[sc][key].alias_ && e > avail) fail(now, $sformatf("refresh request for %s after %0d activates, fewer than T - G = %0d since its last request", row_name(sc, key), avail - rows[sc][key].e_c, rt - gt));
     if (!rows[sc][key].alias_ && l < e) fail(now, $sformatf("refresh request for %s: %0d activates went without a request (bound T + margin = %0d)", row_name(sc, key), e - rows[sc][key].l_c, rt + margin(sc, key)));
     if (rows[sc][key].alias_) e = l;
@@ -781,6 +1135,7 @@ class act_ref_model;
 
   function void trailing_check(int sc, int key, longint now);
     int lim;
+    if (loose[sc]) return;
     if (rows[sc][key].open_ia >= 0) return;
     if (rows[sc][key].st == ST_SETTLE || rows[sc][key].st == ST_MISS) return;
     for (int i = 0; i < preds[sc].size(); i++) if (!preds[sc][i].matched && preds[sc][i].key == key) return;
@@ -804,6 +1159,8 @@ class act_ref_model;
         free_m[0] = act_at[sc] < now - 1;
         free_m[1] = act_at[sc] < now - 1;
       end
+      used_hist[sc][now % 256] = queue_used_hi(sc) + owed_count(sc);
+      used_low_hist[sc][now % 256] = queue_used_lo(sc, now) + owed_count(sc);
       if (pending_requests(sc) + pending_writes(sc) >= 2) qbusy_until[sc] = now;
       for (int i = 0; i < settling[sc].size(); i++) begin
         int k;
@@ -845,6 +1202,7 @@ class act_ref_model;
       old_rows[sc] = rows[sc];
     end
     for (int t = 0; t < 64; t++) if (tags[t].busy) tags[t].stale = 1;
+    for (int sc = 0; sc < 2; sc++) clear_owed(sc);
     clear_tables();
     gen++;
     in_sequence = 1;
@@ -859,7 +1217,11 @@ class act_ref_model;
       t_base_change = now;
     end
     tbase = new_base;
-    for (int sc = 0; sc < 2; sc++) old_rows[sc].delete();
+    for (int sc = 0; sc < 2; sc++) begin
+      old_rows[sc].delete();
+      if (loose_windows[sc] > 0) loose_windows[sc]--;
+      if (loose_windows[sc] == 0) loose[sc] = 0;
+    end
     in_sequence = 0;
   endfunction
 
@@ -875,6 +1237,12 @@ class act_ref_model;
     end
     for (int t = 0; t < 64; t++) tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
     n_tags = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      clear_owed(sc);
+      offered[sc] = 0;
+      loose[sc] = 0;
+      loose_windows[sc] = 0;
+    end
     gen++;
     window = 0;
     gt = new_gt;
@@ -892,9 +1260,10 @@ class act_ref_model;
       for (int i = 0; i < wexp[sc].size(); i++) begin
         if (!wexp[sc][i].matched) fail(now, $sformatf("write-back of %s (evicted cycle %0d) was never sent", row_name(sc, wexp[sc][i].key), wexp[sc][i].t));
       end
-      if (rows[sc].first(k)) begin
+      if (loose_at[sc] >= 0) $display("- model: sc%0d rows not predicted from cycle %0d: %s", sc, loose_at[sc], loose_why[sc]);
+      if (!loose[sc] && rows[sc].first(k)) begin
         do begin
-          if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0) fail(now, $sformatf("table read for %s (miss cycle %0d) was never offered", row_name(sc, k), rows[sc][k].t_miss));
+          if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0) fail(now, $sformatf("table read for %s (miss cycle %0d) was never offered%s", row_name(sc, k), rows[sc][k].t_miss, rows[sc][k].maybe ? ", nor its fallback request" : ""));
           trailing_check(sc, k, now);
         end while (rows[sc].next(k));
       end
