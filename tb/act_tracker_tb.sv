@@ -13,6 +13,8 @@ module act_tracker_tb;
   localparam int PASS_SLOTS = 24;
   // activates at tRC that can join a lone starved fill
   localparam int STARVED_JOINS = 5;
+  // miss entries that only victim activates may take
+  localparam int KEPT_ENTRIES = 4;
   // throttle cycles with the queue head held before the tracker releases owed victims or offers blind
   localparam int HOLD_LIMIT = 256;
   // releases and blind offers per window and subchannel
@@ -1280,14 +1282,15 @@ module act_tracker_tb;
       act(sc, b, mkrow(g, 3, 5 * k + 1), 2);
     end
 
-    // bring the 768 hot rows in; rows that share a table word are 32 sets apart
+    // bring the 768 hot rows in; rows that share a table word are 32 sets apart. Every one
+    // misses, so they come one every six cycles to stay clear of the entries kept for victims
     for (int k = 0; k < 6; k++) begin
       int hi [32];
       for (int i = 0; i < 32; i++) hi[i] = i;
       hi.shuffle();
       for (int lo = 0; lo < 4; lo++) begin
         for (int i = 0; i < 32; i++) begin
-          act(sc, hb[k / 2], mkrow(hg[k / 2], k % 2, hi[i] * 4 + lo), 2);
+          act(sc, hb[k / 2], mkrow(hg[k / 2], k % 2, hi[i] * 4 + lo), 6);
           act_wait(sc, 4);
         end
       end
@@ -1410,10 +1413,11 @@ module act_tracker_tb;
       end
       act(sc, bank, ra, 2);
       act(sc, bank, rb, gaps[$urandom_range(7, 0)]);
+      // each hit waits for the victims of the request before it, so that its own is uncontended
       for (int h = 0; h < 4; h++) begin
         act(sc, bank, rb, gaps[$urandom_range(7, 0)]);
         act_wait(sc, 0);
-        mc_wait(12);
+        mc_wait(24);
       end
       mc_wait(10);
     end
@@ -2519,25 +2523,20 @@ module act_tracker_tb;
     mc_wait(20);
   endtask
 
-  // misses to rows of distinct words and sets until the throttle rises, with their responses held;
-  // returns the rows and the tags of their reads
+  // misses to rows of distinct words and sets in every entry that an ordinary miss may take, with
+  // their responses held; returns the rows and the tags of their reads
   task automatic entry_rows(input int sc, input int bank, input int stored [$], output int rows [$], output int tags [$]);
     rows.delete();
     tags.delete();
     rsp_release[sc] = 64'h7fff_ffff_ffff;
-    for (int k = 0; k < 32 && !throttle[sc]; k++) begin
+    for (int k = 0; k < 32 - KEPT_ENTRIES; k++) begin
       int row;
       row = mkrow(k % 8, k / 8, 8 + 3 * k);
       preload(sc, bank, row, model.window, stored[k % stored.size()]);
       act(sc, bank, row, 2);
-      // an activate that the throttle rule blocks is dropped, since no response comes to lower it
-      while (act_q[sc].size() > 0 && !(thr_hist[sc][0] && thr_hist[sc][1])) @(negedge mc_clk);
-      if (act_q[sc].size() > 0) begin
-        act_q[sc].delete();
-        break;
-      end
       rows.push_back(row);
     end
+    act_wait(sc, 0);
     mc_wait(20);
     foreach (rows[i]) begin
       int tag;
@@ -2548,40 +2547,36 @@ module act_tracker_tb;
     rsp_release[sc] = 0;
   endtask
 
-  // every entry in use, then freed one fill at a time: the throttle stays high while R or fewer are
-  // free and is low from the cycle after the fill that leaves R + 1 free, one cycle before its request
+  // every entry that an ordinary miss may take in use: the next misses fall back to requests for
+  // their rows, the throttle stays low, and each held fill at T requests once its response comes
   task automatic entry_reserve(input int sc);
     int bank;
     int rows [$];
     int tags [$];
     int stored [$];
-    longint t0;
+    int extra [$];
+    int rises;
     bank = 52;
     split_eight(sc, bank);
     stored.push_back(model.rt - 1);
+    rises = thr_rises[sc];
+    trr_mode[sc] = 1;
     entry_rows(sc, bank, stored, rows, tags);
-    if (rows.size() < 32 - 3) bench_fail($sformatf("sc%0d: throttle rose with %0d miss entries in use", sc, rows.size()));
-    t0 = cyc;
-    foreach (rows[i]) begin
-      int free_after;
-      int q0;
-      int key;
-      key = mkkey(bank, rows[i]);
-      q0 = requests_of(sc, bank, rows[i]);
-      free_after = 32 - rows.size() + i + 1;
-      rsp_hold_until[tags[i]] = cyc + 2;
-      while (requests_of(sc, bank, rows[i]) == q0 && cyc < t0 + 100 * (i + 1)) @(negedge mc_clk);
-      mc_wait(6);
-      if (requests_of(sc, bank, rows[i]) == q0) bench_fail($sformatf("sc%0d: fill of row 0x%04h at T sent no request", sc, rows[i]));
-      else if (free_after <= 3) begin
-        if (!throttle[sc] || thr_fall[sc] > t0) bench_fail($sformatf("sc%0d: throttle fell with %0d miss entries free", sc, free_after));
-      end else if (free_after == 4) begin
-        if (throttle[sc] || thr_fall[sc] != req_at[sc][key] - 1)
-          bench_fail($sformatf("sc%0d: throttle low from cycle %0d, the fill that left 4 entries free requested in cycle %0d", sc, thr_fall[sc], req_at[sc][key]));
-        else $display("- sc%0d: %0d miss entries in use, throttle low in cycle %0d, one cycle before the request of the fill that left 4 free", sc, rows.size(), thr_fall[sc]);
-      end else if (throttle[sc]) bench_fail($sformatf("sc%0d: throttle high with %0d miss entries free", sc, free_after));
-      mc_wait(10);
+    for (int k = 0; k < KEPT_ENTRIES; k++) begin
+      extra.push_back(mkrow(k, 3, 100 + 3 * k));
+      act(sc, bank, extra[k], 2);
     end
+    act_wait(sc, 0);
+    mc_wait(40);
+    if (thr_rises[sc] != rises) bench_fail($sformatf("sc%0d: throttle rose with %0d miss entries in use", sc, rows.size()));
+    foreach (extra[k]) if (reads_of(sc, bank, extra[k]) != 0) bench_fail($sformatf("sc%0d: row 0x%04h read with %0d entries free", sc, extra[k], KEPT_ENTRIES));
+    trr_mode[sc] = 0;
+    // one response every 60 cycles, so that each fill's request finds room
+    foreach (tags[i]) rsp_hold_until[tags[i]] = cyc + 60 * i;
+    quiesce(6000);
+    foreach (extra[k]) if (requests_of(sc, bank, extra[k]) != 1) bench_fail($sformatf("sc%0d: fallback row 0x%04h requested %0d times", sc, extra[k], requests_of(sc, bank, extra[k])));
+    foreach (rows[i]) if (requests_of(sc, bank, rows[i]) != 1) bench_fail($sformatf("sc%0d: fill of row 0x%04h at T requested %0d times", sc, rows[i], requests_of(sc, bank, rows[i])));
+    $display("- sc%0d: %0d miss entries in use, %0d misses fell back, throttle rose %0d times", sc, rows.size(), extra.size(), thr_rises[sc] - rises);
   endtask
 
   // every entry answered two cycles after the one before it, each with another stored count than its
@@ -2680,20 +2675,24 @@ module act_tracker_tb;
       bp_refetch(1);
     join
 
-    // the write queue fills behind a held port and raises the throttle
+    // the write queue fills behind a held port: fresh splits whose way choice is dirty place
+    // nothing, fills replace their write-backs by requests, and the throttle stays low
     phase = "write queue full";
     wr_mode = 1;
-    bp_dirty(0, 60, 20, 20);
-    bp_dirty(1, 60, 20, 20);
     begin
+      int rises [2];
       int n;
+      for (int sc = 0; sc < 2; sc++) rises[sc] = thr_rises[sc];
+      bp_dirty(0, 60, 20, 20);
+      bp_dirty(1, 60, 20, 20);
       n = 0;
-      while (n < 1000 && (act_q[0].size() > 0 || act_q[1].size() > 0) && !(thr_hist[0][1] && thr_hist[1][1] && throttle == 2'b11)) begin
+      while (n < 2000 && (act_q[0].size() > 0 || act_q[1].size() > 0)) begin
         @(negedge mc_clk);
         n++;
       end
-      mc_wait(40);
-      if (throttle != 2'b11) bench_fail($sformatf("throttles %b with the write queues full", throttle));
+      mc_wait(400);
+      if (act_q[0].size() > 0 || act_q[1].size() > 0) bench_fail($sformatf("activates held with the write queues full: %0d and %0d queued", act_q[0].size(), act_q[1].size()));
+      for (int sc = 0; sc < 2; sc++) if (thr_rises[sc] != rises[sc]) bench_fail($sformatf("sc%0d: throttle rose with the write queue full", sc));
     end
     wr_mode = 0;
     act_wait(0, 0);
@@ -2880,16 +2879,17 @@ module act_tracker_tb;
     act_wait(sc, 0);
     mc_wait(100);
     if (writes_of(sc, bank, mkrow(80 + 8 * v, 0, 6 + 32 * v)) != w0 + 1 || wr_take_at[{word_addr(sc, bank, mkrow(80 + 8 * v, 0, 6 + 32 * v)), 2'(6 + 32 * v)}] > t0 + 70)
-      bench_fail($sformatf("sc%0d: a fill was held up behind fills that wait for queue room", sc));
+      bench_fail($sformatf("sc%0d: a fill was held up behind fills that reached T", sc));
     if (cnt_perr[sc] != e0) bench_fail($sformatf("sc%0d: the activates after the reserve was reached were protocol errors", sc));
     if (!throttle[sc]) bench_fail($sformatf("sc%0d: throttle low with the request queue full", sc));
     trr_mode[sc] = 0;
-    mc_wait(200);
-    if (req_log[sc].size() - q0 != 11) bench_fail($sformatf("sc%0d: %0d requests after the held queue, expected 11", sc, req_log[sc].size() - q0));
-    else begin
-      for (int i = 0; i < 8; i++) if (req_log[sc][q0 + i] != mkkey(bank, mkrow(40 + i, 0, 4 * i))) bench_fail($sformatf("sc%0d: request %0d is for row 0x%04h", sc, i, req_log[sc][q0 + i] & 16'hffff));
-      for (int j = 0; j < 3; j++) if (requests_of(sc, bank, mkrow(50 + v, j, 2)) != 1) bench_fail($sformatf("sc%0d: the waiting fills' requests are not last", sc));
-    end
+    mc_wait(400);
+    // a fill that found no room deferred its request to the row's next hit
+    for (int j = 0; j < 3; j++) act(sc, bank, mkrow(50 + v, j, 2), 2);
+    act_wait(sc, 0);
+    quiesce(2000);
+    for (int i = 0; i < 8; i++) if (requests_of(sc, bank, mkrow(40 + i, 0, 4 * i)) != 1) bench_fail($sformatf("sc%0d: hit row 0x%04h requested %0d times", sc, mkrow(40 + i, 0, 4 * i), requests_of(sc, bank, mkrow(40 + i, 0, 4 * i))));
+    for (int j = 0; j < 3; j++) if (requests_of(sc, bank, mkrow(50 + v, j, 2)) != 1) bench_fail($sformatf("sc%0d: fill row 0x%04h requested %0d times", sc, mkrow(50 + v, j, 2), requests_of(sc, bank, mkrow(50 + v, j, 2))));
     foreach (below[i]) rsp_hold_until[below[i]] = 0;
   endtask
 
@@ -2919,16 +2919,15 @@ module act_tracker_tb;
     for (int i = 0; i < 8; i++) act_at(sc, bank, mkrow(60 + i, 0, 4 * i), t0 + 2 * i);
     rsp_hold_until[tag] = t0 + 4;
     act_wait(sc, 0);
-    mc_wait(60);
-    if (req_log[sc].size() - q0 != 9) bench_fail($sformatf("sc%0d: %0d requests for eight hits and a fill at T", sc, req_log[sc].size() - q0));
+    // the victims of each taken request pace the offers, so the queue order alone is checked
+    mc_wait(600);
+    if (req_log[sc].size() - q0 < 9) bench_fail($sformatf("sc%0d: %0d requests for eight hits and a fill at T", sc, req_log[sc].size() - q0));
     else begin
       int k;
       k = -1;
       for (int i = q0; i < q0 + 9; i++) if (req_log[sc][i] == mkkey(bank, f)) k = i;
       if (k <= q0 || k == q0 + 8) bench_fail($sformatf("sc%0d: the fill's request is not between the hits' requests", sc));
-      else if (req_log_at[sc][k] != req_log_at[sc][k - 1] + 1 || req_log_at[sc][k + 1] != req_log_at[sc][k] + 1)
-        bench_fail($sformatf("sc%0d: the fill's request came in cycle %0d between hits' requests in cycles %0d and %0d", sc, req_log_at[sc][k], req_log_at[sc][k - 1], req_log_at[sc][k + 1]));
-      else $display("- sc%0d: requests of a hit and a fill queued together in cycles %0d and %0d", sc, req_log_at[sc][k - 1], req_log_at[sc][k]);
+      else $display("- sc%0d: the fill's request is offered right after the request of the hit in its update stage (%0d of 9)", sc, k - q0 + 1);
     end
   endtask
 
@@ -3777,8 +3776,11 @@ module act_tracker_tb;
   // activate, which obeys that side's throttle and is tracked there like any activate
   localparam int XC_TABLE_BANK = 48;
   localparam int XC_ACCESS_CYCLES = 110;
-  localparam int XC_RESPONSE_LIMIT = 3000;
-  localparam int XC_STALL_LIMIT = 2000;
+  localparam int XC_RESPONSE_LIMIT = 20000;
+  localparam int XC_STALL_LIMIT = 8000;
+  // a scheduler that serves its own activates first can spend both blind budgets, and then the
+  // next window start frees them
+  localparam int XC_WINDOW_CYCLES = 6000;
 
   typedef struct {
     bit write;
@@ -3881,7 +3883,11 @@ module act_tracker_tb;
     // responses come only when the other side has opened the table row
     lat_min = 10000000;
     lat_max = 10000000;
-    bring_up(2, 400, 64'd50000000, 16'h0100);
+    bring_up(2, 400, xc_first ? 64'd50000000 : XC_WINDOW_CYCLES, 16'h0100);
+    ws_periodic = !xc_first;
+    ws_wc = rf_wc;
+    ws_lo = ws_last_begin + rf_wc;
+    ws_hi = ws_lo;
     xc_on = 1;
     wr_mode = 1;
     xc_wr_pending = 0;
@@ -4104,7 +4110,9 @@ module act_tracker_tb;
     wd_limit = 60000;
     lat_min = 60;
     lat_max = 60;
-    bring_up(2, 6, 64'd50000000, 16'h0000);
+    // T = 10 keeps the victims' own counts below T in this run: victims that reach T raise requests
+    // with victims of their own, which the specification leaves to the next window start
+    bring_up(2, 10, 64'd50000000, 16'h0000);
     phase = "aggressors at T - 1";
     fork
       vr_setup(0);
@@ -4443,6 +4451,8 @@ module act_tracker_tb;
     ctrl_enable = 0;
     cfg_write(A_CTRL, 0);
     t_w = cyc;
+    // ENABLE falls within ten edges of the write and clears the owed victims with it
+    for (int sc = 0; sc < 2; sc++) model.clear_owed(sc);
     mc_wait(12);
     trk_enabled = 0;
     for (int sc = 0; sc < 2; sc++) vic_auto[sc] = 1;

@@ -75,6 +75,7 @@ class act_ref_model;
     int nfree;
     longint t_free;
     bit deferred;
+    bit maybe_def;
     bit maybe;
     bit loose;
   } row_t;
@@ -89,6 +90,7 @@ class act_ref_model;
     bit optional_;
     bit matched;
     bit early;
+    bit quiet;
     int gen;
   } pred_t;
 
@@ -261,6 +263,7 @@ class act_ref_model;
     r.nfree = 0;
     r.t_free = 0;
     r.deferred = 0;
+    r.maybe_def = 0;
     r.maybe = 0;
     r.loose = 0;
     return r;
@@ -386,13 +389,14 @@ class act_ref_model;
     w.win = window;
     w.lo = rows[sc][key].lo;
     w.hi = rows[sc][key].hi;
-    w.open_ = rows[sc][key].open_ia >= 0 && !rows[sc][key].deferred;
+    w.open_ = rows[sc][key].open_ia >= 0 && !rows[sc][key].deferred && !rows[sc][key].maybe_def;
     w.rt = rt;
     w.t = now;
     w.matched = 0;
     wexp[sc].push_back(w);
-    if (rows[sc][key].deferred) rows[sc][key].open_ia = -1;
+    if (rows[sc][key].deferred || rows[sc][key].maybe_def) rows[sc][key].open_ia = -1;
     rows[sc][key].deferred = 0;
+    rows[sc][key].maybe_def = 0;
     rows[sc][key].st = ST_EVICT;
     rows[sc][key].t_ev = now;
   endfunction
@@ -438,12 +442,33 @@ class act_ref_model;
     p.optional_ = optional_;
     p.matched = 0;
     p.early = 0;
+    p.quiet = queue_used_hi(sc) == 0 && owed_count(sc) == 0;
     p.gen = gen;
     preds[sc].push_back(p);
   endfunction
 
   // one more activate on a resident row; the count interval may straddle T
   function void count_hit(int sc, int key, longint now, bit victim = 0);
+    // a fill that may have deferred: this hit queues the request if it did
+    if (rows[sc][key].maybe_def) begin
+      if (victim && maybe_blind[sc]) begin
+        go_loose(sc, now, "blind victim of a row whose request may be deferred");
+        return;
+      end
+      for (int i = 0; i < preds[sc].size(); i++) begin
+        if (!preds[sc][i].matched && preds[sc][i].optional_ && preds[sc][i].key == key) begin
+          preds[sc][i].optional_ = 0;
+          preds[sc][i].tb = now;
+          preds[sc][i].ib = rows[sc][key].n;
+          break;
+        end
+      end
+      rows[sc][key].maybe_def = 0;
+      rows[sc][key].open_ia = -1;
+      rows[sc][key].lo = 0;
+      rows[sc][key].hi = 1;
+      return;
+    end
     // a deferred row queues its request at its next hit, unless a blind victim finds no room
     if (rows[sc][key].deferred) begin
       if (victim && maybe_blind[sc]) begin
@@ -526,8 +551,29 @@ class act_ref_model;
     if (tot_hi >= rt) begin
       int qs;
       qs = queue_room_state(sc, rows[sc][key].t_rsp, now, 1);
-      if (qs == 2) go_loose(sc, now, "fill at the threshold with the queue near its reserve");
+      if (qs == 2 && tot_lo < rt) go_loose(sc, now, "fill near the threshold with the queue near its reserve");
       if (qs == 1 && tot_lo < rt) go_loose(sc, now, "fill near the threshold with the queue at its reserve");
+      // the queue may or may not have room: the request comes now or at the row's next hit
+      if (qs == 2 && tot_lo >= rt) begin
+        if (key == trace_key) trace(sc, key, now, "request queued or deferred");
+        predict(sc, key, rows[sc][key].n_rsp, rows[sc][key].n, rows[sc][key].t_rsp, now, 1, 1);
+        rows[sc][key].maybe_def = 1;
+        rows[sc][key].open_ia = rows[sc][key].n_rsp;
+        rows[sc][key].open_t = rows[sc][key].t_rsp;
+        rows[sc][key].lo = 0;
+        rows[sc][key].hi = tot_hi;
+        rows[sc][key].st = ST_RES;
+        rows[sc][key].amb = 0;
+        rows[sc][key].pend = 0;
+        n_open[sc]--;
+        for (int i = 0; i < settling[sc].size(); i++) begin
+          if (settling[sc][i] == key) begin
+            settling[sc].delete(i);
+            break;
+          end
+        end
+        return;
+      end
       if (qs == 1 && tot_lo >= rt) begin
         // no room: the count stays in the way and the row's next hit queues the request
         if (key == trace_key) trace(sc, key, now, "request deferred");
@@ -1065,6 +1111,11 @@ class act_ref_model;
       end
     end
     if (rows[sc].exists(key)) if (rows[sc][key].maybe) resolve_maybe(sc, key, 0);
+    if (rows[sc].exists(key)) if (rows[sc][key].maybe_def) begin
+      rows[sc][key].maybe_def = 0;
+      rows[sc][key].open_ia = -1;
+      if (rows[sc][key].hi >= rt) rows[sc][key].hi = rows[sc][key].lo;
+    end
     // a request from a fill shows that the fill has landed
     if (idx < 0 && rows[sc].exists(key)) if (rows[sc][key].st == ST_SETTLE) begin
       finalize(sc, key, now);
@@ -1097,7 +1148,8 @@ class act_ref_model;
       end
     end
     preds[sc][idx].matched = 1;
-    if (!preds[sc][idx].fill && preds[sc][idx].ia == preds[sc][idx].ib) lat = now - preds[sc][idx].tb;
+    // the latency of a hit is stated for an empty queue with no victim owed
+    if (!preds[sc][idx].fill && preds[sc][idx].ia == preds[sc][idx].ib && preds[sc][idx].quiet) lat = now - preds[sc][idx].tb;
     if (preds[sc][idx].gen == gen && rows[sc].exists(key) && !loose[sc]) bound_check(sc, key, now, preds[sc][idx].early);
     while (preds[sc].size() > 0 && preds[sc][0].matched) void'(preds[sc].pop_front());
     return lat;
