@@ -46,6 +46,8 @@ $(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_DIR)/files.f
 FAULT_DIR := $(BUILD)/faults
 FAULTS := $(basename $(notdir $(wildcard tests/faults/*.patch)))
 FAULT_SECONDS ?= 300
+# the faulty copies are built without optimisation, which takes a quarter of the time
+VERILATOR_FAULT ?= $(VERILATOR_BENCH) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 .PHONY: bench-faults $(addprefix bench-fault-,$(FAULTS))
 
@@ -55,7 +57,7 @@ $(addprefix bench-fault-,$(FAULTS)): bench-fault-%:
 	@rm -rf $(FAULT_DIR)/$* && mkdir -p $(FAULT_DIR)/$*
 	@cp -r rtl model tb $(FAULT_DIR)/$*/
 	@cd $(FAULT_DIR)/$* && patch -p1 -s < $(CURDIR)/tests/faults/$*.patch
-	@cd $(FAULT_DIR)/$* && $(VERILATOR_BENCH) -Mdir obj -o ../act_tracker_tb $(BENCH_FILES) > build.log 2>&1 || (tail -20 build.log; false)
+	@cd $(FAULT_DIR)/$* && $(VERILATOR_FAULT) -Mdir obj -o ../act_tracker_tb $(BENCH_FILES) > build.log 2>&1 || (tail -20 build.log; false)
 	@cd $(FAULT_DIR)/$* && timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$* +period_ns=$(PERIOD_NS) > run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' run.log | tail -1); \
 	  printf '%-18s %-11s %s\n' $* "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' run.log)"; \

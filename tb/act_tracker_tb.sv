@@ -668,6 +668,8 @@ module act_tracker_tb;
       if (ws_state == 0 && ws_lo >= 0) begin
         bit rose;
         rose = thr == 2'b11 && !(thr_hist[0][0] && thr_hist[1][0]);
+        // a start from the timer while both throttles are already up shows no rise; it begins at its cycle
+        if (ws_periodic && ws_lo == ws_hi && c == ws_lo && thr == 2'b11) rose = 1;
         if (rose && c >= ws_lo && c <= ws_hi) begin
           ws_state = 1;
           ws_begin = c;
@@ -691,7 +693,8 @@ module act_tracker_tb;
           model.window_begin(c);
           ws_model_due = 0;
         end
-        if (thr != 2'b11) begin
+        // the sequence of a timer start has a fixed length, and the queue may hold the throttles after it
+        if (thr != 2'b11 || (ws_periodic && !ws_after_reset && !ws_enable_start && c - ws_begin == 269)) begin
           ws_state = 0;
           ws_release = c;
           ws_count++;
@@ -1392,7 +1395,8 @@ module act_tracker_tb;
     int gaps [8];
     gaps = '{2, 3, 4, 5, 6, 7, 9, 13};
     wd_limit = 40000;
-    bring_up(2, 3, 64'd50000000, 16'h0000);
+    // T = 5 keeps the fills of victim rows, at G + 1, below T
+    bring_up(2, 5, 64'd50000000, 16'h0000);
     hit_lat_on = 1;
     for (int it = 0; it < 48; it++) begin
       int sc;
@@ -1688,8 +1692,9 @@ module act_tracker_tb;
     int tag;
     bank = 45;
     g = 2 + w;
+    // b lies outside a's victims, which a's request activates
     a = mkrow(g, 0, 20);
-    b = mkrow(g, 0, 21);
+    b = mkrow(g, 0, 24);
     preload(sc, bank, a, model.window, 0);
     preload(sc, bank, b, model.window, 0);
     group_below(sc, bank, g);
@@ -3393,20 +3398,21 @@ module act_tracker_tb;
     restart_window();
   endtask
 
-  // eight rows filled one after another into the ways of sets 76 and 77, then each counted up to 1023
+  // eight rows filled one after another into the ways of sets 76 and 81, one on each cache macro and
+  // clear of each other's victims, then each counted up to 1023
   task automatic high_count_rows(input int sc);
     for (int g = 50; g < 54; g++) begin
       group_below(sc, 13, g);
       act(sc, 13, mkrow(g, 0, 99), 2);
     end
-    for (int i = 0; i < 16; i++) preload(sc, 13, mkrow(50 + i / 4, i % 4, 76 + i / 8), model.window, 990 + 2 * (i % 8));
+    for (int i = 0; i < 16; i++) preload(sc, 13, mkrow(50 + i / 4, i % 4, 76 + 5 * (i / 8)), model.window, 990 + 2 * (i % 8));
     for (int i = 0; i < 16; i++) begin
       int tag;
-      act(sc, 13, mkrow(50 + i / 4, i % 4, 76 + i / 8), 2);
-      wait_read(sc, 13, mkrow(50 + i / 4, i % 4, 76 + i / 8), 0, 100, tag);
+      act(sc, 13, mkrow(50 + i / 4, i % 4, 76 + 5 * (i / 8)), 2);
+      wait_read(sc, 13, mkrow(50 + i / 4, i % 4, 76 + 5 * (i / 8)), 0, 100, tag);
       mc_wait(lat_max + 20);
     end
-    for (int i = 0; i < 16; i++) expect_count(sc, 13, mkrow(50 + i / 4, i % 4, 76 + i / 8), 991 + 2 * (i % 8), "high count");
+    for (int i = 0; i < 16; i++) expect_count(sc, 13, mkrow(50 + i / 4, i % 4, 76 + 5 * (i / 8)), 991 + 2 * (i % 8), "high count");
   endtask
 
   // a STATUS read started at several points of the ENABLE write that begins a window start
@@ -4481,11 +4487,16 @@ module act_tracker_tb;
     mc_wait(100);
     phase = "ENABLE high again";
     enable_tracking();
-    // after the window start: C reaches T and its victims are counted
+    // after the window start: C reaches T, its request comes within the hit latency, since no
+    // victim is owed any more, and its victims are counted
+    hit_lat_on = 1;
+    hit_lat_max = 0;
     for (int sc = 0; sc < 2; sc++) row_at(sc, bank, c, model.rt);
     act_wait(0, 0);
     act_wait(1, 0);
     quiesce(2000);
+    hit_lat_on = 0;
+    $display("- request of a hit at T after tracking resumed: %0d cycles", hit_lat_max);
     for (int sc = 0; sc < 2; sc++) begin
       if (requests_of(sc, bank, c) != 1) bench_fail($sformatf("c4_disable_owed: sc%0d no request after tracking resumed", sc));
       if (cnt_perr[sc] != e0[sc]) bench_fail($sformatf("c4_disable_owed: sc%0d %0d protocol errors", sc, cnt_perr[sc] - e0[sc]));
@@ -4498,12 +4509,17 @@ module act_tracker_tb;
   localparam int RATE_ROWS = 25;
   localparam int RATE_SPACING = 20;
 
+  // rows of groups 1 and 3 lie on cache macro 1 and the others on macro 0, within the 8/9 balance
+  function automatic int rate_row(input int k);
+    return mkrow(k / 5, 1, 20 * (k % 5) + 8 + 2 * ((k / 5) % 2));
+  endfunction
+
   task automatic c5_stream(input int sc, input int rounds);
     int bank;
     bank = 46 + sc;
     for (int r = 0; r < rounds; r++) begin
       for (int k = 0; k < RATE_ROWS; k++) begin
-        act(sc, bank, mkrow(k / 5, 1, 20 * (k % 5) + 8), 2);
+        act(sc, bank, rate_row(k), 2);
         act_wait(sc, 4);
       end
     end
@@ -4525,7 +4541,7 @@ module act_tracker_tb;
         act(sc, bank, mkrow(g, 3, 120), 2);
       end
       // row k's fill starts it at 490 - 20 k, so one row reaches T every 20 rounds of 50 cycles
-      for (int k = 0; k < RATE_ROWS; k++) preload(sc, bank, mkrow(k / 5, 1, 20 * (k % 5) + 8), model.window, model.rt - RATE_SPACING * k - 11);
+      for (int k = 0; k < RATE_ROWS; k++) preload(sc, bank, rate_row(k), model.window, model.rt - RATE_SPACING * k - 11);
     end
     act_wait(0, 0);
     act_wait(1, 0);

@@ -637,7 +637,7 @@ class act_ref_model;
   function void go_loose(int sc, longint now, string why);
     if (!loose[sc]) begin
       loose_at[sc] = now;
-      loose_why[sc] = why;
+      loose_why[sc] = $sformatf("%s (entries %0d to %0d free, queue %0d used, %0d owed)", why, free_lo(sc), free_hi(sc), queue_used_hi(sc), owed_count(sc));
       if (key_trace_on()) $display("trace cycle %0d: sc%0d loose: %s", now, sc, why);
       for (int i = 0; i < preds[sc].size(); i++) preds[sc][i].optional_ = 1;
       for (int i = 0; i < wexp[sc].size(); i++) wexp[sc][i].lo = -1;
