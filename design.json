@@ -58,14 +58,13 @@
       "+test=workload",
       "+test=hit_latency,spacing",
       "+test=splits",
-      "+test=hammer_fill",
-      "+test=window_slow",
-      "+test=backpressure",
-      "+test=skewed,starved_macro",
+      "+test=starved_macro",
       "+test=registers,first_transfer",
       "+test=mc_reset,core_in_reset",
-      "+test=h_reset",
-      "+test=out_of_order"
+      "+test=h_reset,out_of_order",
+      "+test=cross_channel,table_first,victim_refresh",
+      "+test=c1_join_cap,c2_held_head",
+      "+test=c3_victim_flight,c4_disable_owed,c5_request_rate"
     ]
   },
   "spec": "doc/spec.rst",

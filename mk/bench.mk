@@ -43,22 +43,23 @@ $(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_DIR)/files.f
 
 # each patch under tests/faults takes one fix of the throttle change out of a copy of the RTL;
 # the run of the same name must end with BENCH FAIL on that copy
-FAULT_DIR := $(BUILD)/faults
-FAULTS := $(basename $(notdir $(wildcard tests/faults/*.patch)))
+BENCH_FAULT_DIR := $(BUILD)/faults
+BENCH_FAULTS := $(basename $(notdir $(wildcard tests/faults/*.patch)))
 FAULT_SECONDS ?= 300
 # the faulty copies are built without optimisation, which takes a quarter of the time
 VERILATOR_FAULT ?= $(VERILATOR_BENCH) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: bench-faults $(addprefix bench-fault-,$(FAULTS))
+.PHONY: bench-faults $(addprefix bench-fault-,$(BENCH_FAULTS))
 
-bench-faults: $(addprefix bench-fault-,$(FAULTS))
+bench-faults:
+	@fail=0; for fault in $(BENCH_FAULTS); do $(MAKE) --no-print-directory bench-fault-$$fault || fail=1; done; exit $$fail
 
-$(addprefix bench-fault-,$(FAULTS)): bench-fault-%:
-	@rm -rf $(FAULT_DIR)/$* && mkdir -p $(FAULT_DIR)/$*
-	@cp -r rtl model tb $(FAULT_DIR)/$*/
-	@cd $(FAULT_DIR)/$* && patch -p1 -s < $(CURDIR)/tests/faults/$*.patch
-	@cd $(FAULT_DIR)/$* && $(VERILATOR_FAULT) -Mdir obj -o ../act_tracker_tb $(BENCH_FILES) > build.log 2>&1 || (tail -20 build.log; false)
-	@cd $(FAULT_DIR)/$* && timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$* +period_ns=$(PERIOD_NS) > run.log 2>&1; \
+$(addprefix bench-fault-,$(BENCH_FAULTS)): bench-fault-%:
+	@rm -rf $(BENCH_FAULT_DIR)/$* && mkdir -p $(BENCH_FAULT_DIR)/$*
+	@cp -r rtl model tb $(BENCH_FAULT_DIR)/$*/
+	@cd $(BENCH_FAULT_DIR)/$* && patch -p1 -s < $(CURDIR)/tests/faults/$*.patch
+	@cd $(BENCH_FAULT_DIR)/$* && $(VERILATOR_FAULT) -Mdir obj -o ../act_tracker_tb $(BENCH_FILES) > build.log 2>&1 || (tail -20 build.log; false)
+	@cd $(BENCH_FAULT_DIR)/$* && timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$* +period_ns=$(PERIOD_NS) > run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' run.log | tail -1); \
 	  printf '%-18s %-11s %s\n' $* "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' run.log)"; \
 	  [ "$$verdict" = "BENCH FAIL" ]

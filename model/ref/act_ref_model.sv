@@ -155,6 +155,9 @@ class act_ref_model;
   int owed_key [2][VICTIMS];
   bit owed_on [2][VICTIMS];
   bit offered [2];
+  bit port_write [2];
+  longint marked_at [2];
+  bit loose_keys [2][int];
   int n_maybe [2];
   longint n_fallback [2];
   longint n_uncounted [2];
@@ -203,6 +206,7 @@ class act_ref_model;
         used_low_hist[sc][i] = 0;
       end
       offered[sc] = 0;
+      marked_at[sc] = -100;
       n_fallback[sc] = 0;
       n_uncounted[sc] = 0;
       n_marked[sc] = 0;
@@ -634,7 +638,7 @@ class act_ref_model;
 
   // a state that the model cannot settle from the ports: stop predicting this
   // subchannel's rows until the second window start from now
-  function void go_loose(int sc, longint now, string why);
+  function void go_loose(int sc, longint now, string why, int windows = 2);
     if (!loose[sc]) begin
       loose_at[sc] = now;
       loose_why[sc] = $sformatf("%s (entries %0d to %0d free, queue %0d used, %0d owed)", why, free_lo(sc), free_hi(sc), queue_used_hi(sc), owed_count(sc));
@@ -643,7 +647,12 @@ class act_ref_model;
       for (int i = 0; i < wexp[sc].size(); i++) wexp[sc][i].lo = -1;
     end
     loose[sc] = 1;
-    loose_windows[sc] = 2;
+    if (loose_windows[sc] < windows) loose_windows[sc] = windows;
+  endfunction
+
+  function bit loose_word(int sc, int word);
+    for (int lane = 0; lane < 4; lane++) if (loose_keys[sc].exists({word[19:0], lane[1:0]})) return 1;
+    return 0;
   endfunction
 
   function bit key_trace_on();
@@ -680,13 +689,14 @@ class act_ref_model;
     return MISS_ENTRIES - n_open[sc] + settling[sc].size() + n_maybe[sc];
   endfunction
 
-  // 0: the write queue has room, 1: it is full, 2: either
+  // 0: the write queue has room, 1: it is full, 2: either. The port's output register holds one
+  // more write beyond the queue's eight, of either subchannel
   function int write_full(int sc);
     int n;
     n = pending_writes(sc);
-    if (n <= WRITE_DEPTH - 2) return 0;
-    if (n >= WRITE_DEPTH + 2) return 1;
-    return 2;
+    if (n < WRITE_DEPTH) return 0;
+    if (n > WRITE_DEPTH) return 1;
+    return port_write[sc] ? 0 : 2;
   endfunction
 
   // a taken request owes its valid victims
@@ -758,7 +768,11 @@ class act_ref_model;
     rows[sc][key].at.push_back(now);
     if (rows[sc][key].at.size() > HISTORY) void'(rows[sc][key].at.pop_front());
     n_act[sc]++;
-    if (victim) n_marked[sc]++;
+    if (victim) begin
+      n_marked[sc]++;
+      marked_at[sc] = now;
+    end
+    if (loose[sc]) loose_keys[sc][key] = 1;
     prev_act_at[sc] = act_at[sc];
     act_at[sc] = now;
     act_macro[sc] = row[0] ^ row[1];
@@ -812,22 +826,26 @@ class act_ref_model;
         if (victim) begin
           // a victim takes one of the kept entries; only a blind request's victim can find none
           if (free_hi(sc) == 0) begin
+            if (!maybe_blind[sc]) fail(now, $sformatf("victim %s of a request offered normally finds no miss entry", row_name(sc, key)));
             n_uncounted[sc]++;
             if (key == trace_key) trace(sc, key, now, "victim finds no entry");
             return;
           end
-          if (free_lo(sc) == 0) begin
+          if (free_lo(sc) == 0 && maybe_blind[sc]) begin
             go_loose(sc, now, "victim miss with the last entry freeing");
             return;
           end
         end else begin
+          int in_flight;
+          // marked activates behind this one, up to two, count against it at its update stage
+          in_flight = (owed_count(sc) > 0 || now - marked_at[sc] <= 6) ? 2 : 0;
           if (free_hi(sc) <= KEPT_ENTRIES) begin
             fallback(sc, key, now, "miss falls back");
             return;
           end
           // entries may free before the update stage: the miss takes one or falls back, and the
           // table read or the request shows which
-          if (free_lo(sc) <= KEPT_ENTRIES) begin
+          if (free_lo(sc) - in_flight <= KEPT_ENTRIES) begin
             if (key == trace_key) trace(sc, key, now, "miss takes an entry or falls back");
             n_open[sc]++;
             n_maybe[sc]++;
@@ -930,7 +948,7 @@ class act_ref_model;
         end
       end
     end
-    if (found == 0 && loose[sc]) begin
+    if (found == 0 && (loose[sc] || loose_word(sc, word))) begin
       n_reads[sc]++;
       if (!tags[tag].busy) n_tags++;
       tags[tag] = '{busy: 1, stale: 1, sc: sc, key: -1, t: now};
@@ -1066,7 +1084,9 @@ class act_ref_model;
         break;
       end
     end
-    if (idx < 0 && loose[sc]) return;
+    if (idx < 0 && (loose[sc] || loose_keys[sc].exists(key))) return;
+    // an eviction of a window in which the subchannel went unpredicted
+    if (idx < 0 && loose_at[sc] >= 0 && entry[15:10] != window[5:0]) return;
     if (idx < 0) begin
       fail(now, $sformatf("write-back of %s (window %0d, count %0d) with no eviction of it", row_name(sc, key), entry[15:10], entry[9:0]));
       return;
@@ -1135,7 +1155,7 @@ class act_ref_model;
       idx = preds[sc].size() - 1;
     end
     offered[sc] = 1;
-    if (idx < 0 && loose[sc]) return -1;
+    if (idx < 0 && (loose[sc] || loose_keys[sc].exists(key))) return -1;
     if (idx < 0) begin
       fail(now, $sformatf("refresh request for %s that no count calls for", row_name(sc, key)));
       return -1;
