@@ -4,10 +4,29 @@ MODEL_DIR := model/murphi
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 4
 MODEL_RUMUR_FLAGS := --quiet --colour off --pack-state off --threads $(MODEL_THREADS)
-MODEL_RUNS := miss_protocol table_pipeline_w4 table_pipeline_w6 cross_channel victim_counts
-# the rules as built must fail on progress
-MODEL_PRESENT_FAILURE := liveness property "every read returns and every victim is activated once quiet" violated
-MODEL_BINARIES := $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS) cross_channel_present)
+MODEL_RUNS := miss_protocol table_pipeline_w4 table_pipeline_w6 cross_channel table_first victim_counts
+
+# copies that must fail, each on its own check
+MODEL_FAILS := cross_channel_present table_first_off join_cap_off flight_count_off owed_clear_off
+MODEL_LIVENESS := liveness property "every read returns and every victim is activated once quiet" violated
+cross_channel_present_expect := $(MODEL_LIVENESS)
+table_first_off_expect := $(MODEL_LIVENESS)
+join_cap_off_expect := joins passed 1 + J
+flight_count_off_expect := no free miss entry
+owed_clear_off_expect := $(MODEL_LIVENESS)
+
+# constants set in each copy of the cross-channel model
+CROSS_MODELS := cross_channel table_first victim_counts $(MODEL_FAILS)
+cross_channel_set := FLIGHTS=1 QUEUE_DEPTH=3 TABLE_FIRST=false
+table_first_set := FLIGHTS=1 QUEUE_DEPTH=3 QUIET_STARTS=false
+victim_counts_set := SIDES=1 COUNTS=true DISABLE=true
+cross_channel_present_set := NEW_RULES=false WRITE_DEPTH=2 QUEUE_DEPTH=3 TABLE_FIRST=false
+table_first_off_set := $(table_first_set) TABLE_FIRST=false
+join_cap_off_set := $(victim_counts_set) JOIN_CAP=false
+flight_count_off_set := $(victim_counts_set) FLIGHT_COUNT=false
+owed_clear_off_set := $(victim_counts_set) OWED_CLEAR=false
+
+MODEL_BINARIES := $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS) $(MODEL_FAILS))
 
 .PHONY: model
 model: $(MODEL_BINARIES)
@@ -26,16 +45,18 @@ model: $(MODEL_BINARIES)
 	    failed="$$failed $$run"; \
 	  fi; \
 	done; \
-	start=$$(date +%s); \
-	$(abspath $(MODEL_BUILD))/cross_channel_present > $(MODEL_BUILD)/cross_channel_present.log 2>&1; \
+	$(foreach run,$(MODEL_FAILS),start=$$(date +%s); \
+	$(abspath $(MODEL_BUILD))/$(run) > $(MODEL_BUILD)/$(run).log 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	if [ $$status -ne 0 ] && grep -qF '$(MODEL_PRESENT_FAILURE)' $(MODEL_BUILD)/cross_channel_present.log; then \
-	  echo "model cross_channel_present: fails as it must, $$seconds s, trace in $(MODEL_BUILD)/cross_channel_present.log"; \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/$(run).log); \
+	if [ $$status -ne 0 ] && grep -qF '$($(run)_expect)' $(MODEL_BUILD)/$(run).log; then \
+	  echo "model $(run): fails as it must ($($(run)_expect)), $$states states, $$seconds s"; \
 	else \
-	  echo "model cross_channel_present: FAIL, exit $$status without the expected violation, log in $(MODEL_BUILD)/cross_channel_present.log"; \
-	  failed="$$failed cross_channel_present"; \
+	  echo "model $(run): FAIL, exit $$status without the expected violation, log in $(MODEL_BUILD)/$(run).log"; \
+	  failed="$$failed $(run)"; \
 	fi; \
+	) \
 	if [ -n "$$failed" ]; then echo "model checking failed:$$failed"; exit 1; fi
 
 $(MODEL_BUILD):
@@ -55,20 +76,13 @@ $(MODEL_BUILD)/table_pipeline_w6.m: $(MODEL_DIR)/table_pipeline.m | $(MODEL_BUIL
 $(MODEL_BUILD)/miss_protocol.m: $(MODEL_DIR)/miss_protocol.m | $(MODEL_BUILD)
 	cp $< $@
 
-# two trackers under the new rules, the same under the rules as built, and one tracker with counts
-$(MODEL_BUILD)/cross_channel.m: $(MODEL_DIR)/cross_channel.m | $(MODEL_BUILD)
-	cp $< $@
-
-$(MODEL_BUILD)/cross_channel_present.m: $(MODEL_DIR)/cross_channel.m | $(MODEL_BUILD)
-	sed -e 's/^  NEW_RULES: true;$$/  NEW_RULES: false;/' \
-	    -e 's/^  WRITE_DEPTH: 1;$$/  WRITE_DEPTH: 2;/' $< > $@.tmp
-	test $$(grep -c -E '^  (NEW_RULES: false|WRITE_DEPTH: 2);$$' $@.tmp) -eq 2
-	mv $@.tmp $@
-
-$(MODEL_BUILD)/victim_counts.m: $(MODEL_DIR)/cross_channel.m | $(MODEL_BUILD)
-	sed -e 's/^  SIDES: 2;$$/  SIDES: 1;/' \
-	    -e 's/^  COUNTS: false;$$/  COUNTS: true;/' $< > $@.tmp
-	test $$(grep -c -E '^  (SIDES: 1|COUNTS: true);$$' $@.tmp) -eq 2
+$(CROSS_MODELS:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: $(MODEL_DIR)/cross_channel.m | $(MODEL_BUILD)
+	cp $< $@.tmp
+	for pair in $($*_set); do \
+	  name=$${pair%%=*}; value=$${pair#*=}; \
+	  grep -q "^  $$name: .*;$$" $@.tmp || { echo "$$name not found in $<"; exit 1; }; \
+	  sed -i "s/^  $$name: .*;$$/  $$name: $$value;/" $@.tmp; \
+	done
 	mv $@.tmp $@
 
 # liveness replaces the deadlock check, the drained end state has no successor
@@ -77,7 +91,7 @@ $(MODEL_BUILD)/miss_protocol.c: $(MODEL_BUILD)/miss_protocol.m
 	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection off --output $@ $<
 
 $(MODEL_BUILD)/table_pipeline_w4.c $(MODEL_BUILD)/table_pipeline_w6.c \
-$(MODEL_BUILD)/cross_channel.c $(MODEL_BUILD)/cross_channel_present.c $(MODEL_BUILD)/victim_counts.c: %.c: %.m
+$(CROSS_MODELS:%=$(MODEL_BUILD)/%.c): %.c: %.m
 	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection stuck --output $@ $<
 
