@@ -12,6 +12,8 @@ earlier version of the specification. Findings 17 and 18 came from a later
 review of the plan's reset cases at the AHB port, and findings 19 to 21 from
 the same review's cases on the throttle. Findings 22 and 23 came from
 working out the fix for findings 19 and 21 in the cross-channel model.
+Findings C1 to C5 came from the review of that fix before its RTL change,
+and the same review left the rule for finding 23.
 
 .. list-table::
    :header-rows: 1
@@ -302,9 +304,73 @@ working out the fix for findings 19 and 21 in the cross-channel model.
        victims raise requests faster than the queue drains, can use up the
        blind requests and throttle a subchannel until its next window start.
      - major
-     - Open. No count is lost, so the cost is throughput. A rule for the
-       far-side scheduler, to serve a waiting table access first when its
-       throttle falls, or a blind budget that refills sooner, would be
-       needed, and either is to be modelled before the RTL change.
-     - cross-channel model (the liveness check passes only with window
-       starts), no bench run yet
+     - Open. The interface and the integration notes give a rule for the
+       far-side scheduler: when a subchannel's throttle falls, it serves a
+       waiting table access before its own activates. The cross-channel
+       model does not confirm that this gives progress without a window
+       start. Both throttles can rise in the first burst, before either has
+       fallen, and a scheduler that always serves waiting table accesses
+       first stalls in the same way. Each tracker then has both miss
+       entries, one of them a victim's, waiting on the other channel, its
+       head held for want of miss entries and its blind budget spent, so
+       only a window start moves them. No count is lost, so the cost remains throughput.
+     - ``+test=table_first``, cross-channel model (``table_first`` fails
+       and is listed as a miss, and the copy without the rule fails on the
+       same stall)
+   * - C1
+     - A table read that waits on a throttled far side holds its miss
+       entry for as long as the far side likes, and every activate of the
+       row joins the entry without a compare. The fill margin then has no
+       bound.
+     - critical
+     - A miss entry's pending count is capped at 1 + J = 8. A join that
+       would pass it queues a fallback request for the row (one queue
+       entry, within R) and the count restarts at 0, so the stale base can
+       only over-count. The margin is derived with J whatever the
+       latency.
+     - ``+test=c1_join_cap``, cross-channel model (one tracker whose far
+       side may never answer, and a copy without the cap that must fail)
+   * - C2
+     - A request held by the second offer condition waits while the
+       subchannel is not throttled, because the hold timer runs only with
+       the throttle high. No blind offer can come and the queue does not
+       drain.
+     - major
+     - ``queue_low`` is also set while the head is held from an offer for
+       any reason (victims owed, too few miss entries, too few queue
+       entries), so the timer runs.
+     - ``+test=c2_held_head``. The cross-channel model has the rule but
+       also passes without it, because it has no time.
+   * - C3
+     - With a victim activate still before its update stage, the next
+       request is offered against four free miss entries, and the two
+       requests' victims then need five. The protocol model had hidden this
+       by clearing the owed bit and taking the entry in one step.
+     - critical
+     - The second offer condition, and the count that ordinary misses leave
+       free, subtract one for each marked activate in the intake or before
+       its update stage.
+     - ``+test=c3_victim_flight``, cross-channel model (victim issue and
+       update split, and a copy without the count that must fail)
+   * - C4
+     - Owed victims never clear once tracking is disabled, since marked
+       activates are then ignored. The request register never loads again.
+     - critical
+     - Owed bits and their reservations clear at every window start and
+       while tracking is disabled, and a matching marked activate clears
+       its bit even when ignored. An owed bit held with the throttle high
+       for ``HOLD_LIMIT`` = 256 cycles starts a release, which uses the
+       budget B shared with blind offers.
+     - ``+test=c4_disable_owed``, cross-channel model (one tracker with
+       disable and enable, and a copy without the clearing that must
+       fail)
+   * - C5
+     - With eight queue entries and a throttle at R + V - 1 = 6 free, every
+       taken request raises the throttle, because the victims' reservation
+       takes the rest.
+     - major
+     - The mitigation queue holds 8 + V = 12 entries per subchannel. It
+       throttles with six requests queued and no victim owed, one more than
+       the eight-entry queue as built.
+     - ``+test=c5_request_rate``, cross-channel model with one tracker
+       (a queue of four at R = V = 1)
