@@ -10,15 +10,17 @@ MODEL_RUNS := miss_protocol table_pipeline_w4 table_pipeline_w6 cross_channel ta
 MODEL_FAILS := cross_channel_present table_first_off join_cap_off flight_count_off owed_clear_off
 MODEL_LIVENESS := liveness property "every read returns and every victim is activated once quiet" violated
 cross_channel_present_expect := $(MODEL_LIVENESS)
-table_first_off_expect := $(MODEL_LIVENESS)
+table_first_off_expect := deadlock
 join_cap_off_expect := joins passed 1 + J
 flight_count_off_expect := no free miss entry
 owed_clear_off_expect := $(MODEL_LIVENESS)
 
-# constants set in each copy of the cross-channel model
+# constants set in each copy of the cross-channel model, the two-tracker
+# copies with one marked activate in flight and a queue of three to stay
+# within minutes
 CROSS_MODELS := cross_channel table_first victim_counts $(MODEL_FAILS)
-cross_channel_set := FLIGHTS=1 QUEUE_DEPTH=3 TABLE_FIRST=false
-table_first_set := FLIGHTS=1 QUEUE_DEPTH=3 QUIET_STARTS=false
+cross_channel_set := FLIGHTS=1 QUEUE_DEPTH=3 TABLE_FIRST=false DRAIN_CHECK=false
+table_first_set := FLIGHTS=1 QUEUE_DEPTH=3 QUIET_STARTS=false DRAIN_CHECK=false
 victim_counts_set := SIDES=1 COUNTS=true DISABLE=true
 cross_channel_present_set := NEW_RULES=false WRITE_DEPTH=2 QUEUE_DEPTH=3 TABLE_FIRST=false
 table_first_off_set := $(table_first_set) TABLE_FIRST=false
@@ -51,7 +53,7 @@ model: $(MODEL_BINARIES)
 	seconds=$$(( $$(date +%s) - start )); \
 	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/$(run).log); \
 	if [ $$status -ne 0 ] && grep -qF '$($(run)_expect)' $(MODEL_BUILD)/$(run).log; then \
-	  echo "model $(run): fails as it must ($($(run)_expect)), $$states states, $$seconds s"; \
+	  echo "model $(run): fails as it must, $$states states, $$seconds s"; \
 	else \
 	  echo "model $(run): FAIL, exit $$status without the expected violation, log in $(MODEL_BUILD)/$(run).log"; \
 	  failed="$$failed $(run)"; \

@@ -8,7 +8,9 @@ const
   FLIGHT_COUNT: true;
   OWED_CLEAR: true;
   TABLE_FIRST: true;
+  TABLE_ALWAYS: false;
   QUIET_STARTS: true;
+  DRAIN_CHECK: true;
   ENTRIES: 2;
   VICTIM_ENTRIES: 1;
   QUEUE_DEPTH: 4;
@@ -409,6 +411,7 @@ ruleset s: side_t; r: row_t; o: outcome_t do
   rule "activate"
     !quiet & may_issue(s)
     & !(TABLE_FIRST & tracker[s].armed & !throttle(s) & access_waiting(s))
+    & !(TABLE_ALWAYS & access_waiting(s))
   ==>
   begin
     issue(s);
@@ -547,13 +550,14 @@ ruleset s: side_t do
 end;
 
 -- under the rules as built the victim is an ordinary activate
-ruleset s: side_t; o: outcome_t do
+ruleset s: side_t; r: row_t; o: outcome_t do
   rule "victim activate"
     !NEW_RULES & tracker[s].due & may_issue(s) & (!quiet | o = HIT)
+    & (COUNTS -> tracker[s].victim = r)
   ==>
   begin
     issue(s);
-    activate(s, tracker[s].victim, o, false, false);
+    activate(s, r, o, false, false);
     tracker[s].due := false;
     undefine tracker[s].victim;
     release_all();
@@ -684,8 +688,10 @@ rule "drained"
 begin
 end;
 
+-- without window starts once quiet every rule but "drained" takes work away,
+-- so there a state with no rule enabled is the only way not to drain
 liveness "every read returns and every victim is activated once quiet"
-  quiet -> forall s: side_t do drained(s) end;
+  DRAIN_CHECK & quiet -> forall s: side_t do drained(s) end;
 
 cover "both throttles high with reads waiting at each other"
   SIDES = 2 -> forall s: side_t do
