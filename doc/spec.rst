@@ -1028,31 +1028,121 @@ the table read, the second GCT macro and other groups' rows in the GCT. It
 runs with the RCC written in the update stage, as built, and again with the
 write two cycles later, in cycle I + 5.
 
-The cross-channel model checks the throttle fix of `Activates that the
-throttle must not hold back`_, which is not built yet. It holds two trackers,
-each with two rows, two miss entries, a queue of three requests, a write
-queue of one and a reserve R of one, and one victim per request (V = 1). The
-victim of a row is the other row. Every table read and write of one tracker
-completes only when the other channel's scheduler has issued an activate for
-it, and that activate obeys the host's throttle and is tracked by the host
-like any activate. Each scheduler also issues its own activates, takes one
-request at a time and then activates its victim. Counts are abstracted, so
-every activate may hit, reach ``ROW_THRESHOLD``, miss or split, and every
-fill may be plain, reach the threshold or evict a dirty way. Window starts
-can come at any time, since the window timer never stops. From the moment
-the schedulers go quiet, activates hit and fills are plain, which keeps the
-drain short for the liveness check.
+The cross-channel model checks the throttle change of `Activates that the
+throttle must not hold back`_, which is not built yet. It holds two trackers
+whose tables lie in each other's channels. Every table read and write of one
+tracker completes only when the other channel's scheduler has issued an
+activate for it, and that activate obeys the host's throttle and is tracked
+by the host like any activate. Each scheduler also issues its own
+activates, takes one request at a time and activates its victim before it
+takes the next. Counts are abstracted, so every activate may hit, reach
+``ROW_THRESHOLD``, miss or split, and every fill may be plain, reach the
+threshold or evict a dirty way. Window starts can come at any time. From
+the moment the schedulers go quiet, activates hit and fills are plain, which
+keeps the drain short.
 
-The model runs in three forms. The first has the new rules and two trackers,
-and checks that no request, entry or write is lost and that from every
-state every read returns and every victim is activated once the schedulers
-are quiet. The second is the same file with the rules as built, and it must
-fail that liveness check. The third has one tracker whose far side answers
-at any time, and counts. Each row then carries the activates that no count
-or request covers in time, from blind requests, from requests they defer and
-from victims ignored in a window start. A push of the row's request or a
-window start clears it, and it must never pass B + 1, which is 3 at the
-model's sizes (B = R + 1 = 2).
+The model follows the rules of the change at one victim per request:
+
+* the throttle is ``queue_low`` or a held head, ``queue_low`` counting the
+  entries reserved for owed and in-flight victims,
+* a marked activate is issued, which clears its owed bit, and updated in a
+  later step, where it takes its miss entry or its reserved queue entry,
+* the second offer condition and the entries that ordinary misses leave
+  free both subtract the marked activates in flight,
+* a join that would pass 1 + J queues a fallback request and restarts the
+  entry's count,
+* owed bits clear at every window start and while tracking is disabled, and
+  the hold timer may release them or offer the head blind within the budget
+  B,
+* a marked activate whose bit has cleared is a protocol error and is not
+  counted,
+* the scheduler may follow the rule of finding 23, serving a waiting table
+  access first once its throttle falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Design
+     - Model
+   * - Miss entries, of them kept for victims
+     - 32, 4
+     - 2, 1
+   * - Mitigation queue
+     - 8 + V = 12
+     - R + V + 2 = 4, or 3 with two trackers
+   * - Write queue, reserve R, victims V
+     - 8, 3, 4
+     - 1, 1, 1
+   * - Joins J, blind budget B
+     - 7, 4
+     - 2, R + 1 = 2
+   * - Marked activates in flight
+     - up to 2
+     - 2, or 1 with two trackers
+   * - Rows per tracker
+     - all
+     - 2, each the other's victim
+
+The queue is scaled as the design's: the rules as built throttle a queue of
+three at R free, and the change adds V entries, so one tracker has four and
+throttles with three requests queued against two. The two-tracker copies
+keep a queue of three and one marked activate in flight, because with four
+and two the search had passed 27 million states after 25 minutes without
+ending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Copy
+     - Changes
+     - Must
+   * - ``cross_channel``
+     - two trackers, window starts at any time
+     - pass
+   * - ``table_first``
+     - two trackers under the rule of finding 23, no window start once the
+       schedulers are quiet
+     - pass
+   * - ``victim_counts``
+     - one tracker whose far side answers at any time or never, with counts
+       and with tracking disabled and enabled at any time
+     - pass
+   * - ``cross_channel_present``
+     - two trackers, the rules as built
+     - fail on the drain
+   * - ``table_first_off``
+     - ``table_first`` without the rule
+     - fail on a deadlock
+   * - ``join_cap_off``
+     - ``victim_counts`` without the join cap
+     - fail on ``joins passed 1 + J``
+   * - ``flight_count_off``
+     - ``victim_counts`` without the count of marked activates in flight
+     - fail on ``no free miss entry``
+   * - ``owed_clear_off``
+     - ``victim_counts`` without the clearing of owed bits
+     - fail on the drain
+
+Every copy checks that no request is lost and that a normally offered
+victim finds a miss entry. With counts, each row carries the activates that
+no count or request covers in time, from blind requests and releases, from
+requests they defer and from victims ignored or dropped around a window
+start. A push of the row's request or a window start clears it, and it must
+never pass B + 1 = 3. Each miss entry carries its pending count, which must
+never pass 1 + J while the far side may hold the read for ever. The drain
+check asks that from every state, once the schedulers are quiet, all reads
+and writes complete, no victim is owed or due and the queues are empty. In
+``victim_counts`` it is a liveness property. Over two trackers its proof
+ran at about 1,250 states a second against 2.5 million open ones, so the
+two-tracker copies use the deadlock check instead. Without window starts every step of the quiet schedulers
+takes work away (a request, a victim, an entry, a write or a budget use),
+so a state from which the trackers cannot drain is a state in which no step
+is possible, and ``table_first`` finds it as a deadlock. With window starts
+at any time this argument fails, so ``cross_channel`` checks safety and the
+covers only.
 
 .. list-table::
    :header-rows: 1
@@ -1063,81 +1153,95 @@ model's sizes (B = R + 1 = 2).
      - Time
    * - Message model
      - 6,839,980
-     - about 100 s
+     - 91 s
    * - Pipeline model, RCC write in I + 3
      - 109,628
      - 2 s
    * - Pipeline model, RCC write in I + 5
      - 705,016
-     - 15 s
-   * - Cross-channel model, new rules
-     - 1,895,259
-     - about 230 s
-   * - Cross-channel model, one tracker with counts
-     - 24,856
+     - 16 s
+   * - ``cross_channel``
+     - 5,216,862
+     - 271 s
+   * - ``table_first``
+     - fails on a deadlock after 5,002,486
+     - 236 s
+   * - ``victim_counts``
+     - 1,089,180
+     - 31 s
+   * - ``cross_channel_present``
+     - fails, as it must, after 13,954
+     - 3 s
+   * - ``table_first_off``
+     - fails, as it must, after 3,679,334
+     - 157 s
+   * - ``join_cap_off``
+     - fails, as it must, after 357
+     - under 1 s
+   * - ``flight_count_off``
+     - fails, as it must, after 13,323
      - 1 s
-   * - Cross-channel model, rules as built
-     - fails, as it must
-     - 6 s
+   * - ``owed_clear_off``
+     - fails, as it must, after 1,085,452
+     - 45 s
 
-Every run passes and reaches every cover, but for the rules as built. The
-cross-channel model spends about 60 s on the search and up to 180 s on the
-liveness check. The run with the rules as built stops after 35,413 states
-(one thread) on this trace, in which tracker 1 throttles on its queue while
-its taken request's victim obeys that throttle, and tracker 0's read waits
-for an activate in tracker 1's channel::
+The counts are from four threads. Generating and compiling the eleven
+verifiers takes about ten minutes more, so ``make model`` takes 17 minutes.
+Every other run passes or fails as it must and reaches every cover, and
+``make model`` fails on ``table_first`` alone.
 
-    liveness property "every read returns and every victim is activated once quiet" violated
-    activate         tracker 1 row 1 reaches the threshold, queue 1
-    activate         tracker 0 row 0 misses, entry 0 reads
-    activate         tracker 1 row 0 reaches the threshold, queue 2
-    take request     tracker 1 takes a request, victim row 0 owed, queue 1
-    activate         tracker 1 row 0 reaches the threshold, queue 2, throttle high
-    table read       tracker 1 opens tracker 0's row (its last legal activate),
-                     which misses in tracker 1, entry 1 reads
-    table read       tracker 0 opens tracker 1's row (its last legal
-                     activate), which misses in tracker 0, entry 1 reads
-    fill             tracker 0 fills entry 0, one entry still waiting
-    schedulers quiet tracker 0 throttles on its entries, tracker 1 on its
-                     queue, and the victim and tracker 0's read wait for ever
+``table_first`` is a listed miss. The rule of finding 23 does not give
+progress without a window start in the model, because the stall forms in
+the first burst, before either throttle has fallen. Its trace, shortened::
 
-With the victim exempt from the throttle but no other change, the run stops
-after 1,948 states on a write queue overflow, because an exempt victim's
-fresh split takes the write-queue entry that the reserve kept for the
-activates in flight.
+    deadlock
+    activate          each scheduler misses once, its read waits in the
+                      other channel, and fills its queue with own requests
+    take request      each takes one request normally, its victim is issued
+    take request      each takes the next blind, and the hold timer
+    release victims   releases its victim, so both budgets are spent
+    victim update     each earlier victim misses and takes the kept entry,
+                      whose read also waits in the other channel
+    schedulers quiet  both throttles high (queue at R + V - 1 free and the
+                      head held for miss entries), every read waiting for an
+                      activate that the other throttle forbids
 
-Changes made once to copies of the cross-channel model, none left in:
+A copy in which the scheduler serves waiting table accesses before every
+own activate, not only after the throttle falls (``TABLE_ALWAYS``), stops on
+the same kind of deadlock after 4,481,482 states (207 s), and so does a copy
+of ``table_first`` without the held head in the throttle after 6,786,336
+states (301 s). No request or entry is lost in any of them. That a window
+start ends the stall is checked with one tracker only, in
+``victim_counts``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 25 15
+The rules as built fail as before: a victim that obeys the throttle of its
+own tracker waits for ever while the other tracker's read waits for an
+activate in its channel. Without the join cap, an entry whose read the far
+side holds collects a fourth pending activate after 357 states. Without the
+count of marked activates in flight, a victim still before its update stage
+lets the next request be offered against the one kept entry, and the next
+victim finds none. Without the clearing of owed bits, a victim activated
+while tracking is disabled is ignored, its bit stays, and no request is
+offered again.
 
-   * - Change
-     - Failing check
-     - States
-   * - allowance one below B + 1 (one tracker with counts)
-     - row passed its allowance
-     - 6,050
-   * - no queue entry reserved for an owed victim
-     - refresh request lost
-     - 197
-   * - ordinary misses may take the entries kept for victims
-     - no free miss entry
-     - 380
+A marked activate whose bit was cleared by a window start or a release is a
+protocol error under the rules and is dropped without being counted. The
+model reaches that state in every copy with victims, so a scheduler that
+still refreshes the victims of a request after a window start will set the
+sticky protocol error in normal operation. The model counts such an
+activate in the row's allowance and finds it within B + 1.
 
-The counts are from one thread. A copy in which the victim activate obeys
-the throttle but may still be taken by a window start passes, because a
-window start that ignores the owed victim ends the wait. A copy in which
-window starts stop once the schedulers are quiet stops on a deadlock after
-1,751,372 states at four threads, with both trackers' reads waiting on each
-other, two requests queued on each side and both blind budgets spent, which
-is the case of what the fix leaves open. The model does not
-show the walk of fallback requests described under `Why a plain fallback is
-not enough`_, because with two rows every victim may hit. It leaves out
-time, so the 256-cycle wait before a blind request and the margins are
-derived above rather than checked, and it leaves out the ordering of reads
-and writes to one row, the RCC ways and LRU, the second slice and more than
-one victim per request.
+The model does not show finding C2: ``table_first`` and ``victim_counts``
+also pass their other checks without the held head, because the model has
+no time and a blind offer may come at any moment. It leaves out time, so the
+256 cycles of the hold timer and the margins are derived above rather than
+checked. It leaves out ordinary activates in flight, which take their
+resource at once, so the third offer condition is trivial at V = 1, and the
+order of reads and writes to one row, the RCC ways and LRU, the second
+slice, more than one victim per request and the walk of fallback requests
+along a bank, which two rows cannot show because any victim may hit. The
+margin of 16 is not checked at its size. The model checks the join bound at
+J = 2 and the allowance at B + 1 = 3.
 
 In the pipeline model, with the RCC written in the update stage, one
 forwarding slot is enough, and with the write in I + 5 two are needed. In
