@@ -18,9 +18,10 @@ MISS_ENTRIES ?= 32
 .PHONY: help test lock
 
 help:
-	@echo "make test       lock check, lint and every bench run (what CI runs first)"
+	@echo "make test       lock, the sign-off's function checks, placement, floorplan and fault checks, equivalence, early sign-off (CI)"
 	@echo "make bench      every bench run on the RTL"
-	@echo "make model      the Murphi models of the miss protocol and the table pipeline"
+	@echo "make bench-faults                      each throttle-change run on a copy of the RTL without its fix"
+	@echo "make model      the Murphi models: miss protocol, table pipeline, cross-channel protocol and their fault copies"
 	@echo "make synth      synthesis of $(TOP)"
 	@echo "make place      floorplan, power grid, scan and global placement"
 	@echo "make scan-sim   scan shift through every chain of the netlist (NETLIST=...)"
@@ -30,7 +31,12 @@ help:
 	@echo "make check-cells STAGE_DB=DB           starting utilization and SLVT share"
 	@echo "make check-faults                      the layout checks on faulty copies of the placed design"
 	@echo "make check-trunk-repair                the ECO stage's trunk repair on a routed copy with a trunk wire on M3"
-	@echo "make signoff    rebuild from a clean tree and run the sign-off"
+	@echo "make views views-commit                the hand-off views, and the LEF and Liberty copied into views/"
+	@echo "make check-abstract                    pins, keep-out, reserved tracks and supply pins of the written LEF"
+	@echo "make views-rules                       the hand-off rule-check report on the final database"
+	@echo "make model-compare                     Liberty arcs against the port budgets and the flat timing"
+	@echo "make exceptions                        endpoints under each timing exception, by mode"
+	@echo "make signoff    rebuild from a clean tree and run the sign-off (SIGNOFF_FLAGS=--release --record)"
 
 lock:
 	signoff lock
