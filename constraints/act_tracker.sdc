@@ -103,8 +103,13 @@ if {$mode eq "func"} {
     # they are bounded to one functional mc_clk period like the synchronised release
     set_max_delay 1250 -ignore_clock_latency -from $resets
 }
-# no hold check on the asynchronous resets, whose release is synchronised inside
-set_false_path -hold -from $resets
+if {$mode eq "func"} {
+    # no hold check on the asynchronous resets, whose release is synchronised inside
+    set_false_path -hold -from $resets
+} else {
+    # no hold check on the resets in shift, where the tester holds them steady while the clocks run
+    set_false_path -hold -from $resets
+}
 
 # crossings between mc_clk and hclk
 # configuration words cross as held data behind a toggle synchroniser, so a crossing path is bounded
