@@ -113,6 +113,10 @@ class act_ref_model;
     longint t;
   } tag_t;
 
+  // entries left stale by a window start keep their tag until the response, and the cycle each freed
+  bit held_stale [64];
+  longint stale_freed [64];
+
   // applied configuration
   int gt;
   int rt;
@@ -220,7 +224,10 @@ class act_ref_model;
       n_reads[sc] = 0;
     end
     clear_tables();
-    for (int t = 0; t < 64; t++) tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+    for (int t = 0; t < 64; t++) begin
+      tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+      stale_freed[t] = -100;
+    end
   endfunction
 
   function void fail(longint now, string msg);
@@ -682,11 +689,19 @@ class act_ref_model;
   endfunction
 
   function int free_lo(int sc);
-    return MISS_ENTRIES - n_open[sc];
+    return MISS_ENTRIES - n_open[sc] - stale_entries(sc, 1);
   endfunction
 
   function int free_hi(int sc);
-    return MISS_ENTRIES - n_open[sc] + settling[sc].size() + n_maybe[sc];
+    return MISS_ENTRIES - n_open[sc] - stale_entries(sc, 0) + settling[sc].size() + n_maybe[sc];
+  endfunction
+
+  // a stale entry frees one cycle after its response, so the low count keeps it a little longer
+  function int stale_entries(int sc, bit late);
+    int n;
+    n = 0;
+    for (int t = 0; t < 64; t++) if (t / 32 == sc && (held_stale[t] || (late && act_at[sc] - stale_freed[t] <= 3))) n++;
+    return n;
   endfunction
 
   // 0: the write queue has room, 1: it is full, 2: either. The port's output register holds one
@@ -837,8 +852,9 @@ class act_ref_model;
           end
         end else begin
           int in_flight;
-          // marked activates behind this one, up to two, count against it at its update stage
-          in_flight = (owed_count(sc) > 0 || now - marked_at[sc] <= 6) ? 2 : 0;
+          // marked activates behind this one, up to two, count against it at its update stage. A
+          // request waiting in the queue can be taken in the next cycle and put its victims there
+          in_flight = (owed_count(sc) > 0 || now - marked_at[sc] <= 6 || queue_used_hi(sc) > 0) ? 2 : 0;
           if (free_hi(sc) <= KEPT_ENTRIES) begin
             fallback(sc, key, now, "miss falls back");
             return;
@@ -1018,6 +1034,10 @@ class act_ref_model;
     end
     tags[tag].busy = 0;
     n_tags--;
+    if (held_stale[tag]) begin
+      held_stale[tag] = 0;
+      stale_freed[tag] = now;
+    end
     if (tags[tag].stale) return;
     if (!rows[sc].exists(key)) begin
       fail(now, $sformatf("model: response tag %0d finds %s in no miss", tag, row_name(sc, key)));
@@ -1273,7 +1293,10 @@ class act_ref_model;
       end
       old_rows[sc] = rows[sc];
     end
-    for (int t = 0; t < 64; t++) if (tags[t].busy) tags[t].stale = 1;
+    for (int t = 0; t < 64; t++) if (tags[t].busy) begin
+      tags[t].stale = 1;
+      held_stale[t] = 1;
+    end
     for (int sc = 0; sc < 2; sc++) clear_owed(sc);
     clear_tables();
     gen++;
@@ -1307,7 +1330,11 @@ class act_ref_model;
       wrote[sc].delete();
       taken[sc].delete();
     end
-    for (int t = 0; t < 64; t++) tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+    for (int t = 0; t < 64; t++) begin
+      tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+      held_stale[t] = 0;
+      stale_freed[t] = -100;
+    end
     n_tags = 0;
     for (int sc = 0; sc < 2; sc++) begin
       clear_owed(sc);
