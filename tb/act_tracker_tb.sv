@@ -3006,10 +3006,20 @@ module act_tracker_tb;
       int fr [$];
       act(sc, 40 + sc, mkrow(5, 1, 12), 2);
       act(sc, 40 + sc, mkrow(5, 2, 16), 2);
-      for (int i = 0; i < 24; i++) begin
-        fb.push_back(hb[i % 2]);
-        fr.push_back(mkrow(hg[i % 2], (i / 2) % 2, sets[(5 * i) % 64]));
+      // every hot row whose count leaves room for its share of the 1,080 activates here and the 240
+      // of two_starved. A hot row at T would raise a request whose victims the queue holds the
+      // head for, and that throttle rise is not the pass counter's
+      for (int i = 0; i < 256; i++) begin
+        int k;
+        int row;
+        k = i % 4;
+        row = mkrow(hg[k / 2], k % 2, sets[(5 * (i / 4)) % 64]);
+        if (model.row_count(sc, mkkey(hb[k / 2], row)) + 8 < model.rt) begin
+          fb.push_back(hb[k / 2]);
+          fr.push_back(row);
+        end
       end
+      if (fr.size() < 200 || 1320 / fr.size() + 1 >= 8) bench_fail($sformatf("bench: sc%0d has %0d hot rows below T - 8", sc, fr.size()));
       skew_watch[sc] = 1;
       fork
         starve_watch(sc, 40 + sc, mkrow(5, 0, 8));
@@ -3036,13 +3046,16 @@ module act_tracker_tb;
     n = reads_of(sc, bank, row);
     while (skew_watch[sc]) begin
       @(negedge mc_clk);
+      // the victims of the row's request share its table word, so only a read while the row
+      // itself misses is its own
+      if (reads_of(sc, bank, row) > n && model.row_state(sc, mkkey(bank, row)) != 1) n = reads_of(sc, bank, row);
       if (reads_of(sc, bank, row) > n) begin
         int tag;
         int rises;
         int a0;
         longint r;
         n = reads_of(sc, bank, row);
-        tag = rd_tag_of[word_addr(sc, bank, row)];
+        tag = model.rows[sc][mkkey(bank, row)].tag;
         rises = thr_rises[sc];
         a0 = act_n[sc][mkkey(bank, row)];
         while (rsp_at[tag] < rd_take_at[word_addr(sc, bank, row)]) @(negedge mc_clk);
@@ -3061,6 +3074,11 @@ module act_tracker_tb;
     end
   endtask
 
+  int rises_two [2];
+  longint response_two [2];
+  longint rise_two [2];
+  longint fall_two [2];
+
   // two fills wait on one cache macro: the throttle stays up until both have issued
   task automatic two_starved(input int sc, input int bank, input int fb [$], input int fr [$]);
     int p;
@@ -3073,11 +3091,29 @@ module act_tracker_tb;
     q = mkrow(6, 1, 16);
     act(sc, bank, mkrow(6, 2, 20), 2);
     act(sc, bank, mkrow(6, 2, 20), 2);
-    preload(sc, bank, p, model.window, model.rt - 1);
+    // only the fill that issues last, q's with the higher entry, reaches T: the victims of a first
+    // request would hold the second in the queue, and its offer would no longer show its fill
+    preload(sc, bank, p, model.window, model.rt - 3);
     preload(sc, bank, q, model.window, model.rt - 1);
     act_wait(sc, 0);
     mc_wait(20);
     rises = thr_rises[sc];
+    rises_two[sc] = -1;
+    fall_two[sc] = -1;
+    fork
+      begin
+        // the victims of the request miss and may starve in turn, so the rises and the fall are
+        // taken at the request
+        longint stop_at;
+        stop_at = cyc + 2000;
+        while (requests_of(sc, bank, q) == 0 && cyc < stop_at) @(negedge mc_clk);
+        mc_wait(3);
+        rise_two[sc] = thr_rise[sc];
+        fall_two[sc] = thr_fall[sc];
+        response_two[sc] = rsp_at[tag];
+        rises_two[sc] = thr_rises[sc];
+      end
+    join_none
     for (int i = 0; i < 240; i++) begin
       if (i == 4) act(sc, bank, p, 2);
       else if (i == 6) act(sc, bank, q, 2);
@@ -3090,19 +3126,23 @@ module act_tracker_tb;
     end
     act_wait(sc, 0);
     r = rsp_at[tag];
-    if (thr_rises[sc] != rises + 1) bench_fail($sformatf("sc%0d: throttle rose %0d times for two passed-over fills", sc, thr_rises[sc] - rises));
+    while (rises_two[sc] < 0 && cyc < r + 2000) @(negedge mc_clk);
+    // the victims' reads reuse the two fills' entries and their tags
+    r = response_two[sc];
+    if (rises_two[sc] != rises + 1) bench_fail($sformatf("sc%0d: throttle rose %0d times for two passed-over fills", sc, rises_two[sc] - rises));
     else begin
-      fall = thr_fall[sc];
-      if (!starve_rise_ok(sc, r))
-        bench_fail($sformatf("sc%0d: throttle for two passed-over fills rose %0d cycles after the first response, expected %0d or %0d", sc, thr_rise[sc] - r, 2 * PASS_SLOTS + 5, 2 * PASS_SLOTS + 6));
+      fall = fall_two[sc];
+      if (rise_two[sc] < r + 2 * PASS_SLOTS + 5 || rise_two[sc] > r + 2 * PASS_SLOTS + 6)
+        bench_fail($sformatf("sc%0d: throttle for two passed-over fills rose %0d cycles after the first response, expected %0d or %0d", sc, rise_two[sc] - r, 2 * PASS_SLOTS + 5, 2 * PASS_SLOTS + 6));
       // the last fill issues in read cycle s, its request shows in s + 5 and the throttle is low from s + 4
-      if (requests_of(sc, bank, p) != 1 || requests_of(sc, bank, q) != 1) bench_fail($sformatf("sc%0d: fills at T sent %0d and %0d requests", sc, requests_of(sc, bank, p), requests_of(sc, bank, q)));
+      if (requests_of(sc, bank, p) != 0 || requests_of(sc, bank, q) != 1) bench_fail($sformatf("sc%0d: fills below and at T sent %0d and %0d requests", sc, requests_of(sc, bank, p), requests_of(sc, bank, q)));
       else begin
         longint last;
-        last = req_at[sc][mkkey(bank, p)] > req_at[sc][mkkey(bank, q)] ? req_at[sc][mkkey(bank, p)] : req_at[sc][mkkey(bank, q)];
+        last = req_at[sc][mkkey(bank, q)];
         if (last < fall || last > fall + 2) bench_fail($sformatf("sc%0d: throttle fell in cycle %0d, the last waiting fill's request came in cycle %0d", sc, fall, last));
       end
     end
+    expect_count(sc, bank, p, model.rt - 2, "first of two passed-over fills");
   endtask
 
   task automatic run_skewed();
