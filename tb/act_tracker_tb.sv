@@ -4626,6 +4626,78 @@ module act_tracker_tb;
   // falls, so both trackers progress without a window start
   localparam int TF_RESPONSE_LIMIT = 2000;
 
+  // rows at T - 1 along a bank: each request's victims reach T and raise requests of their own
+  // faster than the queue drains, so the head waits for the next window start
+  task automatic cascade_rows(input int sc);
+    act(sc, 9, mkrow(2, 1, 0), 2);
+    act(sc, 9, mkrow(2, 1, 1), 2);
+    for (int s = 16; s <= 111; s++) begin
+      for (int i = 0; i < rf_rt - rf_gt - 1; i++) act(sc, 9, mkrow(2, 0, s), 2);
+      // eight misses at a time, well clear of the entries kept for victims
+      if (s % 8 == 7) begin
+        act_wait(sc, 0);
+        mc_wait(lat_max + 40);
+      end
+    end
+    act_wait(sc, 0);
+  endtask
+
+  task automatic run_victim_cascade();
+    longint thr0 [2];
+    longint stall [2];
+    longint ws_at;
+    wd_limit = 40000;
+    lat_min = 60;
+    lat_max = 60;
+    act_guard = 100;
+    bring_up(2, 6, 64'd12000, 16'h0000);
+    ws_periodic = 1;
+    ws_wc = rf_wc;
+    ws_lo = ws_last_begin + rf_wc;
+    ws_hi = ws_lo;
+    phase = "rows at T - 1";
+    fork
+      cascade_rows(0);
+      cascade_rows(1);
+    join
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int s = 16; s <= 111; s++) if (model.row_count(sc, mkkey(9, mkrow(2, 0, s))) != rf_rt - 1)
+        bench_fail($sformatf("bench: sc%0d cascade row 0x%04h at %0d, not T - 1", sc, mkrow(2, 0, s), model.row_count(sc, mkkey(9, mkrow(2, 0, s)))));
+      thr0[sc] = cnt_thr[sc];
+      stall[sc] = 0;
+    end
+    // six rows reach T at once, and each request's victims raise requests of their own
+    phase = "cascade";
+    ws_at = ws_lo;
+    for (int s = 24; s <= 104; s += 16) begin
+      act(0, 9, mkrow(2, 0, s), 2);
+      act(1, 9, mkrow(2, 0, s), 2);
+    end
+    // the head must stay held to the window start once the blind budget is spent
+    while (cyc < ws_at - 1) begin
+      @(negedge mc_clk);
+      for (int sc = 0; sc < 2; sc++) stall[sc] = throttle[sc] ? stall[sc] + 1 : 0;
+    end
+    for (int sc = 0; sc < 2; sc++) if (stall[sc] < 4 * HOLD_LIMIT) bench_fail($sformatf("victim_cascade: sc%0d throttle high for only the last %0d cycles before the window start", sc, stall[sc]));
+    phase = "window start";
+    wait_window(4000);
+    // the stall ends with the sequence: the queue drains and every count restarts
+    begin
+      int n;
+      n = 0;
+      while (throttle != 0 && n < 2000) begin
+        @(negedge mc_clk);
+        n++;
+      end
+      if (throttle != 0) bench_fail($sformatf("victim_cascade: throttles %b 2000 cycles after the window start", throttle));
+    end
+    quiesce(4000);
+    $display("- throttle cycles %0d and %0d", cnt_thr[0] - thr0[0], cnt_thr[1] - thr0[1]);
+    $display("FIGURE victim_cascade_throttle_cycles %0d", cnt_thr[0] - thr0[0] > cnt_thr[1] - thr0[1] ? cnt_thr[0] - thr0[0] : cnt_thr[1] - thr0[1]);
+    finish_run();
+  endtask
+
   bit xc_first;
 
   task automatic run_table_first();
@@ -5195,6 +5267,7 @@ module act_tracker_tb;
       "c4_disable_owed": run_c4_disable_owed();
       "c5_request_rate": run_c5_request_rate();
       "table_first": run_table_first();
+      "victim_cascade": run_victim_cascade();
       default: begin
         $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
