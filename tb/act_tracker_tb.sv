@@ -2033,6 +2033,7 @@ module act_tracker_tb;
     ws_lo = ws_last_begin + rf_wc;
     ws_hi = ws_lo;
     for (int w = 0; w < 2; w++) begin
+      phase = $sformatf("hammer, window %0d", w);
       for (int sc = 0; sc < 2; sc++) begin
         act(sc, 10 + sc, mkrow(3, 0, 0), 2);
         act(sc, 10 + sc, mkrow(3, 1, 1), 2);
@@ -2059,11 +2060,13 @@ module act_tracker_tb;
       wait_window(20000);
     end
     // the realistic case: the row tRC apart, the other activates spread over both cache macros
+    phase = "tRC hammer";
     fork
       trc_phase(0);
       trc_phase(1);
     join
     quiesce(4000);
+    phase = "fills";
     fork
       fill_phase(0);
       begin
@@ -2163,20 +2166,23 @@ module act_tracker_tb;
       if (requests_of(sc, bank, s1) != q0 + 1) bench_fail($sformatf("sc%0d: a fill of 1000 + 30 activates sent no request", sc));
       expect_count(sc, bank, s1, 0, "fill sum saturated");
 
+      // the pending count stops at 1 + J: the joins past it fall back and it restarts at 0, so
+      // 2 (1 + J) + 3 activates give two requests and leave a pending count of 1
       act(sc, bank, s2, 2);
       wait_read(sc, bank, s2, 0, 100, tag);
       rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
-      for (int i = 0; i < 1029; i++) begin
+      for (int i = 0; i < 2 * (1 + act_ref_model::JOIN_LIMIT) + 2; i++) begin
         act(sc, bank, s2, 2);
         act_wait(sc, 4);
       end
       act_wait(sc, 0);
-      mc_wait(20);
+      mc_wait(130);
       q0 = requests_of(sc, bank, s2);
+      if (q0 != 2) bench_fail($sformatf("sc%0d: %0d requests for %0d activates joining one held fill", sc, q0, 2 * (1 + act_ref_model::JOIN_LIMIT) + 3));
       rsp_hold_until[tag] = 0;
       mc_wait(60);
-      if (requests_of(sc, bank, s2) != q0 + 1) bench_fail($sformatf("sc%0d: a fill with 1030 activates pending sent no request", sc));
-      expect_count(sc, bank, s2, 0, "pending count saturated");
+      if (requests_of(sc, bank, s2) != q0) bench_fail($sformatf("sc%0d: a fill with a restarted pending count sent a request", sc));
+      expect_count(sc, bank, s2, ga + 1, "pending count restarted at the join cap");
     end
 
     // two responses with different stored counts two cycles apart: each fill keeps its own base
@@ -2207,13 +2213,32 @@ module act_tracker_tb;
       expect_count(sc, 41, q, 10, "fill of the second of two responses");
     end
 
+    // the victims of the probes' requests hold the lowest entries for a read latency
+    begin
+      int n;
+      n = 0;
+      while ((model.open_entries(sc) != 0 || vic_q[sc].size() != 0) && n < 1000) begin
+        @(negedge mc_clk);
+        n++;
+      end
+      if (n >= 1000) bench_fail($sformatf("sc%0d: %0d miss entries still open 1000 cycles after the probes", sc, model.open_entries(sc)));
+    end
+
     // the row's lane of a word whose four entries differ, for entries 0 to 3
     group_below(sc, 42, 3);
     act(sc, 42, mkrow(3, 2, 60), 2);
     group_below(sc, 42, 4);
     act(sc, 42, mkrow(4, 2, 60), 2);
-    for (int l = 0; l < 4; l++) preload(sc, 42, mkrow(3, 0, 40 + l), model.window, 4 + 2 * l);
+    // one word for each entry, eight rows apart. The other three rows of each word are fetched
+    // first, one word at a time, so that the victims of a probe's request hit them instead of
+    // reading the word together with the row under test
+    for (int w = 0; w < 4; w++) for (int l = 0; l < 4; l++) preload(sc, 42, mkrow(3, 0, 40 + 8 * w + l), model.window, 3 + l);
     act_wait(sc, 0);
+    for (int n = 0; n < 3; n++) begin
+      for (int w = 0; w < 4; w++) act(sc, 42, mkrow(3, 0, 40 + 8 * w + ((w + 2 + n) % 4)), 2);
+      act_wait(sc, 0);
+      mc_wait(lat_max + 40);
+    end
     for (int k = 0; k < 4; k++) begin
       int held [$];
       int tag;
@@ -2225,11 +2250,11 @@ module act_tracker_tb;
         rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
         held.push_back(tag);
       end
-      act(sc, 42, mkrow(3, 0, 40 + l), 2);
-      wait_read(sc, 42, mkrow(3, 0, 40 + l), reads_of(sc, 42, mkrow(3, 0, 40 + l)), 100, tag);
+      act(sc, 42, mkrow(3, 0, 40 + 8 * k + l), 2);
+      wait_read(sc, 42, mkrow(3, 0, 40 + 8 * k + l), reads_of(sc, 42, mkrow(3, 0, 40 + 8 * k + l)), 100, tag);
       if (tag % 32 != k) bench_fail($sformatf("bench: sc%0d miss took entry %0d, not %0d", sc, tag % 32, k));
       mc_wait(lat_max + 40);
-      expect_count(sc, 42, mkrow(3, 0, 40 + l), 5 + 2 * l, "fill from one lane of a word");
+      expect_count(sc, 42, mkrow(3, 0, 40 + 8 * k + l), 4 + l, "fill from one lane of a word");
       foreach (held[i]) rsp_hold_until[held[i]] = 0;
       mc_wait(lat_max + 40);
     end
@@ -2240,11 +2265,14 @@ module act_tracker_tb;
     int fr [$];
     act(sc, 12 + sc, mkrow(5, 3, 0), 2);
     act(sc, 12 + sc, mkrow(5, 3, 1), 2);
-    for (int i = 0; i < 8; i++) begin
+    // the other activates spread over 24 rows, so that each of their victims stays below T: with
+    // fewer rows the victims reach T themselves and raise requests faster than the queue drains,
+    // which the victim_cascade run checks on its own
+    for (int i = 0; i < 24; i++) begin
       fb.push_back(12 + sc);
-      fr.push_back(mkrow(5, i / 4, 64 + 9 * (i % 4)));
+      fr.push_back(mkrow(5, i / 6, 64 + 9 * (i % 6)));
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < fb.size(); i++) begin
       act(sc, fb[i], fr[i], 2);
       act_wait(sc, 0);
       mc_wait(8);
