@@ -1190,7 +1190,7 @@ class act_ref_model;
     preds[sc][idx].matched = 1;
     // the latency of a hit is stated for an empty queue with no victim owed
     if (!preds[sc][idx].fill && preds[sc][idx].ia == preds[sc][idx].ib && preds[sc][idx].quiet) lat = now - preds[sc][idx].tb;
-    if (preds[sc][idx].gen == gen && rows[sc].exists(key) && !loose[sc]) bound_check(sc, key, now, preds[sc][idx].early);
+    if (preds[sc][idx].gen == gen && rows[sc].exists(key) && !loose[sc]) bound_check(sc, key, now, preds[sc][idx].early, preds[sc][idx].ia);
     while (preds[sc].size() > 0 && preds[sc][0].matched) void'(preds[sc].pop_front());
     return lat;
   endfunction
@@ -1202,7 +1202,7 @@ class act_ref_model;
   endfunction
 
   // the stated bounds, from the activates alone
-  function void bound_check(int sc, int key, longint now, bit early = 0);
+  function void bound_check(int sc, int key, longint now, bit early = 0, int at = -1);
     int e;
     int l;
     int avail;
@@ -1218,6 +1218,8 @@ class act_ref_model;
       if (late > e) e = late;
     end
     if (early) e = avail < l ? avail : l;
+    // a fallback's request point is its own activate, however late the request is seen
+    if (early && at >= 0 && at <= e) e = at;
     if (!rows[sc][key].alias_ && e > avail) fail(now, $sformatf("refresh request for %s after %0d activates, fewer than T - G = %0d since its last request", row_name(sc, key), avail - rows[sc][key].e_c, rt - gt));
     if (!rows[sc][key].alias_ && l < e) fail(now, $sformatf("refresh request for %s: %0d activates went without a request (bound T + margin = %0d)", row_name(sc, key), e - rows[sc][key].l_c, rt + margin(sc, key)));
     if (rows[sc][key].alias_) e = l;
