@@ -2528,6 +2528,10 @@ module act_tracker_tb;
       act(sc, bank, mkrow(g, 1, 2 * g + 1), 2);
       for (int h = 0; h < rf_rt - rf_gt - 1; h++) act(sc, bank, mkrow(g, 1, 2 * g + 1), 2);
     end
+    // the group's first row is fetched too, so that the activates of bp_load hit it. Had they
+    // missed while the held fills keep the entries at the victims' reserve, each would take an
+    // entry or fall back depending on the marked activates in flight
+    for (int g = 0; g < 8; g++) act(sc, bank, mkrow(g, 0, 2 * g), 2);
     // rows whose fills reach T: their entries hold T - 1 in this window
     for (int i = 0; i < 8; i++) preload(sc, bank, mkrow(i, 2, 20 + 4 * i), model.window, rf_rt - 1);
     act_wait(sc, 0);
