@@ -57,15 +57,16 @@
     "plusargs": [
       "+test=workload",
       "+test=hit_latency,spacing",
-      "+test=splits",
-      "+test=starved_macro",
+      "+test=splits,starved_macro",
       "+test=registers,first_transfer",
       "+test=mc_reset,core_in_reset",
       "+test=ctrl_after_reset",
       "+test=h_reset,out_of_order",
       "+test=cross_channel,table_first,victim_refresh",
       "+test=c1_join_cap,c2_held_head",
-      "+test=c3_victim_flight,c4_disable_owed,c5_request_rate"
+      "+test=c3_victim_flight,c4_disable_owed,c5_request_rate",
+      "+test=hammer_fill,window_slow",
+      "+test=skewed,victim_cascade"
     ]
   },
   "spec": "doc/spec.rst",
