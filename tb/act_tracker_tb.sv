@@ -2033,6 +2033,7 @@ module act_tracker_tb;
     ws_lo = ws_last_begin + rf_wc;
     ws_hi = ws_lo;
     for (int w = 0; w < 2; w++) begin
+      phase = $sformatf("hammer, window %0d", w);
       for (int sc = 0; sc < 2; sc++) begin
         act(sc, 10 + sc, mkrow(3, 0, 0), 2);
         act(sc, 10 + sc, mkrow(3, 1, 1), 2);
@@ -2059,11 +2060,13 @@ module act_tracker_tb;
       wait_window(20000);
     end
     // the realistic case: the row tRC apart, the other activates spread over both cache macros
+    phase = "tRC hammer";
     fork
       trc_phase(0);
       trc_phase(1);
     join
     quiesce(4000);
+    phase = "fills";
     fork
       fill_phase(0);
       begin
@@ -2163,20 +2166,23 @@ module act_tracker_tb;
       if (requests_of(sc, bank, s1) != q0 + 1) bench_fail($sformatf("sc%0d: a fill of 1000 + 30 activates sent no request", sc));
       expect_count(sc, bank, s1, 0, "fill sum saturated");
 
+      // the pending count stops at 1 + J: the joins past it fall back and it restarts at 0, so
+      // 2 (1 + J) + 3 activates give two requests and leave a pending count of 1
       act(sc, bank, s2, 2);
       wait_read(sc, bank, s2, 0, 100, tag);
       rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
-      for (int i = 0; i < 1029; i++) begin
+      for (int i = 0; i < 2 * (1 + act_ref_model::JOIN_LIMIT) + 2; i++) begin
         act(sc, bank, s2, 2);
         act_wait(sc, 4);
       end
       act_wait(sc, 0);
-      mc_wait(20);
+      mc_wait(130);
       q0 = requests_of(sc, bank, s2);
+      if (q0 != 2) bench_fail($sformatf("sc%0d: %0d requests for %0d activates joining one held fill", sc, q0, 2 * (1 + act_ref_model::JOIN_LIMIT) + 3));
       rsp_hold_until[tag] = 0;
       mc_wait(60);
-      if (requests_of(sc, bank, s2) != q0 + 1) bench_fail($sformatf("sc%0d: a fill with 1030 activates pending sent no request", sc));
-      expect_count(sc, bank, s2, 0, "pending count saturated");
+      if (requests_of(sc, bank, s2) != q0) bench_fail($sformatf("sc%0d: a fill with a restarted pending count sent a request", sc));
+      expect_count(sc, bank, s2, ga + 1, "pending count restarted at the join cap");
     end
 
     // two responses with different stored counts two cycles apart: each fill keeps its own base
@@ -2207,13 +2213,32 @@ module act_tracker_tb;
       expect_count(sc, 41, q, 10, "fill of the second of two responses");
     end
 
+    // the victims of the probes' requests hold the lowest entries for a read latency
+    begin
+      int n;
+      n = 0;
+      while ((model.open_entries(sc) != 0 || vic_q[sc].size() != 0) && n < 1000) begin
+        @(negedge mc_clk);
+        n++;
+      end
+      if (n >= 1000) bench_fail($sformatf("sc%0d: %0d miss entries still open 1000 cycles after the probes", sc, model.open_entries(sc)));
+    end
+
     // the row's lane of a word whose four entries differ, for entries 0 to 3
     group_below(sc, 42, 3);
     act(sc, 42, mkrow(3, 2, 60), 2);
     group_below(sc, 42, 4);
     act(sc, 42, mkrow(4, 2, 60), 2);
-    for (int l = 0; l < 4; l++) preload(sc, 42, mkrow(3, 0, 40 + l), model.window, 4 + 2 * l);
+    // one word for each entry, eight rows apart. The other three rows of each word are fetched
+    // first, one word at a time, so that the victims of a probe's request hit them instead of
+    // reading the word together with the row under test
+    for (int w = 0; w < 4; w++) for (int l = 0; l < 4; l++) preload(sc, 42, mkrow(3, 0, 40 + 8 * w + l), model.window, 3 + l);
     act_wait(sc, 0);
+    for (int n = 0; n < 3; n++) begin
+      for (int w = 0; w < 4; w++) act(sc, 42, mkrow(3, 0, 40 + 8 * w + ((w + 2 + n) % 4)), 2);
+      act_wait(sc, 0);
+      mc_wait(lat_max + 40);
+    end
     for (int k = 0; k < 4; k++) begin
       int held [$];
       int tag;
@@ -2225,11 +2250,11 @@ module act_tracker_tb;
         rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
         held.push_back(tag);
       end
-      act(sc, 42, mkrow(3, 0, 40 + l), 2);
-      wait_read(sc, 42, mkrow(3, 0, 40 + l), reads_of(sc, 42, mkrow(3, 0, 40 + l)), 100, tag);
+      act(sc, 42, mkrow(3, 0, 40 + 8 * k + l), 2);
+      wait_read(sc, 42, mkrow(3, 0, 40 + 8 * k + l), reads_of(sc, 42, mkrow(3, 0, 40 + 8 * k + l)), 100, tag);
       if (tag % 32 != k) bench_fail($sformatf("bench: sc%0d miss took entry %0d, not %0d", sc, tag % 32, k));
       mc_wait(lat_max + 40);
-      expect_count(sc, 42, mkrow(3, 0, 40 + l), 5 + 2 * l, "fill from one lane of a word");
+      expect_count(sc, 42, mkrow(3, 0, 40 + 8 * k + l), 4 + l, "fill from one lane of a word");
       foreach (held[i]) rsp_hold_until[held[i]] = 0;
       mc_wait(lat_max + 40);
     end
@@ -2240,11 +2265,14 @@ module act_tracker_tb;
     int fr [$];
     act(sc, 12 + sc, mkrow(5, 3, 0), 2);
     act(sc, 12 + sc, mkrow(5, 3, 1), 2);
-    for (int i = 0; i < 8; i++) begin
+    // the other activates spread over 24 rows, so that each of their victims stays below T: with
+    // fewer rows the victims reach T themselves and raise requests faster than the queue drains,
+    // which the victim_cascade run checks on its own
+    for (int i = 0; i < 24; i++) begin
       fb.push_back(12 + sc);
-      fr.push_back(mkrow(5, i / 4, 64 + 9 * (i % 4)));
+      fr.push_back(mkrow(5, i / 6, 64 + 9 * (i % 6)));
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < fb.size(); i++) begin
       act(sc, fb[i], fr[i], 2);
       act_wait(sc, 0);
       mc_wait(8);
@@ -2500,6 +2528,10 @@ module act_tracker_tb;
       act(sc, bank, mkrow(g, 1, 2 * g + 1), 2);
       for (int h = 0; h < rf_rt - rf_gt - 1; h++) act(sc, bank, mkrow(g, 1, 2 * g + 1), 2);
     end
+    // the group's first row is fetched too, so that the activates of bp_load hit it. Had they
+    // missed while the held fills keep the entries at the victims' reserve, each would take an
+    // entry or fall back depending on the marked activates in flight
+    for (int g = 0; g < 8; g++) act(sc, bank, mkrow(g, 0, 2 * g), 2);
     // rows whose fills reach T: their entries hold T - 1 in this window
     for (int i = 0; i < 8; i++) preload(sc, bank, mkrow(i, 2, 20 + 4 * i), model.window, rf_rt - 1);
     act_wait(sc, 0);
@@ -3006,10 +3038,20 @@ module act_tracker_tb;
       int fr [$];
       act(sc, 40 + sc, mkrow(5, 1, 12), 2);
       act(sc, 40 + sc, mkrow(5, 2, 16), 2);
-      for (int i = 0; i < 24; i++) begin
-        fb.push_back(hb[i % 2]);
-        fr.push_back(mkrow(hg[i % 2], (i / 2) % 2, sets[(5 * i) % 64]));
+      // every hot row whose count leaves room for its share of the 1,080 activates here and the 240
+      // of two_starved. A hot row at T would raise a request whose victims the queue holds the
+      // head for, and that throttle rise is not the pass counter's
+      for (int i = 0; i < 256; i++) begin
+        int k;
+        int row;
+        k = i % 4;
+        row = mkrow(hg[k / 2], k % 2, sets[(5 * (i / 4)) % 64]);
+        if (model.row_count(sc, mkkey(hb[k / 2], row)) + 8 < model.rt) begin
+          fb.push_back(hb[k / 2]);
+          fr.push_back(row);
+        end
       end
+      if (fr.size() < 200 || 1320 / fr.size() + 1 >= 8) bench_fail($sformatf("bench: sc%0d has %0d hot rows below T - 8", sc, fr.size()));
       skew_watch[sc] = 1;
       fork
         starve_watch(sc, 40 + sc, mkrow(5, 0, 8));
@@ -3036,13 +3078,16 @@ module act_tracker_tb;
     n = reads_of(sc, bank, row);
     while (skew_watch[sc]) begin
       @(negedge mc_clk);
+      // the victims of the row's request share its table word, so only a read while the row
+      // itself misses is its own
+      if (reads_of(sc, bank, row) > n && model.row_state(sc, mkkey(bank, row)) != 1) n = reads_of(sc, bank, row);
       if (reads_of(sc, bank, row) > n) begin
         int tag;
         int rises;
         int a0;
         longint r;
         n = reads_of(sc, bank, row);
-        tag = rd_tag_of[word_addr(sc, bank, row)];
+        tag = model.rows[sc][mkkey(bank, row)].tag;
         rises = thr_rises[sc];
         a0 = act_n[sc][mkkey(bank, row)];
         while (rsp_at[tag] < rd_take_at[word_addr(sc, bank, row)]) @(negedge mc_clk);
@@ -3061,6 +3106,11 @@ module act_tracker_tb;
     end
   endtask
 
+  int rises_two [2];
+  longint response_two [2];
+  longint rise_two [2];
+  longint fall_two [2];
+
   // two fills wait on one cache macro: the throttle stays up until both have issued
   task automatic two_starved(input int sc, input int bank, input int fb [$], input int fr [$]);
     int p;
@@ -3073,11 +3123,29 @@ module act_tracker_tb;
     q = mkrow(6, 1, 16);
     act(sc, bank, mkrow(6, 2, 20), 2);
     act(sc, bank, mkrow(6, 2, 20), 2);
-    preload(sc, bank, p, model.window, model.rt - 1);
+    // only the fill that issues last, q's with the higher entry, reaches T: the victims of a first
+    // request would hold the second in the queue, and its offer would no longer show its fill
+    preload(sc, bank, p, model.window, model.rt - 3);
     preload(sc, bank, q, model.window, model.rt - 1);
     act_wait(sc, 0);
     mc_wait(20);
     rises = thr_rises[sc];
+    rises_two[sc] = -1;
+    fall_two[sc] = -1;
+    fork
+      begin
+        // the victims of the request miss and may starve in turn, so the rises and the fall are
+        // taken at the request
+        longint stop_at;
+        stop_at = cyc + 2000;
+        while (requests_of(sc, bank, q) == 0 && cyc < stop_at) @(negedge mc_clk);
+        mc_wait(3);
+        rise_two[sc] = thr_rise[sc];
+        fall_two[sc] = thr_fall[sc];
+        response_two[sc] = rsp_at[tag];
+        rises_two[sc] = thr_rises[sc];
+      end
+    join_none
     for (int i = 0; i < 240; i++) begin
       if (i == 4) act(sc, bank, p, 2);
       else if (i == 6) act(sc, bank, q, 2);
@@ -3090,19 +3158,23 @@ module act_tracker_tb;
     end
     act_wait(sc, 0);
     r = rsp_at[tag];
-    if (thr_rises[sc] != rises + 1) bench_fail($sformatf("sc%0d: throttle rose %0d times for two passed-over fills", sc, thr_rises[sc] - rises));
+    while (rises_two[sc] < 0 && cyc < r + 2000) @(negedge mc_clk);
+    // the victims' reads reuse the two fills' entries and their tags
+    r = response_two[sc];
+    if (rises_two[sc] != rises + 1) bench_fail($sformatf("sc%0d: throttle rose %0d times for two passed-over fills", sc, rises_two[sc] - rises));
     else begin
-      fall = thr_fall[sc];
-      if (!starve_rise_ok(sc, r))
-        bench_fail($sformatf("sc%0d: throttle for two passed-over fills rose %0d cycles after the first response, expected %0d or %0d", sc, thr_rise[sc] - r, 2 * PASS_SLOTS + 5, 2 * PASS_SLOTS + 6));
+      fall = fall_two[sc];
+      if (rise_two[sc] < r + 2 * PASS_SLOTS + 5 || rise_two[sc] > r + 2 * PASS_SLOTS + 6)
+        bench_fail($sformatf("sc%0d: throttle for two passed-over fills rose %0d cycles after the first response, expected %0d or %0d", sc, rise_two[sc] - r, 2 * PASS_SLOTS + 5, 2 * PASS_SLOTS + 6));
       // the last fill issues in read cycle s, its request shows in s + 5 and the throttle is low from s + 4
-      if (requests_of(sc, bank, p) != 1 || requests_of(sc, bank, q) != 1) bench_fail($sformatf("sc%0d: fills at T sent %0d and %0d requests", sc, requests_of(sc, bank, p), requests_of(sc, bank, q)));
+      if (requests_of(sc, bank, p) != 0 || requests_of(sc, bank, q) != 1) bench_fail($sformatf("sc%0d: fills below and at T sent %0d and %0d requests", sc, requests_of(sc, bank, p), requests_of(sc, bank, q)));
       else begin
         longint last;
-        last = req_at[sc][mkkey(bank, p)] > req_at[sc][mkkey(bank, q)] ? req_at[sc][mkkey(bank, p)] : req_at[sc][mkkey(bank, q)];
+        last = req_at[sc][mkkey(bank, q)];
         if (last < fall || last > fall + 2) bench_fail($sformatf("sc%0d: throttle fell in cycle %0d, the last waiting fill's request came in cycle %0d", sc, fall, last));
       end
     end
+    expect_count(sc, bank, p, model.rt - 2, "first of two passed-over fills");
   endtask
 
   task automatic run_skewed();
@@ -4586,6 +4658,78 @@ module act_tracker_tb;
   // falls, so both trackers progress without a window start
   localparam int TF_RESPONSE_LIMIT = 2000;
 
+  // rows at T - 1 along a bank: each request's victims reach T and raise requests of their own
+  // faster than the queue drains, so the head waits for the next window start
+  task automatic cascade_rows(input int sc);
+    act(sc, 9, mkrow(2, 1, 0), 2);
+    act(sc, 9, mkrow(2, 1, 1), 2);
+    for (int s = 16; s <= 111; s++) begin
+      for (int i = 0; i < rf_rt - rf_gt - 1; i++) act(sc, 9, mkrow(2, 0, s), 2);
+      // eight misses at a time, well clear of the entries kept for victims
+      if (s % 8 == 7) begin
+        act_wait(sc, 0);
+        mc_wait(lat_max + 40);
+      end
+    end
+    act_wait(sc, 0);
+  endtask
+
+  task automatic run_victim_cascade();
+    longint thr0 [2];
+    longint stall [2];
+    longint ws_at;
+    wd_limit = 40000;
+    lat_min = 60;
+    lat_max = 60;
+    act_guard = 100;
+    bring_up(2, 6, 64'd12000, 16'h0000);
+    ws_periodic = 1;
+    ws_wc = rf_wc;
+    ws_lo = ws_last_begin + rf_wc;
+    ws_hi = ws_lo;
+    phase = "rows at T - 1";
+    fork
+      cascade_rows(0);
+      cascade_rows(1);
+    join
+    quiesce(2000);
+    for (int sc = 0; sc < 2; sc++) begin
+      for (int s = 16; s <= 111; s++) if (model.row_count(sc, mkkey(9, mkrow(2, 0, s))) != rf_rt - 1)
+        bench_fail($sformatf("bench: sc%0d cascade row 0x%04h at %0d, not T - 1", sc, mkrow(2, 0, s), model.row_count(sc, mkkey(9, mkrow(2, 0, s)))));
+      thr0[sc] = cnt_thr[sc];
+      stall[sc] = 0;
+    end
+    // six rows reach T at once, and each request's victims raise requests of their own
+    phase = "cascade";
+    ws_at = ws_lo;
+    for (int s = 24; s <= 104; s += 16) begin
+      act(0, 9, mkrow(2, 0, s), 2);
+      act(1, 9, mkrow(2, 0, s), 2);
+    end
+    // the head must stay held to the window start once the blind budget is spent
+    while (cyc < ws_at - 1) begin
+      @(negedge mc_clk);
+      for (int sc = 0; sc < 2; sc++) stall[sc] = throttle[sc] ? stall[sc] + 1 : 0;
+    end
+    for (int sc = 0; sc < 2; sc++) if (stall[sc] < 4 * HOLD_LIMIT) bench_fail($sformatf("victim_cascade: sc%0d throttle high for only the last %0d cycles before the window start", sc, stall[sc]));
+    phase = "window start";
+    wait_window(4000);
+    // the stall ends with the sequence: the queue drains and every count restarts
+    begin
+      int n;
+      n = 0;
+      while (throttle != 0 && n < 2000) begin
+        @(negedge mc_clk);
+        n++;
+      end
+      if (throttle != 0) bench_fail($sformatf("victim_cascade: throttles %b 2000 cycles after the window start", throttle));
+    end
+    quiesce(4000);
+    $display("- throttle cycles %0d and %0d", cnt_thr[0] - thr0[0], cnt_thr[1] - thr0[1]);
+    $display("FIGURE victim_cascade_throttle_cycles %0d", cnt_thr[0] - thr0[0] > cnt_thr[1] - thr0[1] ? cnt_thr[0] - thr0[0] : cnt_thr[1] - thr0[1]);
+    finish_run();
+  endtask
+
   bit xc_first;
 
   task automatic run_table_first();
@@ -5155,6 +5299,7 @@ module act_tracker_tb;
       "c4_disable_owed": run_c4_disable_owed();
       "c5_request_rate": run_c5_request_rate();
       "table_first": run_table_first();
+      "victim_cascade": run_victim_cascade();
       default: begin
         $display("ERROR no run named %s", name);
         $display("BENCH FAIL");

@@ -113,6 +113,10 @@ class act_ref_model;
     longint t;
   } tag_t;
 
+  // entries left stale by a window start keep their tag until the response, and the cycle each freed
+  bit held_stale [64];
+  longint stale_freed [64];
+
   // applied configuration
   int gt;
   int rt;
@@ -220,7 +224,10 @@ class act_ref_model;
       n_reads[sc] = 0;
     end
     clear_tables();
-    for (int t = 0; t < 64; t++) tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+    for (int t = 0; t < 64; t++) begin
+      tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+      stale_freed[t] = -100;
+    end
   endfunction
 
   function void fail(longint now, string msg);
@@ -682,11 +689,19 @@ class act_ref_model;
   endfunction
 
   function int free_lo(int sc);
-    return MISS_ENTRIES - n_open[sc];
+    return MISS_ENTRIES - n_open[sc] - stale_entries(sc, 1);
   endfunction
 
   function int free_hi(int sc);
-    return MISS_ENTRIES - n_open[sc] + settling[sc].size() + n_maybe[sc];
+    return MISS_ENTRIES - n_open[sc] - stale_entries(sc, 0) + settling[sc].size() + n_maybe[sc];
+  endfunction
+
+  // a stale entry frees one cycle after its response, so the low count keeps it a little longer
+  function int stale_entries(int sc, bit late);
+    int n;
+    n = 0;
+    for (int t = 0; t < 64; t++) if (t / 32 == sc && (held_stale[t] || (late && act_at[sc] - stale_freed[t] <= 3))) n++;
+    return n;
   endfunction
 
   // 0: the write queue has room, 1: it is full, 2: either. The port's output register holds one
@@ -837,8 +852,9 @@ class act_ref_model;
           end
         end else begin
           int in_flight;
-          // marked activates behind this one, up to two, count against it at its update stage
-          in_flight = (owed_count(sc) > 0 || now - marked_at[sc] <= 6) ? 2 : 0;
+          // marked activates behind this one, up to two, count against it at its update stage. A
+          // request waiting in the queue can be taken in the next cycle and put its victims there
+          in_flight = (owed_count(sc) > 0 || now - marked_at[sc] <= 6 || queue_used_hi(sc) > 0) ? 2 : 0;
           if (free_hi(sc) <= KEPT_ENTRIES) begin
             fallback(sc, key, now, "miss falls back");
             return;
@@ -1018,6 +1034,10 @@ class act_ref_model;
     end
     tags[tag].busy = 0;
     n_tags--;
+    if (held_stale[tag]) begin
+      held_stale[tag] = 0;
+      stale_freed[tag] = now;
+    end
     if (tags[tag].stale) return;
     if (!rows[sc].exists(key)) begin
       fail(now, $sformatf("model: response tag %0d finds %s in no miss", tag, row_name(sc, key)));
@@ -1170,7 +1190,7 @@ class act_ref_model;
     preds[sc][idx].matched = 1;
     // the latency of a hit is stated for an empty queue with no victim owed
     if (!preds[sc][idx].fill && preds[sc][idx].ia == preds[sc][idx].ib && preds[sc][idx].quiet) lat = now - preds[sc][idx].tb;
-    if (preds[sc][idx].gen == gen && rows[sc].exists(key) && !loose[sc]) bound_check(sc, key, now, preds[sc][idx].early);
+    if (preds[sc][idx].gen == gen && rows[sc].exists(key) && !loose[sc]) bound_check(sc, key, now, preds[sc][idx].early, preds[sc][idx].ia);
     while (preds[sc].size() > 0 && preds[sc][0].matched) void'(preds[sc].pop_front());
     return lat;
   endfunction
@@ -1182,7 +1202,7 @@ class act_ref_model;
   endfunction
 
   // the stated bounds, from the activates alone
-  function void bound_check(int sc, int key, longint now, bit early = 0);
+  function void bound_check(int sc, int key, longint now, bit early = 0, int at = -1);
     int e;
     int l;
     int avail;
@@ -1198,6 +1218,8 @@ class act_ref_model;
       if (late > e) e = late;
     end
     if (early) e = avail < l ? avail : l;
+    // a fallback's request point is its own activate, however late the request is seen
+    if (early && at >= 0 && at <= e) e = at;
     if (!rows[sc][key].alias_ && e > avail) fail(now, $sformatf("refresh request for %s after %0d activates, fewer than T - G = %0d since its last request", row_name(sc, key), avail - rows[sc][key].e_c, rt - gt));
     if (!rows[sc][key].alias_ && l < e) fail(now, $sformatf("refresh request for %s: %0d activates went without a request (bound T + margin = %0d)", row_name(sc, key), e - rows[sc][key].l_c, rt + margin(sc, key)));
     if (rows[sc][key].alias_) e = l;
@@ -1273,7 +1295,10 @@ class act_ref_model;
       end
       old_rows[sc] = rows[sc];
     end
-    for (int t = 0; t < 64; t++) if (tags[t].busy) tags[t].stale = 1;
+    for (int t = 0; t < 64; t++) if (tags[t].busy) begin
+      tags[t].stale = 1;
+      held_stale[t] = 1;
+    end
     for (int sc = 0; sc < 2; sc++) clear_owed(sc);
     clear_tables();
     gen++;
@@ -1307,7 +1332,11 @@ class act_ref_model;
       wrote[sc].delete();
       taken[sc].delete();
     end
-    for (int t = 0; t < 64; t++) tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+    for (int t = 0; t < 64; t++) begin
+      tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
+      held_stale[t] = 0;
+      stale_freed[t] = -100;
+    end
     n_tags = 0;
     for (int sc = 0; sc < 2; sc++) begin
       clear_owed(sc);
