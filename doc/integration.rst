@@ -41,10 +41,20 @@ Connections
      - north
      - the chip's scan controller
 
+The pins lie on M4 (west) and M5 (north and south), at the positions that
+the LEF in ``views/`` gives. On the west edge, 234 pins from 2 to 126 um
+above the south-west corner, the pins of subchannel 0 lie in the lower half
+and those of subchannel 1 in the upper half, and each ``actN_victim`` lies
+beside its ``actN_valid``. On the south edge the 228 table-port pins lie
+between 76 and 156 um from the west edge, between the subchannel-0 macro
+pairs. On the north edge the clocks, resets, AHB-Lite and scan pins lie
+between 2 and 73 um from the west edge, clear of the keep-out.
+
 The scheduler must stop issuing activates to a subchannel one cycle after it
 sees its throttle high, and must issue at most one activate every two cycles
 to each subchannel. An activate that breaks either rule is dropped and
-flagged as a protocol error.
+flagged as a protocol error. Marked victim activates are the exception to
+the first rule, as the scheduler rules below give.
 
 Scheduler rules
 ---------------
@@ -109,8 +119,11 @@ Clocks and resets
 
 ``mc_clk`` runs at 800 MHz and ``hclk`` at 500 MHz, and the two are
 asynchronous. Both enter at the north edge. In shift mode both run at
-100 MHz. The block's ``mc_clk`` tree has about 350 ps of insertion delay at
-the slow corner.
+100 MHz. At the slow corner the block's ``mc_clk`` tree has about 225 ps of
+insertion delay to its port registers and at most about 260 ps to any
+register or SRAM clock pin, and the ``hclk`` tree about 90 ps. The port
+budgets below count from the mean arrival at the port registers, so the
+chip's tree need not match the block's insertion delay, only know it.
 
 ``mc_rst_n`` and ``hresetn`` are asserted asynchronously and may be released
 in any order, each at least four cycles of its own clock after it was
@@ -122,7 +135,32 @@ the block while ``mc_rst_n`` is still low, which is the usual order at
 power-on, and the values it writes reach the core when ``mc_rst_n`` is
 released. A fabric reset alone never changes tracking. A reset of
 ``mc_rst_n`` loses all counts and pending requests, and the block fetches
-its configuration again from the register file.
+its configuration again from the register file. A register write in the
+first hclk cycles after the throttles fall can wait a few states for that
+fetch, most when both resets were low and ``mc_rst_n`` was released first.
+The interface document gives the bounds under transfers and responses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Effect
+   * - ``mc_rst_n`` alone
+     - counts, tables in the cache, queues and requests are lost, the
+       throttles are high until the configuration is fetched again and a
+       window start has cleared the counts; the registers keep their values
+   * - ``hresetn`` alone
+     - tracking goes on unchanged, and the register file reads the core's
+       configuration back, holding transfers for at most 32 ``hclk``
+       cycles, before it serves them
+   * - both
+     - as ``mc_rst_n`` alone, and the core fetches the register file's
+       contents once both are released, so it counts only after software
+       has written ``ENABLE`` = 1, which it may do while ``mc_rst_n`` is
+       still low
+
+The interface document gives every order of the two resets under resets.
 
 Keep-out and routing
 --------------------
@@ -185,11 +223,28 @@ bounded to 1.25 ns.
 Power
 -----
 
-The static IR drop inside the block is at most 2% of the supply on each
-rail. This is the block's share, and the chip's grid adds its own drop above
-the M9 pins. The block draws about 28 mW at 800 MHz, of which 18 mW is the
-eight SRAM macros. The cell part is an estimate until the power analysis
-on the workload has run.
+The supply pins ``VDD`` and ``VSS`` are the twelve M9 straps of each net,
+and the chip's grid must join every one of them. The static IR drop inside
+the block is at most 2% of the supply on each rail. The sign-off's analysis,
+fed at the M9 straps, gives about 0.6% on each rail, 4.2 mV at the worst
+SRAM. This is the block's share, and the chip's grid adds its own drop
+above the M9 pins.
+
+The block draws about 43 mW at 800 MHz on the throughput workload at the
+typical corner. The eight SRAM macros make 36.5 mW of it. Their figures are
+stated, not characterised: 2.0 mW for each ``fakeram_256x128`` and 2.5 mW
+for each ``fakeram7_64x256``, as the specification takes them, plus what
+their typical Liberty gives. The cells draw the rest, about 6.2 mW, of
+which 1.1 mW is leakage.
+
+What rests on the SRAMs' typical-only views:
+
+* the timing of every path that starts or ends at an SRAM pin, at SS and at
+  FF, which uses the typical view with the corner's derate, so those paths
+  are estimates,
+* the power and the IR drop above, in which the SRAMs' share is stated, not
+  computed,
+* the hold margin into the SRAM inputs, which is not known at the corners.
 
 Scan
 ----
@@ -271,6 +326,13 @@ a band of 0.096 um around each reserved track on M6 and M7, which leaves
 room for a chip wire on the track. M8 and M9 are blocked over the whole
 block, keep-out included, because the straps cross it. The supply pins
 ``VDD`` and ``VSS`` are the twelve M9 straps of each net.
+
+Registers
+---------
+
+The register map, the fields, the checks on configuration writes and the
+event counters are given in the interface document under registers and
+counters. The block takes word accesses in a 256-byte region.
 
 Software
 --------
