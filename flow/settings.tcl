@@ -55,7 +55,7 @@ set m8_m9_cut_pitch 0.114
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_regions {
-    left   {2 126}   {act0_* act1_* throttle0 throttle1 trr0_* trr1_*}
+    left   {2 126}   {act0_valid act0_victim act0_* throttle0 trr0_* act1_valid act1_victim act1_* throttle1 trr1_*}
     bottom {76 156}  {tbl_*}
     top    {2 73}    {mc_clk hclk mc_rst_n hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata* hrdata* hreadyout hresp scan_en test_mode scan_in* scan_out*}
 }
