@@ -1481,9 +1481,10 @@ taps and macros fill 52% of the core at the start. The first estimate is:
 
 With width 2H, 2H\ :sup:`2` = 35,273 um\ :sup:`2` gives H = 133 um and a
 core of about 266 x 133 um. The cell area of the first synthesis replaces
-the estimate. The synthesis of the frozen RTL gives 31,006 cells of
-4,916 um\ :sup:`2`, and with 159 um\ :sup:`2` of taps and end caps the
-fixed outline is:
+the estimate. The synthesis of the RTL as first frozen (df9faa9) gave
+31,006 cells of 4,916 um\ :sup:`2`, and with 159 um\ :sup:`2` of taps and
+end caps the fixed outline is as below. The throttle change and the fetch
+fix bring synthesis to about 31,450 cells on the same outline.
 
 .. list-table::
    :header-rows: 1
