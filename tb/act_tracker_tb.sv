@@ -5151,6 +5151,14 @@ module act_tracker_tb;
   localparam int FALL_WAITS = 1;
   localparam int FALL_ENABLE_EDGES = 8;
 
+  // offsets, by reset phase, whose ENABLE took effect at the 8th mc_clk edge in the full sweep
+  // (+fall_sweep=full); tb/fall_points.py prints this list from that run's log
+  localparam bit [10:0] FALL_LATE_ENABLE [FALL_PHASES] = '{
+    11'h528, 11'h528, 11'h528, 11'h14a, 11'h14a, 11'h14a, 11'h14a, 11'h14a, 11'h14a, 11'h14a,
+    11'h14a, 11'h14a, 11'h14a, 11'h14b, 11'h14b, 11'h14b, 11'h14b, 11'h14b, 11'h252, 11'h252,
+    11'h252, 11'h252, 11'h252, 11'h252, 11'h252, 11'h252, 11'h252, 11'h252, 11'h528, 11'h528,
+    11'h528, 11'h528, 11'h528, 11'h528, 11'h528, 11'h528, 11'h528, 11'h528, 11'h528, 11'h528};
+
   // mc_rst_n low from at ns past a 10 ns boundary for low ns, then CTRL written with its address
   // phase sampled at the rising hclk edge offset after the throttles fall (0 for the first); edges
   // counts the mc_clk edges from the write's last edge to the rise of the throttles for ENABLE
@@ -5222,13 +5230,29 @@ module act_tracker_tb;
     mc_wait(40);
   endtask
 
+  // Only hclk edge 0 can wait, so it is kept at every phase and length. ENABLE keeps the
+  // offsets that gave the latest edge, and each other length one offset at every second phase.
+  function automatic bit fall_point(input int l, input int p, input int k);
+    if (k == 0) return 1;
+    if (l < 0) return FALL_LATE_ENABLE[p][k];
+    return (p + l) % 2 == 0 && k == 1 + (p / 2 + 3 * l) % (FALL_OFFSETS - 1);
+  endfunction
+
   task automatic run_ctrl_after_reset();
     int waits;
     int edges;
     longint fall;
+    bit full;
     int worst [FALL_OFFSETS];
     int waited [FALL_OFFSETS];
+    int writes [FALL_OFFSETS];
     int latest [FALL_OFFSETS];
+    int most_waits;
+    int last_edge;
+    string at_most_waits [$];
+    string at_last_edge [$];
+    string sweep;
+    full = $value$plusargs("fall_sweep=%s", sweep) && sweep == "full";
     wd_limit = 2000000;
     mc_rst_n = 0;
     hresetn = 0;
@@ -5240,34 +5264,56 @@ module act_tracker_tb;
     for (int k = 0; k < FALL_OFFSETS; k++) begin
       worst[k] = 0;
       waited[k] = 0;
+      writes[k] = 0;
       latest[k] = 0;
     end
+    most_waits = -1;
+    last_edge = -1;
 
     // every reset after the first, so that the reset returns the fetch toggle to 0; CTRL is
-    // written 0 at every phase, and 1 at every phase of the shortest reset
+    // written 0 at every kept point, and 1 at the kept points of the shortest reset
     for (int l = -1; l < FALL_LENGTHS; l++) begin
       for (int p = 0; p < FALL_PHASES; p++) begin
         for (int k = 0; k < FALL_OFFSETS; k++) begin
           real at;
           real low;
           bit value;
+          string point;
+          if (!full && !fall_point(l, p, k)) continue;
           at = 0.1 + 0.25 * p;
           low = 5.0 + 0.25 * (l < 0 ? 0 : l);
           value = l < 0;
           ctrl_at_fall(at, low, k, value, waits, edges, fall);
+          point = $sformatf("reset at %.2f ns for %.2f ns, %s at hclk edge %0d", at, low, value ? "ENABLE" : "CTRL 0", k);
           if (value) $display("- reset at %.2f ns for %.2f ns, throttles fall in cycle %0d, ENABLE written at hclk edge %0d: %0d wait states, throttles rise at the %0d. mc_clk edge after", at, low, fall, k, waits, edges);
           else $display("- reset at %.2f ns for %.2f ns, throttles fall in cycle %0d, CTRL written at hclk edge %0d: %0d wait states", at, low, fall, k, waits);
+          writes[k]++;
           if (waits > worst[k]) worst[k] = waits;
           if (waits > 0) waited[k]++;
           if (edges > latest[k]) latest[k] = edges;
+          if (waits > most_waits) at_most_waits.delete();
+          if (waits >= most_waits) begin
+            most_waits = waits;
+            at_most_waits.push_back(point);
+          end
+          if (value && edges > last_edge) at_last_edge.delete();
+          if (value && edges >= last_edge) begin
+            last_edge = edges;
+            at_last_edge.push_back(point);
+          end
           if (k < FALL_WINDOW && waits > FALL_WAITS) bench_fail($sformatf("CTRL write at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns): %0d wait states, at most %0d allowed", k, at, low, waits, FALL_WAITS));
           if (k >= FALL_WINDOW && waits != 0) bench_fail($sformatf("CTRL write at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns): %0d wait states, none allowed", k, at, low, waits));
           if (value && edges > FALL_ENABLE_EDGES) bench_fail($sformatf("ENABLE written at hclk edge %0d after the throttles fell (reset at %.2f ns for %.2f ns) took effect at mc_clk edge %0d, at most %0d allowed", k, at, low, edges, FALL_ENABLE_EDGES));
         end
       end
     end
+
+    // the points that set the figures, for choosing the kept points again
+    foreach (at_most_waits[i]) $display("- %0d wait states: %s", most_waits, at_most_waits[i]);
+    foreach (at_last_edge[i]) $display("- ENABLE at mc_clk edge %0d: %s", last_edge, at_last_edge[i]);
     for (int k = 0; k < FALL_OFFSETS; k++)
-      $display("hclk edge %0d after the fall: %0d of %0d writes waited, at most %0d wait states; ENABLE at mc_clk edge %0d at the latest", k, waited[k], FALL_PHASES * (FALL_LENGTHS + 1), worst[k], latest[k]);
+      $display("hclk edge %0d after the fall: %0d of %0d writes waited, at most %0d wait states; ENABLE at mc_clk edge %0d at the latest", k, waited[k], writes[k], worst[k], latest[k]);
+    $display("%s sweep: %0d points with %0d wait states at most, %0d with ENABLE at mc_clk edge %0d", full ? "full" : "reduced", at_most_waits.size(), most_waits, at_last_edge.size(), last_edge);
     reg_expect(A_CTRL, 0);
     check_status(0);
     finish_run();
