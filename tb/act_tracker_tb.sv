@@ -5273,6 +5273,47 @@ module act_tracker_tb;
     finish_run();
   endtask
 
+  // requests pile up behind a port that takes none; with nothing reserved the throttle rises with
+  // the sixth, which leaves R + V - 1 entries free, and the request register keeps the first
+  localparam int QUEUE_RISE = 6;
+
+  task automatic queue_fill(input int sc);
+    int bank;
+    int rows [$];
+    bank = 48 + sc;
+    for (int i = 0; i < QUEUE_RISE; i++) begin
+      rows.push_back(mkrow(20 + i, 1, 10 + 4 * i));
+      row_at(sc, bank, rows[i], model.rt - 1);
+    end
+    act_wait(sc, 0);
+    mc_wait(40);
+
+    trr_mode[sc] = 1;
+    for (int i = 0; i < QUEUE_RISE; i++) begin
+      act(sc, bank, rows[i], 2);
+      act_wait(sc, 0);
+      mc_wait(20);
+      if (requests_of(sc, bank, rows[0]) != 1 || trr_row[sc] != rows[0]) bench_fail($sformatf("queue_level: sc%0d request register shows row 0x%04h, expected the first request 0x%04h", sc, trr_row[sc], rows[0]));
+      if (throttle[sc] != (i + 1 >= QUEUE_RISE)) bench_fail($sformatf("queue_level: sc%0d throttle %b with %0d requests queued and nothing reserved, expected high from %0d", sc, throttle[sc], i + 1, QUEUE_RISE));
+    end
+    $display("- sc%0d: %0d requests behind a stalled port, throttle high from the last", sc, QUEUE_RISE);
+
+    trr_mode[sc] = 0;
+    quiesce(4000);
+    foreach (rows[i]) if (requests_of(sc, bank, rows[i]) != 1) bench_fail($sformatf("queue_level: sc%0d row 0x%04h requested %0d times", sc, rows[i], requests_of(sc, bank, rows[i])));
+  endtask
+
+  task automatic run_queue_level();
+    wd_limit = 40000;
+    bring_up(2, 20, 64'd50000000, 16'h0000);
+    phase = "requests behind a stalled port";
+    fork
+      queue_fill(0);
+      queue_fill(1);
+    join
+    finish_run();
+  endtask
+
   task automatic run_one(input string name);
     case (name)
       "workload": run_workload();
@@ -5300,6 +5341,7 @@ module act_tracker_tb;
       "c5_request_rate": run_c5_request_rate();
       "table_first": run_table_first();
       "victim_cascade": run_victim_cascade();
+      "queue_level": run_queue_level();
       default: begin
         $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
