@@ -55,7 +55,12 @@ final: $(FLOW_FINAL).gds $(FLOW_FINAL).v
 # own, read against the functional constraints less their driving cells
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),$(VIEW_MODES:%=_%.sdc) _model.sdc .lef .v _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),$(VIEW_MODES:%=_%.sdc) _model.sdc .lef .v _slow.lib _fast.lib _slow.spef _fast.spef .gds)
+
+# the GDS of the final database, beside the other views
+$(VIEW_DIR)/$(TOP).gds: $(FLOW_FINAL).gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 $(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_FINAL).odb flow/views_sdc.tcl constraints/%.sdc constraints/act_tracker.sdc
 	@mkdir -p $(VIEW_DIR)
