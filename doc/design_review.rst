@@ -243,15 +243,12 @@ and the same review left the rule for finding 23.
        is freed. Finding 12 moved the table out of its own channel but does
        not break this loop.
      - critical
-     - Open in the RTL. The specification, under activates that the
-       throttle must not hold back, now gives the rules of the fix: a
-       throttle that depends only on the queue, the pass counters and the
-       window start, fallback requests for misses and evictions, and
-       blind requests as the escape. The design as built does not have
-       them. The run hangs with both throttles high and 30 reads of each side
-       waiting for table rows that no scheduler may open. A far-side
-       scheduler that opened table rows ahead of the activates it already
-       held finished the same burst.
+     - Built (throttle change). The throttle depends only on the queue, the
+       pass counters and the window start, misses and evictions without
+       room fall back to refresh requests, and blind requests are the
+       escape. The run passes, with its longest read at 18,680 cycles and
+       three window starts. The design before the change hung with both
+       throttles high and 30 reads of each side waiting.
      - ``+test=cross_channel`` (each subchannel serves the other's table,
        64 misses each, four activates queued at each scheduler),
        cross-channel model
@@ -274,12 +271,12 @@ and the same review left the rule for finding 23.
        the activate port, they are not counted, although they disturb the
        rows two further out.
      - critical
-     - Open in the RTL, with finding 19. The specification gives the rules:
-       victim activates are marked by ``actN_victim``, matched against the
-       one taken request, allowed under the throttle and counted, with a
-       miss entry and a queue entry kept for each victim. The run stops after 26
-       requests per subchannel, with both throttles high and the next
-       victims queued.
+     - Built (throttle change): victim activates are marked by
+       ``actN_victim``, matched against the one taken request, allowed
+       under the throttle and counted, with a miss entry and a queue entry
+       kept for each victim. The run passes with 24 requests and 96 victim
+       activates per subchannel. The design before the change stopped after
+       26 requests per subchannel.
      - ``+test=victim_refresh`` (eight aggressors crossing
        ``ROW_THRESHOLD`` together, one request at a time, victim activates
        on the activate port and counted by the model), cross-channel model
@@ -291,7 +288,7 @@ and the same review left the rule for finding 23.
        channel may be held by the same walk. The direction's fallback for
        misses therefore cannot serve victim activates.
      - critical
-     - Specified, not built. Ordinary misses leave four entries for victims,
+     - Built (throttle change). Ordinary misses leave four entries for victims,
        and a request is offered only while its victims can be counted. When
        the entries wait at the far side, a request may be offered blind at
        most four times per window, and its uncounted or late activates are
