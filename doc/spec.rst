@@ -714,12 +714,18 @@ Progress across channels
 
 Within one window progress is certain: every owed victim can be activated
 under the throttle, and the budget B breaks a wait on the other channel. It
-is certain at once only with a rule for the scheduler. When a subchannel's
-throttle falls, its scheduler must serve a waiting table access, an activate
-that a table read or write of another tracker needs, before its own
-activates. Two trackers with each other's tables then make progress without
-a window start, because each short fall of one throttle lets the other's
-waiting reads through and frees its entries. A scheduler that breaks the
+is certain at once only with a rule for the scheduler, and not in every
+case even then. When a subchannel's throttle falls, its scheduler must serve
+a waiting table access, an activate that a table read or write of another
+tracker needs, before its own activates. Each short fall of one throttle
+then lets the other's waiting reads through and frees its entries, and the
+bench run ``table_first`` makes progress without a window start. The rule
+does not help when both throttles rise in the same burst, before either has
+fallen: a held head keeps each throttle high, each tracker's victim entries
+wait on the other channel, and once both blind budgets are spent both
+subchannels stay throttled until a window start. The cross-channel model
+finds this stall at its reduced scale (see `Protocol models`_), and it is
+open. A scheduler that breaks the
 rule can spend every fall on its own activates and use up both trackers'
 budgets, and the two subchannels then stay throttled until one of them
 starts a window. Rows pre-charged to ``ROW_THRESHOLD`` - 1 along a bank can
