@@ -73,9 +73,11 @@ must follow these rules, which the interface document states exactly:
   a release or after a window start is a protocol error.
 * When ``throttleN`` falls, serve a waiting table access, an activate that a
   table read or write of another tracker needs, before any own activate.
-  Two trackers whose tables lie in each other's channels then always make
-  progress. A scheduler that breaks this rule keeps every count, but two
-  channels can stay throttled until the next window start.
+  This keeps two trackers whose tables lie in each other's channels moving
+  in most cases. When both throttles rise in the same burst it does not, and
+  the two subchannels can stay throttled until the next window start, as
+  the specification states under progress across channels. Every count is
+  kept either way.
 
 Table placement
 ---------------
@@ -110,9 +112,10 @@ early requests. Clearing the table to zero at boot avoids those.
 Placing the table in another channel is not enough on its own. The tables of
 the chip's trackers always form a loop, so two trackers can hold each
 other's tables. The throttle therefore depends only on what drains inside
-the channel, and the scheduler rules above keep the loop moving: each
-tracker's table accesses are served first whenever the other channel's
-throttle falls.
+the channel, and the scheduler rules above keep the loop moving in most
+cases: each tracker's table accesses are served first whenever the other
+channel's throttle falls. The case they do not cover costs throughput until
+the next window start, not counts.
 
 Clocks and resets
 -----------------
