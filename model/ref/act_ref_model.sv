@@ -78,6 +78,8 @@ class act_ref_model;
     bit maybe_def;
     bit maybe;
     bit loose;
+    int entry;
+    bit [31:0] cand;
   } row_t;
 
   typedef struct {
@@ -112,6 +114,19 @@ class act_ref_model;
     int key;
     longint t;
   } tag_t;
+
+  // miss entries: a row holds a known entry, or one of a candidate set until its read shows which
+  localparam int ENTRY_FREE = 0;
+  localparam int ENTRY_HELD = 1;
+  localparam int ENTRY_UNSURE = 2;
+  localparam int TAKE_DELAY = 4;
+
+  int entry_owner [2][MISS_ENTRIES];
+  int unknown_rows [2][$];
+  int take_keys [2][$];
+  longint take_at [2][$];
+  longint n_reads_by_age [2];
+  longint n_entries_predicted [2];
 
   // entries left stale by a window start keep their tag until the response, and the cycle each freed
   bit held_stale [64];
@@ -222,6 +237,8 @@ class act_ref_model;
       n_miss_lo[sc] = 0;
       n_miss_hi[sc] = 0;
       n_reads[sc] = 0;
+      n_reads_by_age[sc] = 0;
+      n_entries_predicted[sc] = 0;
     end
     clear_tables();
     for (int t = 0; t < 64; t++) begin
@@ -247,6 +264,10 @@ class act_ref_model;
       settling[sc].delete();
       n_open[sc] = 0;
       n_maybe[sc] = 0;
+      for (int e = 0; e < MISS_ENTRIES; e++) entry_owner[sc][e] = -1;
+      unknown_rows[sc].delete();
+      take_keys[sc].delete();
+      take_at[sc].delete();
     end
   endfunction
 
@@ -277,6 +298,8 @@ class act_ref_model;
     r.maybe_def = 0;
     r.maybe = 0;
     r.loose = 0;
+    r.entry = -1;
+    r.cand = 0;
     return r;
   endfunction
 
@@ -762,6 +785,78 @@ class act_ref_model;
     return 2;
   endfunction
 
+  // entry state at the take edge. A fill frees its entry at the end of its update stage, at the
+  // earliest five cycles after its response, and the model allows one cycle less. A stale entry
+  // frees one cycle after its response, and the model allows four
+  function int entry_status(int sc, int e, longint now);
+    int k;
+    int t;
+    int status;
+    status = ENTRY_FREE;
+    k = entry_owner[sc][e];
+    if (k >= 0 && rows[sc].exists(k)) if (rows[sc][k].entry == e) begin
+      if (rows[sc][k].st == ST_MISS) status = ENTRY_HELD;
+      if (rows[sc][k].st == ST_SETTLE) status = rows[sc][k].t_rsp >= now - 4 ? ENTRY_HELD : ENTRY_UNSURE;
+    end
+    t = 32 * sc + e;
+    if (held_stale[t]) status = ENTRY_HELD;
+    else if (status == ENTRY_FREE && stale_freed[t] >= now - 4) status = ENTRY_UNSURE;
+    return status;
+  endfunction
+
+  function bit entry_unknown(int sc, int key);
+    if (!rows[sc].exists(key)) return 0;
+    if (rows[sc][key].st != ST_MISS && rows[sc][key].st != ST_SETTLE) return 0;
+    return rows[sc][key].entry < 0;
+  endfunction
+
+  // a miss takes the free entry with the lowest index at the end of its update stage
+  function void take_entry(int sc, int key, longint now);
+    bit [31:0] unsure;
+    bit [31:0] below;
+    int first;
+    if (!rows[sc].exists(key)) return;
+    if (rows[sc][key].st != ST_MISS || rows[sc][key].entry >= 0 || rows[sc][key].tag >= 0) return;
+
+    unsure = 0;
+    for (int i = unknown_rows[sc].size() - 1; i >= 0; i--) begin
+      if (entry_unknown(sc, unknown_rows[sc][i])) unsure |= rows[sc][unknown_rows[sc][i]].cand;
+      else unknown_rows[sc].delete(i);
+    end
+
+    first = -1;
+    below = 0;
+    for (int e = 0; e < MISS_ENTRIES && first < 0; e++) begin
+      int status;
+      status = entry_status(sc, e, now);
+      if (status == ENTRY_FREE && unsure[e]) status = ENTRY_UNSURE;
+      if (status == ENTRY_FREE) first = e;
+      if (status == ENTRY_UNSURE) below[e] = 1;
+    end
+
+    // a miss that may fall back leaves its entry in doubt until its read or request
+    if (below == 0 && first >= 0 && !rows[sc][key].maybe) begin
+      rows[sc][key].entry = first;
+      rows[sc][key].cand = 0;
+      entry_owner[sc][first] = key;
+      n_entries_predicted[sc]++;
+      if (key == trace_key) trace(sc, key, now, $sformatf("takes entry %0d", first));
+      return;
+    end
+    rows[sc][key].cand = below;
+    if (first >= 0) rows[sc][key].cand[first] = 1;
+    if (rows[sc][key].cand == 0) rows[sc][key].cand = '1;
+    unknown_rows[sc].push_back(key);
+    if (key == trace_key) trace(sc, key, now, $sformatf("takes one of entries %08h", rows[sc][key].cand));
+  endfunction
+
+  function void queue_take(int sc, int key, longint now);
+    rows[sc][key].entry = -1;
+    rows[sc][key].cand = '1;
+    take_keys[sc].push_back(key);
+    take_at[sc].push_back(now + TAKE_DELAY);
+  endfunction
+
   // a request for the row at this activate, instead of an entry
   function void fallback(int sc, int key, longint now, string why);
     if (key == trace_key) trace(sc, key, now, why);
@@ -872,6 +967,7 @@ class act_ref_model;
             rows[sc][key].t_miss = now;
             predict(sc, key, rows[sc][key].n, rows[sc][key].n, now, now, 0, 1);
             preds[sc][$].early = 1;
+            queue_take(sc, key, now);
             return;
           end
         end
@@ -880,6 +976,7 @@ class act_ref_model;
         rows[sc][key].pend = 1;
         rows[sc][key].tag = -1;
         rows[sc][key].t_miss = now;
+        queue_take(sc, key, now);
       end
       ST_MISS: begin
         n_miss_lo[sc]++;
@@ -927,30 +1024,62 @@ class act_ref_model;
     int word;
     int found;
     int key;
+    int entry;
+    int exact;
     longint oldest;
     bit from_old;
+    bit by_age;
     if (!base_ok(addr[36:21], now)) fail(now, $sformatf("table read base 0x%04h, TABLE_BASE is 0x%04h", addr[36:21], tbase));
     if (addr[20] != sc[0]) fail(now, $sformatf("table read tag %0d carries subchannel %0d in its address", tag, addr[20]));
     if (tag[4:0] >= MISS_ENTRIES) fail(now, $sformatf("table read tag %0d names no miss entry", tag));
     if (tags[tag].busy) fail(now, $sformatf("table read tag %0d reused before its response", tag));
     word = addr[19:0];
+    entry = tag[4:0];
     found = 0;
     key = -1;
+    exact = -1;
     oldest = 0;
     from_old = 0;
+    by_age = 0;
+
+    // the read's tag names its entry. A row whose entry is in doubt takes the read by the age of its
+    // miss, as long as the entry is one it may hold
     for (int lane = 0; lane < 4; lane++) begin
       int k;
       k = {word[19:0], lane[1:0]};
       if (rows[sc].exists(k)) begin
         if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0) begin
-          if (found == 0 || rows[sc][k].t_miss < oldest) begin
-            key = k;
-            oldest = rows[sc][k].t_miss;
-          end
           found++;
+          if (rows[sc][k].entry == entry) exact = k;
+          else if (rows[sc][k].entry < 0 && rows[sc][k].cand[entry]) begin
+            if (key < 0 || rows[sc][k].t_miss < oldest) begin
+              key = k;
+              oldest = rows[sc][k].t_miss;
+            end
+          end
         end
       end
     end
+    if (exact >= 0) key = exact;
+    else if (key >= 0) by_age = 1;
+    else if (found > 0 && (loose[sc] || loose_word(sc, word))) found = 0;
+    else if (found > 0) begin
+      string expected;
+      expected = "";
+      for (int lane = 0; lane < 4; lane++) begin
+        int k;
+        k = {word[19:0], lane[1:0]};
+        if (rows[sc].exists(k)) if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0) begin
+          expected = {expected, $sformatf(" row 0x%04h entry %0d", k & 16'hffff, rows[sc][k].entry)};
+          if (key < 0 || rows[sc][k].t_miss < oldest) begin
+            key = k;
+            oldest = rows[sc][k].t_miss;
+          end
+        end
+      end
+      fail(now, $sformatf("table read tag %0d of sc%0d bank %0d rows 0x%04h..+3, the model expects%s", tag, sc, word >> 14, (word & 16'h3fff) << 2, expected));
+    end
+
     if (found == 0 && in_sequence) begin
       for (int lane = 0; lane < 4; lane++) begin
         int k;
@@ -971,17 +1100,18 @@ class act_ref_model;
       return;
     end
     // rows of one word whose table entries agree fill alike, whichever read is theirs
-    if (found > 1) begin
+    if (by_age) begin
       for (int lane = 0; lane < 4; lane++) begin
         int k;
         k = {word[19:0], lane[1:0]};
-        if (k != key && rows[sc].exists(k)) if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0 && data[16 * lane +: 16] != data[16 * (key & 3) +: 16]) begin
+        if (k != key && rows[sc].exists(k)) if (rows[sc][k].st == ST_MISS && rows[sc][k].tag < 0 && rows[sc][k].entry < 0 && rows[sc][k].cand[entry] && data[16 * lane +: 16] != data[16 * (key & 3) +: 16]) begin
           ambiguous_reads++;
           break;
         end
       end
     end
     n_reads[sc]++;
+    if (by_age) n_reads_by_age[sc]++;
     if (!tags[tag].busy) n_tags++;
     tags[tag] = '{busy: 1, stale: from_old, sc: sc, key: key, t: now};
     if (found == 0) begin
@@ -999,6 +1129,9 @@ class act_ref_model;
     if (from_old) old_rows[sc][key].tag = tag;
     else begin
       rows[sc][key].tag = tag;
+      rows[sc][key].entry = entry;
+      rows[sc][key].cand = 0;
+      entry_owner[sc][entry] = key;
       if (rows[sc][key].maybe) resolve_maybe(sc, key, 1);
     end
   endfunction
@@ -1246,6 +1379,10 @@ class act_ref_model;
     for (int sc = 0; sc < 2; sc++) begin
       int due[$];
       bit free_m[2];
+      while (take_at[sc].size() > 0 && take_at[sc][0] <= now) begin
+        take_entry(sc, take_keys[sc].pop_front(), now);
+        void'(take_at[sc].pop_front());
+      end
       if (act_at[sc] == now) begin
         free_m[act_macro[sc]] = prev_act_at[sc] < now - 2;
         free_m[1 - act_macro[sc]] = 1;
@@ -1361,6 +1498,7 @@ class act_ref_model;
       for (int i = 0; i < wexp[sc].size(); i++) begin
         if (!wexp[sc][i].matched) fail(now, $sformatf("write-back of %s (evicted cycle %0d) was never sent", row_name(sc, wexp[sc][i].key), wexp[sc][i].t));
       end
+      $display("- model: sc%0d miss entries predicted %0d, reads matched by the age of their miss %0d", sc, n_entries_predicted[sc], n_reads_by_age[sc]);
       if (loose_at[sc] >= 0) $display("- model: sc%0d rows not predicted from cycle %0d: %s", sc, loose_at[sc], loose_why[sc]);
       if (!loose[sc] && rows[sc].first(k)) begin
         do begin
