@@ -318,11 +318,15 @@ LVS.
 
 Each Liberty model is written in a session of its own corner, from the
 functional constraints without the driving cells, so that the driver of
-the chip is counted once. The models carry no derate. The chip's 5% late
-derate on cell delays applies to their clock-to-output arcs, and with it
-the slow model is within 9 ps of the block's own timing at every output
-and within 28 ps at every input. The ``mc_clk`` clock pin shows an
-insertion delay of 212 to 255 ps at SS.
+the chip is counted once. The models carry no derate. Against the block's
+own timing at SS, which drives every port, the clock ports included, with a
+BUFx4_ASAP7_75t_R, the slow model with the chip's 5% late derate on its
+clock-to-output arcs gives up to 31 ps more slack at the outputs, about the
+delay of that clock driver, which the chip's own clock tree replaces, and
+up to 34 ps less at the inputs (``make model-compare`` on the layout of
+bd92e82). The ``mc_clk`` clock pin shows an insertion delay of 181 to
+221 ps at SS in the model, against a mean arrival of 216 ps at the block's
+registers with the driver.
 
 The abstract blocks M1 to M7 over the whole block except the keep-out and
 a band of 0.096 um around each reserved track on M6 and M7, which leaves
