@@ -4,17 +4,19 @@ act_tracker,bench_fill_latency_cycles,120
 act_tracker,bench_hit_latency_cycles,7
 act_tracker,bench_miss_rate,0.125
 act_tracker,bench_throttle_cycles,0
+act_tracker,bench_victim_cascade_throttle_cycles,10182
+act_tracker,bench_victim_throttle_cycles,0
 act_tracker,bench_workload_activates,10240
-act_tracker,cell_area_um2,6142
+act_tracker,cell_area_um2,6159.42
 act_tracker,core_area_um2,32619.7
 act_tracker,die_area_um2,33462.2
-act_tracker,excepted_endpoints,3622
-act_tracker,exceptions,8
-act_tracker,hold_slack_ns,0.004036
+act_tracker,excepted_endpoints,3778
+act_tracker,exceptions,10
+act_tracker,hold_slack_ns,0.005873
 act_tracker,max_delays_ns,1.25
 act_tracker,period_ns,1.25
-act_tracker,power_mw,42.672
-act_tracker,setup_slack_ns,0.055397
-act_tracker,synth_cells,31006
-act_tracker,timed_endpoints,38272
-act_tracker,wire_length_um,338880
+act_tracker,power_mw,42.7824
+act_tracker,setup_slack_ns,0.067652
+act_tracker,synth_cells,31447
+act_tracker,timed_endpoints,37784
+act_tracker,wire_length_um,335051
