@@ -237,7 +237,7 @@ The block draws about 43 mW at 800 MHz on the throughput workload at the
 typical corner. The eight SRAM macros make 36.5 mW of it. Their figures are
 stated, not characterised: 2.0 mW for each ``fakeram_256x128`` and 2.5 mW
 for each ``fakeram7_64x256``, as the specification takes them, plus what
-their typical Liberty gives. The cells draw the rest, about 6.2 mW, of
+their typical Liberty gives. The cells draw the rest, about 6.3 mW, of
 which 1.1 mW is leakage.
 
 What rests on the SRAMs' typical-only views:

@@ -109,3 +109,34 @@ decided something are beside this file.
      - 0
      - 37,784 (6,146 um2)
      - 2026-12-20-release
+   * - 2026-12-20
+     - 045b791
+     - routed, throttle change and fetch fix, port buffers kept; layout checks of the sign-off
+       (PASS)
+     - +65.7 / 0 (sign-off)
+     - +323 (flow)
+     - +6.3 FF (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 37,583 (6,135 um2)
+     - 2026-12-20-throttle-change
+   * - 2026-12-20
+     - b57e047
+     - routed, west pins spread at 0.53 um; views committed
+     - +53.3 / 0 (flow)
+     - +295 (flow)
+     - +6.3 FF, +22.7 SS (flow)
+     - 0
+     - 0 router markers
+     - 38,084 (6,159 um2)
+     - 2026-12-20-handoff-views
+   * - 2026-12-20
+     - bd92e82
+     - whole run, make signoff --record from a clean clone (PASS, own checks 12 of 12)
+     - +67.7 / 0 (sign-off)
+     - +295 (flow)
+     - +5.9 FF, +25.4 SS (sign-off)
+     - 0
+     - 0
+     - 38,084 (6,159 um2)
+     - 2026-12-20-closure-run
