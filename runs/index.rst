@@ -125,7 +125,7 @@ decided something are beside this file.
      - routed, west pins spread at 0.53 um; views committed
      - +53.3 / 0 (flow)
      - +295 (flow)
-     - +6.3 FF, +22.7 SS (flow)
+     - +6.3 FF, +23.1 SS (flow)
      - 0
      - 0 router markers
      - 38,084 (6,159 um2)
