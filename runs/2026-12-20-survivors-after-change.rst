@@ -88,10 +88,10 @@ Figures
      - 2586c9e
    * - Mutants caught, general draw
      - 28 of 30
-     - 29 of 30 expected (16 open), not rerun
+     - 29 of 30 (16 open), whole run at bd92e82
    * - Mutants caught, control logic
      - 18 of 20
-     - 19 of 20 expected (90 cannot be seen at a port), not rerun
+     - 19 of 20 (90 cannot be seen at a port), whole run at bd92e82
    * - queue_level run, unoptimised Verilator
      - none
      - 0.29 s
