@@ -34,7 +34,7 @@ help:
 	@echo "make views views-commit                the hand-off views, and the LEF and Liberty copied into views/"
 	@echo "make check-abstract                    pins, keep-out, reserved tracks and supply pins of the written LEF"
 	@echo "make views-rules                       the hand-off rule-check report on the final database"
-	@echo "make model-compare                     Liberty arcs against the port budgets and the flat timing"
+	@echo "make model-compare model-compare-fault  Liberty arcs against the port budgets and the flat timing"
 	@echo "make exceptions                        endpoints under each timing exception, by mode"
 	@echo "make signoff    rebuild from a clean tree and run the sign-off (SIGNOFF_FLAGS=--release --record)"
 

@@ -318,15 +318,17 @@ LVS.
 
 Each Liberty model is written in a session of its own corner, from the
 functional constraints without the driving cells, so that the driver of
-the chip is counted once. The models carry no derate. Against the block's
-own timing at SS, which drives every port, the clock ports included, with a
-BUFx4_ASAP7_75t_R, the slow model with the chip's 5% late derate on its
-clock-to-output arcs gives up to 31 ps more slack at the outputs, about the
-delay of that clock driver, which the chip's own clock tree replaces, and
-up to 34 ps less at the inputs (``make model-compare`` on the layout of
-bd92e82). The ``mc_clk`` clock pin shows an insertion delay of 181 to
-221 ps at SS in the model, against a mean arrival of 216 ps at the block's
-registers with the driver.
+the chip is counted once. The models carry no derate, so the chip's 5% late
+derate applies to their delay arcs. Timed flat with the same constraints
+at SS, the block's ports read within 6.3 ps of the slow model, which is
+never more than 6.3 ps optimistic, and the ``mc_clk`` pin shows 168 to
+209 ps of insertion delay in the model against a mean register arrival of
+184 ps (``make model-compare`` on the layout of bd92e82). The block's own
+sign-off drives every input, the clock ports included, with a
+BUFx4_ASAP7_75t_R. That driver delays ``mc_clk`` by about 32 ps, so against
+the sign-off's port timing the model reads up to 31 ps better at the
+outputs and up to 34 ps worse at the inputs. The chip's own clock driver
+takes its place.
 
 The abstract blocks M1 to M7 over the whole block except the keep-out and
 a band of 0.096 um around each reserved track on M6 and M7, which leaves

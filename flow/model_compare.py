@@ -1,6 +1,6 @@
 """Port timing of the block's Liberty model against the port budgets and the flat block's timing.
 
-usage: model_compare.py MODEL.lib LIMITS.toml PORTS.tsv
+usage: model_compare.py MODEL.lib LIMITS.toml PORTS.tsv SDC
 """
 import bisect
 import fnmatch
@@ -13,6 +13,8 @@ UNCERTAINTY = {"mc_clk": 40.0, "hclk": 60.0}
 LOAD_FF = 4.0
 # the model carries no derate; the chip's 5% late cell derate applies to its delay arcs, not to its checks
 LATE_DERATE = 1.05
+# a model may read a port at most this much better than the flat block under the same constraints
+OPTIMISM_LIMIT = 10.0
 
 
 def parse_groups(text):
@@ -79,7 +81,7 @@ def lookup(axes, values, x, y):
 
 
 def main():
-    model_path, limits_path, ports_path = sys.argv[1:4]
+    model_path, limits_path, ports_path, sdc_path = sys.argv[1:5]
     library = parse_groups(open(model_path).read())[3][0]
     templates = {}
     pins = {}
@@ -152,13 +154,14 @@ def main():
         entry = groups.setdefault((group, direction, clock), [])
         entry.append((slack, model, arc, port, budget(port, direction)))
 
-    print("model %s at the slow corner against the flat block (final netlist, slow SPEF, constraints/func.sdc)" % model_path)
+    print("model %s at the slow corner against the flat block (final netlist, slow SPEF, %s)" % (model_path, sdc_path))
     print("inputs: setup arc at the clock pin's and the port's slew; model slack = period - uncertainty - port arrival - setup arc")
     print("outputs: clock-to-output arc at the clock pin's slew and %.0f fF; model slack = required time - %.2f x arc" % (LOAD_FF, LATE_DERATE))
     print()
     print("%-9s %-7s %-7s %6s %8s %12s %12s %12s %10s  %s" % ("group", "dir", "clock", "ports", "budget", "worst arc",
           "flat slack", "model slack", "max diff", "worst port"))
     worst_difference = 0.0
+    worst_optimism = max(e[1] - e[0] for entries in groups.values() for e in entries) if groups else 0.0
     for (group, direction, clock), entries in groups.items():
         flat = min(entries)
         model = min(entries, key=lambda e: e[1])
@@ -183,7 +186,8 @@ def main():
     print()
     print("ports without a model arc: %d %s" % (len(missing), " ".join(missing[:8])))
     print("largest difference between model and flat slack: %.1f ps" % worst_difference)
-    return 1 if missing or not groups else 0
+    print("largest optimism of the model: %.1f ps (limit %.1f ps)" % (worst_optimism, OPTIMISM_LIMIT))
+    return 1 if missing or not groups or worst_optimism > OPTIMISM_LIMIT else 0
 
 
 if __name__ == "__main__":

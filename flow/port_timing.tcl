@@ -5,7 +5,9 @@ read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(PORT_SDC)
+# the mean register arrival of each clock, as the port budgets count it
+source /opt/signoff/sdc.tcl
 
 # port groups of the limits: name, ports
 set groups {

@@ -108,18 +108,29 @@ check-abstract-fault: $(VIEW_DIR)/$(TOP).lef $(FLOW_RULES)
 views-rules: $(FLOW_FINAL).def
 	$(MAKE) --no-print-directory check-manufacturing STAGE_DB=$(FLOW_FINAL).def CHECK_REPORTS=$(VIEW_DIR)
 
-# the timing model at the slow corner against the flat block's port timing, and what each timing
-# exception covers in each mode, both in OpenSTA on the routed netlist with the slow SPEF
+# the timing model at the slow corner against the flat block's port timing under the model's own
+# constraints, and what each timing exception covers in each mode, both in OpenSTA on the routed
+# netlist with the slow SPEF
 VIEW_STA := sta -no_splash -exit
 VIEW_STA_ENV := NETLIST=$(VIEW_DIR)/$(TOP).v SPEF=$(VIEW_DIR)/$(TOP)_slow.spef
 
-.PHONY: model-compare exceptions
-model-compare: $(VIEW_DIR)/$(TOP)_slow.lib flow/port_timing.tcl flow/model_compare.py
-	$(VIEW_STA_ENV) PORT_LIBS="$(FLOW_LIB_FILES)" PORT_REPORT=$(VIEW_DIR)/ports.tsv $(VIEW_STA) flow/port_timing.tcl \
-		> $(VIEW_DIR)/ports.log 2>&1 || { tail $(VIEW_DIR)/ports.log; exit 1; }
-	$(PYTHON_EXE) flow/model_compare.py $< signoff/act_tracker.limits.toml $(VIEW_DIR)/ports.tsv > $(VIEW_DIR)/model_compare.rpt \
-		|| { cat $(VIEW_DIR)/model_compare.rpt; exit 1; }
+.PHONY: model-compare model-compare-fault exceptions
+model-compare: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_model.sdc flow/port_timing.tcl flow/model_compare.py
+	$(VIEW_STA_ENV) PORT_LIBS="$(FLOW_LIB_FILES)" PORT_SDC=$(VIEW_DIR)/$(TOP)_model.sdc PORT_REPORT=$(VIEW_DIR)/ports.tsv \
+		$(VIEW_STA) flow/port_timing.tcl > $(VIEW_DIR)/ports.log 2>&1 || { tail $(VIEW_DIR)/ports.log; exit 1; }
+	$(PYTHON_EXE) flow/model_compare.py $< signoff/act_tracker.limits.toml $(VIEW_DIR)/ports.tsv $(VIEW_DIR)/$(TOP)_model.sdc \
+		> $(VIEW_DIR)/model_compare.rpt || { cat $(VIEW_DIR)/model_compare.rpt; exit 1; }
 	@cat $(VIEW_DIR)/model_compare.rpt
+
+# the same comparison against the flat block with a BUFx4 on every input, the clocks too, which the
+# model leaves to the chip: the model must then read too optimistic
+model-compare-fault: $(VIEW_DIR)/$(TOP)_slow.lib flow/port_timing.tcl flow/model_compare.py
+	@mkdir -p $(FAULT_DIR)/reports
+	$(VIEW_STA_ENV) PORT_LIBS="$(FLOW_LIB_FILES)" PORT_SDC=constraints/func.sdc PORT_REPORT=$(FAULT_DIR)/ports.tsv \
+		$(VIEW_STA) flow/port_timing.tcl > $(FAULT_DIR)/ports.log 2>&1 || { tail $(FAULT_DIR)/ports.log; exit 1; }
+	@if $(PYTHON_EXE) flow/model_compare.py $< signoff/act_tracker.limits.toml $(FAULT_DIR)/ports.tsv constraints/func.sdc \
+		> $(FAULT_DIR)/reports/model_compare.rpt; then echo "fault model-compare: the check passed"; exit 1; fi
+	@tail -1 $(FAULT_DIR)/reports/model_compare.rpt
 
 exceptions: $(VIEW_DIR)/$(TOP)_slow.lib flow/exceptions.tcl
 	@for mode in $(VIEW_MODES); do \

@@ -36,7 +36,7 @@ signoff-early: $(PLACED_DEF)
 # SIGNOFF_FLAGS takes the sign-off's own options, such as --release or --record
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-manufacturing check-clocks check-cells scan-sim reset-sim check-faults scan-sim-fault reset-sim-fault \
-	check-abstract check-abstract-fault views-rules model-compare
+	check-abstract check-abstract-fault views-rules model-compare model-compare-fault
 
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "signoff: the tree has changes that are not committed"; exit 1; }
