@@ -4737,6 +4737,275 @@ module act_tracker_tb;
     run_cross_channel();
   endtask
 
+  // finding 23 at full scale: rows at T - 1 in both channels cross T in one burst, and the victims
+  // of their requests miss in split groups, so their reads wait in the other channel
+  localparam int TS_BANK = 16;
+  localparam int TS_WINDOW_CYCLES = 24000;
+
+  int ts_aggressors;
+  int ts_chain;
+  int ts_misses;
+  bit ts_hold_port;
+  bit ts_table_ahead;
+  bit ts_far_answers;
+  bit ts_on;
+
+  // step s of aggressor k lies two rows above step s - 1, so the next step is among the victims of
+  // every step's request. Four aggressors share a band of sets
+  function automatic int ts_row(input int k, input int s);
+    return mkrow(8 + k, 1, 8 + 24 * (k % 4) + 2 * s);
+  endfunction
+
+  // the queue level, the miss entries and the budget are read inside the design, for the report only
+  function automatic int ts_queued(input int sc);
+    return sc ? dut.u_sc1.u_mitig.stored_count + trr_valid[1] : dut.u_sc0.u_mitig.stored_count + trr_valid[0];
+  endfunction
+
+  function automatic int ts_free(input int sc);
+    return sc ? dut.u_sc1.u_miss.free_entries : dut.u_sc0.u_miss.free_entries;
+  endfunction
+
+  function automatic int ts_budget(input int sc);
+    return sc ? dut.u_sc1.u_mitig.budget_used : dut.u_sc0.u_mitig.budget_used;
+  endfunction
+
+  function automatic int ts_reads(input int sc);
+    int n;
+    n = 0;
+    foreach (rsp_q[i]) if (rsp_q[i].tag / 32 == sc) n++;
+    return n;
+  endfunction
+
+  function automatic string ts_state(input int sc);
+    return $sformatf("sc%0d throttle %b, %0d requests queued, budget %0d used, %0d miss entries free, %0d reads out, %0d table rows of sc%0d wait here",
+                     sc, throttle[sc], ts_queued(sc), ts_budget(sc), ts_free(sc), ts_reads(sc), xc_pend[sc].size(), 1 - sc);
+  endfunction
+
+  // a scheduler that reads the table-first rule strictly: in a cycle in which an ordinary activate
+  // is legal and a table row waits, the victims wait behind it
+  task automatic ts_table_first(input int sc);
+    while (ts_on) begin
+      @(posedge mc_clk);
+      #0.1;
+      vic_hold[sc] = !(thr_hist[sc][0] && thr_hist[sc][1]) && act_q[sc].size() > 0 && act_q[sc][0].mark == 3;
+    end
+    vic_hold[sc] = 0;
+  endtask
+
+  // groups split on a row of their own, then every step at T - 1 through a preloaded table count
+  task automatic ts_rows(input int sc);
+    int bank;
+    int n;
+    bank = TS_BANK + sc;
+    for (int k = 0; k < ts_aggressors; k++) begin
+      group_below(sc, bank, 8 + k);
+      act(sc, bank, mkrow(8 + k, 3, 127), 2);
+    end
+    act_wait(sc, 0);
+    mc_wait(20);
+    n = 0;
+    for (int k = 0; k < ts_aggressors; k++) begin
+      for (int s = 0; s <= ts_chain; s++) begin
+        preload(sc, bank, ts_row(k, s), model.window, model.rt - 2);
+        act(sc, bank, ts_row(k, s), 2);
+        n++;
+        // eight misses at a time, well clear of the entries kept for victims
+        if (n % 8 == 0 || n == ts_aggressors * (ts_chain + 1)) begin
+          act_wait(sc, 0);
+          mc_wait(lat_max + 40);
+        end
+      end
+    end
+  endtask
+
+  // misses just ahead of the burst take ordinary entries, then every aggressor crosses T
+  task automatic ts_burst(input int sc);
+    int bank;
+    bank = TS_BANK + sc;
+    for (int m = 0; m < ts_misses; m++) act(sc, bank, mkrow(8 + m % ts_aggressors, 2, 8 + 4 * (m / ts_aggressors)), 2);
+    for (int k = 0; k < ts_aggressors; k++) act(sc, bank, ts_row(k, 0), 2);
+  endtask
+
+  task automatic run_table_stall();
+    longint oldest;
+    longint worst_read;
+    longint worst_take;
+    longint last_take [2];
+    longint takes0 [2];
+    longint burst;
+    longint held_from [2];
+    longint short_at [2];
+    longint spent_at [2];
+    int queue_peak [2];
+    int free_low [2];
+    int budget0 [2];
+    longint progress;
+    int responses;
+    int idle;
+    bit stalled;
+    wd_limit = 100000;
+    ts_aggressors = 12;
+    ts_chain = 8;
+    ts_misses = 0;
+    if ($value$plusargs("stall_aggressors=%d", ts_aggressors)) begin
+    end
+    if ($value$plusargs("stall_chain=%d", ts_chain)) begin
+    end
+    if ($value$plusargs("stall_misses=%d", ts_misses)) begin
+    end
+    ts_hold_port = !$test$plusargs("stall_take_at_once");
+    ts_table_ahead = !$test$plusargs("stall_victims_first");
+    ts_far_answers = $test$plusargs("stall_far_answers");
+    lat_min = 60;
+    lat_max = 60;
+    bring_up(2, 400, TS_WINDOW_CYCLES, 16'h0100);
+    ws_periodic = 1;
+    ws_wc = rf_wc;
+    ws_lo = ws_last_begin + rf_wc;
+    ws_hi = ws_lo;
+    phase = "rows at T - 1";
+    fork
+      ts_rows(0);
+      ts_rows(1);
+    join
+    quiesce(4000);
+    for (int sc = 0; sc < 2; sc++) for (int k = 0; k < ts_aggressors; k++) for (int s = 0; s <= ts_chain; s++)
+      if (model.row_count(sc, mkkey(TS_BANK + sc, ts_row(k, s))) != model.rt - 1)
+        bench_fail($sformatf("bench: sc%0d row 0x%04h at %0d, not T - 1", sc, ts_row(k, s), model.row_count(sc, mkkey(TS_BANK + sc, ts_row(k, s)))));
+
+    // from here each side's table accesses wait for an activate of the other side's scheduler,
+    // unless the far side is the plain one of the other runs
+    phase = "burst";
+    if (!ts_far_answers) begin
+      lat_min = 10000000;
+      lat_max = 10000000;
+    end
+    xc_first = 1;
+    xc_on = !ts_far_answers;
+    ts_on = 1;
+    wr_mode = ts_far_answers ? 0 : 1;
+    xc_wr_pending = 0;
+    for (int side = 0; side < 2; side++) begin
+      automatic int s = side;
+      xc_queued[s] = 0;
+      if (!ts_far_answers) fork
+        xc_dram(s);
+      join_none
+      if (ts_table_ahead) fork
+        ts_table_first(s);
+      join_none
+    end
+    // blind requests leave victims uncounted at times the ports do not show
+    for (int sc = 0; sc < 2; sc++) model.go_loose(sc, cyc, "blind requests of a cross-channel stall", 1000);
+    if (ts_hold_port) trr_mode = '{1, 1};
+    burst = cyc;
+    fork
+      ts_burst(0);
+      ts_burst(1);
+    join_none
+    // the port takes no request until both schedulers have stopped on their throttles
+    if (ts_hold_port) begin
+      while (!(thr_hist[0][0] && thr_hist[0][1] && thr_hist[1][0] && thr_hist[1][1])) @(negedge mc_clk);
+      mc_wait(8);
+      trr_mode = '{0, 0};
+    end
+
+    xc_last_progress = cyc;
+    worst_read = 0;
+    worst_take = 0;
+    for (int sc = 0; sc < 2; sc++) begin
+      takes0[sc] = vic_takes[sc];
+      last_take[sc] = cyc;
+      held_from[sc] = -1;
+      short_at[sc] = -1;
+      spent_at[sc] = -1;
+      queue_peak[sc] = 0;
+      free_low[sc] = 32;
+      budget0[sc] = ts_budget(sc);
+    end
+    stalled = 0;
+    idle = 0;
+    forever begin
+      @(negedge mc_clk);
+      oldest = 0;
+      foreach (rsp_q[i]) if (cyc - rsp_q[i].t_rd > oldest) oldest = cyc - rsp_q[i].t_rd;
+      if (oldest > worst_read) worst_read = oldest;
+      for (int sc = 0; sc < 2; sc++) begin
+        if (vic_takes[sc] != takes0[sc] || ts_queued(sc) == 0) last_take[sc] = cyc;
+        takes0[sc] = vic_takes[sc];
+        if (cyc - last_take[sc] > worst_take) worst_take = cyc - last_take[sc];
+        if (!throttle[sc]) held_from[sc] = -1;
+        else if (held_from[sc] < 0) held_from[sc] = cyc;
+        if (ts_queued(sc) > queue_peak[sc]) queue_peak[sc] = ts_queued(sc);
+        if (ts_free(sc) < free_low[sc]) free_low[sc] = ts_free(sc);
+        if (ts_free(sc) < KEPT_ENTRIES && short_at[sc] < 0) short_at[sc] = cyc;
+        if (ts_budget(sc) == BLIND_BUDGET && spent_at[sc] < 0) spent_at[sc] = cyc;
+      end
+      // done once nothing has moved for longer than an activate takes to raise its request
+      if (act_q[0].size() == 0 && act_q[1].size() == 0 && vic_q[0].size() == 0 && vic_q[1].size() == 0 && rsp_q.size() == 0 && xc_pend[0].size() == 0 && xc_pend[1].size() == 0
+          && ts_queued(0) == 0 && ts_queued(1) == 0 && !tbl_wr_valid && !model.busy()) idle++;
+      else idle = 0;
+      if (idle > 16) break;
+      if (oldest > TF_RESPONSE_LIMIT || worst_take > TF_RESPONSE_LIMIT || ws_periodic && cyc >= ws_lo - 1) begin
+        stalled = 1;
+        break;
+      end
+    end
+    $display("- burst in cycle %0d; longest read %0d cycles, longest wait for a take with requests queued %0d cycles, %0d and %0d requests taken, %0d and %0d victim activates",
+             burst, worst_read, worst_take, cnt_req[0], cnt_req[1], vic_issued[0], vic_issued[1]);
+    for (int sc = 0; sc < 2; sc++)
+      $display("- sc%0d: queue peak %0d, fewest miss entries free %0d (below %0d from cycle %0d), blind budget %0d used (spent in cycle %0d), throttle high since cycle %0d",
+               sc, queue_peak[sc], free_low[sc], KEPT_ENTRIES, short_at[sc], ts_budget(sc) - budget0[sc], spent_at[sc], held_from[sc]);
+    if (!stalled) begin
+      ts_on = 0;
+      xc_on = 0;
+      wr_mode = 0;
+      finish_run();
+      return;
+    end
+
+    // the stall runs from the last response or take; it is watched up to the window start and after
+    progress = xc_last_progress;
+    for (int sc = 0; sc < 2; sc++) if (last_take[sc] > progress) progress = last_take[sc];
+    bench_fail($sformatf("table_stall: no response or take for %0d cycles, throttles %b, reads out %0d and %0d, the oldest for %0d cycles",
+                         cyc - progress, throttle, ts_reads(0), ts_reads(1), oldest));
+    for (int sc = 0; sc < 2; sc++) $display("- %s", ts_state(sc));
+    // each window start renews the budgets, and the stall ends once a start leaves no more than B
+    // requests queued
+    phase = "stall";
+    for (int w = 0; w < 3 && (rsp_q.size() > 0 || ts_queued(0) > 0 || ts_queued(1) > 0); w++) begin
+      longint first;
+      responses = 0;
+      first = -1;
+      for (int sc = 0; sc < 2; sc++) takes0[sc] = vic_takes[sc];
+      while (ws_state == 0 && cyc < ws_lo + 20) begin
+        @(negedge mc_clk);
+        if (tbl_rsp_valid) responses++;
+      end
+      $display("- window start in cycle %0d, %0d cycles after the last response or take; %0d responses and %0d and %0d takes before it",
+               ws_begin, ws_begin - progress, responses, vic_takes[0] - takes0[0], vic_takes[1] - takes0[1]);
+      wait_window(1000);
+      for (int sc = 0; sc < 2; sc++) $display("- %s", ts_state(sc));
+      while (ws_state == 0 && cyc < ws_lo - 1 && !(rsp_q.size() == 0 && xc_pend[0].size() == 0 && xc_pend[1].size() == 0 && ts_queued(0) == 0 && ts_queued(1) == 0)) begin
+        @(negedge mc_clk);
+        if (tbl_rsp_valid && first < 0) first = cyc;
+        if (tbl_rsp_valid) progress = cyc;
+        for (int sc = 0; sc < 2; sc++) if (vic_takes[sc] != takes0[sc]) progress = cyc;
+        for (int sc = 0; sc < 2; sc++) takes0[sc] = vic_takes[sc];
+      end
+      $display("- after it: %s, %0d reads out and %0d and %0d requests queued in cycle %0d",
+               first < 0 ? "no response" : $sformatf("first response in cycle %0d", first), rsp_q.size(), ts_queued(0), ts_queued(1), cyc);
+    end
+    ts_on = 0;
+    if (rsp_q.size() > 0 || ts_queued(0) > 0 || ts_queued(1) > 0) begin
+      abandon_run();
+      return;
+    end
+    xc_on = 0;
+    wr_mode = 0;
+    finish_run();
+  endtask
+
   // AHB transfers just after the resets
 
   // the hclk edge after hresetn rises by which the first transfer ends, core running or in reset
@@ -5386,6 +5655,7 @@ module act_tracker_tb;
       "c4_disable_owed": run_c4_disable_owed();
       "c5_request_rate": run_c5_request_rate();
       "table_first": run_table_first();
+      "table_stall": run_table_stall();
       "victim_cascade": run_victim_cascade();
       "queue_level": run_queue_level();
       default: begin
