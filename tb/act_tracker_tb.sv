@@ -4832,6 +4832,7 @@ module act_tracker_tb;
     longint worst_take;
     longint last_take [2];
     longint takes0 [2];
+    longint takes_seen [2];
     longint burst;
     longint held_from [2];
     longint short_at [2];
@@ -4903,9 +4904,11 @@ module act_tracker_tb;
       ts_burst(0);
       ts_burst(1);
     join_none
-    // the port takes no request until both schedulers have stopped on their throttles
+    // the port takes no request until both schedulers have stopped on their throttles or sent
+    // the whole burst
     if (ts_hold_port) begin
-      while (!(thr_hist[0][0] && thr_hist[0][1] && thr_hist[1][0] && thr_hist[1][1])) @(negedge mc_clk);
+      do @(negedge mc_clk);
+      while (!(thr_hist[0][0] && thr_hist[0][1] && thr_hist[1][0] && thr_hist[1][1]) && act_q[0].size() + act_q[1].size() > 0);
       mc_wait(8);
       trr_mode = '{0, 0};
     end
@@ -4977,10 +4980,20 @@ module act_tracker_tb;
       longint first;
       responses = 0;
       first = -1;
-      for (int sc = 0; sc < 2; sc++) takes0[sc] = vic_takes[sc];
-      while (ws_state == 0 && cyc < ws_lo + 20) begin
+      takes0 = vic_takes;
+      takes_seen = vic_takes;
+      while (ws_state == 0 && cyc < ws_lo + 20 && (rsp_q.size() > 0 || ts_queued(0) > 0 || ts_queued(1) > 0)) begin
         @(negedge mc_clk);
-        if (tbl_rsp_valid) responses++;
+        if (tbl_rsp_valid) begin
+          responses++;
+          progress = cyc;
+        end
+        for (int sc = 0; sc < 2; sc++) if (vic_takes[sc] != takes_seen[sc]) progress = cyc;
+        takes_seen = vic_takes;
+      end
+      if (ws_state == 0) begin
+        $display("- drained in cycle %0d without a window start, after %0d responses and %0d and %0d takes", cyc, responses, vic_takes[0] - takes0[0], vic_takes[1] - takes0[1]);
+        break;
       end
       $display("- window start in cycle %0d, %0d cycles after the last response or take; %0d responses and %0d and %0d takes before it",
                ws_begin, ws_begin - progress, responses, vic_takes[0] - takes0[0], vic_takes[1] - takes0[1]);
@@ -4990,8 +5003,8 @@ module act_tracker_tb;
         @(negedge mc_clk);
         if (tbl_rsp_valid && first < 0) first = cyc;
         if (tbl_rsp_valid) progress = cyc;
-        for (int sc = 0; sc < 2; sc++) if (vic_takes[sc] != takes0[sc]) progress = cyc;
-        for (int sc = 0; sc < 2; sc++) takes0[sc] = vic_takes[sc];
+        for (int sc = 0; sc < 2; sc++) if (vic_takes[sc] != takes_seen[sc]) progress = cyc;
+        takes_seen = vic_takes;
       end
       $display("- after it: %s, %0d reads out and %0d and %0d requests queued in cycle %0d",
                first < 0 ? "no response" : $sformatf("first response in cycle %0d", first), rsp_q.size(), ts_queued(0), ts_queued(1), cyc);
