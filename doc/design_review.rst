@@ -311,9 +311,25 @@ and the same review left the rule for finding 23.
        entries, one of them a victim's, waiting on the other channel, its
        head held for want of miss entries and its blind budget spent, so
        only a window start moves them. No count is lost, so the cost remains throughput.
-     - ``+test=table_first``, cross-channel model (``table_first`` fails
-       and is listed as a miss, and the copy without the rule fails on the
-       same stall)
+       The bench reaches the same stall at the design's sizes, even with a
+       scheduler that serves a waiting table access ahead of victim
+       activates. Rows at T - 1 two apart along a bank make each request's
+       victims queue the next request, so the queue stays above its low mark
+       while the victims' misses take all 32 entries. Both throttles stay
+       high from the burst on, both budgets are spent with six requests
+       queued, and the stall lasts to the second window start, about 45,000
+       cycles later. With a far side that answers on its own the same
+       traffic passes. Without the rows at T - 1 the queue's low mark lets at
+       most nine requests in, fewer than the thirteen that the stall needs
+       (eight normal takes, four blind requests and one held), and the run
+       passes.
+     - ``+test=table_first``, ``+test=table_stall`` (two trackers with
+       each other's tables, twelve aggressors per tracker with eight steps
+       two rows apart at T - 1, requests held at the port until both
+       schedulers stop and table accesses ahead of victims, which fails and
+       is listed as a miss), cross-channel model (``table_first`` fails and is
+       listed as a miss, and the copy without the rule fails on the same
+       stall)
    * - C1
      - A table read that waits on a throttled far side holds its miss
        entry for as long as the far side likes, and every activate of the
