@@ -4967,7 +4967,7 @@ module act_tracker_tb;
       return;
     end
 
-    // the stall runs from the last response or take; it is watched up to the window start and after
+    // the stall is timed from the last response or take and followed through the next window starts
     progress = xc_last_progress;
     for (int sc = 0; sc < 2; sc++) if (last_take[sc] > progress) progress = last_take[sc];
     bench_fail($sformatf("table_stall: no response or take for %0d cycles, throttles %b, reads out %0d and %0d, the oldest for %0d cycles",
