@@ -201,6 +201,9 @@ module act_tracker_tb;
   int rsp_cur;
   logic [63:0] tbl_mem [longint];
   bit trr_seen [2];
+  longint trr_offer_at [2];
+  longint trr_wait_max [2];
+  int take_delay;
   longint rd_offer;
   bit rd_was_valid;
   bit wr_offered;
@@ -366,6 +369,7 @@ module act_tracker_tb;
         1: trr_ready[sc] = 0;
         2: trr_ready[sc] = $urandom_range(1, 0);
         4: trr_ready[sc] = !vr_busy[sc];
+        5: trr_ready[sc] = trr_valid[sc] && (!trr_seen[sc] ? take_delay == 0 : cyc - trr_offer_at[sc] >= take_delay);
         default: trr_ready[sc] = $urandom_range(9, 0) != 0;
       endcase
     end
@@ -619,6 +623,7 @@ module act_tracker_tb;
           if (trr_victim[sc] !== vic || trr_victim_valid[sc] !== vv) bench_fail($sformatf("sc%0d request for row 0x%04h carries victims %016h/%b, expected %016h/%b", sc, row, trr_victim[sc], trr_victim_valid[sc], vic, vv));
           // a request offered while victims are owed means the hold timer released them
           offer_thr_run[sc] = thr_run[sc];
+          trr_offer_at[sc] = c;
           if (model.owed_count(sc) > 0) begin
             releases[sc]++;
             release_cycle[sc] = c;
@@ -646,6 +651,7 @@ module act_tracker_tb;
         if (trr_valid[sc] && trr_ready[sc]) begin
           cnt_req[sc]++;
           trr_seen[sc] = 0;
+          if (c - trr_offer_at[sc] > trr_wait_max[sc]) trr_wait_max[sc] = c - trr_offer_at[sc];
           model.take(sc, trr_bank[sc], trr_victim[sc], trr_victim_valid[sc], trk_enabled, offer_thr_run[sc] >= HOLD_LIMIT, c);
           vic_takes[sc]++;
           vic_q[sc].delete();
@@ -4741,6 +4747,10 @@ module act_tracker_tb;
   // of their requests miss in split groups, so their reads wait in the other channel
   localparam int TS_BANK = 16;
   localparam int TS_WINDOW_CYCLES = 24000;
+  // the scheduler rule: an offered request is taken in the cycle it is first offered
+  localparam int TS_TAKE_BOUND = 0;
+  // with the port held through the burst the stall ends by the second window start
+  localparam int TS_HELD_STARTS = 2;
 
   int ts_aggressors;
   int ts_chain;
@@ -4826,7 +4836,12 @@ module act_tracker_tb;
     for (int k = 0; k < ts_aggressors; k++) act(sc, bank, ts_row(k, 0), 2);
   endtask
 
-  task automatic run_table_stall();
+  task automatic run_table_stall(input bit held);
+    string name;
+    int starts_allowed;
+    int starts;
+    longint drained_at;
+    longint start_at;
     longint oldest;
     longint worst_read;
     longint worst_take;
@@ -4854,7 +4869,13 @@ module act_tracker_tb;
     end
     if ($value$plusargs("stall_misses=%d", ts_misses)) begin
     end
-    ts_hold_port = !$test$plusargs("stall_take_at_once");
+    name = held ? "table_stall_held" : "table_stall";
+    ts_hold_port = held;
+    take_delay = held ? -1 : TS_TAKE_BOUND;
+    if ($value$plusargs("stall_take_delay=%d", take_delay)) ts_hold_port = 0;
+    starts_allowed = TS_HELD_STARTS;
+    if ($value$plusargs("stall_starts=%d", starts_allowed)) begin
+    end
     ts_table_ahead = !$test$plusargs("stall_victims_first");
     ts_far_answers = $test$plusargs("stall_far_answers");
     lat_min = 60;
@@ -4899,6 +4920,8 @@ module act_tracker_tb;
     // blind requests leave victims uncounted at times the ports do not show
     for (int sc = 0; sc < 2; sc++) model.go_loose(sc, cyc, "blind requests of a cross-channel stall", 1000);
     if (ts_hold_port) trr_mode = '{1, 1};
+    if (take_delay >= 0) trr_mode = '{5, 5};
+    trr_wait_max = '{0, 0};
     burst = cyc;
     fork
       ts_burst(0);
@@ -4957,25 +4980,46 @@ module act_tracker_tb;
     $display("- burst in cycle %0d; longest read %0d cycles, longest wait for a take with requests queued %0d cycles, %0d and %0d requests taken, %0d and %0d victim activates",
              burst, worst_read, worst_take, cnt_req[0], cnt_req[1], vic_issued[0], vic_issued[1]);
     for (int sc = 0; sc < 2; sc++)
-      $display("- sc%0d: queue peak %0d, fewest miss entries free %0d (below %0d from cycle %0d), blind budget %0d used (spent in cycle %0d), throttle high since cycle %0d",
-               sc, queue_peak[sc], free_low[sc], KEPT_ENTRIES, short_at[sc], ts_budget(sc) - budget0[sc], spent_at[sc], held_from[sc]);
+      $display("- sc%0d: queue peak %0d, fewest miss entries free %0d (below %0d from cycle %0d), blind budget %0d used (spent in cycle %0d), throttle high since cycle %0d, longest offer %0d cycles",
+               sc, queue_peak[sc], free_low[sc], KEPT_ENTRIES, short_at[sc], ts_budget(sc) - budget0[sc], spent_at[sc], held_from[sc], trr_wait_max[sc]);
+    if (take_delay >= 0) trr_mode = '{0, 0};
+    if (!held)
+      for (int sc = 0; sc < 2; sc++)
+        if (trr_wait_max[sc] > TS_TAKE_BOUND) bench_fail($sformatf("table_stall: sc%0d took a request %0d cycles after its offer, bound %0d", sc, trr_wait_max[sc], TS_TAKE_BOUND));
     if (!stalled) begin
       ts_on = 0;
       xc_on = 0;
       wr_mode = 0;
-      finish_run();
+      ts_finish(name);
       return;
     end
 
     // the stall is timed from the last response or take and followed through the next window starts
     progress = xc_last_progress;
     for (int sc = 0; sc < 2; sc++) if (last_take[sc] > progress) progress = last_take[sc];
-    bench_fail($sformatf("table_stall: no response or take for %0d cycles, throttles %b, reads out %0d and %0d, the oldest for %0d cycles",
-                         cyc - progress, throttle, ts_reads(0), ts_reads(1), oldest));
+    if (held) $display("- stall in cycle %0d: no response or take for %0d cycles, throttles %b, reads out %0d and %0d, the oldest for %0d cycles",
+                       cyc, cyc - progress, throttle, ts_reads(0), ts_reads(1), oldest);
+    else bench_fail($sformatf("table_stall: no response or take for %0d cycles, throttles %b, reads out %0d and %0d, the oldest for %0d cycles",
+                              cyc - progress, throttle, ts_reads(0), ts_reads(1), oldest));
     for (int sc = 0; sc < 2; sc++) $display("- %s", ts_state(sc));
+    // an ordinary activate under the throttle, to see the protocol check fail
+    if (held && $test$plusargs("stall_bad_activate")) begin
+      act_item_t item;
+      item.bank = TS_BANK;
+      item.row = mkrow(8, 2, 120);
+      item.gap = 2;
+      item.force_ = 1;
+      item.mark = 0;
+      item.at = -1;
+      item.victim = 0;
+      act_q[0].push_front(item);
+    end
     // each window start renews the budgets, and the stall ends once a start leaves no more than B
     // requests queued
     phase = "stall";
+    starts = 0;
+    start_at = -1;
+    drained_at = -1;
     for (int w = 0; w < 3 && (rsp_q.size() > 0 || ts_queued(0) > 0 || ts_queued(1) > 0); w++) begin
       longint first;
       responses = 0;
@@ -4997,6 +5041,8 @@ module act_tracker_tb;
       end
       $display("- window start in cycle %0d, %0d cycles after the last response or take; %0d responses and %0d and %0d takes before it",
                ws_begin, ws_begin - progress, responses, vic_takes[0] - takes0[0], vic_takes[1] - takes0[1]);
+      starts++;
+      start_at = ws_begin;
       wait_window(1000);
       for (int sc = 0; sc < 2; sc++) $display("- %s", ts_state(sc));
       while (ws_state == 0 && cyc < ws_lo - 1 && !(rsp_q.size() == 0 && xc_pend[0].size() == 0 && xc_pend[1].size() == 0 && ts_queued(0) == 0 && ts_queued(1) == 0)) begin
@@ -5009,13 +5055,29 @@ module act_tracker_tb;
       $display("- after it: %s, %0d reads out and %0d and %0d requests queued in cycle %0d",
                first < 0 ? "no response" : $sformatf("first response in cycle %0d", first), rsp_q.size(), ts_queued(0), ts_queued(1), cyc);
     end
+    if (!(rsp_q.size() > 0 || ts_queued(0) > 0 || ts_queued(1) > 0)) drained_at = cyc;
     ts_on = 0;
-    if (rsp_q.size() > 0 || ts_queued(0) > 0 || ts_queued(1) > 0) begin
+    if (held) begin
+      if (drained_at < 0 || starts > starts_allowed)
+        bench_fail($sformatf("table_stall_held: %s after window start %0d, limit %0d", drained_at < 0 ? "not drained" : "drained", starts, starts_allowed));
+      else $display("- drained in cycle %0d, %0d cycles after window start %0d", drained_at, drained_at - start_at, starts);
+    end
+    if (drained_at < 0) begin
       abandon_run();
       return;
     end
     xc_on = 0;
     wr_mode = 0;
+    ts_finish(name);
+  endtask
+
+  // the stall may cost throttle cycles, never a protocol error or a count
+  task automatic ts_finish(input string name);
+    for (int sc = 0; sc < 2; sc++) begin
+      $display("- sc%0d: %0d throttle cycles, %0d protocol errors", sc, cnt_thr[sc], cnt_perr[sc]);
+      if (cnt_perr[sc] != 0) bench_fail($sformatf("%s: sc%0d raised %0d protocol errors", name, sc, cnt_perr[sc]));
+    end
+    $display("FIGURE %s_throttle_cycles %0d", name, cnt_thr[0] > cnt_thr[1] ? cnt_thr[0] : cnt_thr[1]);
     finish_run();
   endtask
 
@@ -5668,7 +5730,8 @@ module act_tracker_tb;
       "c4_disable_owed": run_c4_disable_owed();
       "c5_request_rate": run_c5_request_rate();
       "table_first": run_table_first();
-      "table_stall": run_table_stall();
+      "table_stall": run_table_stall(0);
+      "table_stall_held": run_table_stall(1);
       "victim_cascade": run_victim_cascade();
       "queue_level": run_queue_level();
       default: begin
