@@ -301,35 +301,31 @@ and the same review left the rule for finding 23.
        victims raise requests faster than the queue drains, can use up the
        blind requests and throttle a subchannel until its next window start.
      - major
-     - Open. The interface and the integration notes give a rule for the
-       far-side scheduler: when a subchannel's throttle falls, it serves a
-       waiting table access before its own activates. The cross-channel
-       model does not confirm that this gives progress without a window
-       start. Both throttles can rise in the first burst, before either has
-       fallen, and a scheduler that always serves waiting table accesses
-       first stalls in the same way. Each tracker then has both miss
-       entries, one of them a victim's, waiting on the other channel, its
-       head held for want of miss entries and its blind budget spent, so
-       only a window start moves them. No count is lost, so the cost remains throughput.
-       The bench reaches the same stall at the design's sizes, even with a
-       scheduler that serves a waiting table access ahead of victim
-       activates. Rows at T - 1 two apart along a bank make each request's
-       victims queue the next request, so the queue stays above its low mark
-       while the victims' misses take all 32 entries. Both throttles stay
-       high from the burst on, both budgets are spent with six requests
-       queued, and the stall lasts to the second window start, about 45,000
-       cycles later. With a far side that answers on its own the same
-       traffic passes. Without the rows at T - 1 the queue's low mark lets at
-       most nine requests in, fewer than the thirteen that the stall needs
-       (eight normal takes, four blind requests and one held), and the run
-       passes.
+     - Rule made exact in the interface and the integration notes. In
+       every cycle in which the throttle allows an ordinary activate, the
+       scheduler issues a waiting table access ahead of every own activate,
+       victim activates included, and it takes every offered request at
+       once. The cross-channel model stalls when both throttles rise in
+       the first burst, with a scheduler that puts victims ahead of a
+       waiting table access. The table-first part alone was not enough
+       either. The bench stalled at the design's sizes when the port held
+       requests through the burst, although table accesses went ahead of
+       victims. Rows at T - 1 two apart along a bank make each request's
+       victims queue the next request, so the queue stayed above its low
+       mark, the throttle never fell and the victims' misses took all 32
+       entries. Takes one cycle or more after the offer stalled in the same
+       way on some of the shapes tried, so no delay is allowed. With both
+       parts the same traffic passes. A scheduler that breaks either part keeps every count, and
+       the stall ends at a later window start, the second one in the worst
+       case seen (46,548 throttle cycles per subchannel at a window of
+       24,000 cycles). The model has not been run with the take rule.
      - ``+test=table_first``, ``+test=table_stall`` (two trackers with
        each other's tables, twelve aggressors per tracker with eight steps
-       two rows apart at T - 1, requests held at the port until both
-       schedulers stop and table accesses ahead of victims, which fails and
-       is listed as a miss), cross-channel model (``table_first`` fails and is
-       listed as a miss, and the copy without the rule fails on the same
-       stall)
+       two rows apart at T - 1, both rules kept), ``+test=table_stall_held``
+       (the same traffic with requests held at the port until both
+       schedulers stop, which must drain by the second window start),
+       cross-channel model (``table_first`` fails and is listed as a miss,
+       and the copy without the rule fails on the same stall)
    * - C1
      - A table read that waits on a throttled far side holds its miss
        entry for as long as the far side likes, and every activate of the

@@ -71,13 +71,17 @@ must follow these rules, which the interface document states exactly:
   other requests wait the subchannel is throttled. Victims left for 256
   cycles with the throttle high can be released, and a victim activate after
   a release or after a window start is a protocol error.
-* When ``throttleN`` falls, serve a waiting table access, an activate that a
-  table read or write of another tracker needs, before any own activate.
-  This keeps two trackers whose tables lie in each other's channels moving
-  in most cases. When both throttles rise in the same burst it does not, and
-  the two subchannels can stay throttled until the next window start, as
-  the specification states under progress across channels. Every count is
-  kept either way.
+* In every cycle in which the throttle allows an ordinary activate, issue a
+  waiting table access, an activate that a table read or write of another
+  tracker needs, ahead of every own activate, victim activates included.
+* Take every offered request at once, with ``trrN_ready`` high in the first
+  cycle of ``trrN_valid``. No delay is safe.
+
+The last two rules keep two trackers whose tables lie in each other's
+channels moving without a window start. A scheduler that breaks either of
+them keeps every count, but both subchannels can stay throttled until a
+later window start, in the worst case seen the second one, which is two
+whole refresh windows.
 
 Table placement
 ---------------
@@ -112,10 +116,10 @@ early requests. Clearing the table to zero at boot avoids those.
 Placing the table in another channel is not enough on its own. The tables of
 the chip's trackers always form a loop, so two trackers can hold each
 other's tables. The throttle therefore depends only on what drains inside
-the channel, and the scheduler rules above keep the loop moving in most
-cases: each tracker's table accesses are served first whenever the other
-channel's throttle falls. The case they do not cover costs throughput until
-the next window start, not counts.
+the channel, and the scheduler rules above keep the loop moving: each
+tracker's table accesses are served first whenever the other channel's
+throttle falls, and requests are taken at once so that the throttle does
+fall. A scheduler that breaks them costs throughput, not counts.
 
 Clocks and resets
 -----------------

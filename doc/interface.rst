@@ -568,13 +568,24 @@ request back to back loses the fewest cycles.
 
 The tables of the chip's trackers lie in each other's channels, so a
 tracker's table reads and writes need activates from schedulers that other
-trackers throttle. When ``throttleN`` falls, the scheduler of subchannel N
-must serve a waiting table access, an activate that a table read or write of
-another tracker needs, before its own activates. Two trackers with each
-other's tables then make progress without a window start. A scheduler that
-breaks the rule loses no count, but its subchannel and the other tracker's
-can stay throttled until the budget B of one of them breaks the wait, and
-once both budgets are spent, until the next window start. Rows pre-charged
+trackers throttle. An activate that a table read or write of another tracker
+needs is called a table access here. Two trackers with each other's tables
+make progress without a window start only when the scheduler of every
+subchannel N follows two rules:
+
+* In every cycle in which ``throttleN`` allows an ordinary activate, a
+  waiting table access is issued ahead of every own activate of the
+  subchannel, marked victim activates included.
+* Every offered request is taken at once, that is, ``trrN_ready`` is high in
+  the first cycle in which ``trrN_valid`` is high. No later take is safe,
+  because a delay of one cycle was enough to stall two trackers.
+
+A scheduler that breaks either rule loses no count and causes no protocol
+error, but it costs throughput. Both subchannels can then stay throttled
+until window starts have let their held requests through, B at each start.
+The stalls seen ended at the first or the second window start after they
+formed, which at the specification's window is up to two whole refresh
+windows of throttle. Rows pre-charged
 to T - 1 along a bank, whose victims raise requests faster than the queue
 drains, can hold the head in the same way.
 

@@ -713,25 +713,69 @@ Progress across channels
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Within one window progress is certain: every owed victim can be activated
-under the throttle, and the budget B breaks a wait on the other channel. It
-is certain at once only with a rule for the scheduler, and not in every
-case even then. When a subchannel's throttle falls, its scheduler must serve
-a waiting table access, an activate that a table read or write of another
-tracker needs, before its own activates. Each short fall of one throttle
-then lets the other's waiting reads through and frees its entries, and the
-bench run ``table_first`` makes progress without a window start. The rule
-does not help when both throttles rise in the same burst, before either has
-fallen: a held head keeps each throttle high, each tracker's victim entries
-wait on the other channel, and once both blind budgets are spent both
-subchannels stay throttled until a window start. The cross-channel model
-finds this stall at its reduced scale (see `Protocol models`_), and it is
-open. A scheduler that breaks the
-rule can spend every fall on its own activates and use up both trackers'
-budgets, and the two subchannels then stay throttled until one of them
-starts a window. Rows pre-charged to ``ROW_THRESHOLD`` - 1 along a bank can
-make victims raise requests faster than the queue drains, and the third
-offer condition can then fail until the next window start in the same way.
-Both cost throughput, not counts.
+under the throttle, and the budget B breaks a wait on the other channel.
+Progress without a window start needs two rules for the scheduler, which the
+interface states under throughput. In every cycle in which the throttle
+allows an ordinary activate, a waiting table access, an activate that a
+table read or write of another tracker needs, goes ahead of every own
+activate, victim activates included. Every offered request is taken in the
+cycle in which it is offered.
+
+The rules work through the short falls of the throttle. While a request
+waits behind a taken one, the head is held and the throttle is high. Once
+the last victim of the taken request has been activated, the next request
+is offered, and if the queue is then below its low mark the throttle falls
+for one cycle. The ordinary activate that this fall allows opens the other
+tracker's table row, so that its reads return and free miss entries. A
+victim activate issued in that cycle instead wastes the fall. A late take
+lets the scheduler issue more ordinary activates before the throttle first
+rises, and in a burst of rows at ``ROW_THRESHOLD`` - 1, every one of which
+crosses the threshold, each of them queues one more request. Each taken
+request's victims then queue about one request again, so the level reached
+at the start holds through the burst. In the bench a take two cycles after
+the offer left three requests queued behind the offered one, and the
+throttle fell at each offer. A take three cycles after it left four, and the
+throttle never fell. Takes one or two cycles late also stalled with longer
+chains of rows (12 and 16 rows per aggressor). That was observed and not
+traced, and no delay passed every shape, so the rule asks for takes at once.
+
+With both rules the bench run ``table_stall`` passes at the design's
+figures: twelve aggressors per tracker, each with eight steps two rows apart
+at ``ROW_THRESHOLD`` - 1, and every victim a miss. Its reads return within
+215 cycles and no blind request is used. The same traffic with 5, 6, 8,
+10, 12 and 16 aggressors and 8 to 23 steps also passed.
+
+A scheduler that breaks either rule can spend both trackers' blind budgets.
+Each tracker then holds all its miss entries for reads that need the other
+channel, its head is held for want of entries, and its throttle forbids the
+activates that the other tracker's reads need. Only window starts move
+them, each start letting B held requests through as blind requests, so the
+stall ends at the first window start that finds at most B requests queued.
+In the bench the stall formed with four to six requests queued and ended at
+the first or the second window start after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Scheduler
+     - Stall ends at
+     - Throttle cycles per subchannel
+   * - requests held at the port through the burst (``table_stall_held``)
+     - second window start
+     - 46,548
+   * - takes at once, victims ahead of a waiting table access (5 aggressors)
+     - first window start
+     - 23,993
+
+The figures are for a window of 24,000 cycles, and at the specification's
+window the stall can last two whole refresh windows. The cross-channel
+model's scheduler activates victims ahead of a waiting table access, and the
+model finds the same stall at its reduced scale (see `Protocol models`_).
+Rows pre-charged to ``ROW_THRESHOLD`` - 1 along a bank can make victims
+raise requests faster than the queue drains, and the third offer condition
+can then fail until the next window start in the same way. Every case costs
+throughput, not counts.
 
 Window start and configuration
 ------------------------------
