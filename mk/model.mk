@@ -18,12 +18,14 @@ owed_clear_off_expect := $(MODEL_LIVENESS)
 # constants set in each copy of the cross-channel model, the two-tracker
 # copies with one marked activate in flight and a queue of three to stay
 # within minutes
+# the safety copies leave the scheduler and the hold timer free
 CROSS_MODELS := cross_channel table_first victim_counts $(MODEL_FAILS)
-cross_channel_set := FLIGHTS=1 QUEUE_DEPTH=3 TABLE_FIRST=false DRAIN_CHECK=false
+FREE_SCHEDULER := TABLE_FIRST=false PROMPT_TAKE=false LONG_HOLD=false
+cross_channel_set := FLIGHTS=1 QUEUE_DEPTH=3 $(FREE_SCHEDULER) DRAIN_CHECK=false
 table_first_set := FLIGHTS=1 QUEUE_DEPTH=3 QUIET_STARTS=false DRAIN_CHECK=false
-victim_counts_set := SIDES=1 COUNTS=true DISABLE=true
-cross_channel_present_set := NEW_RULES=false WRITE_DEPTH=2 QUEUE_DEPTH=3 TABLE_FIRST=false
-table_first_off_set := $(table_first_set) TABLE_FIRST=false
+victim_counts_set := SIDES=1 COUNTS=true DISABLE=true PROMPT_TAKE=false LONG_HOLD=false
+cross_channel_present_set := NEW_RULES=false WRITE_DEPTH=2 QUEUE_DEPTH=3
+table_first_off_set := $(table_first_set) $(FREE_SCHEDULER)
 join_cap_off_set := $(victim_counts_set) JOIN_CAP=false
 flight_count_off_set := $(victim_counts_set) FLIGHT_COUNT=false
 owed_clear_off_set := $(victim_counts_set) OWED_CLEAR=false

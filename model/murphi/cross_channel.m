@@ -8,7 +8,9 @@ const
   FLIGHT_COUNT: true;
   OWED_CLEAR: true;
   TABLE_FIRST: true;
-  TABLE_ALWAYS: false;
+  TABLE_STRICT: true;
+  PROMPT_TAKE: true;
+  LONG_HOLD: true;
   QUIET_STARTS: true;
   DRAIN_CHECK: true;
   ENTRIES: 2;
@@ -150,6 +152,11 @@ begin
   end;
 end;
 
+function may_issue(s: side_t): boolean;
+begin
+  return !throttle(s) | tracker[s].late < RESERVE;
+end;
+
 -- a table read or write of another tracker waits for an activate here
 function access_waiting(h: side_t): boolean;
 begin
@@ -160,6 +167,32 @@ begin
            tracker[g].miss[e].state = WAIT | tracker[g].miss[e].state = STALE
          end)
   end;
+end;
+
+-- scheduler step order, the model's form of taking promptly
+function offered(s: side_t): boolean;
+begin
+  return tracker[s].queued > 0 & !tracker[s].due & (!NEW_RULES | offer_ok(s));
+end;
+
+function take_waits(s: side_t): boolean;
+begin
+  return PROMPT_TAKE & offered(s);
+end;
+
+function table_waits(s: side_t): boolean;
+begin
+  return TABLE_FIRST & TABLE_STRICT & access_waiting(s) & may_issue(s);
+end;
+
+-- the hold timer needs 256 cycles of held head and throttle, and by then the
+-- tracker's marked activate has been updated, its owed victim activated and
+-- every table access that a throttle allows has been served
+function timer_may(s: side_t): boolean;
+begin
+  return !LONG_HOLD
+       | flights(s) = 0 & !tracker[s].owed
+         & forall g: side_t do !table_waits(g) end;
 end;
 
 function drained(s: side_t): boolean;
@@ -173,7 +206,7 @@ procedure release(s: side_t);
 begin
   if !throttle(s) then
     tracker[s].late := 0;
-  elsif TABLE_FIRST then
+  elsif TABLE_FIRST & !TABLE_STRICT then
     tracker[s].armed := true;
   end;
 end;
@@ -319,11 +352,6 @@ begin
   endswitch;
 end;
 
-function may_issue(s: side_t): boolean;
-begin
-  return !throttle(s) | tracker[s].late < RESERVE;
-end;
-
 procedure issue(s: side_t);
 begin
   if throttle(s) then
@@ -409,9 +437,8 @@ end;
 -- the scheduler's own activates
 ruleset s: side_t; r: row_t; o: outcome_t do
   rule "activate"
-    !quiet & may_issue(s)
+    !quiet & may_issue(s) & !take_waits(s) & !table_waits(s)
     & !(TABLE_FIRST & tracker[s].armed & !throttle(s) & access_waiting(s))
-    & !(TABLE_ALWAYS & access_waiting(s))
   ==>
   begin
     issue(s);
@@ -423,7 +450,7 @@ end;
 -- the host opens a table row for the other tracker's read, tracked like any activate
 ruleset h: side_t; g: side_t; e: entry_t; r: row_t; o: outcome_t do
   rule "table read"
-    h != g & may_issue(h) & (!quiet | o = HIT)
+    h != g & may_issue(h) & !take_waits(h) & (!quiet | o = HIT)
     & (tracker[g].miss[e].state = WAIT | tracker[g].miss[e].state = STALE)
   ==>
   begin
@@ -440,7 +467,8 @@ end;
 
 ruleset h: side_t; g: side_t; r: row_t; o: outcome_t do
   rule "table write"
-    h != g & may_issue(h) & tracker[g].writes > 0 & (!quiet | o = HIT)
+    h != g & may_issue(h) & !take_waits(h) & tracker[g].writes > 0
+    & (!quiet | o = HIT)
   ==>
   begin
     issue(h);
@@ -516,7 +544,7 @@ ruleset s: side_t; v: row_t do
     & (!NEW_RULES
        | offer_ok(s)
        | !tracker[s].owed & throttle(s) & head_held(s)
-         & tracker[s].budget_used < BLIND_LIMIT)
+         & tracker[s].budget_used < BLIND_LIMIT & timer_may(s))
   ==>
   begin
     if NEW_RULES then
@@ -539,7 +567,7 @@ end;
 ruleset s: side_t do
   rule "release victims"
     NEW_RULES & OWED_CLEAR & tracker[s].owed & throttle(s) & head_held(s)
-    & tracker[s].budget_used < BLIND_LIMIT
+    & tracker[s].budget_used < BLIND_LIMIT & timer_may(s)
   ==>
   begin
     tracker[s].owed := false;
@@ -552,7 +580,8 @@ end;
 -- under the rules as built the victim is an ordinary activate
 ruleset s: side_t; r: row_t; o: outcome_t do
   rule "victim activate"
-    !NEW_RULES & tracker[s].due & may_issue(s) & (!quiet | o = HIT)
+    !NEW_RULES & tracker[s].due & may_issue(s) & !table_waits(s)
+    & (!quiet | o = HIT)
     & (COUNTS -> tracker[s].victim = r)
   ==>
   begin
@@ -568,6 +597,7 @@ end;
 ruleset s: side_t do
   rule "victim issued"
     NEW_RULES & tracker[s].due & !tracker[s].flight[FLIGHTS - 1].valid
+    & !table_waits(s)
   ==>
   var placed: boolean;
   begin
