@@ -1098,8 +1098,21 @@ The model follows the rules of the change at one victim per request:
   B,
 * a marked activate whose bit has cleared is a protocol error and is not
   counted,
-* the scheduler may follow the rule of finding 23, serving a waiting table
-  access first once its throttle falls.
+* the scheduler may keep the rule for progress across channels, in the
+  order of its steps: it takes a normally offered request before any other
+  step of its own, and a waiting table access goes ahead of every own
+  activate, victims included, whenever its throttle allows an ordinary
+  activate.
+
+The model has no time, so "promptly" is the order of the scheduler's
+steps, and the hold timer is a step that may come at any moment. In the copy
+that checks the rule the timer acts only once the tracker has no marked
+activate before its update stage and no victim owed, and no table access
+that a throttle allows is waiting. Each of these takes a few cycles in a
+scheduler that keeps the rule and does not idle, against the timer's 256.
+The restriction only removes timer steps, so a trace that ends with both
+budgets spent is also a trace of the model with the timer free. Under it no
+release comes, because the owed victim is always activated first.
 
 .. list-table::
    :header-rows: 1
@@ -1142,21 +1155,23 @@ ending.
      - Changes
      - Must
    * - ``cross_channel``
-     - two trackers, window starts at any time
+     - two trackers, window starts at any time, schedulers and hold timer
+       free
      - pass
    * - ``table_first``
-     - two trackers under the rule of finding 23, no window start once the
-       schedulers are quiet
+     - two trackers whose schedulers keep the rule, the hold timer acting
+       only as above, no window start once the schedulers are quiet
      - pass
    * - ``victim_counts``
      - one tracker whose far side answers at any time or never, with counts
-       and with tracking disabled and enabled at any time
+       and with tracking disabled and enabled at any time, scheduler and hold
+       timer free
      - pass
    * - ``cross_channel_present``
-     - two trackers, the rules as built
+     - two trackers, the rules as built, schedulers keeping the rule
      - fail on the drain
    * - ``table_first_off``
-     - ``table_first`` without the rule
+     - ``table_first`` with the schedulers and the hold timer free
      - fail on a deadlock
    * - ``join_cap_off``
      - ``victim_counts`` without the join cap
@@ -1195,66 +1210,83 @@ covers only.
      - Time
    * - Message model
      - 6,839,980
-     - 91 s
+     - 98 s
    * - Pipeline model, RCC write in I + 3
      - 109,628
-     - 2 s
+     - 3 s
    * - Pipeline model, RCC write in I + 5
      - 705,016
-     - 16 s
+     - 14 s
    * - ``cross_channel``
      - 5,216,862
-     - 271 s
+     - 275 s
    * - ``table_first``
-     - fails on a deadlock after 5,002,486
-     - 236 s
+     - fails on a deadlock after 1,743,748
+     - 74 s
    * - ``victim_counts``
-     - 1,089,180
-     - 31 s
+     - 714,528
+     - 18 s
    * - ``cross_channel_present``
-     - fails, as it must, after 13,954
-     - 3 s
+     - fails, as it must, after 10,732
+     - 2 s
    * - ``table_first_off``
-     - fails, as it must, after 3,679,334
-     - 157 s
+     - fails, as it must, after 3,076,438
+     - 119 s
    * - ``join_cap_off``
-     - fails, as it must, after 357
+     - fails, as it must, after 336
      - under 1 s
    * - ``flight_count_off``
-     - fails, as it must, after 13,323
-     - 1 s
+     - fails, as it must, after 10,424
+     - under 1 s
    * - ``owed_clear_off``
-     - fails, as it must, after 1,085,452
-     - 45 s
+     - fails, as it must, after 688,224
+     - 25 s
 
-The counts are from four threads. Generating and compiling the eleven
-verifiers takes about ten minutes more, so ``make model`` takes 17 minutes.
+The counts are from four threads, and for a run that stops on an error
+they vary from run to run. Generating and compiling the eleven verifiers
+takes about three minutes more, so ``make model`` takes 13 minutes.
 Every other run passes or fails as it must and reaches every cover, and
 ``make model`` fails on ``table_first`` alone.
 
-``table_first`` is a listed miss. The rule of finding 23 does not give
-progress without a window start in the model, because the stall forms in
-the first burst, before either throttle has fallen. Its trace, shortened::
+``table_first`` is a listed miss. With the whole rule, prompt takes and
+the strict table-first order, and with the hold timer restricted as above,
+the two trackers still stop without a window start. The trace keeps every
+step of the rule. Shortened, as tracker 0 goes, tracker 1 reaching the same
+state by a similar path::
 
     deadlock
-    activate          each scheduler misses once, its read waits in the
-                      other channel, and fills its queue with own requests
-    take request      each takes one request normally, its victim is issued
-    take request      each takes the next blind, and the hold timer
-    release victims   releases its victim, so both budgets are spent
-    victim update     each earlier victim misses and takes the kept entry,
-                      whose read also waits in the other channel
-    schedulers quiet  both throttles high (queue at R + V - 1 free and the
-                      head held for miss entries), every read waiting for an
-                      activate that the other throttle forbids
+    activate          each scheduler raises a request and a miss or a
+                      write-back that waits in the other channel
+    take request      each takes its request at once, serving the other's
+    table read        table access first, which raises a request of its own
+    activate          a late own activate misses, and the victim update
+    victim update     misses into the kept entry, so both entries wait in
+                      the other channel, whose throttle is high
+    take request      the hold timer offers the head blind (budget 1)
+    victim update     the blind victim raises a request, and with no table
+    activate          access waiting the scheduler spends its late activate
+                      on another
+    take request      second blind take (budget 2), its victim hits
+    schedulers quiet  both throttles high (head held for miss entries), one
+                      request queued and both entries waiting on each side
 
-A copy in which the scheduler serves waiting table accesses before every
-own activate, not only after the throttle falls (``TABLE_ALWAYS``), stops on
-the same kind of deadlock after 4,481,482 states (207 s), and so does a copy
-of ``table_first`` without the held head in the throttle after 6,786,336
-states (301 s). No request or entry is lost in any of them. That a window
-start ends the stall is checked with one tracker only, in
-``victim_counts``.
+The stall comes from the model's scale and its counts rather than from a
+step the rule allows. Two miss entries are filled by one ordinary miss and
+one victim, the budget is two, and with counts abstracted every own
+activate may raise a request, so two blind takes bring in as many requests
+as they remove. At the design's figures the bench run ``table_stall``
+stalls only when a scheduler holds its request port or puts a victim ahead
+of a waiting table access, and passes with both parts of the rule.
+
+The same copy with the hold timer free stops after 3,640,675 states (155 s).
+On the earlier reading of the rule, with a table access first only after
+the throttle falls and no prompt take, it stopped after 5,002,486 states
+(236 s), with table accesses ahead of every ordinary activate but not of
+victims after 4,481,482 states (207 s), and without the held head in the
+throttle after 6,786,336 states (301 s). No request or entry is lost in any
+of them. That a window start ends the stall is checked with one tracker
+only, in ``victim_counts``. Copies that take away one part of the rule were
+not added, since each only adds steps to a copy that already stops.
 
 The rules as built fail as before: a victim that obeys the throttle of its
 own tracker waits for ever while the other tracker's read waits for an
@@ -1273,9 +1305,10 @@ still refreshes the victims of a request after a window start will set the
 sticky protocol error in normal operation. The model counts such an
 activate in the row's allowance and finds it within B + 1.
 
-The model does not show finding C2: ``table_first`` and ``victim_counts``
-also pass their other checks without the held head, because the model has
-no time and a blind offer may come at any moment. It leaves out time, so the
+The model does not show finding C2: ``victim_counts`` also passes without
+the held head, and ``table_first`` on the earlier reading of the rule
+stopped on the same deadlock, because the model has no time and a blind
+offer may come at any moment. It leaves out time, so the
 256 cycles of the hold timer and the margins are derived above rather than
 checked. It leaves out ordinary activates in flight, which take their
 resource at once, so the third offer condition is trivial at V = 1, and the
