@@ -1285,8 +1285,10 @@ the throttle falls and no prompt take, it stopped after 5,002,486 states
 victims after 4,481,482 states (207 s), and without the held head in the
 throttle after 6,786,336 states (301 s). No request or entry is lost in any
 of them. That a window start ends the stall is checked with one tracker
-only, in ``victim_counts``. Copies that take away one part of the rule were
-not added, since each only adds steps to a copy that already stops.
+only, in ``victim_counts``. The trace is also one of the copies without the
+prompt take or without the strict order, and ends in the same deadlock
+there, so they are not run by ``make model``. Run once, they stopped after
+1,879,163 and 3,871,687 states.
 
 The rules as built fail as before: a victim that obeys the throttle of its
 own tracker waits for ever while the other tracker's read waits for an
