@@ -1270,8 +1270,8 @@ state by a similar path::
     schedulers quiet  both throttles high (head held for miss entries), one
                       request queued and both entries waiting on each side
 
-The stall comes from the model's scale and its counts rather than from a
-step the rule allows. Two miss entries are filled by one ordinary miss and
+The stall comes from the model's scale and its counts, not from a step
+that breaks the rule. Two miss entries are filled by one ordinary miss and
 one victim, the budget is two, and with counts abstracted every own
 activate may raise a request, so two blind takes bring in as many requests
 as they remove. At the design's figures the bench run ``table_stall``
