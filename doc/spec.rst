@@ -770,8 +770,10 @@ the first or the second window start after it:
 
 The figures are for a window of 24,000 cycles, and at the specification's
 window the stall can last two whole refresh windows. The cross-channel
-model's scheduler activates victims ahead of a waiting table access, and the
-model finds the same stall at its reduced scale (see `Protocol models`_).
+model deadlocks at its reduced scale even with both rules, on a trace that
+breaks neither: with two miss entries and B = 2, one late own activate and
+one victim take both entries, and two blind takes spend the budget (see
+`Protocol models`_). Progress under the rules rests on the bench run alone.
 Rows pre-charged to ``ROW_THRESHOLD`` - 1 along a bank can make victims
 raise requests faster than the queue drains, and the third offer condition
 can then fail until the next window start in the same way. Every case costs
