@@ -30,6 +30,20 @@
 // the write queue or the request queue at an update stage lie between the
 // model's bounds, the row is left loose: its reads, requests and write-backs
 // are accepted and its count is no longer checked until the next window.
+//
+// A miss takes the free miss entry with the lowest index at the end of its
+// update stage, and its table read carries that entry as its tag. To know when
+// an entry frees, the model issues fills as the tracker does: an entry is ready
+// three cycles after its response, each cache macro offers its lowest ready
+// entry, macro 0 first, in a read phase whose activate leaves the macro free,
+// and the entry frees at the end of the fill's update stage. A fill that evicts
+// a dirty way while the write queue is full and the request queue has no room
+// is held, and it is offered again only once either queue has one entry to
+// spare. No fill issues during a window start. The ports do not show which
+// cycles are read phases, so both are followed until a hit request six cycles
+// after its activate settles it. Where the queues leave a hold in doubt, the
+// entries whose fills wait stay in doubt until they are taken again, and a read
+// of such an entry goes to the row with the oldest miss that may hold it.
 
 class act_ref_model;
 
@@ -74,6 +88,7 @@ class act_ref_model;
     bit clean;
     int nfree;
     longint t_free;
+    longint t_fill;
     bit deferred;
     bit maybe_def;
     bit maybe;
@@ -94,6 +109,8 @@ class act_ref_model;
     bit early;
     bit quiet;
     int gen;
+    longint push0;
+    longint push1;
   } pred_t;
 
   typedef struct {
@@ -105,6 +122,10 @@ class act_ref_model;
     int rt;
     longint t;
     bit matched;
+    int entry;
+    bit decide;
+    longint push0;
+    longint push1;
   } wexp_t;
 
   typedef struct {
@@ -119,7 +140,7 @@ class act_ref_model;
   localparam int ENTRY_FREE = 0;
   localparam int ENTRY_HELD = 1;
   localparam int ENTRY_UNSURE = 2;
-  localparam int TAKE_DELAY = 4;
+  localparam int TAKE_DELAY = 5;
 
   int entry_owner [2][MISS_ENTRIES];
   int unknown_rows [2][$];
@@ -127,6 +148,32 @@ class act_ref_model;
   longint take_at [2][$];
   longint n_reads_by_age [2];
   longint n_entries_predicted [2];
+
+  // fill issue, followed under both slot phases until a hit request shows which one the slices use.
+  // Phase p has its read phases in the cycles c with c % 2 == p
+  localparam int READY_DELAY = 3;
+  localparam int WRITE_DEPTH_SPARE = 7;
+  bit phase_ok [2];
+  longint fill_ready [2][MISS_ENTRIES];
+  int fill_key [2][MISS_ENTRIES];
+  bit fill_dirty [2][MISS_ENTRIES];
+  longint fill_issue [2][2][MISS_ENTRIES];
+  longint fill_freed [2][2][MISS_ENTRIES];
+  bit fill_held [2][2][MISS_ENTRIES];
+  int fill_candidate [2][2][2];
+  bit fill_lost [2][2];
+  string fill_lost_why [2][2];
+  longint slot_at [2][$];
+  int slot_macro [2][$];
+  bit slot_busy [2][$];
+  bit slot_evict [2][$];
+  longint n_fills [2];
+  longint n_fills_held [2];
+  longint write_at [2];
+  longint write_assumed [2];
+  longint phase_at;
+  longint take_cycle [2];
+  longint marked_log [2][$];
 
   // entries left stale by a window start keep their tag until the response, and the cycle each freed
   bit held_stale [64];
@@ -240,6 +287,16 @@ class act_ref_model;
       n_reads_by_age[sc] = 0;
       n_entries_predicted[sc] = 0;
     end
+    phase_ok[0] = 1;
+    phase_ok[1] = 1;
+    phase_at = -1;
+    for (int sc = 0; sc < 2; sc++) begin
+      n_fills[sc] = 0;
+      n_fills_held[sc] = 0;
+      write_at[sc] = -1;
+      write_assumed[sc] = -1;
+      take_cycle[sc] = -1;
+    end
     clear_tables();
     for (int t = 0; t < 64; t++) begin
       tags[t] = '{busy: 0, stale: 0, sc: 0, key: 0, t: 0};
@@ -268,6 +325,25 @@ class act_ref_model;
       unknown_rows[sc].delete();
       take_keys[sc].delete();
       take_at[sc].delete();
+      slot_at[sc].delete();
+      slot_macro[sc].delete();
+      slot_busy[sc].delete();
+      slot_evict[sc].delete();
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        fill_ready[sc][e] = -1;
+        fill_key[sc][e] = -1;
+        fill_dirty[sc][e] = 0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        fill_lost[p][sc] = 0;
+        fill_candidate[p][sc][0] = -1;
+        fill_candidate[p][sc][1] = -1;
+        for (int e = 0; e < MISS_ENTRIES; e++) begin
+          fill_issue[p][sc][e] = -1;
+          fill_freed[p][sc][e] = -1;
+          fill_held[p][sc][e] = 0;
+        end
+      end
     end
   endfunction
 
@@ -294,6 +370,7 @@ class act_ref_model;
     r.clean = 0;
     r.nfree = 0;
     r.t_free = 0;
+    r.t_fill = -1;
     r.deferred = 0;
     r.maybe_def = 0;
     r.maybe = 0;
@@ -378,6 +455,13 @@ class act_ref_model;
     return n;
   endfunction
 
+  function string first_write_due();
+    for (int sc = 0; sc < 2; sc++) for (int i = 0; i < wexp[sc].size(); i++) begin
+      if (!wexp[sc][i].matched) return $sformatf(" (first %s, evicted cycle %0d)", row_name(sc, wexp[sc][i].key), wexp[sc][i].t);
+    end
+    return "";
+  endfunction
+
   function bit busy();
     return n_open[0] != 0 || n_open[1] != 0 || n_tags != 0;
   endfunction
@@ -396,7 +480,7 @@ class act_ref_model;
     lru[sc][set].push_back(key);
   endfunction
 
-  function void evict(int sc, int key, longint now, bit by_fill = 0);
+  function void evict(int sc, int key, longint now, bit by_fill = 0, int filler = -1);
     wexp_t w;
     if (rows[sc][key].st == ST_SETTLE) finalize(sc, key, now);
     if (key == trace_key) trace(sc, key, now, "evicted");
@@ -406,7 +490,10 @@ class act_ref_model;
       rows[sc][key].t_ev = now;
       return;
     end
-    if (by_fill) begin
+    // with the slot phase known the fill's update stage decides between write-back and request
+    if (by_fill && fill_followed(sc)) begin
+      if (key == trace_key) trace(sc, key, now, "evicted by a fill, write-back or request at its update stage");
+    end else if (by_fill) begin
       int wf;
       wf = write_full(sc);
       if (wf == 2) go_loose(sc, now, "fill evicts a dirty way with the write queue nearly full");
@@ -427,6 +514,10 @@ class act_ref_model;
     w.rt = rt;
     w.t = now;
     w.matched = 0;
+    w.entry = by_fill ? filler : -1;
+    w.decide = by_fill && fill_followed(sc);
+    w.push0 = by_fill ? -1 : update_edge(now, 0);
+    w.push1 = by_fill ? -1 : update_edge(now, 1);
     wexp[sc].push_back(w);
     if (rows[sc][key].deferred || rows[sc][key].maybe_def) rows[sc][key].open_ia = -1;
     rows[sc][key].deferred = 0;
@@ -436,7 +527,7 @@ class act_ref_model;
   endfunction
 
   // place a row in its set, evicting the least recently used way when full
-  function void place(int sc, int key, longint now, bit by_fill = 0);
+  function void place(int sc, int key, longint now, bit by_fill = 0, int filler = -1);
     int set;
     set = key & 127;
     for (int i = 0; i < lru[sc][set].size(); i++) begin
@@ -448,7 +539,7 @@ class act_ref_model;
     if (lru[sc][set].size() >= 8) begin
       int victim;
       victim = lru[sc][set].pop_front();
-      evict(sc, victim, now, by_fill);
+      evict(sc, victim, now, by_fill, filler);
     end
     lru[sc][set].push_back(key);
   endfunction
@@ -478,6 +569,8 @@ class act_ref_model;
     p.early = 0;
     p.quiet = queue_used_hi(sc) == 0 && owed_count(sc) == 0;
     p.gen = gen;
+    p.push0 = fill ? -1 : update_edge(tb, 0);
+    p.push1 = fill ? -1 : update_edge(tb, 1);
     preds[sc].push_back(p);
   endfunction
 
@@ -575,6 +668,8 @@ class act_ref_model;
     int tot_lo;
     int tot_hi;
     int amb;
+    int n_preds;
+    n_preds = preds[sc].size();
     if (key == trace_key) trace(sc, key, now, "fill");
     amb = rows[sc][key].amb;
     tot_lo = rows[sc][key].base + rows[sc][key].pend;
@@ -653,6 +748,10 @@ class act_ref_model;
         settling[sc].delete(i);
         break;
       end
+    end
+    if (preds[sc].size() > n_preds && rows[sc][key].t_fill >= rows[sc][key].t_rsp) begin
+      preds[sc][$].push0 = rows[sc][key].t_fill;
+      preds[sc][$].push1 = rows[sc][key].t_fill;
     end
   endfunction
 
@@ -740,6 +839,7 @@ class act_ref_model;
   // a taken request owes its valid victims
   function void take(int sc, int bank, bit [63:0] victims, bit [3:0] valid, bit tracking, bit blind_possible, longint now);
     offered[sc] = 0;
+    take_cycle[sc] = now;
     maybe_blind[sc] = blind_possible;
     for (int i = 0; i < VICTIMS; i++) begin
       owed_on[sc][i] = valid[i] && tracking;
@@ -785,10 +885,10 @@ class act_ref_model;
     return 2;
   endfunction
 
-  // entry state at the take edge. A fill frees its entry at the end of its update stage, at the
-  // earliest five cycles after its response, and the model allows one cycle less. A stale entry
-  // frees one cycle after its response, and the model allows four
-  function int entry_status(int sc, int e, longint now);
+  // entry state at the take edge of an activate at the port in cycle p. A filled entry is free for
+  // the take when its fill's update stage ended before the take's. A stale entry frees one cycle
+  // after its response, and the model allows four
+  function int entry_status(int sc, int e, longint now, longint p);
     int k;
     int t;
     int status;
@@ -796,11 +896,26 @@ class act_ref_model;
     k = entry_owner[sc][e];
     if (k >= 0 && rows[sc].exists(k)) if (rows[sc][k].entry == e) begin
       if (rows[sc][k].st == ST_MISS) status = ENTRY_HELD;
-      if (rows[sc][k].st == ST_SETTLE) status = rows[sc][k].t_rsp >= now - 4 ? ENTRY_HELD : ENTRY_UNSURE;
     end
+    if (status == ENTRY_FREE && fill_ready[sc][e] >= 0) status = fill_status(sc, e, p);
     t = 32 * sc + e;
     if (held_stale[t]) status = ENTRY_HELD;
-    else if (status == ENTRY_FREE && stale_freed[t] >= now - 4) status = ENTRY_UNSURE;
+    else if (status == ENTRY_FREE && stale_freed[t] >= now - 5) status = ENTRY_UNSURE;
+    return status;
+  endfunction
+
+  function int fill_status(int sc, int e, longint p);
+    int status;
+    status = -1;
+    for (int ph = 0; ph < 2; ph++) begin
+      int s;
+      if (!phase_ok[ph]) continue;
+      if (fill_lost[ph][sc]) s = ENTRY_UNSURE;
+      else if (fill_freed[ph][sc][e] >= 0 && fill_freed[ph][sc][e] < update_edge(p, ph)) s = ENTRY_FREE;
+      else s = ENTRY_HELD;
+      if (status < 0) status = s;
+      else if (status != s) status = ENTRY_UNSURE;
+    end
     return status;
   endfunction
 
@@ -828,7 +943,7 @@ class act_ref_model;
     below = 0;
     for (int e = 0; e < MISS_ENTRIES && first < 0; e++) begin
       int status;
-      status = entry_status(sc, e, now);
+      status = entry_status(sc, e, now, rows[sc][key].t_miss);
       if (status == ENTRY_FREE && unsure[e]) status = ENTRY_UNSURE;
       if (status == ENTRY_FREE) first = e;
       if (status == ENTRY_UNSURE) below[e] = 1;
@@ -881,12 +996,24 @@ class act_ref_model;
     if (victim) begin
       n_marked[sc]++;
       marked_at[sc] = now;
+      marked_log[sc].push_back(now);
+      if (marked_log[sc].size() > 4) void'(marked_log[sc].pop_front());
     end
     if (loose[sc]) loose_keys[sc][key] = 1;
     prev_act_at[sc] = act_at[sc];
     act_at[sc] = now;
     act_macro[sc] = row[0] ^ row[1];
     c = gct[sc][g];
+    slot_at[sc].push_back(now);
+    slot_macro[sc].push_back(row[0] ^ row[1]);
+    slot_busy[sc].push_back(c == 255);
+    slot_evict[sc].push_back(0);
+    while (slot_at[sc].size() > 4) begin
+      void'(slot_at[sc].pop_front());
+      void'(slot_macro[sc].pop_front());
+      void'(slot_busy[sc].pop_front());
+      void'(slot_evict[sc].pop_front());
+    end
     if (c != 255) begin
       int nw;
       nw = c + 1;
@@ -902,6 +1029,12 @@ class act_ref_model;
           if (!rows[sc][lru_key].clean) begin
             int wf;
             wf = write_full(sc);
+            // with the port register holding the other subchannel's write the queue stays full
+            // unless that write is taken before the update stage, which write() then catches
+            if (wf == 2 && port_write[1 - sc]) begin
+              wf = 1;
+              if (write_assumed[sc] < now + 5) write_assumed[sc] = now + 5;
+            end
             if (wf == 2) begin
               go_loose(sc, now, "fresh split with the write queue nearly full");
               return;
@@ -910,6 +1043,7 @@ class act_ref_model;
               if (key == trace_key) trace(sc, key, now, "fresh split places no way");
               return;
             end
+            slot_evict[sc][$] = 1;
           end
         end
         rows[sc][key].st = ST_RES;
@@ -1042,8 +1176,8 @@ class act_ref_model;
     from_old = 0;
     by_age = 0;
 
-    // the read's tag names its entry. A row whose entry is in doubt takes the read by the age of its
-    // miss, as long as the entry is one it may hold
+    // the read's tag names its entry. A row whose entry is in doubt, because a fill's hold was, takes
+    // the read by the age of its miss, as long as the entry is one it may hold
     for (int lane = 0; lane < 4; lane++) begin
       int k;
       k = {word[19:0], lane[1:0]};
@@ -1132,6 +1266,12 @@ class act_ref_model;
       rows[sc][key].entry = entry;
       rows[sc][key].cand = 0;
       entry_owner[sc][entry] = key;
+      fill_ready[sc][entry] = -1;
+      for (int ph = 0; ph < 2; ph++) begin
+        fill_issue[ph][sc][entry] = -1;
+        fill_freed[ph][sc][entry] = -1;
+        fill_held[ph][sc][entry] = 0;
+      end
       if (rows[sc][key].maybe) resolve_maybe(sc, key, 1);
     end
   endfunction
@@ -1200,7 +1340,21 @@ class act_ref_model;
     rows[sc][key].amb = 0;
     rows[sc][key].nfree = 0;
     rows[sc][key].tag = -1;
-    place(sc, key, now, 1);
+    begin
+      int e;
+      int set;
+      e = tag % 32;
+      set = key & 127;
+      fill_key[sc][e] = key;
+      fill_ready[sc][e] = now + READY_DELAY;
+      fill_dirty[sc][e] = lru[sc][set].size() >= 8 && !rows[sc][lru[sc][set][0]].clean;
+      for (int ph = 0; ph < 2; ph++) begin
+        fill_issue[ph][sc][e] = -1;
+        fill_freed[ph][sc][e] = -1;
+        fill_held[ph][sc][e] = 0;
+      end
+      place(sc, key, now, 1, e);
+    end
     settling[sc].push_back(key);
   endfunction
 
@@ -1224,6 +1378,7 @@ class act_ref_model;
       default: fail(now, $sformatf("table write strobe %08b is not one lane", strb));
     endcase
     if (lane < 0) return;
+    for (int s = 0; s < 2; s++) if (write_assumed[s] >= now + 2) go_loose(s, now, "write taken while a fresh split took the write queue as full");
     if (!base_ok(addr[36:21], now)) fail(now, $sformatf("table write base 0x%04h, TABLE_BASE is 0x%04h", addr[36:21], tbase));
     if (addr[20] != sc[0]) fail(now, "model: write routed to the wrong subchannel");
     mask = 64'hffff << (16 * lane);
@@ -1257,6 +1412,7 @@ class act_ref_model;
       else fail(now, $sformatf("write-back of %s count %0d, expected %0d..%0d", row_name(sc, key), entry[9:0], wexp[sc][idx].lo, wexp[sc][idx].hi));
     end
     wexp[sc][idx].matched = 1;
+    write_at[sc] = now;
     taken[sc][key] = now;
     if (wexp[sc][idx].win == window) wrote[sc][key] = gen;
     while (wexp[sc].size() > 0 && wexp[sc][0].matched) void'(wexp[sc].pop_front());
@@ -1284,6 +1440,16 @@ class act_ref_model;
       end
     end
     if (rows[sc].exists(key)) if (rows[sc][key].maybe) resolve_maybe(sc, key, 0);
+    // on a subchannel not predicted, a request for an evicted row may stand for its write-back
+    if (rows[sc].exists(key)) if (rows[sc][key].st == ST_EVICT && loose[sc]) begin
+      for (int i = 0; i < wexp[sc].size(); i++) begin
+        if (!wexp[sc][i].matched && wexp[sc][i].key == key) begin
+          wexp[sc].delete(i);
+          rows[sc][key].st = ST_NONE;
+          break;
+        end
+      end
+    end
     if (rows[sc].exists(key)) if (rows[sc][key].maybe_def) begin
       rows[sc][key].maybe_def = 0;
       rows[sc][key].open_ia = -1;
@@ -1320,6 +1486,9 @@ class act_ref_model;
         break;
       end
     end
+    // a hit request six cycles after its activate shows that the activate issued at once
+    if (!preds[sc][idx].fill && !preds[sc][idx].early && !preds[sc][idx].optional_ && preds[sc][idx].ia == preds[sc][idx].ib && now - preds[sc][idx].tb == 6)
+      learn_phase(int'((preds[sc][idx].tb + 1) % 2), now);
     preds[sc][idx].matched = 1;
     // the latency of a hit is stated for an empty queue with no victim owed
     if (!preds[sc][idx].fill && preds[sc][idx].ia == preds[sc][idx].ib && preds[sc][idx].quiet) lat = now - preds[sc][idx].tb;
@@ -1371,6 +1540,234 @@ class act_ref_model;
     if (rows[sc][key].n - rows[sc][key].l_c > lim) fail(now, $sformatf("%s took %0d activates since its last request without one (bound %0d)", row_name(sc, key), rows[sc][key].n - rows[sc][key].l_c, lim));
   endfunction
 
+  // fill issue
+
+  function longint issue_cycle(longint p, int ph);
+    return (p + 1) % 2 == ph ? p + 1 : p + 2;
+  endfunction
+
+  function longint update_edge(longint p, int ph);
+    return issue_cycle(p, ph) + 3;
+  endfunction
+
+  function void learn_phase(int ph, longint now);
+    if (!phase_ok[ph]) begin
+      fail(now, $sformatf("model: a hit request shows read phases in the %s cycles, which an earlier one ruled out", ph ? "odd" : "even"));
+      return;
+    end
+    if (phase_ok[1 - ph]) phase_at = now;
+    phase_ok[1 - ph] = 0;
+  endfunction
+
+  // write-backs in the subchannel's queue in cycle t, under phase ph. The port register holds one
+  // that has left the queue
+  function int write_level(int sc, int ph, longint t);
+    int n;
+    n = 0;
+    for (int i = 0; i < wexp[sc].size(); i++) begin
+      longint push;
+      if (wexp[sc][i].matched) continue;
+      push = ph ? wexp[sc][i].push1 : wexp[sc][i].push0;
+      if (push >= 0 && push < t) n++;
+    end
+    if (port_write[sc] && write_at[sc] != t) n--;
+    return n;
+  endfunction
+
+  // room in the request queue in cycle t for a fill: 0 room, 1 none, 2 either. With spare set the
+  // fill needs one entry more
+  function int fill_queue_state(int sc, int ph, longint t, bit spare);
+    int hi;
+    int lo;
+    int owed;
+    hi = spare + (offered[sc] || take_cycle[sc] == t);
+    lo = hi;
+
+    // requests pushed before this cycle, and those whose push the model did not see
+    for (int i = 0; i < preds[sc].size(); i++) begin
+      longint push;
+      if (preds[sc][i].matched) continue;
+      push = ph ? preds[sc][i].push1 : preds[sc][i].push0;
+      if (push < 0) hi++;
+      else if (push < t) begin
+        hi++;
+        if (!preds[sc][i].optional_) lo++;
+      end
+    end
+
+    // entries kept for owed victims and for marked activates before their update stage
+    owed = owed_count(sc);
+    foreach (marked_log[sc][i]) if (marked_log[sc][i] < t && t <= update_edge(marked_log[sc][i], ph)) owed++;
+    hi += owed;
+    if (!maybe_blind[sc]) lo += owed;
+
+    if (hi <= QUEUE_DEPTH - RESERVE - VICTIMS) return 0;
+    if (lo > QUEUE_DEPTH - RESERVE - VICTIMS) return 1;
+    return 2;
+  endfunction
+
+  // the activate issued in read cycle t under phase ph, or -1
+  function int slot_activate(int sc, int ph, longint t);
+    for (int i = slot_at[sc].size() - 1; i >= 0; i--) if (issue_cycle(slot_at[sc][i], ph) == t) return i;
+    return -1;
+  endfunction
+
+  function void lose_fills(int sc, int ph, longint now, string why);
+    if (!fill_lost[ph][sc] && key_trace_on()) $display("trace cycle %0d: sc%0d fills not followed under phase %0d: %s", now, sc, ph, why);
+    fill_lost[ph][sc] = 1;
+    fill_lost_why[ph][sc] = why;
+
+    // write-backs left to the update stage are settled from the queue as it stands
+    for (int i = wexp[sc].size() - 1; i >= 0; i--) begin
+      if (wexp[sc][i].decide && !wexp[sc][i].matched) begin
+        int wf;
+        wf = write_full(sc);
+        if (wf == 2) go_loose(sc, now, "fill evicts a dirty way with the write queue nearly full");
+        if (wf == 1) replace_write(sc, i, now);
+        else begin
+          wexp[sc][i].decide = 0;
+          wexp[sc][i].push0 = now;
+          wexp[sc][i].push1 = now;
+        end
+      end
+    end
+  endfunction
+
+  // a fill in its update stage is held when it evicts a dirty way, the write queue is full and
+  // the request queue has no room: 0 goes, 1 held, 2 either
+  function int fill_hold_state(int sc, int ph, int e, longint u);
+    int a;
+    bit busy_;
+    bit evict_;
+    int q;
+    if (!fill_dirty[sc][e]) return 0;
+    a = slot_activate(sc, ph, u - 3);
+    busy_ = a >= 0 ? slot_busy[sc][a] : 0;
+    evict_ = a >= 0 ? slot_evict[sc][a] : 0;
+    if (write_level(sc, ph, u) < (evict_ ? WRITE_DEPTH - 1 : WRITE_DEPTH)) return 0;
+    q = fill_queue_state(sc, ph, u, busy_);
+    return q;
+  endfunction
+
+  function bit fill_followed(int sc);
+    for (int ph = 0; ph < 2; ph++) if (phase_ok[ph] && !phase_ok[1 - ph]) return !fill_lost[ph][sc] && !loose[sc];
+    return 0;
+  endfunction
+
+  // the dirty way that a fill evicts in update stage u goes to the write queue when it has room
+  function bit fill_writes(int sc, int ph, longint u);
+    int a;
+    bit evict_;
+    a = slot_activate(sc, ph, u - 3);
+    evict_ = a >= 0 ? slot_evict[sc][a] : 0;
+    return write_level(sc, ph, u) < (evict_ ? WRITE_DEPTH - 1 : WRITE_DEPTH);
+  endfunction
+
+  // a write-back replaced by a request for the evicted row
+  function void replace_write(int sc, int i, longint now);
+    int key;
+    key = wexp[sc][i].key;
+    wexp[sc].delete(i);
+    if (!rows[sc].exists(key)) return;
+    if (key == trace_key) trace(sc, key, now, "write-back replaced by a request");
+    predict(sc, key, rows[sc][key].n, rows[sc][key].n, now, now, 1, 0);
+    preds[sc][$].early = 1;
+    preds[sc][$].push0 = now;
+    preds[sc][$].push1 = now;
+    if (rows[sc][key].st == ST_EVICT) begin
+      bit more;
+      more = 0;
+      for (int j = 0; j < wexp[sc].size(); j++) if (!wexp[sc][j].matched && wexp[sc][j].key == key) more = 1;
+      if (!more) rows[sc][key].st = ST_NONE;
+    end
+  endfunction
+
+  function string queue_detail(int sc, int ph, longint t);
+    string d;
+    d = $sformatf("offered %0d taken %0d owed %0d blind %0d marked", offered[sc], take_cycle[sc], owed_count(sc), maybe_blind[sc]);
+    foreach (marked_log[sc][i]) d = {d, $sformatf(" %0d", marked_log[sc][i])};
+    for (int i = 0; i < preds[sc].size(); i++) if (!preds[sc][i].matched)
+      d = {d, $sformatf("; %s push %0d opt %0d fill %0d", row_name(sc, preds[sc][i].key), ph ? preds[sc][i].push1 : preds[sc][i].push0, preds[sc][i].optional_, preds[sc][i].fill)};
+    return d;
+  endfunction
+
+  // a held fill is a candidate again once it would go beside an activate
+  function int fill_room_state(int sc, int ph, longint t);
+    if (write_level(sc, ph, t) < WRITE_DEPTH - 1) return 0;
+    return fill_queue_state(sc, ph, t, 1);
+  endfunction
+
+  // one cycle of fill issue under phase ph: the update stage, the slot's fill, and the candidates
+  // of the next read phase, one per cache macro, from the entries ready in this cycle
+  function void fill_step(int sc, int ph, longint now);
+    bit pending;
+    if (loose[sc]) lose_fills(sc, ph, now, "subchannel not predicted");
+
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (fill_issue[ph][sc][e] >= 0 && fill_issue[ph][sc][e] + 3 == now) begin
+        int held;
+        held = fill_hold_state(sc, ph, e, now);
+        fill_issue[ph][sc][e] = -1;
+        if (held == 2) lose_fills(sc, ph, now, $sformatf("fill of entry %0d may be held (%s)", e, queue_detail(sc, ph, now)));
+        if (held == 1) begin
+          fill_held[ph][sc][e] = 1;
+          if (!phase_ok[1 - ph]) n_fills_held[sc]++;
+          if (fill_key[sc][e] == trace_key) trace(sc, fill_key[sc][e], now, $sformatf("fill held, phase %0d", ph));
+        end else begin
+          fill_freed[ph][sc][e] = now;
+          if (!phase_ok[1 - ph]) n_fills[sc]++;
+          if (!phase_ok[1 - ph] && rows[sc].exists(fill_key[sc][e])) rows[sc][fill_key[sc][e]].t_fill = now;
+          if (fill_key[sc][e] == trace_key) trace(sc, fill_key[sc][e], now, $sformatf("fill frees entry %0d, phase %0d", e, ph));
+          for (int i = wexp[sc].size() - 1; i >= 0; i--) begin
+            if (wexp[sc][i].entry == e && !wexp[sc][i].matched) begin
+              if (wexp[sc][i].decide && !phase_ok[1 - ph]) begin
+                if (!fill_writes(sc, ph, now)) begin
+                  replace_write(sc, i, now);
+                  continue;
+                end
+                wexp[sc][i].decide = 0;
+              end
+              if (ph == 0 && wexp[sc][i].push0 < 0) wexp[sc][i].push0 = now;
+              if (ph == 1 && wexp[sc][i].push1 < 0) wexp[sc][i].push1 = now;
+            end
+          end
+        end
+      end
+    end
+
+    if (now % 2 == ph && !in_sequence) begin
+      int a;
+      bit used_ [2];
+      int e;
+      a = slot_activate(sc, ph, now);
+      used_[0] = a >= 0 && slot_macro[sc][a] == 0;
+      used_[1] = a >= 0 && slot_macro[sc][a] == 1;
+      e = -1;
+      if (fill_candidate[ph][sc][0] >= 0 && !used_[0]) e = fill_candidate[ph][sc][0];
+      else if (fill_candidate[ph][sc][1] >= 0 && !used_[1]) e = fill_candidate[ph][sc][1];
+      if (e >= 0) fill_issue[ph][sc][e] = now;
+    end
+
+    fill_candidate[ph][sc][0] = -1;
+    fill_candidate[ph][sc][1] = -1;
+    pending = 0;
+    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+      int k;
+      if (fill_ready[sc][e] < 0 || fill_freed[ph][sc][e] >= 0) continue;
+      pending = 1;
+      if (fill_ready[sc][e] > now || fill_issue[ph][sc][e] >= 0) continue;
+      if (fill_held[ph][sc][e]) begin
+        int room;
+        room = fill_room_state(sc, ph, now);
+        if (room == 2) lose_fills(sc, ph, now, $sformatf("held fill of entry %0d may be a candidate", e));
+        if (room != 0) continue;
+      end
+      k = fill_key[sc][e];
+      fill_candidate[ph][sc][k[0] ^ k[1]] = e;
+    end
+    if (!pending && !loose[sc]) fill_lost[ph][sc] = 0;
+  endfunction
+
   // A fill waits for a slot whose activate leaves its cache macro free, and one
   // that needs a queue entry waits while R or fewer are free. A fill is taken as
   // landed once its macro has been free twice and its queues have been nearly
@@ -1379,6 +1776,9 @@ class act_ref_model;
     for (int sc = 0; sc < 2; sc++) begin
       int due[$];
       bit free_m[2];
+      used_hist[sc][now % 256] = queue_used_hi(sc) + owed_count(sc);
+      used_low_hist[sc][now % 256] = queue_used_lo(sc, now) + owed_count(sc);
+      for (int ph = 0; ph < 2; ph++) if (phase_ok[ph]) fill_step(sc, ph, now);
       while (take_at[sc].size() > 0 && take_at[sc][0] <= now) begin
         take_entry(sc, take_keys[sc].pop_front(), now);
         void'(take_at[sc].pop_front());
@@ -1390,8 +1790,6 @@ class act_ref_model;
         free_m[0] = act_at[sc] < now - 1;
         free_m[1] = act_at[sc] < now - 1;
       end
-      used_hist[sc][now % 256] = queue_used_hi(sc) + owed_count(sc);
-      used_low_hist[sc][now % 256] = queue_used_lo(sc, now) + owed_count(sc);
       if (pending_requests(sc) + pending_writes(sc) >= 2) qbusy_until[sc] = now;
       for (int i = 0; i < settling[sc].size(); i++) begin
         int k;
@@ -1436,7 +1834,13 @@ class act_ref_model;
       tags[t].stale = 1;
       held_stale[t] = 1;
     end
-    for (int sc = 0; sc < 2; sc++) clear_owed(sc);
+    for (int sc = 0; sc < 2; sc++) begin
+      clear_owed(sc);
+      for (int i = 0; i < wexp[sc].size(); i++) begin
+        if (wexp[sc][i].push0 < 0) wexp[sc][i].push0 = now;
+        if (wexp[sc][i].push1 < 0) wexp[sc][i].push1 = now;
+      end
+    end
     clear_tables();
     gen++;
     in_sequence = 1;
@@ -1482,6 +1886,9 @@ class act_ref_model;
       loose_windows[sc] = 0;
     end
     gen++;
+    phase_ok[0] = 1;
+    phase_ok[1] = 1;
+    phase_at = -1;
     window = 0;
     gt = new_gt;
     rt = new_rt;
@@ -1490,6 +1897,8 @@ class act_ref_model;
   endfunction
 
   function void end_check(longint now);
+    if (phase_at >= 0) $display("- model: read phases in the %s cycles, shown by a hit request in cycle %0d", phase_ok[1] ? "odd" : "even", phase_at);
+    else $display("- model: slot phase not shown by any hit request, fills followed under both");
     for (int sc = 0; sc < 2; sc++) begin
       int k;
       for (int i = 0; i < preds[sc].size(); i++) begin
@@ -1498,7 +1907,7 @@ class act_ref_model;
       for (int i = 0; i < wexp[sc].size(); i++) begin
         if (!wexp[sc][i].matched) fail(now, $sformatf("write-back of %s (evicted cycle %0d) was never sent", row_name(sc, wexp[sc][i].key), wexp[sc][i].t));
       end
-      $display("- model: sc%0d miss entries predicted %0d, reads matched by the age of their miss %0d", sc, n_entries_predicted[sc], n_reads_by_age[sc]);
+      $display("- model: sc%0d miss entries predicted %0d, reads matched by the age of their miss %0d, fills %0d, held %0d", sc, n_entries_predicted[sc], n_reads_by_age[sc], n_fills[sc], n_fills_held[sc]);
       if (loose_at[sc] >= 0) $display("- model: sc%0d rows not predicted from cycle %0d: %s", sc, loose_at[sc], loose_why[sc]);
       if (!loose[sc] && rows[sc].first(k)) begin
         do begin
