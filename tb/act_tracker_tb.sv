@@ -1168,9 +1168,9 @@ module act_tracker_tb;
       @(negedge mc_clk);
       n++;
     end
-    if (n >= limit) bench_fail($sformatf("not idle after %0d cycles: %0d reads, %0d requests, %0d writes due, %0d and %0d activates queued, %0d entries open, trr %b rd %b wr %b",
+    if (n >= limit) bench_fail($sformatf("not idle after %0d cycles: %0d reads, %0d requests, %0d writes due%s, %0d and %0d activates queued, %0d entries open, trr %b rd %b wr %b",
                                          limit, rsp_q.size(), model.pending_requests(0) + model.pending_requests(1), model.pending_writes(0) + model.pending_writes(1),
-                                         act_q[0].size(), act_q[1].size(), model.open_entries(0) + model.open_entries(1), trr_valid, tbl_rd_valid, tbl_wr_valid));
+                                         model.first_write_due(), act_q[0].size(), act_q[1].size(), model.open_entries(0) + model.open_entries(1), trr_valid, tbl_rd_valid, tbl_wr_valid));
     mc_wait(40);
   endtask
 
@@ -2615,6 +2615,15 @@ module act_tracker_tb;
     if (thr_rises[sc] != rises) bench_fail($sformatf("sc%0d: throttle rose with %0d miss entries in use", sc, rows.size()));
     foreach (extra[k]) if (reads_of(sc, bank, extra[k]) != 0) bench_fail($sformatf("sc%0d: row 0x%04h read with %0d entries free", sc, extra[k], KEPT_ENTRIES));
     trr_mode[sc] = 0;
+    // the fallback requests and their victims go first, since owed victims keep queue entries
+    begin
+      int n;
+      n = 0;
+      while (n < 2000 && (model.pending_requests(sc) > 0 || trr_valid[sc] || model.owed_count(sc) > 0)) begin
+        @(negedge mc_clk);
+        n++;
+      end
+    end
     // one response every 60 cycles, so that each fill's request finds room
     foreach (tags[i]) rsp_hold_until[tags[i]] = cyc + 60 * i;
     quiesce(6000);
@@ -2962,9 +2971,14 @@ module act_tracker_tb;
     mc_wait(lat_max + 10);
     q0 = req_log[sc].size();
     t0 = cyc + 4;
+    // the port is held while the nine requests are queued. A take would owe four victims, and with
+    // requests behind it the held head raises the throttle under the later hits
+    trr_mode[sc] = 1;
     for (int i = 0; i < 8; i++) act_at(sc, bank, mkrow(60 + i, 0, 4 * i), t0 + 2 * i);
     rsp_hold_until[tag] = t0 + 4;
     act_wait(sc, 0);
+    mc_wait(20);
+    trr_mode[sc] = 0;
     // the victims of each taken request pace the offers, so the queue order alone is checked
     mc_wait(600);
     if (req_log[sc].size() - q0 < 9) bench_fail($sformatf("sc%0d: %0d requests for eight hits and a fill at T", sc, req_log[sc].size() - q0));
