@@ -41,9 +41,13 @@
 // is held, and it is offered again only once either queue has one entry to
 // spare. No fill issues during a window start. The ports do not show which
 // cycles are read phases, so both are followed until a hit request six cycles
-// after its activate settles it. Where the queues leave a hold in doubt, the
-// entries whose fills wait stay in doubt until they are taken again, and a read
-// of such an entry goes to the row with the oldest miss that may hold it.
+// after its activate settles it. With the phase known, a fill settles its row
+// at its update stage. Its request is queued there or deferred by the room
+// that the request queue had at the start of that cycle, counted from every
+// push the model predicts and every take seen at the port. Where the queues
+// leave a hold in doubt, the entries whose fills wait stay in doubt until they
+// are taken again, and a read of such an entry goes to the row with the oldest
+// miss that may hold it.
 
 class act_ref_model;
 
@@ -664,7 +668,7 @@ class act_ref_model;
   endfunction
 
   // the fill of a row is known once no activate can still join it
-  function void finalize(int sc, int key, longint now);
+  function void finalize(int sc, int key, longint now, int room = -1);
     int tot_lo;
     int tot_hi;
     int amb;
@@ -679,7 +683,7 @@ class act_ref_model;
     if (rows[sc][key].pend - 1 + amb > rows[sc][key].joins) rows[sc][key].joins = rows[sc][key].pend - 1 + amb;
     if (tot_hi >= rt) begin
       int qs;
-      qs = queue_room_state(sc, rows[sc][key].t_rsp, now, 1);
+      qs = room >= 0 ? room : queue_room_state(sc, rows[sc][key].t_rsp, now, 1);
       if (qs == 2 && tot_lo < rt) go_loose(sc, now, "fill near the threshold with the queue near its reserve");
       if (qs == 1 && tot_lo < rt) go_loose(sc, now, "fill near the threshold with the queue at its reserve");
       // the queue may or may not have room: the request comes now or at the row's next hit
@@ -1595,9 +1599,11 @@ class act_ref_model;
       end
     end
 
-    // entries kept for owed victims and for marked activates before their update stage
-    owed = owed_count(sc);
-    foreach (marked_log[sc][i]) if (marked_log[sc][i] < t && t <= update_edge(marked_log[sc][i], ph)) owed++;
+    // entries kept for owed victims and for marked activates up to their update stage. The owed
+    // bits of a take are set at the end of its cycle, and a marked activate keeps its victim's
+    // entry in its own port cycle, where the model has already cleared the bit
+    owed = take_cycle[sc] == t ? 0 : owed_count(sc);
+    foreach (marked_log[sc][i]) if (marked_log[sc][i] <= t && t <= update_edge(marked_log[sc][i], ph)) owed++;
     hi += owed;
     if (!maybe_blind[sc]) lo += owed;
 
@@ -1691,6 +1697,29 @@ class act_ref_model;
     return d;
   endfunction
 
+  // a fill followed to its update stage u settles its row there. Activates since the response
+  // whose issue lies at least two cycles before the fill's issue joined it, and the later ones
+  // hit the filled way
+  function void land_fill(int sc, int ph, int e, longint u, int room);
+    int key;
+    int joins;
+    longint hits[$];
+    key = fill_key[sc][e];
+    if (!rows[sc].exists(key)) return;
+    if (rows[sc][key].st != ST_SETTLE || rows[sc][key].entry != e) return;
+    joins = 0;
+    for (int i = rows[sc][key].amb; i >= 1; i--) begin
+      longint p;
+      p = act_time(sc, key, rows[sc][key].n - i + 1);
+      if (issue_cycle(p, ph) <= u - 5) joins++;
+      else hits.push_back(p);
+    end
+    rows[sc][key].pend += joins;
+    rows[sc][key].amb = 0;
+    finalize(sc, key, u, room);
+    foreach (hits[i]) count_hit(sc, key, hits[i]);
+  endfunction
+
   // a held fill is a candidate again once it would go beside an activate
   function int fill_room_state(int sc, int ph, longint t);
     if (write_level(sc, ph, t) < WRITE_DEPTH - 1) return 0;
@@ -1714,6 +1743,8 @@ class act_ref_model;
           if (!phase_ok[1 - ph]) n_fills_held[sc]++;
           if (fill_key[sc][e] == trace_key) trace(sc, fill_key[sc][e], now, $sformatf("fill held, phase %0d", ph));
         end else begin
+          bit replaced;
+          replaced = 0;
           fill_freed[ph][sc][e] = now;
           if (!phase_ok[1 - ph]) n_fills[sc]++;
           if (!phase_ok[1 - ph] && rows[sc].exists(fill_key[sc][e])) rows[sc][fill_key[sc][e]].t_fill = now;
@@ -1723,6 +1754,7 @@ class act_ref_model;
               if (wexp[sc][i].decide && !phase_ok[1 - ph]) begin
                 if (!fill_writes(sc, ph, now)) begin
                   replace_write(sc, i, now);
+                  replaced = 1;
                   continue;
                 end
                 wexp[sc][i].decide = 0;
@@ -1730,6 +1762,14 @@ class act_ref_model;
               if (ph == 0 && wexp[sc][i].push0 < 0) wexp[sc][i].push0 = now;
               if (ph == 1 && wexp[sc][i].push1 < 0) wexp[sc][i].push1 = now;
             end
+          end
+
+          // with the phase known the fill's own request is settled here: it is deferred when the
+          // fill replaced its write-back by a request, or when the queue has no room for it
+          if (!phase_ok[1 - ph] && fill_followed(sc)) begin
+            int a;
+            a = slot_activate(sc, ph, now - 3);
+            land_fill(sc, ph, e, now, replaced ? 1 : fill_queue_state(sc, ph, now, a >= 0 ? slot_busy[sc][a] : 0));
           end
         end
       end
@@ -1798,6 +1838,7 @@ class act_ref_model;
           rows[sc][k].nfree++;
           if (rows[sc][k].nfree == 2) rows[sc][k].t_free = now;
         end
+        if (fill_followed(sc) && rows[sc][k].entry >= 0) if (fill_key[sc][rows[sc][k].entry] == k) continue;
         if (rows[sc][k].t_rsp + settle <= now && qbusy_until[sc] + settle <= now && rows[sc][k].nfree >= 2 && rows[sc][k].t_free + 16 <= now) due.push_back(k);
       end
       foreach (due[i]) finalize(sc, due[i], now);
