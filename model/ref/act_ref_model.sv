@@ -161,6 +161,7 @@ class act_ref_model;
   longint fill_ready [2][MISS_ENTRIES];
   int fill_key [2][MISS_ENTRIES];
   bit fill_dirty [2][MISS_ENTRIES];
+  bit fill_unplaced [2][MISS_ENTRIES];
   longint fill_issue [2][2][MISS_ENTRIES];
   longint fill_freed [2][2][MISS_ENTRIES];
   bit fill_held [2][2][MISS_ENTRIES];
@@ -337,6 +338,7 @@ class act_ref_model;
         fill_ready[sc][e] = -1;
         fill_key[sc][e] = -1;
         fill_dirty[sc][e] = 0;
+        fill_unplaced[sc][e] = 0;
       end
       for (int p = 0; p < 2; p++) begin
         fill_lost[p][sc] = 0;
@@ -1140,7 +1142,7 @@ class act_ref_model;
         end
         rows[sc][key].clean = 0;
         rows[sc][key].amb++;
-        touch(sc, key);
+        if (rows[sc][key].entry < 0 || !fill_unplaced[sc][rows[sc][key].entry]) touch(sc, key);
       end
       default: begin
         n_hit_lo[sc]++;
@@ -1351,13 +1353,17 @@ class act_ref_model;
       set = key & 127;
       fill_key[sc][e] = key;
       fill_ready[sc][e] = now + READY_DELAY;
-      fill_dirty[sc][e] = lru[sc][set].size() >= 8 && !rows[sc][lru[sc][set][0]].clean;
       for (int ph = 0; ph < 2; ph++) begin
         fill_issue[ph][sc][e] = -1;
         fill_freed[ph][sc][e] = -1;
         fill_held[ph][sc][e] = 0;
       end
-      place(sc, key, now, 1, e);
+      // a followed fill takes its way at its update stage, in the order of the set's other updates
+      fill_unplaced[sc][e] = fill_followed(sc);
+      if (!fill_unplaced[sc][e]) begin
+        fill_dirty[sc][e] = lru[sc][set].size() >= 8 && !rows[sc][lru[sc][set][0]].clean;
+        place(sc, key, now, 1, e);
+      end
     end
     settling[sc].push_back(key);
   endfunction
@@ -1622,6 +1628,7 @@ class act_ref_model;
     if (!fill_lost[ph][sc] && key_trace_on()) $display("trace cycle %0d: sc%0d fills not followed under phase %0d: %s", now, sc, ph, why);
     fill_lost[ph][sc] = 1;
     fill_lost_why[ph][sc] = why;
+    for (int e = 0; e < MISS_ENTRIES; e++) if (fill_unplaced[sc][e]) place_fill(sc, e, now, -1);
 
     // write-backs left to the update stage are settled from the queue as it stands
     for (int i = wexp[sc].size() - 1; i >= 0; i--) begin
@@ -1697,6 +1704,34 @@ class act_ref_model;
     return d;
   endfunction
 
+  // the row of a followed fill enters its set at the fill's update stage u. Rows whose last
+  // activate updates after u were touched by the model at their port cycle, so the filled row
+  // goes in ahead of them
+  function void place_fill(int sc, int e, longint u, int ph);
+    int key;
+    int set;
+    int at;
+    fill_unplaced[sc][e] = 0;
+    key = fill_key[sc][e];
+    if (!rows[sc].exists(key)) return;
+    if (rows[sc][key].st != ST_SETTLE) return;
+    set = key & 127;
+    place(sc, key, u, 1, e);
+    if (ph < 0) return;
+    at = lru[sc][set].size() - 1;
+    while (at > 0) begin
+      int k;
+      k = lru[sc][set][at - 1];
+      if (rows[sc][k].at.size() == 0) break;
+      if (update_edge(rows[sc][k].at[$], ph) <= u) break;
+      at--;
+    end
+    if (at < lru[sc][set].size() - 1) begin
+      lru[sc][set].delete(lru[sc][set].size() - 1);
+      lru[sc][set].insert(at, key);
+    end
+  endfunction
+
   // a fill followed to its update stage u settles its row there. Activates since the response
   // whose issue lies at least two cycles before the fill's issue joined it, and the later ones
   // hit the filled way
@@ -1717,6 +1752,7 @@ class act_ref_model;
     rows[sc][key].pend += joins;
     rows[sc][key].amb = 0;
     finalize(sc, key, u, room);
+    if (hits.size() > 0) touch(sc, key);
     foreach (hits[i]) count_hit(sc, key, hits[i]);
   endfunction
 
@@ -1735,6 +1771,11 @@ class act_ref_model;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       if (fill_issue[ph][sc][e] >= 0 && fill_issue[ph][sc][e] + 3 == now) begin
         int held;
+        if (fill_unplaced[sc][e]) begin
+          int set;
+          set = fill_key[sc][e] & 127;
+          fill_dirty[sc][e] = lru[sc][set].size() >= 8 && !rows[sc][lru[sc][set][0]].clean;
+        end
         held = fill_hold_state(sc, ph, e, now);
         fill_issue[ph][sc][e] = -1;
         if (held == 2) lose_fills(sc, ph, now, $sformatf("fill of entry %0d may be held (%s)", e, queue_detail(sc, ph, now)));
@@ -1745,6 +1786,7 @@ class act_ref_model;
         end else begin
           bit replaced;
           replaced = 0;
+          if (fill_unplaced[sc][e] && !phase_ok[1 - ph]) place_fill(sc, e, now, ph);
           fill_freed[ph][sc][e] = now;
           if (!phase_ok[1 - ph]) n_fills[sc]++;
           if (!phase_ok[1 - ph] && rows[sc].exists(fill_key[sc][e])) rows[sc][fill_key[sc][e]].t_fill = now;
