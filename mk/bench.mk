@@ -41,8 +41,9 @@ $(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_DIR)/files.f
 	$(SIM_BENCH) $(BENCH_DIR)/files.f +test=$* +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/sim-$*.log
 	@grep -q '^BENCH PASS' $(BENCH_DIR)/sim-$*.log
 
-# each patch under tests/faults takes one fix of the throttle change out of a copy of the RTL;
-# the run of the same name must end with BENCH FAIL on that copy
+# each patch under tests/faults takes one fix of the throttle change out of a copy of the RTL, or
+# one bound out of the bench; the run of the same name, or the one on the patch's "Run:" line, must
+# end with BENCH FAIL on that copy for a reason other than its name
 BENCH_FAULT_DIR := $(BUILD)/faults
 BENCH_FAULTS := $(basename $(notdir $(wildcard tests/faults/*.patch)))
 FAULT_SECONDS ?= 300
@@ -59,7 +60,8 @@ $(addprefix bench-fault-,$(BENCH_FAULTS)): bench-fault-%:
 	@cp -r rtl model tb $(BENCH_FAULT_DIR)/$*/
 	@cd $(BENCH_FAULT_DIR)/$* && patch -p1 -s < $(CURDIR)/tests/faults/$*.patch
 	@cd $(BENCH_FAULT_DIR)/$* && $(VERILATOR_FAULT) -Mdir obj -o ../act_tracker_tb $(BENCH_FILES) > build.log 2>&1 || (tail -20 build.log; false)
-	@cd $(BENCH_FAULT_DIR)/$* && timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$* +period_ns=$(PERIOD_NS) > run.log 2>&1; \
+	@cd $(BENCH_FAULT_DIR)/$* && run=$$(sed -n 's/^Run: //p' $(CURDIR)/tests/faults/$*.patch | head -1); run=$${run:-$*}; \
+	  timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$$run +period_ns=$(PERIOD_NS) > run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' run.log | tail -1); \
-	  printf '%-18s %-11s %s\n' $* "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' run.log)"; \
-	  [ "$$verdict" = "BENCH FAIL" ]
+	  printf '%-22s %-18s %-11s %s\n' $* $$run "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' run.log)"; \
+	  ! grep -q '^ERROR no run named' run.log && [ "$$verdict" = "BENCH FAIL" ]
