@@ -297,6 +297,8 @@ window rule above. The entry is then ready to fill.
 A fill uses an RCC macro in a slot whose activate uses the other macro or
 none. Each macro has one candidate, its ready entry with the lowest index,
 and the candidate of macro 0 goes first when the slot leaves it free. The
+candidates are registered, so an entry that is ready in cycle c is a
+candidate from cycle c + 1 on. The
 fill reads the set in the issue cycle. In its lookup stage it adds the
 pending count to the base and compares the sum with
 ``ROW_THRESHOLD``. Every join that lands by the end of the previous slot's
