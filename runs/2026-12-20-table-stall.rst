@@ -77,7 +77,9 @@ under the two runs' names with the results above.
 The stall
 ---------
 
-Shape 5 stalls on both sides alike (sc0 shown, sc1 gives the same figures)::
+Shape 5 stalls on both sides alike (sc0 shown, sc1 gives the same figures). These lines come
+from the first version of the run, which read the queue level, the free miss entries and the
+blind budget inside the design::
 
     - stall in cycle 4122: no response or take for 852 cycles, throttles 11, reads out 32 and 32, the oldest for 2001 cycles
     - sc0 throttle 1, 6 requests queued, budget 4 used, 0 miss entries free, 32 reads out, 32 table rows of sc1 wait here
@@ -259,8 +261,22 @@ Open and unchecked
 
 * The runs were built and run in the simulator only. Verilator was run as a lint of the bench, with
   no errors, and the bench was not built with it.
-* The report reads the queue level, the free miss entries and the budget inside the design. The
-  pass and fail decision rests on the ports alone.
+* The first version of the run read the queue level, the free miss entries and the budget inside
+  the design, and its end-of-drain test used the queue level. The sign-off refuses a bench that
+  reaches inside the design (its design check failed on these lines in a whole run at 132488c,
+  and the netlist benches did not build), so the run now reads the ports only. It takes the
+  queue as empty when the throttle is low and no request is offered, since a held head keeps
+  the throttle high and a head that is not held is offered. The report then gives the
+  throttles, offers, takes and reads out, as below, and the queue levels, budgets and free
+  entries quoted above are no longer printed. Both runs give the same cycles as before
+  (``table_stall`` passes, longest read 215 cycles; ``table_stall_held`` drains 445 cycles
+  after the second window start, 46,548 throttle cycles per subchannel), and both bad inputs
+  still fail::
+
+    - sc0 throttle 1, request offered 0, 15 requests taken, 32 reads out, 32 table rows of sc1 wait here
+    - window start in cycle 24098, 20828 cycles after the last response or take; 0 responses and 0 and 0 takes before it
+    - sc0 throttle 1, request offered 0, 17 requests taken, 32 reads out, 32 table rows of sc1 wait here
+    - after it: no response, 64 reads out and requests queued 1 and 1 in cycle 48097
 * The reference model is loose for both subchannels from the burst on, so counts are not checked
   during the stall.
 * The traffic uses no random choice and one seed was run.

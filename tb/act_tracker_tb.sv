@@ -4780,17 +4780,10 @@ module act_tracker_tb;
     return mkrow(8 + k, 1, 8 + 24 * (k % 4) + 2 * s);
   endfunction
 
-  // the queue level, the miss entries and the budget are read inside the design, for the report only
-  function automatic int ts_queued(input int sc);
-    return sc ? dut.u_sc1.u_mitig.stored_count + trr_valid[1] : dut.u_sc0.u_mitig.stored_count + trr_valid[0];
-  endfunction
-
-  function automatic int ts_free(input int sc);
-    return sc ? dut.u_sc1.u_miss.free_entries : dut.u_sc0.u_miss.free_entries;
-  endfunction
-
-  function automatic int ts_budget(input int sc);
-    return sc ? dut.u_sc1.u_mitig.budget_used : dut.u_sc0.u_mitig.budget_used;
+  // the queue is empty when the throttle is low and nothing is offered: a held head keeps the
+  // throttle high (queue_low), and a head that is not held is offered
+  function automatic bit ts_queued(input int sc);
+    return throttle[sc] || trr_valid[sc];
   endfunction
 
   function automatic int ts_reads(input int sc);
@@ -4801,8 +4794,8 @@ module act_tracker_tb;
   endfunction
 
   function automatic string ts_state(input int sc);
-    return $sformatf("sc%0d throttle %b, %0d requests queued, budget %0d used, %0d miss entries free, %0d reads out, %0d table rows of sc%0d wait here",
-                     sc, throttle[sc], ts_queued(sc), ts_budget(sc), ts_free(sc), ts_reads(sc), xc_pend[sc].size(), 1 - sc);
+    return $sformatf("sc%0d throttle %b, request offered %b, %0d requests taken, %0d reads out, %0d table rows of sc%0d wait here",
+                     sc, throttle[sc], trr_valid[sc], vic_takes[sc], ts_reads(sc), xc_pend[sc].size(), 1 - sc);
   endfunction
 
   // a scheduler that reads the table-first rule strictly: in a cycle in which an ordinary activate
@@ -4864,11 +4857,6 @@ module act_tracker_tb;
     longint takes_seen [2];
     longint burst;
     longint held_from [2];
-    longint short_at [2];
-    longint spent_at [2];
-    int queue_peak [2];
-    int free_low [2];
-    int budget0 [2];
     longint progress;
     int responses;
     int idle;
@@ -4957,11 +4945,6 @@ module act_tracker_tb;
       takes0[sc] = vic_takes[sc];
       last_take[sc] = cyc;
       held_from[sc] = -1;
-      short_at[sc] = -1;
-      spent_at[sc] = -1;
-      queue_peak[sc] = 0;
-      free_low[sc] = 32;
-      budget0[sc] = ts_budget(sc);
     end
     stalled = 0;
     idle = 0;
@@ -4976,10 +4959,6 @@ module act_tracker_tb;
         if (cyc - last_take[sc] > worst_take) worst_take = cyc - last_take[sc];
         if (!throttle[sc]) held_from[sc] = -1;
         else if (held_from[sc] < 0) held_from[sc] = cyc;
-        if (ts_queued(sc) > queue_peak[sc]) queue_peak[sc] = ts_queued(sc);
-        if (ts_free(sc) < free_low[sc]) free_low[sc] = ts_free(sc);
-        if (ts_free(sc) < KEPT_ENTRIES && short_at[sc] < 0) short_at[sc] = cyc;
-        if (ts_budget(sc) == BLIND_BUDGET && spent_at[sc] < 0) spent_at[sc] = cyc;
       end
       // done once nothing has moved for longer than an activate takes to raise its request
       if (act_q[0].size() == 0 && act_q[1].size() == 0 && vic_q[0].size() == 0 && vic_q[1].size() == 0 && rsp_q.size() == 0 && xc_pend[0].size() == 0 && xc_pend[1].size() == 0
@@ -4994,8 +4973,7 @@ module act_tracker_tb;
     $display("- burst in cycle %0d; longest read %0d cycles, longest wait for a take with requests queued %0d cycles, %0d and %0d requests taken, %0d and %0d victim activates",
              burst, worst_read, worst_take, cnt_req[0], cnt_req[1], vic_issued[0], vic_issued[1]);
     for (int sc = 0; sc < 2; sc++)
-      $display("- sc%0d: queue peak %0d, fewest miss entries free %0d (below %0d from cycle %0d), blind budget %0d used (spent in cycle %0d), throttle high since cycle %0d, longest offer %0d cycles",
-               sc, queue_peak[sc], free_low[sc], KEPT_ENTRIES, short_at[sc], ts_budget(sc) - budget0[sc], spent_at[sc], held_from[sc], trr_wait_max[sc]);
+      $display("- sc%0d: throttle high since cycle %0d, longest offer %0d cycles", sc, held_from[sc], trr_wait_max[sc]);
     if (take_delay >= 0) trr_mode = '{0, 0};
     if (!held)
       for (int sc = 0; sc < 2; sc++)
@@ -5066,7 +5044,7 @@ module act_tracker_tb;
         for (int sc = 0; sc < 2; sc++) if (vic_takes[sc] != takes_seen[sc]) progress = cyc;
         takes_seen = vic_takes;
       end
-      $display("- after it: %s, %0d reads out and %0d and %0d requests queued in cycle %0d",
+      $display("- after it: %s, %0d reads out and requests queued %b and %b in cycle %0d",
                first < 0 ? "no response" : $sformatf("first response in cycle %0d", first), rsp_q.size(), ts_queued(0), ts_queued(1), cyc);
     end
     if (!(rsp_q.size() > 0 || ts_queued(0) > 0 || ts_queued(1) > 0)) drained_at = cyc;
