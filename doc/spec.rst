@@ -561,7 +561,10 @@ Fills
 
 A fill takes a queue entry only while more than R + V - 1 are free beyond
 the reservation, or more than R + V when an activate in the same update
-stage hits or misses. It never waits for room for its own request:
+stage hits or misses. Both counts are those at the start of the update
+stage, before its pushes and take, so a take in that cycle frees no room
+for the fill and the victims it owes reserve none yet. It never waits for
+room for its own request:
 
 * A fill whose count reaches ``ROW_THRESHOLD`` queues the request and
   writes 0 when the room is there. Otherwise it writes its count into the
