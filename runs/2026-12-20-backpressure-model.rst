@@ -57,6 +57,14 @@ because those runs reach blind requests or rows that are not predicted.
      - only ``backpressure`` run, fails
      - 28 of 28
 
+On the merged tree (commit 39c08ac) the sign-off's design and bench checks passed, 14 of 14 and
+16 of 16 items in 1,994 s. ``backpressure`` runs there in the group of ``c1_join_cap``,
+``c2_held_head`` and ``queue_level``, which took 1.5 s, against 7.6 s for the longest group.
+
+Mutant 16 of the sign-off's draw marks a held fill on the wrong entry. Put into both subchannels of
+a copy of the RTL, it leaves every port of ``backpressure`` unchanged in the simulator, because the
+run's one held fill per subchannel finds room to spare at its first retry. It still survives.
+
 The two corrections of the victims' entries were not exercised: with either one taken back,
 ``backpressure`` and ``out_of_order`` still pass. A fill whose row an activate touched within the
 four cycles before the fill's update stage still takes its victim from the model's order, which
