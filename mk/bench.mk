@@ -1,5 +1,5 @@
 BENCH_DIR := $(BUILD)/bench
-BENCH_RUNS := workload hit_latency splits spacing hammer_fill window_slow backpressure skewed starved_macro registers mc_reset h_reset out_of_order first_transfer core_in_reset ctrl_after_reset cross_channel victim_refresh c1_join_cap c2_held_head c3_victim_flight c4_disable_owed c5_request_rate table_first table_stall table_stall_held victim_cascade queue_level
+BENCH_RUNS := workload hit_latency splits spacing hammer_fill window_slow backpressure skewed starved_macro registers mc_reset h_reset out_of_order first_transfer core_in_reset ctrl_after_reset cross_channel victim_refresh c1_join_cap c2_held_head c3_victim_flight c4_disable_owed c5_request_rate table_first table_stall table_stall_held victim_cascade queue_level held_fill_order
 BENCH_FILES = $(wildcard rtl/*.sv) $(wildcard model/macros/*.sv) $(wildcard model/cells/*.sv) $(wildcard model/ref/*.sv) $(wildcard tb/*.sv)
 PERIOD_NS ?= 1.25
 VERILATOR_BENCH ?= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top act_tracker_tb

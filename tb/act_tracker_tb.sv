@@ -5696,6 +5696,125 @@ module act_tracker_tb;
     finish_run();
   endtask
 
+  // a fill held on a full write queue with five requests queued stays held while every slot's
+  // activate hits, and a later fill of its cache macro that needs no room lands beside it. The two
+  // take entries 0 and 8, which differ only in bit 3 of the entry index
+  localparam int HFO_REQUESTS = 5;
+  localparam int HFO_SLOTS = 56;
+
+  task automatic run_held_fill_order();
+    int bank;
+    int requested [$];
+    int stream [$];
+    int held_row;
+    int later_row;
+    int held_tag;
+    int later_tag;
+    int waiting [$];
+    int perr0;
+    longint hits0;
+    longint misses0;
+    longint t0;
+    wd_limit = 40000;
+    lat_min = 20;
+    lat_max = 20;
+    bring_up(2, 40, 64'd50000000, 16'h0000);
+    bank = 24;
+    held_row = mkrow(60, 0, 8);
+    later_row = mkrow(61, 0, 12);
+
+    // rows at T - 1 for the requests, hit rows on cache macro 1, the two miss groups split
+    phase = "rows placed";
+    for (int i = 0; i < HFO_REQUESTS; i++) begin
+      requested.push_back(mkrow(20 + i, 1, 10 + 4 * i));
+      row_at(0, bank, requested[i], model.rt - 1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      stream.push_back(mkrow(30 + i, 0, 5 + 4 * i));
+      row_at(0, bank, stream[i], model.gt);
+    end
+    row_at(0, bank, mkrow(60, 1, 50), model.gt);
+    row_at(0, bank, mkrow(61, 1, 54), model.gt);
+    // two hit requests from port cycles of either parity, so that one shows the slot phase
+    for (int i = 0; i < 2; i++) row_at(0, bank, mkrow(26 + i, 1, 30 + 4 * i), model.rt - 1);
+    act_wait(0, 0);
+    mc_wait(20);
+    t0 = cyc + 4;
+    for (int i = 0; i < 2; i++) act_at(0, bank, mkrow(26 + i, 1, 30 + 4 * i), t0 + 301 * i);
+    act_wait(0, 0);
+    quiesce(2000);
+
+    // five requests behind a stalled port leave the throttle low and the fills no spare entry
+    phase = "requests held";
+    trr_mode[0] = 1;
+    foreach (requested[i]) act(0, bank, requested[i], 2);
+    act_wait(0, 0);
+    mc_wait(40);
+    if (model.pending_requests(0) != HFO_REQUESTS - 1 || trr_row[0] != requested[0] || throttle[0]) bench_fail($sformatf("held_fill_order: row 0x%04h offered, %0d requests behind it and throttle %b, expected row 0x%04h, %0d and low", trr_row[0], model.pending_requests(0), throttle[0], requested[0], HFO_REQUESTS - 1));
+
+    // seventeen dirty rows in set 8: nine write-backs fill the port register and the write queue
+    phase = "write queue full";
+    wr_mode = 1;
+    for (int g = 40; g < 57; g++) begin
+      row_at(0, bank, mkrow(g, 0, 8), model.gt);
+      act(0, bank, mkrow(g, 0, 8), 2);
+    end
+    act_wait(0, 0);
+    mc_wait(40);
+    if (model.pending_writes(0) != 9) bench_fail($sformatf("held_fill_order: %0d write-backs held, expected 9", model.pending_writes(0)));
+
+    // the held fill's row misses into set 8 and takes entry 0. Seven misses on cache macro 1 whose
+    // responses wait to the end take entries 1 to 7, and the later row, in set 12, takes entry 8
+    phase = "misses";
+    rsp_release[0] = 64'h7fff_ffff_ffff;
+    act(0, bank, held_row, 2);
+    for (int i = 0; i < 7; i++) act(0, bank, mkrow(61, 2, 33 + 4 * i), 2);
+    act(0, bank, later_row, 2);
+    act_wait(0, 0);
+    wait_read(0, bank, held_row, 0, 100, held_tag);
+    rsp_hold_until[held_tag] = 64'h7fff_ffff_ffff;
+    for (int i = 0; i < 7; i++) begin
+      int tag;
+      wait_read(0, bank, mkrow(61, 2, 33 + 4 * i), 0, 100, tag);
+      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
+      waiting.push_back(tag);
+    end
+    wait_read(0, bank, later_row, 0, 100, later_tag);
+    rsp_hold_until[later_tag] = 64'h7fff_ffff_ffff;
+    rsp_release[0] = 0;
+    if (held_tag != 0 || later_tag != 8) bench_fail($sformatf("bench: held_fill_order took entries %0d and %0d, not 0 and 8", held_tag, later_tag));
+
+    // an activate in every read slot, each a hit, so that the held fill finds no room in any
+    // update stage. Four of them go to the later row once its fill has landed
+    phase = "held fill";
+    perr0 = cnt_perr[0];
+    hits0 = model.n_hit_lo[0];
+    misses0 = model.n_miss_lo[0];
+    t0 = cyc + 6;
+    for (int i = 0; i < HFO_SLOTS; i++) act_at(0, bank, (i >= 30 && i < 42 && i % 3 == 0) ? later_row : stream[i % 4], t0 + 2 * i);
+    rsp_hold_until[held_tag] = t0 + 8;
+    rsp_hold_until[later_tag] = t0 + 30;
+    act_wait(0, 0);
+    mc_wait(20);
+    if (cnt_perr[0] != perr0) bench_fail("held_fill_order: activates against the throttle");
+    if (model.n_hit_lo[0] != model.n_hit_hi[0] || model.n_miss_lo[0] != model.n_miss_hi[0]) bench_fail("bench: held_fill_order hits not predicted exactly");
+    if (model.n_hit_lo[0] - hits0 != HFO_SLOTS || model.n_miss_lo[0] != misses0) bench_fail($sformatf("bench: held_fill_order predicts %0d hits and %0d misses in %0d slots", model.n_hit_lo[0] - hits0, model.n_miss_lo[0] - misses0, HFO_SLOTS));
+    check_counter(0, 2);
+    check_counter(0, 3);
+    if (throttle[0]) bench_fail("held_fill_order: throttle high with the held fill's queues unchanged");
+
+    // the ports drain, and the held fill goes once the write queue has two entries free
+    phase = "ports released";
+    trr_mode[0] = 0;
+    wr_mode = 0;
+    foreach (waiting[i]) rsp_hold_until[waiting[i]] = 0;
+    quiesce(4000);
+    if (writes_of(0, bank, mkrow(49, 0, 8)) != 1 || requests_of(0, bank, mkrow(49, 0, 8)) != 0)
+      bench_fail($sformatf("held_fill_order: row 0x%04h, the dirty way of the held fill, written %0d times and requested %0d times, expected 1 and 0", mkrow(49, 0, 8), writes_of(0, bank, mkrow(49, 0, 8)), requests_of(0, bank, mkrow(49, 0, 8))));
+    $display("- sc0: entry %0d held for %0d read slots, entry %0d filled beside it", held_tag, HFO_SLOTS, later_tag);
+    finish_run();
+  endtask
+
   task automatic run_one(input string name);
     case (name)
       "workload": run_workload();
@@ -5726,6 +5845,7 @@ module act_tracker_tb;
       "table_stall_held": run_table_stall(1);
       "victim_cascade": run_victim_cascade();
       "queue_level": run_queue_level();
+      "held_fill_order": run_held_fill_order();
       default: begin
         $display("ERROR no run named %s", name);
         $display("BENCH FAIL");
