@@ -41,9 +41,10 @@ $(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_DIR)/files.f
 	$(SIM_BENCH) $(BENCH_DIR)/files.f +test=$* +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/sim-$*.log
 	@grep -q '^BENCH PASS' $(BENCH_DIR)/sim-$*.log
 
-# each patch under tests/faults takes one fix of the throttle change out of a copy of the RTL, or
-# one bound out of the bench; the run of the same name, or the one on the patch's "Run:" line, must
-# end with BENCH FAIL on that copy for a reason other than its name
+# each patch under tests/faults takes one fix of the throttle change out of a copy of the RTL, puts
+# in a mutant that the sign-off's mutant check left alive, or takes one bound out of the bench; the
+# run of the same name, or the one on the patch's "Run:" line, must end with BENCH FAIL on that copy
+# for a reason other than its name
 BENCH_FAULT_DIR := $(BUILD)/faults
 BENCH_FAULTS := $(basename $(notdir $(wildcard tests/faults/*.patch)))
 FAULT_SECONDS ?= 300
