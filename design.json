@@ -63,7 +63,7 @@
       "+test=ctrl_after_reset",
       "+test=h_reset,out_of_order",
       "+test=cross_channel,table_first,table_stall,victim_refresh",
-      "+test=c1_join_cap,c2_held_head,queue_level,backpressure",
+      "+test=c1_join_cap,c2_held_head,queue_level,backpressure,held_fill_order",
       "+test=c3_victim_flight,c4_disable_owed,c5_request_rate",
       "+test=hammer_fill,window_slow",
       "+test=skewed,victim_cascade,table_stall_held"

@@ -68,14 +68,50 @@ Mutant 16
 ---------
 
 When a fill is held (its dirty victim finds the write queue full and there is no queue room for a
-replacing request), the mutant marks entry k XOR 8 as held instead of entry k. Entry k then retries
-in every read slot of its macro without room and can keep a later fill of the same macro out, while
-entry k XOR 8, once loaded, waits for room that it does not need. Counts do not change, because a
-retried fill without room is held again, but the order and timing of fills do, so a port can show
-it. The backpressure run has such a case (held fills above entry 7 and a later fill that must go
-ahead), but it is not in the list and it fails on the unmutated RTL at cycle 5026 (``write-back of
-sc0 bank 17 row 0x0483 ... with no eviction of it``) while that run is being reworked. No check for
-mutant 16 was added, so it remains open.
+replacing request), the mutant marks entry k XOR 8 as held instead of entry k. Counts do not change,
+because a retried fill without room is held again, but the order and timing of fills do. The
+backpressure run does not show it, because its one held fill per subchannel finds room to spare at
+its first retry.
+
+Entry k does not retry in every read slot of its macro, as first assumed. A fill in flight is no
+candidate, and entry k becomes one again four cycles after its issue, so it takes every third slot
+of its macro. A later fill of the same macro in another entry gets the slots in between and waits
+one slot at most. A first version of the new run put the later fill in entry 1. On the mutant copy
+its counters matched, and it failed only after the hold, on the held fill's dirty row::
+
+    ERROR cycle 1604: write-back of sc0 bank 24 row 0x6408 (window 1, count 3) with no eviction of it
+    ERROR cycle 1607: refresh request for sc0 bank 24 row 0x6208 that no count calls for
+
+The stronger effect is on entry k XOR 8 itself, which the mutant marks at every retry of entry k
+and which then waits for two write-queue entries or more than R + V queue entries free. The new
+run ``held_fill_order`` uses that. On subchannel 0, with G = 2 and T = 40, it sets up the hold as
+follows:
+
+#. Five rows at T - 1 are requested behind a stalled request port. The throttle stays low and 7
+   entries are free, which leaves a fill room only in an update stage without a hit or a miss.
+#. With the write port stalled, 17 dirty rows in set 8 give 9 write-backs, which fill the port
+   register and the write queue.
+#. A miss into set 8 takes entry 0, seven misses on cache macro 1 take entries 1 to 7 and keep
+   their responses to the end, and a miss into set 12, which has invalid ways, takes entry 8.
+#. 56 activates follow, one in every read slot and each a hit. Entry 0 is answered in slot 4 and
+   held, entry 8 is answered in slot 15 and fills, and the activates of slots 30, 33, 36 and 39 go
+   to entry 8's row.
+
+The run then checks that the model predicts 56 hits and no miss exactly, reads counters 2 and 3
+of sc0, and checks that the throttle is still low. Once the ports are released, the held fill's
+dirty row (0x6208) must be written back once and never requested. The run passes on the RTL. On a
+copy with the mutation (``tests/faults/held_fill_order.patch``, which changes the module for both
+subchannels while the run uses only sc0) entry 8 waits, the four activates join it, and entry 0
+goes through with a request for 0x6208 as soon as a slot has no activate::
+
+    ERROR cycle 1719: counter 2 of sc0 reads 335, expected 339
+    ERROR cycle 1735: counter 3 of sc0 reads 21, expected 17
+    ERROR cycle 1735: held_fill_order: throttle high with the held fill's queues unchanged
+    ERROR cycle 5775: held_fill_order: row 0x6208, the dirty way of the held fill, written 0 times and requested 1 times, expected 1 and 0
+
+The same first line comes from ``make bench-fault-held_fill_order`` in Verilator without
+optimisation. The run is in ``BENCH_RUNS`` and in the sign-off's entry
+``c1_join_cap,c2_held_head,queue_level,backpressure``.
 
 Figures
 -------
@@ -86,15 +122,28 @@ Figures
    * - Figure
      - 90539e7
      - 2586c9e
+     - 23bceab
    * - Mutants caught, general draw
      - 28 of 30
      - 29 of 30 (16 open), whole run at bd92e82
+     - not run again, 16 fails ``held_fill_order`` on a hand copy
    * - Mutants caught, control logic
      - 18 of 20
      - 19 of 20 (90 cannot be seen at a port), whole run at bd92e82
+     - not run again
    * - queue_level run, unoptimised Verilator
      - none
      - 0.29 s
+     - not run again
+   * - held_fill_order run, simulator (compile and run)
+     - none
+     - none
+     - passes, 1.4 s
+   * - held_fill_order on the mutant 16 copy, Verilator without optimisation (build and run)
+     - none
+     - none
+     - fails at cycle 1719, 4 min 55 s
 
-The sign-off's mutant check was not run again, and neither the optimised build nor the simulator was
-run on the new run.
+The sign-off's mutant check was not run again. The sign-off's design check passed (14 of 14 items
+in 12 s) with the run in the list. Its bench check had not finished when this record was written,
+so the time of the entry with ``held_fill_order`` in the optimised build is not known.
