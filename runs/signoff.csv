@@ -3,6 +3,8 @@ act_tracker,bench_activate_interval_cycles,2
 act_tracker,bench_fill_latency_cycles,120
 act_tracker,bench_hit_latency_cycles,7
 act_tracker,bench_miss_rate,0.125
+act_tracker,bench_table_stall_held_throttle_cycles,46549
+act_tracker,bench_table_stall_throttle_cycles,1282
 act_tracker,bench_throttle_cycles,0
 act_tracker,bench_victim_cascade_throttle_cycles,10182
 act_tracker,bench_victim_throttle_cycles,0
