@@ -140,3 +140,13 @@ decided something are beside this file.
      - 0
      - 38,084 (6,159 um2)
      - 2026-12-20-closure-run
+   * - 2026-12-20
+     - 57aed7e
+     - release 1.0, make signoff --release from a clean clone (PASS, own checks 13 of 13)
+     - +67.7 / 0 (sign-off)
+     - +295 (flow)
+     - +5.9 FF, +25.4 SS (sign-off)
+     - 0
+     - 0
+     - 38,084 (6,159 um2)
+     - 2026-12-20-release-1.0
