@@ -144,6 +144,9 @@ Figures
      - none
      - fails at cycle 1719, 4 min 55 s
 
-The sign-off's mutant check was not run again. The sign-off's design check passed (14 of 14 items
-in 12 s) with the run in the list. Its bench check had not finished when this record was written,
-so the time of the entry with ``held_fill_order`` in the optimised build is not known.
+The sign-off's design check passed (14 of 14 items in 12 s) with the run in the list. That
+branch's bench check was stopped before it ended. On the unmutated RTL, a Verilator build without
+optimisation then ran the whole entry ``c1_join_cap,c2_held_head,queue_level,backpressure,
+held_fill_order`` to BENCH PASS in 5.9 s. The release run at 57aed7e (runs/2026-12-20-release-1.0.rst)
+passed the sign-off's bench check with the entry, and its mutant check caught mutant 16 with it,
+for 30 of 30 in the general draw and 19 of 20 in the control draw.
