@@ -1,5 +1,30 @@
 source /opt/signoff/sdc.tcl
 
+# speed grade, chosen by the mode file: DDR5-6400 (mc_clk at 800 MHz) unless it sets grade 7200
+# (DDR5-7200, mc_clk at 900 MHz). For each grade: the functional mc_clk period and port budgets in ps;
+# the 7200 budgets keep the 6400 share of the period (times 1,111 / 1,250, rounded up), and hclk's
+# AHB-Lite budget and chain 15's scan budget stay, since hclk does not change
+if {![info exists grade]} {
+    set grade 6400
+}
+set grade_table {
+    6400 {mc_clk 1250 act 440 throttle 560 trr 500 table 625 ahb 1000 mc_scan 500 h_scan 500}
+    7200 {mc_clk 1111 act 392 throttle 498 trr 445 table 556 ahb 1000 mc_scan 445 h_scan 500}
+}
+if {![dict exists $grade_table $grade]} {
+    error "act_tracker.sdc: no speed grade $grade"
+}
+set budget [dict get $grade_table $grade]
+# every crossing and the reset release are bounded to one functional mc_clk period, in both modes
+set crossing_bound [dict get $budget mc_clk]
+if {$mode eq "func"} {
+    set mc_period [dict get $budget mc_clk]
+    set h_period 2000
+} else {
+    set mc_period 10000
+    set h_period 10000
+}
+
 # mc_clk
 create_clock -name mc_clk -period $mc_period [get_ports mc_clk]
 set_clock_uncertainty -setup 40 [get_clocks mc_clk]
@@ -23,19 +48,21 @@ set_load 4 [all_outputs]
 
 # port budgets in ps: the functional figures in func, one share of the 10 ns clocks in shift
 if {$mode eq "func"} {
-    set act_budget 440
-    set throttle_budget 560
-    set trr_budget 500
-    set table_budget 625
-    set ahb_budget 1000
-    set scan_budget 500
+    set act_budget [dict get $budget act]
+    set throttle_budget [dict get $budget throttle]
+    set trr_budget [dict get $budget trr]
+    set table_budget [dict get $budget table]
+    set ahb_budget [dict get $budget ahb]
+    set mc_scan_budget [dict get $budget mc_scan]
+    set h_scan_budget [dict get $budget h_scan]
 } else {
     set act_budget 3000
     set throttle_budget 3000
     set trr_budget 3000
     set table_budget 3000
     set ahb_budget 3000
-    set scan_budget 3000
+    set mc_scan_budget 3000
+    set h_scan_budget 3000
 }
 set mc [at_mean_arrival mc_clk]
 set h [at_mean_arrival hclk]
@@ -79,17 +106,17 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend mc_scan_in [get_ports "scan_in\[$chain\]"]
     lappend mc_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$mc -max $scan_budget $mc_scan_in
+set_input_delay {*}$mc -max $mc_scan_budget $mc_scan_in
 set_input_delay {*}$mc -min 0 $mc_scan_in
-set_output_delay {*}$mc -max $scan_budget $mc_scan_out
+set_output_delay {*}$mc -max $mc_scan_budget $mc_scan_out
 set_output_delay {*}$mc -min 0 $mc_scan_out
 
 # scan chain 15, hclk
 set h_scan_in [get_ports {scan_in[15]}]
 set h_scan_out [get_ports {scan_out[15]}]
-set_input_delay {*}$h -max $scan_budget $h_scan_in
+set_input_delay {*}$h -max $h_scan_budget $h_scan_in
 set_input_delay {*}$h -min 0 $h_scan_in
-set_output_delay {*}$h -max $scan_budget $h_scan_out
+set_output_delay {*}$h -max $h_scan_budget $h_scan_out
 set_output_delay {*}$h -min 0 $h_scan_out
 
 # resets
@@ -97,11 +124,11 @@ set resets [get_ports {mc_rst_n hresetn}]
 if {$mode eq "func"} {
     # mc_rst_n and hresetn are asserted asynchronously and released through the reset synchronisers,
     # so they are bounded to one mc_clk period from the pin instead of a budget
-    set_max_delay 1250 -ignore_clock_latency -from $resets
+    set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 } else {
     # in shift test_mode takes the resets straight to every register, held steady by the tester, so
     # they are bounded to one functional mc_clk period like the synchronised release
-    set_max_delay 1250 -ignore_clock_latency -from $resets
+    set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 }
 if {$mode eq "func"} {
     # no hold check on the asynchronous resets, whose release is synchronised inside
@@ -114,9 +141,9 @@ if {$mode eq "func"} {
 # crossings between mc_clk and hclk
 # configuration words cross as held data behind a toggle synchroniser, so a crossing path is bounded
 # to one mc_clk period and not timed against the unrelated edges
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks mc_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks mc_clk]
 # the counter snapshot, the acknowledges and the core-running flag cross the other way the same way
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks mc_clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks mc_clk] -to [get_clocks hclk]
 # no hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks mc_clk]
 # no hold check between the asynchronous clocks

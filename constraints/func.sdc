@@ -1,4 +1,4 @@
+# functional mode of the DDR5-6400 grade, mc_clk at 800 MHz
 set mode func
-set mc_period 1250
-set h_period 2000
+set grade 6400
 source [file join [file dirname [info script]] act_tracker.sdc]

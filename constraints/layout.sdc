@@ -1,6 +1,6 @@
+# layout constraints of the DDR5-6400 grade
 set mode func
-set mc_period 1250
-set h_period 2000
+set grade 6400
 source [file join [file dirname [info script]] act_tracker.sdc]
 
 # layout times the functional clocks with scan_en and test_mode free, so that repair sees the shift

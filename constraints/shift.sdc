@@ -1,4 +1,4 @@
+# scan shift mode of the DDR5-6400 grade
 set mode shift
-set mc_period 10000
-set h_period 10000
+set grade 6400
 source [file join [file dirname [info script]] act_tracker.sdc]
