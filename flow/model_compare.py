@@ -8,8 +8,9 @@ import re
 import sys
 import tomllib
 
-PERIOD = {"mc_clk": 1250.0, "hclk": 2000.0}
-UNCERTAINTY = {"mc_clk": 40.0, "hclk": 60.0}
+# functional periods and setup uncertainties in ps, from the limits file's clocks
+PERIOD = {}
+UNCERTAINTY = {}
 LOAD_FF = 4.0
 # the model carries no derate; the chip's 5% late cell derate applies to its delay arcs, not to its checks
 LATE_DERATE = 1.05
@@ -109,6 +110,14 @@ def main():
         return found
 
     limits = tomllib.load(open(limits_path, "rb"))
+    for entry in limits["timing"]["clock"]:
+        if "func" in entry.get("modes", []):
+            for name in entry["name"]:
+                PERIOD[name] = entry["period_ns"] * 1000.0
+                UNCERTAINTY[name] = entry["uncertainty_ns"][1] * 1000.0
+    if set(PERIOD) != {"mc_clk", "hclk"}:
+        print("model_compare: the limits file gives functional periods for %s, not mc_clk and hclk" % sorted(PERIOD))
+        return 1
     budgets = []
     for entry in limits["timing"]["port"]:
         if "func" in entry.get("modes", []) and ("input_ns" in entry or "output_ns" in entry):
@@ -154,6 +163,7 @@ def main():
         entry = groups.setdefault((group, direction, clock), [])
         entry.append((slack, model, arc, port, budget(port, direction)))
 
+    print("periods: " + ", ".join("%s %.0f ps" % (name, PERIOD[name]) for name in sorted(PERIOD)))
     print("model %s at the slow corner against the flat block (final netlist, slow SPEF, %s)" % (model_path, sdc_path))
     print("inputs: setup arc at the clock pin's and the port's slew; model slack = period - uncertainty - port arrival - setup arc")
     print("outputs: clock-to-output arc at the clock pin's slew and %.0f fF; model slack = required time - %.2f x arc" % (LOAD_FF, LATE_DERATE))

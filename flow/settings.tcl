@@ -1,3 +1,7 @@
+# speed grade: 6400 (DDR5-6400, mc_clk at 800 MHz) or 7200 (DDR5-7200, 900 MHz); the 7200 grade
+# shares every setting but those that its reports call for, set by stage below with the reason
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 6400}]
+
 # kit
 set platform $::env(PLATFORM_DIR)
 set site asap7sc7p5t

@@ -1,7 +1,7 @@
 # layout after global placement: both corners, and the layout constraints with the test controls free
 FLOW_FAST_CELL_LIBS := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS))
 FLOW_FAST_LIB_FILES := $(FLOW_FAST_CELL_LIBS) $(FLOW_MACRO_LIBS)
-FLOW_LAYOUT_SDC := constraints/layout.sdc
+FLOW_LAYOUT_SDC := constraints/layout$(GRADE_SUFFIX).sdc
 FLOW_BACKEND_INPUTS := mk/backend.mk $(FLOW_FAST_CELL_LIBS) $(FLOW_LAYOUT_SDC) flow/report.tcl flow/clock_nets.tcl
 FLOW_BACKEND_ENV := FLOW_FAST_LIB_FILES="$(FLOW_FAST_LIB_FILES)" FLOW_SDC=$(FLOW_LAYOUT_SDC)
 
@@ -62,9 +62,9 @@ $(VIEW_DIR)/$(TOP).gds: $(FLOW_FINAL).gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_FINAL).odb flow/views_sdc.tcl constraints/%.sdc constraints/act_tracker.sdc
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_FINAL).odb flow/views_sdc.tcl constraints/%$(GRADE_SUFFIX).sdc constraints/act_tracker.sdc
 	@mkdir -p $(VIEW_DIR)
-	$(call layout_run,flow/views_sdc.tcl,$(VIEW_DIR)/sdc_$*.log,STAGE_IN=$(FLOW_FINAL).odb VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* FLOW_SDC=constraints/$*.sdc)
+	$(call layout_run,flow/views_sdc.tcl,$(VIEW_DIR)/sdc_$*.log,STAGE_IN=$(FLOW_FINAL).odb VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* FLOW_SDC=constraints/$*$(GRADE_SUFFIX).sdc)
 
 $(VIEW_DIR)/$(TOP)_model.sdc: $(VIEW_DIR)/$(TOP)_func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
@@ -82,12 +82,13 @@ $(VIEW_DIR)/$(TOP)_fast.spef: $(VIEW_DIR)/$(TOP)_fast.lib ;
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
-# the small views are committed in views/, and the sign-off holds them equal to the rebuilt ones
-COMMITTED_VIEWS := $(addprefix $(TOP),.lef _slow.lib _fast.lib)
+# the small views are committed in views/, each grade's under its own name (act_tracker for
+# DDR5-6400, act_tracker_7200 for DDR5-7200), and the sign-off holds them equal to the rebuilt ones
+COMMITTED_VIEWS := .lef _slow.lib _fast.lib
 
-views-commit: $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
+views-commit: $(addprefix $(VIEW_DIR)/$(TOP),$(COMMITTED_VIEWS))
 	@mkdir -p views
-	cp $^ views/
+	for view in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$(TOP)$$view views/$(TOP)$(GRADE_SUFFIX)$$view; done
 
 # pins by edge, keep-out and reserved-track openings and supply pins of the abstract
 check-abstract: $(VIEW_DIR)/$(TOP).lef $(FLOW_RULES)
@@ -118,7 +119,7 @@ VIEW_STA_ENV := NETLIST=$(VIEW_DIR)/$(TOP).v SPEF=$(VIEW_DIR)/$(TOP)_slow.spef
 model-compare: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_model.sdc flow/port_timing.tcl flow/model_compare.py
 	$(VIEW_STA_ENV) PORT_LIBS="$(FLOW_LIB_FILES)" PORT_SDC=$(VIEW_DIR)/$(TOP)_model.sdc PORT_REPORT=$(VIEW_DIR)/ports.tsv \
 		$(VIEW_STA) flow/port_timing.tcl > $(VIEW_DIR)/ports.log 2>&1 || { tail $(VIEW_DIR)/ports.log; exit 1; }
-	$(PYTHON_EXE) flow/model_compare.py $< signoff/act_tracker.limits.toml $(VIEW_DIR)/ports.tsv $(VIEW_DIR)/$(TOP)_model.sdc \
+	$(PYTHON_EXE) flow/model_compare.py $< signoff/$(SIGNOFF_NAME).limits.toml $(VIEW_DIR)/ports.tsv $(VIEW_DIR)/$(TOP)_model.sdc \
 		> $(VIEW_DIR)/model_compare.rpt || { cat $(VIEW_DIR)/model_compare.rpt; exit 1; }
 	@cat $(VIEW_DIR)/model_compare.rpt
 
@@ -126,9 +127,9 @@ model-compare: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_model.sdc flow/por
 # model leaves to the chip: the model must then read too optimistic
 model-compare-fault: $(VIEW_DIR)/$(TOP)_slow.lib flow/port_timing.tcl flow/model_compare.py
 	@mkdir -p $(FAULT_DIR)/reports
-	$(VIEW_STA_ENV) PORT_LIBS="$(FLOW_LIB_FILES)" PORT_SDC=constraints/func.sdc PORT_REPORT=$(FAULT_DIR)/ports.tsv \
+	$(VIEW_STA_ENV) PORT_LIBS="$(FLOW_LIB_FILES)" PORT_SDC=$(FLOW_FUNC_SDC) PORT_REPORT=$(FAULT_DIR)/ports.tsv \
 		$(VIEW_STA) flow/port_timing.tcl > $(FAULT_DIR)/ports.log 2>&1 || { tail $(FAULT_DIR)/ports.log; exit 1; }
-	@if $(PYTHON_EXE) flow/model_compare.py $< signoff/act_tracker.limits.toml $(FAULT_DIR)/ports.tsv constraints/func.sdc \
+	@if $(PYTHON_EXE) flow/model_compare.py $< signoff/$(SIGNOFF_NAME).limits.toml $(FAULT_DIR)/ports.tsv $(FLOW_FUNC_SDC) \
 		> $(FAULT_DIR)/reports/model_compare.rpt; then echo "fault model-compare: the check passed"; exit 1; fi
 	@tail -1 $(FAULT_DIR)/reports/model_compare.rpt
 

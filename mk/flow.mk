@@ -1,6 +1,17 @@
 FLOW_THREADS := 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-FLOW_DIR := $(BUILD)/flow
+
+# speed grade: 6400 (DDR5-6400, mc_clk at 800 MHz, release 1.0's layout) or 7200 (DDR5-7200, 900 MHz);
+# each grade has its own constraints, build folder and sign-off configuration
+GRADE ?= 6400
+ifeq ($(GRADE),6400)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),7200)
+GRADE_SUFFIX := _7200
+else
+$(error GRADE is 6400 or 7200, not $(GRADE))
+endif
+FLOW_DIR := $(BUILD)/flow$(GRADE_SUFFIX)
 
 # kit views: standard cells at the slow corner, LVT first, then the macros
 FLOW_VTS := LVT RVT SLVT
@@ -20,8 +31,8 @@ FLOW_TOP_SIGNAL_LAYER := M7
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL*
 
 SYNTH_RTL ?= $(sort $(wildcard rtl/*.sv))
-FLOW_FUNC_SDC := constraints/func.sdc
-FLOW_SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
+FLOW_SDC_FILES := constraints/act_tracker.sdc $(addprefix constraints/,$(addsuffix $(GRADE_SUFFIX).sdc,func shift layout))
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -29,7 +40,7 @@ FLOW_RULES := $(FLOW_DIR)/rules/rules.tcl
 FLOW_REPORTS := $(FLOW_DIR)/reports
 FLOW_PLACED := $(FLOW_DIR)/6_place/6_place
 
-export TOP MISS_ENTRIES FLOW_THREADS SYNTH_DIR PLATFORM_DIR FLOW_RULES SYNTH_NETLIST FLOW_REPORTS FLOW_DONT_USE SYNTH_RTL FLOW_FUNC_SDC FLOW_CELL_LIBS FLOW_MACRO_LIBS
+export GRADE TOP MISS_ENTRIES FLOW_THREADS SYNTH_DIR PLATFORM_DIR FLOW_RULES SYNTH_NETLIST FLOW_REPORTS FLOW_DONT_USE SYNTH_RTL FLOW_FUNC_SDC FLOW_CELL_LIBS FLOW_MACRO_LIBS
 export FLOW_LEF_FILES := $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 export FLOW_LIB_FILES := $(FLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)
 export FLOW_SDC := $(FLOW_FUNC_SDC)

@@ -1,6 +1,6 @@
-GATE_SIM_DIR := $(BUILD)/sim
-NETLIST ?= $(BUILD)/flow/final/$(TOP).v
-PLACED_NETLIST := $(BUILD)/flow/6_place/6_place.v
+GATE_SIM_DIR := $(BUILD)/sim$(GRADE_SUFFIX)
+NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
+PLACED_NETLIST := $(FLOW_DIR)/6_place/6_place.v
 SCAN_CHAIN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
 GATE_SIM_RUN ?= $(GATE_SIM_DIR)/$(basename $(notdir $(NETLIST)))
 PYTHON ?= python3

@@ -1,12 +1,16 @@
-SIGNOFF_CONFIG := signoff/act_tracker.toml
+# each grade's sign-off configuration: act_tracker (DDR5-6400) and act_tracker_7200 (DDR5-7200)
+SIGNOFF_NAME := $(TOP)$(GRADE_SUFFIX)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
-PLACED_DEF := $(BUILD)/flow/6_place/6_place.def
+PLACED_DEF := $(FLOW_DIR)/6_place/6_place.def
 
 .PHONY: test signoff-function signoff-early signoff
 
-# each step of the test runs even when an earlier one failed; the last line counts them. The
+# each step of the test runs even when an earlier one failed; the last line counts them. A step
+# written STEP:7200 runs for the DDR5-7200 grade, the others for DDR5-6400. The
 # sign-off's function checks, the longest step, run beside the layout steps and are waited for
-TEST_STEPS := lock place check-floorplan check-faults equivalence signoff-early
+TEST_STEPS := lock place check-floorplan check-faults equivalence signoff-early \
+	place:7200 equivalence:7200 signoff-early:7200
 TEST_FUNCTION_LOG := $(BUILD)/signoff/function.log
 
 test:
@@ -15,7 +19,8 @@ test:
 	passed=0; failed=0; missed=""; \
 	for step in $(TEST_STEPS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+		grade=6400; target=$$step; case $$step in *:*) grade=$${step#*:}; target=$${step%%:*};; esac; \
+		if $(MAKE) --no-print-directory $$target GRADE=$$grade; then passed=$$((passed+1)); \
 		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
 	done; \
 	echo "== signoff-function"; \
@@ -29,27 +34,47 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out $(BUILD)/signoff/function
 
 signoff-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early$(GRADE_SUFFIX)
 
-# the release run: a clean tree, every layout step from synthesis, the sign-off and the project's own
-# checks; each step runs even when an earlier one failed, and the last line counts them
-# SIGNOFF_FLAGS takes the sign-off's own options, such as --release or --record
+# the release run: a clean tree, both grades' layouts from synthesis side by side, then for each
+# grade its sign-off and the project's own checks; each step runs even when an earlier one failed,
+# and the last line counts them. SIGNOFF_FLAGS takes the sign-off's own options, such as --release
+# or --record; SIGNOFF_DRC_SEEDS adds a DRC-only sign-off run of each grade for each seed, which
+# draws other windows of the die
 SIGNOFF_FLAGS ?=
+SIGNOFF_GRADES := 6400 7200
+SIGNOFF_DRC_SEEDS ?=
 SIGNOFF_OWN_CHECKS := check-manufacturing check-clocks check-cells scan-sim reset-sim check-faults scan-sim-fault reset-sim-fault \
 	check-abstract check-abstract-fault views-rules model-compare model-compare-fault
 
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "signoff: the tree has changes that are not committed"; exit 1; }
-	@echo "signoff: commit $$(git rev-parse --short HEAD), rebuilding $(BUILD)/flow and $(BUILD)/sim from nothing"
-	rm -rf $(BUILD)/flow $(BUILD)/sim
-	$(MAKE) --no-print-directory final views
-	@passed=0; failed=0; missed=""; \
-	echo "== sign-off"; \
-	if signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed sign-off"; fi; \
-	for step in $(SIGNOFF_OWN_CHECKS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
-		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
+	@echo "signoff: commit $$(git rev-parse --short HEAD), rebuilding both grades' layouts and $(BUILD)/sim* from nothing"
+	rm -rf $(BUILD)/flow $(BUILD)/flow_7200 $(BUILD)/sim $(BUILD)/sim_7200
+	@mkdir -p $(BUILD)/signoff
+	@passed=0; failed=0; missed=""; pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory final views GRADE=$$grade > $(BUILD)/signoff/flow_$$grade.log 2>&1 & pids="$$pids $$grade:$$!"; \
+	done; \
+	for entry in $$pids; do \
+		echo "== layout $${entry%%:*}"; \
+		if wait $${entry#*:}; then passed=$$((passed+1)); tail -20 $(BUILD)/signoff/flow_$${entry%%:*}.log | grep -E "^(setup|hold|mc_clk|hclk|cells|utilization|thresholds)" || true; \
+		else failed=$$((failed+1)); missed="$$missed layout-$${entry%%:*}"; tail -20 $(BUILD)/signoff/flow_$${entry%%:*}.log; fi; \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do \
+		config=signoff/$(TOP)$$([ $$grade = 6400 ] || echo _$$grade).toml; \
+		echo "== sign-off $$config"; \
+		if signoff run $$config $(SIGNOFF_FLAGS); then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed sign-off-$$grade"; fi; \
+		for seed in $(SIGNOFF_DRC_SEEDS); do \
+			echo "== drc $$config --seed $$seed"; \
+			if signoff run $$config --only drc --seed $$seed --out $(BUILD)/signoff/drc_$${grade}_$$seed; then passed=$$((passed+1)); \
+			else failed=$$((failed+1)); missed="$$missed drc-$$grade-$$seed"; fi; \
+		done; \
+		for step in $(SIGNOFF_OWN_CHECKS); do \
+			echo "== $$step GRADE=$$grade"; \
+			if $(MAKE) --no-print-directory $$step GRADE=$$grade; then passed=$$((passed+1)); \
+			else failed=$$((failed+1)); missed="$$missed $$step-$$grade"; fi; \
+		done; \
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \

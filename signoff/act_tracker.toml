@@ -98,5 +98,9 @@ committed = "views/act_tracker.lef"
 built = "build/flow/views/act_tracker.lef"
 
 [[rebuilt]]
-committed = "views/act_tracker_*.lib"
-built = "build/flow/views/act_tracker_*.lib"
+committed = "views/act_tracker_slow.lib"
+built = "build/flow/views/act_tracker_slow.lib"
+
+[[rebuilt]]
+committed = "views/act_tracker_fast.lib"
+built = "build/flow/views/act_tracker_fast.lib"
