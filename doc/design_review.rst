@@ -13,7 +13,11 @@ review of the plan's reset cases at the AHB port, and findings 19 to 21 from
 the same review's cases on the throttle. Findings 22 and 23 came from
 working out the fix for findings 19 and 21 in the cross-channel model.
 Findings C1 to C5 came from the review of that fix before its RTL change,
-and the same review left the rule for finding 23.
+and the same review left the rule for finding 23. Findings S1 to S4 came
+from the review of the plan for the DDR5-7200 grade, a second implementation
+of the frozen RTL at 900 MHz. None of them changes the DDR5-6400 grade, and
+each is covered by the documents or by a sign-off step rather than by a
+bench run.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +387,60 @@ and the same review left the rule for finding 23.
        the eight-entry queue as built.
      - ``+test=c5_request_rate``, cross-channel model with one tracker
        (a queue of four at R = V = 1)
+   * - S1
+     - In the DDR5-7200 grade ``WINDOW_CYCLES`` resets to 25,600,000, which
+       is 28.4 ms at 900 MHz. A victim's 32 ms refresh interval can then
+       span one whole window and parts of two more, so an aggressor can
+       place just under T + M activates (272 at the reset values) in each
+       of three windows, about 813, where the threshold rule allows for two
+       windows.
+     - critical
+     - The grade requires ``WINDOW_CYCLES`` = 28,800,000, written before
+       ``ENABLE`` is set. The reset value stays.
+     - the specification (DDR5-7200 grade), the register table of the
+       interface and the integration notes (software). The bench's window
+       runs count cycles and need no change.
+   * - S2
+     - The hold timer's 256 cycles covered a victim's read at 133 cycles and
+       the longest fill wait of 116. At 900 MHz the table's 150 ns round
+       trip is 135 cycles and the read 148, 264 cycles in all, so a slow but
+       normal victim read can expire the timer, load a blind request and
+       spend one of the B = 4 actions of the window.
+     - major
+     - Stated as a limit of the grade with its cost, extra blind refreshes
+       and a budget spent sooner in a stall across channels. The timer is
+       not changed, because the RTL is frozen and the testbench checks 256
+       cycles.
+     - the specification (DDR5-7200 grade), and the README, which lists it
+       as a limit
+   * - S3
+     - The testbench times the table in cycles, so the workload's 120 cycles
+       are 133 ns at 900 MHz, not 150 ns, and the grade's fill-latency goal
+       is met by the run at 120 cycles. At 135 cycles a miss entry is held
+       for about 148 cycles and 148 / 16 = 9.25 entries are in use on
+       average.
+     - major
+     - The specification derives the margin at 135 cycles, 15 entries
+       needed against the 28 that ordinary misses can use. The goal stays
+       at the workload's 120 cycles, and the documents say which figure was
+       run and which was derived.
+     - the specification (DDR5-7200 grade), and the README, which names the
+       gap between the run at 120 cycles and the derived 135
+   * - S4
+     - An RTL change for the grade, made in the RTL that both grades use,
+       would move release 1.0's layout, record and sign-off, and could take
+       the hit latency from 7 to 8 cycles.
+     - major
+     - The grade is built from the RTL frozen at release 1.0. An RTL change
+       that it needs goes in as a patch in ``eco/``, applied to a copy for
+       the grade alone, and every bench run must pass on the patched copy.
+       The grade's configuration holds its pins, pin order and outline
+       equal to the DDR5-6400 final layout.
+     - ``make signoff``, which signs off ``act_tracker`` and
+       ``act_tracker_7200`` in one run, and the frozen check of
+       ``act_tracker_7200`` (pins, pin order, outline)
+
+The same review raised one minor point. Kept at 500 ps, the scan ports'
+functional budget would be 45% of the 1,111 ps period, so the DDR5-7200
+grade scales it to 445 ps on chains 0 to 14. Chain 15 is on ``hclk`` and
+keeps 500 ps.

@@ -9,6 +9,37 @@ through an AHB-Lite slave. The ports and registers are specified in the
 interface document. These notes give what the chip team must provide around
 the block.
 
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL. They share the
+macro name, outline, pins and pin order, so either grade drops into the same
+place on the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Grade
+     - ``mc_clk``
+     - Sign-off configuration
+     - Views kept in ``views/``
+   * - DDR5-6400 (release 1.0)
+     - 800 MHz
+     - ``act_tracker``
+     - ``act_tracker.lef``, ``act_tracker_slow.lib``,
+       ``act_tracker_fast.lib``
+   * - DDR5-7200 (release 1.1)
+     - 900 MHz
+     - ``act_tracker_7200``
+     - ``act_tracker_7200.lef``, ``act_tracker_7200_slow.lib``,
+       ``act_tracker_7200_fast.lib``
+
+The grades differ in the ``mc_clk`` port budgets, the bound on the resets,
+the SRAM power of the IR-drop analysis and the setting of ``WINDOW_CYCLES``,
+all given below. Figures measured on a layout in these notes are those of
+the DDR5-6400 grade.
+
 Connections
 -----------
 
@@ -124,9 +155,10 @@ fall. A scheduler that breaks them costs throughput, not counts.
 Clocks and resets
 -----------------
 
-``mc_clk`` runs at 800 MHz and ``hclk`` at 500 MHz, and the two are
-asynchronous. Both enter at the north edge. In shift mode both run at
-100 MHz. At the slow corner the block's ``mc_clk`` tree has about 225 ps of
+``mc_clk`` runs at 800 MHz in the DDR5-6400 grade and at 900 MHz in the
+DDR5-7200 grade. ``hclk`` runs at 500 MHz, and the two are asynchronous.
+Both enter at the north edge. In shift mode both run at 100 MHz. At the slow
+corner the DDR5-6400 layout's ``mc_clk`` tree has about 225 ps of
 insertion delay to its port registers and at most about 260 ps to any
 register or SRAM clock pin, and the ``hclk`` tree about 90 ps. The port
 budgets below count from the mean arrival at the port registers, so the
@@ -189,60 +221,77 @@ load, in both modes. Every budgeted output comes straight from a flop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 18 18 20
+   :widths: 36 16 16 16 16
 
    * - Ports
-     - Budget
+     - DDR5-6400
+     - DDR5-7200
      - Clock
      - Mode
    * - ``act*`` inputs
      - 440 ps
+     - 392 ps
      - ``mc_clk``
      - func
    * - ``throttle*`` outputs
      - 560 ps
+     - 498 ps
      - ``mc_clk``
      - func
    * - ``trr*``, each way
      - 500 ps
+     - 445 ps
      - ``mc_clk``
      - func
    * - ``tbl_*``, each way
      - 625 ps
+     - 556 ps
      - ``mc_clk``
      - func
    * - AHB-Lite, each way
      - 1,000 ps
+     - 1,000 ps
+     - ``hclk``
+     - func
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 500 ps
+     - 445 ps
+     - ``mc_clk``
+     - func
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 500 ps
+     - 500 ps
      - ``hclk``
      - func
    * - ``scan_in``, ``scan_out``
-     - 500 ps
-     - chain's clock
-     - func
-   * - ``scan_in``, ``scan_out``
+     - 3,000 ps
      - 3,000 ps
      - chain's clock
      - shift
 
-The resets are asynchronous. Their paths into the reset synchronisers are
-bounded to 1.25 ns.
+The ``mc_clk`` budgets of the DDR5-7200 grade keep the share of the period
+that those of the DDR5-6400 grade have. The resets are asynchronous. Their
+paths into the reset synchronisers are bounded to one ``mc_clk`` period,
+1.25 ns in the DDR5-6400 grade and 1.111 ns in the DDR5-7200 grade.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the twelve M9 straps of each net,
 and the chip's grid must join every one of them. The static IR drop inside
-the block is at most 2% of the supply on each rail. The sign-off's analysis,
-fed at the M9 straps, gives about 0.6% on each rail, 4.2 mV at the worst
-SRAM. This is the block's share, and the chip's grid adds its own drop
-above the M9 pins.
+the block is at most 2% of the supply on each rail. The DDR5-6400
+sign-off's analysis, fed at the M9 straps, gives about 0.6% on each rail,
+4.2 mV at the worst SRAM. This is the block's share, and the chip's grid
+adds its own drop above the M9 pins.
 
 The block draws about 43 mW at 800 MHz on the throughput workload at the
 typical corner. The eight SRAM macros make 36.5 mW of it. Their figures are
 stated, not characterised: 2.0 mW for each ``fakeram_256x128`` and 2.5 mW
 for each ``fakeram7_64x256``, as the specification takes them, plus what
 their typical Liberty gives. The cells draw the rest, about 6.3 mW, of
-which 1.1 mW is leakage.
+which 1.1 mW is leakage. The analysis of the DDR5-7200 grade scales the
+SRAM figures with the clock, to 2.25 mW for each ``fakeram_256x128`` and
+2.8125 mW for each ``fakeram7_64x256``.
 
 What rests on the SRAMs' typical-only views:
 
@@ -277,7 +326,10 @@ is clocked by ``hclk``. The synchronisers' first stages are not scanned.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed block (``make views``):
+The Makefile builds these views from the routed block of each grade, with
+``make views`` into ``build/flow/views`` for DDR5-6400 and with ``make views
+GRADE=7200`` into ``build/flow_7200/views`` for DDR5-7200. Both grades use
+the file names below.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +359,17 @@ The Makefile builds these views from the routed block (``make views``):
      - ``act_tracker_func.sdc``, ``act_tracker_shift.sdc``
      - constraints of the two modes, with the port budgets counted from the
        block's own clock tree
+   * - SDC
+     - ``act_tracker_model.sdc``
+     - the functional constraints without the driving cells, from which the
+       Liberty models are written
 
 The LEF and both Liberty files are also kept in ``views/`` of the
-repository. Their first line names the target that wrote them, and the
-sign-off holds them equal to the rebuilt ones.
+repository, under the names given under `Speed grades`_. Their first line
+names the target that wrote them, and the sign-off holds them equal to the
+rebuilt ones. The Liberty libraries of the DDR5-7200 grade are named
+``act_tracker_7200_slow`` and ``act_tracker_7200_fast``, and the cell is
+``act_tracker`` in both grades.
 
 The GDS holds no layout of the SRAM macros. The kit has only abstracts for
 ``fakeram_256x128`` and ``fakeram7_64x256``, so the merge keeps each of
@@ -324,8 +383,8 @@ Each Liberty model is written in a session of its own corner, from the
 functional constraints without the driving cells, so that the driver of
 the chip is counted once. The models carry no derate, so the chip's 5% late
 derate applies to their delay arcs. Timed flat with the same constraints
-at SS, the block's ports read within 6.3 ps of the slow model, which is
-never more than 6.3 ps optimistic, and the ``mc_clk`` pin shows 168 to
+at SS, the DDR5-6400 block's ports read within 6.3 ps of the slow model,
+which is never more than 6.3 ps optimistic, and the ``mc_clk`` pin shows 168 to
 209 ps of insertion delay in the model against a mean register arrival of
 184 ps (``make model-compare`` on the layout of bd92e82). The block's own
 sign-off drives every input, the clock ports included, with a
@@ -357,8 +416,13 @@ Software sets the block up while ``ENABLE`` is 0 and then writes ``ENABLE``
    DRAM,
 #. ``THRESHOLDS``,
 #. ``WINDOW_CYCLES``, the refresh window in ``mc_clk`` cycles (25,600,000
-   for 32 ms at 800 MHz),
+   for 32 ms at 800 MHz, 28,800,000 for 32 ms at 900 MHz),
 #. ``CTRL.ENABLE`` = 1, which starts the first window.
+
+In the DDR5-7200 grade the write of ``WINDOW_CYCLES`` must not be left out.
+Its reset value of 25,600,000 is 28.4 ms at 900 MHz, so one 32 ms refresh
+interval could span three windows, while the threshold rule below allows
+for two. Software must write 28,800,000 before it sets ``ENABLE``.
 
 Counting begins when the window start that ``ENABLE`` begins has cleared
 the block's counts, about 270 ``mc_clk`` cycles after the write takes

@@ -10,12 +10,13 @@ and is configured through an AHB-Lite slave. This document gives everything
 that can be seen at those ports and registers. The internal design is in the
 specification.
 
-Everything except the register slave runs on ``mc_clk`` (800 MHz, 1.25 ns).
-The register slave runs on ``hclk`` (500 MHz, 2.0 ns). The two clocks are
-asynchronous. Cycle numbers in this document count ``mc_clk`` cycles unless
-``hclk`` is named. A signal "in cycle c" is its value between the rising
-edges that start and end cycle c, and an input is sampled at the edge that
-ends the cycle.
+Everything except the register slave runs on ``mc_clk``, at 800 MHz
+(1.25 ns) in the DDR5-6400 grade and at 900 MHz (1.111 ns) in the DDR5-7200
+grade. The register slave runs on ``hclk`` (500 MHz, 2.0 ns) in both. The
+two clocks are asynchronous. Cycle numbers in this document count
+``mc_clk`` cycles unless ``hclk`` is named. A signal "in cycle c" is its
+value between the rising edges that start and end cycle c, and an input is
+sampled at the edge that ends the cycle.
 
 Ports
 -----
@@ -559,7 +560,10 @@ when all of these hold, away from window starts:
 
 In that workload each subchannel offers at most one table read and one
 table write every 16 cycles. The specification derives these figures, which
-hold for ``MISS_ENTRIES`` = 32 and for any value from 14 up.
+hold for ``MISS_ENTRIES`` = 32 and for any value from 14 up. In the
+DDR5-7200 grade a table round trip of 150 ns is 135 cycles, and the
+specification derives that the figures also hold there, for any value of
+``MISS_ENTRIES`` from 15 up.
 
 Refresh requests cost throughput. While a request waits behind a taken one,
 the head is held and the subchannel is throttled until the taken request's
@@ -681,7 +685,10 @@ writes.
    * - 0x0C
      - WINDOW_CYCLES
      - RW
-     - [31:0] window length in ``mc_clk`` cycles (25,600,000)
+     - [31:0] window length in ``mc_clk`` cycles (25,600,000, which is
+       32 ms at 800 MHz). The DDR5-7200 grade requires 28,800,000 (32 ms at
+       900 MHz), written before ENABLE is set, because the reset value is
+       only 28.4 ms there.
    * - 0x10
      - TABLE_BASE
      - RW
@@ -1101,5 +1108,6 @@ both clocks run at 100 MHz (10 ns). Scan is mux-D in 16 chains. Chains 0 to
 flops. The synchronisers' first stages are in no chain. ``scan_in[k]``
 feeds chain k and ``scan_out[k]`` ends it. The scan ports are timed against
 the clock of their chain, with 3,000 ps of input and output delay in shift
-mode and 500 ps in functional mode. Until the chains are stitched,
-``scan_out`` is tied low.
+mode and 500 ps in functional mode. In the DDR5-7200 grade the functional
+budget of chains 0 to 14 is 445 ps, and chain 15 keeps 500 ps. Until the
+chains are stitched, ``scan_out`` is tied low.

@@ -5,9 +5,10 @@ act_tracker specification
 two subchannel schedulers for a targeted refresh of a row's neighbours
 before the row can reach its flip threshold. It is one flat block in ASAP7
 at 800 MHz with two identical subchannel slices, one table port shared by
-both, and an AHB-Lite register slave. Its ports and registers are specified
-in the interface document. This document gives the design behind them and
-derives its sizes and margins.
+both, and an AHB-Lite register slave. The same RTL is also implemented at
+900 MHz for DDR5-7200 (see `DDR5-7200 grade`_). Its ports and registers are
+specified in the interface document. This document gives the design behind
+them and derives its sizes and margins.
 
 Counting is in two levels. Every activate increments the count of its
 512-row group in the group-count table (GCT). When a group's count reaches
@@ -688,7 +689,8 @@ R + V free entries, and the throttle falls. The other channel's table
 accesses can then take activates, its responses come back and the entries
 free. The 256 cycles cover a victim's read at the nominal latency and the
 longest fill wait, 133 + 116 = 249 cycles, so the budget is not spent on
-misses that are merely slow.
+misses that are merely slow. At 900 MHz the 256 cycles no longer cover
+them, as stated under `Hold timer at 900 MHz`_.
 
 Deferred requests
 ^^^^^^^^^^^^^^^^^
@@ -1457,7 +1459,8 @@ refresh requests, which the scheduler pays for with victim activates and,
 once the queue runs low, with throttle cycles. The workload raises no
 refresh requests and its write-backs leave at the rate they arrive, so the
 queue part of the throttle and the write-queue rules never act, and the
-throttle-cycle count stays 0.
+throttle-cycle count stays 0. The derivation at 900 MHz is under `Miss
+entries at 900 MHz`_.
 
 Mitigation queue
 ^^^^^^^^^^^^^^^^
@@ -1529,7 +1532,8 @@ Modes and scan
    * - func
      - 0
      - 0
-     - ``mc_clk`` 1.25 ns, ``hclk`` 2.0 ns
+     - ``mc_clk`` 1.25 ns (1.111 ns in the DDR5-7200 grade), ``hclk``
+       2.0 ns
    * - shift
      - 1
      - 1
@@ -1699,7 +1703,7 @@ Clocking
      - Uncertainty (setup, hold)
      - Domain
    * - ``mc_clk``
-     - 1.25 ns (func), 10 ns (shift)
+     - 1.25 ns (func), 1.111 ns (func, DDR5-7200), 10 ns (shift)
      - 40 ps, 10 ps
      - everything but the register slave
    * - ``hclk``
@@ -1712,7 +1716,8 @@ words qualified by a toggle synchroniser), the counter and STATUS snapshot
 (request and acknowledge toggles, held data), the read-back and fetch
 handshakes, register-file-valid, core-ready, core-running and the resets.
 Every crossing path has a maximum delay of one ``mc_clk`` period, 1.25 ns, so
-held data is stable before its toggle arrives.
+held data is stable before its toggle arrives. The DDR5-7200 grade bounds
+the crossing paths and the reset release to its own period, 1.111 ns.
 
 The ``mc_clk`` root enters at the north edge. Its trunk runs on M6 and M7
 with a non-default rule through the clock gates to the last buffer level
@@ -1736,6 +1741,10 @@ about 10 mW, mostly clock and flops (about 10,000 flops at about 2 fF of
 clock load each, 800 MHz, 0.7 V, no gating). This estimate is replaced by
 the power analysis with the workload's activity. At 28 mW and 0.63 V the
 block draws about 44 mA.
+
+The DDR5-7200 grade scales the SRAM figures with the clock, to 2.25 mW for
+each fakeram_256x128 and 2.8125 mW for each fakeram7_64x256, 20.25 mW for
+the eight macros. Its analysis uses the same grid.
 
 Timing budgets
 --------------
@@ -1789,7 +1798,9 @@ ps of compare and 1,000 ps out in one 2,000 ps cycle. The minimum input
 delay is 0, so input registers need hold delay at the fast corner.
 
 Timing is signed off at SS, 0.63 V, 100 C with 5% OCV for setup and hold,
-and at FF for hold.
+and at FF for hold. The DDR5-7200 grade uses the same corners, uncertainties,
+drivers and loads, and scales the ``mc_clk`` budgets with its period (see
+`Port budgets at 900 MHz`_).
 
 Cells and threshold voltages
 ----------------------------
@@ -1808,6 +1819,188 @@ largest part that scales. The count of the first synthesis set it to 32,
 well above the minimum derived under `Throughput and miss entries`_.
 Figures from the first synthesis and placement rest on the macros' abstract
 views and Liberty models, and are estimates.
+
+DDR5-7200 grade
+---------------
+
+Release 1.0 (57aed7e) is the DDR5-6400 grade, with ``mc_clk`` at 800 MHz.
+Release 1.1 adds the DDR5-7200 grade, which runs ``mc_clk`` at 900 MHz
+(1,111 ps), a quarter of the 3,600 MHz DRAM clock. It is a second
+implementation of the RTL frozen at release 1.0, with the same outline,
+floorplan, pins, macros, power grid and scan chains. The DDR5-6400 grade
+keeps its limits and its layout. The DDR5-7200 grade is signed off under its
+own configuration, ``act_tracker_7200``, whose limits differ from those of
+``act_tracker`` only in the ``mc_clk`` period, the port budgets, the
+crossing bound and the SRAM power. Modes, clocks and ports keep their names.
+
+The constraints hold both grades in one table, and each mode file sets its
+mode and its grade. The flow builds the DDR5-6400 grade by default and the
+DDR5-7200 grade with ``GRADE=7200``, in a folder of its own
+(``build/flow_7200``).
+
+RTL of the grade
+^^^^^^^^^^^^^^^^
+
+The grade is built from the RTL frozen at release 1.0. A change to that RTL
+would move the DDR5-6400 grade's layout and sign-off, and one that adds a
+stage to the request path would take the hit latency to its limit of 8
+cycles. An RTL change that the grade needs therefore goes in as a patch in
+``eco/`` with its reason, and is applied to a copy of the RTL for this grade
+alone. Every bench run must then pass on the patched copy.
+
+The grade's sign-off holds its pins, pin order and outline equal to those of
+the DDR5-6400 final layout with a frozen check, so either grade drops into
+the same place on the chip. ``make signoff`` signs off both configurations
+in one run.
+
+Port budgets at 900 MHz
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The scheduler and the table side run on ``mc_clk``, so each ``mc_clk``
+budget keeps its share of the period. It is the DDR5-6400 budget times
+1,111/1,250, rounded up to the next picosecond. The ``hclk`` period of
+2,000 ps, the 10 ns clocks of shift mode and the uncertainties do not
+change, and neither do the AHB-Lite and shift budgets. The time left inside
+is counted as under `Timing budgets`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Ports
+     - Clock
+     - DDR5-6400
+     - DDR5-7200
+     - Left inside at 900 MHz
+   * - activates, input
+     - ``mc_clk``
+     - 440 ps
+     - 392 ps
+     - 679 ps
+   * - throttles, output
+     - ``mc_clk``
+     - 560 ps
+     - 498 ps
+     - 573 ps
+   * - refresh requests, each way
+     - ``mc_clk``
+     - 500 ps
+     - 445 ps
+     - 626 ps
+   * - table port, each way
+     - ``mc_clk``
+     - 625 ps
+     - 556 ps
+     - 515 ps
+   * - AHB-Lite, each way
+     - ``hclk``
+     - 1,000 ps
+     - 1,000 ps
+     - 940 ps
+   * - scan ports of chains 0 to 14, functional mode
+     - ``mc_clk``
+     - 500 ps
+     - 445 ps
+     - 626 ps
+   * - scan ports of chain 15, functional mode
+     - ``hclk``
+     - 500 ps
+     - 500 ps
+     - 1,440 ps
+   * - scan ports, shift mode
+     - chain's clock
+     - 3,000 ps
+     - 3,000 ps
+     - 6,960 ps (``mc_clk``), 6,940 ps (``hclk``)
+
+Kept at 500 ps, the functional budget of the ``mc_clk`` scan ports would be
+45% of the period, so it scales to 445 ps like the refresh requests. Chain
+15 runs on ``hclk`` and keeps 500 ps. The four victim compares ahead of the
+activate intake register have 679 ps.
+
+Cycle counts at 900 MHz
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL counts its times in ``mc_clk`` cycles, so every count lasts
+1,111/1,250 of its time at 800 MHz. Throughput and latency keep their cycle
+figures, with one activate per subchannel every two cycles, no throttle at
+one miss in eight, and a hit latency of at most 8 cycles. Three figures
+rest on times outside the block (the refresh interval and the table's round
+trip), and they are derived again below.
+
+Window length
+"""""""""""""
+
+``WINDOW_CYCLES`` resets to 25,600,000, which is 32 ms at 800 MHz but
+28.4 ms at 900 MHz. The threshold rule under `Fill margin and threshold
+setting`_ allows an aggressor two windows within one refresh interval of its
+victims. With 28.4 ms windows a 32 ms interval can hold one whole window and
+parts of two more. An aggressor can then place just under
+``ROW_THRESHOLD`` + M activates (272 at the reset value) in each of the
+three, about 813 in all, with no request, where the rule allows for two
+windows. The grade therefore requires
+
+    WINDOW_CYCLES = 28,800,000
+
+which is 32 ms at 900 MHz, written before ``ENABLE`` is set. The reset value
+stays as the frozen RTL has it.
+
+Miss entries at 900 MHz
+"""""""""""""""""""""""
+
+The table's round trip of 150 ns is 120 cycles at 800 MHz and 135 cycles at
+900 MHz. With the other steps of `Throughput and miss entries`_ unchanged, a
+miss entry is held for
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - 800 MHz
+     - 900 MHz
+   * - Allocation to read at the port
+     - 3
+     - 3
+   * - Table read latency
+     - 120
+     - 135
+   * - Response register, lane select, base, wait for a free macro slot,
+       fill read and write
+     - about 10
+     - about 10
+   * - Total D
+     - about 133
+     - about 148
+
+cycles. The entries in use average D / 16 = 148 / 16 = 9.25, so with misses
+spread evenly at most 10 are in use, and the figure needs 10 + 4 + 1 = 15
+entries or more. Ordinary misses can use 28 of the 32, which leaves 18 for
+unevenness, and the sustainable miss rate per activate is
+2 (``MISS_ENTRIES`` - 4) / D = 0.38 against the 0.125 of the figure. The
+margin M does not change, because the join cap bounds the joins whatever
+the latency.
+
+The testbench counts the table latency in cycles, and its workload runs at
+120 cycles, which is 133 ns at 900 MHz. The grade's goal on the fill latency
+(``bench_fill_latency_cycles``, at least 120) is therefore met by a run at
+120 cycles. The figure at 135 cycles is derived here and is not run.
+
+Hold timer at 900 MHz
+"""""""""""""""""""""
+
+``HOLD_LIMIT`` = 256 cycles is 284 ns at 900 MHz. Under `Hold timer and
+blind requests`_ it covers a victim's read and the longest fill wait. At 135
+cycles of table latency these take 148 + 116 = 264 cycles, so a victim read
+that is slow but normal can expire the timer while the throttle is high. The
+head is then loaded blind and one of the B = 4 actions of the window is
+spent.
+
+This is a limit of the grade. It costs extra blind refreshes, and in a
+stall across channels the budget runs out sooner, after which the head waits
+for the next window start. The margin M does not change, because B still
+caps the actions in a window. The timer stays at 256 cycles, because the RTL
+is frozen and the testbench checks that figure.
 
 References
 ----------
