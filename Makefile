@@ -36,7 +36,8 @@ help:
 	@echo "make views-rules                       the hand-off rule-check report on the final database"
 	@echo "make model-compare model-compare-fault  Liberty arcs against the port budgets and the flat timing"
 	@echo "make exceptions                        endpoints under each timing exception, by mode"
-	@echo "make signoff    rebuild from a clean tree and run the sign-off (SIGNOFF_FLAGS=--release --record)"
+	@echo "make signoff    rebuild both grades from a clean tree and run both sign-offs (SIGNOFF_FLAGS=--release --record)"
+	@echo "GRADE=7200      any layout or check target for the DDR5-7200 grade, in build/flow_7200 (default GRADE=6400)"
 
 lock:
 	signoff lock

@@ -29,6 +29,11 @@ FLOW_TOP_SIGNAL_LAYER := M7
 
 # flops map to DFFHQN only, whose scan twin is SDFH; the kit's weakest cells stay out
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL*
+# DDR5-7200: no full adders, because the timing model drops their arc from CON to SN, which the
+# grade's carry paths from the ports use; with them its model read 13 ps optimistic at trr0_ready
+ifeq ($(GRADE),7200)
+FLOW_DONT_USE += FAx1_ASAP7*
+endif
 
 SYNTH_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
