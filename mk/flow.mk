@@ -96,7 +96,13 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
 $(eval $(call layout_stage,2_scan_swap,flow/scan_swap.tcl,,$(FLOW_DIR)/1_floorplan/1_floorplan.odb))
 $(eval $(call layout_stage,3_taps,flow/taps.tcl,,$(FLOW_DIR)/2_scan_swap/2_scan_swap.odb))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,,$(FLOW_DIR)/3_taps/3_taps.odb))
-$(eval $(call layout_stage,5_pins,flow/pins.tcl,,$(FLOW_DIR)/4_pdn/4_pdn.odb))
+# the DDR5-7200 grade copies its pins from the DDR5-6400 pins stage
+ifeq ($(GRADE),7200)
+FLOW_PIN_SOURCE := $(BUILD)/flow/5_pins/5_pins.def
+$(FLOW_PIN_SOURCE): FORCE
+	$(MAKE) --no-print-directory floorplan GRADE=6400
+endif
+$(eval $(call layout_stage,5_pins,flow/pins.tcl,$(FLOW_PIN_SOURCE),$(FLOW_DIR)/4_pdn/4_pdn.odb,$(if $(FLOW_PIN_SOURCE),PIN_SOURCE=$(FLOW_PIN_SOURCE))))
 $(eval $(call layout_stage,6_place,flow/place.tcl,flow/scan_stitch.tcl flow/report.tcl,$(FLOW_DIR)/5_pins/5_pins.odb))
 
 # each stage writes its DEF beside its database

@@ -53,6 +53,8 @@ signoff:
 	rm -rf $(BUILD)/flow $(BUILD)/flow_7200 $(BUILD)/sim $(BUILD)/sim_7200
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; missed=""; pids=""; \
+	echo "== floorplan 6400, whose pins the DDR5-7200 grade copies"; \
+	$(MAKE) --no-print-directory floorplan GRADE=6400 > $(BUILD)/signoff/floorplan_6400.log 2>&1 || { failed=$$((failed+1)); missed="$$missed floorplan-6400"; }; \
 	for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory final views GRADE=$$grade > $(BUILD)/signoff/flow_$$grade.log 2>&1 & pids="$$pids $$grade:$$!"; \
 	done; \
