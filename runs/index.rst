@@ -150,3 +150,33 @@ decided something are beside this file.
      - 0
      - 38,084 (6,159 um2)
      - 2026-12-20-release-1.0
+   * - 2026-12-20
+     - 517c981
+     - DDR5-7200, routed, full adders allowed; model comparison failed (13.2 ps)
+     - +46.8 / 0 (flow)
+     - +231 (flow)
+     - +4.0 FF, +3.7 SS (flow)
+     - 0
+     - 0 router markers
+     - 38,219 (6,190 um2)
+     - 2026-12-20-ddr5-7200-closure
+   * - 2026-12-20
+     - 9d3ec4f
+     - DDR5-7200, routed, no full adders; sign-off's frozen check failed on pins
+     - +38.2 / 0 (flow)
+     - +233 (flow)
+     - +7.5 FF, +18.5 SS (flow)
+     - 0
+     - 0 router markers
+     - 38,388 (6,196 um2)
+     - 2026-12-20-ddr5-7200-closure
+   * - 2026-12-20
+     - 1b6645f
+     - DDR5-7200, routed, pins copied from DDR5-6400
+     - +53.4 / 0 (flow)
+     - +279 (flow)
+     - +7.5 FF, +20.1 SS (flow)
+     - 0
+     - 0 router markers
+     - 38,036 (6,176 um2)
+     - 2026-12-20-ddr5-7200-closure
