@@ -19,6 +19,11 @@ sdc = ["constraints/func_7200.sdc"]
 name = "shift"
 sdc = ["constraints/shift_7200.sdc"]
 
+# the workload for power runs mc_clk at the grade's period; the sign-off's bench runs keep the
+# design's first clock, 1.25 ns, and make bench PERIOD_NS=1.111 runs them all at the grade's
+[power]
+workload = "test=workload +period_ns=1.111"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]
