@@ -103,3 +103,30 @@ the LEF and both Liberty views are byte for byte equal. The GDS differs only in 
 of its library record and its 265 structure records. The SDC of both modes and the layout SDC,
 written out by OpenSTA from the old and the new files, hold the same lines (two derate lines are
 written in another order).
+
+Sign-off of run 3
+-----------------
+
+``signoff run signoff/act_tracker_7200.toml --record`` at cf8485a (the layout of 1b6645f, 82.6 min)
+passed every check but power and IR drop, and wrote the grade's figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 360 s
+   PASS  slack        42 of 42 items passed, 337 s
+   PASS  clocks       16 of 16 items passed, 1105 s
+   PASS  bench        16 of 16 items passed, 3131 s
+   PASS  drc          3 of 3 items passed, 3351 s
+   FAIL  power        3 of 4 items passed, 3456 s
+           fail period/mc_clk: the workload test=workload runs mc_clk at 1.25 ns, and the mode func signs it off at 1.111 ns; pass the bench that period in power.workload
+   ERROR ir           0 of 1 items passed, 3456 s
+   PASS  gatesim      24 of 24 items passed, 4956 s
+   SIGNOFF FAIL act_tracker_7200 (not signed off): 28 passed; failed: power, ir; not applicable: antenna, levels, faults, record
+
+The sign-off runs the bench with ``+period_ns`` of the design's first clock (1.25 ns) for both
+configurations, so the grade's configuration now names its power workload as
+``test=workload +period_ns=1.111`` (491c562). Setup slack is +51.4 ps at SS (``trr1_ready`` to
+``u_sc1.u_mitig.throttle``, a refresh-request input under the grade's 445 ps budget), +229.8 ps at
+TT and +323.6 ps at FF; hold is +9.0 ps at FF and +25.8 ps at SS; clock skew 24.0 ps and port skew
+11.7 ps as the sign-off reads them. The row cache's compare stage, the limit at 800 MHz, is no
+longer among the worst paths.
