@@ -36,9 +36,9 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early$(GRADE_SUFFIX)
 
-# the release run: a clean tree, both grades' layouts from synthesis side by side, then for each
-# grade its sign-off and the project's own checks; each step runs even when an earlier one failed,
-# and the last line counts them. SIGNOFF_FLAGS takes the sign-off's own options, such as --release
+# the release run: a clean tree, both grades' layouts from synthesis side by side, then each
+# grade's sign-off in turn, with the project's own checks of both grades beside them; each step
+# runs even when an earlier one failed, and the last line counts them. SIGNOFF_FLAGS takes the sign-off's own options, such as --release
 # or --record; SIGNOFF_DRC_SEEDS adds a DRC-only sign-off run of each grade for each seed, which
 # draws other windows of the die
 SIGNOFF_FLAGS ?=
@@ -52,7 +52,7 @@ signoff:
 	@echo "signoff: commit $$(git rev-parse --short HEAD), rebuilding both grades' layouts and $(BUILD)/sim* from nothing"
 	rm -rf $(BUILD)/flow $(BUILD)/flow_7200 $(BUILD)/sim $(BUILD)/sim_7200
 	@mkdir -p $(BUILD)/signoff
-	@passed=0; failed=0; missed=""; pids=""; \
+	@passed=0; failed=0; missed=""; pids=""; own_pids=""; \
 	echo "== floorplan 6400, whose pins the DDR5-7200 grade copies"; \
 	$(MAKE) --no-print-directory floorplan GRADE=6400 > $(BUILD)/signoff/floorplan_6400.log 2>&1 || { failed=$$((failed+1)); missed="$$missed floorplan-6400"; }; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -64,6 +64,13 @@ signoff:
 		else failed=$$((failed+1)); missed="$$missed layout-$${entry%%:*}"; tail -20 $(BUILD)/signoff/flow_$${entry%%:*}.log; fi; \
 	done; \
 	for grade in $(SIGNOFF_GRADES); do \
+		( for step in $(SIGNOFF_OWN_CHECKS); do \
+			echo "== $$step GRADE=$$grade"; \
+			if $(MAKE) --no-print-directory $$step GRADE=$$grade; then echo "own check passed: $$step-$$grade"; \
+			else echo "own check failed: $$step-$$grade"; fi; \
+		done ) > $(BUILD)/signoff/own_$$grade.log 2>&1 & own_pids="$$own_pids $$!"; \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do \
 		config=signoff/$(TOP)$$([ $$grade = 6400 ] || echo _$$grade).toml; \
 		echo "== sign-off $$config"; \
 		if signoff run $$config $(SIGNOFF_FLAGS); then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed sign-off-$$grade"; fi; \
@@ -72,9 +79,13 @@ signoff:
 			if signoff run $$config --only drc --seed $$seed --out $(BUILD)/signoff/drc_$${grade}_$$seed; then passed=$$((passed+1)); \
 			else failed=$$((failed+1)); missed="$$missed drc-$$grade-$$seed"; fi; \
 		done; \
+	done; \
+	for pid in $$own_pids; do wait $$pid; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+		echo "== own checks GRADE=$$grade ($(BUILD)/signoff/own_$$grade.log)"; \
+		grep -E "^(ok|FAIL|fail|SCAN|RESET|fault|largest optimism|own check)" $(BUILD)/signoff/own_$$grade.log; \
 		for step in $(SIGNOFF_OWN_CHECKS); do \
-			echo "== $$step GRADE=$$grade"; \
-			if $(MAKE) --no-print-directory $$step GRADE=$$grade; then passed=$$((passed+1)); \
+			if grep -qx "own check passed: $$step-$$grade" $(BUILD)/signoff/own_$$grade.log; then passed=$$((passed+1)); \
 			else failed=$$((failed+1)); missed="$$missed $$step-$$grade"; fi; \
 		done; \
 	done; \
