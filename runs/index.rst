@@ -180,3 +180,14 @@ decided something are beside this file.
      - 0 router markers
      - 38,036 (6,176 um2)
      - 2026-12-20-ddr5-7200-closure
+   * - 2026-12-21
+     - 3b7489d
+     - release 1.1, make signoff --release from a clean clone: act_tracker PASS, own checks 26 of
+       26; act_tracker_7200's sign-off stopped before its end (15 checks passed)
+     - +67.7 / 0 (sign-off, DDR5-6400)
+     - +295 (flow)
+     - +5.9 FF, +25.4 SS (sign-off, DDR5-6400)
+     - 0
+     - 0
+     - 38,084 and 38,036
+     - 2026-12-21-release-1.1
