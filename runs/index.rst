@@ -191,3 +191,14 @@ decided something are beside this file.
      - 0
      - 38,084 and 38,036
      - 2026-12-21-release-1.1
+   * - 2026-12-21
+     - 70d6a25
+     - release 1.1, make signoff --release from a clean clone: act_tracker PASS (30 checks),
+       act_tracker_7200 PASS (31 checks), own checks 26 of 26, 30 of 30 steps in 167 min
+     - +67.7 / 0 (DDR5-6400), +51.4 / 0 (DDR5-7200), sign-off at SS
+     - +295 (DDR5-6400), +279 (DDR5-7200), flow
+     - +5.9 FF (DDR5-6400), +9.0 FF (DDR5-7200), sign-off
+     - 0
+     - 0
+     - 38,084 and 38,036
+     - 2026-12-21-release-1.1
