@@ -14,6 +14,7 @@ MISS_ENTRIES ?= 32
 -include mk/backend.mk
 -include mk/signoff.mk
 -include mk/checks.mk
+-include mk/eco.mk
 -include tools/equivalence.mk
 
 .PHONY: help test lock

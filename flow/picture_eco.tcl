@@ -1,0 +1,25 @@
+foreach lef $::env(FLOW_LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# the ECO's cells over the base layout: the patch in yellow, its new flops in red, the spare gates
+# in cyan; wires, supply nets and fillers stay out
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match {spare_*} $name]} {
+        gui::highlight_inst $name 3
+    } elseif {[string match {*hold_cycles*} $name] || [string match {*hold_count\[9\]*} $name]} {
+        gui::highlight_inst $name 0
+    } elseif {[lsearch -exact $::env(ECO_CELLS) $name] >= 0} {
+        gui::highlight_inst $name 1
+    }
+}
+save_image -width 1280 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(IMAGE)
