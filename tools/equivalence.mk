@@ -8,3 +8,10 @@ equivalence: $(FLOW_DIR)/6_place/6_place.odb
 .PHONY: equivalence-final
 equivalence-final: $(FLOW_DIR)/final/$(TOP).odb
 	tools/eqcheck.sh $(FLOW_DIR)/eqcheck_final $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/synth/stages
+
+# equivalence of the ECO'd routed netlist with the patched RTL, with the patched synthesis's stages
+# as hints
+.PHONY: eco1-equivalence
+eco1-equivalence: $(ECO1_SRC)/.applied
+	@test -f $(ECO1_FINAL).v || { echo "eco1-equivalence: no ECO netlist $(ECO1_FINAL).v"; exit 1; }
+	SYNTH_RTL="$(ECO1_RTL)" tools/eqcheck.sh $(ECO1_FLOW_DIR)/eqcheck_final $(ECO1_FINAL).v $(ECO1_FLOW_DIR)/synth/stages
