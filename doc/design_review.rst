@@ -16,8 +16,10 @@ Findings C1 to C5 came from the review of that fix before its RTL change,
 and the same review left the rule for finding 23. Findings S1 to S4 came
 from the review of the plan for the DDR5-7200 grade, a second implementation
 of the frozen RTL at 900 MHz. None of them changes the DDR5-6400 grade, and
-each is covered by the documents or by a sign-off step rather than by a
-bench run.
+in release 1.1 each is covered by the documents or by a sign-off step
+rather than by a bench run. Functional ECO 1 adds bench runs for S2 and S3.
+Findings E1 to E5 came from the review of the plan for that ECO and are
+given under `Functional ECO 1`_.
 
 .. list-table::
    :header-rows: 1
@@ -409,10 +411,15 @@ bench run.
      - major
      - Stated as a limit of the grade with its cost, extra blind refreshes
        and a budget spent sooner in a stall across channels. The timer is
-       not changed, because the RTL is frozen and the testbench checks 256
-       cycles.
+       not changed in release 1.1, because the RTL is frozen and the
+       testbench checks 256 cycles. ECO 1 makes the limit a register,
+       ``HOLD_CYCLES``, which software sets to 320 in this grade.
      - the specification (DDR5-7200 grade), and the README, which lists it
-       as a limit
+       as a limit of release 1.1. From ECO 1, ``+test=hold_7200``
+       (``mc_clk`` at 1.111 ns, 135 cycles of table latency,
+       ``HOLD_CYCLES`` = 320, no blind action on a normal victim read) and
+       ``+test=hold_timer`` (the timer acting at 256, 320 and 1,023, and at
+       once when a window start lowers the value under a running count)
    * - S3
      - The testbench times the table in cycles, so the workload's 120 cycles
        are 133 ns at 900 MHz, not 150 ns, and the grade's fill-latency goal
@@ -425,7 +432,10 @@ bench run.
        at the workload's 120 cycles, and the documents say which figure was
        run and which was derived.
      - the specification (DDR5-7200 grade), and the README, which names the
-       gap between the run at 120 cycles and the derived 135
+       gap between the run at 120 cycles and the derived 135. From ECO 1,
+       ``+test=hold_7200`` runs at 135 cycles of table latency with
+       ``mc_clk`` at 1.111 ns and checks that the throttle stays low at one
+       miss in eight. The goal is still met by the run at 120 cycles.
    * - S4
      - An RTL change for the grade, made in the RTL that both grades use,
        would move release 1.0's layout, record and sign-off, and could take
@@ -444,3 +454,100 @@ The same review raised one minor point. Kept at 500 ps, the scan ports'
 functional budget would be 45% of the 1,111 ps period, so the DDR5-7200
 grade scales it to 445 ps on chains 0 to 14. Chain 15 is on ``hclk`` and
 keeps 500 ps.
+
+Functional ECO 1
+----------------
+
+ECO 1 makes the hold timer's limit a register, ``HOLD_CYCLES``, and brings
+it into the routed databases of both grades as release 1.2. Findings E1 to
+E5 came from the review of its plan, which now carries every fix. The last
+column names the bench runs and the sign-off checks that cover each
+finding. ``act_tracker_eco1`` and ``act_tracker_7200_eco1`` are the ECO's
+configurations of the two grades. Results are not given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With no floor on the write, 64 is legal. In the DDR5-6400 grade the
+       timer then releases a taken request's owed victims about 65 cycles
+       after the take, while a scheduler at tRC spacing activates the third
+       and fourth victims about 81 and 119 cycles after it. Both are
+       protocol errors and are not counted, for each of the first four
+       requests of every window. Any value up to 248 lets a victim read of
+       normal latency spend the budget, as in finding S2, and a check of
+       the floor alone accepts 1,100, which the 10-bit field keeps as 76.
+     - major
+     - ``HOLD_CYCLES`` takes 256 to 1,023. A write outside that range, one
+       with any of bits 31:10 set included, gets the two-cycle ERROR and
+       changes nothing. The specification derives the floor, and the
+       integration notes name ``HOLD_CYCLES`` where they promise the
+       scheduler the timer's cycles.
+     - ``+test=hold_register`` (ERROR at 255, at 1,024 and with a high bit
+       set, OKAY at 256 and 1,023), ``+test=hold_trc_spacing`` (256 with
+       victims at tRC spacing, no protocol error)
+   * - E2
+     - The patched synthesis puts 40 of the 42 new flops behind the clock
+       gates of the register file, the held word, the pending word and the
+       applied configuration. Hung on the nearest plain ``mc_clk`` leaf
+       instead, an applied-configuration flop copies the pending word in
+       every cycle, so a write in mid-window applies at once, and the
+       equivalence and crossings checks fail. A new timer bit at 290 ps of
+       insertion delay meets the tree's 80 ps skew target but misses the
+       sign-off's port-register window of 55.6 ps at 1,111 ps.
+     - critical
+     - Each new flop goes on the clock net that the patched synthesis gives
+       it, on a leaf of that clock gate's subtree. New port registers keep
+       to the sign-off's window.
+     - the equivalence, crossings and clocks checks of
+       ``act_tracker_eco1`` and ``act_tracker_7200_eco1``
+   * - E3
+     - Copying the fan-in cones of every register behind the changed
+       compare brings in the multiplexers and row adders of the request,
+       victim and throttle flops, about 640 cells for both subchannels
+       against the 381 that 1% of the placed cells allows. It also
+       replaces the DDR5-7200 grade's worst repaired path, ``trr1_ready``
+       to the throttle at +51.4 ps, with a cone that has not been repaired.
+     - major
+     - The layout is patched at the point of change, that is the compare,
+       the register with its decode and read-back, and the crossing's new
+       flops. The ECO's targets are set from a trial of the patch on the
+       placed database.
+     - the frozen check's figures (cells added, cells moved) and the setup
+       slack of both ECO configurations
+   * - E4
+     - The 22 new ``mc_clk`` flops sit in the north-west. Stitched into the
+       nearest chains, they leave chains up to 22 flops apart, where the
+       specification allows one flop and the floorplan check tests it.
+     - major
+     - One or two new flops are appended to each of chains 0 to 14, whose
+       scan outputs lie on the north edge beside them, and the ``hclk``
+       flops join chain 15. The chain report is written again for the
+       ECO'd netlist.
+     - the scan shift simulation of all 16 chains on the ECO'd netlists,
+       and the floorplan check
+   * - E5
+     - Spare cells at about 1% of the block, about 300, leave under a
+       hundred cells of the 1% allowance for a patch that needs 42 flops,
+       about 80 gates and its hold buffers. A spare flop either sits on no
+       chain, which fails the scan check, or is not a scan flop, which
+       breaks full scan.
+     - major
+     - Spare cells are gates only, counted apart from the patch with a
+       target of their own.
+     - the frozen check's figures (spare cells counted apart), and the scan
+       check
+
+The same review raised two minor points. Release 1.1's timer compares for
+equality. Kept with a register, that compare would make a value lowered at a
+window start under a running count act only after the 10-bit count had
+wrapped, about 740 cycles late, so the timer now acts at or above the value.
+Fillers removed to make room for new cells count as removed start cells in
+the frozen check, so they are listed under its exceptions with the added
+cells.

@@ -36,9 +36,28 @@ place on the chip.
        ``act_tracker_7200_fast.lib``
 
 The grades differ in the ``mc_clk`` port budgets, the bound on the resets,
-the SRAM power of the IR-drop analysis and the setting of ``WINDOW_CYCLES``,
-all given below. Figures measured on a layout in these notes are those of
-the DDR5-6400 grade.
+the SRAM power of the IR-drop analysis and the settings of
+``WINDOW_CYCLES`` and ``HOLD_CYCLES``, all given below. In the DDR5-7200
+grade software writes ``WINDOW_CYCLES`` = 28,800,000 and, from ECO 1,
+``HOLD_CYCLES`` = 320 before it sets ``ENABLE``. Figures measured on a
+layout in these notes are those of the DDR5-6400 grade.
+
+Release 1.2
+-----------
+
+Release 1.2 is functional ECO 1, applied to the routed layouts of both
+grades. It adds one register, ``HOLD_CYCLES`` at offset 0x14, which sets
+the hold timer's limit (interface document, registers). Each grade keeps
+the pins, the pin order and the outline of its release 1.1 layout, so
+either revision drops into the same place on the chip. The ECO's sign-off
+configurations are ``act_tracker_eco1`` (DDR5-6400) and
+``act_tracker_7200_eco1`` (DDR5-7200).
+
+``HOLD_CYCLES`` resets to the 256 cycles of release 1.1, so software
+written for release 1.1 behaves the same on release 1.2. In release 1.1
+offset 0x14 is unmapped, and a read or write there ends with ERROR.
+Software that sets ``HOLD_CYCLES`` must therefore know the revision or
+accept that response, and a read of 0x14 tells the two apart.
 
 Connections
 -----------
@@ -99,9 +118,11 @@ must follow these rules, which the interface document states exactly:
   Victim activates may be issued while ``throttleN`` is high.
 * Activate a taken request's victims promptly, back to back where the bank
   allows. The next request is offered only once they are done, and while
-  other requests wait the subchannel is throttled. Victims left for 256
-  cycles with the throttle high can be released, and a victim activate after
-  a release or after a window start is a protocol error.
+  other requests wait the subchannel is throttled. Victims left for
+  ``HOLD_CYCLES`` cycles with the throttle high can be released, and a
+  victim activate after a release or after a window start is a protocol
+  error. ``HOLD_CYCLES`` is 256 to 1,023, 256 after reset, and a fixed 256
+  in release 1.1.
 * In every cycle in which the throttle allows an ordinary activate, issue a
   waiting table access, an activate that a table read or write of another
   tracker needs, ahead of every own activate, victim activates included.
@@ -417,6 +438,8 @@ Software sets the block up while ``ENABLE`` is 0 and then writes ``ENABLE``
 #. ``THRESHOLDS``,
 #. ``WINDOW_CYCLES``, the refresh window in ``mc_clk`` cycles (25,600,000
    for 32 ms at 800 MHz, 28,800,000 for 32 ms at 900 MHz),
+#. ``HOLD_CYCLES``, from ECO 1, the hold timer's limit (256 at DDR5-6400,
+   320 at DDR5-7200),
 #. ``CTRL.ENABLE`` = 1, which starts the first window.
 
 In the DDR5-7200 grade the write of ``WINDOW_CYCLES`` must not be left out.
@@ -424,17 +447,25 @@ Its reset value of 25,600,000 is 28.4 ms at 900 MHz, so one 32 ms refresh
 interval could span three windows, while the threshold rule below allows
 for two. Software must write 28,800,000 before it sets ``ENABLE``.
 
+From ECO 1 software also writes ``HOLD_CYCLES`` = 320 in the DDR5-7200
+grade before it sets ``ENABLE``. At 150 ns of table latency a victim's read
+and the longest fill wait take 264 cycles there, so the reset value of 256
+would let a normal victim read spend one of the block's four blind actions
+of a window. In general ``HOLD_CYCLES`` must be at least the table's read
+latency in ``mc_clk`` cycles plus 129, and never below 256. A write outside
+256 to 1,023 ends with ERROR and changes nothing.
+
 Counting begins when the window start that ``ENABLE`` begins has cleared
 the block's counts, about 270 ``mc_clk`` cycles after the write takes
 effect, and every later rise of ``ENABLE`` does the same. The throttles are
 high meanwhile, and activates are not counted.
 
-Thresholds, table base and window length written while tracking runs take
-effect at the next window start. To move the table, software writes
-``ENABLE`` = 0, the new ``TABLE_BASE`` and ``ENABLE`` = 1. The old table can
-still receive write-backs until the window start that this begins has ended,
-and a write already offered at the table port then still goes to it, so the
-old region must stay mapped until that write has left.
+Thresholds, table base, window length and hold limit written while tracking
+runs take effect at the next window start. To move the table, software
+writes ``ENABLE`` = 0, the new ``TABLE_BASE`` and ``ENABLE`` = 1. The old
+table can still receive write-backs until the window start that this begins
+has ended, and a write already offered at the table port then still goes to
+it, so the old region must stay mapped until that write has left.
 
 ``ROW_THRESHOLD`` must be at most half the DRAM's flip threshold, less 16.
 Counts restart at every window start, and a window start is not aligned with

@@ -444,12 +444,17 @@ The head is held in a cycle in which the queue holds a request behind an
 empty or taken register and the conditions fail. A hold timer counts the
 cycles in which the head is held and ``throttleN`` is high, and clears in
 every other cycle. In a cycle in which both are high and the timer stands at
-HOLD_LIMIT = 256, the subchannel acts, unless its budget of B = 4 actions
-per window is spent. With victims owed it releases them, and they stop being
-owed. Without, and with no request taken in that cycle, it loads the head
-blind, with no reservation. Either action clears the timer and uses one of
-B. The budget is renewed at the end of cycle B+10 of every window start. A
-marked activate of a released victim is a protocol error.
+or above the applied HOLD_CYCLES (256 after reset), the subchannel acts,
+unless its budget of B = 4 actions per window is spent. With victims owed it
+releases them, and they stop being owed. Without, and with no request taken
+in that cycle, it loads the head blind, with no reservation. Either action
+clears the timer and uses one of B. The budget is renewed at the end of
+cycle B+10 of every window start. A marked activate of a released victim is
+a protocol error.
+
+HOLD_CYCLES is present from ECO 1 (release 1.2). In release 1.1 the limit
+is a fixed 256 cycles, which gives the same behaviour as HOLD_CYCLES at its
+reset value.
 
 A taken request's victims must be activated, or released, before the next
 request is offered, so ``trrN_valid`` is low from the take until at least
@@ -649,8 +654,8 @@ the design as built takes effect at the seventh or eighth edge. When
 and so do their fills, requests and writes. Writing the value that
 ``ENABLE`` already has changes nothing.
 
-``GROUP_THRESHOLD``, ``ROW_THRESHOLD``, ``TABLE_BASE`` and
-``WINDOW_CYCLES`` take effect together at a window start. A value written
+``GROUP_THRESHOLD``, ``ROW_THRESHOLD``, ``TABLE_BASE``, ``WINDOW_CYCLES``
+and ``HOLD_CYCLES`` take effect together at a window start. A value written
 before a window start begins applies at it. A value written during a window
 start applies at that start or at the next one.
 
@@ -659,8 +664,8 @@ Registers
 
 The register slave is AHB-Lite, 32 bits wide, on ``hclk``. It takes word
 accesses only. ``haddr[31:8]`` is ignored and the offset is ``haddr[7:0]``.
-Writes to CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE are configuration
-writes.
+Writes to CTRL, THRESHOLDS, WINDOW_CYCLES, TABLE_BASE and HOLD_CYCLES are
+configuration writes.
 
 .. list-table::
    :header-rows: 1
@@ -693,6 +698,12 @@ writes.
      - TABLE_BASE
      - RW
      - [15:0] table byte address bits 39:24 (0)
+   * - 0x14
+     - HOLD_CYCLES
+     - RW
+     - [9:0] hold timer limit in ``mc_clk`` cycles, 256 to 1,023 (256).
+       Present from ECO 1 (release 1.2). The DDR5-7200 grade with 150 ns of
+       table latency requires 320, written before ENABLE is set.
    * - 0x40 + 4k
      - subchannel 0 counter k
      - RO
@@ -703,7 +714,7 @@ writes.
      - [31:0] counter k of subchannel 1 (0)
 
 Bits not listed read 0 and ignore writes. Offsets not listed are
-unmapped.
+unmapped. In release 1.1, which has no HOLD_CYCLES, offset 0x14 is unmapped.
 
 STATUS.CLEARING reads 1 while the ``mc_clk`` domain is in reset, fetching
 its configuration or in a window-start sequence. In a window start it rises
@@ -746,7 +757,7 @@ a rising ``hclk`` edge. IDLE and BUSY transfers, and cycles without
      - 0
      - ERROR
      - none
-   * - Read of CTRL, THRESHOLDS, WINDOW_CYCLES, TABLE_BASE
+   * - Read of CTRL, THRESHOLDS, WINDOW_CYCLES, TABLE_BASE, HOLD_CYCLES
      - 0
      - OKAY
      - returns the last value written
@@ -754,13 +765,14 @@ a rising ``hclk`` edge. IDLE and BUSY transfers, and cycles without
      - 0, or the wait for an earlier send
      - OKAY
      - register written
-   * - Legal write to THRESHOLDS or WINDOW_CYCLES
+   * - Legal write to THRESHOLDS, WINDOW_CYCLES or HOLD_CYCLES
      - 1, plus the wait for an earlier send
      - OKAY
      - register written
    * - THRESHOLDS write with GROUP_THRESHOLD outside 1 to 254 or
-       ROW_THRESHOLD not above GROUP_THRESHOLD, or WINDOW_CYCLES write
-       below 1,024
+       ROW_THRESHOLD not above GROUP_THRESHOLD, WINDOW_CYCLES write below
+       1,024, or HOLD_CYCLES write outside 256 to 1,023 (any of bits 31:10
+       set included)
      - 1, plus the wait for an earlier send
      - ERROR
      - none
@@ -800,7 +812,8 @@ write with bit 16 = 0 waits in the same way and has no effect. The handshake
 runs on through a reset of ``mc_clk``, so the same bound holds then. A
 configuration written while the ``mc_clk`` domain is in reset or fetching is
 kept in the register file and reaches the core with the fetch. Reads of
-CTRL, THRESHOLDS, WINDOW_CYCLES and TABLE_BASE never wait for the handshake.
+CTRL, THRESHOLDS, WINDOW_CYCLES, TABLE_BASE and HOLD_CYCLES never wait for
+the handshake.
 
 The fetch after a reset of ``mc_clk`` is also a send, and the throttles can
 fall before its acknowledge has reached the register file. A configuration
@@ -1032,9 +1045,12 @@ When requests meet
    * - A marked activate and the take of a request in one cycle
      - The activate is matched against the victims owed before the take.
        The new victims are owed from the next cycle.
-   * - Hold timer at HOLD_LIMIT in the cycle of a take
+   * - Hold timer at HOLD_CYCLES in the cycle of a take
      - With no victim owed before the take, no blind offer is made in that
        cycle, and the timer goes on while the head stays held.
+   * - HOLD_CYCLES lowered at a window start below a running hold timer
+     - The subchannel acts in the first cycle after the start in which the
+       head is held with ``throttleN`` high, if its budget is not spent.
    * - Two write-backs in one cycle, one from each cache macro
      - Both are queued, the one of cache macro 0 first.
    * - Table read for a row while a write to that row's entry is queued
@@ -1071,8 +1087,8 @@ When requests meet
    * - ``ENABLE`` falls and rises again during one window-start sequence
      - The sequence completes and no second one follows. Tracking is
        enabled after it.
-   * - Threshold, ``TABLE_BASE`` or ``WINDOW_CYCLES`` write during a
-       window-start sequence
+   * - Threshold, ``TABLE_BASE``, ``WINDOW_CYCLES`` or ``HOLD_CYCLES``
+       write during a window-start sequence
      - Applied at this start or at the next one, together with every other
        value pending then.
    * - Configuration or STATUS writes back to back

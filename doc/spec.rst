@@ -6,9 +6,11 @@ two subchannel schedulers for a targeted refresh of a row's neighbours
 before the row can reach its flip threshold. It is one flat block in ASAP7
 at 800 MHz with two identical subchannel slices, one table port shared by
 both, and an AHB-Lite register slave. The same RTL is also implemented at
-900 MHz for DDR5-7200 (see `DDR5-7200 grade`_). Its ports and registers are
-specified in the interface document. This document gives the design behind
-them and derives its sizes and margins.
+900 MHz for DDR5-7200 (see `DDR5-7200 grade`_). Release 1.2 brings a
+programmable hold limit into both grades as a functional ECO (see
+`Functional ECO 1`_). Its ports and registers are specified in the
+interface document. This document gives the design behind them and derives
+its sizes and margins.
 
 Counting is in two levels. Every activate increments the count of its
 512-row group in the group-count table (GCT). When a group's count reaches
@@ -656,11 +658,8 @@ Hold timer and blind requests
 
 A hold timer counts the cycles in which ``head_held`` and the throttle are
 both high, and clears in every other cycle. In a cycle in which both are
-high and the timer stands at
-
-    HOLD_LIMIT = 256
-
-the subchannel acts, if its budget is not spent:
+high and the timer has reached the hold limit, the subchannel acts, if its
+budget is not spent:
 
 * with victims owed, it releases them, clearing their owed bits and their
   reservations,
@@ -675,6 +674,13 @@ per window and subchannel, and clears the timer. The count of used budget
 clears at the clear pulse of every window start. With the budget spent the
 head waits until the offer conditions hold or the next window start.
 
+In release 1.1 the limit is fixed at
+
+    HOLD_LIMIT = 256
+
+cycles. From ECO 1 it is the register ``HOLD_CYCLES``, 256 at reset, and
+the timer acts when it stands at or above it (see `Hold limit`_).
+
 A victim of a blind request that misses with no entry free is not counted,
 nor is one whose join finds the cap with no queue room. One that raises a
 request queues it only while more than R + V - 1 entries are free beyond the
@@ -687,10 +693,143 @@ and each tracker's victim entries waiting on the other channel, four blind
 requests bring the queue from the level that ordinary traffic leaves to
 R + V free entries, and the throttle falls. The other channel's table
 accesses can then take activates, its responses come back and the entries
-free. The 256 cycles cover a victim's read at the nominal latency and the
-longest fill wait, 133 + 116 = 249 cycles, so the budget is not spent on
-misses that are merely slow. At 900 MHz the 256 cycles no longer cover
-them, as stated under `Hold timer at 900 MHz`_.
+free. The limit must cover a victim's read and the longest fill wait,
+133 + 116 = 249 cycles at the nominal latency, so that the budget is not
+spent on misses that are merely slow. Release 1.1's 256 cycles cover them at
+800 MHz but not at 900 MHz, as stated under `Hold timer at 900 MHz`_.
+
+Hold limit
+""""""""""
+
+From functional ECO 1 (release 1.2) the hold limit is a register. In
+release 1.1 offset 0x14 is unmapped and the limit is the fixed 256 cycles
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 46 16
+
+   * - Offset
+     - Register
+     - Access
+     - Fields (reset value)
+     - Present
+   * - 0x14
+     - ``HOLD_CYCLES``
+     - RW
+     - [9:0] hold limit in ``mc_clk`` cycles, 256 to 1,023 (256). Bits
+       31:10 read 0.
+     - from ECO 1
+
+A write of a value outside 256 to 1,023, including any value with one of
+bits 31:10 set, is refused like a bad ``THRESHOLDS`` or ``WINDOW_CYCLES``
+write. It takes its wait state, gets the two-cycle ERROR and changes
+nothing. ``HOLD_CYCLES`` is configuration. It crosses to ``mc_clk`` with the
+other configuration words, in the held word on ``hclk`` and the pending
+word on ``mc_clk``. It is applied with the thresholds at the next window
+start or when ``ENABLE`` rises, and after ``hresetn`` the register file
+reads it back with the rest of the live configuration. At its reset value
+the block behaves as release 1.1 does.
+
+The timer of each subchannel has 10 bits. It acts when it reaches or passes
+the applied ``HOLD_CYCLES`` and stops counting there, so a value lowered at
+a window start below a running count acts in the first cycle after the
+start in which the head is still held with the throttle high. The budget
+stays at B = 4 per window.
+
+The floor of 256 comes from two waits that normal requests cause. The first
+is the victim round. With another request waiting behind a taken one, the
+head is held from the take, and a scheduler at tRC spacing (38 cycles)
+activates the four victims at about T + 5, T + 43, T + 81 and T + 119, where
+T is the cycle of the take. The second is the read of a victim that misses
+into a kept entry, D cycles (see `Throughput and miss entries`_), followed
+by the longest fill wait. That wait comes when every miss entry waits on one
+RCC macro. The first fill then waits W + 3 slots (see `Starved fills`_), and
+under the throttle the others issue one a slot, the last of them
+``MISS_ENTRIES`` - 1 slots later, so
+
+    fill wait = 2 (W + MISS_ENTRIES + 2) = 2 (24 + 32 + 2) = 116 cycles
+
+At the nominal latency of 120 cycles D is 133, and the read and the fill
+wait take 133 + 116 = 249 cycles, the longer of the two waits. Rounded up,
+this gives the floor of 256, which is release 1.1's figure and lets the
+write check test only that bits 9:8 are not both 0.
+
+A smaller value is wrong. At 64 in the DDR5-6400 grade the timer releases
+the owed victims at about T + 65. The third and fourth victims, at about
+T + 81 and T + 119, are then protocol errors and are not counted, and this
+happens to each of the first B requests of every window. Every value below
+249 also lets a victim read of normal latency expire the timer and spend
+the budget, as release 1.1 does at 900 MHz. A check of the floor alone
+would pass 1,100, which the 10-bit field would keep as 76, so bits 31:10 are
+checked as well.
+
+For a table read latency of L ``mc_clk`` cycles a miss entry is held for
+D = L + 13 cycles (3 to the port, L, and about 10 to the fill). The least
+value is therefore
+
+    HOLD_CYCLES >= D + 2 (W + MISS_ENTRIES + 2) = L + 129
+
+and never below 256. A round trip of 150 ns gives 120 + 129 = 249, and so
+256, at 800 MHz, and 148 + 116 = 264 at 900 MHz (L = 135). Software writes
+320 in the DDR5-7200 grade before it sets ``ENABLE``, beside
+``WINDOW_CYCLES`` = 28,800,000. That leaves 56 cycles for latency above
+150 ns, so 320 covers table latencies up to 191 cycles (212 ns). The largest
+value, 1,023, covers L up to 894 cycles.
+
+Every figure that rests on the hold limit changes with it. With N the
+applied ``HOLD_CYCLES``, the timer stands at 0 in the first cycle in which
+the head is held with the throttle high, so the action comes in cycle N + 1
+of that episode. The figures at both ends of the range are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Figure
+     - Rule
+     - N = 256
+     - N = 1,023
+   * - Cycle of the action in a held-head episode, a release of owed
+       victims (finding C4) or a blind offer of a head held by the second
+       or third offer condition (finding C2)
+     - N + 1
+     - 257 (321 ns at 800 MHz, 286 ns at 900 MHz)
+     - 1,024 (1,280 ns at 800 MHz, 1,138 ns at 900 MHz)
+   * - Held-head cycles before the budget is spent, per window and
+       subchannel, and so before four blind requests break a loop across
+       channels
+     - at least 4 (N + 1)
+     - 1,028
+     - 4,096
+   * - Table latency up to which a normal victim read spends no budget
+     - N - 129
+     - 127 cycles (158 ns at 800 MHz, 141 ns at 900 MHz)
+     - 894 cycles (1,117 ns at 800 MHz, 993 ns at 900 MHz)
+   * - Slack over a victim round at tRC spacing, fourth victim at about
+       T + 119 at 800 MHz and T + 134 at 900 MHz
+     - N - 119, N - 134
+     - 137, 122
+     - 904, 889
+   * - Throttle per request in a burst with victims at tRC spacing (see
+       `Mitigation queue`_)
+     - one victim round
+     - about 115 cycles
+     - about 115 cycles
+   * - Margin M (see `Fill margin and threshold setting`_)
+     - J + 4 + B + 1
+     - 16
+     - 16
+   * - Stall across channels under a scheduler that breaks the rules (see
+       `Progress across channels`_), window of 24,000 cycles
+     - ends at a window start, B blind offers in each window
+     - 46,548 and 23,993 throttle cycles per subchannel, measured
+     - not run, each window's four actions up to 3,068 cycles later
+       (4 x 767)
+
+The margin does not depend on N, because B caps the releases and blind
+offers of a window at either end. The stall figures were measured at 256
+only.
 
 Deferred requests
 ^^^^^^^^^^^^^^^^^
@@ -817,7 +956,8 @@ sequence is:
    RCC macros of each slice write every word with every way invalid and its
    LRU rank equal to its way index. The other way fields carry no meaning.
 #. In the apply cycle the event counters clear, the pending configuration
-   (thresholds, ``TABLE_BASE``, ``WINDOW_CYCLES``) becomes the applied one
+   (thresholds, ``TABLE_BASE``, ``WINDOW_CYCLES`` and, from ECO 1,
+   ``HOLD_CYCLES``) becomes the applied one
    and the window number increases by one, all at the edge at which
    ``clearing`` falls.
 #. The throttles fall one cycle after ``clearing``.
@@ -864,13 +1004,13 @@ activates those victims after the sequence gets protocol errors, so it must
 finish a request's victims promptly, as the integration notes require under
 scheduler rules.
 
-Thresholds, ``TABLE_BASE`` and ``WINDOW_CYCLES`` change only at a window
-start. A group threshold lowered in mid-window would start rows below their
-true count, and a new table base in mid-window would send fills to a table
-that misses the window's write-backs. The ``WINDOW_CYCLES`` applied at a
-start sets the length of the window that the start opens. The core keeps
-the last configuration it has taken as its pending configuration and copies
-it to the applied one in the apply cycle.
+Thresholds, ``TABLE_BASE``, ``WINDOW_CYCLES`` and ``HOLD_CYCLES`` change
+only at a window start. A group threshold lowered in mid-window would start
+rows below their true count, and a new table base in mid-window would send
+fills to a table that misses the window's write-backs. The ``WINDOW_CYCLES``
+applied at a start sets the length of the window that the start opens. The
+core keeps the last configuration it has taken as its pending configuration
+and copies it to the applied one in the apply cycle.
 
 The table port forms each address with the ``TABLE_BASE`` in force when it
 loads its output register. Write-backs still queued at a start that changes
@@ -1162,7 +1302,8 @@ steps, and the hold timer is a step that may come at any moment. In the copy
 that checks the rule the timer acts only once the tracker has no marked
 activate before its update stage and no victim owed, and no table access
 that a throttle allows is waiting. Each of these takes a few cycles in a
-scheduler that keeps the rule and does not idle, against the timer's 256.
+scheduler that keeps the rule and does not idle, against the timer's limit
+of at least 256.
 The restriction only removes timer steps, so a trace that ends with both
 budgets spent is also a trace of the model with the timer free. Under it no
 release comes, because the owed victim is always activated first.
@@ -1363,15 +1504,14 @@ activate in the row's allowance and finds it within B + 1.
 The model does not show finding C2: ``victim_counts`` also passes without
 the held head, and ``table_first`` on the earlier reading of the rule
 stopped on the same deadlock, because the model has no time and a blind
-offer may come at any moment. It leaves out time, so the
-256 cycles of the hold timer and the margins are derived above rather than
-checked. It leaves out ordinary activates in flight, which take their
-resource at once, so the third offer condition is trivial at V = 1, and the
-order of reads and writes to one row, the RCC ways and LRU, the second
-slice, more than one victim per request and the walk of fallback requests
-along a bank, which two rows cannot show because any victim may hit. The
-margin of 16 is not checked at its size. The model checks the join bound at
-J = 2 and the allowance at B + 1 = 3.
+offer may come at any moment. It leaves out time, so the hold limit and the
+margins are derived above rather than checked. It leaves out ordinary
+activates in flight, which take their resource at once, so the third offer
+condition is trivial at V = 1, and the order of reads and writes to one row,
+the RCC ways and LRU, the second slice, more than one victim per request and
+the walk of fallback requests along a bank, which two rows cannot show
+because any victim may hit. The margin of 16 is not checked at its size. The
+model checks the join bound at J = 2 and the allowance at B + 1 = 3.
 
 In the pipeline model, with the RCC written in the update stage, one
 forwarding slot is enough, and with the write in I + 5 two are needed. In
@@ -1984,23 +2124,81 @@ the latency.
 The testbench counts the table latency in cycles, and its workload runs at
 120 cycles, which is 133 ns at 900 MHz. The grade's goal on the fill latency
 (``bench_fill_latency_cycles``, at least 120) is therefore met by a run at
-120 cycles. The figure at 135 cycles is derived here and is not run.
+120 cycles. The figure at 135 cycles is derived here, and release 1.1 has no
+run at that latency. This gap remains for the goal. From ECO 1 the bench run
+``hold_7200`` uses 135 cycles of table latency, with ``mc_clk`` at 1.111 ns,
+``HOLD_CYCLES`` = 320 and one miss in eight, and checks that the throttle
+stays low.
 
 Hold timer at 900 MHz
 """""""""""""""""""""
 
-``HOLD_LIMIT`` = 256 cycles is 284 ns at 900 MHz. Under `Hold timer and
-blind requests`_ it covers a victim's read and the longest fill wait. At 135
-cycles of table latency these take 148 + 116 = 264 cycles, so a victim read
-that is slow but normal can expire the timer while the throttle is high. The
-head is then loaded blind and one of the B = 4 actions of the window is
-spent.
+In release 1.1 ``HOLD_LIMIT`` = 256 cycles is 284 ns at 900 MHz. Under
+`Hold timer and blind requests`_ it covers a victim's read and the longest
+fill wait. At 135 cycles of table latency these take 148 + 116 = 264
+cycles, so a victim read that is slow but normal can expire the timer while
+the throttle is high. The head is then loaded blind and one of the B = 4
+actions of the window is spent.
 
-This is a limit of the grade. It costs extra blind refreshes, and in a
-stall across channels the budget runs out sooner, after which the head waits
-for the next window start. The margin M does not change, because B still
-caps the actions in a window. The timer stays at 256 cycles, because the RTL
-is frozen and the testbench checks that figure.
+In release 1.1 this is a limit of the grade. It costs extra blind
+refreshes, and in a stall across channels the budget runs out sooner, after
+which the head waits for the next window start. The margin M does not
+change, because B still caps the actions in a window. Release 1.1 keeps the
+timer at 256 cycles, because its RTL is frozen and its testbench checks that
+figure.
+
+ECO 1 lifts the limit when software writes ``HOLD_CYCLES`` = 320 before it
+sets ``ENABLE``, beside ``WINDOW_CYCLES`` = 28,800,000 (see `Hold limit`_).
+320 cycles are 356 ns and cover table latencies up to 191 cycles. Until the
+write, the reset value of 256 keeps the limit of release 1.1.
+
+Functional ECO 1
+----------------
+
+Release 1.2 makes the hold limit a register, ``HOLD_CYCLES`` (see `Hold
+limit`_), in both grades. Both layouts of release 1.1 are signed off, so the
+change reaches them as a functional ECO on their routed databases. Modes,
+clocks, ports, pins, pin order and outline stay those of release 1.1.
+
+The RTL, testbench and reference model of release 1.1 stay as they are, so
+both grades' base databases still rebuild unchanged. ``eco/`` holds the
+change as two patches, one for the RTL and one for the testbench, each with
+its reason. Make applies them to a copy, which the ECO's synthesis, bench
+and sign-off read, and every bench run of release 1.1 must pass on that
+copy. The RTL change touches:
+
+* the register slave, with the register, its decode, check and read-back,
+* the configuration crossing, whose held and pending words gain the 10-bit
+  limit behind the same clock gates and toggle as the other words,
+* the window control, which applies the limit with the thresholds and
+  resets it to 256,
+* each mitigation queue, whose timer gains a tenth bit and acts at or above
+  the limit.
+
+The change adds 42 flops, 20 on ``hclk`` (the register and the held word)
+and 22 on ``mc_clk`` (the pending word, the applied limit and one timer bit
+per subchannel).
+
+Each grade has a sign-off configuration of its own for the ECO,
+``act_tracker_eco1`` and ``act_tracker_7200_eco1``, with the grade's limits.
+Its frozen check starts from the grade's release 1.1 final layout and keeps
+pins, pin order, outline, placement and clock tree. Removed cells, fillers
+taken out for new cells included, and added flops are listed as exceptions
+with their reason.
+
+The layout is patched at the point of change, not by copying the cones of
+the registers behind the changed compare, which would bring in several
+hundred cells and replace the DDR5-7200 grade's worst repaired path. New
+flops are scan flops on the clock net that the patched synthesis gives
+them, on a leaf of their clock gate's subtree, and the two timer bits are
+on plain ``mc_clk``. A new flop on a port path keeps to the sign-off's skew
+window for port registers as well as to the tree's 80 ps. The new
+``mc_clk`` flops are appended one or two to each of chains 0 to 14, whose
+scan outputs lie on the north edge beside them, so that the chains stay
+balanced as `Modes and scan`_ requires, and the ``hclk`` flops join chain
+15. Spare cells for later metal-only changes are gates only, placed with
+the padding rule and counted apart from the patch. A spare flop would
+either sit on no chain or break full scan.
 
 References
 ----------
