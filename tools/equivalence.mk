@@ -15,3 +15,9 @@ equivalence-final: $(FLOW_DIR)/final/$(TOP).odb
 eco1-equivalence: $(ECO1_SRC)/.applied
 	@test -f $(ECO1_FINAL).v || { echo "eco1-equivalence: no ECO netlist $(ECO1_FINAL).v"; exit 1; }
 	SYNTH_RTL="$(ECO1_RTL)" tools/eqcheck.sh $(ECO1_FLOW_DIR)/eqcheck_final $(ECO1_FINAL).v $(ECO1_FLOW_DIR)/synth/stages
+
+# equivalence of the trial's netlist (the patch on the placed database) with the patched RTL
+.PHONY: eco1-trial-equivalence
+eco1-trial-equivalence: $(ECO1_SRC)/.applied
+	@test -f $(ECO1_TRIAL_DIR)/trial.v || { echo "eco1-trial-equivalence: no trial netlist $(ECO1_TRIAL_DIR)/trial.v"; exit 1; }
+	SYNTH_RTL="$(ECO1_RTL)" tools/eqcheck.sh $(ECO1_TRIAL_DIR)/eqcheck $(ECO1_TRIAL_DIR)/trial.v $(ECO1_FLOW_DIR)/synth/stages
