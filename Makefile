@@ -15,6 +15,7 @@ MISS_ENTRIES ?= 32
 -include mk/signoff.mk
 -include mk/checks.mk
 -include mk/eco.mk
+-include mk/eco_tests.mk
 -include tools/equivalence.mk
 
 .PHONY: help test lock

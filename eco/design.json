@@ -58,18 +58,15 @@
       "+test=workload",
       "+test=hit_latency,spacing",
       "+test=splits,starved_macro",
-      "+test=registers,first_transfer",
-      "+test=mc_reset,core_in_reset",
-      "+test=ctrl_after_reset",
+      "+test=registers,first_transfer,hold_register",
+      "+test=mc_reset,core_in_reset,ctrl_after_reset",
       "+test=h_reset,out_of_order",
       "+test=cross_channel,table_first,table_stall,victim_refresh",
       "+test=c1_join_cap,c2_held_head,queue_level,backpressure,held_fill_order",
-      "+test=c3_victim_flight,c4_disable_owed,c5_request_rate",
+      "+test=c3_victim_flight,c4_disable_owed,c5_request_rate,hold_trc_spacing",
       "+test=hammer_fill,window_slow",
-      "+test=skewed,victim_cascade,table_stall_held",
-      "+test=hold_register,hold_trc_spacing",
-      "+test=hold_timer",
-      "+test=hold_7200"
+      "+test=skewed,victim_cascade,table_stall_held,hold_timer",
+      "+test=hold_7200 +grade_period_ns=1.111"
     ]
   },
   "spec": "doc/spec.rst",

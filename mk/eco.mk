@@ -36,11 +36,28 @@ eco1-synth: $(ECO1_SRC)/.applied
 ECO1_BENCH_RUNS := $(BENCH_RUNS) hold_register hold_timer hold_trc_spacing hold_7200
 ECO1_BENCH_FILES = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)) $(wildcard $(ECO1_SRC)/model/macros/*.sv) $(wildcard $(ECO1_SRC)/model/cells/*.sv) $(wildcard $(ECO1_SRC)/model/ref/*.sv) $(wildcard $(ECO1_SRC)/tb/*.sv)
 
+# hold_7200 runs mc_clk at the DDR5-7200 period by its own plusarg, as in eco/design.json; a run's
+# own plusargs are RUN:+ARG=VALUE entries
+ECO1_BENCH_RUN_ARGS := hold_7200:+grade_period_ns=1.111
+eco1_run_args = $$(for e in $(ECO1_BENCH_RUN_ARGS); do [ "$${e%%:*}" = "$(1)" ] && printf ' %s' "$${e\#*:}"; done)
+ECO1_BENCH_DIR := $(ECO1_DIR)/bench
+ECO1_BENCH_BUILD = $(MAKE) --no-print-directory $(ECO1_BENCH_DIR)/act_tracker_tb BUILD=$(ECO1_DIR) BENCH_FILES="$(ECO1_BENCH_FILES)"
+
+# each run passes when its last line is BENCH PASS, as in make bench
 eco1-bench: $(ECO1_SRC)/.applied
-	$(MAKE) --no-print-directory bench BUILD=$(ECO1_DIR) BENCH_RUNS="$(ECO1_BENCH_RUNS)" BENCH_FILES="$(ECO1_BENCH_FILES)"
+	@$(ECO1_BENCH_BUILD)
+	@fail=0; for run in $(ECO1_BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(ECO1_BENCH_DIR)/act_tracker_tb +test=$$run $(call eco1_run_args,$$run) +period_ns=$(PERIOD_NS) > $(ECO1_BENCH_DIR)/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO1_BENCH_DIR)/$$run.log | tail -1); \
+	  printf '%-16s %-11s %5.2f s\n' $$run "$${verdict:-no verdict}" $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  [ "$$verdict" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
 
 $(addprefix eco1-bench-,$(ECO1_BENCH_RUNS)): eco1-bench-%: $(ECO1_SRC)/.applied
-	$(MAKE) --no-print-directory bench-$* BUILD=$(ECO1_DIR) BENCH_RUNS="$(ECO1_BENCH_RUNS)" BENCH_FILES="$(ECO1_BENCH_FILES)"
+	@$(ECO1_BENCH_BUILD)
+	$(ECO1_BENCH_DIR)/act_tracker_tb +test=$* $(call eco1_run_args,$*) +period_ns=$(PERIOD_NS) | tee $(ECO1_BENCH_DIR)/$*.log | grep -v '^- '
+	@grep -q '^BENCH PASS' $(ECO1_BENCH_DIR)/$*.log
 
 # the ECO on a grade's routed database: the base final layout of the grade, the points of change
 # found in its netlist, the ECO logic synthesized alone, and the edits written from both
@@ -104,8 +121,13 @@ ECO1_OWN_CHECKS := check-manufacturing check-clocks check-cells scan-sim reset-s
 
 .PHONY: eco1-own eco1-views-commit $(addprefix eco1-,$(ECO1_OWN_CHECKS))
 
-$(addprefix eco1-,$(ECO1_OWN_CHECKS)): eco1-%: $(ECO1_FINAL).gds $(ECO1_FINAL).v
-	$(MAKE) --no-print-directory $(ECO1_KEEP) $* GRADE=$(GRADE) $(ECO1_CHECK_VARS)
+# each check builds the rules file in the ECO's folder first (the same rules as the base's), since
+# the views read it without naming it
+# ECO1_BUILT=1 takes the ECO's final files as built, so that the checks of both grades can run side
+# by side without walking the base stages, whose input sums two makes would write at once
+ECO1_CHECK_DEPS := $(if $(ECO1_BUILT),,$(ECO1_FINAL).gds $(ECO1_FINAL).v)
+$(addprefix eco1-,$(ECO1_OWN_CHECKS)): eco1-%: $(ECO1_CHECK_DEPS)
+	$(MAKE) --no-print-directory $(ECO1_KEEP) rules $* GRADE=$(GRADE) $(ECO1_CHECK_VARS)
 
 # each check runs even when an earlier one failed; the last line counts them
 eco1-own:
@@ -138,12 +160,25 @@ $(ECO1_TRIAL_DIR)/points.json: $(ECO1_TRIAL_DIR)/placed.v eco/find_points.py eco
 	$(PYTHON) eco/find_points.py $< $@.new $(FLOW_LIB_FILES) > $(ECO1_TRIAL_DIR)/points.log 2>&1 || { tail $(ECO1_TRIAL_DIR)/points.log; exit 1; }
 	@mv $@.new $@
 
-$(ECO1_TRIAL_DIR)/edits.tcl: $(ECO1_TRIAL_DIR)/points.json $(ECO1_LOGIC_DIR)/done eco/make_edits.py $(ECO1_FLOW_DIR)/edits.tcl
+# the trial needs no routed database: the patched synthesis gives the new registers' clock nets
+$(ECO1_TRIAL_DIR)/edits.tcl: $(ECO1_TRIAL_DIR)/points.json $(ECO1_LOGIC_DIR)/done eco/make_edits.py $(ECO1_SRC)/.applied
+	$(MAKE) --no-print-directory eco1-synth GRADE=$(GRADE)
 	$(PYTHON) eco/make_edits.py $< $(ECO1_FLOW_DIR)/synth/registers.tsv $(ECO1_LOGIC_DIR) $@.new
 	@mv $@.new $@
 
-eco1-trial: $(ECO1_TRIAL_DIR)/edits.tcl $(FLOW_RULES)
+# the trial's database and netlist ($(ECO1_TRIAL_DIR)/trial.odb and .v), its figures and worst paths
+eco1-trial: $(ECO1_TRIAL_DIR)/edits.tcl $(ECO1_PLACED).odb $(FLOW_RULES)
+	@rm -f $(ECO1_TRIAL_DIR)/trial.odb $(ECO1_TRIAL_DIR)/trial.v
 	$(call layout_run,flow/eco1.tcl,$(ECO1_TRIAL_DIR)/trial.log,ECO_TRIAL=1 STAGE_OUT=$(ECO1_TRIAL_DIR)/trial STAGE_IN=$(ECO1_PLACED).odb \
 		ECO_EDITS=$(ECO1_TRIAL_DIR)/edits.tcl BASE_CHAINS=$(ECO1_BASE_DIR)/reports/scan_chains.txt \
 		FLOW_REPORTS=$(ECO1_TRIAL_DIR) $(FLOW_BACKEND_ENV))
+	@test -f $(ECO1_TRIAL_DIR)/trial.v || { echo "eco1-trial: no netlist written"; exit 1; }
 	@cat $(ECO1_TRIAL_DIR)/eco1_trial.txt
+
+# picture of the ECO'd layout: the patch's cells, its new flops and the spare gates over the base
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FLOW_DIR)/act_tracker_eco1.png
+
+$(ECO1_FLOW_DIR)/act_tracker_eco1.png: $(ECO1_FINAL).def flow/picture_eco.tcl $(ECO1_FLOW_DIR)/edits.tcl
+	DEF_FILE=$(abspath $<) IMAGE=$(realpath $(@D))/$(@F) QT_QPA_PLATFORM=offscreen ECO_CELLS="$$(sed -n 's/^eco_cell {\{0,1\}\([^ }]*\)}\{0,1\} .*/\1/p' $(ECO1_FLOW_DIR)/edits.tcl)" \
+		openroad -gui -no_init -no_splash flow/picture_eco.tcl < /dev/null > $(ECO1_FLOW_DIR)/picture_eco.log 2>&1 || { tail $(ECO1_FLOW_DIR)/picture_eco.log; exit 1; }
