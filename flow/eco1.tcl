@@ -212,6 +212,9 @@ if {[info exists ::env(ECO_TRIAL)]} {
     report_checks -path_delay max -group_path_count 5 -format end > $reports/eco1_trial_setup.rpt
     report_checks -path_delay max -through [get_pins -of_objects [get_cells eco1_*]] -format full_clock_expanded > $reports/eco1_trial_patch_path.rpt
     puts "eco1 trial: [llength $patch_insts] patch cells, [llength $spare_insts] spare cells"
+    # the trial's database and netlist, for its equivalence with the patched RTL
+    write_db $::env(STAGE_OUT).odb
+    write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $::env(STAGE_OUT).v
     exit
 }
 

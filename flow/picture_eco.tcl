@@ -3,8 +3,9 @@ foreach lef $::env(FLOW_LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# the ECO's cells over the base layout: the patch in yellow, its new flops in red, the spare gates
-# in cyan; wires, supply nets and fillers stay out
+# the ECO's cells over the base layout: the patch's gates in yellow, its new flops in green, the
+# spare gates in magenta; wires, supply nets and fillers stay out. Highlights need the GUI, which
+# runs offscreen
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -16,10 +17,11 @@ foreach inst [$block getInsts] {
         gui::highlight_inst $name 1
     }
 }
-save_image -width 1280 \
+save_image -area {0 0 257.6 129.9} -width 1280 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {{Instances/Physical/Fill cell} false} \
     $::env(IMAGE)
+exit

@@ -4,18 +4,20 @@ SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 PLACED_DEF := $(FLOW_DIR)/6_place/6_place.def
 
-.PHONY: test signoff-function signoff-early signoff
+.PHONY: test signoff-function signoff-function-eco1 signoff-early
 
 # each step of the test runs even when an earlier one failed; the last line counts them. A step
 # written STEP:7200 runs for the DDR5-7200 grade, the others for DDR5-6400. The
 # sign-off's function checks, the longest step, run beside the layout steps and are waited for
 TEST_STEPS := lock place check-floorplan check-faults equivalence signoff-early \
-	place:7200 equivalence:7200 signoff-early:7200
+	place:7200 equivalence:7200 signoff-early:7200 eco1-trial eco1-trial-equivalence
 TEST_FUNCTION_LOG := $(BUILD)/signoff/function.log
+TEST_ECO1_FUNCTION_LOG := $(BUILD)/signoff/function_eco1.log
 
 test:
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory signoff-function > $(TEST_FUNCTION_LOG) 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-function-eco1 > $(TEST_ECO1_FUNCTION_LOG) 2>&1 & eco1_function_pid=$$!; \
 	passed=0; failed=0; missed=""; \
 	for step in $(TEST_STEPS); do \
 		echo "== $$step"; \
@@ -25,7 +27,9 @@ test:
 	done; \
 	echo "== signoff-function"; \
 	if wait $$function_pid; then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed signoff-function"; fi; \
-	cat $(TEST_FUNCTION_LOG); \
+	echo "== signoff-function-eco1"; \
+	if wait $$eco1_function_pid; then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed signoff-function-eco1"; fi; \
+	cat $(TEST_FUNCTION_LOG) $(TEST_ECO1_FUNCTION_LOG); \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -33,12 +37,17 @@ test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out $(BUILD)/signoff/function
 
+# the patched bench of the ECO configuration, on the patched copy under $(BUILD)/eco1/src
+signoff-function-eco1: eco1-src
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/function_eco1
+
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early$(GRADE_SUFFIX)
 
-# the release run: a clean tree, both grades' layouts from synthesis side by side, then each
-# grade's sign-off in turn, with the project's own checks of both grades beside them; each step
-# runs even when an earlier one failed, and the last line counts them. SIGNOFF_FLAGS takes the sign-off's own options, such as --release
+# the release run of release 1.1 (SIGNOFF_CONFIG of each grade, the base layouts): a clean tree,
+# both grades' layouts from synthesis side by side, then each grade's sign-off in turn, with the
+# project's own checks of both grades beside them; each step runs even when an earlier one failed,
+# and the last line counts them. SIGNOFF_FLAGS takes the sign-off's own options, such as --release
 # or --record; SIGNOFF_DRC_SEEDS adds a DRC-only sign-off run of each grade for each seed, which
 # draws other windows of the die
 SIGNOFF_FLAGS ?=
@@ -47,9 +56,11 @@ SIGNOFF_DRC_SEEDS ?=
 SIGNOFF_OWN_CHECKS := check-manufacturing check-clocks check-cells scan-sim reset-sim check-faults scan-sim-fault reset-sim-fault \
 	check-abstract check-abstract-fault views-rules model-compare model-compare-fault
 
-signoff:
-	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "signoff: the tree has changes that are not committed"; exit 1; }
-	@echo "signoff: commit $$(git rev-parse --short HEAD), rebuilding both grades' layouts and $(BUILD)/sim* from nothing"
+.PHONY: signoff-base base-sums
+
+signoff-base:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "signoff-base: the tree has changes that are not committed"; exit 1; }
+	@echo "signoff-base: commit $$(git rev-parse --short HEAD), rebuilding both grades' layouts and $(BUILD)/sim* from nothing"
 	rm -rf $(BUILD)/flow $(BUILD)/flow_7200 $(BUILD)/sim $(BUILD)/sim_7200
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; missed=""; pids=""; own_pids=""; \
@@ -87,6 +98,80 @@ signoff:
 		for step in $(SIGNOFF_OWN_CHECKS); do \
 			if grep -qx "own check passed: $$step-$$grade" $(BUILD)/signoff/own_$$grade.log; then passed=$$((passed+1)); \
 			else failed=$$((failed+1)); missed="$$missed $$step-$$grade"; fi; \
+		done; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# each grade's base layout files against release 1.1's: the DEF, the netlist and the GDS with its
+# time stamps cleared (eco/base_sums.py; eco/release-1.1.sums was written by it from a build of
+# release 1.1)
+base-sums: $(FLOW_FINAL).gds $(FLOW_FINAL).v
+	$(PYTHON) eco/base_sums.py $(GRADE) $(FLOW_FINAL) > $(FLOW_DIR)/final/base.sums
+	@grep -F -f $(FLOW_DIR)/final/base.sums eco/release-1.1.sums | diff - $(FLOW_DIR)/final/base.sums \
+		&& echo "base-sums $(GRADE): the base layout is release 1.1's" \
+		|| { echo "base-sums $(GRADE): the base layout differs from release 1.1's"; grep " $(GRADE) " eco/release-1.1.sums; cat $(FLOW_DIR)/final/base.sums; exit 1; }
+
+# the release run of release 1.2: a clean tree, both grades' base layouts from synthesis side by
+# side, each held to release 1.1's by base-sums, ECO 1 on each grade's routed database with its
+# views, then the sign-off of each ECO'd grade in turn (SIGNOFF_FLAGS, SIGNOFF_DRC_SEEDS as above),
+# with the own checks of both ECO'd layouts beside them. The base configurations are signed off by
+# signoff-base. Each step runs even when an earlier one failed, and the last line counts them
+SIGNOFF_ECO_CONFIGS := 6400:$(TOP)_eco1 7200:$(TOP)_7200_eco1
+# once the DDR5-6400 floorplan is built, the DDR5-7200 grade's make takes its pins as they are, and
+# once the patched copy is made, both grades' makes take it as it is, so that two makes side by side
+# never write the same input sums
+signoff_grade_opts = $$([ $$grade = 7200 ] && echo "-o $(BUILD)/flow/5_pins/5_pins.def")
+
+.PHONY: signoff
+signoff:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "signoff: the tree has changes that are not committed"; exit 1; }
+	@echo "signoff: commit $$(git rev-parse --short HEAD), rebuilding both grades' base layouts, ECO 1 and $(BUILD)/eco1 from nothing"
+	rm -rf $(BUILD)/flow $(BUILD)/flow_7200 $(BUILD)/eco1
+	@mkdir -p $(BUILD)/signoff
+	@passed=0; failed=0; missed=""; pids=""; own_pids=""; \
+	echo "== floorplan 6400, whose pins the DDR5-7200 grade copies"; \
+	$(MAKE) --no-print-directory floorplan GRADE=6400 > $(BUILD)/signoff/floorplan_6400.log 2>&1 || { failed=$$((failed+1)); missed="$$missed floorplan-6400"; }; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory $(signoff_grade_opts) final GRADE=$$grade > $(BUILD)/signoff/flow_$$grade.log 2>&1 & pids="$$pids $$grade:$$!"; \
+	done; \
+	for entry in $$pids; do \
+		echo "== base layout $${entry%%:*}"; \
+		if wait $${entry#*:}; then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed layout-$${entry%%:*}"; tail -20 $(BUILD)/signoff/flow_$${entry%%:*}.log; fi; \
+	done; \
+	$(MAKE) --no-print-directory eco1-src > $(BUILD)/signoff/eco1_src.log 2>&1 || { failed=$$((failed+1)); missed="$$missed eco1-src"; cat $(BUILD)/signoff/eco1_src.log; }; \
+	pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+		echo "== base-sums $$grade"; \
+		if $(MAKE) --no-print-directory base-sums GRADE=$$grade; then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed base-sums-$$grade"; fi; \
+		$(MAKE) --no-print-directory $(signoff_grade_opts) -o $(ECO1_SRC)/.applied eco1-final eco1-views eco1-picture GRADE=$$grade > $(BUILD)/signoff/eco1_$$grade.log 2>&1 & pids="$$pids $$grade:$$!"; \
+	done; \
+	for entry in $$pids; do \
+		echo "== ECO 1 $${entry%%:*}"; \
+		if wait $${entry#*:}; then passed=$$((passed+1)); cat $(BUILD)/eco1/flow$$([ $${entry%%:*} = 6400 ] || echo _$${entry%%:*})/reports/eco1_figures.txt; \
+		else failed=$$((failed+1)); missed="$$missed eco1-$${entry%%:*}"; tail -20 $(BUILD)/signoff/eco1_$${entry%%:*}.log; fi; \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory eco1-own GRADE=$$grade ECO1_BUILT=1 > $(BUILD)/signoff/own_eco1_$$grade.log 2>&1 & own_pids="$$own_pids $$!"; \
+	done; \
+	for entry in $(SIGNOFF_ECO_CONFIGS); do \
+		grade=$${entry%%:*}; config=signoff/$${entry#*:}.toml; \
+		echo "== sign-off $$config"; \
+		if signoff run $$config $(SIGNOFF_FLAGS); then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed sign-off-$${entry#*:}"; fi; \
+		for seed in $(SIGNOFF_DRC_SEEDS); do \
+			echo "== drc $$config --seed $$seed"; \
+			if signoff run $$config --only drc --seed $$seed --out $(BUILD)/signoff/drc_$${entry#*:}_$$seed; then passed=$$((passed+1)); \
+			else failed=$$((failed+1)); missed="$$missed drc-$${entry#*:}-$$seed"; fi; \
+		done; \
+	done; \
+	for pid in $$own_pids; do wait $$pid; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+		echo "== own checks of the ECO'd layout GRADE=$$grade ($(BUILD)/signoff/own_eco1_$$grade.log)"; \
+		grep -E "^(ok|FAIL|fail|SCAN|RESET|largest optimism|own check)" $(BUILD)/signoff/own_eco1_$$grade.log; \
+		for step in $(ECO1_OWN_CHECKS); do \
+			if grep -qx "own check passed: eco1-$$step-$$grade" $(BUILD)/signoff/own_eco1_$$grade.log; then passed=$$((passed+1)); \
+			else failed=$$((failed+1)); missed="$$missed eco1-$$step-$$grade"; fi; \
 		done; \
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
