@@ -141,10 +141,12 @@ signoff:
 		if wait $${entry#*:}; then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed layout-$${entry%%:*}"; tail -20 $(BUILD)/signoff/flow_$${entry%%:*}.log; fi; \
 	done; \
 	$(MAKE) --no-print-directory eco1-src > $(BUILD)/signoff/eco1_src.log 2>&1 || { failed=$$((failed+1)); missed="$$missed eco1-src"; cat $(BUILD)/signoff/eco1_src.log; }; \
-	pids=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 		echo "== base-sums $$grade"; \
-		if $(MAKE) --no-print-directory base-sums GRADE=$$grade; then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed base-sums-$$grade"; fi; \
+		if $(MAKE) --no-print-directory $(signoff_grade_opts) base-sums GRADE=$$grade; then passed=$$((passed+1)); else failed=$$((failed+1)); missed="$$missed base-sums-$$grade"; fi; \
+	done; \
+	pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory $(signoff_grade_opts) -o $(ECO1_SRC)/.applied eco1-final eco1-views eco1-picture GRADE=$$grade > $(BUILD)/signoff/eco1_$$grade.log 2>&1 & pids="$$pids $$grade:$$!"; \
 	done; \
 	for entry in $$pids; do \
