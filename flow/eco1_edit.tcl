@@ -57,6 +57,11 @@ proc eco_pick {candidates} {
 proc eco_cell {name master args} {
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} { error "eco: no master $master" }
+    # bus brackets in a flat name are kept escaped, as the netlist reader stores the base's
+    # registers, so that the DEF, the SPEF and the written netlist name the new flops alike
+    if {![string match {*\\\[*} $name]} {
+        set name [string map [list \[ \\\[ \] \\\]] $name]
+    }
     set inst [odb::dbInst_create $::block $cell $name]
     foreach {pin net} $args {
         set iterm [$inst findITerm $pin]

@@ -3,6 +3,8 @@
 # grade's base final layout as the frozen start
 include = "signoff/act_tracker_7200_eco1.limits.toml"
 design = "eco/design.json"
+# the coverage build of the patched bench took over the default 60 minutes on a loaded machine
+patience = 5
 
 [vars]
 layout = "build/eco1/flow_7200/final/act_tracker"

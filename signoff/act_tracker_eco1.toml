@@ -3,6 +3,8 @@
 # grade's base final layout as the frozen start
 include = "signoff/act_tracker_eco1.limits.toml"
 design = "eco/design.json"
+# the coverage build of the patched bench took over the default 60 minutes on a loaded machine
+patience = 5
 
 [vars]
 layout = "build/eco1/flow/final/act_tracker"
