@@ -75,10 +75,11 @@ act_tracker_7200_eco1,core_area_um2,32619.7
 act_tracker_7200_eco1,die_area_um2,33462.2
 act_tracker_7200_eco1,excepted_endpoints,3902
 act_tracker_7200_eco1,exceptions,10
-act_tracker_7200_eco1,hold_slack_ns,0.008546
+act_tracker_7200_eco1,hold_slack_ns,0.00688
 act_tracker_7200_eco1,max_delays_ns,1.111
 act_tracker_7200_eco1,period_ns,1.111
-act_tracker_7200_eco1,setup_slack_ns,0.050934
+act_tracker_7200_eco1,power_mw,47.993
+act_tracker_7200_eco1,setup_slack_ns,0.050175
 act_tracker_7200_eco1,synth_cells,31841
 act_tracker_7200_eco1,timed_endpoints,37952
 act_tracker_7200_eco1,wire_length_um,342712
@@ -112,9 +113,10 @@ act_tracker_eco1,core_area_um2,32619.7
 act_tracker_eco1,die_area_um2,33462.2
 act_tracker_eco1,excepted_endpoints,3902
 act_tracker_eco1,exceptions,10
-act_tracker_eco1,hold_slack_ns,0.006547
+act_tracker_eco1,hold_slack_ns,0.0069
 act_tracker_eco1,max_delays_ns,1.25
 act_tracker_eco1,period_ns,1.25
+act_tracker_eco1,power_mw,42.7863
 act_tracker_eco1,setup_slack_ns,0.067574
 act_tracker_eco1,synth_cells,31575
 act_tracker_eco1,timed_endpoints,37952
