@@ -202,3 +202,34 @@ decided something are beside this file.
      - 0
      - 38,084 and 38,036
      - 2026-12-21-release-1.1
+   * - 2026-12-21
+     - 390a576 (working tree)
+     - ECO 1 trial on the legalized placement of both grades, ideal clocks, no repair
+     - -130.3 (DDR5-6400), -208.2 (DDR5-7200), trial
+     - not reported
+     - -2.3 (DDR5-6400), -0.5 (DDR5-7200), trial
+     - not routed
+     - not routed
+     - +220 and +224 patch, +120 spare each
+     - 2026-12-21-eco1
+   * - 2026-12-21
+     - 390a576 (working tree)
+     - ECO 1 on both grades' final databases: repair, incremental routes, fill
+     - +51.5 / 0 (DDR5-6400), +53.0 / 0 (DDR5-7200), flow
+     - +86.1 (DDR5-6400), +168.9 (DDR5-7200), flow
+     - +7.1 FF (DDR5-6400), +5.3 FF (DDR5-7200), flow
+     - 0
+     - 0 router markers
+     - 38,431 and 38,384
+     - 2026-12-21-eco1
+   * - 2026-12-21
+     - 8253cb5 and b108373
+     - ECO 1 record runs of both ECO configurations (slack, power, routing, frozen, goals) and DRC
+       draws --seed 41 and 53 of each ECO'd layout
+     - +67.6 / 0 (DDR5-6400), +50.2 / 0 (DDR5-7200), sign-off at SS
+     - not reported by the sign-off
+     - +6.9 FF (both grades), sign-off
+     - 0
+     - 0 (four draws passed)
+     - 38,431 and 38,384
+     - 2026-12-21-release-1.2

@@ -1,0 +1,94 @@
+Release 1.2: ECO 1 on both grades
+=================================
+
+Release 1.2 brings functional ECO 1 (``HOLD_CYCLES``, runs/2026-12-21-eco1.rst) into the routed
+layouts of both grades of release 1.1, as the configurations ``act_tracker_eco1`` (DDR5-6400) and
+``act_tracker_7200_eco1`` (DDR5-7200). Its release command is ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone: it rebuilds both base layouts, holds them to release
+1.1's sums, applies ECO 1 to each, and runs the two ECO configurations' sign-offs in turn with the
+own checks of both ECO'd layouts beside them. The base configurations are signed off by
+``make signoff-base``, which was not run at release 1.2 (their layouts are release 1.1's, byte for
+byte).
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of b108373 started 2026-12-21 16:05
+UTC. Its results are added here when it ends.
+
+The record that the release compares with
+-----------------------------------------
+
+The sign-off refuses ``--release`` together with ``--record``, so the ECO configurations'
+figures were recorded first, by runs of their own:
+
+* on the layouts of 54f10fb (release clone, 13:27 to about 14:50 UTC, the DDR5-6400 run started
+  18 minutes after the DDR5-7200 one): ``--record --only
+  bench,size,placement,routing,power,slack,exceptions,sdc,constrained,frozen,goals``. All named
+  checks passed but power, which stopped on the new flops' names (fixed in 8253cb5, see
+  runs/2026-12-21-eco1.rst). A first attempt to run both at once was killed by the kernel for want
+  of memory, with the function checks of a third run beside them.
+* on the fixed layouts of 8253cb5 (main tree, 14:50 to 16:05 UTC): ``--record --only
+  slack,power,routing,frozen,goals``. Slack, power, routing and frozen passed; goals failed only
+  because placement, which measures the die area, was not named.
+
+.. code-block:: text
+
+   act_tracker_eco1       setup +67.6 ps (func SS)  hold +6.9 ps (FF)  power 42.786 mW
+                          cells_added 353  cells_removed 6  cells_resized 0  cells_moved 0  nets_rerouted 452
+   act_tracker_7200_eco1  setup +50.2 ps (func SS)  hold +6.9 ps (FF)  power 47.993 mW
+                          cells_added 354  cells_removed 6  cells_resized 0  cells_moved 0  nets_rerouted 440
+
+Both were committed in b108373 (runs/signoff.csv).
+
+The first release run, at 54f10fb
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` from a clean clone of 54f10fb started 13:14
+UTC and ended 13:26 UTC with 23 of 26 steps passed. It built both base layouts; the DDR5-6400
+base-sums step passed; the DDR5-7200 one failed because it walked the DDR5-6400 stages while the
+DDR5-6400 ECO did (an input sum moved under it; checked alone afterwards, the DDR5-7200 base layout
+matched release 1.1). Both ECOs ran (220 and 224 patch cells, 120 spares, 6 removed, 387 and 402
+nets rerouted), and the own checks of both ECO'd layouts passed, 18 of 18. Both sign-offs stopped at
+once: "CI and releases compare figures with the record; write it in a run of your own". a135fbf
+checks both grades' sums before either ECO starts.
+
+DRC draws
+---------
+
+The DRC check ran alone with two more draws of 68 windows on each ECO'd layout of 8253cb5 (the
+same build inputs as b108373), one run at a time, ``signoff run signoff/CONFIG.toml --only drc
+--seed N``:
+
+.. code-block:: text
+
+   act_tracker_eco1       seed 41  PASS  drc  3 of 3 items passed, 735 s
+   act_tracker_eco1       seed 53  PASS  drc  3 of 3 items passed, 626 s
+   act_tracker_7200_eco1  seed 41  PASS  drc  3 of 3 items passed, 607 s
+   act_tracker_7200_eco1  seed 53  PASS  drc  3 of 3 items passed, 567 s
+
+Equivalence, faults and the bench
+---------------------------------
+
+eqcheck on the fixed layouts of 8253cb5 (``make eco1-equivalence`` and
+``make eco1-trial-equivalence``) is added here when it ends. On the layouts before the fix (same
+cells and wires, other names) all four proofs gave EQUIVALENT: trial 51.9 s (DDR5-6400) and 51.6 s
+(DDR5-7200), routed 42.3 s and 62.8 s.
+
+The fault patches of ECO 1's runs (``make eco1-bench-faults``, 14 patches, built without
+optimisation on 2026-12-21 from the tree of 390a576): all 14 runs ended with BENCH FAIL for their
+fault, for example
+
+.. code-block:: text
+
+   hold_decode_size         hold_register      BENCH FAIL  ERROR cycle 266: write 0x00000014:  OKAY, expected ERROR
+   hold_compare_late        hold_timer         BENCH FAIL  ERROR cycle 1000: sc0: blind offer at HOLD_CYCLES 256 offered 258 cycles after the throttle rose, expected 257
+   hold_timer_9bit          hold_timer         BENCH FAIL  ERROR cycle 6567: sc0: held request for row 0x12bc not offered in 2446 cycles
+   hold_not_applied         hold_7200          BENCH FAIL  ERROR cycle 4140: hold_7200: 8 blind actions on victim reads of normal latency at HOLD_CYCLES 320
+   hold_trc_unspaced        hold_trc_spacing   BENCH FAIL  ERROR cycle 4252: bench: sc0 fourth victim 11 cycles after its take
+
+The sign-off's function checks of ``act_tracker_eco1`` (``--only lock,design,bench,coverage,mutants``
+on 390a576's patched copy, 13:09 to 14:13 UTC, beside the record runs): lock, design, bench (16 of
+16) and mutants (2 of 2; the one survivor is mutant 90 in ``row_cache.sv``, release 1.0's, which
+no port can see) passed; coverage stopped because its build had not ended after the default 60
+minutes on the loaded machine, which is why both ECO configurations now have ``patience = 5``.
