@@ -14,7 +14,10 @@ The release run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of b108373 started 2026-12-21 16:05
-UTC. Its results are added here when it ends.
+UTC in a folder away from the locked limits, so its lock check read "there is no ../shared/lock,
+so nothing was compared" (N/A); it was stopped at 16:16 during the first sign-off. It ran again
+from a clean clone of cdf213e beside the locked limits, started 16:17 UTC; its results are added
+here when it ends. cdf213e differs from b108373 only in README.rst and runs/.
 
 The record that the release compares with
 -----------------------------------------
@@ -70,10 +73,20 @@ same build inputs as b108373), one run at a time, ``signoff run signoff/CONFIG.t
 Equivalence, faults and the bench
 ---------------------------------
 
-eqcheck on the fixed layouts of 8253cb5 (``make eco1-equivalence`` and
-``make eco1-trial-equivalence``) is added here when it ends. On the layouts before the fix (same
-cells and wires, other names) all four proofs gave EQUIVALENT: trial 51.9 s (DDR5-6400) and 51.6 s
-(DDR5-7200), routed 42.3 s and 62.8 s.
+eqcheck against the patched RTL, on the trial and the routed ECO of 8253cb5 (main tree,
+2026-12-21 16:07 to 16:16 UTC; the trial was run again there with the same figures):
+
+.. code-block:: text
+
+   make eco1-trial-equivalence GRADE=6400   Verdict: EQUIVALENT   31.4 s
+   make eco1-equivalence GRADE=6400         Verdict: EQUIVALENT   33.6 s
+   make eco1-trial-equivalence GRADE=7200   Verdict: EQUIVALENT   53.1 s
+   make eco1-equivalence GRADE=7200         Verdict: EQUIVALENT   52.2 s
+
+On the layouts before the naming fix (same cells and wires) the same four proofs had given
+EQUIVALENT too. eqcheck compares with ``scan_en`` held at 0, from a reset, and leaves the scan
+outputs out; it stands in for the sign-off's undecided equivalence items of
+``act_tracker_7200_eco1``.
 
 The fault patches of ECO 1's runs (``make eco1-bench-faults``, 14 patches, built without
 optimisation on 2026-12-21 from the tree of 390a576): all 14 runs ended with BENCH FAIL for their
