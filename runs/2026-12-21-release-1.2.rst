@@ -16,8 +16,43 @@ The release run
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of b108373 started 2026-12-21 16:05
 UTC in a folder away from the locked limits, so its lock check read "there is no ../shared/lock,
 so nothing was compared" (N/A); it was stopped at 16:16 during the first sign-off. It ran again
-from a clean clone of cdf213e beside the locked limits, started 16:17 UTC; its results are added
-here when it ends. cdf213e differs from b108373 only in README.rst and runs/.
+from a clean clone of cdf213e beside the locked limits, started 16:17 UTC. cdf213e differs from
+b108373 only in README.rst and runs/. Both base layouts matched release 1.1 (base-sums) and both
+ECOs gave the figures above; the sign-off of ``act_tracker_eco1`` started at 16:27 UTC. By 17:34
+UTC it had passed, with the release bars:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      3 of 3 items passed, 4 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 89 s
+   PASS  placement    4 of 4 items passed, 112 s
+   PASS  structure    7 of 7 items passed, 114 s
+   PASS  grid         7 of 7 items passed, 192 s
+   PASS  crossings    9 of 9 items passed, 221 s
+   PASS  macros       11 of 11 items passed, 246 s
+   PASS  design       14 of 14 items passed, 257 s
+   PASS  equiv        6 of 6 items passed, 291 s
+   PASS  parasitics   3 of 3 items passed, 328 s
+   PASS  electrical   13 of 13 items passed, 328 s
+   PASS  slack        42 of 42 items passed, 340 s
+   PASS  corners      11 of 11 items passed, 355 s
+   PASS  frozen       6 of 6 items passed, 369 s
+   PASS  lvs          7 of 7 items passed, 529 s
+   PASS  exceptions   3 of 3 items passed, 1022 s
+   PASS  constrained  19 of 19 items passed, 1023 s
+   PASS  clocks       16 of 16 items passed, 1023 s
+   PASS  sdc          23 of 23 items passed, 1024 s
+   PASS  routing      6 of 6 items passed, 3535 s
+   PASS  rtl          7 of 7 items passed, 3836 s
+   PASS  bench        16 of 16 items passed, 4008 s
+   PASS  coverage     3 of 3 items passed, 4364 s
+   PASS  drc          3 of 3 items passed, 4418 s
+   PASS  mutants      2 of 2 items passed, 4538 s
+
+At 17:45 UTC gatesim, power, ir, goals and record had not ended, and the sign-off of
+``act_tracker_7200_eco1`` had not started. The rest is added here when the run ends.
 
 The record that the release compares with
 -----------------------------------------
@@ -87,6 +122,10 @@ On the layouts before the naming fix (same cells and wires) the same four proofs
 EQUIVALENT too. eqcheck compares with ``scan_en`` held at 0, from a reset, and leaves the scan
 outputs out; it stands in for the sign-off's undecided equivalence items of
 ``act_tracker_7200_eco1``.
+
+``make eco1-bench``, every bench run on the patched copy in Verilator with the bench's own build
+(optimised), in a clean clone of b108373, whose build inputs are those of cdf213e, 16:05 to 17:33
+UTC: 33 of 33 passed (5,234 s, nearly all of it building the bench; the runs took 0.1 to 6.8 s).
 
 The fault patches of ECO 1's runs (``make eco1-bench-faults``, 14 patches, built without
 optimisation on 2026-12-21 from the tree of 390a576): all 14 runs ended with BENCH FAIL for their
