@@ -51,8 +51,38 @@ UTC it had passed, with the release bars:
    PASS  drc          3 of 3 items passed, 4418 s
    PASS  mutants      2 of 2 items passed, 4538 s
 
-At 17:45 UTC gatesim, power, ir, goals and record had not ended, and the sign-off of
-``act_tracker_7200_eco1`` had not started. The rest is added here when the run ends.
+   PASS  gatesim      24 of 24 items passed, 6328 s
+   PASS  power        4 of 4 items passed, 6694 s
+   PASS  ir           2 of 2 items passed, 6842 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF PASS act_tracker_eco1: 31 passed; not applicable: antenna, levels, faults
+
+``act_tracker_eco1`` is signed off under the release bars at cdf213e. The one mutant survivor is
+mutant 90 in ``row_cache.sv``, release 1.0's.
+
+The sign-off of ``act_tracker_7200_eco1`` started at about 18:20 UTC. By 18:35 it had two
+failures, and it cannot end with SIGNOFF PASS:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 213 s
+         fail port_buffers: 22 ports meet logic with no buffer or pad between: hwdata[10], hwdata[11], hwdata[12], hwdata[13], hwdata[14] and 17 more
+   ERROR equiv        5 of 6 items passed, 308 s
+         error registers: 4 of 8393 registers' next states are undecided: u_sc1.u_miss.free_entries[1], u_sc1.u_miss.free_entries[2], u_sc1.u_miss.free_entries[3], u_sc1.u_miss.free_entries[4]
+
+The equivalence item is the tool limit of runs/2026-12-21-eco1.rst. The port-buffer item is a
+fault of the ECO at DDR5-7200: that grade's base netlist has no net that already says whether
+``hwdata[31:10]`` is zero, so the ECO's logic for the ERROR on a set high bit (the wide register
+file module) takes ``hwdata[10]`` to ``hwdata[31]`` (22 ports) from the port nets themselves,
+ahead of their input buffers; in the edit list each of those points has the port net as its only
+candidate. At DDR5-6400 the ECO reads an existing net and the check passed. The fix is for the ECO
+to take a port's buffered net where the port has an input buffer; it is not made in this
+session, and the own checks, which passed on this layout, do not look at port buffers.
+Its other checks up to then passed (lock, rebuilt, size, placement, structure, grid, macros,
+crossings, parasitics, slack, corners, design, frozen, lvs, exceptions, constrained, clocks).
 
 The record that the release compares with
 -----------------------------------------
