@@ -233,3 +233,15 @@ decided something are beside this file.
      - 0 (four draws passed)
      - 38,431 and 38,384
      - 2026-12-21-release-1.2
+   * - 2026-12-21
+     - cdf213e
+     - release 1.2, make signoff --release from a clean clone: base sums 2 of 2, ECO 1 on both
+       grades, act_tracker_eco1 PASS (31 checks); act_tracker_7200_eco1 fails electrical
+       (port buffers) and equiv (undecided, tool)
+     - +67.6 / 0 (DDR5-6400 ECO), +50.2 / 0 (DDR5-7200 ECO), sign-off at SS
+     - +86.1 (DDR5-6400), +168.9 (DDR5-7200), flow
+     - +6.9 FF (both ECO'd grades), sign-off
+     - 0
+     - 0
+     - 38,431 and 38,384
+     - 2026-12-21-release-1.2
