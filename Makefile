@@ -16,6 +16,7 @@ MISS_ENTRIES ?= 32
 -include mk/checks.mk
 -include mk/eco.mk
 -include mk/eco_tests.mk
+-include mk/eco2.mk
 -include tools/equivalence.mk
 
 .PHONY: help test lock
