@@ -119,7 +119,7 @@ def main():
         m = 'eco1_register_file_wide'
         connections['eco1_register_file_wide'] = connections.pop('eco1_register_file')
         for b in range(10, 32):
-            emit(f'set p_hwdata{b} [eco_pick {{{tcl(f"hwdata[{b}]")}}}]')
+            emit(f'set p_hwdata{b} [eco_buffered {tcl(f"hwdata[{b}]")}]')
             bind(m, f'hwdata_high[{b - 10}]', f'$p_hwdata{b}')
     for port, key in (('hreadyout_qn', 'hreadyout'), ('register_valid_qn', 'register_valid')):
         emit(f'set p_{port} [eco_flop_output {tcl(flops[key])}]')

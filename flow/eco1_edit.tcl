@@ -54,6 +54,30 @@ proc eco_pick {candidates} {
     return $best
 }
 
+# a port's input buffer output: the ECO logic loads that net, never the port net ahead of the
+# buffers, whose only load must stay the port's buffer chain
+proc eco_buffered {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    for {set step 0} {$step < 4} {incr step} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set out ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+        }
+        if {$out eq "" || $out eq "NULL"} break
+        set net $out
+        if {[string match input* [$inst getName]]} { return [$net getName] }
+    }
+    error "eco: no input buffer found behind port net $name"
+}
+
 proc eco_cell {name master args} {
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} { error "eco: no master $master" }
