@@ -489,6 +489,6 @@ writing 1 to bit 16 of STATUS. A reset of ``mc_rst_n`` also clears it, and a
 fabric reset leaves it as it was. The throttle-cycles counters show how
 often the block held a scheduler back. Apart from window starts, the
 throttle rises when the table's latency or a stalled port fills the block's
-queues, and when nearly every activate of a subchannel falls on one of its
-two cache macros, which a single row hammered at tRC between hits to rows
+queues, and when the activates of a subchannel favour one of its two cache
+macros, which a single row hammered at tRC between hits to rows
 of that macro can cause.

@@ -240,7 +240,8 @@ After a request is taken while tracking is enabled, its victims whose
 ``trrN_victim_valid`` bit is set are owed, from the cycle after the take.
 The scheduler must activate every owed victim once, marked, in the bank
 ``trrN_bank``, and it may interleave its own activates. An owed victim stops
-being owed when a marked activate matches it, when it is released (see
+being owed when a marked activate that is not a protocol error matches it,
+when it is released (see
 `Refresh requests`_), at the end of cycle B+10 of every window start (see
 `Window and configuration`_), and in every cycle with tracking disabled.
 
@@ -260,12 +261,14 @@ A marked activate sampled at the end of cycle c is a protocol error when
 ``actN_valid`` was also high in cycle c-1, or when its bank and row match no
 victim that is owed in cycle c.
 
-A protocol error is dropped. It changes no table count and queues no
-request. It adds one to the subchannel's protocol-error counter and sets
-``STATUS.PROTOCOL_ERROR``. Every other activate sampled while tracking is
-enabled is tracked, with two exceptions. A marked activate sampled at the
-end of cycles B to B+268 of a window start is ignored, and it still ends the
-owed victim that it matches. Tracking is disabled while ``CTRL.ENABLE`` = 0,
+A protocol error is dropped whole. It changes no table count, queues no
+request and ends no owed victim. It adds one to the subchannel's
+protocol-error counter and sets ``STATUS.PROTOCOL_ERROR``. Every other
+activate sampled while tracking is enabled is tracked, with two exceptions.
+A marked activate sampled at the end of cycles B to B+268 of a window start
+is ignored. It is never a protocol error, whether it matches no owed victim
+or follows an activate in the cycle before, and it ends the owed victim that
+it matches in either case. Tracking is disabled while ``CTRL.ENABLE`` = 0,
 before the core has fetched its configuration after reset, and after every
 rise of ``ENABLE`` until the window start that it begins has cleared the
 counts (see `Window and configuration`_). While tracking is disabled every
@@ -558,12 +561,13 @@ when all of these hold, away from window starts:
 * at most one in eight activates to split groups misses, with the misses
   spread evenly,
 * the table read latency is at most 120 cycles,
-* at most 8/9 of the activates of a subchannel fall on one of its two cache
-  macros, where the macro of a row is ``row[0] XOR row[1]``,
+* the cache macro of each activate (``row[0] XOR row[1]``) is either macro
+  with equal chance, independent of the others,
 * ``trrN_ready``, ``tbl_rd_ready`` and ``tbl_wr_ready`` are held high,
 * no row reaches T.
 
-In that workload each subchannel offers at most one table read and one
+Traffic that favours one cache macro can be throttled by the pass counters,
+with nothing lost. In that workload each subchannel offers at most one table read and one
 table write every 16 cycles. The specification derives these figures, which
 hold for ``MISS_ENTRIES`` = 32 and for any value from 14 up. In the
 DDR5-7200 grade a table round trip of 150 ns is 135 cycles, and the
@@ -596,7 +600,11 @@ The stalls seen ended at the first or the second window start after they
 formed, which at the specification's window is up to two whole refresh
 windows of throttle. Rows pre-charged
 to T - 1 along a bank, whose victims raise requests faster than the queue
-drains, can hold the head in the same way.
+drains, can hold the head in the same way. Such a walk along a bank is not
+bounded by a window start. Each start lets B requests through and their
+victims refill the queue, so the walk can outlast window starts when victim
+activates alone bring rows to T, as seen at ``GROUP_THRESHOLD`` 1 and
+``ROW_THRESHOLD`` 3. No count is lost.
 
 Window and configuration
 ------------------------
@@ -640,9 +648,10 @@ of cycle B+10, so a request taken later in the sequence owes its victims
 normally. Marked activates sampled at the end of cycles B to B+268 are
 ignored, and each still ends the owed victim that it matches.
 
-A miss entry retired at a window start matches no row, takes no pending
-count and issues no read. If its read is outstanding, its response is taken
-and dropped. Writes queued before the window start leave ahead of every
+A miss entry retired at a window start matches no row and takes no pending
+count. It issues no new read. The one read that its slice had already
+selected is still offered, and its response is taken and dropped, which
+frees the entry. Writes queued before the window start leave ahead of every
 write of the new window and carry the old window number.
 
 ``ENABLE`` takes effect no later than the tenth rising ``mc_clk`` edge after
@@ -1067,8 +1076,8 @@ When requests meet
        one word can be outstanding with different tags.
    * - Window start while a fill that has its response waits for a cache
        macro slot or for room
-     - The fill is dropped with its entry. No count of the new window is
-       lost, but a refresh request that the fill would have queued is not
+     - A fill that has not issued by cycle B is dropped with its entry. No
+       count of the new window is lost, but a refresh request that the fill would have queued is not
        sent. The threshold rule for software in the integration notes
        covers these activates.
    * - Window start with writes or requests queued

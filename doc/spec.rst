@@ -318,7 +318,7 @@ rule out and the RTL asserts.
 The room that a fill needs in the mitigation queue and the write queue is
 given under `Fills`_. A fill that finds neither is held, and activates to
 its row keep joining its pending count. The activate path never waits. No
-fill issues while a window-start sequence holds the slices.
+fill issues after cycle B of a window start.
 
 The entry keeps matching its row until its fill's write is visible to every
 younger lookup. It is freed at the edge at which the fill's word enters the
@@ -399,9 +399,13 @@ Ordering rules
        fill is visible
      - A tag is never reused while a response can still come, and a second
        entry for the row would read the same stale count.
-   * - At a window start every miss entry becomes stale. It matches no row,
-       takes no pending count and issues no read, and it is freed one cycle
-       after it has no response outstanding
+   * - At a window start every miss entry becomes stale. It matches no row
+       and takes no pending count. A retired entry issues no new read. The
+       one read that its slice had already selected is still offered, and
+       its response is taken and dropped, which frees the entry. A stale
+       entry whose response is taken at the end of cycle r counts in F from
+       cycle r + 4, and one with no read outstanding at the clear pulse
+       counts from cycle B + 12
      - An old count must not land in the new window, and new activates must
        not join an old entry.
    * - Writes of the old window still queued at a window start leave ahead
@@ -596,8 +600,8 @@ still to be activated. A take while tracking is enabled sets them to
 ``trrN_victim_valid``. A request offered normally (below) also reserves one
 queue entry for each owed victim, and a blind one reserves none.
 
-A marked activate whose bank and row match an owed victim clears that bit,
-is legal whatever the throttle, and is tracked like any activate. Its
+A legal marked activate whose bank and row match an owed victim clears that
+bit, is allowed whatever the throttle, and is tracked like any activate. Its
 reservation travels with it down the pipeline. A reserved victim that misses
 takes a miss entry even with four or fewer free, and the second offer
 condition guarantees one. One that raises a request, because its count
@@ -922,8 +926,11 @@ one victim take both entries, and two blind takes spend the budget (see
 `Protocol models`_). Progress under the rules rests on the bench run alone.
 Rows pre-charged to ``ROW_THRESHOLD`` - 1 along a bank can make victims
 raise requests faster than the queue drains, and the third offer condition
-can then fail until the next window start in the same way. Every case costs
-throughput, not counts.
+can then fail in the same way. A window start does not end such a walk. It
+lets B requests through, and their victims refill the queue, so the walk
+outlasts window starts when victim activates alone bring rows to
+``ROW_THRESHOLD``, as seen at ``GROUP_THRESHOLD`` 1 and ``ROW_THRESHOLD`` 3.
+Every case costs throughput, not counts.
 
 Window start and configuration
 ------------------------------
@@ -1593,10 +1600,15 @@ spread evenly at most 9 are in use. Ordinary misses take entries while more
 than four are free, so the figure needs 9 + 4 + 1 = 14 entries or more. At
 32 entries up to 28 can be in use by ordinary misses, which leaves 19 for
 unevenness, and the fallback never fires. In general the sustainable miss
-rate per activate is 2 (``MISS_ENTRIES`` - 4) / D, which is 0.42 at 32
-entries against the 0.125 of the figure. Above it, misses fall back to
-refresh requests, which the scheduler pays for with victim activates and,
-once the queue runs low, with throttle cycles. The workload raises no
+rate per activate is 2 (``MISS_ENTRIES`` - 5) / D. This keeps one entry for
+the wait for a free macro slot, as the 14-entry figure does with 9 + 4 + 1,
+and gives 0.41 at 32 entries against the 0.125 of the figure, and about one
+miss in 22 activates at 8 entries. Above it, misses fall back to refresh
+requests, which the scheduler pays for with victim activates and, once the
+queue runs low, with throttle cycles. Just above the rate, the victims of
+the first fallbacks miss into the kept entries and cause more fallbacks, so
+the throttle rises steeply. With 8 entries, traffic at one miss in 22 and in
+23 ran with no fallback and no throttle. The workload raises no
 refresh requests and its write-backs leave at the rate they arrive, so the
 queue part of the throttle and the write-queue rules never act, and the
 throttle-cycle count stays 0. The derivation at 900 MHz is under `Miss
@@ -1628,7 +1640,13 @@ slots for fills in every slot, so
 
     f + f m <= 1, or f <= 1 / (1 + m)
 
-which at m = 1/8 gives f <= 8/9. Were the macro chosen by ``row[0]``,
+which at m = 1/8 gives f <= 8/9. This is the capacity of a macro, not a
+bound for throughput without throttle. A pass counter clears only when its
+macro has no fill ready, so the passes of back-to-back fills add up at any
+share well above one half. The throughput figure holds for the workload in
+which the macro of each activate is either one with equal chance, and
+traffic that favours one macro can be throttled, with nothing lost. Were the
+macro chosen by ``row[0]``,
 double-sided traffic would put every activate on one macro (f = 1), and
 seven hits and a miss would need 17 accesses in 16 cycles. With
 ``s[0] XOR s[1]`` rows two apart use different macros, and the condition
@@ -2117,7 +2135,7 @@ cycles. The entries in use average D / 16 = 148 / 16 = 9.25, so with misses
 spread evenly at most 10 are in use, and the figure needs 10 + 4 + 1 = 15
 entries or more. Ordinary misses can use 28 of the 32, which leaves 18 for
 unevenness, and the sustainable miss rate per activate is
-2 (``MISS_ENTRIES`` - 4) / D = 0.38 against the 0.125 of the figure. The
+2 (``MISS_ENTRIES`` - 5) / D = 0.36 against the 0.125 of the figure. The
 margin M does not change, because the join cap bounds the joins whatever
 the latency.
 
