@@ -4,14 +4,19 @@ source flow/routed_timing.tcl
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
-# a trial on the placed database times its clocks ideal, as the base flow does before the tree
-set ::clock_tree_built [expr {![info exists ::env(ECO_TRIAL)]}]
+# a trial on the placed database times its clocks ideal, as the base flow does before the tree; a
+# trial on a routed database keeps its tree
+set ::clock_tree_built [expr {![info exists ::env(ECO_TRIAL)] || [info exists ::env(ECO_TRIAL_ROUTED)]}]
 read_sdc $::env(FLOW_SDC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
+# the ECO's name prefixes its new cells, nets and reports; a later ECO on an ECO'd database adds
+# no spare gates of its own
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
+set eco_spares [expr {[info exists ::env(ECO_SPARES)] ? $::env(ECO_SPARES) : 1}]
 
 # start: every cell of the base layout keeps its place and size; the fillers go, so that the new
 # cells find room, and come back at the end
@@ -33,12 +38,12 @@ set pins_before {}
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
 }
-puts "eco1: [llength $start_insts] start cells, $fillers fillers taken out"
+puts "$eco_name: [llength $start_insts] start cells, $fillers fillers taken out"
 
 # the patch, at its points of change
 source flow/eco1_edit.tcl
 source $::env(ECO_EDITS)
-puts "eco1: [llength $eco_new_insts] cells added by the patch, [llength $eco_removed] removed: $eco_removed"
+puts "$eco_name: [llength $eco_new_insts] cells added by the patch, [llength $eco_removed] removed: $eco_removed"
 set patch_insts $eco_new_insts
 set start_insts {}
 foreach name [dict keys $before] {
@@ -72,15 +77,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 foreach inst $patch_insts {
-    if {![$inst isPlaced]} { error "eco1: no place for [$inst getName]" }
+    if {![$inst isPlaced]} { error "$eco_name: no place for [$inst getName]" }
 }
 
 # spare gates for later metal-only changes: groups over the standard-cell area, inputs tied low,
 # outputs open; each group sits at the cell nearest to a point of a grid
 set spare_cells {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
     NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R}
-set spare_columns 4
-set spare_rows 3
+set spare_columns [expr {$eco_spares ? 4 : 0}]
+set spare_rows [expr {$eco_spares ? 3 : 0}]
 set core [$block getCoreArea]
 set logic_cells {}
 foreach inst $start_insts {
@@ -123,7 +128,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
         incr group
     }
 }
-puts "eco1: [llength $spare_insts] spare cells in $group groups"
+puts "$eco_name: [llength $spare_insts] spare cells in $group groups"
 
 # legalise the new cells around the fixed start cells
 set start_status {}
@@ -195,23 +200,23 @@ foreach number [lsort -integer [dict keys $chains]] {
     $buffer_input connect $previous
     $buffer setDoNotTouch $kept
     puts $out "chain $number $clock [llength $flops] $flops"
-    puts "eco1: chain $number $clock, [llength $flops] flops, [llength $added] added"
+    puts "$eco_name: chain $number $clock, [llength $flops] flops, [llength $added] added"
 }
 close $out
 
 # a trial on the placed database ends here, with the patch's cells and the worst paths
 if {[info exists ::env(ECO_TRIAL)]} {
     estimate_parasitics -placement
-    set figures [open $reports/eco1_trial.txt w]
+    set figures [open $reports/${eco_name}_trial.txt w]
     puts $figures "patch_cells [llength $patch_insts]"
     puts $figures "spare_cells [llength $spare_insts]"
     puts $figures "removed_cells [llength $eco_removed]"
     puts $figures [format "setup_slack_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
     puts $figures [format "hold_slack_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
     close $figures
-    report_checks -path_delay max -group_path_count 5 -format end > $reports/eco1_trial_setup.rpt
-    report_checks -path_delay max -through [get_pins -of_objects [get_cells eco1_*]] -format full_clock_expanded > $reports/eco1_trial_patch_path.rpt
-    puts "eco1 trial: [llength $patch_insts] patch cells, [llength $spare_insts] spare cells"
+    report_checks -path_delay max -group_path_count 5 -format end > $reports/${eco_name}_trial_setup.rpt
+    report_checks -path_delay max -through [get_pins -of_objects [get_cells ${eco_name}_*]] -format full_clock_expanded > $reports/${eco_name}_trial_patch_path.rpt
+    puts "$eco_name trial: [llength $patch_insts] patch cells, [llength $spare_insts] spare cells"
     # the trial's database and netlist, for its equivalence with the patched RTL
     write_db $::env(STAGE_OUT).odb
     write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $::env(STAGE_OUT).v
@@ -267,9 +272,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "eco1: after the patch, setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
-report_checks -path_delay max -group_path_count 5 -format end > $reports/eco1_patch_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $reports/eco1_patch_hold.rpt
+puts [format "$eco_name: after the patch, setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+report_checks -path_delay max -group_path_count 5 -format end > $reports/${eco_name}_patch_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $reports/${eco_name}_patch_hold.rpt
 
 # repair: the start cells keep their size, so only new cells and new buffers change
 if {$setup_slack < 0} { repair_timing -setup -skip_buffer_removal }
@@ -279,10 +284,10 @@ check_placement -verbose
 
 # routes of every touched net
 set rerouted [reroute_touched]
-puts "eco1: $rerouted nets rerouted"
+puts "$eco_name: $rerouted nets rerouted"
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $reports/eco1_drc.rpt -verbose 1
-repair_trunk_wires $trunk_repair_rounds $reports/eco1_drc.rpt
+    -output_drc $reports/${eco_name}_drc.rpt -verbose 1
+repair_trunk_wires $trunk_repair_rounds $reports/${eco_name}_drc.rpt
 
 # the start cells return to their own placement status
 foreach inst $start_insts {
@@ -295,8 +300,8 @@ global_connect
 check_placement -verbose
 
 set added [expr {[llength [$block getInsts]] - [llength $start_insts]}]
-puts "eco1: figures: patch [llength $patch_insts] cells, spares [llength $spare_insts] cells, removed [llength $eco_removed], nets rerouted $rerouted"
-set figures [open $reports/eco1_figures.txt w]
+puts "$eco_name: figures: patch [llength $patch_insts] cells, spares [llength $spare_insts] cells, removed [llength $eco_removed], nets rerouted $rerouted"
+set figures [open $reports/${eco_name}_figures.txt w]
 puts $figures "patch_cells [llength $patch_insts]"
 puts $figures "spare_cells [llength $spare_insts]"
 puts $figures "removed_cells [llength $eco_removed] $eco_removed"
@@ -307,5 +312,5 @@ close $figures
 source flow/save.tcl
 write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $::env(STAGE_OUT).v
 routed_parasitics $::env(STAGE_OUT).spef
-set report_name eco1
+set report_name $eco_name
 source flow/route_report.tcl

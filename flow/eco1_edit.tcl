@@ -152,11 +152,11 @@ proc eco_takeover {point roots true_nets inverter keep_old} {
         set net [$::block findNet $name]
         set same [expr {[lsearch -exact $true_nets $name] >= 0}]
         if {$same} {
-            set target [eco_net eco1_${point}_new]
+            set target [eco_net ${::eco_name}_${point}_new]
         } else {
-            set target [eco_net eco1_${point}_new_n]
-            if {[$::block findInst eco1_inv_${point}_new] eq "NULL"} {
-                eco_cell eco1_inv_${point}_new $inverter A eco1_${point}_new Y eco1_${point}_new_n
+            set target [eco_net ${::eco_name}_${point}_new_n]
+            if {[$::block findInst ${::eco_name}_inv_${point}_new] eq "NULL"} {
+                eco_cell ${::eco_name}_inv_${point}_new $inverter A ${::eco_name}_${point}_new Y ${::eco_name}_${point}_new_n
             }
         }
         foreach iterm [$net getITerms] {
@@ -175,8 +175,8 @@ proc eco_takeover {point roots true_nets inverter keep_old} {
             if {$same} {
                 set old $name
             } else {
-                eco_cell eco1_inv_${point}_old $inverter A $name Y eco1_${point}_old
-                set old eco1_${point}_old
+                eco_cell ${::eco_name}_inv_${point}_old $inverter A $name Y ${::eco_name}_${point}_old
+                set old ${::eco_name}_${point}_old
             }
         } else {
             lappend ::eco_dead_drivers [[eco_driver $net] getInst]
