@@ -40,9 +40,21 @@ foreach net [$block getNets] {
 }
 puts "$eco_name: [llength $start_insts] start cells, $fillers fillers taken out"
 
-# the patch, at its points of change
+# the patch, at its points of change; a database that an earlier ECO left has its start cells
+# dont_touch, which the edits lift while they run and then restore
+set kept_dont_touch {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept_dont_touch [$inst getName]
+        $inst setDoNotTouch 0
+    }
+}
 source flow/eco1_edit.tcl
 source $::env(ECO_EDITS)
+foreach name $kept_dont_touch {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+}
 puts "$eco_name: [llength $eco_new_insts] cells added by the patch, [llength $eco_removed] removed: $eco_removed"
 set patch_insts $eco_new_insts
 set start_insts {}
@@ -163,15 +175,22 @@ for {set number 0} {$number < $scan_chains} {incr number} {
     set port [$block findBTerm "scan_out\[$number\]"]
     lappend mc_numbers [list $number [llength [lindex [dict get $chains $number] 1]] [[$port getBBox] xMin]]
 }
-set extra [expr {[llength $mc_new] - $scan_chains}]
-set longest [lsort -integer -decreasing -index 1 $mc_numbers]
+# every chain takes the same share of the new flops, and the shortest chains one more, so that the
+# chains stay within one flop of each other
 set by_size [lsort -integer -index 1 $mc_numbers]
-set twice [lmap entry [lrange $by_size 0 [expr {$extra - 1}]] { lindex $entry 0 }]
+set share [expr {[llength $mc_new] / $scan_chains}]
+set extra [expr {[llength $mc_new] % $scan_chains}]
+set more [lmap entry [lrange $by_size 0 [expr {$extra - 1}]] { lindex $entry 0 }]
+set takes {}
+foreach entry $by_size {
+    set number [lindex $entry 0]
+    dict set takes $number [expr {$share + ([lsearch -exact $more $number] >= 0 ? 1 : 0)}]
+}
 set appended {}
 set mc_sorted [lmap entry [lsort -integer -index 1 $mc_new] { lindex $entry 0 }]
 foreach entry [lsort -integer -index 2 $mc_numbers] {
     set number [lindex $entry 0]
-    set take [expr {[lsearch -exact $twice $number] >= 0 ? 2 : 1}]
+    set take [dict get $takes $number]
     dict set appended $number [lrange $mc_sorted 0 [expr {$take - 1}]]
     set mc_sorted [lrange $mc_sorted $take end]
 }
