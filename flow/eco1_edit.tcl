@@ -120,6 +120,14 @@ proc eco_take_input {name pin new_net} {
     return [$old getName]
 }
 
+# one input pin moves to another net
+proc eco_rewire {name pin net} {
+    set iterm [[eco_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
+    $iterm disconnect
+    $iterm connect [eco_net $net]
+}
+
 # nets of a point that are not a buffer's or an inverter's copy of another of them
 proc eco_roots {names} {
     set roots {}

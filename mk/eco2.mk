@@ -46,3 +46,105 @@ $(addprefix eco2-bench-,$(ECO2_BENCH_RUNS)): eco2-bench-%: $(ECO2_SRC)/.applied
 	@$(ECO2_BENCH_BUILD)
 	$(ECO2_BENCH_DIR)/act_tracker_tb +test=$* $(call eco1_run_args,$*) +period_ns=$(PERIOD_NS) | tee $(ECO2_BENCH_DIR)/$*.log | grep -v '^- '
 	@grep -q '^BENCH PASS' $(ECO2_BENCH_DIR)/$*.log
+
+# synthesis of the patched copy with the grade's own settings: the ECO configuration's files.synth
+ECO2_FLOW_DIR := $(ECO2_DIR)/flow$(GRADE_SUFFIX)
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SRC)/.applied
+	$(MAKE) --no-print-directory synth BUILD=$(ECO2_DIR) GRADE=$(GRADE) SYNTH_RTL="$(ECO2_RTL)"
+
+# the ECO on a grade's ECO 1 routed database: the points of change found in its netlist, the ECO
+# logic synthesized alone, and the edits written from both
+ECO2_BASE_DIR := $(ECO1_FLOW_DIR)
+ECO2_BASE := $(ECO1_FINAL)
+ECO2_LOGIC_DIR := $(ECO2_FLOW_DIR)/logic
+ECO2_LOGIC_RTL := eco/eco2/logic.sv
+ECO2_LOGIC_MODULES := eco2_order eco2_backed eco2_fill_go eco2_allocate eco2_queue
+ECO2_FINAL := $(ECO2_FLOW_DIR)/final/$(TOP)
+ECO2_SCRIPTS := $(ECO1_SCRIPTS)
+ECO2_ENV := ECO_NAME=eco2 ECO_SPARES=0
+
+.PHONY: eco2-points eco2-layout eco2-final
+
+$(ECO2_FLOW_DIR)/points.json: $(ECO2_BASE).v eco/eco2/find_points.py eco/netsim.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/eco2/find_points.py $< $@.new $(FLOW_LIB_FILES) > $(ECO2_FLOW_DIR)/points.log 2>&1 || { tail $(ECO2_FLOW_DIR)/points.log; exit 1; }
+	@mv $@.new $@
+
+$(ECO2_LOGIC_DIR)/inputs.sum: FORCE
+	$(call input_sums,$(ECO2_LOGIC_RTL) $(FLOW_CELL_LIBS) mk/eco2.mk $(SYNTH_TOOL_FILES) tools/eco_logic.tcl,$(FLOW_DONT_USE) $(TOOL_VERSIONS))
+
+$(ECO2_LOGIC_DIR)/done: $(ECO2_LOGIC_DIR)/inputs.sum
+	@for module in $(ECO2_LOGIC_MODULES); do \
+	  $(call eco_logic_run,$(ECO2_LOGIC_DIR),$$module,$(ECO2_LOGIC_RTL)) || exit 1; \
+	done
+	@touch $@
+
+$(ECO2_FLOW_DIR)/edits.tcl: $(ECO2_FLOW_DIR)/points.json $(ECO2_LOGIC_DIR)/done eco/eco2/make_edits.py $(ECO2_SRC)/.applied
+	$(MAKE) --no-print-directory eco2-synth GRADE=$(GRADE)
+	$(PYTHON) eco/eco2/make_edits.py $< $(ECO2_FLOW_DIR)/synth/registers.tsv $(ECO2_LOGIC_DIR) $@.new
+	@mv $@.new $@
+
+$(ECO2_FLOW_DIR)/final/inputs.sum: FORCE $(FLOW_RULES) $(ECO2_FLOW_DIR)/edits.tcl
+	$(call input_sums,$(ECO2_SCRIPTS) $(FLOW_BACKEND_INPUTS) $(ECO2_BASE).odb $(ECO2_FLOW_DIR)/edits.tcl $(FLOW_LAYOUT_COMMON),$(TOOL_VERSIONS) $(ECO2_ENV))
+
+$(ECO2_FINAL).odb: $(ECO2_FLOW_DIR)/final/inputs.sum
+	@rm -f $@
+	$(call layout_run,flow/eco1.tcl,$(ECO2_FLOW_DIR)/final/eco2.log,$(ECO2_ENV) STAGE_OUT=$(ECO2_FINAL) STAGE_IN=$(ECO2_BASE).odb \
+		ECO_EDITS=$(ECO2_FLOW_DIR)/edits.tcl BASE_CHAINS=$(ECO2_BASE_DIR)/reports/scan_chains.txt \
+		FLOW_REPORTS=$(ECO2_FLOW_DIR)/reports $(FLOW_BACKEND_ENV))
+
+$(ECO2_FINAL).def $(ECO2_FINAL).v: $(ECO2_FINAL).odb ;
+
+$(ECO2_FINAL).gds: $(ECO2_FINAL).def flow/gds.py $(FLOW_GDS_FILES)
+	$(PYTHON_EXE) flow/gds.py $(TOP) $< $(PLATFORM_DIR)/KLayout/asap7.lyt $@.new --lef $(FLOW_LEF_FILES) \
+		--gds $(FLOW_GDS_FILES) --empty 'fakeram.*' > $(ECO2_FLOW_DIR)/final/gds.log 2>&1 || { tail $(ECO2_FLOW_DIR)/final/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(ECO2_FLOW_DIR)/final/gds.log
+
+eco2-points: $(ECO2_FLOW_DIR)/points.json
+eco2-layout: $(ECO2_FINAL).odb
+	@cat $(ECO2_FLOW_DIR)/reports/eco2_figures.txt
+eco2-final: $(ECO2_FINAL).gds $(ECO2_FINAL).v
+
+# the project's own checks on the ECO'd layout, as for ECO 1
+ECO2_KEEP := $(foreach f,$(ECO2_FINAL).odb $(ECO2_FINAL).def $(ECO2_FINAL).v $(ECO2_FINAL).gds $(ECO2_FLOW_DIR)/final/inputs.sum \
+	$(ECO2_FLOW_DIR)/synth/$(TOP).v $(ECO2_FLOW_DIR)/synth/inputs.sum,-o $(f))
+ECO2_CHECK_VARS := FLOW_DIR=$(ECO2_FLOW_DIR) GATE_SIM_DIR=$(ECO2_DIR)/sim$(GRADE_SUFFIX) SIGNOFF_NAME=$(TOP)$(GRADE_SUFFIX)_eco2
+ECO2_OWN_CHECKS := $(ECO1_OWN_CHECKS)
+
+.PHONY: eco2-own eco2-views-commit $(addprefix eco2-,$(ECO2_OWN_CHECKS))
+
+ECO2_CHECK_DEPS := $(if $(ECO2_BUILT),,$(ECO2_FINAL).gds $(ECO2_FINAL).v)
+$(addprefix eco2-,$(ECO2_OWN_CHECKS)): eco2-%: $(ECO2_CHECK_DEPS)
+	$(MAKE) --no-print-directory $(ECO2_KEEP) rules $* GRADE=$(GRADE) $(ECO2_CHECK_VARS)
+
+# each check runs even when an earlier one failed; the last line counts them
+eco2-own:
+	@passed=0; failed=0; missed=""; \
+	for step in $(ECO2_OWN_CHECKS); do \
+		echo "== eco2-$$step GRADE=$(GRADE)"; \
+		if $(MAKE) --no-print-directory eco2-$$step GRADE=$(GRADE); then passed=$$((passed+1)); echo "own check passed: eco2-$$step-$(GRADE)"; \
+		else failed=$$((failed+1)); missed="$$missed eco2-$$step-$(GRADE)"; echo "own check failed: eco2-$$step-$(GRADE)"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+eco2-views-commit: eco2-views
+	@mkdir -p views
+	for view in $(COMMITTED_VIEWS); do cp $(ECO2_FLOW_DIR)/views/$(TOP)$$view views/$(TOP)$(GRADE_SUFFIX)_eco2$$view; done
+
+# the trial of the patch on the ECO 1 database with its clock tree, before any routing: its cell
+# count and worst paths set the ECO's targets
+ECO2_TRIAL_DIR := $(ECO2_FLOW_DIR)/trial
+
+.PHONY: eco2-trial
+eco2-trial: $(ECO2_FLOW_DIR)/edits.tcl $(ECO2_BASE).odb $(FLOW_RULES)
+	@rm -f $(ECO2_TRIAL_DIR)/trial.odb $(ECO2_TRIAL_DIR)/trial.v && mkdir -p $(ECO2_TRIAL_DIR)
+	$(call layout_run,flow/eco1.tcl,$(ECO2_TRIAL_DIR)/trial.log,$(ECO2_ENV) ECO_TRIAL=1 ECO_TRIAL_ROUTED=1 STAGE_OUT=$(ECO2_TRIAL_DIR)/trial STAGE_IN=$(ECO2_BASE).odb \
+		ECO_EDITS=$(ECO2_FLOW_DIR)/edits.tcl BASE_CHAINS=$(ECO2_BASE_DIR)/reports/scan_chains.txt \
+		FLOW_REPORTS=$(ECO2_TRIAL_DIR) $(FLOW_BACKEND_ENV))
+	@test -f $(ECO2_TRIAL_DIR)/trial.v || { echo "eco2-trial: no netlist written"; exit 1; }
+	@cat $(ECO2_TRIAL_DIR)/eco2_trial.txt

@@ -1,0 +1,258 @@
+"""Write ECO 2's netlist edits for a grade's ECO 1 routed database, as calls of flow/eco1_edit.tcl.
+
+usage: make_edits.py POINTS.json REGISTERS.tsv LOGIC_DIR OUT.tcl
+
+POINTS.json is eco/eco2/find_points.py's answer for the grade's ECO 1 netlist, REGISTERS.tsv the
+patched synthesis's register record (the names of the new flops), LOGIC_DIR the synthesized modules
+of eco/eco2/logic.sv. The edits: the new flops beside their neighbours, the modules' cells, the
+nets and flop inputs that the modules take over, and small gates where an entry's ready term has
+no net of its own.
+"""
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'))
+from netsim import read_netlist  # noqa: E402
+
+SCAN_FLOP = 'SDFHx1_ASAP7_75t_R'
+INVERTER = 'INVx1_ASAP7_75t_R'
+AND2 = 'AND2x2_ASAP7_75t_R'
+XOR2 = 'XOR2xp5_ASAP7_75t_R'
+XNOR2 = 'XNOR2xp5_ASAP7_75t_R'
+ENTRIES = 32
+SUBCHANNELS = ('u_sc0', 'u_sc1')
+PORT_READY = {'u_sc0': 'trr0_ready', 'u_sc1': 'trr1_ready'}
+
+
+def main():
+    points_path, registers_path, logic_dir, out = sys.argv[1:5]
+    data = json.load(open(points_path))
+    points, flops, gates = data['points'], data['flops'], data['gates']
+    names = {}
+    for line in open(registers_path):
+        if line.startswith('#'):
+            continue
+        fields = line.rstrip('\n').split('\t')
+        names[fields[0]] = fields[2]
+
+    lines = []
+    emit = lines.append
+    count = {'inverters': 0, 'gates': 0}
+
+    def tcl(name):
+        return '{' + name + '}'
+
+    def source_net(point):
+        """a net with the point's value, through an inverter where it exists inverted only"""
+        entry = points[point]
+        if entry['nets']:
+            emit(f'set net [eco_pick {{{" ".join(tcl(n) for n in entry["nets"])}}}]')
+            return '$net'
+        if not entry['inverted']:
+            raise SystemExit(f'make_edits: no net for {point}')
+        emit(f'set net [eco_pick {{{" ".join(tcl(n) for n in entry["inverted"])}}}]')
+        emit(f'eco_cell eco2_inv_{point} {INVERTER} A $net Y eco2_{point}')
+        count['inverters'] += 1
+        return f'eco2_{point}'
+
+    def flop_qn(key):
+        emit(f'set net [eco_flop_output {tcl(flops[key])}]')
+        return '$net'
+
+    connections = {}
+
+    def bind(module, port, net):
+        if net.startswith('$'):
+            variable = f'b{len(lines)}'
+            emit(f'set {variable} {net}')
+            net = f'${variable}'
+        connections.setdefault(module, {})[port] = net
+
+    def takeover(point, module, port_old, port_new):
+        entry = points[point]
+        if not entry['nets'] and not entry['inverted']:
+            raise SystemExit(f'make_edits: no net for {point}')
+        everything = set(entry['nets']) | set(entry['inverted'])
+        emit(f'set roots [eco_roots {{{" ".join(tcl(n) for n in sorted(everything))}}}]')
+        emit(f'set old_{point} [eco_takeover {point} $roots {{{" ".join(tcl(n) for n in entry["nets"])}}} {INVERTER} {1 if port_old else 0}]')
+        if port_old:
+            bind(module, port_old, f'$old_{point}')
+        bind(module, port_new, f'eco2_{point}_new')
+
+    # new flops: RTL name, neighbour (clock leaf, scan enable and place), key
+    new_flops = []
+    for sc in SUBCHANNELS:
+        miss = f'{sc}.u_miss'
+        for k in range(ENTRIES):
+            new_flops.append((f'{miss}.entry[{k}].backed', flops[f'{sc}_held{k}'], f'{sc}_backed{k}'))
+        new_flops.append((f'{miss}.fill_backed', flops[f'{sc}_fill_request'], f'{sc}_fill_backed'))
+        for b in range(5):
+            new_flops.append((f'{miss}.pointer[{b}]', flops[f'{sc}_candidate_entry{b}'], f'{sc}_pointer{b}'))
+        new_flops.append((f'{miss}.nearer_lane', flops[f'{sc}_candidate_entry0'], f'{sc}_nearer'))
+        for b in range(4):
+            new_flops.append((f'{sc}.u_mitig.backed_entries[{b}]', flops[f'{sc}_mitig_neighbour'], f'{sc}_count{b}'))
+    emit('# new flops, each on its neighbour\'s clock leaf')
+    for rtl, neighbour, key in new_flops:
+        if rtl not in names:
+            raise SystemExit(f'make_edits: the patched synthesis has no register {rtl}')
+        emit(f'eco_flop {tcl(names[rtl])} {SCAN_FLOP} {tcl(neighbour)} mc_clk eco2_{key}_d eco2_{key}_qn')
+
+    def qn(key):
+        return f'eco2_{key}_qn'
+
+    emit('# shared nets')
+    rst_n = source_net('mc_rst_n')
+    emit(f'set mc_rst_n {rst_n}')
+    enable = source_net('tracking')
+    emit(f'set tracking {enable}')
+    clear = source_net('clear')
+    emit(f'set clear {clear}')
+
+    for sc in SUBCHANNELS:
+        emit(f'# {sc}: fill order')
+        emit(f'eco_ref {tcl(flops[f"{sc}_candidate_entry0"])}')
+        m = f'eco2_order:{sc}'
+        bind(m, 'rst_n', '$mc_rst_n')
+        for k in range(ENTRIES):
+            for y in range(2):
+                point = f'{sc}_ready{k}_{y}'
+                if points[point]['nets'] or points[point]['inverted']:
+                    bind(m, f'ready{y}[{k}]', source_net(point))
+                    continue
+                fillable = source_net(f'{sc}_fillable{k}')
+                emit(f'set p_fillable {fillable}')
+                row0 = flop_qn(f'{sc}_row0_{k}')
+                emit(f'set p_row0 {row0}')
+                row1 = flop_qn(f'{sc}_row1_{k}')
+                emit(f'set p_row1 {row1}')
+                macro = f'eco2_{sc}_macro{k}_{y}'
+                emit(f'eco_cell eco2_{sc}_macro{k}_{y} {XOR2 if y else XNOR2} A $p_row0 B $p_row1 Y {macro}')
+                emit(f'eco_cell eco2_{sc}_ready{k}_{y} {AND2} A $p_fillable B {macro} Y eco2_{sc}_ready{k}_{y}')
+                count['gates'] += 2
+                bind(m, f'ready{y}[{k}]', f'eco2_{sc}_ready{k}_{y}')
+        for y in range(2):
+            for b in range(5):
+                key = f'{sc}_candidate_entry{5 * y + b}'
+                emit(f'set p_old [eco_take_input {tcl(flops[key])} D eco2_{key}_dnew]')
+                bind(m, f'low{y}[{b}]', '$p_old')
+                bind(m, f'index{y}_d[{b}]', f'eco2_{key}_dnew')
+                bind(m, f'candidate_entry_qn[{5 * y + b}]', flop_qn(key))
+            bind(m, f'candidate_valid_qn[{y}]', flop_qn(f'{sc}_candidate_valid[{y}]'))
+        for b in range(5):
+            bind(m, f'pointer_qn[{b}]', qn(f'{sc}_pointer{b}'))
+            bind(m, f'pointer_d[{b}]', f'eco2_{sc}_pointer{b}_d')
+        bind(m, 'nearer_qn', qn(f'{sc}_nearer'))
+        bind(m, 'nearer_d', f'eco2_{sc}_nearer_d')
+        bind(m, 'read_cycle_qn', flop_qn(f'{sc}_intake_read_cycle'))
+        bind(m, 'fill_hold_qn', flop_qn(f'{sc}_fill_hold'))
+        bind(m, 'held_qn', flop_qn(f'{sc}_intake_held'))
+        for b in range(2):
+            bind(m, f'issue_row_qn[{b}]', flop_qn(f'{sc}_intake_issue_row[{b}]'))
+        takeover(f'{sc}_use_lane0', m, 'use_lane0', 'fill_first')
+
+        emit(f'# {sc}: blind victims allocate as ordinary misses')
+        m = f'eco2_allocate:{sc}'
+        bind(m, 'act_miss', source_net(f'{sc}_act_miss'))
+        bind(m, 'act_marked_qn', flop_qn(f'{sc}_act_marked'))
+        bind(m, 'act_reserved_qn', flop_qn(f'{sc}_act_reserved'))
+        for b in range(6):
+            bind(m, f'free_entries_qn[{b}]', flop_qn(f'{sc}_free_entries{b}'))
+        bind(m, 'held_qn', flop_qn(f'{sc}_intake_held'))
+        bind(m, 'marked_qn', flop_qn(f'{sc}_intake_marked'))
+        for b in range(3):
+            bind(m, f'stage_marked_qn[{b}]', flop_qn(f'{sc}_stage_marked{b + 1}'))
+        takeover(f'{sc}_miss_may_allocate', m, None, 'miss_may_allocate')
+
+        emit(f'# {sc}: backed entries')
+        emit(f'eco_ref {tcl(flops[f"{sc}_held0"])}')
+        m = f'eco2_backed:{sc}'
+        for k in range(ENTRIES):
+            emit(f'set net [[[eco_inst {tcl(gates[f"{sc}_allocate{k}"])}] findITerm ENA] getNet]')
+            bind(m, f'allocate[{k}]', '$net')
+            bind(m, f'backed_qn[{k}]', qn(f'{sc}_backed{k}'))
+            bind(m, f'backed_d[{k}]', f'eco2_{sc}_backed{k}_d')
+        bind(m, 'act_reserved_qn', flop_qn(f'{sc}_act_reserved'))
+        bind(m, 'enable', '$tracking')
+        bind(m, 'clear', '$clear')
+        for b in range(5):
+            bind(m, f'slot_entry_qn[{b}]', flop_qn(f'{sc}_fill_slot_entry{b}'))
+        bind(m, 'fill_backed_d', f'eco2_{sc}_fill_backed_d')
+        bind(m, 'backed_allocated', f'eco2_{sc}_backed_allocated')
+
+        emit(f'# {sc}: fills at the threshold')
+        emit(f'eco_ref {tcl(flops[f"{sc}_fill_request"])}')
+        m = f'eco2_fill_go:{sc}'
+        for y in range(2):
+            bind(m, f'select[{y}]', source_net(f'{sc}_evict_select{y}'))
+            bind(m, f'check_valid_qn[{y}]', flop_qn(f'{sc}_check_valid{y}'))
+            bind(m, f'stage_fill_qn[{y}]', flop_qn(f'{sc}_stage_fill{y}'))
+        bind(m, 'fill_request_qn', flop_qn(f'{sc}_fill_request'))
+        bind(m, 'fill_backed_qn', qn(f'{sc}_fill_backed'))
+        takeover(f'{sc}_fill_queue', m, 'queue_old', 'queue_new')
+        for y in range(2):
+            takeover(f'{sc}_fill_go{y}', m, None, f'fill_go[{y}]')
+
+        emit(f'# {sc}: the reservation with the backed entries')
+        emit(f'eco_ref {tcl(flops[f"{sc}_mitig_neighbour"])}')
+        m = f'eco2_queue:{sc}'
+        bind(m, 'rst_n', '$mc_rst_n')
+        bind(m, 'enable', '$tracking')
+        bind(m, 'clear', '$clear')
+        for b in range(4):
+            bind(m, f'free[{b}]', source_net(f'{sc}_free{b}'))
+            bind(m, f'stored_count_qn[{b}]', flop_qn(f'{sc}_stored_count{b}'))
+            bind(m, f'backed_qn[{b}]', qn(f'{sc}_count{b}'))
+            bind(m, f'backed_d[{b}]', f'eco2_{sc}_count{b}_d')
+        bind(m, 'in_flight_qn[0]', flop_qn(f'{sc}_intake_held'))
+        for b in range(3):
+            bind(m, f'in_flight_qn[{b + 1}]', flop_qn(f'{sc}_stage_act{b + 1}'))
+        bind(m, 'trr_valid_qn', flop_qn(f'{sc}_trr_valid'))
+        emit(f'set net [eco_buffered {tcl(PORT_READY[sc])}]')
+        bind(m, 'trr_ready', '$net')
+        bind(m, 'backed_allocated', f'eco2_{sc}_backed_allocated')
+        bind(m, 'fill_done', source_net(f'{sc}_fill_done'))
+        bind(m, 'fill_backed_qn', qn(f'{sc}_fill_backed'))
+        bind(m, 'update_reserved_qn', flop_qn(f'{sc}_act_reserved'))
+        bind(m, 'update_release', f'eco2_{sc}_update_release')
+        bind(m, 'update_release_qn', f'eco2_{sc}_update_release_qn')
+        for inst, pin, inverted in data['update_pins'][sc]:
+            emit(f'eco_rewire {tcl(inst)} {pin} eco2_{sc}_update_release{"_qn" if inverted else ""}')
+        for b in range(4):
+            takeover(f'{sc}_reserved{b}', m, f'reserved_old[{b}]', f'reserved_new[{b}]')
+        takeover(f'{sc}_offer_ok', m, 'offer_ok_old', 'offer_ok_new')
+        takeover(f'{sc}_head_held', m, 'head_held_old', 'head_held_new')
+
+    # the modules' cells
+    cells = 0
+    for module, ports in connections.items():
+        top, _, tag = module.partition(':')
+        prefix = f'eco2_{tag}_{top.replace("eco2_", "")}' if tag else top
+        inputs, outputs, insts, assigns = read_netlist(f'{logic_dir}/{top}.v')
+        for port in inputs + outputs:
+            if port not in ports:
+                raise SystemExit(f'make_edits: {module} port {port} is not bound')
+        emit(f'# {module}: {len(insts)} cells')
+
+        def net_of(name):
+            if name in ports:
+                return ports[name]
+            return tcl(f'{prefix}_{name}')
+        for a, b in assigns:
+            raise SystemExit(f'make_edits: {module} has an assign {a} = {b}; synthesize it without')
+        for cell, inst, pins in insts:
+            conns = ' '.join(f'{pin} {net_of(net)}' for pin, net in sorted(pins.items()))
+            emit(f'eco_cell {tcl(prefix + "_" + re.sub(r"[^A-Za-z0-9_]", "_", inst))} {cell} {conns}')
+            cells += 1
+
+    emit('eco_remove_dead')
+    emit(f'# {len(new_flops)} flops, {cells} logic cells, {count["gates"]} ready gates, {count["inverters"]} inverters')
+    with open(out, 'w') as f:
+        f.write('# generated by eco/eco2/make_edits.py from the grade\'s points and ECO logic; do not edit\n')
+        f.write('\n'.join(lines) + '\n')
+    print(f'make_edits: {len(new_flops)} flops, {cells} logic cells, {count["gates"]} ready gates, {count["inverters"]} inverters')
+
+
+if __name__ == '__main__':
+    main()
