@@ -14,6 +14,12 @@ set_design_rules -same_polarity
 set top [lindex $argv 0]
 read_rtl -top $top $env(ECO_LOGIC_RTL)
 link_design $top
-synthesize
+# a later ECO may build its logic for speed (ECO_LOGIC_GOAL=speed), where its paths meet the
+# slowest start cells; the default keeps ECO 1's logic as it was built
+if {[info exists ::env(ECO_LOGIC_GOAL)] && $::env(ECO_LOGIC_GOAL) ne ""} {
+    synthesize -goal $::env(ECO_LOGIC_GOAL)
+} else {
+    synthesize
+}
 write_netlist $out/$top.v
 report_cell_usage > $out/$top.cells.rpt

@@ -23,8 +23,8 @@ define layout_run
 	@tools/log_check.sh $(2)
 endef
 
-# the ECO's new logic, one module a run; arguments: folder, module, and the logic's source (ECO 1's
-# when left out)
+# the ECO's new logic, one module a run; arguments: folder, module, the logic's source (ECO 1's
+# when left out) and the synthesis goal (the tool's default when left out)
 define eco_logic_run
-	ECO_LOGIC_DIR=$(1) ECO_LOGIC_RTL=$(or $(3),eco/eco1_logic.sv) $(SYNTH_TOOL) tools/eco_logic.tcl $(2) > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }
+	ECO_LOGIC_DIR=$(1) ECO_LOGIC_RTL=$(or $(3),eco/eco1_logic.sv) ECO_LOGIC_GOAL=$(4) $(SYNTH_TOOL) tools/eco_logic.tcl $(2) > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }
 endef
