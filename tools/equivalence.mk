@@ -21,3 +21,10 @@ eco1-equivalence: $(ECO1_SRC)/.applied
 eco1-trial-equivalence: $(ECO1_SRC)/.applied
 	@test -f $(ECO1_TRIAL_DIR)/trial.v || { echo "eco1-trial-equivalence: no trial netlist $(ECO1_TRIAL_DIR)/trial.v"; exit 1; }
 	SYNTH_RTL="$(ECO1_RTL)" tools/eqcheck.sh $(ECO1_TRIAL_DIR)/eqcheck $(ECO1_TRIAL_DIR)/trial.v $(ECO1_FLOW_DIR)/synth/stages
+
+# equivalence of ECO 2's routed netlist with the RTL patched by ECO 1 and ECO 2, with that RTL's
+# synthesis stages as hints
+.PHONY: eco2-equivalence
+eco2-equivalence: $(ECO2_SRC)/.applied
+	@test -f $(ECO2_FINAL).v || { echo "eco2-equivalence: no ECO netlist $(ECO2_FINAL).v"; exit 1; }
+	SYNTH_RTL="$(ECO2_RTL)" tools/eqcheck.sh $(ECO2_FLOW_DIR)/eqcheck_final $(ECO2_FINAL).v $(ECO2_FLOW_DIR)/synth/stages
