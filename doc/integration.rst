@@ -449,10 +449,10 @@ for two. Software must write 28,800,000 before it sets ``ENABLE``.
 
 From ECO 1 software also writes ``HOLD_CYCLES`` = 320 in the DDR5-7200
 grade before it sets ``ENABLE``. At 150 ns of table latency a victim's read
-and the longest fill wait take 264 cycles there, so the reset value of 256
+and the longest fill wait take 270 cycles there, so the reset value of 256
 would let a normal victim read spend one of the block's four blind actions
 of a window. In general ``HOLD_CYCLES`` must be at least the table's read
-latency in ``mc_clk`` cycles plus 129, and never below 256. A write outside
+latency in ``mc_clk`` cycles plus 135, and never below 256. A write outside
 256 to 1,023 ends with ERROR and changes nothing.
 
 Counting begins when the window start that ``ENABLE`` begins has cleared

@@ -337,8 +337,9 @@ mitigation-queue entries beyond the reservation at the start of the cycle.
    An ordinary activate takes a miss entry with pending count 1 when
    F - K > 4, and otherwise queues a refresh request for its own row (a
    fallback request) and places nothing. A reserved victim always takes an
-   entry. A blind victim takes one when F > 0 and is not counted otherwise.
-   The entry reads the row's table entry.
+   entry and keeps its reserved queue entry with it until the fill. A blind
+   victim takes one when F - K > 4, counting itself in K, and is not counted
+   otherwise. The entry reads the row's table entry.
 #. Split group, row not in the cache, with a miss entry (a join). The entry's
    pending count increases by one up to 1 + J = 8. A join that finds it at 8
    queues a fallback request for the row and sets the pending count to 0
@@ -347,6 +348,8 @@ mitigation-queue entries beyond the reservation at the start of the cycle.
 
 Every request of a hit, miss or join of an ordinary activate is queued at
 once, and so is every request of a reserved victim, in its reserved entry.
+The fill of a reserved victim's miss queues its request in the entry that
+the victim kept.
 
 When the read returns, the fill computes a base. The base is G when the
 entry's window field differs from the current window number mod 64, and
@@ -357,20 +360,29 @@ same cycle on the other cache macro counts when it is a hit or a miss
 (for the mitigation queue) or a fresh split with a dirty victim (for the
 write queue).
 
-* A dirty way goes to the write queue when it has a free entry, or two with
-  such an activate. Otherwise the fill queues a refresh request for the
-  evicted row in place of the write, when there is room, or room and one
-  more entry with such an activate. Without that room the fill waits,
-  holding its count, and activates to its row keep joining its pending
-  count. It tries again only once the write queue has two free entries or
-  the mitigation queue room and one more.
-* If the count is at least T and the eviction has not been replaced by a
-  request, the fill queues a refresh request and writes 0 when there is
-  room (or room and one more with such an activate). Otherwise it writes its
-  count and so defers the request. A fill never waits for its own request.
+Room for a fill means room, or room and one more entry with such an
+activate, and a reserved victim's fill always has it in its kept entry. A
+fill that waits holds its count, activates to its row keep joining its
+pending count, and it tries again only once the write queue has two free
+entries or the mitigation queue room and one more.
 
-A way whose count is at or above T holds a deferred request. The next
-activate of the row that hits it queues the request as in rule 2.
+* A dirty way goes to the write queue when it has a free entry, or two with
+  such an activate. Otherwise a fill with a count below T queues a refresh
+  request for the evicted row in place of the write when there is room, and
+  waits without it. A fill with a count of at least T waits.
+* If the count is at least T, the fill queues a refresh request and writes
+  0 when there is room. Otherwise it waits. A fill never writes a count at
+  or above T.
+
+Fills go in turn. Each subchannel keeps a fill pointer, and a ready fill
+issues after at most ``MISS_ENTRIES`` - 1 other fills, those of the entries
+between the pointer and its own, each at most once. Its wait counts from the
+last cycle in which it became ready. The specification derives the wait.
+
+Only the hit of a blind victim without room writes a count at or above T,
+and so defers the request. The next activate of the row that hits it queues
+the request as in rule 2. If the way is evicted first, the row's next fill
+reaches T at once and queues the request or waits.
 
 Every activate to a row that arrives while the row's fill is outstanding is
 counted in that fill. An activate that arrives after the fill has been
@@ -1048,9 +1060,10 @@ When requests meet
        that macro has no fill waiting.
    * - A hit and a fill in one cycle that both reach T, with R + V free
        entries beyond the reservation
-     - The hit queues its request. The fill writes its count and defers its
-       request. With more entries free both requests are queued, the one of
-       cache macro 0 first.
+     - The hit queues its request. The fill waits and tries again, unless it
+       is the fill of a reserved victim's miss, which queues its request in
+       its kept entry. With more entries free both requests are queued, the
+       one of cache macro 0 first.
    * - A marked activate and the take of a request in one cycle
      - The activate is matched against the victims owed before the take.
        The new victims are owed from the next cycle.

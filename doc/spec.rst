@@ -298,9 +298,14 @@ lane in the next cycle and computes the base in the cycle after, using the
 window rule above. The entry is then ready to fill.
 
 A fill uses an RCC macro in a slot whose activate uses the other macro or
-none. Each macro has one candidate, its ready entry with the lowest index,
-and the candidate of macro 0 goes first when the slot leaves it free. The
-candidates are registered, so an entry that is ready in cycle c is a
+none. Fills go in turn from a fill pointer P of the slice, 0 at reset. Each
+macro has one candidate, its ready entry that comes first at or after P in
+the cyclic order P, P + 1, ..., ``MISS_ENTRIES`` - 1, 0, ..., P - 1. When the
+slot leaves both macros free, the candidate nearer to P goes. When a fill
+issues and it is the nearer of the two candidates, or the only one, P moves
+to the entry after it. A fill that goes because the slot's activate takes
+the other macro, while that macro's candidate is nearer, leaves P where it
+is. The candidates are registered, so an entry that is ready in cycle c is a
 candidate from cycle c + 1 on. The
 fill reads the set in the issue cycle. In its lookup stage it adds the
 pending count to the base and compares the sum with
@@ -311,7 +316,7 @@ chose. That is an invalid way if the set has one (the lowest), else the
 least recently used way. A dirty victim goes to the write queue with the
 current window number, or is replaced by a request (see `Fills`_). If the
 sum is at least ``ROW_THRESHOLD`` the fill queues a refresh request and
-writes 0, or defers the request. A fill that finds its own row already
+writes 0, or it is held. A fill that finds its own row already
 in the set would use that way and evict nothing, which the invariants below
 rule out and the RTL asserts.
 
@@ -439,8 +444,9 @@ The queue is low when
     queue_low = (free - reserved <= R + V - 1) | head_held
 
 Here free counts the free entries of the 12-entry queue (the request
-register included) and reserved the entries kept for victims (see `Victim
-activates`_), both after the current cycle's pushes, take, update stage and
+register included), less those kept for backed miss entries, and reserved
+the entries kept for owed victims and for reserved victims in the pipeline
+(see `Victim activates`_), both after the current cycle's pushes, take, update stage and
 release. V = 4 is the number of victims of one request. ``head_held`` is
 set in a cycle in which the queue holds a request, the request register is
 empty or taken in that cycle, and the offer conditions under `Offering a
@@ -570,25 +576,31 @@ A fill takes a queue entry only while more than R + V - 1 are free beyond
 the reservation, or more than R + V when an activate in the same update
 stage hits or misses. Both counts are those at the start of the update
 stage, before its pushes and take, so a take in that cycle frees no room
-for the fill and the victims it owes reserve none yet. It never waits for
-room for its own request:
+for the fill and the victims it owes reserve none yet. The fill of a
+reserved victim's entry needs no room, because it queues its request in the
+entry that the victim kept (see `Victim activates`_).
 
 * A fill whose count reaches ``ROW_THRESHOLD`` queues the request and
-  writes 0 when the room is there. Otherwise it writes its count into the
-  way and defers the request (see `Deferred requests`_).
+  writes 0 when the room is there. Otherwise it is held.
 * A dirty way that the fill evicts goes to the write queue when that has a
   free entry, or two when a fresh split in the same update stage evicts a
-  dirty way too. Otherwise the fill queues a refresh request for the evicted
-  row instead of its write-back, under the room rule above, and its own
-  request, if any, is deferred, since a lane pushes one request a cycle.
-  Without room for that request the fill is held.
+  dirty way too. Otherwise a fill below ``ROW_THRESHOLD`` queues a refresh
+  request for the evicted row instead of its write-back, under the room rule
+  above, and is held without that room. A fill at ``ROW_THRESHOLD`` is held,
+  since a lane pushes one request a cycle.
+
+A fill therefore never writes a count at or above ``ROW_THRESHOLD`` into a
+way. Its request cannot be left in a way that is evicted before the row's
+next hit, which a row that is only ever activated as a victim would reach
+again at every miss.
 
 A held fill becomes a candidate again only when it would go through beside
 an activate, that is with two write-queue entries free or with more than
 R + V entries free beyond the reservation. Were it a candidate at once,
 three or more held fills of one macro would take every free slot of that
-macro in turn and shut out its other fills. A fill is held only while both
-queues are full enough that they drain inside the channel.
+macro in turn and shut out its other fills. A fill is held only while
+queues that drain inside the channel are full. A held fill keeps its entry,
+and activates to its row keep joining its pending count, up to the join cap.
 
 Victim activates
 ^^^^^^^^^^^^^^^^
@@ -604,10 +616,17 @@ A legal marked activate whose bank and row match an owed victim clears that
 bit, is allowed whatever the throttle, and is tracked like any activate. Its
 reservation travels with it down the pipeline. A reserved victim that misses
 takes a miss entry even with four or fewer free, and the second offer
-condition guarantees one. One that raises a request, because its count
-reaches ``ROW_THRESHOLD``, its way holds a deferred request or its join
-passes the cap, takes its reserved entry. One that raises none releases it
-in its update stage. A marked activate that matches no owed victim is a
+condition guarantees one. It keeps its reservation with that entry, which
+is then backed, until the fill's update stage. There the fill queues its
+request in the kept entry if its count reaches ``ROW_THRESHOLD``, or the
+request that replaces a write-back (see `Fills`_), and otherwise releases
+it. A reserved victim that hits or joins and raises a request, because its
+count reaches ``ROW_THRESHOLD``, its way holds a deferred request or its
+join passes the cap, takes its reserved entry. One that raises none
+releases it in its update stage. The entries kept for backed miss entries
+come off the free count of `Throttle and reserve`_, and they clear with the
+owed bits. A backed fill's release shows in that count a cycle after its
+update stage, which can keep the throttle up one cycle longer. A marked activate that matches no owed victim is a
 protocol error, and so is one with an activate in the cycle before.
 
 Matching alone cannot replace the bit. If the scheduler opened a victim row
@@ -640,9 +659,9 @@ hold:
 
 #. no victim is owed and no request is taken in the cycle,
 #. F - K >= 4, with F and K as above,
-#. the free queue entries at the start of the cycle, less one for each
-   activate in the intake or in cycles I + 1 to I + 3, are at least
-   V - 1 = 3.
+#. the free queue entries at the start of the cycle, less the backed miss
+   entries and one for each activate in the intake or in cycles I + 1 to
+   I + 3, are at least V - 1 = 3.
 
 With V - 1 entries free beyond the activates in flight, the take leaves V
 entries for the requests of the four victims, since it also frees the
@@ -685,10 +704,13 @@ In release 1.1 the limit is fixed at
 cycles. From ECO 1 it is the register ``HOLD_CYCLES``, 256 at reset, and
 the timer acts when it stands at or above it (see `Hold limit`_).
 
-A victim of a blind request that misses with no entry free is not counted,
-nor is one whose join finds the cap with no queue room. One that raises a
-request queues it only while more than R + V - 1 entries are free beyond the
-reservation, and defers it otherwise. A released victim that the scheduler
+A victim of a blind request takes a miss entry only as an ordinary miss
+does, with F - K > 4 and the victim itself counted in K. One that misses
+with fewer free is not counted, nor is one whose join finds the cap with no
+queue room. Its fill, which has no kept entry, could be held for room, and
+must then not hold the entries kept for reserved victims. A blind victim's
+hit that raises a request queues it only while more than R + V - 1 entries
+are free beyond the reservation, and defers it otherwise. A released victim that the scheduler
 activates later is a protocol error and is not counted. The scheduler can
 tell a release only from ``trrN_valid``, which rises with the next request.
 
@@ -698,7 +720,7 @@ requests bring the queue from the level that ordinary traffic leaves to
 R + V free entries, and the throttle falls. The other channel's table
 accesses can then take activates, its responses come back and the entries
 free. The limit must cover a victim's read and the longest fill wait,
-133 + 116 = 249 cycles at the nominal latency, so that the budget is not
+133 + 122 = 255 cycles at the nominal latency, so that the budget is not
 spent on misses that are merely slow. Release 1.1's 256 cycles cover them at
 800 MHz but not at 900 MHz, as stated under `Hold timer at 900 MHz`_.
 
@@ -747,15 +769,26 @@ head is held from the take, and a scheduler at tRC spacing (38 cycles)
 activates the four victims at about T + 5, T + 43, T + 81 and T + 119, where
 T is the cycle of the take. The second is the read of a victim that misses
 into a kept entry, D cycles (see `Throughput and miss entries`_), followed
-by the longest fill wait. That wait comes when every miss entry waits on one
-RCC macro. The first fill then waits W + 3 slots (see `Starved fills`_), and
-under the throttle the others issue one a slot, the last of them
-``MISS_ENTRIES`` - 1 slots later, so
+by the longest fill wait. A fill's wait counts from the last cycle in which
+it became ready, since a held fill that is ready again waits anew. Fills go
+in turn from the fill pointer (see `Miss handling`_), so a ready fill is
+passed only by the fills of entries that lie between P and it, each at most
+once, ``MISS_ENTRIES`` - 1 in all. In the other slots activates take its
+macro. Ordinary activates do so for at most W + 3 slots, because each such
+slot is a pass and the throttle then holds them back (see `Starved
+fills`_). Victim activates pass the throttle, but the wait that the limit
+must cover lies within one episode of a held head with the throttle high.
+No request is taken in it, so only the owed victims of the last take come,
+and at most V - 1 = 3 of them use one macro. So
 
-    fill wait = 2 (W + MISS_ENTRIES + 2) = 2 (24 + 32 + 2) = 116 cycles
+    fill wait = 2 (W + MISS_ENTRIES + 2 + V - 1) = 2 (24 + 32 + 5) = 122 cycles
+
+Outside such an episode each victim activate that takes the fill's macro
+adds a slot. The RTL asserts the wait without those slots, at most
+W + ``MISS_ENTRIES`` + 2 = 58 read slots (``fill_wait_bounded``).
 
 At the nominal latency of 120 cycles D is 133, and the read and the fill
-wait take 133 + 116 = 249 cycles, the longer of the two waits. Rounded up,
+wait take 133 + 122 = 255 cycles, the longer of the two waits. Rounded up,
 this gives the floor of 256, which is release 1.1's figure and lets the
 write check test only that bits 9:8 are not both 0.
 
@@ -763,7 +796,7 @@ A smaller value is wrong. At 64 in the DDR5-6400 grade the timer releases
 the owed victims at about T + 65. The third and fourth victims, at about
 T + 81 and T + 119, are then protocol errors and are not counted, and this
 happens to each of the first B requests of every window. Every value below
-249 also lets a victim read of normal latency expire the timer and spend
+255 also lets a victim read of normal latency expire the timer and spend
 the budget, as release 1.1 does at 900 MHz. A check of the floor alone
 would pass 1,100, which the 10-bit field would keep as 76, so bits 31:10 are
 checked as well.
@@ -772,14 +805,14 @@ For a table read latency of L ``mc_clk`` cycles a miss entry is held for
 D = L + 13 cycles (3 to the port, L, and about 10 to the fill). The least
 value is therefore
 
-    HOLD_CYCLES >= D + 2 (W + MISS_ENTRIES + 2) = L + 129
+    HOLD_CYCLES >= D + 2 (W + MISS_ENTRIES + 5) = L + 135
 
-and never below 256. A round trip of 150 ns gives 120 + 129 = 249, and so
-256, at 800 MHz, and 148 + 116 = 264 at 900 MHz (L = 135). Software writes
+and never below 256. A round trip of 150 ns gives 120 + 135 = 255, and so
+256, at 800 MHz, and 148 + 122 = 270 at 900 MHz (L = 135). Software writes
 320 in the DDR5-7200 grade before it sets ``ENABLE``, beside
-``WINDOW_CYCLES`` = 28,800,000. That leaves 56 cycles for latency above
-150 ns, so 320 covers table latencies up to 191 cycles (212 ns). The largest
-value, 1,023, covers L up to 894 cycles.
+``WINDOW_CYCLES`` = 28,800,000. That leaves 50 cycles for latency above
+150 ns, so 320 covers table latencies up to 185 cycles (206 ns). The largest
+value, 1,023, covers L up to 888 cycles.
 
 Every figure that rests on the hold limit changes with it. With N the
 applied ``HOLD_CYCLES``, the timer stands at 0 in the first cycle in which
@@ -807,9 +840,9 @@ of that episode. The figures at both ends of the range are:
      - 1,028
      - 4,096
    * - Table latency up to which a normal victim read spends no budget
-     - N - 129
-     - 127 cycles (158 ns at 800 MHz, 141 ns at 900 MHz)
-     - 894 cycles (1,117 ns at 800 MHz, 993 ns at 900 MHz)
+     - N - 135
+     - 121 cycles (151 ns at 800 MHz, 134 ns at 900 MHz)
+     - 888 cycles (1,110 ns at 800 MHz, 987 ns at 900 MHz)
    * - Slack over a victim round at tRC spacing, fourth victim at about
        T + 119 at 800 MHz and T + 134 at 900 MHz
      - N - 119, N - 134
@@ -838,13 +871,15 @@ only.
 Deferred requests
 ^^^^^^^^^^^^^^^^^
 
-A deferred request stays with its row. The way keeps a count at or above
-``ROW_THRESHOLD``, and RCC counts saturate at 1023. The next activate of the
-row that hits queues the request, an ordinary one within R and a reserved
-victim in its reserved entry. Only a victim of a blind request can find no
-room and defer it again. A deferred way that is evicted is written back with
-its count, or replaced by a request for its row, so the fill that fetches
-the row again reaches ``ROW_THRESHOLD`` at once.
+Only the hit of a victim of a blind request defers a request, when it finds
+no room. The way keeps a count at or above ``ROW_THRESHOLD``, and RCC counts
+saturate at 1023. The next activate of the row that hits queues the
+request, an ordinary one within R and a reserved victim in its reserved
+entry. Another blind victim can find no room and defer it again. A deferred
+way that is evicted is written back with its count, or replaced by a request
+for its row. The fill that fetches the row again then reaches
+``ROW_THRESHOLD`` at once, and it queues the request or is held (see
+`Fills`_), so the row's next miss ends the deferral.
 
 Event counters
 ^^^^^^^^^^^^^^
@@ -1095,7 +1130,7 @@ A fill adds its pending count before it compares the count with
 that join its miss entry while the entry waits for its response, for a
 cache slot or for room. Activates to one row are at least tRC apart (about
 48 ns, 38 cycles), so at the nominal table latency and the longest fill
-wait, 133 + 116 = 249 cycles, about seven join. The join cap bounds the
+wait, 133 + 122 = 255 cycles, about seven join. The join cap bounds the
 number whatever the table latency, and the other sources of late or
 uncounted activates are bounded by the rules of `Throttle and reserve`_:
 
@@ -1109,10 +1144,11 @@ uncounted activates are bounded by the rules of `Throttle and reserve`_:
    * - Joins to one miss entry beyond the allocating activate
      - J = 7
      - the join cap, whose fallback request covers the row
-   * - Victim activates that join a held fill or meet a deferred request
+   * - Activates that meet a deferred request, the hit that queues it or the
+       miss whose fill does
      - 4
-     - one per request, and the queue is above its low mark again after
-       R + 1 takes
+     - one per deferral, and only the hit of a blind request's victim
+       defers
    * - Blind requests and releases, one uncounted or late activate of a row
        each
      - 4
@@ -1121,11 +1157,12 @@ uncounted activates are bounded by the rules of `Throttle and reserve`_:
      - 1
      - one request's victims per start
 
-A deferred request or a held fill occurs only while the queue is at its low
-mark, when the throttle holds ordinary activates back and only victim
-activates reach the row, one for each request taken. A row is a victim of a
-request at most once, so each blind request or release costs a row at most
-one activate. The margin is
+A fill is held, and a blind victim's hit defers, only while the queue is at
+its low mark, when the throttle holds ordinary activates back. The joins of
+a held fill count in J, since the cap bounds the pending count however long
+the fill waits. A row is a victim of a request at most once, so each blind
+request or release costs a row at most one activate, and only the B blind
+requests of a window can defer a request. The margin is
 
     M = J + 4 + 4 + 1 = 16
 
@@ -2153,7 +2190,7 @@ Hold timer at 900 MHz
 
 In release 1.1 ``HOLD_LIMIT`` = 256 cycles is 284 ns at 900 MHz. Under
 `Hold timer and blind requests`_ it covers a victim's read and the longest
-fill wait. At 135 cycles of table latency these take 148 + 116 = 264
+fill wait. At 135 cycles of table latency these take 148 + 122 = 270
 cycles, so a victim read that is slow but normal can expire the timer while
 the throttle is high. The head is then loaded blind and one of the B = 4
 actions of the window is spent.
@@ -2167,7 +2204,7 @@ figure.
 
 ECO 1 lifts the limit when software writes ``HOLD_CYCLES`` = 320 before it
 sets ``ENABLE``, beside ``WINDOW_CYCLES`` = 28,800,000 (see `Hold limit`_).
-320 cycles are 356 ns and cover table latencies up to 191 cycles. Until the
+320 cycles are 356 ns and cover table latencies up to 185 cycles. Until the
 write, the reset value of 256 keeps the limit of release 1.1.
 
 Functional ECO 1
@@ -2217,6 +2254,54 @@ balanced as `Modes and scan`_ requires, and the ``hclk`` flops join chain
 15. Spare cells for later metal-only changes are gates only, placed with
 the padding rule and counted apart from the patch. A spare flop would
 either sit on no chain or break full scan.
+
+Functional ECO 2
+----------------
+
+ECO 2 mends two faults that release 1.2 has in both grades, and release 1.1
+too, both reached with legal input.
+
+* A reserved victim that missed gave its reserved queue entry back in its
+  update stage, and its fill, which found the count at ``ROW_THRESHOLD``
+  with the queue at its low mark, deferred the request into its way. An
+  eviction wrote the count to the table, and the row's next miss took the
+  same path, so a row that was only ever activated as a victim could pass
+  ``ROW_THRESHOLD`` + M activates with no request. Any fill that deferred
+  could take this path.
+* Each macro's candidate was its ready entry with the lowest index, so held
+  fills of lower index that were ready again, and new entries of lower
+  index, could overtake a waiting fill for as long as victims kept
+  allocating entries, past the longest fill wait.
+
+The mended rules are those of `Miss handling`_, `Fills`_, `Victim
+activates`_, `Offering a request`_ and `Hold timer and blind requests`_: a
+reserved victim's miss keeps its queue entry until its fill, a fill never
+defers its request, a blind victim takes a miss entry only as an ordinary
+miss does, and fills go in turn from the fill pointer. The margin stays
+M = 16, the fill wait that the hold limit covers is 122 cycles, counted from
+the last cycle in which the fill became ready, and the least ``HOLD_CYCLES``
+is L + 135, never below 256.
+
+The change reaches both grades' ECO 1 layouts as a second functional ECO,
+made as ECO 1 was. Its RTL and test patches in ``eco/eco2/`` apply after
+ECO 1's, and each grade has a sign-off configuration of its own,
+``act_tracker_eco2`` and ``act_tracker_7200_eco2``, whose frozen check
+starts from the grade's ECO 1 final layout. The RTL change touches:
+
+* each miss unit, with the fill pointer, the nearer-candidate choice, a
+  backed mark per entry, the blind victims' allocation rule and the backed
+  fill's request,
+* each row cache, whose fill at ``ROW_THRESHOLD`` is held without room
+  instead of deferring,
+* each mitigation queue, which counts the backed entries, takes them off
+  the free count that the room, the third offer condition and the throttle
+  level use, and keeps a reserved victim's reservation when it takes a miss
+  entry.
+
+The change adds 86 flops on ``mc_clk`` in both grades: per subchannel a
+backed mark for each of the 32 miss entries, the fill's backed mark, the
+5-bit fill pointer, the registered nearer-candidate choice and the 4-bit
+count of backed entries. They join chains 0 to 14, five or six each.
 
 References
 ----------
