@@ -210,11 +210,12 @@ proc eco_loaded {inst} {
 # drivers left without loads go, and then whatever fed only them
 proc eco_remove_dead {} {
     set ::eco_removed {}
+    set gone {}
     set queue $::eco_dead_drivers
     while {[llength $queue]} {
         set inst [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        if {[lsearch -exact $::eco_removed [$inst getName]] >= 0} continue
+        if {[dict exists $gone $inst]} continue
         if {[eco_loaded $inst]} continue
         if {[$inst getMaster] eq "NULL" || [string match {SDF*} [[$inst getMaster] getName]]} continue
         set fanin {}
@@ -231,6 +232,7 @@ proc eco_remove_dead {} {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
         }
         lappend ::eco_removed [$inst getName]
+        dict set gone $inst 1
         odb::dbInst_destroy $inst
         foreach net $outputs {
             if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }

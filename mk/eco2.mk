@@ -47,6 +47,30 @@ $(addprefix eco2-bench-,$(ECO2_BENCH_RUNS)): eco2-bench-%: $(ECO2_SRC)/.applied
 	$(ECO2_BENCH_DIR)/act_tracker_tb +test=$* $(call eco1_run_args,$*) +period_ns=$(PERIOD_NS) | tee $(ECO2_BENCH_DIR)/$*.log | grep -v '^- '
 	@grep -q '^BENCH PASS' $(ECO2_BENCH_DIR)/$*.log
 
+# each patch under eco/eco2/faults takes one mended rule back out of a copy of the patched source;
+# the run on the patch's "Run:" line must end with BENCH FAIL on that copy for a reason other than
+# its name
+ECO2_FAULT_DIR := $(ECO2_DIR)/faults
+ECO2_FAULTS := $(basename $(notdir $(wildcard eco/eco2/faults/*.patch)))
+# the bench's files as the copy names them
+ECO2_FAULT_FILES = $(patsubst $(ECO2_SRC)/%,%,$(ECO2_BENCH_FILES))
+
+.PHONY: eco2-bench-faults $(addprefix eco2-bench-fault-,$(ECO2_FAULTS))
+
+eco2-bench-faults: $(ECO2_SRC)/.applied
+	@fail=0; for fault in $(ECO2_FAULTS); do $(MAKE) --no-print-directory eco2-bench-fault-$$fault || fail=1; done; exit $$fail
+
+$(addprefix eco2-bench-fault-,$(ECO2_FAULTS)): eco2-bench-fault-%: $(ECO2_SRC)/.applied
+	@rm -rf $(ECO2_FAULT_DIR)/$* && mkdir -p $(ECO2_FAULT_DIR)/$*
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(ECO2_FAULT_DIR)/$*/
+	@cd $(ECO2_FAULT_DIR)/$* && patch -p1 -s < $(CURDIR)/eco/eco2/faults/$*.patch
+	@cd $(ECO2_FAULT_DIR)/$* && $(VERILATOR_FAULT) -Mdir obj -o ../act_tracker_tb $(ECO2_FAULT_FILES) > build.log 2>&1 || (tail -20 build.log; false)
+	@cd $(ECO2_FAULT_DIR)/$* && run=$$(sed -n 's/^Run: //p' $(CURDIR)/eco/eco2/faults/$*.patch | head -1); run=$${run:-$*}; \
+	  timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$$run $(call eco1_run_args,$$run) +period_ns=$(PERIOD_NS) > run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' run.log | tail -1); \
+	  printf '%-24s %-18s %-11s %s\n' $* $$run "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' run.log)"; \
+	  ! grep -q '^ERROR no run named' run.log && [ "$$verdict" = "BENCH FAIL" ]
+
 # synthesis of the patched copy with the grade's own settings: the ECO configuration's files.synth
 ECO2_FLOW_DIR := $(ECO2_DIR)/flow$(GRADE_SUFFIX)
 
@@ -77,7 +101,7 @@ $(ECO2_LOGIC_DIR)/inputs.sum: FORCE
 
 $(ECO2_LOGIC_DIR)/done: $(ECO2_LOGIC_DIR)/inputs.sum
 	@for module in $(ECO2_LOGIC_MODULES); do \
-	  $(call eco_logic_run,$(ECO2_LOGIC_DIR),$$module,$(ECO2_LOGIC_RTL)) || exit 1; \
+	  $(call eco_logic_run,$(ECO2_LOGIC_DIR),$$module,$(ECO2_LOGIC_RTL),speed) || exit 1; \
 	done
 	@touch $@
 

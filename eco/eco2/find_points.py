@@ -175,6 +175,8 @@ def main():
         write_room_spare = word_of([int(u < 7) for u in write_used])
         fill_room = queue_room_spare | write_room_spare
         targets[f'{sc}_fill_room'] = fill_room
+        targets[f'{sc}_queue_room'] = queue_room
+        targets[f'{sc}_queue_room_spare'] = queue_room_spare
 
         # update stage of the cache lanes
         split = reg(f'{sc}.u_group.split')

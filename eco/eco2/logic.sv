@@ -31,7 +31,6 @@ module eco2_order (
   logic [1:0]  wrapped;
   logic [1:0]  any_ready;
   logic [1:0][4:0] index;
-  logic [1:0][6:0] place;
   logic [4:0]  candidate0;
   logic [4:0]  candidate1;
   logic [4:0]  fill_entry;
@@ -64,9 +63,20 @@ module eco2_order (
   assign index[1] = wrapped[1] ? low1 : first(ready1 & ahead);
   assign index0_d = index[0];
   assign index1_d = index[1];
-  assign place[0] = {~any_ready[0], wrapped[0], index[0]};
-  assign place[1] = {~any_ready[1], wrapped[1], index[1]};
-  assign nearer_d = place[1] < place[0];
+  // the nearer candidate from prefix terms, beside the encoders rather than after them: lane 1
+  // is nearer when one of its entries comes before every entry of lane 0 in the order
+  function automatic logic before(input logic [31:0] first_set, input logic [31:0] other);
+    logic [31:0] seen;
+    seen[0] = other[0];
+    for (int k = 1; k < 32; k++) begin
+      seen[k] = seen[k - 1] | other[k];
+    end
+    before = |(first_set & ~seen);
+  endfunction
+
+  assign nearer_d = any_ready[1] & (~any_ready[0] | (~wrapped[1] & wrapped[0])
+                                    | (~wrapped[1] & ~wrapped[0] & before(ready1 & ahead, ready0 & ahead))
+                                    | (wrapped[1] & wrapped[0] & before(ready1, ready0)));
 
   // the slot's fill, as the patched miss unit takes it
   assign candidate0 = ~candidate_entry_qn[4:0];
@@ -151,7 +161,7 @@ endmodule
 
 // a blind victim takes a miss entry only as an ordinary miss does
 module eco2_allocate (
-  input  logic       act_miss,
+  input  logic       miss_may_allocate_old,
   input  logic       act_marked_qn,
   input  logic       act_reserved_qn,
   input  logic [5:0] free_entries_qn,
@@ -163,24 +173,28 @@ module eco2_allocate (
 
   logic [5:0] free_entries;
   logic [2:0] marked_in_flight;
+  logic       blind_victim;
+  logic       ordinary_ok;
 
   assign free_entries = ~free_entries_qn;
   assign marked_in_flight = 3'(~held_qn & ~marked_qn) + 3'(~stage_marked_qn[0]) + 3'(~stage_marked_qn[1])
                           + 3'(~stage_marked_qn[2]);
-  assign miss_may_allocate = act_miss & ((~act_marked_qn & ~act_reserved_qn) ? (free_entries != 6'd0)
-                                          : (free_entries > {3'b000, marked_in_flight} + 6'd4));
+  assign blind_victim = ~act_marked_qn & act_reserved_qn;
+  assign ordinary_ok = free_entries > {3'b000, marked_in_flight} + 6'd4;
+  assign miss_may_allocate = miss_may_allocate_old & ~(blind_victim & ~ordinary_ok);
 
 endmodule
 
-// the queue's reservation with the backed entries, and the third offer condition; a reserved
-// victim that takes a miss entry keeps its reservation, and a backed fill's release shows in the
-// reservation a cycle later
+// the queue's room with the backed entries taken from the free count, which is built here from
+// the queue's count registers, the held-head and third offer conditions, and the level that the
+// throttle compares; a reserved victim that takes a miss entry keeps its reservation, and a
+// backed fill's release shows a cycle later
 module eco2_queue (
   input  logic       rst_n,
   input  logic       enable,
   input  logic       clear,
-  input  logic [3:0] reserved_old,
-  input  logic [3:0] free,
+  input  logic [3:0] reserved,
+  input  logic [3:0] used_left_old,
   input  logic [3:0] in_flight_qn,
   input  logic [3:0] stored_count_qn,
   input  logic       trr_valid_qn,
@@ -192,7 +206,9 @@ module eco2_queue (
   input  logic       fill_done,
   input  logic       fill_backed_qn,
   input  logic [3:0] backed_qn,
-  output logic [3:0] reserved_new,
+  output logic       queue_room,
+  output logic       queue_room_spare,
+  output logic [3:0] used_left_new,
   output logic       update_release,
   output logic       update_release_qn,
   output logic       offer_ok_new,
@@ -201,6 +217,7 @@ module eco2_queue (
 );
 
   logic [3:0] backed;
+  logic [5:0] taken;
   logic       backed_filled;
   logic [2:0] in_flight;
   logic       room;
@@ -211,11 +228,14 @@ module eco2_queue (
   assign backed_filled = fill_done & ~fill_backed_qn;
   assign in_flight = 3'(~in_flight_qn[0]) + 3'(~in_flight_qn[1]) + 3'(~in_flight_qn[2]) + 3'(~in_flight_qn[3]);
 
-  assign reserved_new = reserved_old + backed;
+  assign taken = {2'b00, ~stored_count_qn} + 6'(~trr_valid_qn) + {2'b00, backed};
+  assign queue_room = taken + {2'b00, reserved} <= 6'd5;
+  assign queue_room_spare = taken + {2'b00, reserved} <= 6'd4;
+  assign used_left_new = used_left_old + backed;
   assign update_release_qn = update_reserved_qn | backed_allocated;
   assign update_release = ~update_release_qn;
 
-  assign room = {1'b0, free} >= {2'b00, in_flight} + {1'b0, backed} + 5'd3;
+  assign room = taken + {3'b000, in_flight} <= 6'd9;
   assign pending = stored_count_qn != 4'hf;
   assign free_slot = trr_valid_qn | trr_ready;
   assign offer_ok_new = offer_ok_old & (~enable | room);

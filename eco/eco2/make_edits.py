@@ -44,18 +44,25 @@ def main():
     def tcl(name):
         return '{' + name + '}'
 
+    sources = {}
+
     def source_net(point):
-        """a net with the point's value, through an inverter where it exists inverted only"""
+        """a net with the point's value, through an inverter where it exists inverted only; each
+        point is looked up once"""
+        if point in sources:
+            return sources[point]
         entry = points[point]
         if entry['nets']:
-            emit(f'set net [eco_pick {{{" ".join(tcl(n) for n in entry["nets"])}}}]')
-            return '$net'
+            emit(f'set src_{point} [eco_pick {{{" ".join(tcl(n) for n in entry["nets"])}}}]')
+            sources[point] = f'$src_{point}'
+            return sources[point]
         if not entry['inverted']:
             raise SystemExit(f'make_edits: no net for {point}')
         emit(f'set net [eco_pick {{{" ".join(tcl(n) for n in entry["inverted"])}}}]')
         emit(f'eco_cell eco2_inv_{point} {INVERTER} A $net Y eco2_{point}')
         count['inverters'] += 1
-        return f'eco2_{point}'
+        sources[point] = f'eco2_{point}'
+        return sources[point]
 
     def flop_qn(key):
         emit(f'set net [eco_flop_output {tcl(flops[key])}]')
@@ -163,13 +170,13 @@ def main():
         bind(m, 'marked_qn', flop_qn(f'{sc}_intake_marked'))
         for b in range(3):
             bind(m, f'stage_marked_qn[{b}]', flop_qn(f'{sc}_stage_marked{b + 1}'))
-        takeover(f'{sc}_miss_may_allocate', m, None, 'miss_may_allocate')
+        takeover(f'{sc}_miss_may_allocate', m, 'miss_may_allocate_old', 'miss_may_allocate')
 
         emit(f'# {sc}: backed entries')
         emit(f'eco_ref {tcl(flops[f"{sc}_held0"])}')
         m = f'eco2_backed:{sc}'
         for k in range(ENTRIES):
-            emit(f'set net [[[eco_inst {tcl(gates[f"{sc}_allocate{k}"])}] findITerm ENA] getNet]')
+            emit(f'set net [[[[eco_inst {tcl(gates[f"{sc}_allocate{k}"])}] findITerm ENA] getNet] getName]')
             bind(m, f'allocate[{k}]', '$net')
             bind(m, f'backed_qn[{k}]', qn(f'{sc}_backed{k}'))
             bind(m, f'backed_d[{k}]', f'eco2_{sc}_backed{k}_d')
@@ -201,7 +208,7 @@ def main():
         bind(m, 'enable', '$tracking')
         bind(m, 'clear', '$clear')
         for b in range(4):
-            bind(m, f'free[{b}]', source_net(f'{sc}_free{b}'))
+            bind(m, f'reserved[{b}]', source_net(f'{sc}_reserved{b}'))
             bind(m, f'stored_count_qn[{b}]', flop_qn(f'{sc}_stored_count{b}'))
             bind(m, f'backed_qn[{b}]', qn(f'{sc}_count{b}'))
             bind(m, f'backed_d[{b}]', f'eco2_{sc}_count{b}_d')
@@ -219,8 +226,10 @@ def main():
         bind(m, 'update_release_qn', f'eco2_{sc}_update_release_qn')
         for inst, pin, inverted in data['update_pins'][sc]:
             emit(f'eco_rewire {tcl(inst)} {pin} eco2_{sc}_update_release{"_qn" if inverted else ""}')
+        takeover(f'{sc}_queue_room', m, None, 'queue_room')
+        takeover(f'{sc}_queue_room_spare', m, None, 'queue_room_spare')
         for b in range(4):
-            takeover(f'{sc}_reserved{b}', m, f'reserved_old[{b}]', f'reserved_new[{b}]')
+            takeover(f'{sc}_used_left{b}', m, f'used_left_old[{b}]', f'used_left_new[{b}]')
         takeover(f'{sc}_offer_ok', m, 'offer_ok_old', 'offer_ok_new')
         takeover(f'{sc}_head_held', m, 'head_held_old', 'head_held_new')
 
