@@ -245,3 +245,23 @@ decided something are beside this file.
      - 0
      - 38,431 and 38,384
      - 2026-12-21-release-1.2
+   * - 2026-12-22
+     - 50c850f
+     - ECO 1 at DDR5-7200, port fix, routed
+     - +50.2 / 0 (sign-off slack)
+     - not read
+     - +7.5 FF, sign-off
+     - 0
+     - not run
+     - not read
+     - 2026-12-22-eco2
+   * - 2026-12-22
+     - 1af1b6d
+     - ECO 2 attempt 4, routed, both grades
+     - -119.9 / -262.2 (6400), -230.5 / -2,113.7 (7200)
+     - +86.1 (6400), +166.9 (7200), flow report
+     - +7.7 and +7.5 FF
+     - 0
+     - not run
+     - not read
+     - 2026-12-22-eco2
