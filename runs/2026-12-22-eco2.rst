@@ -76,11 +76,17 @@ routed timing (SS setup, FF hold, ``mc_clk``):
      - +7.7 ps
      - -230.5 ps (27)
      - +7.5 ps
+   * - 5: as 4, backed allocation from the old allocation term
+     - -133.6 ps (14)
+     - +7.0 ps
+     - -168.0 ps (27)
+     - +5.2 ps
 
 Numbers in parentheses are failing endpoints. In attempts 1 to 3b an edit passed each miss
 entry's allocate net as an object handle instead of its name, so the 64 allocate inputs of the
 backed marks were left undriven; only attempt 4 builds the RTL's function, and its figures are
-the ones that count. Attempt 4 adds 1,370 cells at DDR5-6400 (36 start cells removed, 3,412 nets
+the ones that count. Attempt 5 (commit of this record) adds 1,354 cells at DDR5-6400 (36 start
+cells removed, 3,360 nets rerouted) and 1,414 at DDR5-7200 (48 removed, 2,588 rerouted). Attempt 4 adds 1,370 cells at DDR5-6400 (36 start cells removed, 3,412 nets
 rerouted) and 1,430 at DDR5-7200 (48 removed, 3,038 rerouted), about 3.6% of the placed cells.
 
 Causes read from the paths:
@@ -96,6 +102,13 @@ Causes read from the paths:
   They run through the backed allocation term, built as the OR of the 32 allocate nets, into the
   update-stage pin of the reservation-after adder and on to the throttle level.
 
+* Attempt 5: the backed allocation term now comes from the old allocation term (a miss that joins
+  no entry and may allocate); the worst paths still end at the throttle (-138.7 ps at DDR5-6400
+  from ``u_sc1.u_cache.lane[1].stage_valid``, -181.6 ps at DDR5-7200 from
+  ``u_sc0.u_cache.lane[1].stage_tag[6]``), through the join compare of the update stage. Any
+  term that depends on whether the update stage's victim allocates meets the throttle in the same
+  cycle, so this path needs a different accounting, not a faster gate.
+
 Equivalence: ``make eco2-equivalence GRADE=6400`` on attempt 4 ended INCONCLUSIVE (exit 2, the
 relation search used up its budget at 1,285 s and paired no registers). Attempt 3b's run was
 rejected for the undriven allocate nets. Neither grade's ECO netlist is proven.
@@ -106,7 +119,8 @@ Not run: the ECO's trial figures as targets, views, own checks, the sign-off of
 Next
 ----
 
-Build the backed allocation term from the old allocation term (act_miss, no join, may-allocate)
-rather than the OR of the allocate nets, which takes it off the throttle path, and define the
-RTL the same way; then read the remaining DDR5-7200 candidate paths, and debug the equivalence
-with a smaller cone (one subchannel's miss unit) before the whole netlist.
+Take the victim's allocation out of the throttle's cycle: let the update stage's reservation
+leave the pipeline count as in release 1.2 and keep it for a backed entry by a term known a cycle
+earlier, or count a reserved victim that misses as held until its update stage is registered, and
+define the RTL the same way; read the remaining DDR5-7200 candidate paths; and debug the
+equivalence on one subchannel's miss unit before the whole netlist.

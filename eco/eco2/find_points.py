@@ -55,6 +55,7 @@ def main():
         return [word_of(values, b) for b in range(width)]
 
     states = {}
+    lookup_of = {}
 
     def set_bits(name, values, width):
         for b in range(width):
@@ -113,6 +114,7 @@ def main():
                 rows[rng.randrange(ENTRIES)][p] = lookups[p]
         for k in range(ENTRIES):
             set_bits(f'{miss}.entry[{k}].row', rows[k], 22)
+        lookup_of[sc] = (lookups, rows)
 
     value = sim.run(state=states, ports={})
     stored = sim.stored
@@ -221,6 +223,10 @@ def main():
         any_free = word_of([int(f != 0) for f in free_entries])
         may_allocate = (act_marked & any_free) | (~act_marked & ordinary_ok & M)
         targets[f'{sc}_miss_may_allocate'] = act_miss & may_allocate
+        lookups, rows = lookup_of[sc]
+        current = [numbers([reg(f'{miss}.valid[{k}]') & ~reg(f'{miss}.entry[{k}].stale') & M]) for k in range(ENTRIES)]
+        joined = word_of([int(any(current[k][p] and rows[k][p] == lookups[p] for k in range(ENTRIES))) for p in range(WIDTH)])
+        targets[f'{sc}_allocate_ok'] = act_miss & ~joined & may_allocate & M
         entries_ok = word_of([int(f >= k + 4) for f, k in zip(free_entries, marked_in_flight)])
 
         # offer conditions and the reservation after the cycle

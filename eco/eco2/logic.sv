@@ -103,6 +103,7 @@ endmodule
 // backed entries: a mark per miss entry, and the fill's mark
 module eco2_backed (
   input  logic [31:0] allocate,
+  input  logic        allocate_ok,
   input  logic        act_reserved_qn,
   input  logic        enable,
   input  logic        clear,
@@ -126,7 +127,7 @@ module eco2_backed (
   end
 
   assign fill_backed_d = keep & backed[slot_entry];
-  assign backed_allocated = ~act_reserved_qn & (|allocate);
+  assign backed_allocated = ~act_reserved_qn & allocate_ok;
 
 endmodule
 

@@ -180,6 +180,7 @@ def main():
             bind(m, f'allocate[{k}]', '$net')
             bind(m, f'backed_qn[{k}]', qn(f'{sc}_backed{k}'))
             bind(m, f'backed_d[{k}]', f'eco2_{sc}_backed{k}_d')
+        bind(m, 'allocate_ok', source_net(f'{sc}_allocate_ok'))
         bind(m, 'act_reserved_qn', flop_qn(f'{sc}_act_reserved'))
         bind(m, 'enable', '$tracking')
         bind(m, 'clear', '$clear')

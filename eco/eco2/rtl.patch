@@ -36,6 +36,8 @@ specification, sections Fills, Victim activates, Offering a request and Miss han
   no room for its own request or for the one that replaces a write-back. The fill's room
   (fill_room, fill_queue) is shared by the lanes, as only one lane holds a fill in a cycle.
 - miss_unit, allocation: a blind victim is told apart by act_marked and act_reserved together.
+  backed_allocated is the allocation term itself (a miss that joins no entry and may allocate),
+  not the OR of the entries' allocate bits, which is the same whenever the free count is right.
 - subchannel: wiring.
 
 Applied by make after the ECO 1 patches to a copy under build/ (patch -p1); rtl/ keeps release
@@ -44,7 +46,7 @@ Applied by make after the ECO 1 patches to a copy under build/ (patch -p1); rtl/
 diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 --- a/rtl/miss_unit.sv	2026-12-22 07:33:42.078955748 +0000
-+++ b/rtl/miss_unit.sv	2026-12-22 07:33:42.323818206 +0000
++++ b/rtl/miss_unit.sv	2026-12-22 09:45:16.718037677 +0000
 @@ -5,6 +5,7 @@
    input  logic             rst_n,
    input  logic             scan_en,
@@ -130,7 +132,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
    assign fallback = act_miss & (joined ? cap_request : (~act_marked & ~may_allocate));
  
 +  // a reserved victim that takes an entry keeps its queue entry there until the fill
-+  assign backed_allocated = act_reserved & (|allocate);
++  assign backed_allocated = act_reserved & act_miss & ~joined & may_allocate;
 +  assign backed_filled = fill_done & fill_backed;
 +
    // a join past the cap asks for a refresh of the row and counts again from 0
