@@ -337,9 +337,8 @@ mitigation-queue entries beyond the reservation at the start of the cycle.
    An ordinary activate takes a miss entry with pending count 1 when
    F - K > 4, and otherwise queues a refresh request for its own row (a
    fallback request) and places nothing. A reserved victim always takes an
-   entry and keeps its reserved queue entry with it until the fill. A blind
-   victim takes one when F - K > 4, counting itself in K, and is not counted
-   otherwise. The entry reads the row's table entry.
+   entry. A blind victim takes one when F > 0 and is not counted otherwise.
+   The entry reads the row's table entry.
 #. Split group, row not in the cache, with a miss entry (a join). The entry's
    pending count increases by one up to 1 + J = 8. A join that finds it at 8
    queues a fallback request for the row and sets the pending count to 0
@@ -348,8 +347,6 @@ mitigation-queue entries beyond the reservation at the start of the cycle.
 
 Every request of a hit, miss or join of an ordinary activate is queued at
 once, and so is every request of a reserved victim, in its reserved entry.
-The fill of a reserved victim's miss queues its request in the entry that
-the victim kept.
 
 When the read returns, the fill computes a base. The base is G when the
 entry's window field differs from the current window number mod 64, and
@@ -361,10 +358,9 @@ same cycle on the other cache macro counts when it is a hit or a miss
 write queue).
 
 Room for a fill means room, or room and one more entry with such an
-activate, and a reserved victim's fill always has it in its kept entry. A
-fill that waits holds its count, activates to its row keep joining its
-pending count, and it tries again only once the write queue has two free
-entries or the mitigation queue room and one more.
+activate. A fill that waits holds its count, activates to its row keep
+joining its pending count, and it tries again only once the write queue has
+two free entries or the mitigation queue room and one more.
 
 * A dirty way goes to the write queue when it has a free entry, or two with
   such an activate. Otherwise a fill with a count below T queues a refresh
@@ -1060,10 +1056,9 @@ When requests meet
        that macro has no fill waiting.
    * - A hit and a fill in one cycle that both reach T, with R + V free
        entries beyond the reservation
-     - The hit queues its request. The fill waits and tries again, unless it
-       is the fill of a reserved victim's miss, which queues its request in
-       its kept entry. With more entries free both requests are queued, the
-       one of cache macro 0 first.
+     - The hit queues its request. The fill waits and tries again. With more
+       entries free both requests are queued, the one of cache macro 0
+       first.
    * - A marked activate and the take of a request in one cycle
      - The activate is matched against the victims owed before the take.
        The new victims are owed from the next cycle.

@@ -444,9 +444,8 @@ The queue is low when
     queue_low = (free - reserved <= R + V - 1) | head_held
 
 Here free counts the free entries of the 12-entry queue (the request
-register included), less those kept for backed miss entries, and reserved
-the entries kept for owed victims and for reserved victims in the pipeline
-(see `Victim activates`_), both after the current cycle's pushes, take, update stage and
+register included) and reserved the entries kept for victims (see `Victim
+activates`_), both after the current cycle's pushes, take, update stage and
 release. V = 4 is the number of victims of one request. ``head_held`` is
 set in a cycle in which the queue holds a request, the request register is
 empty or taken in that cycle, and the offer conditions under `Offering a
@@ -577,8 +576,8 @@ the reservation, or more than R + V when an activate in the same update
 stage hits or misses. Both counts are those at the start of the update
 stage, before its pushes and take, so a take in that cycle frees no room
 for the fill and the victims it owes reserve none yet. The fill of a
-reserved victim's entry needs no room, because it queues its request in the
-entry that the victim kept (see `Victim activates`_).
+reserved victim's miss needs room like any other, since the victim released
+its reserved entry in its update stage.
 
 * A fill whose count reaches ``ROW_THRESHOLD`` queues the request and
   writes 0 when the room is there. Otherwise it is held.
@@ -602,6 +601,14 @@ macro in turn and shut out its other fills. A fill is held only while
 queues that drain inside the channel are full. A held fill keeps its entry,
 and activates to its row keep joining its pending count, up to the join cap.
 
+A held fill of a victim's miss can keep one of the miss entries that the
+second offer condition of `Offering a request`_ counts for the victims of
+the next request. While it waits that condition can fail, so the head
+is held and the throttle is high. The queue then gains room only through
+the blind requests of the hold timer, B per window, or after the next window
+start. This is a known limitation. It needs a victim row whose own count
+reaches ``ROW_THRESHOLD`` while its aggressor's request is being refreshed.
+
 Victim activates
 ^^^^^^^^^^^^^^^^
 
@@ -616,18 +623,18 @@ A legal marked activate whose bank and row match an owed victim clears that
 bit, is allowed whatever the throttle, and is tracked like any activate. Its
 reservation travels with it down the pipeline. A reserved victim that misses
 takes a miss entry even with four or fewer free, and the second offer
-condition guarantees one. It keeps its reservation with that entry, which
-is then backed, until the fill's update stage. There the fill queues its
-request in the kept entry if its count reaches ``ROW_THRESHOLD``, or the
-request that replaces a write-back (see `Fills`_), and otherwise releases
-it. A reserved victim that hits or joins and raises a request, because its
-count reaches ``ROW_THRESHOLD``, its way holds a deferred request or its
-join passes the cap, takes its reserved entry. One that raises none
-releases it in its update stage. The entries kept for backed miss entries
-come off the free count of `Throttle and reserve`_, and they clear with the
-owed bits. A backed fill's release shows in that count a cycle after its
-update stage, which can keep the throttle up one cycle longer. A marked activate that matches no owed victim is a
-protocol error, and so is one with an activate in the cycle before.
+condition guarantees one. One that raises a request, because its count
+reaches ``ROW_THRESHOLD``, its way holds a deferred request or its join
+passes the cap, takes its reserved entry. One that raises none, a miss
+included, releases it in its update stage. A marked activate that matches
+no owed victim is a protocol error, and so is one with an activate in the
+cycle before.
+
+A reserved victim's miss cannot keep its queue entry until its fill. The
+fill waits for the table read, which may need activates in another channel,
+and an entry kept for it would tie the throttle to that channel (see
+`Activates that the throttle must not hold back`_). Its fill therefore takes
+room under the rules of `Fills`_, and is held without it.
 
 Matching alone cannot replace the bit. If the scheduler opened a victim row
 for its own traffic before the refresh, a match would take that activate
@@ -659,9 +666,9 @@ hold:
 
 #. no victim is owed and no request is taken in the cycle,
 #. F - K >= 4, with F and K as above,
-#. the free queue entries at the start of the cycle, less the backed miss
-   entries and one for each activate in the intake or in cycles I + 1 to
-   I + 3, are at least V - 1 = 3.
+#. the free queue entries at the start of the cycle, less one for each
+   activate in the intake or in cycles I + 1 to I + 3, are at least
+   V - 1 = 3.
 
 With V - 1 entries free beyond the activates in flight, the take leaves V
 entries for the requests of the four victims, since it also frees the
@@ -704,13 +711,10 @@ In release 1.1 the limit is fixed at
 cycles. From ECO 1 it is the register ``HOLD_CYCLES``, 256 at reset, and
 the timer acts when it stands at or above it (see `Hold limit`_).
 
-A victim of a blind request takes a miss entry only as an ordinary miss
-does, with F - K > 4 and the victim itself counted in K. One that misses
-with fewer free is not counted, nor is one whose join finds the cap with no
-queue room. Its fill, which has no kept entry, could be held for room, and
-must then not hold the entries kept for reserved victims. A blind victim's
-hit that raises a request queues it only while more than R + V - 1 entries
-are free beyond the reservation, and defers it otherwise. A released victim that the scheduler
+A victim of a blind request that misses with no entry free is not counted,
+nor is one whose join finds the cap with no queue room. One that raises a
+request queues it only while more than R + V - 1 entries are free beyond the
+reservation, and defers it otherwise. A released victim that the scheduler
 activates later is a protocol error and is not counted. The scheduler can
 tell a release only from ``trrN_valid``, which rises with the next request.
 
@@ -2261,26 +2265,25 @@ Functional ECO 2
 ECO 2 mends two faults that release 1.2 has in both grades, and release 1.1
 too, both reached with legal input.
 
-* A reserved victim that missed gave its reserved queue entry back in its
-  update stage, and its fill, which found the count at ``ROW_THRESHOLD``
-  with the queue at its low mark, deferred the request into its way. An
+* A fill that found its row's count at ``ROW_THRESHOLD`` with the queue at
+  its low mark wrote the count into its way and deferred the request. An
   eviction wrote the count to the table, and the row's next miss took the
-  same path, so a row that was only ever activated as a victim could pass
-  ``ROW_THRESHOLD`` + M activates with no request. Any fill that deferred
-  could take this path.
+  same path. A reserved victim that missed had released its queue entry in
+  its update stage, so its fill met the low mark whenever a request's
+  victims were being refreshed, and a row that was only ever activated as a
+  victim could pass ``ROW_THRESHOLD`` + M activates with no request.
 * Each macro's candidate was its ready entry with the lowest index, so held
   fills of lower index that were ready again, and new entries of lower
   index, could overtake a waiting fill for as long as victims kept
   allocating entries, past the longest fill wait.
 
-The mended rules are those of `Miss handling`_, `Fills`_, `Victim
-activates`_, `Offering a request`_ and `Hold timer and blind requests`_: a
-reserved victim's miss keeps its queue entry until its fill, a fill never
-defers its request, a blind victim takes a miss entry only as an ordinary
-miss does, and fills go in turn from the fill pointer. The margin stays
-M = 16, the fill wait that the hold limit covers is 122 cycles, counted from
-the last cycle in which the fill became ready, and the least ``HOLD_CYCLES``
-is L + 135, never below 256.
+The mended rules are those of `Miss handling`_ and `Fills`_: a fill never
+defers its request and is held without room instead, and fills go in turn
+from the fill pointer. The throttle and the
+reservation keep release 1.2's rules. The margin stays M = 16, since the
+joins of a held fill count in J. The fill wait that the hold limit covers is
+122 cycles, counted from the last cycle in which the fill became ready, and
+the least ``HOLD_CYCLES`` is L + 135, never below 256.
 
 The change reaches both grades' ECO 1 layouts as a second functional ECO,
 made as ECO 1 was. Its RTL and test patches in ``eco/eco2/`` apply after
@@ -2288,20 +2291,13 @@ ECO 1's, and each grade has a sign-off configuration of its own,
 ``act_tracker_eco2`` and ``act_tracker_7200_eco2``, whose frozen check
 starts from the grade's ECO 1 final layout. The RTL change touches:
 
-* each miss unit, with the fill pointer, the nearer-candidate choice, a
-  backed mark per entry, the blind victims' allocation rule and the backed
-  fill's request,
+* each miss unit, with the fill pointer and the nearer-candidate choice,
 * each row cache, whose fill at ``ROW_THRESHOLD`` is held without room
-  instead of deferring,
-* each mitigation queue, which counts the backed entries, takes them off
-  the free count that the room, the third offer condition and the throttle
-  level use, and keeps a reserved victim's reservation when it takes a miss
-  entry.
+  instead of deferring.
 
-The change adds 86 flops on ``mc_clk`` in both grades: per subchannel a
-backed mark for each of the 32 miss entries, the fill's backed mark, the
-5-bit fill pointer, the registered nearer-candidate choice and the 4-bit
-count of backed entries. They join chains 0 to 14, five or six each.
+The change adds 12 flops on ``mc_clk`` in both grades: per subchannel the
+5-bit fill pointer and the registered nearer-candidate choice. They join
+the scan chains of their neighbours.
 
 References
 ----------
