@@ -7,11 +7,21 @@ read_def $::env(DEF_FILE)
 # spare gates in magenta; wires, supply nets and fillers stay out. Highlights need the GUI, which
 # runs offscreen
 set block [ord::get_db_block]
+set flop_patterns {{*hold_cycles*} {*hold_count\[9\]*}}
+if {[info exists ::env(ECO_FLOP_PATTERNS)]} {
+    set flop_patterns $::env(ECO_FLOP_PATTERNS)
+}
+proc new_flop {name} {
+    foreach pattern $::flop_patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match {spare_*} $name]} {
         gui::highlight_inst $name 3
-    } elseif {[string match {*hold_cycles*} $name] || [string match {*hold_count\[9\]*} $name]} {
+    } elseif {[new_flop $name]} {
         gui::highlight_inst $name 0
     } elseif {[lsearch -exact $::env(ECO_CELLS) $name] >= 0} {
         gui::highlight_inst $name 1

@@ -71,6 +71,26 @@ $(addprefix eco2-bench-fault-,$(ECO2_FAULTS)): eco2-bench-fault-%: $(ECO2_SRC)/.
 	  printf '%-24s %-18s %-11s %s\n' $* $$run "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' run.log)"; \
 	  ! grep -q '^ERROR no run named' run.log && [ "$$verdict" = "BENCH FAIL" ]
 
+# the ECO's bench built against release 1.2's RTL (the ECO 1 copy): passes only when each of the
+# ECO's runs ends with BENCH FAIL there, for a reason other than its name
+ECO2_RELEASE_DIR := $(ECO2_DIR)/release
+ECO2_RELEASE_RUNS := deferred_victim fill_order
+ECO2_RELEASE_FILES = $(patsubst $(ECO2_SRC)/rtl/%,$(ECO1_SRC)/rtl/%,$(ECO2_BENCH_FILES))
+
+.PHONY: eco2-bench-release
+
+$(ECO2_RELEASE_DIR)/act_tracker_tb: $(ECO1_SRC)/.applied $(ECO2_SRC)/.applied
+	@mkdir -p $(@D)
+	$(VERILATOR_FAULT) -Mdir $(@D)/obj -o ../act_tracker_tb $(ECO2_RELEASE_FILES) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+
+eco2-bench-release: $(ECO2_RELEASE_DIR)/act_tracker_tb
+	@fail=0; for run in $(ECO2_RELEASE_RUNS); do \
+	  timeout $(FAULT_SECONDS) $< +test=$$run $(call eco1_run_args,$$run) +period_ns=$(PERIOD_NS) > $(ECO2_RELEASE_DIR)/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO2_RELEASE_DIR)/$$run.log | tail -1); \
+	  printf '%-16s %-11s %s\n' $$run "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' $(ECO2_RELEASE_DIR)/$$run.log)"; \
+	  { ! grep -q '^ERROR no run named' $(ECO2_RELEASE_DIR)/$$run.log && [ "$$verdict" = "BENCH FAIL" ]; } || fail=1; \
+	done; exit $$fail
+
 # synthesis of the patched copy with the grade's own settings: the ECO configuration's files.synth
 ECO2_FLOW_DIR := $(ECO2_DIR)/flow$(GRADE_SUFFIX)
 
@@ -84,9 +104,11 @@ ECO2_BASE_DIR := $(ECO1_FLOW_DIR)
 ECO2_BASE := $(ECO1_FINAL)
 ECO2_LOGIC_DIR := $(ECO2_FLOW_DIR)/logic
 ECO2_LOGIC_RTL := eco/eco2/logic.sv
-ECO2_LOGIC_MODULES := eco2_order eco2_backed eco2_fill_go eco2_allocate eco2_queue
+ECO2_LOGIC_MODULES := eco2_order eco2_fill_go
+ECO2_PATCHED := $(ECO2_FLOW_DIR)/patch/$(TOP)
 ECO2_FINAL := $(ECO2_FLOW_DIR)/final/$(TOP)
 ECO2_SCRIPTS := $(ECO1_SCRIPTS)
+ECO2_CLOSE_SCRIPTS := flow/eco_close.tcl flow/trunk_repair.tcl flow/trunk_wires.tcl flow/clock_tree.tcl flow/routed_timing.tcl flow/route_report.tcl
 ECO2_ENV := ECO_NAME=eco2 ECO_SPARES=0
 
 .PHONY: eco2-points eco2-layout eco2-final
@@ -110,14 +132,24 @@ $(ECO2_FLOW_DIR)/edits.tcl: $(ECO2_FLOW_DIR)/points.json $(ECO2_LOGIC_DIR)/done 
 	$(PYTHON) eco/eco2/make_edits.py $< $(ECO2_FLOW_DIR)/synth/registers.tsv $(ECO2_LOGIC_DIR) $@.new
 	@mv $@.new $@
 
-$(ECO2_FLOW_DIR)/final/inputs.sum: FORCE $(FLOW_RULES) $(ECO2_FLOW_DIR)/edits.tcl
+$(ECO2_FLOW_DIR)/patch/inputs.sum: FORCE $(FLOW_RULES) $(ECO2_FLOW_DIR)/edits.tcl
 	$(call input_sums,$(ECO2_SCRIPTS) $(FLOW_BACKEND_INPUTS) $(ECO2_BASE).odb $(ECO2_FLOW_DIR)/edits.tcl $(FLOW_LAYOUT_COMMON),$(TOOL_VERSIONS) $(ECO2_ENV))
+
+$(ECO2_PATCHED).odb: $(ECO2_FLOW_DIR)/patch/inputs.sum
+	@rm -f $@
+	$(call layout_run,flow/eco1.tcl,$(ECO2_FLOW_DIR)/patch/eco2.log,$(ECO2_ENV) STAGE_OUT=$(ECO2_PATCHED) STAGE_IN=$(ECO2_BASE).odb \
+		ECO_EDITS=$(ECO2_FLOW_DIR)/edits.tcl BASE_CHAINS=$(ECO2_BASE_DIR)/reports/scan_chains.txt \
+		FLOW_REPORTS=$(ECO2_FLOW_DIR)/reports $(FLOW_BACKEND_ENV))
+
+# the last setup misses of the routed patch, by threshold swaps that move no cell
+$(ECO2_FLOW_DIR)/final/inputs.sum: FORCE $(ECO2_PATCHED).odb
+	$(call input_sums,$(ECO2_CLOSE_SCRIPTS) $(FLOW_BACKEND_INPUTS) $(ECO2_PATCHED).odb $(FLOW_LAYOUT_COMMON),$(TOOL_VERSIONS) $(ECO2_ENV))
 
 $(ECO2_FINAL).odb: $(ECO2_FLOW_DIR)/final/inputs.sum
 	@rm -f $@
-	$(call layout_run,flow/eco1.tcl,$(ECO2_FLOW_DIR)/final/eco2.log,$(ECO2_ENV) STAGE_OUT=$(ECO2_FINAL) STAGE_IN=$(ECO2_BASE).odb \
-		ECO_EDITS=$(ECO2_FLOW_DIR)/edits.tcl BASE_CHAINS=$(ECO2_BASE_DIR)/reports/scan_chains.txt \
+	$(call layout_run,flow/eco_close.tcl,$(ECO2_FLOW_DIR)/final/eco2_close.log,$(ECO2_ENV) STAGE_OUT=$(ECO2_FINAL) STAGE_IN=$(ECO2_PATCHED).odb \
 		FLOW_REPORTS=$(ECO2_FLOW_DIR)/reports $(FLOW_BACKEND_ENV))
+	@cat $(ECO2_FLOW_DIR)/reports/eco2_close_figures.txt
 
 $(ECO2_FINAL).def $(ECO2_FINAL).v: $(ECO2_FINAL).odb ;
 
@@ -134,8 +166,12 @@ eco2-final: $(ECO2_FINAL).gds $(ECO2_FINAL).v
 
 # the project's own checks on the ECO'd layout, as for ECO 1
 ECO2_KEEP := $(foreach f,$(ECO2_FINAL).odb $(ECO2_FINAL).def $(ECO2_FINAL).v $(ECO2_FINAL).gds $(ECO2_FLOW_DIR)/final/inputs.sum \
+	$(ECO2_PATCHED).odb $(ECO2_FLOW_DIR)/patch/inputs.sum \
 	$(ECO2_FLOW_DIR)/synth/$(TOP).v $(ECO2_FLOW_DIR)/synth/inputs.sum,-o $(f))
-ECO2_CHECK_VARS := FLOW_DIR=$(ECO2_FLOW_DIR) GATE_SIM_DIR=$(ECO2_DIR)/sim$(GRADE_SUFFIX) SIGNOFF_NAME=$(TOP)$(GRADE_SUFFIX)_eco2
+# the starting utilization is the floorplan's, from the netlist that fixed the outline at RTL freeze:
+# the ECO cannot move the outline, and its own cells count in the end utilization
+ECO2_CHECK_VARS := FLOW_DIR=$(ECO2_FLOW_DIR) GATE_SIM_DIR=$(ECO2_DIR)/sim$(GRADE_SUFFIX) SIGNOFF_NAME=$(TOP)$(GRADE_SUFFIX)_eco2 \
+	START_NETLIST=$(BUILD)/flow$(GRADE_SUFFIX)/synth/$(TOP).v
 ECO2_OWN_CHECKS := $(ECO1_OWN_CHECKS)
 
 .PHONY: eco2-own eco2-views-commit $(addprefix eco2-,$(ECO2_OWN_CHECKS))
@@ -172,3 +208,14 @@ eco2-trial: $(ECO2_FLOW_DIR)/edits.tcl $(ECO2_BASE).odb $(FLOW_RULES)
 		FLOW_REPORTS=$(ECO2_TRIAL_DIR) $(FLOW_BACKEND_ENV))
 	@test -f $(ECO2_TRIAL_DIR)/trial.v || { echo "eco2-trial: no netlist written"; exit 1; }
 	@cat $(ECO2_TRIAL_DIR)/eco2_trial.txt
+
+# picture of the ECO'd layout: the patch's cells and its new flops over the ECO 1 layout
+ECO2_FLOP_PATTERNS := {*.pointer\[*} {*.nearer_lane*}
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FLOW_DIR)/act_tracker_eco2.png
+
+$(ECO2_FLOW_DIR)/act_tracker_eco2.png: $(ECO2_FINAL).def flow/picture_eco.tcl $(ECO2_FLOW_DIR)/edits.tcl
+	DEF_FILE=$(abspath $<) IMAGE=$(realpath $(@D))/$(@F) QT_QPA_PLATFORM=offscreen ECO_FLOP_PATTERNS='$(ECO2_FLOP_PATTERNS)' \
+		ECO_CELLS="$$(sed -n 's/^eco_cell {\{0,1\}\([^ }]*\)}\{0,1\} .*/\1/p' $(ECO2_FLOW_DIR)/edits.tcl)" \
+		openroad -gui -no_init -no_splash flow/picture_eco.tcl < /dev/null > $(ECO2_FLOW_DIR)/picture_eco.log 2>&1 || { tail $(ECO2_FLOW_DIR)/picture_eco.log; exit 1; }

@@ -65,18 +65,18 @@ module eco2_order (
   assign index1_d = index[1];
   // the nearer candidate from prefix terms, beside the encoders rather than after them: lane 1
   // is nearer when one of its entries comes before every entry of lane 0 in the order
-  function automatic logic before(input logic [31:0] first_set, input logic [31:0] other);
+  function automatic logic comes_first(input logic [31:0] first_set, input logic [31:0] other);
     logic [31:0] seen;
     seen[0] = other[0];
     for (int k = 1; k < 32; k++) begin
       seen[k] = seen[k - 1] | other[k];
     end
-    before = |(first_set & ~seen);
+    comes_first = |(first_set & ~seen);
   endfunction
 
   assign nearer_d = any_ready[1] & (~any_ready[0] | (~wrapped[1] & wrapped[0])
-                                    | (~wrapped[1] & ~wrapped[0] & before(ready1 & ahead, ready0 & ahead))
-                                    | (wrapped[1] & wrapped[0] & before(ready1, ready0)));
+                                    | (~wrapped[1] & ~wrapped[0] & comes_first(ready1 & ahead, ready0 & ahead))
+                                    | (wrapped[1] & wrapped[0] & comes_first(ready1, ready0)));
 
   // the slot's fill, as the patched miss unit takes it
   assign candidate0 = ~candidate_entry_qn[4:0];
@@ -100,153 +100,38 @@ module eco2_order (
 
 endmodule
 
-// backed entries: a mark per miss entry, and the fill's mark
-module eco2_backed (
-  input  logic [31:0] allocate,
-  input  logic        allocate_ok,
-  input  logic        act_reserved_qn,
-  input  logic        enable,
-  input  logic        clear,
-  input  logic [31:0] backed_qn,
-  input  logic [4:0]  slot_entry_qn,
-  output logic [31:0] backed_d,
-  output logic        fill_backed_d,
-  output logic        backed_allocated
-);
-
-  logic [31:0] backed;
-  logic [4:0]  slot_entry;
-  logic        keep;
-
-  assign backed = ~backed_qn;
-  assign slot_entry = ~slot_entry_qn;
-  assign keep = enable & ~clear;
-
-  for (genvar k = 0; k < 32; k++) begin : mark
-    assign backed_d[k] = keep & (allocate[k] ? ~act_reserved_qn : backed[k]);
-  end
-
-  assign fill_backed_d = keep & backed[slot_entry];
-  assign backed_allocated = ~act_reserved_qn & allocate_ok;
-
-endmodule
-
 // a fill at the threshold needs a queue entry for its own request, so it cannot also replace a
-// write-back, and a backed fill has its entry; the evicted-way selects stand for the lanes'
-// evict requests, which matter only in a fill's own lane
+// write-back; the evicted-way selects stand for the lanes' evict requests, which matter only in a
+// fill's own lane. A held fill pushes no write-back and
+// does not retire its entry, and a fill's request push is built again from its own terms
 module eco2_fill_go (
   input  logic       queue_old,
+  input  logic [1:0] writeback_old,
+  input  logic [1:0] push_old,
   input  logic [1:0] select,
   input  logic       fill_request_qn,
-  input  logic       fill_backed_qn,
   input  logic [1:0] check_valid_qn,
   input  logic [1:0] stage_fill_qn,
   output logic       queue_new,
-  output logic [1:0] fill_go
+  output logic [1:0] fill_go,
+  output logic [1:0] writeback_new,
+  output logic [1:0] push_new,
+  output logic       fill_done
 );
 
   logic       request;
-  logic       room;
   logic [1:0] fill_op;
 
   assign request = ~fill_request_qn;
-  assign room = queue_old | ~fill_backed_qn;
   assign fill_op = ~check_valid_qn & ~stage_fill_qn;
-  assign queue_new = room & ~(request & (|select));
+  assign queue_new = queue_old & ~(request & (|select));
 
   for (genvar y = 0; y < 2; y++) begin : lane
-    assign fill_go[y] = fill_op[y] & ~(select[y] & request) & (room | (~select[y] & ~request));
+    assign fill_go[y] = fill_op[y] & ~(select[y] & request) & (queue_old | (~select[y] & ~request));
+    assign writeback_new[y] = writeback_old[y] & ~(fill_op[y] & request & ~queue_old);
+    assign push_new[y] = fill_op[y] ? queue_new & (select[y] ^ request) : push_old[y];
   end
 
-endmodule
-
-// a blind victim takes a miss entry only as an ordinary miss does
-module eco2_allocate (
-  input  logic       miss_may_allocate_old,
-  input  logic       act_marked_qn,
-  input  logic       act_reserved_qn,
-  input  logic [5:0] free_entries_qn,
-  input  logic       held_qn,
-  input  logic       marked_qn,
-  input  logic [2:0] stage_marked_qn,
-  output logic       miss_may_allocate
-);
-
-  logic [5:0] free_entries;
-  logic [2:0] marked_in_flight;
-  logic       blind_victim;
-  logic       ordinary_ok;
-
-  assign free_entries = ~free_entries_qn;
-  assign marked_in_flight = 3'(~held_qn & ~marked_qn) + 3'(~stage_marked_qn[0]) + 3'(~stage_marked_qn[1])
-                          + 3'(~stage_marked_qn[2]);
-  assign blind_victim = ~act_marked_qn & act_reserved_qn;
-  assign ordinary_ok = free_entries > {3'b000, marked_in_flight} + 6'd4;
-  assign miss_may_allocate = miss_may_allocate_old & ~(blind_victim & ~ordinary_ok);
-
-endmodule
-
-// the queue's room with the backed entries taken from the free count, which is built here from
-// the queue's count registers, the held-head and third offer conditions, and the level that the
-// throttle compares; a reserved victim that takes a miss entry keeps its reservation, and a
-// backed fill's release shows a cycle later
-module eco2_queue (
-  input  logic       rst_n,
-  input  logic       enable,
-  input  logic       clear,
-  input  logic [3:0] reserved,
-  input  logic [3:0] used_left_old,
-  input  logic [3:0] in_flight_qn,
-  input  logic [3:0] stored_count_qn,
-  input  logic       trr_valid_qn,
-  input  logic       trr_ready,
-  input  logic       offer_ok_old,
-  input  logic       head_held_old,
-  input  logic       update_reserved_qn,
-  input  logic       backed_allocated,
-  input  logic       fill_done,
-  input  logic       fill_backed_qn,
-  input  logic [3:0] backed_qn,
-  output logic       queue_room,
-  output logic       queue_room_spare,
-  output logic [3:0] used_left_new,
-  output logic       update_release,
-  output logic       update_release_qn,
-  output logic       offer_ok_new,
-  output logic       head_held_new,
-  output logic [3:0] backed_d
-);
-
-  logic [3:0] backed;
-  logic [5:0] taken;
-  logic       backed_filled;
-  logic [2:0] in_flight;
-  logic       room;
-  logic       pending;
-  logic       free_slot;
-
-  assign backed = ~backed_qn;
-  assign backed_filled = fill_done & ~fill_backed_qn;
-  assign in_flight = 3'(~in_flight_qn[0]) + 3'(~in_flight_qn[1]) + 3'(~in_flight_qn[2]) + 3'(~in_flight_qn[3]);
-
-  assign taken = {2'b00, ~stored_count_qn} + 6'(~trr_valid_qn) + {2'b00, backed};
-  assign queue_room = taken + {2'b00, reserved} <= 6'd5;
-  assign queue_room_spare = taken + {2'b00, reserved} <= 6'd4;
-  assign used_left_new = used_left_old + backed;
-  assign update_release_qn = update_reserved_qn | backed_allocated;
-  assign update_release = ~update_release_qn;
-
-  assign room = taken + {3'b000, in_flight} <= 6'd9;
-  assign pending = stored_count_qn != 4'hf;
-  assign free_slot = trr_valid_qn | trr_ready;
-  assign offer_ok_new = offer_ok_old & (~enable | room);
-  assign head_held_new = head_held_old | (pending & free_slot & enable & ~room);
-
-  always_comb begin
-    backed_d = backed + 4'(backed_allocated) - 4'(backed_filled);
-    if (!rst_n || clear || !enable) begin
-      backed_d = 4'd0;
-    end
-  end
+  assign fill_done = |fill_go;
 
 endmodule

@@ -23,13 +23,12 @@ XOR2 = 'XOR2xp5_ASAP7_75t_R'
 XNOR2 = 'XNOR2xp5_ASAP7_75t_R'
 ENTRIES = 32
 SUBCHANNELS = ('u_sc0', 'u_sc1')
-PORT_READY = {'u_sc0': 'trr0_ready', 'u_sc1': 'trr1_ready'}
 
 
 def main():
     points_path, registers_path, logic_dir, out = sys.argv[1:5]
     data = json.load(open(points_path))
-    points, flops, gates = data['points'], data['flops'], data['gates']
+    points, flops = data['points'], data['flops']
     names = {}
     for line in open(registers_path):
         if line.startswith('#'):
@@ -92,14 +91,9 @@ def main():
     new_flops = []
     for sc in SUBCHANNELS:
         miss = f'{sc}.u_miss'
-        for k in range(ENTRIES):
-            new_flops.append((f'{miss}.entry[{k}].backed', flops[f'{sc}_held{k}'], f'{sc}_backed{k}'))
-        new_flops.append((f'{miss}.fill_backed', flops[f'{sc}_fill_request'], f'{sc}_fill_backed'))
         for b in range(5):
             new_flops.append((f'{miss}.pointer[{b}]', flops[f'{sc}_candidate_entry{b}'], f'{sc}_pointer{b}'))
         new_flops.append((f'{miss}.nearer_lane', flops[f'{sc}_candidate_entry0'], f'{sc}_nearer'))
-        for b in range(4):
-            new_flops.append((f'{sc}.u_mitig.backed_entries[{b}]', flops[f'{sc}_mitig_neighbour'], f'{sc}_count{b}'))
     emit('# new flops, each on its neighbour\'s clock leaf')
     for rtl, neighbour, key in new_flops:
         if rtl not in names:
@@ -112,10 +106,6 @@ def main():
     emit('# shared nets')
     rst_n = source_net('mc_rst_n')
     emit(f'set mc_rst_n {rst_n}')
-    enable = source_net('tracking')
-    emit(f'set tracking {enable}')
-    clear = source_net('clear')
-    emit(f'set clear {clear}')
 
     for sc in SUBCHANNELS:
         emit(f'# {sc}: fill order')
@@ -135,8 +125,8 @@ def main():
                 row1 = flop_qn(f'{sc}_row1_{k}')
                 emit(f'set p_row1 {row1}')
                 macro = f'eco2_{sc}_macro{k}_{y}'
-                emit(f'eco_cell eco2_{sc}_macro{k}_{y} {XOR2 if y else XNOR2} A $p_row0 B $p_row1 Y {macro}')
-                emit(f'eco_cell eco2_{sc}_ready{k}_{y} {AND2} A $p_fillable B {macro} Y eco2_{sc}_ready{k}_{y}')
+                emit(f'eco_cell eco2_{sc}_macro{k}_{y}_gate {XOR2 if y else XNOR2} A $p_row0 B $p_row1 Y {macro}')
+                emit(f'eco_cell eco2_{sc}_ready{k}_{y}_gate {AND2} A $p_fillable B {macro} Y eco2_{sc}_ready{k}_{y}')
                 count['gates'] += 2
                 bind(m, f'ready{y}[{k}]', f'eco2_{sc}_ready{k}_{y}')
         for y in range(2):
@@ -159,36 +149,6 @@ def main():
             bind(m, f'issue_row_qn[{b}]', flop_qn(f'{sc}_intake_issue_row[{b}]'))
         takeover(f'{sc}_use_lane0', m, 'use_lane0', 'fill_first')
 
-        emit(f'# {sc}: blind victims allocate as ordinary misses')
-        m = f'eco2_allocate:{sc}'
-        bind(m, 'act_miss', source_net(f'{sc}_act_miss'))
-        bind(m, 'act_marked_qn', flop_qn(f'{sc}_act_marked'))
-        bind(m, 'act_reserved_qn', flop_qn(f'{sc}_act_reserved'))
-        for b in range(6):
-            bind(m, f'free_entries_qn[{b}]', flop_qn(f'{sc}_free_entries{b}'))
-        bind(m, 'held_qn', flop_qn(f'{sc}_intake_held'))
-        bind(m, 'marked_qn', flop_qn(f'{sc}_intake_marked'))
-        for b in range(3):
-            bind(m, f'stage_marked_qn[{b}]', flop_qn(f'{sc}_stage_marked{b + 1}'))
-        takeover(f'{sc}_miss_may_allocate', m, 'miss_may_allocate_old', 'miss_may_allocate')
-
-        emit(f'# {sc}: backed entries')
-        emit(f'eco_ref {tcl(flops[f"{sc}_held0"])}')
-        m = f'eco2_backed:{sc}'
-        for k in range(ENTRIES):
-            emit(f'set net [[[[eco_inst {tcl(gates[f"{sc}_allocate{k}"])}] findITerm ENA] getNet] getName]')
-            bind(m, f'allocate[{k}]', '$net')
-            bind(m, f'backed_qn[{k}]', qn(f'{sc}_backed{k}'))
-            bind(m, f'backed_d[{k}]', f'eco2_{sc}_backed{k}_d')
-        bind(m, 'allocate_ok', source_net(f'{sc}_allocate_ok'))
-        bind(m, 'act_reserved_qn', flop_qn(f'{sc}_act_reserved'))
-        bind(m, 'enable', '$tracking')
-        bind(m, 'clear', '$clear')
-        for b in range(5):
-            bind(m, f'slot_entry_qn[{b}]', flop_qn(f'{sc}_fill_slot_entry{b}'))
-        bind(m, 'fill_backed_d', f'eco2_{sc}_fill_backed_d')
-        bind(m, 'backed_allocated', f'eco2_{sc}_backed_allocated')
-
         emit(f'# {sc}: fills at the threshold')
         emit(f'eco_ref {tcl(flops[f"{sc}_fill_request"])}')
         m = f'eco2_fill_go:{sc}'
@@ -197,42 +157,12 @@ def main():
             bind(m, f'check_valid_qn[{y}]', flop_qn(f'{sc}_check_valid{y}'))
             bind(m, f'stage_fill_qn[{y}]', flop_qn(f'{sc}_stage_fill{y}'))
         bind(m, 'fill_request_qn', flop_qn(f'{sc}_fill_request'))
-        bind(m, 'fill_backed_qn', qn(f'{sc}_fill_backed'))
         takeover(f'{sc}_fill_queue', m, 'queue_old', 'queue_new')
         for y in range(2):
             takeover(f'{sc}_fill_go{y}', m, None, f'fill_go[{y}]')
-
-        emit(f'# {sc}: the reservation with the backed entries')
-        emit(f'eco_ref {tcl(flops[f"{sc}_mitig_neighbour"])}')
-        m = f'eco2_queue:{sc}'
-        bind(m, 'rst_n', '$mc_rst_n')
-        bind(m, 'enable', '$tracking')
-        bind(m, 'clear', '$clear')
-        for b in range(4):
-            bind(m, f'reserved[{b}]', source_net(f'{sc}_reserved{b}'))
-            bind(m, f'stored_count_qn[{b}]', flop_qn(f'{sc}_stored_count{b}'))
-            bind(m, f'backed_qn[{b}]', qn(f'{sc}_count{b}'))
-            bind(m, f'backed_d[{b}]', f'eco2_{sc}_count{b}_d')
-        bind(m, 'in_flight_qn[0]', flop_qn(f'{sc}_intake_held'))
-        for b in range(3):
-            bind(m, f'in_flight_qn[{b + 1}]', flop_qn(f'{sc}_stage_act{b + 1}'))
-        bind(m, 'trr_valid_qn', flop_qn(f'{sc}_trr_valid'))
-        emit(f'set net [eco_buffered {tcl(PORT_READY[sc])}]')
-        bind(m, 'trr_ready', '$net')
-        bind(m, 'backed_allocated', f'eco2_{sc}_backed_allocated')
-        bind(m, 'fill_done', source_net(f'{sc}_fill_done'))
-        bind(m, 'fill_backed_qn', qn(f'{sc}_fill_backed'))
-        bind(m, 'update_reserved_qn', flop_qn(f'{sc}_act_reserved'))
-        bind(m, 'update_release', f'eco2_{sc}_update_release')
-        bind(m, 'update_release_qn', f'eco2_{sc}_update_release_qn')
-        for inst, pin, inverted in data['update_pins'][sc]:
-            emit(f'eco_rewire {tcl(inst)} {pin} eco2_{sc}_update_release{"_qn" if inverted else ""}')
-        takeover(f'{sc}_queue_room', m, None, 'queue_room')
-        takeover(f'{sc}_queue_room_spare', m, None, 'queue_room_spare')
-        for b in range(4):
-            takeover(f'{sc}_used_left{b}', m, f'used_left_old[{b}]', f'used_left_new[{b}]')
-        takeover(f'{sc}_offer_ok', m, 'offer_ok_old', 'offer_ok_new')
-        takeover(f'{sc}_head_held', m, 'head_held_old', 'head_held_new')
+            takeover(f'{sc}_writeback{y}', m, f'writeback_old[{y}]', f'writeback_new[{y}]')
+            takeover(f'{sc}_request_push{y}', m, f'push_old[{y}]', f'push_new[{y}]')
+        takeover(f'{sc}_fill_done', m, None, 'fill_done')
 
     # the modules' cells
     cells = 0
