@@ -1,4 +1,4 @@
-# act_tracker_7200_eco2: functional ECO 2 (backed victim misses, no deferral at fills, fills in turn)
+# act_tracker_7200_eco2: functional ECO 2 (no deferral at fills, fills in turn)
 # on the DDR5-7200 grade's ECO 1 routed database; the RTL patched by ECO 1 and ECO 2 through its own
 # design file, the ECO'd layout, and the grade's ECO 1 final layout as the frozen start
 include = "signoff/act_tracker_7200_eco2.limits.toml"
@@ -126,7 +126,30 @@ built = "build/eco2/flow_7200/views/act_tracker_fast.lib"
 [frozen]
 start = "$base.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_sc0.u_miss.entry*.backed*", "u_sc1.u_miss.entry*.backed*", "u_sc0.u_miss.fill_backed*", "u_sc1.u_miss.fill_backed*", "u_sc0.u_miss.pointer*", "u_sc1.u_miss.pointer*", "u_sc0.u_miss.nearer_lane*", "u_sc1.u_miss.nearer_lane*", "u_sc0.u_mitig.backed_entries*", "u_sc1.u_mitig.backed_entries*"]
-reason = "the patch's 86 new flops (per subchannel the backed marks of the 32 miss entries, the fill's backed mark, the fill pointer, the nearer-candidate choice and the count of backed entries) hang on existing clock leaves; the patch's gates (eco2_*) are new; the start cells whose nets the patch now drives are taken out (their names come from the final ECO run and are not listed yet); the fillers are taken out and laid again around the new cells"
+except = ["u_sc0.u_miss.pointer*", "u_sc1.u_miss.pointer*", "u_sc0.u_miss.nearer_lane*", "u_sc1.u_miss.nearer_lane*", "_34824_", "_35793_", "_35796_", "_37968_", "_39003_", "_53760_", "_54036_", "remap6972", "remap7237", "remap7360", "remap7361"]
+reason = "the patch's 12 new flops (per subchannel the fill pointer and the nearer-candidate choice) hang on existing clock leaves; the patch's gates (eco2_*) are new; the 11 start cells whose nets the patch now drives are taken out (names from the ECO run's figures, written by eco/eco2/frozen_except.py); the fillers are taken out and laid again around the new cells"
 
-# the ECO's targets are set from its trial once the layout meets timing; none is set yet
+# the ECO's targets, set from the trial of the patch on the grade's ECO 1 routed database (make
+# eco2-trial): the patch's 855 cells and about 0.6 times as many again for the repair's buffers,
+# only the start cells of the taken-over terms removed (the count written by
+# eco/eco2/frozen_except.py), none moved, up to 20 threshold swaps on their
+# own footprints for the closing stage's last setup misses, and the reroute kept to the touched nets
+[[goal]]
+figure = "cells_added"
+max = 1400
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2600
