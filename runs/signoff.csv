@@ -83,6 +83,44 @@ act_tracker_7200_eco1,setup_slack_ns,0.050175
 act_tracker_7200_eco1,synth_cells,31841
 act_tracker_7200_eco1,timed_endpoints,37952
 act_tracker_7200_eco1,wire_length_um,342712
+act_tracker_7200_eco2,bench_activate_interval_cycles,2
+act_tracker_7200_eco2,bench_fill_latency_cycles,120
+act_tracker_7200_eco2,bench_hit_latency_cycles,7
+act_tracker_7200_eco2,bench_hold_7200_blind_actions,0
+act_tracker_7200_eco2,bench_hold_7200_fill_latency_cycles,135
+act_tracker_7200_eco2,bench_hold_7200_throttle_share,0
+act_tracker_7200_eco2,bench_hold_7200_victim_wait_cycles,284
+act_tracker_7200_eco2,bench_hold_blind_offer_cycles_1023,1024
+act_tracker_7200_eco2,bench_hold_blind_offer_cycles_256,257
+act_tracker_7200_eco2,bench_hold_blind_offer_cycles_320,321
+act_tracker_7200_eco2,bench_hold_lowered_offer_cycles,269
+act_tracker_7200_eco2,bench_hold_release_offer_cycles_1023,1025
+act_tracker_7200_eco2,bench_hold_release_offer_cycles_256,258
+act_tracker_7200_eco2,bench_hold_release_offer_cycles_320,322
+act_tracker_7200_eco2,bench_hold_trc_fourth_victim_cycles,119
+act_tracker_7200_eco2,bench_hold_trc_protocol_errors,0
+act_tracker_7200_eco2,bench_hold_trc_read_hold_cycles,254
+act_tracker_7200_eco2,bench_hold_trc_round_hold_cycles,119
+act_tracker_7200_eco2,bench_miss_rate,0.125
+act_tracker_7200_eco2,bench_table_stall_held_throttle_cycles,46549
+act_tracker_7200_eco2,bench_table_stall_throttle_cycles,1282
+act_tracker_7200_eco2,bench_throttle_cycles,0
+act_tracker_7200_eco2,bench_victim_cascade_throttle_cycles,10182
+act_tracker_7200_eco2,bench_victim_throttle_cycles,0
+act_tracker_7200_eco2,bench_workload_activates,10240
+act_tracker_7200_eco2,cell_area_um2,6333
+act_tracker_7200_eco2,core_area_um2,32619.7
+act_tracker_7200_eco2,die_area_um2,33462.2
+act_tracker_7200_eco2,excepted_endpoints,3922
+act_tracker_7200_eco2,exceptions,10
+act_tracker_7200_eco2,hold_slack_ns,0.007475
+act_tracker_7200_eco2,max_delays_ns,1.111
+act_tracker_7200_eco2,period_ns,1.111
+act_tracker_7200_eco2,power_mw,48.0867
+act_tracker_7200_eco2,setup_slack_ns,0.028068
+act_tracker_7200_eco2,synth_cells,33471
+act_tracker_7200_eco2,timed_endpoints,38000
+act_tracker_7200_eco2,wire_length_um,358390
 act_tracker_eco1,bench_activate_interval_cycles,2
 act_tracker_eco1,bench_fill_latency_cycles,120
 act_tracker_eco1,bench_hit_latency_cycles,7
@@ -121,3 +159,41 @@ act_tracker_eco1,setup_slack_ns,0.067574
 act_tracker_eco1,synth_cells,31575
 act_tracker_eco1,timed_endpoints,37952
 act_tracker_eco1,wire_length_um,341556
+act_tracker_eco2,bench_activate_interval_cycles,2
+act_tracker_eco2,bench_fill_latency_cycles,120
+act_tracker_eco2,bench_hit_latency_cycles,7
+act_tracker_eco2,bench_hold_7200_blind_actions,0
+act_tracker_eco2,bench_hold_7200_fill_latency_cycles,135
+act_tracker_eco2,bench_hold_7200_throttle_share,0
+act_tracker_eco2,bench_hold_7200_victim_wait_cycles,284
+act_tracker_eco2,bench_hold_blind_offer_cycles_1023,1024
+act_tracker_eco2,bench_hold_blind_offer_cycles_256,257
+act_tracker_eco2,bench_hold_blind_offer_cycles_320,321
+act_tracker_eco2,bench_hold_lowered_offer_cycles,269
+act_tracker_eco2,bench_hold_release_offer_cycles_1023,1025
+act_tracker_eco2,bench_hold_release_offer_cycles_256,258
+act_tracker_eco2,bench_hold_release_offer_cycles_320,322
+act_tracker_eco2,bench_hold_trc_fourth_victim_cycles,119
+act_tracker_eco2,bench_hold_trc_protocol_errors,0
+act_tracker_eco2,bench_hold_trc_read_hold_cycles,254
+act_tracker_eco2,bench_hold_trc_round_hold_cycles,119
+act_tracker_eco2,bench_miss_rate,0.125
+act_tracker_eco2,bench_table_stall_held_throttle_cycles,46549
+act_tracker_eco2,bench_table_stall_throttle_cycles,1282
+act_tracker_eco2,bench_throttle_cycles,0
+act_tracker_eco2,bench_victim_cascade_throttle_cycles,10182
+act_tracker_eco2,bench_victim_throttle_cycles,0
+act_tracker_eco2,bench_workload_activates,10240
+act_tracker_eco2,cell_area_um2,6297.89
+act_tracker_eco2,core_area_um2,32619.7
+act_tracker_eco2,die_area_um2,33462.2
+act_tracker_eco2,excepted_endpoints,3922
+act_tracker_eco2,exceptions,10
+act_tracker_eco2,hold_slack_ns,0.0069
+act_tracker_eco2,max_delays_ns,1.25
+act_tracker_eco2,period_ns,1.25
+act_tracker_eco2,power_mw,42.8592
+act_tracker_eco2,setup_slack_ns,0.037696
+act_tracker_eco2,synth_cells,33599
+act_tracker_eco2,timed_endpoints,38000
+act_tracker_eco2,wire_length_um,356332
