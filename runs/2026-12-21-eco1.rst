@@ -134,7 +134,7 @@ ECO's final netlist with the patched synthesis (``files.synth``):
   ``patience`` raised in the configuration (taken out again, as it changed nothing), and after the
   machine was replaced, with signoff 1.6d (216 s). The item stays a miss whose reason is the tool (below).
 
-eqcheck (``make eco1-equivalence GRADE=...``, the patched RTL against the ECO's routed netlist,
+The equivalence checker (``make eco1-equivalence GRADE=...``, the patched RTL against the ECO's routed netlist,
 and ``make eco1-trial-equivalence GRADE=...`` against the trial's netlist) stands in for the
 undecided item; its results are in runs/2026-12-21-release-1.2.rst.
 

@@ -138,7 +138,7 @@ same build inputs as b108373), one run at a time, ``signoff run signoff/CONFIG.t
 Equivalence, faults and the bench
 ---------------------------------
 
-eqcheck against the patched RTL, on the trial and the routed ECO of 8253cb5 (main tree,
+Runs of the equivalence checker against the patched RTL, on the trial and the routed ECO of 8253cb5 (main tree,
 2026-12-21 16:07 to 16:16 UTC; the trial was run again there with the same figures):
 
 .. code-block:: text
@@ -149,7 +149,7 @@ eqcheck against the patched RTL, on the trial and the routed ECO of 8253cb5 (mai
    make eco1-equivalence GRADE=7200         Verdict: EQUIVALENT   52.2 s
 
 On the layouts before the naming fix (same cells and wires) the same four proofs had given
-EQUIVALENT too. eqcheck compares with ``scan_en`` held at 0, from a reset, and leaves the scan
+EQUIVALENT too. The checker compares with ``scan_en`` held at 0, from a reset, and leaves the scan
 outputs out; it stands in for the sign-off's undecided equivalence items of
 ``act_tracker_7200_eco1``.
 

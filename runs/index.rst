@@ -265,3 +265,23 @@ decided something are beside this file.
      - not run
      - not read
      - 2026-12-22-eco2
+   * - 2026-12-22
+     - 2ac2f1d (did not land)
+     - ECO 2 (held fill, fill pointer), routed, both grades
+     - +26.0 (6400), +6.0 after 8 swaps (7200), flow report
+     - not read
+     - +7.1 and +5.1 FF, flow report
+     - 0
+     - not run
+     - not read
+     - 2026-12-22-eco2
+   * - 2026-12-22
+     - f947e6b (did not land)
+     - ECO 2 release run, both grades, sign-off
+     - +37.7 / 0 (6400), +28.1 / 0 (7200)
+     - not read
+     - +6.9 (6400) and +7.5 (7200) FF, sign-off
+     - 0
+     - PASS, 68 of 338 windows
+     - not read
+     - 2026-12-22-eco2
