@@ -14,12 +14,13 @@ are those of the specification, sections Miss handling and Fills.
   (fill_room, fill_queue) is shared by the lanes, as only one lane holds a fill in a cycle.
 - miss_unit: a fill pointer (5 bits, 0 at reset) orders the fills. Each macro's candidate is its
   first ready entry at or after the pointer in cyclic order, and when the slot leaves both macros
-  free the nearer one goes. That compare is registered in the cycle before the slot, so the fill's
-  macro select gains at most one gate, and fill_valid takes the chosen macro's term. The pointer
-  moves past a fill that went as the nearer or the only candidate. fill_wait_bounded no longer
-  counts the slots whose activate is a victim on the entry's macro, since those pass the throttle
-  (issue_marked is an input for the assertion only). A new assertion checks the registered compare
-  against the slot's candidates and pointer.
+  only the nearer one goes, when the slot's activate leaves its macro free. A slot whose activate
+  takes that macro carries no fill, so every fill moves the pointer past itself and a held fill
+  that retries cannot pass a waiting fill a second time. That compare is registered in the cycle
+  before the slot, so the fill's macro select gains at most one gate, and fill_valid takes the
+  chosen macro's term. fill_wait_bounded no longer counts the slots whose activate is a victim,
+  since those pass the throttle (issue_marked is an input for the assertion only). A new assertion
+  checks the registered compare against the slot's candidates and pointer.
 - subchannel: wiring.
 - mitig_queue is unchanged: a reserved victim that misses releases its queue entry in its update
   stage, as in release 1.2, so the throttle follows only the queue and the pass counters.
@@ -28,8 +29,8 @@ Applied by make after the ECO 1 patches to a copy under build/ (patch -p1); rtl/
 1.1's source.
 
 diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
---- a/rtl/miss_unit.sv	2026-12-22 18:43:26.188823959 +0000
-+++ b/rtl/miss_unit.sv	2026-12-22 19:27:08.742356204 +0000
+--- a/rtl/miss_unit.sv	2026-12-23 04:28:16.640322505 +0000
++++ b/rtl/miss_unit.sv	2026-12-23 04:28:16.644509437 +0000
 @@ -12,6 +12,7 @@
    input  logic [9:0]       row_threshold,
    input  logic             issue_valid,
@@ -57,17 +58,18 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
    logic [1:0]                lane_starved;
    logic [4:0]                fill_entry;
    logic                      fill_slot_valid;
-@@ -269,14 +275,18 @@
+@@ -269,14 +275,19 @@
      assign entry_pending[k] = pending;
      assign entry_base[k] = base;
  
 -    // read slots a ready fill has waited, for the bound below
-+    // read slots a ready fill has waited, for the bound below; victim activates on its macro
-+    // pass the throttle and are left out
++    // read slots a ready fill has waited, for the bound below; victim activates pass the
++    // throttle and are left out, on either macro, since one on the nearer candidate's macro
++    // leaves its slot without a fill
 +    logic                 victim_slot;
      logic [WAIT_BITS-1:0] waited;
  
-+    assign victim_slot = issue_valid & issue_marked & (issue_macro == (row[0] ^ row[1]));
++    assign victim_slot = issue_valid & issue_marked;
 +
      always_ff @(posedge clk) begin
        if (!fillable) begin
@@ -78,7 +80,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
          waited <= waited + WAIT_BITS'(1);
        end
      end
-@@ -352,10 +362,19 @@
+@@ -352,10 +363,19 @@
    // shut out other fills
    assign fill_room = queue_room_spare | write_room_spare;
  
@@ -99,7 +101,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
      logic [4:0]         index;
      logic [21:0]        row;
  
-@@ -363,7 +382,10 @@
+@@ -363,7 +383,10 @@
        assign lane_ready[k] = ready[k][y];
      end
  
@@ -111,7 +113,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
  
      always_comb begin
        index = 5'd0;
-@@ -385,6 +407,9 @@
+@@ -385,6 +408,9 @@
        candidate_entry[y] <= index;
      end
  
@@ -121,7 +123,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
      // row selected before the fill picks its macro, which keeps the cache address path short
      always_comb begin
        row = 22'd0;
-@@ -429,12 +454,31 @@
+@@ -429,12 +455,32 @@
      end
    end
  
@@ -132,32 +134,33 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 +    nearer_lane <= candidate_place[1] < candidate_place[0];
 +  end
 +
-+  // a fill takes the macro that the slot's activate leaves free, and with both free the candidate
-+  // nearer to the pointer
++  // only the candidate nearer to the pointer goes, when the slot's activate leaves its macro
++  // free. A slot whose activate takes that macro carries no fill, since the other macro's fill
++  // would leave the pointer behind it, and a held fill could then go again and again ahead of a
++  // waiting one
    assign use_lane[0] = candidate_valid[0] & ~(issue_valid & ~issue_macro);
    assign use_lane[1] = candidate_valid[1] & ~(issue_valid & issue_macro);
 -  assign fill_valid = read_cycle & ~fill_hold & (|use_lane);
 -  assign fill_entry = use_lane[0] ? candidate_entry[0] : candidate_entry[1];
 -  assign {fill_bank, fill_row} = use_lane[0] ? candidate_row[0] : candidate_row[1];
-+  assign fill_first = use_lane[0] & (issue_valid | ~nearer_lane);
-+  assign fill_valid = read_cycle & ~fill_hold & (fill_first | use_lane[1]);
++  assign fill_first = use_lane[0] & ~nearer_lane;
++  assign fill_valid = read_cycle & ~fill_hold & (fill_first | (use_lane[1] & nearer_lane));
 +  assign fill_entry = fill_first ? candidate_entry[0] : candidate_entry[1];
 +  assign {fill_bank, fill_row} = fill_first ? candidate_row[0] : candidate_row[1];
 +
-+  // the pointer passes a fill that went as the nearer candidate or the only one, and stays
-+  // when the slot's activate forced the other macro's fill
++  // every fill moves the pointer past itself
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      pointer <= '0;
 +    end
-+    else if (fill_valid & (fill_first ^ nearer_lane)) begin
++    else if (fill_valid) begin
 +      pointer <= (fill_entry == 5'(ENTRIES - 1)) ? '0 : POINTER_BITS'(fill_entry + 5'd1);
 +    end
 +  end
  
    // a fill passed over too often raises the throttle until its macro has no fill waiting
    assign starved = |lane_starved;
-@@ -460,7 +504,7 @@
+@@ -460,7 +506,7 @@
    always_ff @(posedge clk) begin
      if (read_cycle) begin
        fill_slot_entry <= fill_entry;
@@ -166,7 +169,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
      end
    end
  
-@@ -541,4 +585,14 @@
+@@ -541,4 +587,14 @@
    entries_counted : assert property (@(posedge clk) disable iff (!rst_n) free_entries == 6'(ENTRIES - $countones(valid)));
    write_overflow : assert property (@(posedge clk) disable iff (!rst_n) write_used_next <= 4'(WRITE_DEPTH));
  
@@ -182,8 +185,8 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 +
  endmodule
 diff -ru a/rtl/row_cache.sv b/rtl/row_cache.sv
---- a/rtl/row_cache.sv	2026-12-22 18:43:26.189232865 +0000
-+++ b/rtl/row_cache.sv	2026-12-22 18:43:31.832796095 +0000
+--- a/rtl/row_cache.sv	2026-12-23 04:28:16.640381034 +0000
++++ b/rtl/row_cache.sv	2026-12-23 04:28:16.644353333 +0000
 @@ -56,6 +56,9 @@
    logic [1:0]        act_eviction;
    logic              act_writeback;
@@ -241,8 +244,8 @@ diff -ru a/rtl/row_cache.sv b/rtl/row_cache.sv
      for (genvar w = 0; w < 8; w++) begin : unique_way
        for (genvar v = w + 1; v < 8; v++) begin : pair
 diff -ru a/rtl/subchannel.sv b/rtl/subchannel.sv
---- a/rtl/subchannel.sv	2026-12-22 18:43:26.188952410 +0000
-+++ b/rtl/subchannel.sv	2026-12-22 18:48:17.281152185 +0000
+--- a/rtl/subchannel.sv	2026-12-23 04:28:16.640345839 +0000
++++ b/rtl/subchannel.sv	2026-12-23 04:28:16.644400543 +0000
 @@ -227,6 +227,7 @@
      .row_threshold    (row_threshold),
      .issue_valid      (issue_valid),
