@@ -551,3 +551,76 @@ wrapped, about 740 cycles late, so the timer now acts at or above the value.
 Fillers removed to make room for new cells count as removed start cells in
 the frozen check, so they are listed under its exceptions with the added
 cells.
+
+Functional ECO 2
+----------------
+
+ECO 2 holds a fill at ``ROW_THRESHOLD`` that finds no room instead of
+deferring its request, and orders the fills from a fill pointer. Its plan
+was reviewed after the first layouts of the mend, by a reviewer who had only
+the requirements and the specification, and findings G1 to G5 came from
+that review. G3 changed the RTL of the ECO. The others changed the
+specification's wording or derivations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The hold timer starts at the take, and the floor of ``HOLD_CYCLES``
+       counts only a victim's read and the longest fill wait. With the
+       fourth victim at about T + 119 missing while F is 4, its entry would
+       free only after T + 257, so the victim round and the read seem to
+       add.
+     - minor
+     - No change of figures. The victims' own misses take at most V
+       entries, so the second offer condition holds again once the entries
+       of the ordinary misses are free. The last of those misses had its
+       update stage at most 3 cycles after the take, and its fill waits at
+       most 76 cycles within the episode, well inside the 122 that the
+       floor counts. The specification now gives this argument.
+     - ``+test=hold_trc_spacing`` (victims at tRC spacing, read hold 254
+       cycles at 256, no blind offer)
+   * - G2
+     - The room rule of a fill names an activate that hits or misses in
+       the same update stage. Read as leaving out a join at the cap, which
+       also queues a request, a fill and such a join could take the entry
+       of the fourth victim's request.
+     - minor
+     - Wording. The RTL counts every activate that misses the RCC, a join
+       included, and the specification and the interface now say so.
+     - ``+test=c1_join_cap``
+   * - G3
+     - A fill that went beside an activate on the other macro, while that
+       macro's candidate was nearer, left the pointer where it was. A held
+       fill becomes a candidate again with two write-queue entries free,
+       so with the queue at its low mark it went beside such activates and
+       was held again, passing a waiting fill of its macro once for each
+       such slot. The interface's promise that each other fill passes at
+       most once did not hold.
+     - major
+     - Only the candidate nearer to the pointer goes, in a slot whose
+       activate leaves its macro free, and every fill moves the pointer past
+       itself. ``fill_wait_bounded`` leaves out the slots of victim
+       activates on either macro, which can now hold the slot's fill.
+     - ``+test=fill_retry``, ``+test=fill_order``
+   * - G4
+     - The known limitation of a held victim fill names only a fill at the
+       threshold. A victim's fill below it whose dirty way finds the write
+       queue full, with no room for the request that replaces the
+       write-back, is held the same way and can hold the head.
+     - minor
+     - The limitation is stated for both cases.
+     - none; no run shows either case
+   * - G5
+     - The specification did not say from which cycle's candidates and
+       pointer the registered nearer choice is made.
+     - minor
+     - Wording. It is the slot's own, compared in the cycle before, and the
+       RTL asserts that they match (``nearer_current``).
+     - every bench run, through the assertion

@@ -353,8 +353,8 @@ entry's window field differs from the current window number mod 64, and
 max(stored count, G) when it is equal. The fill's count is
 min(1023, base + pending). The fill may need a write-queue entry for a dirty
 way that it evicts and a queue entry for its request. An activate in the
-same cycle on the other cache macro counts when it is a hit or a miss
-(for the mitigation queue) or a fresh split with a dirty victim (for the
+same cycle on the other cache macro counts when it is a hit or a miss, a
+join included (for the mitigation queue) or a fresh split with a dirty victim (for the
 write queue).
 
 Room for a fill means room, or room and one more entry with such an
@@ -372,8 +372,10 @@ two free entries or the mitigation queue room and one more.
 
 Fills go in turn. Each subchannel keeps a fill pointer, and a ready fill
 issues after at most ``MISS_ENTRIES`` - 1 other fills, those of the entries
-between the pointer and its own, each at most once. Its wait counts from the
-last cycle in which it became ready. The specification derives the wait.
+between the pointer and its own, each at most once. Only the fill next in
+turn goes, so a read slot whose activate takes its cache macro carries no
+fill. Its wait counts from the last cycle in which it became ready. The
+specification derives the wait.
 
 Only the hit of a blind victim without room writes a count at or above T,
 and so defers the request. The next activate of the row that hits it queues

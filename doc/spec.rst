@@ -300,14 +300,18 @@ window rule above. The entry is then ready to fill.
 A fill uses an RCC macro in a slot whose activate uses the other macro or
 none. Fills go in turn from a fill pointer P of the slice, 0 at reset. Each
 macro has one candidate, its ready entry that comes first at or after P in
-the cyclic order P, P + 1, ..., ``MISS_ENTRIES`` - 1, 0, ..., P - 1. When the
-slot leaves both macros free, the candidate nearer to P goes. When a fill
-issues and it is the nearer of the two candidates, or the only one, P moves
-to the entry after it. A fill that goes because the slot's activate takes
-the other macro, while that macro's candidate is nearer, leaves P where it
-is. The candidates are registered, so an entry that is ready in cycle c is a
-candidate from cycle c + 1 on. The
-fill reads the set in the issue cycle. In its lookup stage it adds the
+the cyclic order P, P + 1, ..., ``MISS_ENTRIES`` - 1, 0, ..., P - 1. Only
+the candidate nearer to P, or the only one, goes, and only in a slot whose
+activate leaves its macro free. A slot whose activate takes that macro
+carries no fill, even when the other macro has a candidate. Every fill moves
+P to the entry after it. A fill that is held and becomes ready again
+therefore comes after every fill that was waiting when it went, and no fill
+passes a waiting one twice. The candidates are registered, so an entry that
+is ready in cycle c is a candidate from cycle c + 1 on. The nearer candidate
+is chosen from the slot's own candidates and P. The RTL compares them in the
+cycle before the slot, when they already hold the slot's values, and asserts
+that they do (``nearer_current``). The fill reads the set in the issue
+cycle. In its lookup stage it adds the
 pending count to the base and compares the sum with
 ``ROW_THRESHOLD``. Every join that lands by the end of the previous slot's
 update stage is included, and no later join can reach the entry. In the
@@ -573,7 +577,7 @@ Fills
 
 A fill takes a queue entry only while more than R + V - 1 are free beyond
 the reservation, or more than R + V when an activate in the same update
-stage hits or misses. Both counts are those at the start of the update
+stage hits or misses the RCC, a join to a miss entry included. Both counts are those at the start of the update
 stage, before its pushes and take, so a take in that cycle frees no room
 for the fill and the victims it owes reserve none yet. The fill of a
 reserved victim's miss needs room like any other, since the victim released
@@ -593,11 +597,13 @@ way. Its request cannot be left in a way that is evicted before the row's
 next hit, which a row that is only ever activated as a victim would reach
 again at every miss.
 
-A held fill becomes a candidate again only when it would go through beside
-an activate, that is with two write-queue entries free or with more than
-R + V entries free beyond the reservation. Were it a candidate at once,
+A held fill becomes a candidate again when either queue has an entry to
+spare, that is with two write-queue entries free or with more than R + V
+entries free beyond the reservation. That need not be the queue that it
+lacked, so it can be held again at once. Were it a candidate at once,
 three or more held fills of one macro would take every free slot of that
-macro in turn and shut out its other fills. A fill is held only while
+macro in turn and shut out its other fills. Since every fill moves P past
+itself, a held fill that goes again waits its turn behind the others. A fill is held only while
 queues that drain inside the channel are full. A held fill keeps its entry,
 and activates to its row keep joining its pending count, up to the join cap.
 
@@ -607,7 +613,10 @@ the next request. While it waits that condition can fail, so the head
 is held and the throttle is high. The queue then gains room only through
 the blind requests of the hold timer, B per window, or after the next window
 start. This is a known limitation. It needs a victim row whose own count
-reaches ``ROW_THRESHOLD`` while its aggressor's request is being refreshed.
+reaches ``ROW_THRESHOLD`` while its aggressor's request is being refreshed,
+or a victim's fill whose dirty victim way finds the write queue full while
+the mitigation queue has no room for the request that replaces the
+write-back.
 
 Victim activates
 ^^^^^^^^^^^^^^^^
@@ -775,24 +784,33 @@ T is the cycle of the take. The second is the read of a victim that misses
 into a kept entry, D cycles (see `Throughput and miss entries`_), followed
 by the longest fill wait. A fill's wait counts from the last cycle in which
 it became ready, since a held fill that is ready again waits anew. Fills go
-in turn from the fill pointer (see `Miss handling`_), so a ready fill is
-passed only by the fills of entries that lie between P and it, each at most
-once, ``MISS_ENTRIES`` - 1 in all. In the other slots activates take its
-macro. Ordinary activates do so for at most W + 3 slots, because each such
-slot is a pass and the throttle then holds them back (see `Starved
-fills`_). Victim activates pass the throttle, but the wait that the limit
-must cover lies within one episode of a held head with the throttle high.
-No request is taken in it, so only the owed victims of the last take come,
-and at most V - 1 = 3 of them use one macro. So
+in turn from the fill pointer and every fill moves it past itself (see
+`Miss handling`_), so a ready fill is passed only by the fills of entries
+that lie between P and it, each at most once, ``MISS_ENTRIES`` - 1 in all.
+In the other slots no fill goes, because an activate takes the macro of the
+nearer candidate. Ordinary activates do so for at most W + 3 slots, because
+each slot without a fill is a pass and the throttle then holds them back
+(see `Starved fills`_). Victim activates pass the throttle, but the wait
+that the limit must cover lies within one episode of a held head with the
+throttle high. No request is taken in it, so only the V = 4 owed victims of
+the last take come, beside the at most 3 ordinary activates that were legal
+when the throttle rose. These 7 slots lie well within the W + 3 + V - 1 = 30
+that the figure allows:
 
     fill wait = 2 (W + MISS_ENTRIES + 2 + V - 1) = 2 (24 + 32 + 5) = 122 cycles
 
-Outside such an episode each victim activate that takes the fill's macro
-adds a slot. The RTL asserts the wait without those slots, at most
+Outside such an episode each victim activate can add a slot. The RTL asserts
+the wait without the slots of victim activates, at most
 W + ``MISS_ENTRIES`` + 2 = 58 read slots (``fill_wait_bounded``).
 
 At the nominal latency of 120 cycles D is 133, and the read and the fill
-wait take 133 + 122 = 255 cycles, the longer of the two waits. Rounded up,
+wait take 133 + 122 = 255 cycles, the longer of the two waits. The two do
+not add. The head is held by the second offer condition only while F - K
+is below 4, and the victims' own misses take at most V entries, so once the
+entries of the ordinary misses are free the condition holds again. The last
+of those misses had its update stage at most 3 cycles after the take that
+began the episode, and within the episode its fill waits at most
+2 (31 + 7) = 76 cycles, so its entry is free well before the timer acts. Rounded up,
 this gives the floor of 256, which is release 1.1's figure and lets the
 write check test only that bits 9:8 are not both 0.
 
@@ -2279,7 +2297,8 @@ too, both reached with legal input.
 
 The mended rules are those of `Miss handling`_ and `Fills`_: a fill never
 defers its request and is held without room instead, and fills go in turn
-from the fill pointer. The throttle and the
+from the fill pointer, only the nearer candidate going, so that every fill
+moves the pointer past itself. The throttle and the
 reservation keep release 1.2's rules. The margin stays M = 16, since the
 joins of a held fill count in J. The fill wait that the hold limit covers is
 122 cycles, counted from the last cycle in which the fill became ready, and
@@ -2291,7 +2310,8 @@ ECO 1's, and each grade has a sign-off configuration of its own,
 ``act_tracker_eco2`` and ``act_tracker_7200_eco2``, whose frozen check
 starts from the grade's ECO 1 final layout. The RTL change touches:
 
-* each miss unit, with the fill pointer and the nearer-candidate choice,
+* each miss unit, with the fill pointer and the nearer-candidate choice, a
+  slot whose activate takes the nearer candidate's macro carrying no fill,
 * each row cache, whose fill at ``ROW_THRESHOLD`` is held without room
   instead of deferring.
 

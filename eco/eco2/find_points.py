@@ -274,7 +274,9 @@ def main():
             issue_valid = reg(f'{intake}.held') & reg(f'{intake}.read_cycle')
             issue_macro = reg(f'{intake}.issue_row[0]') ^ reg(f'{intake}.issue_row[1]')
             use_lane0 = reg(f'{miss}.candidate_valid[0]') & ~(issue_valid & ~issue_macro) & M
+            use_lane1 = reg(f'{miss}.candidate_valid[1]') & ~(issue_valid & issue_macro) & M
             targets[f'{sc}_use_lane0'] = use_lane0
+            targets[f'{sc}_use_lane1'] = use_lane1
 
         return value, targets
 

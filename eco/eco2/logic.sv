@@ -19,11 +19,13 @@ module eco2_order (
   input  logic        held_qn,
   input  logic [1:0]  issue_row_qn,
   input  logic        use_lane0,
+  input  logic        use_lane1_old,
   output logic [4:0]  index0_d,
   output logic [4:0]  index1_d,
   output logic        nearer_d,
   output logic [4:0]  pointer_d,
-  output logic        fill_first
+  output logic        fill_first,
+  output logic        use_lane1_new
 );
 
   logic [4:0]  pointer;
@@ -78,19 +80,21 @@ module eco2_order (
                                     | (~wrapped[1] & ~wrapped[0] & comes_first(ready1 & ahead, ready0 & ahead))
                                     | (wrapped[1] & wrapped[0] & comes_first(ready1, ready0)));
 
-  // the slot's fill, as the patched miss unit takes it
+  // the slot's fill, as the patched miss unit takes it: only the nearer candidate goes, so a
+  // slot whose activate takes its macro carries none, and every fill moves the pointer
   assign candidate0 = ~candidate_entry_qn[4:0];
   assign candidate1 = ~candidate_entry_qn[9:5];
   assign issue_valid = ~held_qn & ~read_cycle_qn;
   assign issue_macro = issue_row_qn[0] ^ issue_row_qn[1];
   assign use_lane1 = ~candidate_valid_qn[1] & ~(issue_valid & issue_macro);
-  assign fill_first = use_lane0 & (issue_valid | ~nearer);
-  assign fill_valid = ~read_cycle_qn & fill_hold_qn & (fill_first | use_lane1);
+  assign fill_first = use_lane0 & ~nearer;
+  assign use_lane1_new = use_lane1_old & nearer;
+  assign fill_valid = ~read_cycle_qn & fill_hold_qn & (fill_first | (use_lane1 & nearer));
   assign fill_entry = fill_first ? candidate0 : candidate1;
 
   always_comb begin
     pointer_d = pointer;
-    if (fill_valid & (fill_first ^ nearer)) begin
+    if (fill_valid) begin
       pointer_d = fill_entry + 5'd1;
     end
     if (!rst_n) begin

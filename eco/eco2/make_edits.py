@@ -148,6 +148,7 @@ def main():
         for b in range(2):
             bind(m, f'issue_row_qn[{b}]', flop_qn(f'{sc}_intake_issue_row[{b}]'))
         takeover(f'{sc}_use_lane0', m, 'use_lane0', 'fill_first')
+        takeover(f'{sc}_use_lane1', m, 'use_lane1_old', 'use_lane1_new')
 
         emit(f'# {sc}: fills at the threshold')
         emit(f'eco_ref {tcl(flops[f"{sc}_fill_request"])}')
