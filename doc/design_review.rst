@@ -584,8 +584,9 @@ specification's wording or derivations.
        update stage at most 3 cycles after the take, and its fill waits at
        most 76 cycles within the episode, well inside the 122 that the
        floor counts. The specification now gives this argument.
-     - ``+test=hold_trc_spacing`` (victims at tRC spacing, read hold 254
-       cycles at 256, no blind offer)
+     - ``+test=hold_trc_spacing`` holds a victim round at tRC spacing with
+       a read of nominal latency under 256. No run builds the worst case
+       of the argument.
    * - G2
      - The room rule of a fill names an activate that hits or misses in
        the same update stage. Read as leaving out a join at the cap, which
@@ -594,7 +595,8 @@ specification's wording or derivations.
      - minor
      - Wording. The RTL counts every activate that misses the RCC, a join
        included, and the specification and the interface now say so.
-     - ``+test=c1_join_cap``
+     - none; the RTL's term (``act_busy`` of the row cache) was read, and
+       no run targets a fill beside a join at the cap
    * - G3
      - A fill that went beside an activate on the other macro, while that
        macro's candidate was nearer, left the pointer where it was. A held
