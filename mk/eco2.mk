@@ -26,7 +26,7 @@ $(ECO2_SRC)/.applied: $(ECO2_DIR)/src.sum
 	@touch $@
 
 # every bench run of release 1.2 and the ECO's own, on the patched copy
-ECO2_BENCH_RUNS := $(ECO1_BENCH_RUNS) deferred_victim fill_order
+ECO2_BENCH_RUNS := $(ECO1_BENCH_RUNS) deferred_victim fill_order fill_retry
 ECO2_BENCH_FILES = $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)) $(wildcard $(ECO2_SRC)/model/macros/*.sv) $(wildcard $(ECO2_SRC)/model/cells/*.sv) $(wildcard $(ECO2_SRC)/model/ref/*.sv) $(wildcard $(ECO2_SRC)/tb/*.sv)
 ECO2_BENCH_DIR := $(ECO2_DIR)/bench
 ECO2_BENCH_BUILD = $(MAKE) --no-print-directory $(ECO2_BENCH_DIR)/act_tracker_tb BUILD=$(ECO2_DIR) BENCH_FILES="$(ECO2_BENCH_FILES)"
@@ -74,7 +74,7 @@ $(addprefix eco2-bench-fault-,$(ECO2_FAULTS)): eco2-bench-fault-%: $(ECO2_SRC)/.
 # the ECO's bench built against release 1.2's RTL (the ECO 1 copy): passes only when each of the
 # ECO's runs ends with BENCH FAIL there, for a reason other than its name
 ECO2_RELEASE_DIR := $(ECO2_DIR)/release
-ECO2_RELEASE_RUNS := deferred_victim fill_order
+ECO2_RELEASE_RUNS := deferred_victim fill_order fill_retry
 ECO2_RELEASE_FILES = $(patsubst $(ECO2_SRC)/rtl/%,$(ECO1_SRC)/rtl/%,$(ECO2_BENCH_FILES))
 
 .PHONY: eco2-bench-release

@@ -1,45 +1,56 @@
 ECO 2, the test change: the reference model takes the mended rules, the bench checks every row
-against the margin at the ports, and two runs reproduce the faults that ECO 2 mends.
+against the margin at the ports and the order of fills at the miss units, and three runs reproduce
+the faults that ECO 2 mends.
 
 Reason: ECO 2 holds a fill at ROW_THRESHOLD that finds no room instead of deferring its request,
-and issues fills in turn from a fill pointer. Release 1.2's model predicts deferred fills and fills
-of lowest index first, and no run of release 1.2 shows either fault. Reserved and blind victims
-keep release 1.2's rules, and so does the model.
+and issues fills in turn from a fill pointer. Only the candidate nearer to the pointer goes, so a
+held fill that retries beside activates on the other cache macro cannot pass a waiting fill a
+second time. Release 1.2's model predicts deferred fills and fills of lowest index first, and no
+run of release 1.2 shows either fault. Reserved and blind victims keep release 1.2's rules, and so
+does the model.
 
 - act_ref_model: each cache macro's fill candidate is its first ready entry at or after the fill
-  pointer in cyclic order, the nearer of two goes when the slot leaves both macros free, and the
-  pointer moves past a fill that went as the nearer or the only candidate. A fill that needs a
-  queue entry, for its own request at T or for the request that replaces a write-back, is held
-  without room, one at T whose dirty way finds the write queue full is held whatever the room, and
-  a fill that goes queues its request. A held fill is offered again in the read slot after the one
-  that follows its update stage whatever the room, since its held mark is set a cycle late, and
-  after that only with room. A fill at T that the model settles without following it may still be
-  held, so the activates after it raise only the row's upper count until its request is seen. A
-  fill that freed its entry before the slot phase was known settles its row as an unfollowed fill
-  does (spacing waited on such a row once the fills went in pointer order).
-- act_tracker_tb: a request counts as possibly blind only after the throttle has been high with
-  the request register empty or taken for longer than the hold limit, since the hold timer counts
-  no other cycle (a port held by the scheduler made release 1.2's bench take such offers as
-  blind). Two checks in every run. A row may pass ROW_THRESHOLD by at most M = 16 activates before
-  a request for it is offered: the ports do not show when a request is queued, so a row past
-  T + M fails once the request port has been idle for four cycles with the throttle low and no
-  victim owed, or at the end of the run. A write-back of the current window with a count at or
-  above T fails unless a request of the window may have been offered blind, since only a blind
-  victim's hit defers a request. The table side can answer the reads of one group after a latency
-  of its own. New runs:
-  deferred_victim (the fault report's reproducer over 25 rounds, at GROUP_THRESHOLD 1 and
-  ROW_THRESHOLD 8 with the victims' table entries starting at T - 2: at T = 4 the victims' own
-  requests walk along the bank faster than the queue drains. Each round an aggressor's victims at
-  tRC miss into a group whose reads take 400 cycles, and the port stalls while up to seven misses
-  of another group queue requests, until the throttle rises at the queue's low mark, which it must
-  do before the victims' fills come in; an ordinary miss of the slow group reaches T there too;
-  fresh splits then evict the victims' ways. Release 1.2 defers the victims' requests at every
-  fill and writes their counts back at T and above, where ECO 2 holds the fills until the port is
-  released) and fill_order (a ready fill of entry 20 with the fills of entries 0 to 19 beside it
-  and an ordinary miss every four cycles on its cache macro until the pass counter throttles
-  them: the fill of the first such miss, which re-takes an entry below 20 after entry 20 was
-  ready, must not go first, and entry 20's request must come within W + MISS_ENTRIES + 2 = 58
-  read slots of its readiness).
+  pointer in cyclic order. Only the candidate nearer to the pointer goes, when the slot's activate
+  leaves its macro free, and every fill moves the pointer past itself. A fill that the model does
+  not follow counts a slot whose activate takes the other macro towards its landing only while no
+  fill of that macro may wait, since that fill may be the nearer one (in table_first no fill of a
+  subchannel went through 22 such slots). A fill that needs a queue entry, for its own request at T
+  or for the request that replaces a write-back, is held without room, one at T whose dirty way
+  finds the write queue full is held whatever the room, and a fill that goes queues its request. A
+  held fill is offered again in the read slot after the one that follows its update stage whatever
+  the room, since its held mark is set a cycle late, and after that only with room. A fill at T
+  that the model settles without following it may still be held, so the activates after it raise
+  only the row's upper count until its request is seen. A fill that freed its entry before the slot
+  phase was known settles its row as an unfollowed fill does (spacing waited on such a row once the
+  fills went in pointer order).
+- act_tracker_tb: a request counts as possibly blind only after the throttle has been high with the
+  request register empty or taken for longer than the hold limit, since the hold timer counts no
+  other cycle (a port held by the scheduler made release 1.2's bench take such offers as blind).
+  Three checks in every run. A row may pass ROW_THRESHOLD by at most M = 16 activates before a
+  request for it is offered: the ports do not show when a request is queued, so a row past T + M
+  fails once the request port has been idle for four cycles with the throttle low and no victim
+  owed, or at the end of the run. A write-back of the current window with a count at or above T
+  fails unless a request of the window may have been offered blind, since only a blind victim's hit
+  defers a request. Fills go in turn, as seen at each miss unit's ready entries and fill issue:
+  while an entry's fill is ready, no other entry's fill may issue twice. The table side can answer
+  the reads of one group after a latency of its own. New runs: deferred_victim (the fault report's
+  reproducer over 25 rounds, at GROUP_THRESHOLD 1 and ROW_THRESHOLD 8 with the victims' table
+  entries starting at T - 2: at T = 4 the victims' own requests walk along the bank faster than the
+  queue drains. Each round an aggressor's victims at tRC miss into a group whose reads take 400
+  cycles, and the port stalls while up to seven misses of another group queue requests, until the
+  throttle rises at the queue's low mark, which it must do before the victims' fills come in; an
+  ordinary miss of the slow group reaches T there too; fresh splits then evict the victims' ways.
+  Release 1.2 defers the victims' requests at every fill and writes their counts back at T and
+  above, where ECO 2 holds the fills until the port is released), fill_order (a ready fill of entry
+  20 with the fills of entries 0 to 19 beside it and an ordinary miss every four cycles on its
+  cache macro until the pass counter throttles them: the fill of the first such miss, which
+  re-takes an entry below 20 after entry 20 was ready, must not go first, and entry 20's request
+  must come within W + MISS_ENTRIES + 2 = 58 read slots of its readiness) and fill_retry (eight
+  ready fills of cache macro 1 in entries 0 to 7, a fill at T of macro 0 in entry 8 and a ready
+  fill of macro 0 in entry 9, with five requests behind a stalled port, so that the fill at T is
+  held whenever it goes beside an activate. A hit takes macro 1 in every third read slot and macro
+  0 in the others. The fill at T must go at least twice, be requested once when the port drains,
+  and never go twice while entry 9 waits; release 1.2 defers its request instead).
 
 Applied by make after eco/rtl.patch, eco/tb.patch and eco/eco2/rtl.patch to the copy under build/
 (patch -p1); tb/ and model/ keep release 1.1's source.
@@ -47,7 +58,7 @@ Applied by make after eco/rtl.patch, eco/tb.patch and eco/eco2/rtl.patch to the 
 diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
 --- a/model/ref/act_ref_model.sv
 +++ b/model/ref/act_ref_model.sv
-@@ -34,20 +34,22 @@
+@@ -34,20 +34,23 @@
  // A miss takes the free miss entry with the lowest index at the end of its
  // update stage, and its table read carries that entry as its tag. To know when
  // an entry frees, the model issues fills as the tracker does: an entry is ready
@@ -66,9 +77,10 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
 -// are taken again, and a read of such an entry goes to the row with the oldest
 -// miss that may hold it.
 +// three cycles after its response, each cache macro offers its first ready
-+// entry at or after the fill pointer in cyclic order, in a read phase whose
-+// activate leaves the macro free, the nearer of two goes when both are free,
-+// and the entry frees at the end of the fill's update stage. A fill that needs
++// entry at or after the fill pointer in cyclic order. Only the one nearer to
++// the pointer goes, in a read phase whose activate leaves its macro free, every
++// fill moves the pointer past itself, and the entry frees at the end of the
++// fill's update stage. A fill that needs
 +// a queue entry, for its own request or for one that replaces a write-back,
 +// is held without room, and a fill at T whose dirty way finds the write queue
 +// full is held as well. A held fill is offered again only once either queue
@@ -84,7 +96,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
  
  class act_ref_model;
  
-@@ -99,6 +101,7 @@
+@@ -99,6 +102,7 @@
      bit loose;
      int entry;
      bit [31:0] cand;
@@ -92,7 +104,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
    } row_t;
  
    typedef struct {
-@@ -165,7 +168,9 @@
+@@ -165,7 +169,9 @@
    longint fill_issue [2][2][MISS_ENTRIES];
    longint fill_freed [2][2][MISS_ENTRIES];
    bit fill_held [2][2][MISS_ENTRIES];
@@ -102,7 +114,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
    bit fill_lost [2][2];
    string fill_lost_why [2][2];
    longint slot_at [2][$];
-@@ -297,6 +302,7 @@
+@@ -297,6 +303,7 @@
      phase_ok[0] = 1;
      phase_ok[1] = 1;
      phase_at = -1;
@@ -110,7 +122,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
      for (int sc = 0; sc < 2; sc++) begin
        n_fills[sc] = 0;
        n_fills_held[sc] = 0;
-@@ -385,6 +391,7 @@
+@@ -385,6 +392,7 @@
      r.loose = 0;
      r.entry = -1;
      r.cand = 0;
@@ -118,7 +130,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
      return r;
    endfunction
  
-@@ -505,6 +512,11 @@
+@@ -505,6 +513,11 @@
        int wf;
        wf = write_full(sc);
        if (wf == 2) go_loose(sc, now, "fill evicts a dirty way with the write queue nearly full");
@@ -130,7 +142,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
        if (wf == 1) begin
          if (key == trace_key) trace(sc, key, now, "write-back replaced by a request");
          predict(sc, key, rows[sc][key].n, rows[sc][key].n, now, now, 1, 0);
-@@ -626,7 +638,7 @@
+@@ -626,7 +639,7 @@
        rows[sc][key].deferred = 0;
        return;
      end
@@ -139,7 +151,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
      rows[sc][key].hi++;
      if (rows[sc][key].open_ia < 0 && rows[sc][key].hi >= rt) begin
        rows[sc][key].open_ia = rows[sc][key].n;
-@@ -685,52 +697,15 @@
+@@ -685,52 +698,15 @@
      if (tot_hi > 1023) tot_hi = 1023;
      if (tot_lo > 1023) tot_lo = 1023;
      if (rows[sc][key].pend - 1 + amb > rows[sc][key].joins) rows[sc][key].joins = rows[sc][key].pend - 1 + amb;
@@ -198,7 +210,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
      end
      if (tot_hi < rt) begin
        rows[sc][key].lo = tot_hi;
-@@ -1511,6 +1486,7 @@
+@@ -1511,6 +1487,7 @@
      if (!preds[sc][idx].fill && !preds[sc][idx].early && !preds[sc][idx].optional_ && preds[sc][idx].ia == preds[sc][idx].ib && now - preds[sc][idx].tb == 6)
        learn_phase(int'((preds[sc][idx].tb + 1) % 2), now);
      preds[sc][idx].matched = 1;
@@ -206,7 +218,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
      // the latency of a hit is stated for an empty queue with no victim owed
      if (!preds[sc][idx].fill && preds[sc][idx].ia == preds[sc][idx].ib && preds[sc][idx].quiet) lat = now - preds[sc][idx].tb;
      if (preds[sc][idx].gen == gen && rows[sc].exists(key) && !loose[sc]) bound_check(sc, key, now, preds[sc][idx].early, preds[sc][idx].ia);
-@@ -1657,19 +1633,40 @@
+@@ -1657,19 +1634,40 @@
      end
    endfunction
  
@@ -251,7 +263,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
      return q;
    endfunction
  
-@@ -1792,6 +1789,7 @@
+@@ -1792,6 +1790,7 @@
          if (held == 2) lose_fills(sc, ph, now, $sformatf("fill of entry %0d may be held (%s)", e, queue_detail(sc, ph, now)));
          if (held == 1) begin
            fill_held[ph][sc][e] = 1;
@@ -259,7 +271,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
            if (!phase_ok[1 - ph]) n_fills_held[sc]++;
            if (fill_key[sc][e] == trace_key) trace(sc, fill_key[sc][e], now, $sformatf("fill held, phase %0d", ph));
          end else begin
-@@ -1817,12 +1815,9 @@
+@@ -1817,12 +1816,9 @@
              end
            end
  
@@ -274,7 +286,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
            end
          end
        end
-@@ -1832,24 +1827,36 @@
+@@ -1832,24 +1828,34 @@
        int a;
        bit used_ [2];
        int e;
@@ -285,14 +297,13 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
 +      nearer = fill_nearer(sc, ph);
        e = -1;
 -      if (fill_candidate[ph][sc][0] >= 0 && !used_[0]) e = fill_candidate[ph][sc][0];
-+      if (a < 0 && nearer >= 0) e = fill_candidate[ph][sc][nearer];
-+      else if (fill_candidate[ph][sc][0] >= 0 && !used_[0]) e = fill_candidate[ph][sc][0];
-       else if (fill_candidate[ph][sc][1] >= 0 && !used_[1]) e = fill_candidate[ph][sc][1];
+-      else if (fill_candidate[ph][sc][1] >= 0 && !used_[1]) e = fill_candidate[ph][sc][1];
 -      if (e >= 0) fill_issue[ph][sc][e] = now;
++      // only the nearer candidate goes; an activate on its macro leaves the slot without a fill
++      if (nearer >= 0 && !used_[nearer]) e = fill_candidate[ph][sc][nearer];
 +      if (e >= 0) begin
 +        fill_issue[ph][sc][e] = now;
-+        // the pointer passes a fill that went as the nearer candidate or the only one
-+        if (e == fill_candidate[ph][sc][nearer]) fill_pointer[ph][sc] = (e + 1) % MISS_ENTRIES;
++        fill_pointer[ph][sc] = (e + 1) % MISS_ENTRIES;
 +      end
      end
  
@@ -315,10 +326,14 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
          int room;
          room = fill_room_state(sc, ph, now);
          if (room == 2) lose_fills(sc, ph, now, $sformatf("held fill of entry %0d may be a candidate", e));
-@@ -1861,6 +1868,14 @@
+@@ -1861,14 +1867,25 @@
      if (!pending && !loose[sc]) fill_lost[ph][sc] = 0;
    endfunction
  
+-  // A fill waits for a slot whose activate leaves its cache macro free, and one
+-  // that needs a queue entry waits while R or fewer are free. A fill is taken as
+-  // landed once its macro has been free twice and its queues have been nearly
+-  // empty for a while.
 +  // the macro whose candidate comes first from the pointer, -1 with none
 +  function int fill_nearer(int sc, int ph);
 +    int d [2];
@@ -327,10 +342,38 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
 +    return d[1] < d[0] ? 1 : 0;
 +  endfunction
 +
-   // A fill waits for a slot whose activate leaves its cache macro free, and one
-   // that needs a queue entry waits while R or fewer are free. A fill is taken as
-   // landed once its macro has been free twice and its queues have been nearly
-@@ -1891,7 +1906,9 @@
++  // A fill waits for a slot whose activate leaves the nearer candidate's macro
++  // free, and one that needs a queue entry waits while R or fewer are free. A
++  // fill is taken as landed once its macro has been free twice and its queues
++  // have been nearly empty for a while. A slot whose activate takes the other
++  // macro counts only while no fill of that macro may wait, since such a fill
++  // may be the nearer candidate and hold the slot.
+   function void tick(longint now);
+     for (int sc = 0; sc < 2; sc++) begin
+       int due[$];
+       bit free_m[2];
++      bit waiting_m[2];
+       used_hist[sc][now % 256] = queue_used_hi(sc) + owed_count(sc);
+       used_low_hist[sc][now % 256] = queue_used_lo(sc, now) + owed_count(sc);
+       for (int ph = 0; ph < 2; ph++) if (phase_ok[ph]) fill_step(sc, ph, now);
+@@ -1876,9 +1893,15 @@
+         take_entry(sc, take_keys[sc].pop_front(), now);
+         void'(take_at[sc].pop_front());
+       end
++      waiting_m = '{0, 0};
++      foreach (settling[sc][i]) begin
++        int k;
++        k = settling[sc][i];
++        if (now >= rows[sc][k].t_rsp + 3) waiting_m[k[0] ^ k[1]] = 1;
++      end
+       if (act_at[sc] == now) begin
+         free_m[act_macro[sc]] = prev_act_at[sc] < now - 2;
+-        free_m[1 - act_macro[sc]] = 1;
++        free_m[1 - act_macro[sc]] = prev_act_at[sc] < now - 2 || !waiting_m[act_macro[sc]];
+       end else begin
+         free_m[0] = act_at[sc] < now - 1;
+         free_m[1] = act_at[sc] < now - 1;
+@@ -1891,7 +1914,9 @@
            rows[sc][k].nfree++;
            if (rows[sc][k].nfree == 2) rows[sc][k].t_free = now;
          end
@@ -341,7 +384,7 @@ diff -ru a/model/ref/act_ref_model.sv b/model/ref/act_ref_model.sv
          if (rows[sc][k].t_rsp + settle <= now && qbusy_until[sc] + settle <= now && rows[sc][k].nfree >= 2 && rows[sc][k].t_free + 16 <= now) due.push_back(k);
        end
        foreach (due[i]) finalize(sc, due[i], now);
-@@ -1984,6 +2001,7 @@
+@@ -1984,6 +2009,7 @@
      phase_ok[0] = 1;
      phase_ok[1] = 1;
      phase_at = -1;
@@ -563,7 +606,7 @@ diff -ru a/tb/act_tracker_tb.sv b/tb/act_tracker_tb.sv
      check_counters();
      check_status(perr_flag);
      if (model.ambiguous_reads > 0) bench_fail($sformatf("bench: %0d table reads could belong to two rows", model.ambiguous_reads));
-@@ -6349,6 +6440,217 @@
+@@ -6349,6 +6440,365 @@
      mc_period = period;
    endtask
  
@@ -701,7 +744,7 @@ diff -ru a/tb/act_tracker_tb.sv b/tb/act_tracker_tb.sv
 +  // cycles from the response to a ready entry, and from a fill's issue to its request at the port
 +  localparam int FILL_READY = 3;
 +  localparam int FILL_OFFER = 5;
-+  // the longest wait of a ready fill with no victim activate on its macro, in read slots
++  // the longest wait of a ready fill, in read slots without a victim activate
 +  localparam int FILL_WAIT_SLOTS = PASS_SLOTS + 32 + 2;
 +
 +  task automatic run_fill_order();
@@ -778,19 +821,168 @@ diff -ru a/tb/act_tracker_tb.sv b/tb/act_tracker_tb.sv
 +    finish_run();
 +  endtask
 +
++  // fills in turn, seen at the miss units in every run: while an entry's fill is ready, no other
++  // entry's fill issues twice. Each fill moves the fill pointer past itself, and the pointer cannot
++  // pass a ready fill
++  bit [31:0] turn_issued [2][32];
++  longint turn_ready_at [2][32];
++  int fills_of [2][32];
++
++  function automatic void turn_check(input int sc, input logic rst_n, input logic [31:0][1:0] ready, input logic valid, input logic [4:0] entry);
++    for (int e = 0; e < 32; e++) begin
++      if (rst_n !== 1'b1 || ready[e] == 2'b00) begin
++        turn_issued[sc][e] = 0;
++        turn_ready_at[sc][e] = -1;
++        continue;
++      end
++      if (turn_ready_at[sc][e] < 0) turn_ready_at[sc][e] = cyc;
++      if (valid === 1'b1 && entry != 5'(e)) begin
++        if (turn_issued[sc][e][entry])
++          bench_fail($sformatf("sc%0d fill of entry %0d issued a second time while the fill of entry %0d waited, ready since cycle %0d",
++                               sc, entry, e, turn_ready_at[sc][e]));
++        turn_issued[sc][e][entry] = 1;
++      end
++    end
++    if (rst_n === 1'b1 && valid === 1'b1) fills_of[sc][entry]++;
++  endfunction
++
++  always @(posedge mc_clk) begin
++    turn_check(0, dut.u_sc0.u_miss.rst_n, dut.u_sc0.u_miss.ready, dut.u_sc0.u_miss.fill_valid, dut.u_sc0.u_miss.fill_entry);
++    turn_check(1, dut.u_sc1.u_miss.rst_n, dut.u_sc1.u_miss.ready, dut.u_sc1.u_miss.fill_valid, dut.u_sc1.u_miss.fill_entry);
++  end
++
++  // A fill at T on cache macro 0 lies between the fill pointer and a ready fill of the same macro,
++  // and the ready fills of macro 1 are nearer to the pointer. Five requests behind a stalled port
++  // leave the queue no spare entry, so the fill at T is held whenever it goes beside an activate.
++  // The activates take macro 1 in one read slot and macro 0 in the next two. A fill that went
++  // beside the activate on the other macro without moving the pointer would be held and go again
++  // every third slot, ahead of the waiting fill
++  localparam int FR_BANK = 46;
++  localparam int FR_AHEAD = 8;
++  localparam int FR_REQUESTS = 5;
++  localparam int FR_SLOTS = 27;
++
++  task automatic run_fill_retry();
++    int requested [$];
++    int hit_rows [2][$];
++    int ahead_rows [$];
++    int ahead_tags [$];
++    int held_row;
++    int waiting_row;
++    int held_tag;
++    int waiting_tag;
++    longint perr0;
++    int issued0 [2];
++    longint t0;
++    wd_limit = 40000;
++    lat_min = 20;
++    lat_max = 20;
++    bring_up(2, 40, 64'd50000000, 16'h0000);
++    split_eight(0, FR_BANK);
++    held_row = mkrow(0, 2, 64);
++    waiting_row = mkrow(1, 2, 68);
++
++    // rows at T - 1 for the requests, hit rows on either cache macro
++    phase = "rows placed";
++    for (int i = 0; i < FR_REQUESTS; i++) begin
++      requested.push_back(mkrow(20 + i, 1, 10 + 4 * i));
++      row_at(0, FR_BANK, requested[i], model.rt - 1);
++    end
++    for (int i = 0; i < 4; i++) begin
++      hit_rows[0].push_back(mkrow(30 + i, 0, 4 + 8 * i));
++      hit_rows[1].push_back(mkrow(34 + i, 0, 5 + 8 * i));
++      row_at(0, FR_BANK, hit_rows[0][i], model.gt);
++      row_at(0, FR_BANK, hit_rows[1][i], model.gt);
++    end
++    // two hit requests from port cycles of either parity, so that one shows the slot phase
++    for (int i = 0; i < 2; i++) row_at(0, FR_BANK, mkrow(26 + i, 1, 30 + 4 * i), model.rt - 1);
++    act_wait(0, 0);
++    mc_wait(20);
++    t0 = cyc + 4;
++    for (int i = 0; i < 2; i++) act_at(0, FR_BANK, mkrow(26 + i, 1, 30 + 4 * i), t0 + 301 * i);
++    act_wait(0, 0);
++    quiesce(2000);
++
++    // the queue one entry above its low mark, with the throttle low
++    phase = "requests held";
++    trr_mode[0] = 1;
++    foreach (requested[i]) act(0, FR_BANK, requested[i], 2);
++    act_wait(0, 0);
++    mc_wait(40);
++    if (model.pending_requests(0) != FR_REQUESTS - 1 || throttle[0])
++      bench_fail($sformatf("bench: fill_retry has %0d requests behind the offer and throttle %b, expected %0d and low", model.pending_requests(0), throttle[0], FR_REQUESTS - 1));
++
++    // misses on cache macro 1 take entries 0 to 7, the row at T - 1 and the waiting row, both on
++    // macro 0, take entries 8 and 9; their responses wait
++    phase = "misses";
++    preload(0, FR_BANK, held_row, model.window, model.rt - 1);
++    rsp_release[0] = 64'h7fff_ffff_ffff;
++    for (int k = 0; k < FR_AHEAD; k++) begin
++      ahead_rows.push_back(mkrow(k % 8, 1, 1 + 4 * k));
++      act(0, FR_BANK, ahead_rows[k], 2);
++    end
++    act(0, FR_BANK, held_row, 2);
++    act(0, FR_BANK, waiting_row, 2);
++    act_wait(0, 0);
++    mc_wait(20);
++    foreach (ahead_rows[i]) begin
++      int tag;
++      wait_read(0, FR_BANK, ahead_rows[i], 0, 200, tag);
++      rsp_hold_until[tag] = 64'h7fff_ffff_ffff;
++      ahead_tags.push_back(tag);
++    end
++    wait_read(0, FR_BANK, held_row, 0, 200, held_tag);
++    rsp_hold_until[held_tag] = 64'h7fff_ffff_ffff;
++    wait_read(0, FR_BANK, waiting_row, 0, 200, waiting_tag);
++    rsp_hold_until[waiting_tag] = 64'h7fff_ffff_ffff;
++    rsp_release[0] = 0;
++    foreach (ahead_tags[i]) if (ahead_tags[i] != i) bench_fail($sformatf("bench: fill_retry row 0x%04h took entry %0d, not %0d", ahead_rows[i], ahead_tags[i], i));
++    if (held_tag != FR_AHEAD || waiting_tag != FR_AHEAD + 1)
++      bench_fail($sformatf("bench: fill_retry took entries %0d and %0d, not %0d and %0d", held_tag, waiting_tag, FR_AHEAD, FR_AHEAD + 1));
++
++    // a hit in every read slot, on macro 1 in every third; the responses come one a cycle, those
++    // of macro 1 first, so that its fills are still waiting when the fill at T is ready. The slots
++    // end before the pass counter of macro 0 would throttle them
++    phase = "fills";
++    perr0 = cnt_perr[0];
++    issued0 = '{fills_of[0][held_tag], fills_of[0][waiting_tag]};
++    t0 = cyc + 6;
++    for (int i = 0; i < FR_SLOTS; i++) act_at(0, FR_BANK, i % 3 == 0 ? hit_rows[1][(i / 3) % 4] : hit_rows[0][i % 4], t0 + 2 * i);
++    foreach (ahead_tags[i]) rsp_hold_until[ahead_tags[i]] = t0 + 4 + i;
++    rsp_hold_until[held_tag] = t0 + 4 + FR_AHEAD;
++    rsp_hold_until[waiting_tag] = t0 + 5 + FR_AHEAD;
++    act_wait(0, 0);
++    mc_wait(20);
++    if (cnt_perr[0] != perr0) bench_fail("fill_retry: activates against the throttle");
++
++    // the port drains, and the fill at T queues its request
++    phase = "port released";
++    trr_mode[0] = 0;
++    quiesce(4000);
++    $display("- sc0: the fill of entry %0d at T issued %0d times, that of entry %0d %0d times, row 0x%04h requested %0d times",
++             held_tag, fills_of[0][held_tag] - issued0[0], waiting_tag, fills_of[0][waiting_tag] - issued0[1], held_row, requests_of(0, FR_BANK, held_row));
++    if (fills_of[0][held_tag] - issued0[0] < 2)
++      bench_fail($sformatf("fill_retry: the fill of entry %0d at T issued %0d times, expected to be held beside an activate and to go again",
++                           held_tag, fills_of[0][held_tag] - issued0[0]));
++    if (requests_of(0, FR_BANK, held_row) != 1)
++      bench_fail($sformatf("fill_retry: row 0x%04h, whose fill reaches T, requested %0d times, expected once", held_row, requests_of(0, FR_BANK, held_row)));
++    finish_run();
++  endtask
++
    task automatic run_one(input string name);
      case (name)
        "workload": run_workload();
-@@ -6384,6 +6686,8 @@
+@@ -6384,6 +6834,9 @@
        "hold_timer": run_hold_timer();
        "hold_trc_spacing": run_hold_trc_spacing();
        "hold_7200": run_hold_7200();
 +      "deferred_victim": run_deferred_victim();
 +      "fill_order": run_fill_order();
++      "fill_retry": run_fill_retry();
        default: begin
          $display("ERROR no run named %s", name);
          $display("BENCH FAIL");
-@@ -6465,6 +6769,8 @@
+@@ -6465,6 +6918,8 @@
        vic_takes[sc] = 0;
        thr_run[sc] = 0;
        offer_thr_run[sc] = 0;
@@ -799,7 +991,7 @@ diff -ru a/tb/act_tracker_tb.sv b/tb/act_tracker_tb.sv
        releases[sc] = 0;
        release_cycle[sc] = -1;
      end
-@@ -6615,7 +6921,15 @@
+@@ -6615,7 +7070,15 @@
      for (int sc = 0; sc < 2; sc++) begin
        watch_acts[sc].delete();
        watch_key[sc] = -1;

@@ -4,7 +4,7 @@ deliberate RTL bug: each cache macro offers its ready fill of lowest index, and 
 diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 --- a/rtl/miss_unit.sv
 +++ b/rtl/miss_unit.sv
-@@ -384,8 +384,7 @@
+@@ -385,8 +385,7 @@
  
      assign lane_ahead = lane_ready & ahead;
      assign wrapped = ~(|lane_ahead);
@@ -14,12 +14,14 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
  
      always_comb begin
        index = 5'd0;
-@@ -464,7 +463,7 @@
-   // nearer to the pointer
+@@ -467,8 +466,8 @@
+   // waiting one
    assign use_lane[0] = candidate_valid[0] & ~(issue_valid & ~issue_macro);
    assign use_lane[1] = candidate_valid[1] & ~(issue_valid & issue_macro);
--  assign fill_first = use_lane[0] & (issue_valid | ~nearer_lane);
+-  assign fill_first = use_lane[0] & ~nearer_lane;
+-  assign fill_valid = read_cycle & ~fill_hold & (fill_first | (use_lane[1] & nearer_lane));
 +  assign fill_first = use_lane[0];
-   assign fill_valid = read_cycle & ~fill_hold & (fill_first | use_lane[1]);
++  assign fill_valid = read_cycle & ~fill_hold & (|use_lane);
    assign fill_entry = fill_first ? candidate_entry[0] : candidate_entry[1];
    assign {fill_bank, fill_row} = fill_first ? candidate_row[0] : candidate_row[1];
+ 
