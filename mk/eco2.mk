@@ -29,7 +29,11 @@ $(ECO2_SRC)/.applied: $(ECO2_DIR)/src.sum
 ECO2_BENCH_RUNS := $(ECO1_BENCH_RUNS) deferred_victim fill_order fill_retry
 ECO2_BENCH_FILES = $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)) $(wildcard $(ECO2_SRC)/model/macros/*.sv) $(wildcard $(ECO2_SRC)/model/cells/*.sv) $(wildcard $(ECO2_SRC)/model/ref/*.sv) $(wildcard $(ECO2_SRC)/tb/*.sv)
 ECO2_BENCH_DIR := $(ECO2_DIR)/bench
-ECO2_BENCH_BUILD = $(MAKE) --no-print-directory $(ECO2_BENCH_DIR)/act_tracker_tb BUILD=$(ECO2_DIR) BENCH_FILES="$(ECO2_BENCH_FILES)"
+# the project's own RTL bench adds the in-turn check at the miss units, which reads signals inside
+# the design; it is built unoptimised, which takes minutes where an optimised build takes an hour,
+# and its runs take seconds either way
+ECO2_VERILATOR = $(VERILATOR_FAULT) +define+ECO2_FILL_MONITOR
+ECO2_BENCH_BUILD = $(MAKE) --no-print-directory $(ECO2_BENCH_DIR)/act_tracker_tb BUILD=$(ECO2_DIR) BENCH_FILES="$(ECO2_BENCH_FILES)" VERILATOR_BENCH='$(ECO2_VERILATOR)'
 
 # each run passes when its last line is BENCH PASS, as in make bench
 eco2-bench: $(ECO2_SRC)/.applied
@@ -64,7 +68,7 @@ $(addprefix eco2-bench-fault-,$(ECO2_FAULTS)): eco2-bench-fault-%: $(ECO2_SRC)/.
 	@rm -rf $(ECO2_FAULT_DIR)/$* && mkdir -p $(ECO2_FAULT_DIR)/$*
 	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(ECO2_FAULT_DIR)/$*/
 	@cd $(ECO2_FAULT_DIR)/$* && patch -p1 -s < $(CURDIR)/eco/eco2/faults/$*.patch
-	@cd $(ECO2_FAULT_DIR)/$* && $(VERILATOR_FAULT) -Mdir obj -o ../act_tracker_tb $(ECO2_FAULT_FILES) > build.log 2>&1 || (tail -20 build.log; false)
+	@cd $(ECO2_FAULT_DIR)/$* && $(ECO2_VERILATOR) -Mdir obj -o ../act_tracker_tb $(ECO2_FAULT_FILES) > build.log 2>&1 || (tail -20 build.log; false)
 	@cd $(ECO2_FAULT_DIR)/$* && run=$$(sed -n 's/^Run: //p' $(CURDIR)/eco/eco2/faults/$*.patch | head -1); run=$${run:-$*}; \
 	  timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$$run $(call eco1_run_args,$$run) +period_ns=$(PERIOD_NS) > run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' run.log | tail -1); \
@@ -81,7 +85,7 @@ ECO2_RELEASE_FILES = $(patsubst $(ECO2_SRC)/rtl/%,$(ECO1_SRC)/rtl/%,$(ECO2_BENCH
 
 $(ECO2_RELEASE_DIR)/act_tracker_tb: $(ECO1_SRC)/.applied $(ECO2_SRC)/.applied
 	@mkdir -p $(@D)
-	$(VERILATOR_FAULT) -Mdir $(@D)/obj -o ../act_tracker_tb $(ECO2_RELEASE_FILES) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+	$(ECO2_VERILATOR) -Mdir $(@D)/obj -o ../act_tracker_tb $(ECO2_RELEASE_FILES) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
 
 eco2-bench-release: $(ECO2_RELEASE_DIR)/act_tracker_tb
 	@fail=0; for run in $(ECO2_RELEASE_RUNS); do \
