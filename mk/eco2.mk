@@ -26,7 +26,7 @@ $(ECO2_SRC)/.applied: $(ECO2_DIR)/src.sum
 	@touch $@
 
 # every bench run of release 1.2 and the ECO's own, on the patched copy
-ECO2_BENCH_RUNS := $(ECO1_BENCH_RUNS) deferred_victim fill_order
+ECO2_BENCH_RUNS := $(ECO1_BENCH_RUNS) deferred_victim fill_order fill_write_full
 ECO2_BENCH_FILES = $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)) $(wildcard $(ECO2_SRC)/model/macros/*.sv) $(wildcard $(ECO2_SRC)/model/cells/*.sv) $(wildcard $(ECO2_SRC)/model/ref/*.sv) $(wildcard $(ECO2_SRC)/tb/*.sv)
 ECO2_BENCH_DIR := $(ECO2_DIR)/bench
 ECO2_BENCH_BUILD = $(MAKE) --no-print-directory $(ECO2_BENCH_DIR)/act_tracker_tb BUILD=$(ECO2_DIR) BENCH_FILES="$(ECO2_BENCH_FILES)"

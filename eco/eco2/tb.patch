@@ -35,11 +35,15 @@ keep release 1.2's rules, and so does the model.
   do before the victims' fills come in; an ordinary miss of the slow group reaches T there too;
   fresh splits then evict the victims' ways. Release 1.2 defers the victims' requests at every
   fill and writes their counts back at T and above, where ECO 2 holds the fills until the port is
-  released) and fill_order (a ready fill of entry 20 with the fills of entries 0 to 19 beside it
+  released), fill_order (a ready fill of entry 20 with the fills of entries 0 to 19 beside it
   and an ordinary miss every four cycles on its cache macro until the pass counter throttles
   them: the fill of the first such miss, which re-takes an entry below 20 after entry 20 was
   ready, must not go first, and entry 20's request must come within W + MISS_ENTRIES + 2 = 58
-  read slots of its readiness).
+  read slots of its readiness) and fill_write_full (with the write port stalled and nine
+  write-backs held, one fill below T on each cache macro evicts a dirty way in an update stage
+  without an activate: each must request the evicted row and push no write-back, and the row is
+  never written. No earlier run had such a fill on cache macro 1, so the mutation check's mutant
+  that takes the write queue for free there survived).
 
 Applied by make after eco/rtl.patch, eco/tb.patch and eco/eco2/rtl.patch to the copy under build/
 (patch -p1); tb/ and model/ keep release 1.1's source.
@@ -563,7 +567,7 @@ diff -ru a/tb/act_tracker_tb.sv b/tb/act_tracker_tb.sv
      check_counters();
      check_status(perr_flag);
      if (model.ambiguous_reads > 0) bench_fail($sformatf("bench: %0d table reads could belong to two rows", model.ambiguous_reads));
-@@ -6349,6 +6440,217 @@
+@@ -6349,6 +6440,296 @@
      mc_period = period;
    endtask
  
@@ -778,19 +782,99 @@ diff -ru a/tb/act_tracker_tb.sv b/tb/act_tracker_tb.sv
 +    finish_run();
 +  endtask
 +
++  // A fill below T on each cache macro whose victim way is dirty while the write queue and the
++  // port register hold nine write-backs, in an update stage without an activate. Each must replace
++  // the write-back by a request for the victim row; a write-back pushed into the full queue would
++  // overwrite the oldest one
++  localparam int FWF_BANK = 26;
++
++  task automatic run_fill_write_full();
++    int sets [2];
++    int placed [2][$];
++    int fill_rows [2];
++    int victims [2];
++    longint t0;
++    wd_limit = 40000;
++    lat_min = 20;
++    lat_max = 20;
++    bring_up(2, 40, 64'd50000000, 16'h0000);
++
++    // the fill rows' groups split, and two hit requests from port cycles of either parity
++    phase = "rows placed";
++    sets = '{8, 41};
++    for (int m = 0; m < 2; m++) begin
++      fill_rows[m] = mkrow(100 + m, 0, sets[m]);
++      row_at(0, FWF_BANK, mkrow(100 + m, 1, 50 + 4 * m), model.gt);
++    end
++    for (int i = 0; i < 2; i++) row_at(0, FWF_BANK, mkrow(26 + i, 1, 30 + 4 * i), model.rt - 1);
++    act_wait(0, 0);
++    mc_wait(20);
++    t0 = cyc + 4;
++    for (int i = 0; i < 2; i++) act_at(0, FWF_BANK, mkrow(26 + i, 1, 30 + 4 * i), t0 + 301 * i);
++    act_wait(0, 0);
++    quiesce(2000);
++
++    // eight dirty ways in the set of macro 1, then seventeen rows in that of macro 0, whose last
++    // nine evictions fill the write queue and the port register
++    phase = "write queue full";
++    wr_mode = 1;
++    for (int g = 40; g < 48; g++) placed[1].push_back(mkrow(g, 0, sets[1]));
++    for (int g = 48; g < 65; g++) placed[0].push_back(mkrow(g, 0, sets[0]));
++    for (int m = 1; m >= 0; m--) begin
++      foreach (placed[m][i]) begin
++        row_at(0, FWF_BANK, placed[m][i], model.gt);
++        act(0, FWF_BANK, placed[m][i], 2);
++      end
++    end
++    act_wait(0, 0);
++    mc_wait(40);
++    if (model.pending_writes(0) != 9) bench_fail($sformatf("bench: fill_write_full holds %0d write-backs, expected 9", model.pending_writes(0)));
++    victims[1] = placed[1][0];
++    victims[0] = placed[0][9];
++
++    // one miss on each macro; the fills land with the write port still stalled
++    phase = "fills";
++    for (int m = 1; m >= 0; m--) begin
++      act(0, FWF_BANK, fill_rows[m], 2);
++      act_wait(0, 0);
++      t0 = cyc;
++      while (requests_of(0, FWF_BANK, victims[m]) == 0 && cyc < t0 + 200) @(negedge mc_clk);
++      if (requests_of(0, FWF_BANK, victims[m]) == 0)
++        bench_fail($sformatf("fill_write_full: no request for row 0x%04h, the dirty way of the fill of row 0x%04h on macro %0d, with the write queue full",
++                             victims[m], fill_rows[m], m));
++      // the request's victims miss into sets of their own
++      t0 = cyc;
++      while (model.owed_count(0) > 0 && cyc < t0 + 400) @(negedge mc_clk);
++      mc_wait(100);
++    end
++    if (model.pending_writes(0) != 9) bench_fail($sformatf("fill_write_full: %0d write-backs held after the fills, expected 9", model.pending_writes(0)));
++
++    // the port drains; the victims are requested once and never written
++    phase = "ports released";
++    wr_mode = 0;
++    quiesce(4000);
++    for (int m = 0; m < 2; m++)
++      if (writes_of(0, FWF_BANK, victims[m]) != 0 || requests_of(0, FWF_BANK, victims[m]) != 1)
++        bench_fail($sformatf("fill_write_full: row 0x%04h, the dirty way of the fill on macro %0d, written %0d times and requested %0d times, expected 0 and 1",
++                             victims[m], m, writes_of(0, FWF_BANK, victims[m]), requests_of(0, FWF_BANK, victims[m])));
++    $display("- sc0: fills on both macros with the write queue full, dirty ways 0x%04h and 0x%04h requested", victims[0], victims[1]);
++    finish_run();
++  endtask
++
    task automatic run_one(input string name);
      case (name)
        "workload": run_workload();
-@@ -6384,6 +6686,8 @@
+@@ -6384,6 +6765,9 @@
        "hold_timer": run_hold_timer();
        "hold_trc_spacing": run_hold_trc_spacing();
        "hold_7200": run_hold_7200();
 +      "deferred_victim": run_deferred_victim();
 +      "fill_order": run_fill_order();
++      "fill_write_full": run_fill_write_full();
        default: begin
          $display("ERROR no run named %s", name);
          $display("BENCH FAIL");
-@@ -6465,6 +6769,8 @@
+@@ -6465,6 +6849,8 @@
        vic_takes[sc] = 0;
        thr_run[sc] = 0;
        offer_thr_run[sc] = 0;
@@ -799,7 +883,7 @@ diff -ru a/tb/act_tracker_tb.sv b/tb/act_tracker_tb.sv
        releases[sc] = 0;
        release_cycle[sc] = -1;
      end
-@@ -6615,7 +6921,15 @@
+@@ -6615,7 +7001,15 @@
      for (int sc = 0; sc < 2; sc++) begin
        watch_acts[sc].delete();
        watch_key[sc] = -1;
