@@ -71,6 +71,30 @@ $(addprefix eco2-bench-fault-,$(ECO2_FAULTS)): eco2-bench-fault-%: $(ECO2_SRC)/.
 	  printf '%-24s %-18s %-11s %s\n' $* $$run "$${verdict:-no verdict}" "$$(grep -m1 '^ERROR' run.log)"; \
 	  ! grep -q '^ERROR no run named' run.log && [ "$$verdict" = "BENCH FAIL" ]
 
+# lane 1's stage_fill with its next value inverted, a mutant that the mutation check leaves alive,
+# proved equivalent to the row cache by induction on a miter of the two copies. The same miter must
+# find a difference on a copy whose lane 1 loads the flag in read cycles
+ECO2_STAGE_FILL_DIR := $(ECO2_DIR)/stage_fill
+ECO2_STAGE_FILL_SAT := sat -tempinduct -prove-asserts -set-assumes -maxsteps 4
+
+.PHONY: eco2-stage-fill
+
+eco2-stage-fill: $(ECO2_SRC)/.applied
+	@rm -rf $(ECO2_STAGE_FILL_DIR) && mkdir -p $(ECO2_STAGE_FILL_DIR)
+	@for edit in original next_inverted condition_inverted; do \
+	  $(PYTHON) eco/eco2/stage_fill/lane_copy.py $(ECO2_SRC)/rtl/row_cache.sv $$edit $(ECO2_STAGE_FILL_DIR)/$$edit.sv || exit 1; \
+	done
+	@for edit in next_inverted condition_inverted; do \
+	  start=$$(date +%s); \
+	  yosys -m slang -q -l $(ECO2_STAGE_FILL_DIR)/$$edit.log -p "read_slang -DEDITED=row_cache_$$edit $(ECO2_STAGE_FILL_DIR)/original.sv \
+	    $(ECO2_STAGE_FILL_DIR)/$$edit.sv eco/eco2/stage_fill/miter.sv --top stage_fill_miter; hierarchy -top stage_fill_miter; proc; flatten; \
+	    chformal -lower; opt -fast; $(ECO2_STAGE_FILL_SAT)" > /dev/null 2>&1; \
+	  verdict=$$(grep -o -E 'Induction step proven: SUCCESS|model found for base case: FAIL' $(ECO2_STAGE_FILL_DIR)/$$edit.log | tail -1); \
+	  printf '%-20s %-36s %4d s\n' $$edit "$${verdict:-no verdict}" $$(( $$(date +%s) - start )); \
+	done
+	@grep -q 'Induction step proven: SUCCESS' $(ECO2_STAGE_FILL_DIR)/next_inverted.log
+	@grep -q 'model found for base case: FAIL' $(ECO2_STAGE_FILL_DIR)/condition_inverted.log
+
 # the ECO's bench built against release 1.2's RTL (the ECO 1 copy): passes only when each of the
 # ECO's runs ends with BENCH FAIL there, for a reason other than its name
 ECO2_RELEASE_DIR := $(ECO2_DIR)/release
