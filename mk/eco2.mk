@@ -86,7 +86,7 @@ eco2-stage-fill: $(ECO2_SRC)/.applied
 	done
 	@for edit in next_inverted condition_inverted; do \
 	  start=$$(date +%s); \
-	  yosys -m slang -q -l $(ECO2_STAGE_FILL_DIR)/$$edit.log -p "read_slang -DEDITED=row_cache_$$edit $(ECO2_STAGE_FILL_DIR)/original.sv \
+	  yosys -q -l $(ECO2_STAGE_FILL_DIR)/$$edit.log -p "read_slang -DEDITED=row_cache_$$edit $(ECO2_STAGE_FILL_DIR)/original.sv \
 	    $(ECO2_STAGE_FILL_DIR)/$$edit.sv eco/eco2/stage_fill/miter.sv --top stage_fill_miter; hierarchy -top stage_fill_miter; proc; flatten; \
 	    chformal -lower; opt -fast; $(ECO2_STAGE_FILL_SAT)" > /dev/null 2>&1; \
 	  verdict=$$(grep -o -E 'Induction step proven: SUCCESS|model found for base case: FAIL' $(ECO2_STAGE_FILL_DIR)/$$edit.log | tail -1); \
