@@ -370,8 +370,9 @@ Over seeds 1 to 24 no counter went higher, and with
 
     W = 24
 
-the throttle-cycle count stays 0 for all 24 seeds. W is the localparam
-``PASS_LIMIT`` of ``miss_unit``.
+the throttle-cycle count stays 0 for all 24 seeds. With the fill order of
+ECO 2 it stays 0 for the same seeds. W is the localparam ``PASS_LIMIT`` of
+``miss_unit``.
 
 Read issue order
 ^^^^^^^^^^^^^^^^
