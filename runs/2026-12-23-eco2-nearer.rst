@@ -147,3 +147,36 @@ were merged into this branch.
 
 ``make eco2-bench`` on the merged branch (b6fbf99), built unoptimised: 37 of 37 runs BENCH PASS,
 9 min 14 s with the build. The workload run at seeds 1 to 24 gave 0 throttle cycles at every seed.
+
+``make eco2-bench-faults`` (31 min, five builds): every fault patch ends BENCH FAIL.
+
+.. code-block:: text
+
+   fill_beside         fill_retry       ERROR cycle 1531: sc0 fill of entry 8 issued a second time while the fill of entry 6 waited, ready since cycle 1518
+   fill_deferred       deferred_victim  ERROR cycle 1477: table read tag 0 of sc0 bank 10 rows 0x0084..+3, the model expects row 0x0086 entry 1
+   fill_lowest_first   fill_order       ERROR cycle 561: sc0 fill of entry 0 issued a second time while the fill of entry 20 waited, ready since cycle 533
+   pointer_stuck       fill_order       ERROR cycle 561: sc0 fill of entry 0 issued a second time while the fill of entry 20 waited, ready since cycle 533
+   write_room_ignored  fill_write_full  ERROR cycle 1335: fill_write_full: no request for row 0x5029, the dirty way of the fill of row 0xca29 on macro 1, with the write queue full
+
+``make eco2-bench-release`` (7 min): the three runs of the mend fail on release 1.2's RTL.
+
+.. code-block:: text
+
+   deferred_victim  BENCH FAIL  ERROR cycle 1477: table read tag 0 of sc0 bank 10 rows 0x0084..+3, the model expects row 0x0086 entry 1
+   fill_order       BENCH FAIL  ERROR cycle 561: sc0 fill of entry 0 issued a second time while the fill of entry 20 waited, ready since cycle 533
+   fill_retry       BENCH FAIL  ERROR cycle 1629: table read tag 5 of sc0 bank 46 rows 0x309c..+3, the model expects row 0x309c entry 16
+
+On release 1.2 ``fill_retry`` first fails on a model mismatch, since the model holds the fill at T
+that release 1.2 defers; later in that run the row's request is missing altogether.
+
+Equivalence of act_tracker_7200_eco1, tried again
+-------------------------------------------------
+
+``signoff run signoff/act_tracker_7200_eco1.toml --only equiv`` on that grade's ECO 1 layout,
+rebuilt here, with signoff 1.6d gave the same result as before:
+
+.. code-block:: text
+
+   error registers: 4 of 8393 registers' next states are undecided: u_sc1.u_miss.free_entries[1], u_sc1.u_miss.free_entries[2], u_sc1.u_miss.free_entries[3], u_sc1.u_miss.free_entries[4]
+
+The item now stands in ``tb/pending`` as a tool row, as the locked list allows.
