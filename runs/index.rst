@@ -285,3 +285,23 @@ decided something are beside this file.
      - PASS, 68 of 338 windows
      - not read
      - 2026-12-22-eco2
+   * - 2026-12-23
+     - 6deba41
+     - ECO 2 (two rules) release run, both grades routed, stopped in the first sign-off
+     - +26.0 (6400), +6.0 after 8 swaps (7200), flow report
+     - not read
+     - +7.1 and +5.1 FF, flow report
+     - 0
+     - PASS, 68 of 338 windows (6400)
+     - not read
+     - 2026-12-23-eco2-nearer
+   * - 2026-12-23
+     - b968e9f
+     - ECO 2 (nearer-only fill rule), routed, both grades, sign-off layout checks
+     - +34.1 / 0 (6400), +30.6 / 0 (7200)
+     - not read
+     - +6.9 (6400) and +7.5 (7200) FF, sign-off
+     - 0
+     - PASS, 68 of 338 windows
+     - not read
+     - 2026-12-23-eco2-nearer
