@@ -610,7 +610,9 @@ specification's wording or derivations.
        activate leaves its macro free, and every fill moves the pointer past
        itself. ``fill_wait_bounded`` leaves out the slots of victim
        activates on either macro, which can now hold the slot's fill.
-     - ``+test=fill_retry``, ``+test=fill_order``
+     - ``+test=fill_retry`` and ``+test=fill_order`` with the in-turn check
+       of the project's RTL bench, which catches the old rule (fault patch
+       ``fill_beside``)
    * - G4
      - The known limitation of a held victim fill names only a fill at the
        threshold. A victim's fill below it whose dirty way finds the write
