@@ -103,24 +103,24 @@ act_tracker_7200_eco2,bench_hold_trc_read_hold_cycles,254
 act_tracker_7200_eco2,bench_hold_trc_round_hold_cycles,119
 act_tracker_7200_eco2,bench_miss_rate,0.125
 act_tracker_7200_eco2,bench_table_stall_held_throttle_cycles,46549
-act_tracker_7200_eco2,bench_table_stall_throttle_cycles,1282
+act_tracker_7200_eco2,bench_table_stall_throttle_cycles,1280
 act_tracker_7200_eco2,bench_throttle_cycles,0
 act_tracker_7200_eco2,bench_victim_cascade_throttle_cycles,10182
 act_tracker_7200_eco2,bench_victim_throttle_cycles,0
 act_tracker_7200_eco2,bench_workload_activates,10240
-act_tracker_7200_eco2,cell_area_um2,6333
+act_tracker_7200_eco2,cell_area_um2,6329.18
 act_tracker_7200_eco2,core_area_um2,32619.7
 act_tracker_7200_eco2,die_area_um2,33462.2
 act_tracker_7200_eco2,excepted_endpoints,3922
 act_tracker_7200_eco2,exceptions,10
-act_tracker_7200_eco2,hold_slack_ns,0.007475
+act_tracker_7200_eco2,hold_slack_ns,0.007469
 act_tracker_7200_eco2,max_delays_ns,1.111
 act_tracker_7200_eco2,period_ns,1.111
-act_tracker_7200_eco2,power_mw,48.0867
-act_tracker_7200_eco2,setup_slack_ns,0.028068
-act_tracker_7200_eco2,synth_cells,33471
+act_tracker_7200_eco2,power_mw,48.0793
+act_tracker_7200_eco2,setup_slack_ns,0.030552
+act_tracker_7200_eco2,synth_cells,33009
 act_tracker_7200_eco2,timed_endpoints,38000
-act_tracker_7200_eco2,wire_length_um,358390
+act_tracker_7200_eco2,wire_length_um,356443
 act_tracker_eco1,bench_activate_interval_cycles,2
 act_tracker_eco1,bench_fill_latency_cycles,120
 act_tracker_eco1,bench_hit_latency_cycles,7
@@ -179,12 +179,12 @@ act_tracker_eco2,bench_hold_trc_read_hold_cycles,254
 act_tracker_eco2,bench_hold_trc_round_hold_cycles,119
 act_tracker_eco2,bench_miss_rate,0.125
 act_tracker_eco2,bench_table_stall_held_throttle_cycles,46549
-act_tracker_eco2,bench_table_stall_throttle_cycles,1282
+act_tracker_eco2,bench_table_stall_throttle_cycles,1280
 act_tracker_eco2,bench_throttle_cycles,0
 act_tracker_eco2,bench_victim_cascade_throttle_cycles,10182
 act_tracker_eco2,bench_victim_throttle_cycles,0
 act_tracker_eco2,bench_workload_activates,10240
-act_tracker_eco2,cell_area_um2,6297.89
+act_tracker_eco2,cell_area_um2,6294.22
 act_tracker_eco2,core_area_um2,32619.7
 act_tracker_eco2,die_area_um2,33462.2
 act_tracker_eco2,excepted_endpoints,3922
@@ -192,8 +192,8 @@ act_tracker_eco2,exceptions,10
 act_tracker_eco2,hold_slack_ns,0.0069
 act_tracker_eco2,max_delays_ns,1.25
 act_tracker_eco2,period_ns,1.25
-act_tracker_eco2,power_mw,42.8592
-act_tracker_eco2,setup_slack_ns,0.037696
-act_tracker_eco2,synth_cells,33599
+act_tracker_eco2,power_mw,42.8503
+act_tracker_eco2,setup_slack_ns,0.034075
+act_tracker_eco2,synth_cells,32912
 act_tracker_eco2,timed_endpoints,38000
-act_tracker_eco2,wire_length_um,356332
+act_tracker_eco2,wire_length_um,354001
