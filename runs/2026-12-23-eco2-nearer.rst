@@ -180,3 +180,50 @@ rebuilt here, with signoff 1.6d gave the same result as before:
    error registers: 4 of 8393 registers' next states are undecided: u_sc1.u_miss.free_entries[1], u_sc1.u_miss.free_entries[2], u_sc1.u_miss.free_entries[3], u_sc1.u_miss.free_entries[4]
 
 The item now stands in ``tb/pending`` as a tool row, as the locked list allows.
+
+Sign-off checks of the nearer-only form
+---------------------------------------
+
+Beside the layout checks, ``signoff run CONFIG --only design,bench,power,ir --record`` on the
+branch's layouts (the DDR5-6400 run also had lock, which found no locked folder beside the
+branch's worktree):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - ``act_tracker_eco2``
+     - ``act_tracker_7200_eco2``
+   * - design, bench
+     - 14 of 14, 16 of 16
+     - 14 of 14, 16 of 16
+   * - power, ir
+     - 4 of 4 (42.85 mW), 2 of 2
+     - 4 of 4 (48.08 mW), 2 of 2
+
+The bench figures equal the two-rule form's but ``bench_table_stall_throttle_cycles``, 1,280
+against 1,282. The gatesim, coverage and mutant checks of ``act_tracker_eco2`` were started at 08:13 UTC
+and had not ended when this was written; those of ``act_tracker_7200_eco2`` were not run.
+
+Release run of 99be215
+----------------------
+
+99be215 is the two-rule form of ECO 2 with the tests for the mutation check's survivors
+(``fill_write_full``, ``make eco2-stage-fill``) and the tool row for ``act_tracker_7200_eco1``.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone beside the locked limits, started at
+06:19 UTC, on a machine that also ran the nearer-only form's bench and sign-off checks. Both base
+layouts came out equal to release 1.1's, and ECO 1 and ECO 2 gave the same figures as in the run
+of 6deba41 above. The own checks of both ECO 2 layouts passed 9 of 9 in each grade.
+
+.. code-block:: text
+
+   SIGNOFF PASS act_tracker_eco2: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       40 of 40 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 91 (control): .../eco2/src/rtl/row_cache.sv:161: the value after 'if (!read_cycle) begin' inverted, in the logic of u_sc0.u_cache.lane[1].stage_fill
+
+The DDR5-6400 sign-off took 6,859 s, most of it building benches. With ``fill_write_full`` the
+write-back survivor of 2026-12-22 is caught. The one survivor left is the ``stage_fill`` mutant
+that ``make eco2-stage-fill`` proves changes no port. The DDR5-7200 sign-off,
+``act_tracker_7200_eco2``, started at about 08:26 UTC and had not ended when this was written.
