@@ -14,8 +14,8 @@ The release run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of b108373 started 2026-12-21 16:05
-UTC in a folder away from the locked limits, so its lock check read "there is no ../shared/lock,
-so nothing was compared" (N/A); it was stopped at 16:16 during the first sign-off. It ran again
+UTC in a folder away from the locked limits, so its lock check found no locked folder and
+compared nothing (N/A); it was stopped at 16:16 during the first sign-off. It ran again
 from a clean clone of cdf213e beside the locked limits, started 16:17 UTC. cdf213e differs from
 b108373 only in README.rst and runs/. Both base layouts matched release 1.1 (base-sums) and both
 ECOs gave the figures above; the sign-off of ``act_tracker_eco1`` started at 16:27 UTC. By 17:34
