@@ -203,8 +203,14 @@ branch's worktree):
      - 4 of 4 (48.08 mW), 2 of 2
 
 The bench figures equal the two-rule form's but ``bench_table_stall_throttle_cycles``, 1,280
-against 1,282. The gatesim, coverage and mutant checks of ``act_tracker_eco2`` were started at 08:13 UTC
-and had not ended when this was written; those of ``act_tracker_7200_eco2`` were not run.
+against 1,282.
+
+``signoff run signoff/act_tracker_eco2.toml --only gatesim,coverage,mutants`` on the same layout
+passed all three: gatesim 24 of 24 items, coverage 3 of 3, mutants 2 of 2 with the one survivor
+that ``make eco2-stage-fill`` proves changes no port (3,374 s). These checks were not run for
+``act_tracker_7200_eco2``. Across these ``--only`` runs every check of ``act_tracker_eco2`` has
+passed but lock (no locked folder beside the worktree), goals and record, which need one whole
+run; the not-applicable antenna, levels and faults aside.
 
 Release run of 99be215
 ----------------------
