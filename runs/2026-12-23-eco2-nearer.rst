@@ -210,7 +210,13 @@ passed all three: gatesim 24 of 24 items, coverage 3 of 3, mutants 2 of 2 with t
 that ``make eco2-stage-fill`` proves changes no port (3,374 s). These checks were not run for
 ``act_tracker_7200_eco2``. Across these ``--only`` runs every check of ``act_tracker_eco2`` has
 passed but lock (no locked folder beside the worktree), goals and record, which need one whole
-run; the not-applicable antenna, levels and faults aside.
+run; the not-applicable antenna, levels and faults aside. The frozen check's figures, read from
+its reports, lie within the configurations' goals:
+
+.. code-block:: text
+
+   act_tracker_eco2       cells_added 1027 (max 1400)  cells_removed 8 (8)   cells_resized 0 (0)   cells_moved 0 (0)  nets_rerouted 1632 (2200)
+   act_tracker_7200_eco2  cells_added 1222 (max 1400)  cells_removed 11 (11) cells_resized 0 (20)  cells_moved 0 (0)  nets_rerouted 1798 (2600)
 
 Release run of 99be215
 ----------------------
