@@ -238,4 +238,8 @@ of 6deba41 above. The own checks of both ECO 2 layouts passed 9 of 9 in each gra
 The DDR5-6400 sign-off took 6,859 s, most of it building benches. With ``fill_write_full`` the
 write-back survivor of 2026-12-22 is caught. The one survivor left is the ``stage_fill`` mutant
 that ``make eco2-stage-fill`` proves changes no port. The DDR5-7200 sign-off,
-``act_tracker_7200_eco2``, started at about 08:26 UTC and had not ended when this was written.
+``act_tracker_7200_eco2``, started at about 08:26 UTC, passed 20 checks up to sdc and then ended
+with no verdict line and no report.json; the make counted it failed (``27 passed, 1 failed``).
+The cause was not found. That configuration is not signed off by this run.
+
+CI of fa82b65 (``.ci/run``, empty HOME, beside the release run): 15 passed, 0 failed, 44 min 52 s.
