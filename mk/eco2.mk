@@ -35,13 +35,25 @@ ECO2_BENCH_DIR := $(ECO2_DIR)/bench
 ECO2_VERILATOR = $(VERILATOR_FAULT) +define+ECO2_FILL_MONITOR
 ECO2_BENCH_BUILD = $(MAKE) --no-print-directory $(ECO2_BENCH_DIR)/act_tracker_tb BUILD=$(ECO2_DIR) BENCH_FILES="$(ECO2_BENCH_FILES)" VERILATOR_BENCH='$(ECO2_VERILATOR)'
 
+# runs at eight miss entries, on a second build with the design and the model at that size
+ECO2_BENCH8_RUNS := held_room
+ECO2_BENCH8_DIR := $(ECO2_DIR)/bench_8
+ECO2_BENCH8_DEFINES := +define+TB_MISS_ENTRIES=8
+eco2_bench_dir = $$(case " $(ECO2_BENCH8_RUNS) " in *" $(1) "*) echo $(ECO2_BENCH8_DIR);; *) echo $(ECO2_BENCH_DIR);; esac)
+eco2_run_defines = $$(case " $(ECO2_BENCH8_RUNS) " in *" $(1) "*) echo $(ECO2_BENCH8_DEFINES);; esac)
+
+$(ECO2_BENCH8_DIR)/act_tracker_tb: $(ECO2_SRC)/.applied
+	@mkdir -p $(@D)
+	$(ECO2_VERILATOR) $(ECO2_BENCH8_DEFINES) -Mdir $(@D)/obj -o ../act_tracker_tb $(ECO2_BENCH_FILES) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+
 # each run passes when its last line is BENCH PASS, as in make bench
 eco2-bench: $(ECO2_SRC)/.applied
 	@$(ECO2_BENCH_BUILD)
-	@fail=0; for run in $(ECO2_BENCH_RUNS); do \
-	  start=$$(date +%s.%N); \
-	  $(ECO2_BENCH_DIR)/act_tracker_tb +test=$$run $(call eco1_run_args,$$run) +period_ns=$(PERIOD_NS) > $(ECO2_BENCH_DIR)/$$run.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO2_BENCH_DIR)/$$run.log | tail -1); \
+	@$(MAKE) --no-print-directory $(ECO2_BENCH8_DIR)/act_tracker_tb
+	@fail=0; for run in $(ECO2_BENCH_RUNS) $(ECO2_BENCH8_RUNS); do \
+	  start=$$(date +%s.%N); dir=$(call eco2_bench_dir,$$run); \
+	  $$dir/act_tracker_tb +test=$$run $(call eco1_run_args,$$run) +period_ns=$(PERIOD_NS) > $$dir/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$dir/$$run.log | tail -1); \
 	  printf '%-16s %-11s %5.2f s\n' $$run "$${verdict:-no verdict}" $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  [ "$$verdict" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
@@ -51,9 +63,13 @@ $(addprefix eco2-bench-,$(ECO2_BENCH_RUNS)): eco2-bench-%: $(ECO2_SRC)/.applied
 	$(ECO2_BENCH_DIR)/act_tracker_tb +test=$* $(call eco1_run_args,$*) +period_ns=$(PERIOD_NS) | tee $(ECO2_BENCH_DIR)/$*.log | grep -v '^- '
 	@grep -q '^BENCH PASS' $(ECO2_BENCH_DIR)/$*.log
 
+$(addprefix eco2-bench-,$(ECO2_BENCH8_RUNS)): eco2-bench-%: $(ECO2_BENCH8_DIR)/act_tracker_tb
+	$(ECO2_BENCH8_DIR)/act_tracker_tb +test=$* $(call eco1_run_args,$*) +period_ns=$(PERIOD_NS) | tee $(ECO2_BENCH8_DIR)/$*.log | grep -v '^- '
+	@grep -q '^BENCH PASS' $(ECO2_BENCH8_DIR)/$*.log
+
 # each patch under eco/eco2/faults takes one mended rule back out of a copy of the patched source;
 # the run on the patch's "Run:" line must end with BENCH FAIL on that copy for a reason other than
-# its name
+# its name; a run at eight miss entries is built at that size
 ECO2_FAULT_DIR := $(ECO2_DIR)/faults
 ECO2_FAULTS := $(basename $(notdir $(wildcard eco/eco2/faults/*.patch)))
 # the bench's files as the copy names them
@@ -68,7 +84,8 @@ $(addprefix eco2-bench-fault-,$(ECO2_FAULTS)): eco2-bench-fault-%: $(ECO2_SRC)/.
 	@rm -rf $(ECO2_FAULT_DIR)/$* && mkdir -p $(ECO2_FAULT_DIR)/$*
 	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(ECO2_FAULT_DIR)/$*/
 	@cd $(ECO2_FAULT_DIR)/$* && patch -p1 -s < $(CURDIR)/eco/eco2/faults/$*.patch
-	@cd $(ECO2_FAULT_DIR)/$* && $(ECO2_VERILATOR) -Mdir obj -o ../act_tracker_tb $(ECO2_FAULT_FILES) > build.log 2>&1 || (tail -20 build.log; false)
+	@cd $(ECO2_FAULT_DIR)/$* && run=$$(sed -n 's/^Run: //p' $(CURDIR)/eco/eco2/faults/$*.patch | head -1); run=$${run:-$*}; \
+	  $(ECO2_VERILATOR) $(call eco2_run_defines,$$run) -Mdir obj -o ../act_tracker_tb $(ECO2_FAULT_FILES) > build.log 2>&1 || (tail -20 build.log; false)
 	@cd $(ECO2_FAULT_DIR)/$* && run=$$(sed -n 's/^Run: //p' $(CURDIR)/eco/eco2/faults/$*.patch | head -1); run=$${run:-$*}; \
 	  timeout $(FAULT_SECONDS) ./act_tracker_tb +test=$$run $(call eco1_run_args,$$run) +period_ns=$(PERIOD_NS) > run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' run.log | tail -1); \
@@ -132,7 +149,7 @@ ECO2_BASE_DIR := $(ECO1_FLOW_DIR)
 ECO2_BASE := $(ECO1_FINAL)
 ECO2_LOGIC_DIR := $(ECO2_FLOW_DIR)/logic
 ECO2_LOGIC_RTL := eco/eco2/logic.sv
-ECO2_LOGIC_MODULES := eco2_order eco2_fill_go
+ECO2_LOGIC_MODULES := eco2_order eco2_fill_go eco2_room
 ECO2_PATCHED := $(ECO2_FLOW_DIR)/patch/$(TOP)
 ECO2_FINAL := $(ECO2_FLOW_DIR)/final/$(TOP)
 ECO2_SCRIPTS := $(ECO1_SCRIPTS)

@@ -188,6 +188,7 @@ def main():
             write_used = [(t - h) % 16 for h, t in zip(numbers(vec(f'{miss}.write_head', 4)), numbers(vec(f'{miss}.write_tail', 4)))]
             write_room = word_of([int(u < 8) for u in write_used])
             write_room_spare = word_of([int(u < 7) for u in write_used])
+            targets[f'{sc}_write_room'] = write_room
             fill_room = queue_room_spare | write_room_spare
             targets[f'{sc}_fill_room'] = fill_room
 
@@ -319,6 +320,19 @@ def main():
         for y in range(2):
             flops[f'{sc}_check_valid{y}'] = register(f'{sc}.u_cache.lane[{y}].check_valid')
             flops[f'{sc}_stage_fill{y}'] = register(f'{sc}.u_cache.lane[{y}].stage_fill')
+        mitig = f'{sc}.u_mitig'
+        for b in range(4):
+            flops[f'{sc}_stored_count{b}'] = register(f'{mitig}.stored_count[{b}]')
+            flops[f'{sc}_owed{b}'] = register(f'{mitig}.owed[{b}]')
+        for name in ('trr_valid', 'blind', 'throttle'):
+            flops[f'{sc}_{name}'] = register(f'{mitig}.{name}')
+        for name in ('reserved', 'throttle_previous', 'throttle_earlier'):
+            flops[f'{sc}_intake_{name}'] = register(f'{sc}.u_intake.{name}')
+        for k in range(ENTRIES):
+            flops[f'{sc}_held{k}'] = register(f'{miss}.entry[{k}].held')
+        for b in (1, 2, 3):
+            flops[f'{sc}_stage_act{b}'] = register(f'{sc}.stage_act[{b}]')
+            flops[f'{sc}_stage_reserved{b}'] = register(f'{sc}.stage_reserved[{b}]')
     result = {'points': points, 'flops': flops, 'missing': missing}
     with open(out, 'w') as f:
         json.dump(result, f, indent=1, sort_keys=True)

@@ -110,6 +110,7 @@ endmodule
 // does not retire its entry, and a fill's request push is built again from its own terms
 module eco2_fill_go (
   input  logic       queue_old,
+  input  logic       settled,
   input  logic [1:0] writeback_old,
   input  logic [1:0] push_old,
   input  logic [1:0] select,
@@ -124,18 +125,63 @@ module eco2_fill_go (
 );
 
   logic       request;
+  logic       room;
   logic [1:0] fill_op;
 
   assign request = ~fill_request_qn;
+  assign room = queue_old | settled;
   assign fill_op = ~check_valid_qn & ~stage_fill_qn;
-  assign queue_new = queue_old & ~(request & (|select));
+  assign queue_new = room & ~(request & (|select));
 
   for (genvar y = 0; y < 2; y++) begin : lane
-    assign fill_go[y] = fill_op[y] & ~(select[y] & request) & (queue_old | (~select[y] & ~request));
-    assign writeback_new[y] = writeback_old[y] & ~(fill_op[y] & request & ~queue_old);
+    assign fill_go[y] = fill_op[y] & ~(select[y] & request) & (room | (~select[y] & ~request));
+    assign writeback_new[y] = writeback_old[y] & ~(fill_op[y] & request & ~room);
     assign push_new[y] = fill_op[y] ? queue_new & (select[y] ^ request) : push_old[y];
   end
 
   assign fill_done = |fill_go;
+
+endmodule
+
+// room for a fill once the throttle has been high for three cycles: the queue's used entries, the
+// reservation and the activates in flight leave V entries or more. With a free write-queue entry
+// it also ends the entries' holds
+module eco2_room (
+  input  logic [3:0] stored_count_qn,
+  input  logic       trr_valid_qn,
+  input  logic [3:0] owed_qn,
+  input  logic       blind_qn,
+  input  logic       held_qn,
+  input  logic       reserved_qn,
+  input  logic [3:1] stage_act_qn,
+  input  logic [3:1] stage_reserved_qn,
+  input  logic       throttle_qn,
+  input  logic       throttle_previous_qn,
+  input  logic       throttle_earlier_qn,
+  input  logic       write_room,
+  output logic       settled,
+  output logic       keep_held
+);
+
+  logic [3:0] owed;
+  logic       held;
+  logic       request;
+  logic       reserved_held;
+  logic [3:0] free;
+  logic [5:0] reserved;
+  logic [5:0] in_flight;
+
+  // the queue's own 4-bit count, which wraps in states that the queue never reaches
+  assign owed = ~owed_qn;
+  assign held = ~held_qn;
+  assign request = ~trr_valid_qn;
+  assign reserved_held = held & ~reserved_qn;
+  assign free = 4'd12 - (~stored_count_qn + 4'(request));
+  assign reserved = (blind_qn ? 6'($countones(owed)) : 6'd0)
+                  + 6'(reserved_held) + 6'($countones(~stage_reserved_qn));
+  assign in_flight = 6'(held) + 6'($countones(~stage_act_qn));
+  assign settled = ~throttle_qn & ~throttle_previous_qn & ~throttle_earlier_qn
+                 & ({2'b00, free} >= reserved + in_flight + 6'd4);
+  assign keep_held = ~(settled & write_room);
 
 endmodule
