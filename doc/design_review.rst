@@ -427,7 +427,7 @@ given under `Functional ECO 1`_.
        for about 148 cycles and 148 / 16 = 9.25 entries are in use on
        average.
      - major
-     - The specification derives the margin at 135 cycles, 15 entries
+     - The specification derives the margin at 135 cycles, 16 entries
        needed against the 28 that ordinary misses can use. The goal stays
        at the workload's 120 cycles, and the documents say which figure was
        run and which was derived.
@@ -628,3 +628,59 @@ specification's wording or derivations.
      - Wording. It is the slot's own, compared in the cycle before, and the
        RTL asserts that they match (``nearer_current``).
      - every bench run, through the assertion
+
+Room for fills under a settled throttle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+ECO 2's hold rule let fills held for queue room keep the miss entries that
+the head's offer needs, while the queue could gain room only from that
+offer. The mend gives a fill room once the throttle has settled, down to
+V - 1 entries beyond the reservation and the activates in flight, and lets
+that room end a hold. It was reviewed after its first layouts by a reviewer
+who had only the requirements, the specification, the interface and the
+patched RTL. H1 changed the RTL of the mend, the others the wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Four fills at ``ROW_THRESHOLD``, two on each macro, each evicting a
+       dirty way with the write queue full because the far side holds
+       ``tbl_wr_ready`` low. The room of the settled throttle ended their
+       holds in every cycle, so each went, was held again and was ready
+       again, and the pass counters reached W and kept the throttle high
+       for as long as the write port stalled. The retries that two spare
+       queue entries allow do the same with more room, as before the mend.
+     - major
+     - The settled room ends a hold only while the write queue has a free
+       entry. The retries with a spare queue entry stay, and the
+       specification lists them as a known limitation (Fills).
+     - none; no run stalls the write port with fills at the threshold
+   * - H2
+     - The interface gave the cycle after the settled room as the one in
+       which the fill tries again. The hold ends at the end of that cycle,
+       so the fill is ready from the next and a candidate from the one
+       after.
+     - minor
+     - Wording, in the interface and the specification.
+     - ``+test=held_room`` follows the held fills in the reference model
+   * - H3
+     - The residual stall was stated as fewer than V - 1 free queue
+       entries. It comes at V - 1 and fewer, since the settled room needs
+       V.
+     - minor
+     - Wording. The figure of 38 requests at 32 entries was right.
+     - none
+   * - H4
+     - The specification named only victims that reach the threshold as a
+       source of requests under a throttle. Fills whose dirty victim way
+       finds the write queue full raise replacement requests too.
+     - minor
+     - Both are named.
+     - none

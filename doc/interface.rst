@@ -358,9 +358,14 @@ join included (for the mitigation queue) or a fresh split with a dirty victim (f
 write queue).
 
 Room for a fill means room, or room and one more entry with such an
-activate. A fill that waits holds its count, activates to its row keep
-joining its pending count, and it tries again only once the write queue has
-two free entries or the mitigation queue room and one more.
+activate. Once ``throttleN`` has been high for three cycles, a fill also has
+room while the free mitigation-queue entries are at least the reservation
+plus the activates in flight plus V. A fill that waits holds its count,
+activates to its row keep joining its pending count, and it tries again in
+the cycle after one in which the write queue has two free entries or the
+mitigation queue has room and one more. A cycle in which the room of a
+settled throttle holds and the write queue has a free entry ends the wait,
+and the fill tries again from the second cycle after it.
 
 * A dirty way goes to the write queue when it has a free entry, or two with
   such an activate. Otherwise a fill with a count below T queues a refresh
@@ -529,8 +534,11 @@ Reads and responses
 A read asks for one word. A tag is not reused until the response to its
 read has been taken, so each subchannel has at most ``MISS_ENTRIES`` reads
 outstanding. Each subchannel offers its reads in miss-entry order, lowest
-entry first, and a read that waits for a queued write to its row also holds
-back the later reads of its subchannel. ``tbl_rsp_ready`` is high whenever
+entry first. A read that the subchannel has selected stays selected until
+the table port takes it, even if an entry of lower index asks for a read
+meanwhile. A read of a row with a write queued in the tracker is not
+selected until the far side has taken that write, and it also holds back
+the later reads of its subchannel. ``tbl_rsp_ready`` is high whenever
 the ``mc_clk`` domain is out of reset, and the tracker takes every response.
 Responses may return in any order and after any latency. The tag selects
 the subchannel and the miss entry, and the fill uses only the row's lane of
@@ -579,10 +587,10 @@ when all of these hold, away from window starts:
 Traffic that favours one cache macro can be throttled by the pass counters,
 with nothing lost. In that workload each subchannel offers at most one table read and one
 table write every 16 cycles. The specification derives these figures, which
-hold for ``MISS_ENTRIES`` = 32 and for any value from 14 up. In the
-DDR5-7200 grade a table round trip of 150 ns is 135 cycles, and the
-specification derives that the figures also hold there, for any value of
-``MISS_ENTRIES`` from 15 up.
+hold for ``MISS_ENTRIES`` = 32 and for any value from 16 up. In the
+DDR5-7200 grade a table round trip of 150 ns is 135 cycles, and the figures
+hold there for any value from 16 up, apart from a few throttle cycles of
+the pass counters (at most 9 in a workload run of about 20,000 cycles).
 
 Refresh requests cost throughput. While a request waits behind a taken one,
 the head is held and the subchannel is throttled until the taken request's

@@ -349,7 +349,10 @@ wait for as long as the traffic lasts. Each RCC macro of a slice therefore
 has a pass counter. It counts the read slots in which a fill of that macro
 was ready and the slot's fill went to the other macro or none, and it
 saturates at W. It returns to 0 one cycle after no fill of that macro is
-ready. A held fill that waits for room is not ready and is not counted. While tracking is enabled, a counter at W raises the throttle.
+ready. A held fill that waits for room is not ready and is not counted. In
+a cycle in which it is a candidate again (see `Fills`_) it is ready and
+counted like any other fill. The read slot in which it issues serves its
+macro and is no pass, and once it is held again it no longer counts. While tracking is enabled, a counter at W raises the throttle.
 
 Let c be the read cycle of the W-th passed slot. The pass is counted at the
 end of cycle c + 1, the counter is at W in cycle c + 2 and the throttle is
@@ -378,7 +381,15 @@ Read issue order
 ^^^^^^^^^^^^^^^^
 
 Each slice offers its reads in entry order, lowest index first, one at a
-time. A read that is held back by a waiting write to its row also holds back
+time. In a cycle in which its read register is empty or taken, the slice
+selects the lowest entry that asks for a read, and a read that the slice has
+selected stays selected until the table port takes it, even if an entry of
+lower index asks for a read meanwhile. A write to the row of the lowest
+waiting entry holds that selection back from the cycle after the write's
+push into the write queue through the cycle at whose end the far side takes
+it from the table port's output register (``tbl_wr_valid`` and
+``tbl_wr_ready`` both high). The read can be selected at the end of the next
+cycle. A read that is held back so also holds back
 the reads of every other entry of that slice until the write has left. This
 is a known limitation. It delays the misses of other rows for as long as the
 write waits in the queue, which matters only when the write channel is slow
@@ -422,7 +433,8 @@ Ordering rules
        of every new-window write
      - They carry the old window number and read back as
        ``GROUP_THRESHOLD``.
-   * - Fills take queue entries only above the reserve
+   * - Fills take queue entries only above the reserve, or beyond the
+       activates in flight and V - 1 more once the throttle has settled
      - Activates in flight never find a full queue.
 
 Throttle and reserve
@@ -470,8 +482,11 @@ of the RTL:
 #. The scheduler obeys the protocol-error rule of the interface, so its last
    legal ordinary activate comes in the second cycle in which the throttle
    is high.
-#. Fills and victims of blind requests take a queue entry only above the low
-   mark, and reserved victims only their reserved entry.
+#. Victims of blind requests take a queue entry only above the low mark,
+   and reserved victims only their reserved entry. Fills do too, except
+   that once the throttle flop has been high for three cycles they may
+   take entries down to V - 1 beyond the reservation and the activates in
+   flight (see `Fills`_).
 
 Let the count fall at the end of cycle t, an update cycle. The throttle is
 high from cycle t + 1, so the last legal activate is at the port in cycle
@@ -487,6 +502,13 @@ most one activate each, so
 and at least V - 1 = 3 entries stay free beyond the reservation. Had the
 flop been loaded from the registered counts, it would rise one cycle later,
 the read phase t + 5 would also be reachable and R would be 4.
+
+The room that a fill gets once the throttle has settled keeps this. With
+the flop high in cycles u - 2 to u, no ordinary activate at the port in
+cycle u or u + 1 is legal, and every earlier legal one is in flight in
+cycle u and counted in A. The fill's push leaves the queue low, so the flop
+stays high and no later activate becomes legal before the count has risen
+above the low mark again.
 
 A take can lower the free count beyond the reservation in any cycle,
 because it reserves up to V entries and frees one. It does so only for a
@@ -576,13 +598,22 @@ older than the refresh, so the fill can only over-count.
 Fills
 ^^^^^
 
-A fill takes a queue entry only while more than R + V - 1 are free beyond
-the reservation, or more than R + V when an activate in the same update
-stage hits or misses the RCC, a join to a miss entry included. Both counts are those at the start of the update
-stage, before its pushes and take, so a take in that cycle frees no room
-for the fill and the victims it owes reserve none yet. The fill of a
-reserved victim's miss needs room like any other, since the victim released
-its reserved entry in its update stage.
+A fill takes a queue entry while more than R + V - 1 are free beyond the
+reservation, or more than R + V when an activate in the same update stage
+hits or misses the RCC, a join to a miss entry included. Once the throttle
+flop has been high in the fill's update stage and the two cycles before it,
+no ordinary activate can still arrive beyond those in flight, and a fill
+also has room while
+
+    free - reserved >= A + V
+
+where A is the number of activates in flight in the update stage. Its push
+then leaves the V - 1 entries beyond the activates in flight that the third
+offer condition of `Offering a request`_ needs. All counts are those at the
+start of the update stage, before its pushes and take, so a take in that
+cycle frees no room for the fill and the victims it owes reserve none yet.
+The fill of a reserved victim's miss needs room like any other, since the
+victim released its reserved entry in its update stage.
 
 * A fill whose count reaches ``ROW_THRESHOLD`` queues the request and
   writes 0 when the room is there. Otherwise it is held.
@@ -598,26 +629,48 @@ way. Its request cannot be left in a way that is evicted before the row's
 next hit, which a row that is only ever activated as a victim would reach
 again at every miss.
 
-A held fill becomes a candidate again when either queue has an entry to
-spare, that is with two write-queue entries free or with more than R + V
-entries free beyond the reservation. That need not be the queue that it
-lacked, so it can be held again at once. Were it a candidate at once,
-three or more held fills of one macro would take every free slot of that
-macro in turn and shut out its other fills. Since every fill moves P past
-itself, a held fill that goes again waits its turn behind the others. A fill is held only while
-queues that drain inside the channel are full. A held fill keeps its entry,
-and activates to its row keep joining its pending count, up to the join cap.
+A held fill is a candidate again in every cycle in which either queue has
+an entry to spare, that is with two write-queue entries free or with more
+than R + V entries free beyond the reservation. The test is made from the
+counts at the start of each cycle, and a fill that meets it in cycle c is a
+candidate from cycle c + 1, like a fill that became ready in cycle c. A
+cycle c in which the room of the settled throttle holds and the write queue
+has a free entry ends the hold at its end, so the fill is ready from cycle
+c + 1 and a candidate from cycle c + 2 until it goes. A fill held for a full
+write queue is not released so, since only the write port can end its wait.
+The room found need not be
+the room that the fill lacked, so it can be held again at once. That costs
+slots but not order, since every fill moves P past itself and a held fill
+that goes again waits its turn behind the fills that were waiting. A held
+fill keeps its entry, and activates to its row keep joining its pending
+count, up to the join cap.
 
-A held fill of a victim's miss can keep one of the miss entries that the
-second offer condition of `Offering a request`_ counts for the victims of
-the next request. While it waits that condition can fail, so the head
-is held and the throttle is high. The queue then gains room only through
-the blind requests of the hold timer, B per window, or after the next window
-start. This is a known limitation. It needs a victim row whose own count
-reaches ``ROW_THRESHOLD`` while its aggressor's request is being refreshed,
-or a victim's fill whose dirty victim way finds the write queue full while
-the mitigation queue has no room for the request that replaces the
-write-back.
+A fill is held for queue room only with the queue at most one entry above
+its low mark. When held fills keep the miss entries that the head's offer
+needs, the held head keeps the throttle high, and three cycles later the
+room of the settled throttle applies. The held fills then go as long as
+they leave V - 1 entries beyond the activates in flight, and each frees its
+miss entry. The second offer condition of `Offering a request`_ therefore
+holds again once enough held fills have gone, unless the requests already
+raised, queued or held, leave at most V - 1 free queue entries and fewer
+than four free miss entries at the same time. That takes more than
+``MISS_ENTRIES`` + 5 requests at once, 38 or more at 32 entries. Under a
+throttle such requests come from victims whose own counts reach
+``ROW_THRESHOLD``, the walk along a bank that the interface describes under
+Throughput, and from fills whose dirty victim ways find the write queue
+full and are replaced by requests. The blind requests of the hold timer or
+a window start end that state.
+
+A fill at ``ROW_THRESHOLD`` whose dirty victim way finds the write queue
+full waits for the write port, which depends on the DRAM of another
+channel. While it waits it is a candidate again whenever either queue has
+an entry to spare, goes and is held again. Each such retry makes it ready
+for the pass counter of its macro, so with two such fills on each macro the
+counter can reach W and raise the throttle for as long as the write port is
+stalled, which can tie the throttle to the other channel. This is a known
+limitation of the retry rule of ECO 2, found by reasoning and not seen in a
+run. It needs the far side to hold ``tbl_wr_ready`` low with fills at
+``ROW_THRESHOLD`` waiting.
 
 Victim activates
 ^^^^^^^^^^^^^^^^
@@ -690,8 +743,10 @@ queued at once.
 
 The last two conditions hold in every state that ordinary traffic reaches
 once the throttle has held new activates back. The miss entries fail the
-second only while victims' reads wait at the far side, and the queue fails
-the third only after victims have raised requests.
+second only while reads wait at the far side, or while held fills wait with
+more requests raised than the queue and the entries hold beside the offer's
+needs (see `Fills`_). The queue fails the third only after victims have
+raised requests.
 
 Hold timer and blind requests
 """""""""""""""""""""""""""""
@@ -811,7 +866,11 @@ is below 4, and the victims' own misses take at most V entries, so once the
 entries of the ordinary misses are free the condition holds again. The last
 of those misses had its update stage at most 3 cycles after the take that
 began the episode, and within the episode its fill waits at most
-2 (31 + 7) = 76 cycles, so its entry is free well before the timer acts. Rounded up,
+2 (31 + 7) = 76 cycles, so its entry is free well before the timer acts. A
+fill of one of them that is held for room goes once the owed victims have
+given back their reservations and the settled throttle leaves it room, one
+such fill for each entry that the victims leave free (see `Fills`_), unless
+the victims have raised requests of their own. Rounded up,
 this gives the floor of 256, which is release 1.1's figure and lets the
 write check test only that bits 9:8 are not both 0.
 
@@ -1180,8 +1239,10 @@ uncounted activates are bounded by the rules of `Throttle and reserve`_:
      - 1
      - one request's victims per start
 
-A fill is held, and a blind victim's hit defers, only while the queue is at
-its low mark, when the throttle holds ordinary activates back. The joins of
+A fill is held only with the queue at most one entry above its low mark,
+and a blind victim's hit defers only at the low mark, when the throttle
+holds ordinary activates back. A
+fill that goes under the settled throttle only adds its request earlier. The joins of
 a held fill count in J, since the cap bounds the pending count however long
 the fill waits. A row is a victim of a request at most once, so each blind
 request or release costs a row at most one activate, and only the B blind
@@ -1657,12 +1718,17 @@ misses, so a miss arrives every 16 cycles. A miss entry is held for
 
 By Little's law the entries in use average D / 16 = 8.3, so with misses
 spread evenly at most 9 are in use. Ordinary misses take entries while more
-than four are free, so the figure needs 9 + 4 + 1 = 14 entries or more. At
+than four are free, which gives 9 + 4 + 1 = 14 entries with the slot wait
+of about 10 cycles. The macro of each activate is random, however, and runs
+of activates on one macro lengthen the wait for a free slot, the more so
+since a slot whose activate takes the nearer candidate's macro carries no
+fill. Workload runs on the ECO 2 RTL with random seeds throttled at 14
+entries (7 of 40 seeds, with fallbacks) and at none of 120 seeds at 16 and
+196 at 32, so the figure holds from 16 entries. At
 32 entries up to 28 can be in use by ordinary misses, which leaves 19 for
 unevenness, and the fallback never fires. In general the sustainable miss
 rate per activate is 2 (``MISS_ENTRIES`` - 5) / D. This keeps one entry for
-the wait for a free macro slot, as the 14-entry figure does with 9 + 4 + 1,
-and gives 0.41 at 32 entries against the 0.125 of the figure, and about one
+the wait for a free macro slot, as 9 + 4 + 1 does, and gives 0.41 at 32 entries against the 0.125 of the figure, and about one
 miss in 22 activates at 8 entries. Above it, misses fall back to refresh
 requests, which the scheduler pays for with victim activates and, once the
 queue runs low, with throttle cycles. Just above the rate, the victims of
@@ -2192,8 +2258,16 @@ miss entry is held for
      - about 148
 
 cycles. The entries in use average D / 16 = 148 / 16 = 9.25, so with misses
-spread evenly at most 10 are in use, and the figure needs 10 + 4 + 1 = 15
-entries or more. Ordinary misses can use 28 of the 32, which leaves 18 for
+spread evenly at most 10 are in use, and 10 + 4 + 1 = 15 entries would do
+with the slot wait of about 10 cycles. As at 800 MHz, random runs of one
+macro lengthen that wait, and they also pass a ready fill more often than
+the 24 seeds at DDR5-6400 that set W showed. Workload runs on the ECO 2 RTL
+at 135 cycles of table latency throttled at 15 entries (6 of 40 seeds,
+1,756 to 7,836 cycles), at 16 and 17 entries for 3 to 5 cycles (3 of 120
+and 3 of 80 seeds) and at 32 entries for 3 to 9 cycles with no fallback (5
+of 127 seeds), all from the pass counters. The figures therefore hold from
+16 entries, apart from such throttle cycles. Nothing is lost in them.
+Ordinary misses can use 28 of the 32, which leaves 18 for
 unevenness, and the sustainable miss rate per activate is
 2 (``MISS_ENTRIES`` - 5) / D = 0.36 against the 0.125 of the figure. The
 margin M does not change, because the join cap bounds the joins whatever
