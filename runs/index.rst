@@ -305,3 +305,13 @@ decided something are beside this file.
      - PASS, 68 of 338 windows
      - not read
      - 2026-12-23-eco2-nearer
+   * - 2026-12-23
+     - cbf1c68
+     - ECO 2 with the settled-throttle room, routed, both grades, sign-off equiv, rtl, frozen, slack
+     - +40.2 / 0 (6400), +28.4 / 0 after 5 swaps (7200)
+     - not read
+     - +6.9 (6400) and +7.5 (7200) FF, sign-off
+     - 0
+     - not run
+     - not read
+     - 2026-12-23-eco2-settled-room
