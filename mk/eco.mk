@@ -93,8 +93,9 @@ $(ECO1_FLOW_DIR)/edits.tcl: $(ECO1_FLOW_DIR)/points.json $(ECO1_LOGIC_DIR)/done 
 $(ECO1_FLOW_DIR)/final/inputs.sum: FORCE $(FLOW_RULES) $(ECO1_FLOW_DIR)/edits.tcl
 	$(call input_sums,$(ECO1_SCRIPTS) $(FLOW_BACKEND_INPUTS) $(ECO1_BASE).odb $(ECO1_FLOW_DIR)/edits.tcl $(FLOW_LAYOUT_COMMON),$(TOOL_VERSIONS))
 
+# the views' own make call keeps the final database as it is, so a new final drops the old views
 $(ECO1_FINAL).odb: $(ECO1_FLOW_DIR)/final/inputs.sum
-	@rm -f $@
+	@rm -f $@ && rm -rf $(ECO1_FLOW_DIR)/views
 	$(call layout_run,flow/eco1.tcl,$(ECO1_FLOW_DIR)/final/eco1.log,STAGE_OUT=$(ECO1_FINAL) STAGE_IN=$(ECO1_BASE).odb \
 		ECO_EDITS=$(ECO1_FLOW_DIR)/edits.tcl BASE_CHAINS=$(ECO1_BASE_DIR)/reports/scan_chains.txt \
 		FLOW_REPORTS=$(ECO1_FLOW_DIR)/reports $(FLOW_BACKEND_ENV))

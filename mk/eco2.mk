@@ -190,8 +190,9 @@ $(ECO2_PATCHED).odb: $(ECO2_FLOW_DIR)/patch/inputs.sum
 $(ECO2_FLOW_DIR)/final/inputs.sum: FORCE $(ECO2_PATCHED).odb
 	$(call input_sums,$(ECO2_CLOSE_SCRIPTS) $(FLOW_BACKEND_INPUTS) $(ECO2_PATCHED).odb $(FLOW_LAYOUT_COMMON),$(TOOL_VERSIONS) $(ECO2_ENV))
 
+# the views' own make call keeps the final database as it is, so a new final drops the old views
 $(ECO2_FINAL).odb: $(ECO2_FLOW_DIR)/final/inputs.sum
-	@rm -f $@
+	@rm -f $@ && rm -rf $(ECO2_FLOW_DIR)/views
 	$(call layout_run,flow/eco_close.tcl,$(ECO2_FLOW_DIR)/final/eco2_close.log,$(ECO2_ENV) STAGE_OUT=$(ECO2_FINAL) STAGE_IN=$(ECO2_PATCHED).odb \
 		FLOW_REPORTS=$(ECO2_FLOW_DIR)/reports $(FLOW_BACKEND_ENV))
 	@cat $(ECO2_FLOW_DIR)/reports/eco2_close_figures.txt
