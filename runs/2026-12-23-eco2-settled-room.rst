@@ -128,3 +128,21 @@ does not run it, and the sign-off's mutants of the new logic meet only the runs 
 The workload at 14 to 32 entries, on which the documents' throughput figures rest, was not run
 by this project; the figures were measured on the ECO 2 RTL before this mend, which does not
 change how fills use macro slots when no row reaches T.
+
+Release run of 37498a0, stopped
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 37498a0 (started 20:38 UTC) rebuilt
+every layout equal to those of the working tree (base, ECO 1 and ECO 2 DEFs and netlists compared
+byte for byte). The sign-off of ``act_tracker_eco2`` failed its rebuilt check:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 3 items passed, 1 s
+           fail views/act_tracker_eco2_slow.lib: 1 entries differ from build/eco2/flow/views/act_tracker_slow.lib: (its groups)
+
+The committed Liberty views dated from the session's first ECO 2 layout. ``eco2-views`` calls make
+with the final database kept as it is (``-o``), so a new final never remade its views. A new
+final database now removes its configuration's views first (9a7156b), and the views of both
+grades were committed again from the current layouts, equal to the release run's for the
+DDR5-6400 grade. The run was stopped after 20 checks of that sign-off, since it could not pass.
