@@ -146,3 +146,19 @@ with the final database kept as it is (``-o``), so a new final never remade its 
 final database now removes its configuration's views first (9a7156b), and the views of both
 grades were committed again from the current layouts, equal to the release run's for the
 DDR5-6400 grade. The run was stopped after 20 checks of that sign-off, since it could not pass.
+
+Release run of 9a7156b
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 9a7156b beside the locked limits,
+started 21:09 UTC, with nothing else running on the machine. It rebuilt both base layouts, ECO 1
+and ECO 2 of both grades with the figures above (ECO 2: patch 993 and 1,021 cells, removed 8 and
+11, rerouted 1,642 and 1,946; closing stage 0 and 5 swaps). At 22:48 UTC, when this record was
+written, the sign-off of ``act_tracker_eco2`` had passed 26 checks (lock, rebuilt, size,
+placement, structure, grid, macros, crossings, design, equiv, parasitics, electrical, slack,
+corners, frozen, lvs, rtl, exceptions, clocks, constrained, sdc, routing, bench 16 of 16,
+coverage, drc, mutants), antenna N/A, and was running gatesim. The mutation check's one survivor
+is 91, the ``stage_fill`` mutant that ``make eco2-stage-fill`` proves changes no port. The
+sign-off of ``act_tracker_7200_eco2``, the DRC seeds and the own checks were still to come, so
+this run has no verdict in this record. The highest memory use logged during the run was about
+23 GB; two layout sign-offs side by side earlier in the session used 35 GB of the 48.
