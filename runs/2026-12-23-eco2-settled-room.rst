@@ -160,5 +160,21 @@ corners, frozen, lvs, rtl, exceptions, clocks, constrained, sdc, routing, bench 
 coverage, drc, mutants), antenna N/A, and was running gatesim. The mutation check's one survivor
 is 91, the ``stage_fill`` mutant that ``make eco2-stage-fill`` proves changes no port. The
 sign-off of ``act_tracker_7200_eco2``, the DRC seeds and the own checks were still to come, so
-this run has no verdict in this record. The highest memory use logged during the run was about
-23 GB; two layout sign-offs side by side earlier in the session used 35 GB of the 48.
+this run had no verdict then. The highest memory use logged up to then was about 23 GB; two
+layout sign-offs side by side earlier in the session used 35 GB of the 48.
+
+At 23:38 UTC the first sign-off ended:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 6868 s
+   PASS  ir           2 of 2 items passed, 6990 s
+   PASS  gatesim      24 of 24 items passed, 7012 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF PASS act_tracker_eco2: 31 passed; not applicable: antenna, levels, faults
+
+The sign-off of ``act_tracker_7200_eco2`` started then and had passed 17 checks at 23:39, with
+bench, coverage, mutants, gatesim and power still to run. It, the DRC seeds and the own checks
+could not end before this session did, so the DDR5-7200 configuration has no verdict from this
+run.

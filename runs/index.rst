@@ -315,3 +315,13 @@ decided something are beside this file.
      - not run
      - not read
      - 2026-12-23-eco2-settled-room
+   * - 2026-12-23
+     - 9a7156b
+     - release run, ECO 2 both grades; SIGNOFF PASS act_tracker_eco2, DDR5-7200 sign-off unfinished
+     - +40.2 / 0 (6400, sign-off)
+     - not read
+     - +6.9 FF (6400, sign-off)
+     - 0
+     - PASS (6400)
+     - not read
+     - 2026-12-23-eco2-settled-room
