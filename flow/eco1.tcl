@@ -306,6 +306,20 @@ set rerouted [reroute_touched]
 puts "$eco_name: $rerouted nets rerouted"
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $reports/${eco_name}_drc.rpt -verbose 1
+
+# a route that stops with markers left goes on from its wires, which the router says may close it
+proc drc_markers {report} {
+    if {![file exists $report]} { error "eco: no router report $report" }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+for {set call 1} {$call <= 2 && [drc_markers $reports/${eco_name}_drc.rpt] > 0} {incr call} {
+    puts "$eco_name: [drc_markers $reports/${eco_name}_drc.rpt] router markers left, routing call [expr {$call + 1}]"
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+        -output_drc $reports/${eco_name}_drc.rpt -verbose 1
+}
 repair_trunk_wires $trunk_repair_rounds $reports/${eco_name}_drc.rpt
 
 # the start cells return to their own placement status

@@ -149,7 +149,7 @@ ECO2_BASE_DIR := $(ECO1_FLOW_DIR)
 ECO2_BASE := $(ECO1_FINAL)
 ECO2_LOGIC_DIR := $(ECO2_FLOW_DIR)/logic
 ECO2_LOGIC_RTL := eco/eco2/logic.sv
-ECO2_LOGIC_MODULES := eco2_order eco2_fill_go eco2_room
+ECO2_LOGIC_MODULES := eco2_order eco2_fill_go eco2_room eco2_offer eco2_overflow eco2_forced eco2_hold
 ECO2_PATCHED := $(ECO2_FLOW_DIR)/patch/$(TOP)
 ECO2_FINAL := $(ECO2_FLOW_DIR)/final/$(TOP)
 ECO2_SCRIPTS := $(ECO1_SCRIPTS)
@@ -256,7 +256,7 @@ eco2-trial: $(ECO2_FLOW_DIR)/edits.tcl $(ECO2_BASE).odb $(FLOW_RULES)
 	@cat $(ECO2_TRIAL_DIR)/eco2_trial.txt
 
 # picture of the ECO'd layout: the patch's cells and its new flops over the ECO 1 layout
-ECO2_FLOP_PATTERNS := {*.pointer\[*} {*.nearer_lane*}
+ECO2_FLOP_PATTERNS := {*.pointer\[*} {*.nearer_lane*} {*.held_write*} {*.forced*} {*.fill_retry_write*}
 
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_FLOW_DIR)/act_tracker_eco2.png

@@ -116,8 +116,8 @@ built = "build/eco2/flow/views/act_tracker_fast.lib"
 [frozen]
 start = "$base.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_sc0.u_miss.pointer*", "u_sc1.u_miss.pointer*", "u_sc0.u_miss.nearer_lane*", "u_sc1.u_miss.nearer_lane*", "_33247_", "_33253_", "_35018_", "_36009_", "_53209_", "_53354_", "rebuffer2186", "rebuffer4935"]
-reason = "the patch's 12 new flops (per subchannel the fill pointer and the nearer-candidate choice) hang on existing clock leaves; the patch's gates (eco2_*) are new, the held marks' inputs among them; the 8 start cells whose nets the patch now drives are taken out (names from the ECO run's figures, written by eco/eco2/frozen_except.py); the fillers are taken out and laid again around the new cells"
+except = ["u_sc0.u_miss.pointer*", "u_sc1.u_miss.pointer*", "u_sc0.u_miss.nearer_lane*", "u_sc1.u_miss.nearer_lane*", "u_sc0.u_miss.fill_retry_write*", "u_sc1.u_miss.fill_retry_write*", "u_sc0.u_miss.entry*.held_write*", "u_sc1.u_miss.entry*.held_write*", "u_sc0.u_miss.entry*.forced*", "u_sc1.u_miss.entry*.forced*", "_33247_", "_33253_", "_35018_", "_36009_", "_53209_", "_53354_", "rebuffer2186", "rebuffer4935"]
+reason = "the patch's 142 new flops (per subchannel the fill pointer, the nearer-candidate choice, the retry's write-port mark, and each miss entry's write-port and owed-request marks) hang on existing clock leaves; the patch's gates (eco2_*) are new, the held marks' and ready terms' inputs among them; the 8 start cells whose nets the patch now drives are taken out (names from the ECO run's figures, written by eco/eco2/frozen_except.py); the fillers are taken out and laid again around the new cells"
 
 # the ECO's targets, set from the trial of the patch on the grade's ECO 1 routed database (make
 # eco2-trial): the patch's 993 cells and about 0.6 times as many again for the repair's buffers,

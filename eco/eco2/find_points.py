@@ -4,7 +4,8 @@ usage: find_points.py NETLIST OUT.json LIB...
 
 Each point is a net whose simulated word equals a signal of the release 1.2 RTL, computed here
 from the register states, over one run with the states biased towards the cases that matter, two
-runs with every register at random and one at random but for joins and full miss entries. The random runs keep out nets that agree with a point only
+runs with every register at random, one at random but for joins and full miss entries, and one
+with each entry the lowest free one in some patterns. The random runs keep out nets that agree with a point only
 in reachable states, since the sign-off's equivalence compares next states from any state. A point
 with no net stops the ECO.
 """
@@ -130,6 +131,16 @@ def main():
             for sc in SUBCHANNELS:
                 for k in range(ENTRIES):
                     states[register(f'{sc}.u_miss.valid[{k}]')] = full | rng.getrandbits(WIDTH)
+        elif mode == 'ladder':
+            # the joins kept, and the entries valid below a random lowest free one, so that each
+            # entry is the first free one in some patterns
+            kept = {n: w for n, w in states.items() if re.search(r'\.(stage_tag|stage_word|stage_valid|stage_fill)\b|\.entry\[\d+\]\.row\[', n)}
+            states.clear()
+            states.update(kept)
+            for sc in SUBCHANNELS:
+                first = [rng.randrange(ENTRIES + 1) for _ in range(WIDTH)]
+                for k in range(ENTRIES):
+                    states[register(f'{sc}.u_miss.valid[{k}]')] = word_of([int(f > k or (f < k and rng.random() < 0.5)) for f in first])
         value = sim.run(state=states, ports={})
         stored = sim.stored
 
@@ -189,6 +200,8 @@ def main():
             write_room = word_of([int(u < 8) for u in write_used])
             write_room_spare = word_of([int(u < 7) for u in write_used])
             targets[f'{sc}_write_room'] = write_room
+            targets[f'{sc}_queue_room'] = queue_room
+            targets[f'{sc}_queue_room_spare'] = queue_room_spare
             fill_room = queue_room_spare | write_room_spare
             targets[f'{sc}_fill_room'] = fill_room
 
@@ -258,6 +271,25 @@ def main():
                 reached = word_of([int(min(c + 1, 1023) >= t) for c, t in zip(check_count, threshold)])
                 hit_request = lane[y]['hit_update'] & reached & (~blind_victim | queue_room) & M
                 targets[f'{sc}_request_push{y}'] = hit_request | (fallback & lane[y]['miss']) | fill_terms[y]
+            # allocation of a miss entry, and each entry's match term
+            alloc_cond = act_miss & ~joined & may_allocate & M
+            targets[f'{sc}_allocate_cond'] = alloc_cond
+            for k in range(ENTRIES):
+                targets[f'{sc}_match{k}'] = word_of([int(current[k][p] and rows[k][p] == lookups[p]) for p in range(WIDTH)])
+
+            # offer terms of the queue
+            stored_count = numbers(vec(f'{mitig}.stored_count', 4))
+            trr_valid = reg(f'{mitig}.trr_valid')
+            enable = reg('u_cdc.config_enable') & reg('u_window.swept')
+            take_owes = trr_valid & value[f'trr{sc[-1]}_ready'] & enable
+            in_flight = [bin(x).count('1') for x in numbers([held, reg(f'{sc}.stage_act[1]'), reg(f'{sc}.stage_act[2]'), reg(f'{sc}.stage_act[3]')])]
+            entries_ok = word_of([int(f >= k + 4) for f, k in zip(free_entries, marked_in_flight)])
+            queue_ok = word_of([int(f >= i + 3) for f, i in zip(free, in_flight)])
+            owing = word_of([int(o != 0) for o in owed])
+            normal_ok = ~owing & ~take_owes & entries_ok & queue_ok & M
+            targets[f'{sc}_normal_ok'] = normal_ok
+            targets[f'{sc}_offer_ok'] = (~enable | normal_ok) & M
+
             # fill candidates
             slot_entry = numbers(vec(f'{miss}.fill_slot_entry', 5))
             update_entry = numbers(vec(f'{miss}.fill_update_entry', 5))
@@ -283,7 +315,7 @@ def main():
 
     # an entry's ready term may have no net of its own; make_edits builds it from the entry's
     # fillable term, which every entry has
-    runs = [simulate('biased'), simulate('random'), simulate('random'), simulate('edges')]
+    runs = [simulate('biased'), simulate('random'), simulate('random'), simulate('edges'), simulate('ladder')]
     value, targets = runs[0]
     points = {}
     missing = []
@@ -293,12 +325,17 @@ def main():
         inverted = sorted(n for n, w in value.items() if w == (~target & M)
                           and all(other.get(n) == (~more[name] & M) for other, more in runs[1:]))
         ones = bin(target).count('1')
-        if not found and not inverted and not re.match(r'u_sc[01]_(ready|fillable)', name):
+        if not found and not inverted and not re.match(r'u_sc[01]_(ready|fillable|normal_ok|offer_ok|queue_room)', name):
             missing.append(name)
         points[name] = {'nets': found, 'inverted': inverted}
         print(f'{name:26s} ones {ones:5d} {len(found):3d} nets {found[:3]}  inverted {len(inverted)} {inverted[:2]}')
 
+    def has(name):
+        return bool(points[name]['nets'] or points[name]['inverted'])
+
     for sc in SUBCHANNELS:
+        if not has(f'{sc}_offer_ok') and not has(f'{sc}_normal_ok'):
+            missing.append(f'{sc}_offer_ok')
         for k in range(ENTRIES):
             def has(name):
                 return bool(points[name]['nets'] or points[name]['inverted'])
@@ -333,6 +370,35 @@ def main():
         for b in (1, 2, 3):
             flops[f'{sc}_stage_act{b}'] = register(f'{sc}.stage_act[{b}]')
             flops[f'{sc}_stage_reserved{b}'] = register(f'{sc}.stage_reserved[{b}]')
+            flops[f'{sc}_stage_marked{b}'] = register(f'{sc}.stage_marked[{b}]')
+        flops[f'{sc}_intake_marked'] = register(f'{sc}.u_intake.marked')
+        flops[f'{sc}_offered_blind'] = register(f'{mitig}.offered_blind')
+        flops[f'{sc}_split'] = register(f'{sc}.u_group.split')
+        for y in range(2):
+            cache = f'{sc}.u_cache.lane[{y}]'
+            flops[f'{sc}_check_hit{y}'] = register(f'{cache}.check_hit')
+            for b in range(10):
+                flops[f'{sc}_check_count{y}_{b}'] = register(f'{cache}.check_count[{b}]')
+            for w in range(8):
+                flops[f'{sc}_check_target{y}_{w}'] = register(f'{cache}.check_target[{w}]')
+                flops[f'{sc}_update_valid{y}_{w}'] = register(f'{cache}.update_data[{30 * w + 29}]')
+        for b in range(6):
+            flops[f'{sc}_free_entries{b}'] = register(f'{miss}.free_entries[{b}]')
+        for b in range(4):
+            flops[f'{sc}_write_head{b}'] = register(f'{miss}.write_head[{b}]')
+            flops[f'{sc}_write_tail{b}'] = register(f'{miss}.write_tail[{b}]')
+        flops[f'{sc}_fill_retry_valid'] = register(f'{miss}.fill_retry_valid')
+        for k in range(ENTRIES):
+            for b in range(4):
+                flops[f'{sc}_pending{k}_{b}'] = register(f'{miss}.entry[{k}].pending[{b}]')
+            flops[f'{sc}_valid{k}'] = register(f'{miss}.valid[{k}]')
+        for b in range(5):
+            flops[f'{sc}_fill_retry_entry{b}'] = register(f'{miss}.fill_retry_entry[{b}]')
+            flops[f'{sc}_fill_slot_entry{b}'] = register(f'{miss}.fill_slot_entry[{b}]')
+    for b in range(10):
+        flops[f'row_threshold{b}'] = register(f'u_window.row_threshold[{b}]')
+    flops['config_enable'] = register('u_cdc.config_enable')
+    flops['swept'] = register('u_window.swept')
     result = {'points': points, 'flops': flops, 'missing': missing}
     with open(out, 'w') as f:
         json.dump(result, f, indent=1, sort_keys=True)

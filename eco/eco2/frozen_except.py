@@ -5,12 +5,14 @@ usage: frozen_except.py FIGURES CONFIG
 
 FIGURES is the grade's reports/eco2_figures.txt, CONFIG its signoff/*_eco2.toml. The new flops'
 names, the start cells that the patch took out and their count are written in place; the rest of
-the file is kept.
+the file is kept. The figures' removed cells can include new cells of the patch (eco2_*) whose
+only load went with a removed start cell; those are left out.
 """
 import re
 import sys
 
-NEW_FLOPS = ['u_sc0.u_miss.pointer*', 'u_sc1.u_miss.pointer*', 'u_sc0.u_miss.nearer_lane*', 'u_sc1.u_miss.nearer_lane*']
+NEW_FLOPS = [f'{sc}.u_miss.{name}*' for name in ('pointer', 'nearer_lane', 'fill_retry_write', 'entry*.held_write', 'entry*.forced')
+             for sc in ('u_sc0', 'u_sc1')]
 
 
 def main():
@@ -22,6 +24,8 @@ def main():
             removed = sorted(fields[2:])
             if len(removed) != int(fields[1]):
                 raise SystemExit(f'frozen_except: {figures} lists {len(removed)} removed cells, not {fields[1]}')
+            # the patch's own cells that went with a removed start cell are no start cells
+            removed = [name for name in removed if not name.startswith('eco2_')]
     if removed is None:
         raise SystemExit(f'frozen_except: no removed_cells line in {figures}')
     text = open(config).read()

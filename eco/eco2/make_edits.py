@@ -19,10 +19,12 @@ from netsim import read_netlist  # noqa: E402
 SCAN_FLOP = 'SDFHx1_ASAP7_75t_R'
 INVERTER = 'INVx1_ASAP7_75t_R'
 AND2 = 'AND2x2_ASAP7_75t_R'
+OA211 = 'OA211x2_ASAP7_75t_R'
 XOR2 = 'XOR2xp5_ASAP7_75t_R'
 XNOR2 = 'XNOR2xp5_ASAP7_75t_R'
 ENTRIES = 32
 SUBCHANNELS = ('u_sc0', 'u_sc1')
+OUTPUT_PINS = ('Y', 'CON', 'SN', 'QN')
 
 
 def main():
@@ -82,10 +84,12 @@ def main():
             raise SystemExit(f'make_edits: no net for {point}')
         everything = set(entry['nets']) | set(entry['inverted'])
         emit(f'set roots [eco_roots {{{" ".join(tcl(n) for n in sorted(everything))}}}]')
-        emit(f'set old_{point} [eco_takeover {point} $roots {{{" ".join(tcl(n) for n in entry["nets"])}}} {INVERTER} {1 if port_old else 0}]')
+        keep = 1 if port_old or not port_new else 0
+        emit(f'set old_{point} [eco_takeover {point} $roots {{{" ".join(tcl(n) for n in entry["nets"])}}} {INVERTER} {keep}]')
         if port_old:
             bind(module, port_old, f'$old_{point}')
-        bind(module, port_new, f'eco2_{point}_new')
+        if port_new:
+            bind(module, port_new, f'eco2_{point}_new')
 
     # new flops: RTL name, neighbour (clock leaf, scan enable and place), key
     new_flops = []
@@ -94,6 +98,10 @@ def main():
         for b in range(5):
             new_flops.append((f'{miss}.pointer[{b}]', flops[f'{sc}_candidate_entry{b}'], f'{sc}_pointer{b}'))
         new_flops.append((f'{miss}.nearer_lane', flops[f'{sc}_candidate_entry0'], f'{sc}_nearer'))
+        new_flops.append((f'{miss}.fill_retry_write', flops[f'{sc}_fill_request'], f'{sc}_retry_write'))
+        for k in range(ENTRIES):
+            new_flops.append((f'{miss}.entry[{k}].held_write', flops[f'{sc}_held{k}'], f'{sc}_held_write{k}'))
+            new_flops.append((f'{miss}.entry[{k}].forced', flops[f'{sc}_held{k}'], f'{sc}_forced{k}'))
     emit('# new flops, each on its neighbour\'s clock leaf')
     for rtl, neighbour, key in new_flops:
         if rtl not in names:
@@ -107,19 +115,94 @@ def main():
     rst_n = source_net('mc_rst_n')
     emit(f'set mc_rst_n {rst_n}')
 
+    room = {}
+    unused = []
+
+    def gate_and(name, a, b, y):
+        emit(f'eco_cell {name} {AND2} A {a} B {b} Y {y}')
+        count['gates'] += 1
+
+    for sc in SUBCHANNELS:
+        emit(f'# {sc}: the queue\'s room terms')
+        emit(f'eco_ref {tcl(flops[f"{sc}_throttle"])}')
+        m = f'eco2_room:{sc}'
+        for b in range(4):
+            bind(m, f'stored_count_qn[{b}]', flop_qn(f'{sc}_stored_count{b}'))
+            bind(m, f'owed_qn[{b}]', flop_qn(f'{sc}_owed{b}'))
+        bind(m, 'trr_valid_qn', flop_qn(f'{sc}_trr_valid'))
+        bind(m, 'blind_qn', flop_qn(f'{sc}_blind'))
+        bind(m, 'offered_blind_qn', flop_qn(f'{sc}_offered_blind'))
+        bind(m, 'held_qn', flop_qn(f'{sc}_intake_held'))
+        bind(m, 'reserved_qn', flop_qn(f'{sc}_intake_reserved'))
+        for b in (1, 2, 3):
+            bind(m, f'stage_act_qn[{b}]', flop_qn(f'{sc}_stage_act{b}'))
+            bind(m, f'stage_reserved_qn[{b}]', flop_qn(f'{sc}_stage_reserved{b}'))
+        bind(m, 'throttle_qn', flop_qn(f'{sc}_throttle'))
+        bind(m, 'throttle_previous_qn', flop_qn(f'{sc}_intake_throttle_previous'))
+        bind(m, 'throttle_earlier_qn', flop_qn(f'{sc}_intake_throttle_earlier'))
+        for port in ('closed', 'settled', 'queue_room', 'queue_room_spare'):
+            bind(m, port, f'eco2_{sc}_{port}')
+        # the queue's room terms from the netlist's own nets where it has them, which arrive
+        # earlier than the module's; the module's copies then go
+        for port in ('queue_room', 'queue_room_spare'):
+            point = f'{sc}_{port}'
+            if points.get(point) and (points[point]['nets'] or points[point]['inverted']):
+                room[point] = source_net(point)
+                unused.append(f'eco2_{sc}_{port}')
+            else:
+                room[point] = f'eco2_{sc}_{port}'
+
+        emit(f'# {sc}: held fills, their write-port marks and retry room')
+        emit(f'eco_ref {tcl(flops[f"{sc}_fill_request"])}')
+        m = f'eco2_hold:{sc}'
+        bind(m, 'settled', f'eco2_{sc}_settled')
+        for b in range(4):
+            bind(m, f'write_head_qn[{b}]', flop_qn(f'{sc}_write_head{b}'))
+            bind(m, f'write_tail_qn[{b}]', flop_qn(f'{sc}_write_tail{b}'))
+        bind(m, 'retry_valid_qn', flop_qn(f'{sc}_fill_retry_valid'))
+        for b in range(5):
+            bind(m, f'retry_entry_qn[{b}]', flop_qn(f'{sc}_fill_retry_entry{b}'))
+        bind(m, 'retry_write_qn', qn(f'{sc}_retry_write'))
+        bind(m, 'retry_write_d', f'eco2_{sc}_retry_write_d')
+        bind(m, 'fill_request_qn', flop_qn(f'{sc}_fill_request'))
+        for y in range(2):
+            bind(m, f'select[{y}]', source_net(f'{sc}_evict_select{y}'))
+        for k in range(ENTRIES):
+            bind(m, f'held_qn[{k}]', flop_qn(f'{sc}_held{k}'))
+            bind(m, f'held_write_qn[{k}]', qn(f'{sc}_held_write{k}'))
+            bind(m, f'held_write_d[{k}]', f'eco2_{sc}_held_write{k}_d')
+            bind(m, f'keep_held[{k}]', f'eco2_{sc}_keep_held{k}')
+            bind(m, f'write_ok[{k}]', f'eco2_{sc}_write_ok{k}')
+            key = f'{sc}_held{k}'
+            emit(f'set p_old [eco_take_input {tcl(flops[key])} D eco2_{key}_dnew]')
+            gate_and(f'eco2_{key}_gate', '$p_old', f'eco2_{sc}_keep_held{k}', f'eco2_{key}_dnew')
+
     for sc in SUBCHANNELS:
         emit(f'# {sc}: fill order')
         emit(f'eco_ref {tcl(flops[f"{sc}_candidate_entry0"])}')
         m = f'eco2_order:{sc}'
         bind(m, 'rst_n', '$mc_rst_n')
+        # every net of an entry's fillable and ready terms takes the retry room, in one gate:
+        # not held, or the queue has room to spare, and the write queue's part
+        spare = room[f'{sc}_queue_room_spare']
+        emit(f'set p_spare {spare}')
         for k in range(ENTRIES):
+            gated = None
+            held = flop_qn(f'{sc}_held{k}')
+            emit(f'set p_held {held}')
+            for point in [f'{sc}_fillable{k}', f'{sc}_ready{k}_0', f'{sc}_ready{k}_1']:
+                if points[point]['nets'] or points[point]['inverted']:
+                    takeover(point, m, None, None)
+                    emit(f'eco_cell eco2_{point}_room {OA211} A1 $p_held A2 $p_spare B $old_{point} C eco2_{sc}_write_ok{k} Y eco2_{point}_new')
+                    count['gates'] += 1
+            if points[f'{sc}_fillable{k}']['nets'] or points[f'{sc}_fillable{k}']['inverted']:
+                gated = f'eco2_{sc}_fillable{k}_new'
             for y in range(2):
                 point = f'{sc}_ready{k}_{y}'
                 if points[point]['nets'] or points[point]['inverted']:
-                    bind(m, f'ready{y}[{k}]', source_net(point))
+                    bind(m, f'ready{y}[{k}]', f'eco2_{point}_new')
                     continue
-                fillable = source_net(f'{sc}_fillable{k}')
-                emit(f'set p_fillable {fillable}')
+                emit(f'set p_fillable {gated}')
                 row0 = flop_qn(f'{sc}_row0_{k}')
                 emit(f'set p_row0 {row0}')
                 row1 = flop_qn(f'{sc}_row1_{k}')
@@ -166,30 +249,92 @@ def main():
             takeover(f'{sc}_request_push{y}', m, f'push_old[{y}]', f'push_new[{y}]')
         takeover(f'{sc}_fill_done', m, None, 'fill_done')
 
-        emit(f'# {sc}: fill room once the throttle has settled, which also ends the holds')
-        emit(f'eco_ref {tcl(flops[f"{sc}_throttle"])}')
-        m = f'eco2_room:{sc}'
+        emit(f'# {sc}: offer without a reservation once the throttle has settled')
+        emit(f'eco_ref {tcl(flops[f"{sc}_offered_blind"])}')
+        m = f'eco2_offer:{sc}'
+        bind(m, 'rst_n', '$mc_rst_n')
+        bind(m, 'closed', f'eco2_{sc}_closed')
         for b in range(4):
-            bind(m, f'stored_count_qn[{b}]', flop_qn(f'{sc}_stored_count{b}'))
             bind(m, f'owed_qn[{b}]', flop_qn(f'{sc}_owed{b}'))
+            bind(m, f'stored_count_qn[{b}]', flop_qn(f'{sc}_stored_count{b}'))
         bind(m, 'trr_valid_qn', flop_qn(f'{sc}_trr_valid'))
-        bind(m, 'blind_qn', flop_qn(f'{sc}_blind'))
+        emit(f'set p_ready [eco_buffered trr{sc[-1]}_ready]')
+        bind(m, 'trr_ready', '$p_ready')
+        bind(m, 'config_enable_qn', flop_qn('config_enable'))
+        bind(m, 'swept_qn', flop_qn('swept'))
+        for b in range(6):
+            bind(m, f'free_entries_qn[{b}]', flop_qn(f'{sc}_free_entries{b}'))
         bind(m, 'held_qn', flop_qn(f'{sc}_intake_held'))
-        bind(m, 'reserved_qn', flop_qn(f'{sc}_intake_reserved'))
+        bind(m, 'marked_qn', flop_qn(f'{sc}_intake_marked'))
         for b in (1, 2, 3):
-            bind(m, f'stage_act_qn[{b}]', flop_qn(f'{sc}_stage_act{b}'))
-            bind(m, f'stage_reserved_qn[{b}]', flop_qn(f'{sc}_stage_reserved{b}'))
-        bind(m, 'throttle_qn', flop_qn(f'{sc}_throttle'))
-        bind(m, 'throttle_previous_qn', flop_qn(f'{sc}_intake_throttle_previous'))
-        bind(m, 'throttle_earlier_qn', flop_qn(f'{sc}_intake_throttle_earlier'))
-        bind(m, 'settled', f'eco2_{sc}_settled')
-        bind(m, 'write_room', source_net(f'{sc}_write_room'))
-        bind(m, 'keep_held', f'eco2_{sc}_keep_held')
+            bind(m, f'stage_marked_qn[{b}]', flop_qn(f'{sc}_stage_marked{b}'))
+        offer = f'{sc}_offer_ok' if (points[f'{sc}_offer_ok']['nets'] or points[f'{sc}_offer_ok']['inverted']) else f'{sc}_normal_ok'
+        takeover(offer, m, 'offer_old', None)
+        bind(m, 'offer_new', f'eco2_{offer}_new')
+        emit(f'set p_old [eco_take_input {tcl(flops[f"{sc}_offered_blind"])} D eco2_{sc}_unreserved_d]')
+        bind(m, 'unreserved_old', '$p_old')
+        bind(m, 'unreserved_new', f'eco2_{sc}_unreserved_d')
+
+        emit(f'# {sc}: unreserved victims\' requests in miss entries')
+        emit(f'eco_ref {tcl(flops[f"{sc}_check_hit0"])}')
+        m = f'eco2_overflow:{sc}'
+        for y in range(2):
+            bind(m, f'check_valid_qn[{y}]', flop_qn(f'{sc}_check_valid{y}'))
+            bind(m, f'stage_fill_qn[{y}]', flop_qn(f'{sc}_stage_fill{y}'))
+            bind(m, f'check_hit_qn[{y}]', flop_qn(f'{sc}_check_hit{y}'))
+            for b in range(10):
+                bind(m, f'check_count_qn[{10 * y + b}]', flop_qn(f'{sc}_check_count{y}_{b}'))
+            for w in range(8):
+                bind(m, f'check_target_qn[{8 * y + w}]', flop_qn(f'{sc}_check_target{y}_{w}'))
+                macro = f'{sc}.u_cache.u_rcc{y}.u_ram'
+                emit(f'set p_old [eco_take_input {tcl(macro)} {tcl(f"wd_in[{32 * w + 31}]")} eco2_{sc}_wdata{y}_{w}]')
+                bind(m, f'wdata_old[{8 * y + w}]', '$p_old')
+                bind(m, f'wdata_new[{8 * y + w}]', f'eco2_{sc}_wdata{y}_{w}')
+                key = f'{sc}_update_valid{y}_{w}'
+                emit(f'set p_old [eco_take_input {tcl(flops[key])} D eco2_{key}_dnew]')
+                bind(m, f'update_old[{8 * y + w}]', '$p_old')
+                bind(m, f'update_new[{8 * y + w}]', f'eco2_{key}_dnew')
+        bind(m, 'split_qn', flop_qn(f'{sc}_split'))
+        for b in range(10):
+            bind(m, f'threshold_qn[{b}]', flop_qn(f'row_threshold{b}'))
+        bind(m, 'marked_qn', flop_qn(f'{sc}_stage_marked3'))
+        bind(m, 'reserved_qn', flop_qn(f'{sc}_stage_reserved3'))
+        bind(m, 'queue_room', room[f'{sc}_queue_room'])
+        for b in range(6):
+            bind(m, f'free_entries_qn[{b}]', flop_qn(f'{sc}_free_entries{b}'))
+        takeover(f'{sc}_allocate_cond', m, 'allocate_old', 'allocate_new')
+        bind(m, 'overflow', f'eco2_{sc}_overflow')
+        bind(m, 'owe', f'eco2_{sc}_owe')
+
+        emit(f'# {sc}: the entries\' owed-request marks')
+        emit(f'eco_ref {tcl(flops[f"{sc}_fill_request"])}')
+        m = f'eco2_forced:{sc}'
+        bind(m, 'allocate_cond', f'eco2_{sc}_allocate_cond_new')
         for k in range(ENTRIES):
-            key = f'{sc}_held{k}'
-            emit(f'set p_old [eco_take_input {tcl(flops[key])} D eco2_{key}_dnew]')
-            emit(f'eco_cell eco2_{key}_gate {AND2} A $p_old B eco2_{sc}_keep_held Y eco2_{key}_dnew')
-            count['gates'] += 1
+            bind(m, f'valid_qn[{k}]', flop_qn(f'{sc}_valid{k}'))
+            bind(m, f'match[{k}]', source_net(f'{sc}_match{k}'))
+            for b in range(4):
+                bind(m, f'pending_qn[{4 * k + b}]', flop_qn(f'{sc}_pending{k}_{b}'))
+            bind(m, f'forced_qn[{k}]', qn(f'{sc}_forced{k}'))
+            bind(m, f'forced_d[{k}]', f'eco2_{sc}_forced{k}_d')
+        bind(m, 'overflow', f'eco2_{sc}_overflow')
+        bind(m, 'owe', f'eco2_{sc}_owe')
+        for b in range(5):
+            bind(m, f'slot_entry_qn[{b}]', flop_qn(f'{sc}_fill_slot_entry{b}'))
+        emit(f'set p_old [eco_take_input {tcl(flops[f"{sc}_fill_request"])} D eco2_{sc}_request_dnew]')
+        bind(m, 'request_old', '$p_old')
+        bind(m, 'request_new', f'eco2_{sc}_request_dnew')
+        # every pending flop's input moves to the new value; the first one's old net feeds the
+        # module, and the others' drivers go once nothing else loads them
+        for b in range(4):
+            for k in range(ENTRIES):
+                key = f'{sc}_pending{k}_{b}'
+                emit(f'set p_old [eco_take_input {tcl(flops[key])} D eco2_{sc}_pending_next{b}_new]')
+                if k == 0:
+                    bind(m, f'pending_next_old[{b}]', '$p_old')
+                else:
+                    emit('lappend ::eco_dead_drivers [[eco_driver [eco_net $p_old]] getInst]')
+            bind(m, f'pending_next_new[{b}]', f'eco2_{sc}_pending_next{b}_new')
 
     # the modules' cells
     cells = 0
@@ -200,6 +345,25 @@ def main():
         for port in inputs + outputs:
             if port not in ports:
                 raise SystemExit(f'make_edits: {module} port {port} is not bound')
+        # cells that feed only outputs whose nets the edits do not use are left out
+        kept_outputs = {p for p in outputs if ports[p] not in unused}
+        dropped = set()
+        while True:
+            more = False
+            for cell, inst, pins in insts:
+                if inst in dropped:
+                    continue
+                driven = [n for pin, n in pins.items() if pin in OUTPUT_PINS]
+                if any(n in kept_outputs for n in driven):
+                    continue
+                if any(n == other_net and pin not in OUTPUT_PINS and other not in dropped
+                       for n in driven for _, other, other_pins in insts for pin, other_net in other_pins.items()):
+                    continue
+                dropped.add(inst)
+                more = True
+            if not more:
+                break
+        insts = [i for i in insts if i[1] not in dropped]
         emit(f'# {module}: {len(insts)} cells')
 
         def net_of(name):
@@ -214,6 +378,8 @@ def main():
             cells += 1
 
     emit('eco_remove_dead')
+    # a new cell whose only load was a removed start cell goes with it
+    emit('set ::eco_new_insts [lmap inst $::eco_new_insts {if {[catch {$inst getName}]} continue; set inst}]')
     emit(f'# {len(new_flops)} flops, {cells} logic cells, {count["gates"]} ready and hold gates, {count["inverters"]} inverters')
     with open(out, 'w') as f:
         f.write('# generated by eco/eco2/make_edits.py from the grade\'s points and ECO logic; do not edit\n')
