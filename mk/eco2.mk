@@ -26,7 +26,7 @@ $(ECO2_SRC)/.applied: $(ECO2_DIR)/src.sum
 	@touch $@
 
 # every bench run of release 1.2 and the ECO's own, on the patched copy
-ECO2_BENCH_RUNS := $(ECO1_BENCH_RUNS) deferred_victim fill_order fill_retry fill_write_full
+ECO2_BENCH_RUNS := $(ECO1_BENCH_RUNS) deferred_victim fill_order fill_retry fill_write_full write_stall
 ECO2_BENCH_FILES = $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)) $(wildcard $(ECO2_SRC)/model/macros/*.sv) $(wildcard $(ECO2_SRC)/model/cells/*.sv) $(wildcard $(ECO2_SRC)/model/ref/*.sv) $(wildcard $(ECO2_SRC)/tb/*.sv)
 ECO2_BENCH_DIR := $(ECO2_DIR)/bench
 # the project's own RTL bench adds the in-turn check at the miss units, which reads signals inside
@@ -36,7 +36,7 @@ ECO2_VERILATOR = $(VERILATOR_FAULT) +define+ECO2_FILL_MONITOR
 ECO2_BENCH_BUILD = $(MAKE) --no-print-directory $(ECO2_BENCH_DIR)/act_tracker_tb BUILD=$(ECO2_DIR) BENCH_FILES="$(ECO2_BENCH_FILES)" VERILATOR_BENCH='$(ECO2_VERILATOR)'
 
 # runs at eight miss entries, on a second build with the design and the model at that size
-ECO2_BENCH8_RUNS := held_room
+ECO2_BENCH8_RUNS := held_room write_stall_8 settled_stall settled_overflow
 ECO2_BENCH8_DIR := $(ECO2_DIR)/bench_8
 ECO2_BENCH8_DEFINES := +define+TB_MISS_ENTRIES=8
 eco2_bench_dir = $$(case " $(ECO2_BENCH8_RUNS) " in *" $(1) "*) echo $(ECO2_BENCH8_DIR);; *) echo $(ECO2_BENCH_DIR);; esac)

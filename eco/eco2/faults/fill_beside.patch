@@ -4,7 +4,7 @@ deliberate RTL bug: with an activate on the nearer candidate's macro the other m
 diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 --- a/rtl/miss_unit.sv
 +++ b/rtl/miss_unit.sv
-@@ -467,8 +467,8 @@
+@@ -491,8 +491,8 @@
    // waiting one
    assign use_lane[0] = candidate_valid[0] & ~(issue_valid & ~issue_macro);
    assign use_lane[1] = candidate_valid[1] & ~(issue_valid & issue_macro);
@@ -15,7 +15,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
    assign fill_entry = fill_first ? candidate_entry[0] : candidate_entry[1];
    assign {fill_bank, fill_row} = fill_first ? candidate_row[0] : candidate_row[1];
  
-@@ -477,7 +477,7 @@
+@@ -501,7 +501,7 @@
      if (!rst_n) begin
        pointer <= '0;
      end

@@ -4,7 +4,7 @@ deliberate RTL bug: a fill at ROW_THRESHOLD without room writes its count into t
 diff -ru a/rtl/row_cache.sv b/rtl/row_cache.sv
 --- a/rtl/row_cache.sv
 +++ b/rtl/row_cache.sv
-@@ -245,7 +245,7 @@
+@@ -254,7 +254,7 @@
      assign evict_write = check_writeback & (act_writeback ? write_room_spare : write_room);
      assign evict_request = check_writeback & ~evict_write;
      assign fill_select[y] = fill_op & evict_request;
@@ -13,7 +13,7 @@ diff -ru a/rtl/row_cache.sv b/rtl/row_cache.sv
      assign fill_push = fill_request & fill_queue & ~evict_request;
  
      assign write_enable = hit_update[y] | fresh_alloc | fill_go[y];
-@@ -317,7 +317,6 @@
+@@ -326,7 +326,6 @@
      single_access : assert property (@(posedge clk) disable iff (!rst_n) !((act_here || fill_here) && write_enable));
      single_owner : assert property (@(posedge clk) disable iff (!rst_n) !(act_here && fill_here));
      no_allocation_hit : assert property (@(posedge clk) disable iff (!rst_n) !((fill_op || fresh_alloc) && check_hit));

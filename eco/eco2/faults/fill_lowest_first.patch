@@ -4,7 +4,7 @@ deliberate RTL bug: each cache macro offers its ready fill of lowest index, and 
 diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 --- a/rtl/miss_unit.sv
 +++ b/rtl/miss_unit.sv
-@@ -385,8 +385,7 @@
+@@ -409,8 +409,7 @@
  
      assign lane_ahead = lane_ready & ahead;
      assign wrapped = ~(|lane_ahead);
@@ -14,7 +14,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
  
      always_comb begin
        index = 5'd0;
-@@ -467,8 +466,8 @@
+@@ -491,8 +490,8 @@
    // waiting one
    assign use_lane[0] = candidate_valid[0] & ~(issue_valid & ~issue_macro);
    assign use_lane[1] = candidate_valid[1] & ~(issue_valid & issue_macro);

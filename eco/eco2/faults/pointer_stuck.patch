@@ -4,7 +4,7 @@ deliberate RTL bug: the fill pointer stays at 0, so fills go from entry 0 up
 diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 --- a/rtl/miss_unit.sv
 +++ b/rtl/miss_unit.sv
-@@ -478,7 +478,7 @@
+@@ -502,7 +502,7 @@
        pointer <= '0;
      end
      else if (fill_valid) begin

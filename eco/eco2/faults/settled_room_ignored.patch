@@ -4,12 +4,12 @@ deliberate RTL bug: fill_settled tied low in mitig_queue, so a fill at T has roo
 diff -ru a/rtl/mitig_queue.sv b/rtl/mitig_queue.sv
 --- a/rtl/mitig_queue.sv
 +++ b/rtl/mitig_queue.sv
-@@ -239,8 +239,7 @@
-   // still take an entry, so a fill may use the entries kept for the others. It leaves V - 1
-   // beyond them for the head's offer, which a fill held for room would otherwise block by
-   // keeping the miss entries that the offer needs
+@@ -246,8 +246,7 @@
+   // still take an entry, so a fill may use the entries kept for the others; a request offered
+   // normally and not yet taken keeps the V - 1 entries that its take will reserve with its own
+   assign offer_pending = trr_valid & ~offered_blind;
 -  assign fill_settled = throttle & closed
--                      & ({2'b00, free} >= {2'b00, reserved} + {3'b000, in_flight} + 6'(VICTIMS));
+-                      & ({1'b0, free} > {1'b0, reserved} + {2'b00, in_flight} + (offer_pending ? 5'(VICTIMS - 1) : 5'd0));
 +  assign fill_settled = 1'b0;
  
    // the pushes come late, so the compare is split by their number

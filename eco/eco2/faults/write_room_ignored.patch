@@ -4,8 +4,8 @@ deliberate RTL bug: cache macro 1 of each row cache sees the write queue as neve
 diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 --- a/rtl/miss_unit.sv
 +++ b/rtl/miss_unit.sv
-@@ -583,7 +583,6 @@
-   victim_entry : assert property (@(posedge clk) disable iff (!rst_n) !(act_miss && act_reserved && !joined && !may_allocate));
+@@ -614,7 +614,6 @@
+   overflow_allocated : assert property (@(posedge clk) disable iff (!rst_n) !(act_overflow && !(act_marked && !act_reserved && may_allocate)));
    hit_without_entry : assert property (@(posedge clk) disable iff (!rst_n) !(act_hit && (|match)));
    entries_counted : assert property (@(posedge clk) disable iff (!rst_n) free_entries == 6'(ENTRIES - $countones(valid)));
 -  write_overflow : assert property (@(posedge clk) disable iff (!rst_n) write_used_next <= 4'(WRITE_DEPTH));
@@ -15,7 +15,7 @@ diff -ru a/rtl/miss_unit.sv b/rtl/miss_unit.sv
 diff -ru a/rtl/row_cache.sv b/rtl/row_cache.sv
 --- a/rtl/row_cache.sv
 +++ b/rtl/row_cache.sv
-@@ -242,7 +242,7 @@
+@@ -251,7 +251,7 @@
      // a fill at the threshold queues its request or is held, and never leaves the count in the
      // way; a dirty victim that finds the write queue full is replaced by a request for its row,
      // which holds a fill at the threshold since a lane pushes one request a cycle
