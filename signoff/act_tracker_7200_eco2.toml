@@ -126,25 +126,27 @@ built = "build/eco2/flow_7200/views/act_tracker_fast.lib"
 [frozen]
 start = "$base.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_sc0.u_miss.pointer*", "u_sc1.u_miss.pointer*", "u_sc0.u_miss.nearer_lane*", "u_sc1.u_miss.nearer_lane*", "u_sc0.u_miss.fill_retry_write*", "u_sc1.u_miss.fill_retry_write*", "u_sc0.u_miss.entry*.held_write*", "u_sc1.u_miss.entry*.held_write*", "u_sc0.u_miss.entry*.forced*", "u_sc1.u_miss.entry*.forced*", "_34824_", "_35793_", "_35796_", "_37968_", "_39003_", "_43130_", "_53760_", "_54036_", "rebuffer4568", "remap6972", "remap7237", "remap7360", "remap7361"]
-reason = "the patch's 142 new flops (per subchannel the fill pointer, the nearer-candidate choice, the retry's write-port mark, and each miss entry's write-port and owed-request marks) hang on existing clock leaves; the patch's gates (eco2_*) are new, the held marks' and ready terms' inputs among them; the 13 start cells whose nets the patch now drives are taken out (names from the ECO run's figures, written by eco/eco2/frozen_except.py); the fillers are taken out and laid again around the new cells"
+except = ["u_sc0.u_miss.pointer*", "u_sc1.u_miss.pointer*", "u_sc0.u_miss.nearer_lane*", "u_sc1.u_miss.nearer_lane*", "u_sc0.u_miss.fill_retry_write*", "u_sc1.u_miss.fill_retry_write*", "u_sc0.u_miss.entry*.held_write*", "u_sc1.u_miss.entry*.held_write*", "u_sc0.u_miss.entry*.forced*", "u_sc1.u_miss.entry*.forced*", "_34824_", "_35793_", "_35796_", "_37968_", "_39003_", "_53760_", "_54036_", "remap6972", "remap7237", "remap7360", "remap7361"]
+reason = "the patch's 142 new flops (per subchannel the fill pointer, the nearer-candidate choice, the retry's write-port mark, and each miss entry's write-port and owed-request marks) hang on existing clock leaves; the patch's gates (eco2_*) are new, the held marks' and ready terms' inputs among them; the 11 start cells whose nets the patch now drives are taken out (names from the ECO run's figures, written by eco/eco2/frozen_except.py); the fillers are taken out and laid again around the new cells"
 
 # the ECO's targets, set from the trial of the patch on the grade's ECO 1 routed database (make
-# eco2-trial): the patch's 1019 cells and about 0.6 times as many again for the repair's buffers,
+# eco2-trial): the patch's 2930 cells and about 0.6 times as many again for the repair's buffers,
 # only the start cells of the taken-over terms removed (the count written by
-# eco/eco2/frozen_except.py), none moved, up to 20 threshold swaps on their
-# own footprints for the closing stage's last setup misses, and the reroute kept to the touched nets
+# eco/eco2/frozen_except.py), none moved, up to 110 threshold swaps on their
+# own footprints for the closing stage's last setup misses (the run needed 93), and the reroute
+# kept to the touched nets, about 15% over the nets that the ECO run's sign-off counted (7,024 at
+# DDR5-6400, 6,459 at DDR5-7200)
 [[goal]]
 figure = "cells_added"
-max = 1650
+max = 4700
 
 [[goal]]
 figure = "cells_removed"
-max = 13
+max = 11
 
 [[goal]]
 figure = "cells_resized"
-max = 20
+max = 110
 
 [[goal]]
 figure = "cells_moved"
@@ -152,4 +154,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2600
+max = 7500

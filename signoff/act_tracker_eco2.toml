@@ -120,12 +120,13 @@ except = ["u_sc0.u_miss.pointer*", "u_sc1.u_miss.pointer*", "u_sc0.u_miss.nearer
 reason = "the patch's 142 new flops (per subchannel the fill pointer, the nearer-candidate choice, the retry's write-port mark, and each miss entry's write-port and owed-request marks) hang on existing clock leaves; the patch's gates (eco2_*) are new, the held marks' and ready terms' inputs among them; the 8 start cells whose nets the patch now drives are taken out (names from the ECO run's figures, written by eco/eco2/frozen_except.py); the fillers are taken out and laid again around the new cells"
 
 # the ECO's targets, set from the trial of the patch on the grade's ECO 1 routed database (make
-# eco2-trial): the patch's 993 cells and about 0.6 times as many again for the repair's buffers,
+# eco2-trial): the patch's 2923 cells and about 0.6 times as many again for the repair's buffers,
 # only the start cells of the taken-over terms removed (the count written by
-# eco/eco2/frozen_except.py), none resized or moved, and the reroute kept to the touched nets
+# eco/eco2/frozen_except.py), none resized or moved, and the reroute kept to the touched nets, about 15% over
+# the nets that the ECO run's sign-off counted (7,024 at DDR5-6400, 6,459 at DDR5-7200)
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 4700
 
 [[goal]]
 figure = "cells_removed"
@@ -141,4 +142,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2200
+max = 8100

@@ -342,6 +342,45 @@ def main():
             if not (has(f'{sc}_ready{k}_0') and has(f'{sc}_ready{k}_1')) and not has(f'{sc}_fillable{k}'):
                 missing.append(f'{sc}_fillable{k}')
 
+    # a ready net whose driver reads, within two levels, a net of its entry's fillable term takes
+    # the retry room through that term, and needs no gate of its own
+    drivers = {}
+    driver_cells = {}
+    for cell, inst, pins in sim.insts:
+        for pin, net in pins.items():
+            if pin in ('Y', 'QN', 'CON', 'SN'):
+                drivers[net] = pins
+                driver_cells[net] = cell
+
+    def fanin(net, depth):
+        seen = {net}
+        front = [net]
+        for _ in range(depth):
+            after = []
+            for n in front:
+                for pin, m in drivers.get(n, {}).items():
+                    if pin not in ('Y', 'QN', 'CON', 'SN') and m not in seen:
+                        seen.add(m)
+                        after.append(m)
+            front = after
+        return seen
+
+    for sc in SUBCHANNELS:
+        for k in range(ENTRIES):
+            fillable = points[f'{sc}_fillable{k}']
+            fillable_nets = set(fillable['nets']) | set(fillable['inverted'])
+            for y in range(2):
+                ready = points[f'{sc}_ready{k}_{y}']
+                nets = ready['nets'] + ready['inverted']
+                ready['fed'] = bool(nets) and bool(fillable_nets) and all(fanin(n, 2) & fillable_nets for n in nets)
+
+    # a point whose true nets are all inverters of its complement nets is taken over from the
+    # complement, which saves the inverters around the gate
+    for name, point in points.items():
+        def inverts_complement(net):
+            return driver_cells.get(net, '').startswith('INV') and drivers[net].get('A') in point['inverted']
+        point['root_inverted'] = bool(point['inverted']) and all(inverts_complement(n) for n in point['nets'])
+
     flops = {}
     for sc in SUBCHANNELS:
         miss = f'{sc}.u_miss'

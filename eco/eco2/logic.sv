@@ -295,9 +295,10 @@ module eco2_overflow (
 
 endmodule
 
-// the entries' owed-request marks, the fill's request when its entry holds one, and the pending
-// count of an entry taken by an unreserved victim's hit; the entries' allocate terms are built
-// again from the allocation condition and the lowest free entry, as the miss unit builds them
+// the entries' owed-request marks, the fill's request when its entry holds one, and whether an
+// unreserved victim's hit takes an entry, which starts its pending count at 1; the entries'
+// allocate terms are built again from the allocation condition and the lowest free entry, as the
+// miss unit builds them
 module eco2_forced (
   input  logic         allocate_cond,
   input  logic [31:0]  valid_qn,
@@ -308,10 +309,11 @@ module eco2_forced (
   input  logic [31:0]  forced_qn,
   input  logic [4:0]   slot_entry_qn,
   input  logic         request_old,
-  input  logic [3:0]   pending_next_old,
   output logic [31:0]  forced_d,
   output logic         request_new,
-  output logic [3:0]   pending_next_new
+  output logic         taken,
+  output logic         not_taken,
+  output logic [31:0]  seeded
 );
 
   logic [31:0] valid;
@@ -339,7 +341,9 @@ module eco2_forced (
   assign slot_entry = ~slot_entry_qn;
   assign forced_d = (allocate & {32{overflow}}) | (match & {32{owe & capped}}) | (forced & ~allocate);
   assign request_new = request_old | forced[slot_entry];
-  assign pending_next_new = (overflow & (|first_free)) ? 4'd1 : pending_next_old;
+  assign taken = overflow & (|first_free);
+  assign seeded = first_free & {32{overflow}};
+  assign not_taken = ~taken;
 
 endmodule
 

@@ -20,6 +20,8 @@ SCAN_FLOP = 'SDFHx1_ASAP7_75t_R'
 INVERTER = 'INVx1_ASAP7_75t_R'
 AND2 = 'AND2x2_ASAP7_75t_R'
 OA211 = 'OA211x2_ASAP7_75t_R'
+OAI21 = 'OAI21x1_ASAP7_75t_R'
+OR2 = 'OR2x2_ASAP7_75t_R'
 XOR2 = 'XOR2xp5_ASAP7_75t_R'
 XNOR2 = 'XNOR2xp5_ASAP7_75t_R'
 ENTRIES = 32
@@ -190,17 +192,46 @@ def main():
             gated = None
             held = flop_qn(f'{sc}_held{k}')
             emit(f'set p_held {held}')
-            for point in [f'{sc}_fillable{k}', f'{sc}_ready{k}_0', f'{sc}_ready{k}_1']:
-                if points[point]['nets'] or points[point]['inverted']:
+            def has(point):
+                return bool(points[point]['nets'] or points[point]['inverted'])
+            # a ready net that its entry's fillable net feeds takes the room through it
+            fillable = f'{sc}_fillable{k}'
+            gate_points = [fillable] if has(fillable) else []
+            gate_points += [f'{sc}_ready{k}_{y}' for y in range(2)
+                            if has(f'{sc}_ready{k}_{y}') and not (has(fillable) and points[f'{sc}_ready{k}_{y}'].get('fed'))]
+            blocked = None
+            for point in gate_points:
+                if points[point].get('root_inverted'):
+                    # the complement net takes an OR with the entry's blocked term
+                    if blocked is None:
+                        blocked = f'eco2_{sc}_blocked{k}'
+                        emit(f'eco_cell eco2_{sc}_blocked{k}_gate {OAI21} A1 $p_held A2 $p_spare B eco2_{sc}_write_ok{k} Y {blocked}')
+                        count['gates'] += 1
+                    entry = points[point]
+                    everything = set(entry['nets']) | set(entry['inverted'])
+                    emit(f'set roots [eco_roots {{{" ".join(tcl(n) for n in sorted(everything))}}}]')
+                    emit(f'set old_{point} [eco_takeover {point}_n $roots {{{" ".join(tcl(n) for n in entry["inverted"])}}} {INVERTER} 1]')
+                    emit(f'eco_cell eco2_{point}_room {OR2} A $old_{point} B {blocked} Y eco2_{point}_n_new')
+                    count['gates'] += 1
+                else:
                     takeover(point, m, None, None)
                     emit(f'eco_cell eco2_{point}_room {OA211} A1 $p_held A2 $p_spare B $old_{point} C eco2_{sc}_write_ok{k} Y eco2_{point}_new')
                     count['gates'] += 1
-            if points[f'{sc}_fillable{k}']['nets'] or points[f'{sc}_fillable{k}']['inverted']:
-                gated = f'eco2_{sc}_fillable{k}_new'
+            def true_net(point):
+                # the gated value in its own polarity, through an inverter where the complement was gated
+                if points[point].get('root_inverted'):
+                    emit(f'eco_cell eco2_{point}_true {INVERTER} A eco2_{point}_n_new Y eco2_{point}_new')
+                    count['gates'] += 1
+                return f'eco2_{point}_new'
+            if has(fillable) and not all(has(f'{sc}_ready{k}_{y}') for y in range(2)):
+                gated = true_net(fillable)
             for y in range(2):
                 point = f'{sc}_ready{k}_{y}'
-                if points[point]['nets'] or points[point]['inverted']:
-                    bind(m, f'ready{y}[{k}]', f'eco2_{point}_new')
+                if point in gate_points:
+                    bind(m, f'ready{y}[{k}]', true_net(point))
+                    continue
+                if has(point):
+                    bind(m, f'ready{y}[{k}]', source_net(point))
                     continue
                 emit(f'set p_fillable {gated}')
                 row0 = flop_qn(f'{sc}_row0_{k}')
@@ -324,17 +355,24 @@ def main():
         emit(f'set p_old [eco_take_input {tcl(flops[f"{sc}_fill_request"])} D eco2_{sc}_request_dnew]')
         bind(m, 'request_old', '$p_old')
         bind(m, 'request_new', f'eco2_{sc}_request_dnew')
-        # every pending flop's input moves to the new value; the first one's old net feeds the
-        # module, and the others' drivers go once nothing else loads them
-        for b in range(4):
-            for k in range(ENTRIES):
+        # every pending flop's own input: a count of 1 when an unreserved victim's hit takes an entry
+        bind(m, 'taken', f'eco2_{sc}_taken')
+        bind(m, 'not_taken', f'eco2_{sc}_not_taken')
+        for k in range(ENTRIES):
+            # the pending count's clock gate opens for the entry that the hit takes
+            gate = f'{sc}.u_miss.entry[{k}].u_pending_gate.u_icg'
+            emit(f'set p_old [eco_take_input {tcl(gate)} ENA eco2_{sc}_pending_open{k}]')
+            emit(f'eco_cell eco2_{sc}_pending_open{k}_gate {OR2} A $p_old B eco2_{sc}_seeded{k} Y eco2_{sc}_pending_open{k}')
+            bind(m, f'seeded[{k}]', f'eco2_{sc}_seeded{k}')
+            count['gates'] += 1
+            for b in range(4):
                 key = f'{sc}_pending{k}_{b}'
-                emit(f'set p_old [eco_take_input {tcl(flops[key])} D eco2_{sc}_pending_next{b}_new]')
-                if k == 0:
-                    bind(m, f'pending_next_old[{b}]', '$p_old')
+                emit(f'set p_old [eco_take_input {tcl(flops[key])} D eco2_{key}_dnew]')
+                if b == 0:
+                    emit(f'eco_cell eco2_{key}_gate {OR2} A $p_old B eco2_{sc}_taken Y eco2_{key}_dnew')
                 else:
-                    emit('lappend ::eco_dead_drivers [[eco_driver [eco_net $p_old]] getInst]')
-            bind(m, f'pending_next_new[{b}]', f'eco2_{sc}_pending_next{b}_new')
+                    emit(f'eco_cell eco2_{key}_gate {AND2} A $p_old B eco2_{sc}_not_taken Y eco2_{key}_dnew')
+                count['gates'] += 1
 
     # the modules' cells
     cells = 0
