@@ -128,10 +128,11 @@ base-sums: $(FLOW_FINAL).gds $(FLOW_FINAL).v
 # each held to release 1.1's by base-sums, ECO 1 on each grade's routed database, then ECO 2 on each
 # grade's ECO 1 layout with its views and picture (one grade after the other, since each grade's
 # make also synthesizes the patched copy), the sign-off of each ECO 2 configuration in turn
-# (SIGNOFF_FLAGS, SIGNOFF_DRC_SEEDS as above), with the own checks of both ECO 2 layouts beside them.
+# (SIGNOFF_FLAGS, SIGNOFF_DRC_SEEDS as above; DDR5-7200 first), with the own checks of both ECO 2
+# layouts beside them.
 # The base configurations are signed off by signoff-base. Each step runs even when an earlier one
 # failed, and the last line counts them
-SIGNOFF_ECO_CONFIGS := 6400:$(TOP)_eco2 7200:$(TOP)_7200_eco2
+SIGNOFF_ECO_CONFIGS := 7200:$(TOP)_7200_eco2 6400:$(TOP)_eco2
 # once the DDR5-6400 floorplan is built, the DDR5-7200 grade's make takes its pins as they are, and
 # once the patched copies are made, both grades' makes take them as they are, so that two makes side
 # by side never write the same input sums

@@ -62,7 +62,7 @@
       "+test=mc_reset,core_in_reset,ctrl_after_reset",
       "+test=h_reset,out_of_order",
       "+test=cross_channel,table_first,table_stall,victim_refresh",
-      "+test=c1_join_cap,c2_held_head,queue_level,backpressure,held_fill_order,fill_write_full",
+      "+test=c1_join_cap,c2_held_head,queue_level,backpressure,held_fill_order,fill_write_full,write_stall",
       "+test=c3_victim_flight,c4_disable_owed,c5_request_rate,hold_trc_spacing",
       "+test=hammer_fill,window_slow,deferred_victim,fill_order,fill_retry",
       "+test=skewed,victim_cascade,table_stall_held,hold_timer",
