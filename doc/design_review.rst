@@ -634,11 +634,16 @@ Room for fills under a settled throttle
 
 ECO 2's hold rule let fills held for queue room keep the miss entries that
 the head's offer needs, while the queue could gain room only from that
-offer. The mend gives a fill room once the throttle has settled, down to
-V - 1 entries beyond the reservation and the activates in flight, and lets
+offer. The mend gave a fill room once the throttle has settled, down to
+V - 1 entries beyond the reservation and the activates in flight, and let
 that room end a hold. It was reviewed after its first layouts by a reviewer
 who had only the requirements, the specification, the interface and the
-patched RTL. H1 changed the RTL of the mend, the others the wording.
+patched RTL. H1 changed the RTL of the mend, the others the wording. The
+rules have changed since (see the specification, Fills and Offering a
+request): the settled room now goes down to the reservation and the
+activates in flight, the head is offered without a reservation under the
+settled throttle, and a held fill is ready again only with the room that it
+lacked. The fixes below say where that changed them.
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +664,11 @@ patched RTL. H1 changed the RTL of the mend, the others the wording.
        queue entries allow do the same with more room, as before the mend.
      - major
      - The settled room ends a hold only while the write queue has a free
-       entry. The retries with a spare queue entry stay, and the
-       specification lists them as a known limitation (Fills).
-     - none; no run stalls the write port with fills at the threshold
+       entry. The retries with a spare queue entry stayed at first, listed
+       as a known limitation. They are gone now: a fill that waits for the
+       write port is ready again only with two free write-queue entries and
+       queue room to spare.
+     - ``+test=write_stall``
    * - H2
      - The interface gave the cycle after the settled room as the one in
        which the fill tries again. The hold ends at the end of that cycle,
@@ -675,7 +682,9 @@ patched RTL. H1 changed the RTL of the mend, the others the wording.
        entries. It comes at V - 1 and fewer, since the settled room needs
        V.
      - minor
-     - Wording. The figure of 38 requests at 32 entries was right.
+     - Wording. The figure of 38 requests at 32 entries was right for
+       those rules. The state now takes about ``MISS_ENTRIES`` + 9
+       requests at once.
      - none
    * - H4
      - The specification named only victims that reach the threshold as a

@@ -300,7 +300,7 @@ The free entries and the reservation are counted after the cycle's queued
 requests, take, victim updates and release. Miss entries and write-queue
 space never raise the throttle. W bounds the wait of a fill, and the
 specification gives its value and the exact cycles under starved fills.
-Every tracked activate is counted, except the victim activates of blind
+Every tracked activate is counted, except victim activates of blind
 requests given below, and every request that the counting rules call for is
 sent, whatever ``trrN_ready`` and ``tbl_wr_ready`` do.
 
@@ -318,9 +318,10 @@ entries at the start of the activate's update stage and K the number of
 marked activates in flight then. An activate is in flight from the cycle
 after it is sampled through its update stage, cycle I+3 of the pipeline in
 the specification. A reserved victim is a marked activate of a request that
-was offered normally, and a blind victim one of a request offered blind (see
-`Refresh requests`_). Room means more than R + V - 1 = 6 free
-mitigation-queue entries beyond the reservation at the start of the cycle.
+was offered normally, and an unreserved victim one of a request offered
+without a reservation or blind, a blind victim the latter (see `Refresh
+requests`_). Room means more than R + V - 1 = 6 free mitigation-queue
+entries beyond the reservation at the start of the cycle.
 
 #. Group count c, not split (c < 255). The new count is min(c+1, 254). If
    it is at least G the group becomes split (code 255) and this activate
@@ -330,20 +331,24 @@ mitigation-queue entries beyond the reservation at the start of the cycle.
    way.
 #. Split group, row in the cache (a hit). The new count is
    min(r+1, 1023). If it is at least T a refresh request is queued and the
-   count becomes 0. A blind victim queues the request only with room, and
-   otherwise writes the new count and so defers the request. Otherwise the
-   count becomes the new count.
+   count becomes 0. An unreserved victim queues the request only with room.
+   Without room it takes a miss entry when F > 0, as a miss does, and the
+   way becomes invalid. The entry reads the row's table entry, and its fill
+   queues a refresh request whatever the count. With F = 0 it writes the new
+   count and so defers the request. Otherwise the count becomes the new
+   count.
 #. Split group, row not in the cache, no miss entry for the row (a miss).
    An ordinary activate takes a miss entry with pending count 1 when
    F - K > 4, and otherwise queues a refresh request for its own row (a
    fallback request) and places nothing. A reserved victim always takes an
-   entry. A blind victim takes one when F > 0 and is not counted otherwise.
-   The entry reads the row's table entry.
+   entry. An unreserved victim takes one when F > 0 and is not counted
+   otherwise. The entry reads the row's table entry.
 #. Split group, row not in the cache, with a miss entry (a join). The entry's
    pending count increases by one up to 1 + J = 8. A join that finds it at 8
    queues a fallback request for the row and sets the pending count to 0
-   instead. A blind victim does so only with room and is not counted
-   otherwise.
+   instead. An unreserved victim does so only with room. Without room it
+   leaves the pending count at 8 and marks the entry, whose fill then queues
+   a refresh request whatever the count.
 
 Every request of a hit, miss or join of an ordinary activate is queued at
 once, and so is every request of a reserved victim, in its reserved entry.
@@ -359,13 +364,18 @@ write queue).
 
 Room for a fill means room, or room and one more entry with such an
 activate. Once ``throttleN`` has been high for three cycles, a fill also has
-room while the free mitigation-queue entries are at least the reservation
-plus the activates in flight plus V. A fill that waits holds its count,
-activates to its row keep joining its pending count, and it tries again in
-the cycle after one in which the write queue has two free entries or the
-mitigation queue has room and one more. A cycle in which the room of a
-settled throttle holds and the write queue has a free entry ends the wait,
-and the fill tries again from the second cycle after it.
+room while the free mitigation-queue entries exceed the reservation plus
+the activates in flight, plus V - 1 while a normally offered request waits
+at ``trrN``. A fill that waits holds its count, and activates
+to its row keep joining its pending count. It waits for the write port when
+its count is at least T and its dirty way found the write queue full, and
+for queue room otherwise. It tries again in the cycle after one in which the
+mitigation queue has room and one more, and for a fill that waits for the
+write port the write queue has two free entries as well. A cycle in which
+the room of a settled throttle holds ends the wait, for a fill that waits
+for the write port only with a free write-queue entry, and the fill tries
+again from the second cycle after it. A fill that waits is not ready for
+its macro's pass count.
 
 * A dirty way goes to the write queue when it has a free entry, or two with
   such an activate. Otherwise a fill with a count below T queues a refresh
@@ -382,8 +392,8 @@ turn goes, so a read slot whose activate takes its cache macro carries no
 fill. Its wait counts from the last cycle in which it became ready. The
 specification derives the wait.
 
-Only the hit of a blind victim without room writes a count at or above T,
-and so defers the request. The next activate of the row that hits it queues
+Only the hit of a blind victim without room and with F = 0 writes a count
+at or above T, and so defers the request. The next activate of the row that hits it queues
 the request as in rule 2. If the way is evicted first, the row's next fill
 reaches T at once and queues the request or waits.
 
@@ -391,8 +401,8 @@ Every activate to a row that arrives while the row's fill is outstanding is
 counted in that fill. An activate that arrives after the fill has been
 written sees the filled count. So a request for a row can come after more
 than T activates, by the activates that joined the fill or met a deferred
-request, and by the uncounted victims of blind requests. The specification
-gives this margin.
+request, by the uncounted victims of blind requests, and by the joins of
+unreserved victims to a marked entry. The specification gives this margin.
 
 A row of a group that has split before its first fill in the window starts
 at G. A row whose count was reset by a request and later evicted also reads
@@ -450,13 +460,18 @@ hold:
 #. F - K >= 4, with the free miss entries F at the start of the cycle and
    the marked activates K in flight in it,
 #. the free queue entries at the start of the cycle, less one for each
-   activate in flight in it, are at least V - 1 = 3.
+   activate in flight in it, are at least V - 1 = 3, or ``throttleN`` has
+   been high in the cycle and the two before it.
 
-A request offered so is offered normally. At its take it reserves one queue
-entry for each owed victim, which a reserved victim keeps until its update
-stage and which is given back there unless the victim raises a request.
-Offers under these conditions are always backed, so every victim of a
-normally offered request is counted and every request it raises is queued.
+A request offered with the third condition met by the free entries is
+offered normally. At its take it reserves one queue entry for each owed
+victim, which a reserved victim keeps until its update stage and which is
+given back there unless the victim raises a request. Such offers are always
+backed, so every victim of a normally offered request is counted and every
+request it raises is queued. A request offered through the throttle alone is
+offered without a reservation. Its victims are unreserved and counted, and
+a request that one raises without room waits in a miss entry until its fill
+(see `Counting`_).
 
 The head is held in a cycle in which the queue holds a request behind an
 empty or taken register and the conditions fail. A hold timer counts the
@@ -618,7 +633,11 @@ The stalls seen ended at the first or the second window start after they
 formed, which at the specification's window is up to two whole refresh
 windows of throttle. Rows pre-charged
 to T - 1 along a bank, whose victims raise requests faster than the queue
-drains, can hold the head in the same way. Such a walk along a bank is not
+drains, can hold the head in the same way. Once ``throttleN`` has been high
+for three cycles the head no longer waits for queue room, and the requests
+that find none wait in miss entries, so such a walk holds the head only
+when the queue is full and held requests keep more than ``MISS_ENTRIES`` - 4
+miss entries, about ``MISS_ENTRIES`` + 9 requests at once. Such a walk along a bank is not
 bounded by a window start. Each start lets B requests through and their
 victims refill the queue, so the walk can outlast window starts when victim
 activates alone bring rows to T, as seen at ``GROUP_THRESHOLD`` 1 and

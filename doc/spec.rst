@@ -349,10 +349,13 @@ wait for as long as the traffic lasts. Each RCC macro of a slice therefore
 has a pass counter. It counts the read slots in which a fill of that macro
 was ready and the slot's fill went to the other macro or none, and it
 saturates at W. It returns to 0 one cycle after no fill of that macro is
-ready. A held fill that waits for room is not ready and is not counted. In
-a cycle in which it is a candidate again (see `Fills`_) it is ready and
-counted like any other fill. The read slot in which it issues serves its
-macro and is no pass, and once it is held again it no longer counts. While tracking is enabled, a counter at W raises the throttle.
+ready. A held fill is not ready, and is not counted, in the cycles in
+which the room that it lacks is missing (see `Fills`_). In a cycle in which
+it is ready again it is counted like any other fill. The read slot in which
+it issues serves its macro and is no pass. If it is held again, it no longer
+counts from the second cycle after that update stage, and the read slot of
+the cycle after the update stage still counts it. While tracking is
+enabled, a counter at W raises the throttle.
 
 Let c be the read cycle of the W-th passed slot. The pass is counted at the
 end of cycle c + 1, the counter is at W in cycle c + 2 and the throttle is
@@ -482,11 +485,12 @@ of the RTL:
 #. The scheduler obeys the protocol-error rule of the interface, so its last
    legal ordinary activate comes in the second cycle in which the throttle
    is high.
-#. Victims of blind requests take a queue entry only above the low mark,
-   and reserved victims only their reserved entry. Fills do too, except
-   that once the throttle flop has been high for three cycles they may
-   take entries down to V - 1 beyond the reservation and the activates in
-   flight (see `Fills`_).
+#. Unreserved victims take a queue entry only above the low mark, and
+   reserved victims only their reserved entry (see `Victim activates`_).
+   Fills do too, except that once the throttle flop has been high for
+   three cycles they may take entries down to the reservation, the
+   activates in flight and the needs of a normally offered request that
+   waits at the port (see `Fills`_).
 
 Let the count fall at the end of cycle t, an update cycle. The throttle is
 high from cycle t + 1, so the last legal activate is at the port in cycle
@@ -512,9 +516,10 @@ above the low mark again.
 
 A take can lower the free count beyond the reservation in any cycle,
 because it reserves up to V entries and frees one. It does so only for a
-request offered under the third offer condition below, which counts every
-activate that can still take an entry at that time, so the reservation is
-always backed. The queue takes two pushes in a cycle, the one of RCC macro 0
+request offered normally under the third offer condition below, which
+counts every activate that can still take an entry at that time, and fills
+leave those entries while the request waits, so the reservation is always
+backed. The queue takes two pushes in a cycle, the one of RCC macro 0
 first, and one take. Its depth is 8 + V = 12, so that with V entries kept
 for victims it still holds the 8 requests of the previous design.
 
@@ -601,19 +606,20 @@ Fills
 A fill takes a queue entry while more than R + V - 1 are free beyond the
 reservation, or more than R + V when an activate in the same update stage
 hits or misses the RCC, a join to a miss entry included. Once the throttle
-flop has been high in the fill's update stage and the two cycles before it,
-no ordinary activate can still arrive beyond those in flight, and a fill
-also has room while
+flop has been high in the fill's update stage and the two cycles before it
+(the settled throttle), no ordinary activate can still arrive beyond those
+in flight, and a fill also has room while
 
-    free - reserved >= A + V
+    free - reserved > A + P
 
-where A is the number of activates in flight in the update stage. Its push
-then leaves the V - 1 entries beyond the activates in flight that the third
-offer condition of `Offering a request`_ needs. All counts are those at the
-start of the update stage, before its pushes and take, so a take in that
-cycle frees no room for the fill and the victims it owes reserve none yet.
-The fill of a reserved victim's miss needs room like any other, since the
-victim released its reserved entry in its update stage.
+where A is the number of activates in flight in the update stage, and P is
+V - 1 while a request offered normally waits at the port and 0 otherwise.
+Its push leaves an entry for each activate in flight, and the entries that
+the waiting request's take will reserve with the one that it frees. All counts are those at the start of the
+update stage, before its pushes and take, so a take in that cycle frees no
+room for the fill and the victims it owes reserve none yet. The fill of a
+reserved victim's miss needs room like any other, since the victim released
+its reserved entry in its update stage.
 
 * A fill whose count reaches ``ROW_THRESHOLD`` queues the request and
   writes 0 when the room is there. Otherwise it is held.
@@ -622,55 +628,57 @@ victim released its reserved entry in its update stage.
   dirty way too. Otherwise a fill below ``ROW_THRESHOLD`` queues a refresh
   request for the evicted row instead of its write-back, under the room rule
   above, and is held without that room. A fill at ``ROW_THRESHOLD`` is held,
-  since a lane pushes one request a cycle.
+  since a lane pushes one request a cycle. It then waits for the write port.
 
 A fill therefore never writes a count at or above ``ROW_THRESHOLD`` into a
 way. Its request cannot be left in a way that is evicted before the row's
 next hit, which a row that is only ever activated as a victim would reach
 again at every miss.
 
-A held fill is a candidate again in every cycle in which either queue has
-an entry to spare, that is with two write-queue entries free or with more
-than R + V entries free beyond the reservation. The test is made from the
-counts at the start of each cycle, and a fill that meets it in cycle c is a
-candidate from cycle c + 1, like a fill that became ready in cycle c. A
-cycle c in which the room of the settled throttle holds and the write queue
-has a free entry ends the hold at its end, so the fill is ready from cycle
-c + 1 and a candidate from cycle c + 2 until it goes. A fill held for a full
-write queue is not released so, since only the write port can end its wait.
-The room found need not be
-the room that the fill lacked, so it can be held again at once. That costs
-slots but not order, since every fill moves P past itself and a held fill
-that goes again waits its turn behind the fills that were waiting. A held
-fill keeps its entry, and activates to its row keep joining its pending
-count, up to the join cap.
+A held fill is ready again only with the room that it lacked, in a cycle
+in which more than R + V entries are free beyond the reservation, and a fill that waits for the write port also needs two free
+write-queue entries then. The entry records which of the two it waits for,
+in the cycle after its update stage. The test is made from the counts at
+the start of each cycle, and a fill that meets it in cycle c is a candidate
+from cycle c + 1, like a fill that became ready in cycle c. A cycle c in
+which the room of the settled throttle holds ends the hold at its end, so
+the fill is ready from cycle c + 1 and a candidate from cycle c + 2 until it
+goes. For a fill that waits for the write port this takes a free
+write-queue entry as well. A fill below ``ROW_THRESHOLD`` that was held for
+want of both rooms waits for queue room, which lets it replace the
+write-back. The room found can still be gone by the fill's update stage, so
+it can be held again. That costs slots but not order, since every fill
+moves P past itself and a held fill that goes again waits its turn behind
+the fills that were waiting. A held fill keeps its entry, and activates to
+its row keep joining its pending count, up to the join cap.
+
+A fill that waits for the write port depends on the DRAM of another
+channel. It is not ready while the write queue lacks two free entries, so
+it never counts for a pass counter there and cannot raise the throttle. It
+does keep its miss entry, like an entry whose table read is outstanding, so
+with requests queued the head can be held for want of miss entries. That is
+the wait on another channel that the hold timer's blind requests end (see
+`Activates that the throttle must not hold back`_).
 
 A fill is held for queue room only with the queue at most one entry above
-its low mark. When held fills keep the miss entries that the head's offer
-needs, the held head keeps the throttle high, and three cycles later the
-room of the settled throttle applies. The held fills then go as long as
-they leave V - 1 entries beyond the activates in flight, and each frees its
-miss entry. The second offer condition of `Offering a request`_ therefore
-holds again once enough held fills have gone, unless the requests already
-raised, queued or held, leave at most V - 1 free queue entries and fewer
-than four free miss entries at the same time. That takes more than
-``MISS_ENTRIES`` + 5 requests at once, 38 or more at 32 entries. Under a
-throttle such requests come from victims whose own counts reach
+its low mark. Once the throttle has settled, held fills go while any entry
+is free beyond the reservation and the activates in flight, each freeing
+its miss entry, and the head is offered without a reservation (see
+`Offering a request`_). Every take then frees one entry, which the next
+held fill can use, since unreserved victims take queue entries only above
+the low mark. The head waits for miss entries with no table read
+outstanding only when the queue has no entry free beyond the reservation
+and the activates in flight, and fills at ``ROW_THRESHOLD`` held for queue
+room keep more than ``MISS_ENTRIES`` - 4 entries. That takes about
+``MISS_ENTRIES`` + 9 requests raised at once, 41 at 32 entries and 17 at 8.
+Under a throttle such requests come from victims whose own counts reach
 ``ROW_THRESHOLD``, the walk along a bank that the interface describes under
-Throughput, and from fills whose dirty victim ways find the write queue
-full and are replaced by requests. The blind requests of the hold timer or
-a window start end that state.
-
-A fill at ``ROW_THRESHOLD`` whose dirty victim way finds the write queue
-full waits for the write port, which depends on the DRAM of another
-channel. While it waits it is a candidate again whenever either queue has
-an entry to spare, goes and is held again. Each such retry makes it ready
-for the pass counter of its macro, so with two such fills on each macro the
-counter can reach W and raise the throttle for as long as the write port is
-stalled, which can tie the throttle to the other channel. This is a known
-limitation of the retry rule of ECO 2, found by reasoning and not seen in a
-run. It needs the far side to hold ``tbl_wr_ready`` low with fills at
-``ROW_THRESHOLD`` waiting.
+Throughput. Each take without a reservation frees one queue entry, but its
+victims can hand up to four requests to miss entries, so such a walk can
+reach the state. The bench run ``settled_overflow`` does, at 8 entries, with
+12 requests queued and six fills at ``ROW_THRESHOLD`` held beside two free
+entries, and stays there. Only the blind requests of the hold timer or a
+window start end that state.
 
 Victim activates
 ^^^^^^^^^^^^^^^^
@@ -680,7 +688,8 @@ with ``actN_victim``. The request register keeps the bank and the victim
 rows of the request after the take, and four owed bits mark the victims
 still to be activated. A take while tracking is enabled sets them to
 ``trrN_victim_valid``. A request offered normally (below) also reserves one
-queue entry for each owed victim, and a blind one reserves none.
+queue entry for each owed victim. A request offered without a reservation
+and a blind one reserve none, and their victims are unreserved.
 
 A legal marked activate whose bank and row match an owed victim clears that
 bit, is allowed whatever the throttle, and is tracked like any activate. Its
@@ -698,6 +707,26 @@ fill waits for the table read, which may need activates in another channel,
 and an entry kept for it would tie the throttle to that channel (see
 `Activates that the throttle must not hold back`_). Its fill therefore takes
 room under the rules of `Fills`_, and is held without it.
+
+An unreserved victim is counted exactly like any activate where it finds
+room, which for a request is more than R + V - 1 entries free beyond the
+reservation. Without room its request waits in a miss entry:
+
+* A hit that reaches ``ROW_THRESHOLD`` takes a free miss entry with pending
+  count 1, as a miss does, and writes its way invalid. The entry reads the
+  table, and its fill queues a request whatever its count, or is held
+  without room. With no miss entry free, which only a blind request's victim
+  can meet, the hit writes its count and defers the request (see `Deferred
+  requests`_).
+* A join that finds its entry at the cap marks the entry, whose fill then
+  queues a request whatever its count. The pending count stays at the cap.
+* A miss takes a free entry. With none free, which again only a blind
+  request's victim can meet, it is not counted.
+
+The row then has its entry and no way, so at no time do a way and an entry
+hold one row. A request offered without a reservation needs the four miss
+entries of the second offer condition, one for each victim, whichever of
+these it meets.
 
 Matching alone cannot replace the bit. If the scheduler opened a victim row
 for its own traffic before the refresh, a match would take that activate
@@ -731,22 +760,28 @@ hold:
 #. F - K >= 4, with F and K as above,
 #. the free queue entries at the start of the cycle, less one for each
    activate in the intake or in cycles I + 1 to I + 3, are at least
-   V - 1 = 3.
+   V - 1 = 3, or the throttle flop has been high in the cycle and the two
+   before it (the settled throttle).
 
-With V - 1 entries free beyond the activates in flight, the take leaves V
-entries for the requests of the four victims, since it also frees the
-register. An ordinary miss takes an entry only while more than four are
-free beyond the marked activates in flight, so from the offer on the owed
-victims and those in flight always find an entry. Every victim of a normally
-offered request is therefore counted exactly, and every request it raises is
-queued at once.
+A request loaded with V - 1 entries free beyond the activates in flight is
+offered normally. Its take leaves V entries for the requests of the four
+victims, since it also frees the register, and reserves them. A request
+loaded without them, under the settled throttle, is offered without a
+reservation. It uses none of the budget below and is not blind. An ordinary
+miss takes an entry only while more than four are free beyond the marked
+activates in flight, so from the offer on the owed victims and those in
+flight always find an entry. Every victim of a request offered either way
+is therefore counted exactly. Every request that a reserved victim raises is
+queued at once, and an unreserved victim's request waits in a miss entry
+where the queue has no room for it (see `Victim activates`_).
 
-The last two conditions hold in every state that ordinary traffic reaches
-once the throttle has held new activates back. The miss entries fail the
-second only while reads wait at the far side, or while held fills wait with
-more requests raised than the queue and the entries hold beside the offer's
-needs (see `Fills`_). The queue fails the third only after victims have
-raised requests.
+The third condition gives way under the settled throttle because the queue
+then gains room only from a take, which needs an offer. The head is then
+held only while victims are owed or the second condition fails. Owed
+victims end with their activates or a release. The miss entries fail the
+second condition while table reads or held fills wait at the far side,
+while fills wait for a slot, or while fills at ``ROW_THRESHOLD`` held for
+queue room keep them with the queue full (see `Fills`_).
 
 Hold timer and blind requests
 """""""""""""""""""""""""""""
@@ -776,10 +811,10 @@ In release 1.1 the limit is fixed at
 cycles. From ECO 1 it is the register ``HOLD_CYCLES``, 256 at reset, and
 the timer acts when it stands at or above it (see `Hold limit`_).
 
-A victim of a blind request that misses with no entry free is not counted,
-nor is one whose join finds the cap with no queue room. One that raises a
-request queues it only while more than R + V - 1 entries are free beyond the
-reservation, and defers it otherwise. A released victim that the scheduler
+A victim of a blind request is unreserved, and its requests follow the
+rules of `Victim activates`_. It is not counted when it misses with no entry
+free, and a hit of one defers its request when neither the queue nor a miss
+entry has room for it. A released victim that the scheduler
 activates later is a protocol error and is not counted. The scheduler can
 tell a release only from ``trrN_valid``, which rises with the next request.
 
@@ -867,10 +902,12 @@ entries of the ordinary misses are free the condition holds again. The last
 of those misses had its update stage at most 3 cycles after the take that
 began the episode, and within the episode its fill waits at most
 2 (31 + 7) = 76 cycles, so its entry is free well before the timer acts. A
-fill of one of them that is held for room goes once the owed victims have
-given back their reservations and the settled throttle leaves it room, one
-such fill for each entry that the victims leave free (see `Fills`_), unless
-the victims have raised requests of their own. Rounded up,
+fill of one of them that is held for room goes once the settled throttle
+leaves it room, which it does while any entry is free beyond the
+reservation and the activates in flight, and the takes of requests offered
+without a reservation free further entries (see `Fills`_). A fill held for
+the write port waits on another channel, which the timer is there to end.
+Rounded up,
 this gives the floor of 256, which is release 1.1's figure and lets the
 write check test only that bits 9:8 are not both 0.
 
@@ -954,7 +991,7 @@ Deferred requests
 ^^^^^^^^^^^^^^^^^
 
 Only the hit of a victim of a blind request defers a request, when it finds
-no room. The way keeps a count at or above ``ROW_THRESHOLD``, and RCC counts
+no room in the queue and no free miss entry. The way keeps a count at or above ``ROW_THRESHOLD``, and RCC counts
 saturate at 1023. The next activate of the row that hits queues the
 request, an ordinary one within R and a reserved victim in its reserved
 entry. Another blind victim can find no room and defer it again. A deferred
@@ -969,7 +1006,8 @@ Event counters
 Marked activates are tracked activates and count in counter 0 and in
 counters 1 to 3 like any other. A miss or join that falls back counts in
 counter 3, and so does a victim of a blind request that is not counted in
-the tables. A fallback request, and the request that replaces a write-back,
+the tables. An unreserved victim's hit that hands its request to a miss
+entry counts in counter 2. A fallback request, and the request that replaces a write-back,
 count in counter 5 when the scheduler takes them like any request, and the
 replaced write-back does not count in counter 4. Counter 6 counts every
 cycle of the throttle. A marked activate that matches no owed victim counts
@@ -1230,7 +1268,7 @@ uncounted activates are bounded by the rules of `Throttle and reserve`_:
        miss whose fill does
      - 4
      - one per deferral, and only the hit of a blind request's victim
-       defers
+       defers, with no miss entry free
    * - Blind requests and releases, one uncounted or late activate of a row
        each
      - 4
@@ -1238,6 +1276,10 @@ uncounted activates are bounded by the rules of `Throttle and reserve`_:
    * - Victim activate ignored during a window start
      - 1
      - one request's victims per start
+   * - Joins that find an entry at its cap with no queue room, from victims
+       of requests offered without a reservation
+     - not bounded by a figure
+     - one per such request taken while the entry waits
 
 A fill is held only with the queue at most one entry above its low mark,
 and a blind victim's hit defers only at the low mark, when the throttle
@@ -1246,7 +1288,19 @@ fill that goes under the settled throttle only adds its request earlier. The joi
 a held fill count in J, since the cap bounds the pending count however long
 the fill waits. A row is a victim of a request at most once, so each blind
 request or release costs a row at most one activate, and only the B blind
-requests of a window can defer a request. The margin is
+requests of a window can defer a request. An unreserved victim's hit that
+hands its request to a miss entry adds no activate, since its fill queues
+the request whatever the count.
+
+The last row needs a row's entry at its cap, with 1 + J activates of the row
+counted while the entry waits, under a settled throttle with the queue
+full. The entry then owes a request, which its fill queues, and the row's
+further activates from victims of requests offered without a reservation
+pass uncounted until the fill. Those requests are for the row's four
+neighbours, each of which needs a count at ``ROW_THRESHOLD`` or an entry at
+its cap again for each further request, and they come at most one per victim
+round of about 115 cycles. No figure is derived for them, and no run has
+met the case. The margin of the other sources is
 
     M = J + 4 + 4 + 1 = 16
 
@@ -2355,8 +2409,8 @@ either sit on no chain or break full scan.
 Functional ECO 2
 ----------------
 
-ECO 2 mends two faults that release 1.2 has in both grades, and release 1.1
-too, both reached with legal input.
+ECO 2 mends faults that release 1.2 has in both grades, and release 1.1
+too, all reached with legal input.
 
 * A fill that found its row's count at ``ROW_THRESHOLD`` with the queue at
   its low mark wrote the count into its way and deferred the request. An
@@ -2369,15 +2423,30 @@ too, both reached with legal input.
   fills of lower index that were ready again, and new entries of lower
   index, could overtake a waiting fill for as long as victims kept
   allocating entries, past the longest fill wait.
+* Fills held for room kept the miss entries that the head's offer needed,
+  while the queue could gain room only from that offer, and a take whose
+  victims raised requests could leave the queue short of the third offer
+  condition. Either way the throttle stayed high until the blind budget and
+  then the window ran out.
+* A held fill was ready again whenever either queue had an entry to spare,
+  so fills at ``ROW_THRESHOLD`` that waited for a full write queue retried
+  in every read slot and held their macro's pass counter at W. The throttle
+  then followed the write port of another channel.
 
-The mended rules are those of `Miss handling`_ and `Fills`_: a fill never
-defers its request and is held without room instead, and fills go in turn
-from the fill pointer, only the nearer candidate going, so that every fill
-moves the pointer past itself. The throttle and the
-reservation keep release 1.2's rules. The margin stays M = 16, since the
-joins of a held fill count in J. The fill wait that the hold limit covers is
-122 cycles, counted from the last cycle in which the fill became ready, and
-the least ``HOLD_CYCLES`` is L + 135, never below 256.
+The mended rules are those of `Miss handling`_, `Fills`_, `Victim
+activates`_ and `Offering a request`_. A fill never defers its request and
+is held without room instead. Fills go in turn from the fill pointer, only
+the nearer candidate going, so that every fill moves the pointer past
+itself. A held fill is ready again only with the room that it lacked. Once
+the throttle has settled, fills may take the queue down to the reservation
+and the activates in flight, and the head is offered without a reservation
+when the queue lacks the room for its victims. An unreserved victim's
+request that finds no queue room waits in a miss entry. The throttle keeps
+release 1.2's rules. The margin stays M = 16 for the sources that it had,
+and the one new source is given under `Fill margin and threshold
+setting`_. The fill wait that the hold limit covers is 122 cycles, counted
+from the last cycle in which the fill became ready, and the least
+``HOLD_CYCLES`` is L + 135, never below 256.
 
 The change reaches both grades' ECO 1 layouts as a second functional ECO,
 made as ECO 1 was. Its RTL and test patches in ``eco/eco2/`` apply after
@@ -2387,12 +2456,19 @@ starts from the grade's ECO 1 final layout. The RTL change touches:
 
 * each miss unit, with the fill pointer and the nearer-candidate choice, a
   slot whose activate takes the nearer candidate's macro carrying no fill,
+  each entry's mark of a fill that waits for the write port and of an owed
+  request, and the allocation of an entry for an unreserved victim's hit,
 * each row cache, whose fill at ``ROW_THRESHOLD`` is held without room
-  instead of deferring.
+  instead of deferring, and whose unreserved victim's hit without room
+  gives up its way,
+* each mitigation queue, with the room of the settled throttle and the
+  offer without a reservation.
 
-The change adds 12 flops on ``mc_clk`` in both grades: per subchannel the
-5-bit fill pointer and the registered nearer-candidate choice. They join
-the scan chains of their neighbours.
+The change adds 142 flops on ``mc_clk`` in both grades: per subchannel the
+5-bit fill pointer, the registered nearer-candidate choice, the write-port
+mark of the fill in its retry cycle, and for each of the 32 miss entries the
+write-port mark and the owed-request mark. They join the scan chains of
+their neighbours.
 
 References
 ----------
