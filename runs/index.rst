@@ -325,3 +325,23 @@ decided something are beside this file.
      - PASS (6400)
      - not read
      - 2026-12-23-eco2-settled-room
+   * - 2026-12-26
+     - 2a932d5
+     - ECO 2 with the mended offers and retries, routed, both grades, sign-off equiv, rtl, frozen, slack
+     - +32.5 / 0 (6400), +12.8 / 0 after 93 swaps (7200)
+     - not read
+     - +6.9 (6400) and +9.1 (7200) FF, sign-off
+     - 0
+     - not run
+     - not read
+     - 2026-12-26-eco2-offer-and-retry
+   * - 2026-12-26
+     - e0de84a
+     - release run, ECO 2 both grades, DDR5-7200 first; under way when this row was written
+     - see record
+     - not read
+     - see record
+     - 0
+     - see record
+     - not read
+     - 2026-12-26-eco2-offer-and-retry
