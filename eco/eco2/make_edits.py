@@ -17,6 +17,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 from netsim import read_netlist  # noqa: E402
 
 SCAN_FLOP = 'SDFHx1_ASAP7_75t_R'
+LEAF_LIMIT = 22
 INVERTER = 'INVx1_ASAP7_75t_R'
 AND2 = 'AND2x2_ASAP7_75t_R'
 OA211 = 'OA211x2_ASAP7_75t_R'
@@ -104,11 +105,42 @@ def main():
         for k in range(ENTRIES):
             new_flops.append((f'{miss}.entry[{k}].held_write', flops[f'{sc}_held{k}'], f'{sc}_held_write{k}'))
             new_flops.append((f'{miss}.entry[{k}].forced', flops[f'{sc}_held{k}'], f'{sc}_forced{k}'))
-    emit('# new flops, each on its neighbour\'s clock leaf')
+    # new flops at their neighbours' places, each on the nearest mc_clk leaf that has fewer than
+    # LEAF_LIMIT sinks, the most that a leaf of the tree has; on the neighbour's own leaf, 30 new
+    # flops took one leaf from 17 sinks to 47 and the clock pins' slew past its limit
+    emit('# the mc_clk leaves, with their places and sinks')
+    emit('set ::eco2_leaves {}')
+    emit('foreach net [$::block getNets] {')
+    emit('    if {![string match {clknet_leaf_*_mc_clk} [$net getName]]} continue')
+    emit('    set driver [eco_driver $net]')
+    emit('    if {$driver eq ""} continue')
+    emit('    set sinks 0')
+    emit('    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr sinks } }')
+    emit('    lappend ::eco2_leaves [list [$net getName] {*}[[$driver getInst] getLocation] $sinks]')
+    emit('}')
+    emit('proc eco2_flop {name master neighbour d qn} {')
+    emit('    set other [eco_inst $neighbour]')
+    emit('    lassign [$other getLocation] x y')
+    emit('    set best -1')
+    emit('    set best_distance 1e30')
+    emit('    for {set i 0} {$i < [llength $::eco2_leaves]} {incr i} {')
+    emit('        lassign [lindex $::eco2_leaves $i] leaf lx ly sinks')
+    emit(f'        if {{$sinks >= {LEAF_LIMIT}}} continue')
+    emit('        set distance [expr {abs($lx - $x) + abs($ly - $y)}]')
+    emit('        if {$distance < $best_distance} { set best $i; set best_distance $distance }')
+    emit('    }')
+    emit('    if {$best < 0} { error "eco2: no mc_clk leaf with room for $name" }')
+    emit('    lassign [lindex $::eco2_leaves $best] leaf lx ly sinks')
+    emit('    lset ::eco2_leaves $best [list $leaf $lx $ly [expr {$sinks + 1}]]')
+    emit('    set inst [eco_cell $name $master D $d QN $qn CLK $leaf SE [[[$other findITerm SE] getNet] getName]]')
+    emit('    $inst setLocation $x $y')
+    emit('    lappend ::eco_new_flops [list $inst mc_clk]')
+    emit('}')
+    emit('# new flops')
     for rtl, neighbour, key in new_flops:
         if rtl not in names:
             raise SystemExit(f'make_edits: the patched synthesis has no register {rtl}')
-        emit(f'eco_flop {tcl(names[rtl])} {SCAN_FLOP} {tcl(neighbour)} mc_clk eco2_{key}_d eco2_{key}_qn')
+        emit(f'eco2_flop {tcl(names[rtl])} {SCAN_FLOP} {tcl(neighbour)} eco2_{key}_d eco2_{key}_qn')
 
     def qn(key):
         return f'eco2_{key}_qn'
