@@ -87,7 +87,11 @@ by the sign-off's ``equiv``, ``rtl``, ``frozen`` and ``slack`` checks (``--only`
        still differ, since that netlist opens the pending clock gates from terms that the
        taken-over allocation condition does not feed.
    * - The pending clock gates' enables also take the entry that an overflow takes
-     - all four checks pass in both grades (Results)
+     - ``equiv``, ``rtl``, ``frozen`` and ``slack`` pass in both grades: setup +32.5 and
+       +12.8 ps. The release run of e0de84a then failed ``clocks`` (below).
+   * - Each new flop on the nearest ``mc_clk`` leaf with fewer than 22 sinks, the most that a
+       leaf of the tree has, instead of its neighbour's leaf
+     - all five checks pass in both grades (Results)
 
 The first bench runs of the new RTL, before the settled room kept a waiting normal offer's
 entries, fired ``reserve_backed`` in ``backpressure`` and ``deferred_victim``. The timing of the
@@ -99,7 +103,7 @@ the netlist's own queue-room term, the retry-room gates and the old candidate en
 Results
 -------
 
-Sign-off ``--only equiv,rtl,frozen,slack`` on the layouts of 2a932d5's scripts:
+Sign-off ``--only clocks,slack,equiv,rtl,frozen`` on the layouts of b215900's scripts:
 
 .. list-table::
    :header-rows: 1
@@ -109,29 +113,39 @@ Sign-off ``--only equiv,rtl,frozen,slack`` on the layouts of 2a932d5's scripts:
      - ``act_tracker_eco2``
      - ``act_tracker_7200_eco2``
    * - checks
-     - 4 of 4 pass
-     - 4 of 4 pass
+     - 5 of 5 pass
+     - 5 of 5 pass
    * - setup / hold slack (sign-off)
-     - +32.5 / +6.9 ps
-     - +12.8 / +9.1 ps
+     - +45.0 / +6.9 ps
+     - +1.2 / +9.1 ps
+   * - clock pin slew (TT) / port skew (SS)
+     - 42.3 / 58.8 ps
+     - 41.9 / 33.6 ps
    * - cells added (target)
-     - 4,010 (4,700)
-     - 3,747 (4,700)
+     - 4,053 (4,700)
+     - 3,845 (4,700)
    * - removed / resized / moved
      - 8 / 0 / 0
-     - 11 / 93 / 0
+     - 11 / 63 / 0
    * - nets rerouted (target)
-     - 7,024 (8,100)
-     - 6,459 (7,500)
+     - 6,769 (8,100)
+     - 6,321 (7,500)
 
 The ``rtl`` item rests 8 and 7 of 27,594 compare points (bits of ``free_entries``) on 20,000
 random cycles, as before; ``equiv`` proves them against the patched synthesis.
 
 The trial of the patch (``make eco2-trial``) gives 2,923 and 2,930 cells, so the cells-added
 targets follow by the rule of the earlier ones, the patch and about 0.6 times as many again:
-4,700 in both grades, against 1,600 and 1,650 for the patch before the mend. The patch now holds
-142 flops and about 1,900 logic cells. The DDR5-7200 resize target is 110 (the closing stage
-needed 93) and the reroute targets are about 15% over the figures above.
+4,700 in both grades, against 1,600 and 1,650 for the patch before the mend. The patch holds 142
+flops and about 2,100 logic cells. The DDR5-7200 resize target is 110 (the closing stage needed
+93 on the layout of 2a932d5, 63 on this one), and the reroute targets are about 15% over that
+layout's sign-off figures (7,024 and 6,459).
+
+The DDR5-7200 margin of +1.2 ps rests on the closing stage's 63 threshold swaps; the flow's own
+report of the routed patch shows -87.6 ps before them and -18.0 ps after, and the sign-off's
+extraction reads the same layout about 19 ps better. A closing margin of 25 ps in place of 15
+gave the same 63 swaps, since the repair stops where a further swap gains less than it costs, and
+was not kept.
 
 Tests
 -----
@@ -164,8 +178,8 @@ and with the same RTL patch; the results below come from that checkout.
      - FAIL: 8 of 96 rows requested, throttle high for the last 9,914 cycles
      - PASS: drains before the window start, 96 of 96
 
-``make eco2-bench``: 41 of 42 runs pass, ``settled_overflow`` fails (20 min 21 s with both
-builds on a loaded machine). Each of the nine fault patches fails its run when built alone
+``make eco2-bench``: 41 of 42 runs pass, ``settled_overflow`` fails (20 min 21 s in the tests'
+checkout on a loaded machine; 15 min 45 s here, at 59d089c, with the same result). Each of the nine fault patches fails its run when built alone
 (``make eco2-bench-fault-NAME``); the six 32-entry ones were run on the test patch of an hour
 earlier, which differs only in code that those runs do not use. The aggregate ``make
 eco2-bench-faults`` was not run. Three fault patches are new: ``write_wait_ignored`` (a fill that
@@ -178,11 +192,27 @@ Not run here
 
 No run builds the join of an unreserved victim at the cap (the owed-request mark of a join),
 and the margin source that it opens has no derived figure. The 8-entry runs are not part of the
-sign-off's bench or mutation check, which run at 32. ``make eco2-bench-release`` and CI were not
-run on the new test patch before the release run started.
+sign-off's bench or mutation check, which run at 32. ``make eco2-bench-release`` did not build
+on the test patch of e0de84a: a trace of the settled-stall run read ``fill_settled``, which
+release 1.2's RTL lacks. Without it (58adbee) the three runs fail on release 1.2's RTL as
+required. CI was not run on these commits.
 
 Release run of e0de84a
 ----------------------
 
-``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of e0de84a, started 02:59 UTC,
-alone on the machine, with the DDR5-7200 sign-off first.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of e0de84a, started 02:59 UTC, with
+the DDR5-7200 sign-off first. The base layouts, ECO 1 and ECO 2 of both grades were rebuilt with
+the figures above (ECO 2 at DDR5-6400: 2,923 patch cells, routed setup +19.4 ps; at DDR5-7200:
+2,930, 98 swaps), and the ``rebuilt`` check held the committed views equal. The sign-off of
+``act_tracker_7200_eco2`` failed ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 734 s
+           fail slew/func/TT: 70.19 ps (at most 60), u_sc1.u_miss.entry[8].forced$_DFF_P_/CLK; 48 of 8535 pins over
+
+The new flops hung on their neighbours' clock leaves; 30 of them went onto one leaf of 17 sinks.
+The flow's own report had shown a slowest clock pin slew of 100.5 ps, which the sign-off checks
+run before (``--only equiv,rtl,frozen,slack``) did not cover. b215900 spreads the new flops over
+leaves with room (Results). The run went on with the other checks, which are given below as they
+came. It is no release verdict.

@@ -337,11 +337,21 @@ decided something are beside this file.
      - 2026-12-26-eco2-offer-and-retry
    * - 2026-12-26
      - e0de84a
-     - release run, ECO 2 both grades, DDR5-7200 first; under way when this row was written
+     - release run, ECO 2 both grades, DDR5-7200 first; clocks check of act_tracker_7200_eco2 failed (clock pin slew 70.2 ps)
      - see record
      - not read
      - see record
      - 0
      - see record
+     - not read
+     - 2026-12-26-eco2-offer-and-retry
+   * - 2026-12-26
+     - b215900
+     - ECO 2, new flops spread over mc_clk leaves, routed, both grades, sign-off clocks, slack, equiv, rtl, frozen
+     - +45.0 / 0 (6400), +1.2 / 0 after 63 swaps (7200)
+     - not read
+     - +6.9 (6400) and +9.1 (7200) FF, sign-off
+     - 0
+     - not run
      - not read
      - 2026-12-26-eco2-offer-and-retry
