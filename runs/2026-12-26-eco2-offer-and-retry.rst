@@ -216,3 +216,19 @@ The flow's own report had shown a slowest clock pin slew of 100.5 ps, which the 
 run before (``--only equiv,rtl,frozen,slack``) did not cover. b215900 spreads the new flops over
 leaves with room (Results). The run went on with the other checks, which are given below as they
 came. It is no release verdict.
+
+The other checks of that sign-off, as far as they had come at 06:00 UTC: lock, rebuilt, size,
+placement, structure, grid, macros, crossings, design, equiv, parasitics, electrical, slack,
+corners, frozen, lvs, exceptions, constrained, sdc, routing, rtl and drc passed. ``bench``
+failed 15 of 16:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 5650 s
+           fail run/test=c1_join_cap,...,fill_write_full,write_stall: BENCH FAIL, after: ERROR cycle
+           367: bench: c1_join_cap,...,write_stall does not run on a bench built with 32 miss entries
+
+The sign-off runs its tests as comma lists, and ``write_stall`` compared the whole list, not its
+own name, with its name. d04f131 passes each run its own name; that list then passes in the
+project's build, and ``make eco2-bench`` gives 41 of 42 again (``settled_overflow`` the listed
+miss). Coverage, mutants, gatesim, power and the DDR5-6400 sign-off had not reported at that time.
