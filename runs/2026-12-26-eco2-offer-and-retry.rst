@@ -231,4 +231,27 @@ failed 15 of 16:
 The sign-off runs its tests as comma lists, and ``write_stall`` compared the whole list, not its
 own name, with its name. d04f131 passes each run its own name; that list then passes in the
 project's build, and ``make eco2-bench`` gives 41 of 42 again (``settled_overflow`` the listed
-miss). Coverage, mutants, gatesim, power and the DDR5-6400 sign-off had not reported at that time.
+miss). The sign-off ended at 06:45 UTC:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 10713 s   (the same list, on both netlists)
+   PASS  power        4 of 4 items passed, 10798 s
+   PASS  ir           2 of 2 items passed, 10963 s
+   PASS  goals        13 of 13 items passed, 0 s
+   FAIL  record       37 of 40 items passed, 0 s
+           fail bench_victim_cascade_throttle_cycles: 1005, recorded as 10182 (within 204)
+           fail cell_area_um2: 6602.1, recorded as 6329.2 (within 127)
+           fail wire_length_um: 3.967e+05, recorded as 3.5644e+05 (within 7.13e+03)
+   SIGNOFF FAIL act_tracker_7200_eco2 (not signed off): 25 passed; failed: bench, coverage,
+   mutants, gatesim, clocks, record; not applicable: antenna, levels, faults
+
+Coverage and mutants stopped on the same list, whose run did not pass on the RTL. The run was
+stopped at 06:50 UTC in the DDR5-6400 sign-off, whose layout had the same crowded leaves.
+
+The record's figures moved with the mend: ``victim_cascade`` now drains (1,005 throttle cycles
+against 10,182), and the patch adds cell area and wire. ``signoff run ... --only
+size,routing,placement,slack --record`` on the layouts of b215900 (the DDR5-7200 one as two runs)
+renewed cell area, wire length, cell count and the slacks of both configurations in
+runs/signoff.csv. The bench figure of ``victim_cascade`` needs a bench run with ``--record``,
+which was not made.

@@ -108,19 +108,19 @@ act_tracker_7200_eco2,bench_throttle_cycles,0
 act_tracker_7200_eco2,bench_victim_cascade_throttle_cycles,10182
 act_tracker_7200_eco2,bench_victim_throttle_cycles,0
 act_tracker_7200_eco2,bench_workload_activates,10240
-act_tracker_7200_eco2,cell_area_um2,6329.18
+act_tracker_7200_eco2,cell_area_um2,6607.35
 act_tracker_7200_eco2,core_area_um2,32619.7
 act_tracker_7200_eco2,die_area_um2,33462.2
 act_tracker_7200_eco2,excepted_endpoints,3922
 act_tracker_7200_eco2,exceptions,10
-act_tracker_7200_eco2,hold_slack_ns,0.007469
+act_tracker_7200_eco2,hold_slack_ns,0.009142
 act_tracker_7200_eco2,max_delays_ns,1.111
 act_tracker_7200_eco2,period_ns,1.111
 act_tracker_7200_eco2,power_mw,48.0793
-act_tracker_7200_eco2,setup_slack_ns,0.030552
-act_tracker_7200_eco2,synth_cells,33009
+act_tracker_7200_eco2,setup_slack_ns,0.001159
+act_tracker_7200_eco2,synth_cells,33391
 act_tracker_7200_eco2,timed_endpoints,38000
-act_tracker_7200_eco2,wire_length_um,356443
+act_tracker_7200_eco2,wire_length_um,399332
 act_tracker_eco1,bench_activate_interval_cycles,2
 act_tracker_eco1,bench_fill_latency_cycles,120
 act_tracker_eco1,bench_hit_latency_cycles,7
@@ -184,16 +184,16 @@ act_tracker_eco2,bench_throttle_cycles,0
 act_tracker_eco2,bench_victim_cascade_throttle_cycles,10182
 act_tracker_eco2,bench_victim_throttle_cycles,0
 act_tracker_eco2,bench_workload_activates,10240
-act_tracker_eco2,cell_area_um2,6294.22
+act_tracker_eco2,cell_area_um2,6599.61
 act_tracker_eco2,core_area_um2,32619.7
 act_tracker_eco2,die_area_um2,33462.2
 act_tracker_eco2,excepted_endpoints,3922
 act_tracker_eco2,exceptions,10
-act_tracker_eco2,hold_slack_ns,0.0069
+act_tracker_eco2,hold_slack_ns,0.006905
 act_tracker_eco2,max_delays_ns,1.25
 act_tracker_eco2,period_ns,1.25
 act_tracker_eco2,power_mw,42.8503
-act_tracker_eco2,setup_slack_ns,0.034075
-act_tracker_eco2,synth_cells,32912
+act_tracker_eco2,setup_slack_ns,0.04498
+act_tracker_eco2,synth_cells,33028
 act_tracker_eco2,timed_endpoints,38000
-act_tracker_eco2,wire_length_um,354001
+act_tracker_eco2,wire_length_um,394184
